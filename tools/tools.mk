@@ -1,0 +1,6 @@
+# Commands of the tools that run the flow's stages.
+SYNTHESIS = gatesyn
+# --no-guess ends a stage with an error at a constraint that matches nothing, at what the tool
+# drops or guesses, and when the checks named by check_run fail.
+LAYOUT = laypnr --no-guess -exit -no_splash -threads $(FLOW_THREADS)
+PICTURE = openroad -exit -no_splash -threads $(FLOW_THREADS)
