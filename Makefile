@@ -1,0 +1,125 @@
+SHELL = /bin/bash
+.DEFAULT_GOAL := place
+
+# Lint, simulation and bench targets
+-include bench.mk
+include tools/tools.mk
+
+DESIGN_TOP = violet_host
+ifndef DESIGN_FILES
+DESIGN_FILES := $(shell python3 scripts/design_list.py files)
+endif
+UNIT_MODULES = vh_*
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FUNC_SDC = constraints/func.sdc
+
+FLOW = build/flow
+FLOW_THREADS = 8
+STAMP = python3 scripts/content_stamp.py
+SETTINGS = flow/settings.tcl
+export FLOW_THREADS
+
+# Runs a stage's command with its log; on failure the log's end is shown.
+define run_logged
+	$(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
+.PHONY: synth floorplan place report check picture early FORCE
+
+synth: $(FLOW)/1_synth.v $(FLOW)/cells_by_unit.txt
+floorplan: $(FLOW)/2_floorplan.odb
+place: $(FLOW)/7_timing_place.def report
+report: $(FLOW)/place_report.txt
+picture: $(FLOW)/place.png
+
+# SYNTHESIS
+$(FLOW)/1_synth.stamp: FORCE
+	@test -n "$(DESIGN_FILES)" || { echo "no RTL: design.json names a missing file"; exit 1; }
+	@$(STAMP) $@ tools/synth.tcl $(FUNC_SDC) $(DESIGN_FILES) \
+		--value "$(DESIGN_TOP) $(UNIT_MODULES) $(MACROS) $(LIB_DIR)"
+
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp
+	LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" \
+	UNIT_MODULES="$(UNIT_MODULES)" SDC_FILE=$(FUNC_SDC) SYNTH_NETLIST=$@ SYNTH_CELLS=$(FLOW)/1_synth_cells.txt \
+	$(call run_logged,$(SYNTHESIS) tools/synth.tcl,$(FLOW)/1_synth.log)
+
+$(FLOW)/cells_by_unit.txt: $(FLOW)/1_synth.v
+	python3 scripts/cells_by_unit.py $< > $@
+	cat $@
+
+# FLOORPLAN
+$(FLOW)/2_floorplan.stamp: $(FLOW)/1_synth.v FORCE
+	@$(STAMP) $@ $(FLOW)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
+	SYNTH_NETLIST=$(FLOW)/1_synth.v SDC_FILE=$(FUNC_SDC) OUTPUT_DB=$@ OUTPUT_DEF=$(FLOW)/2_floorplan.def \
+	PIN_ORDER=$(FLOW)/feedthrough_pin_order.txt \
+	$(call run_logged,$(LAYOUT) flow/floorplan.tcl,$(FLOW)/2_floorplan.log)
+
+# TAPS, POWER GRID, SCAN FLOPS, PLACEMENT
+# Each stage reads the database of the one before.
+$(FLOW)/3_tap.stamp: $(FLOW)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(FLOW)/2_floorplan.odb flow/tap.tcl $(SETTINGS)
+
+$(FLOW)/3_tap.odb: $(FLOW)/3_tap.stamp
+	INPUT_DB=$(FLOW)/2_floorplan.odb OUTPUT_DB=$@ \
+	$(call run_logged,$(LAYOUT) flow/tap.tcl,$(FLOW)/3_tap.log)
+
+$(FLOW)/4_pdn.stamp: $(FLOW)/3_tap.odb FORCE
+	@$(STAMP) $@ $(FLOW)/3_tap.odb flow/pdn.tcl $(SETTINGS)
+
+$(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.stamp
+	INPUT_DB=$(FLOW)/3_tap.odb OUTPUT_DB=$@ \
+	$(call run_logged,$(LAYOUT) flow/pdn.tcl,$(FLOW)/4_pdn.log)
+
+$(FLOW)/5_scan_swap.stamp: $(FLOW)/4_pdn.odb FORCE
+	@$(STAMP) $@ $(FLOW)/4_pdn.odb flow/scan_swap.tcl $(SETTINGS)
+
+$(FLOW)/5_scan_swap.odb: $(FLOW)/5_scan_swap.stamp
+	INPUT_DB=$(FLOW)/4_pdn.odb OUTPUT_DB=$@ \
+	$(call run_logged,$(LAYOUT) flow/scan_swap.tcl,$(FLOW)/5_scan_swap.log)
+
+$(FLOW)/6_place.stamp: $(FLOW)/5_scan_swap.odb FORCE
+	@$(STAMP) $@ $(FLOW)/5_scan_swap.odb flow/place.tcl $(SETTINGS) $(FUNC_SDC)
+
+$(FLOW)/6_place.odb: $(FLOW)/6_place.stamp
+	INPUT_DB=$(FLOW)/5_scan_swap.odb OUTPUT_DB=$@ SDC_FILE=$(FUNC_SDC) \
+	$(call run_logged,$(LAYOUT) flow/place.tcl,$(FLOW)/6_place.log)
+
+$(FLOW)/7_timing_place.stamp: $(FLOW)/6_place.odb FORCE
+	@$(STAMP) $@ $(FLOW)/6_place.odb flow/timing_place.tcl $(SETTINGS) $(FUNC_SDC)
+
+$(FLOW)/7_timing_place.odb $(FLOW)/7_timing_place.def &: $(FLOW)/7_timing_place.stamp
+	INPUT_DB=$(FLOW)/6_place.odb OUTPUT_DB=$(FLOW)/7_timing_place.odb OUTPUT_DEF=$(FLOW)/7_timing_place.def \
+	SDC_FILE=$(FUNC_SDC) $(call run_logged,$(LAYOUT) flow/timing_place.tcl,$(FLOW)/7_timing_place.log)
+
+# REPORTS
+$(FLOW)/worst_paths.txt: $(FLOW)/7_timing_place.odb flow/report.tcl
+	INPUT_DB=$< SDC_FILE=$(FUNC_SDC) REPORT=$@ \
+	$(call run_logged,$(LAYOUT) flow/report.tcl,$(FLOW)/report.log)
+
+$(FLOW)/place_report.txt: $(FLOW)/worst_paths.txt $(FLOW)/7_timing_place.def $(FLOW)/1_synth.v
+	cat $(FLOW)/worst_paths.txt > $@
+	python3 scripts/check_utilisation.py $(FLOW)/7_timing_place.def --report-only >> $@
+	python3 scripts/check_vt_mix.py $(FLOW)/7_timing_place.def --report-only >> $@
+	cat $@
+
+$(FLOW)/place.png: $(FLOW)/7_timing_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< PICTURE=$@ \
+	$(call run_logged,$(PICTURE) flow/picture.tcl,$(FLOW)/picture.log)
+
+# CHECKS
+check: $(FLOW)/2_floorplan.odb $(FLOW)/7_timing_place.def
+	python3 -m unittest discover -s tests
+	python3 scripts/check_utilisation.py $(FLOW)/7_timing_place.def
+	python3 scripts/check_vt_mix.py $(FLOW)/1_synth.v
+	python3 scripts/check_vt_mix.py $(FLOW)/7_timing_place.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_floorplan.def --placed $(FLOW)/7_timing_place.def \
+		--settings $(SETTINGS) --pin-order $(FLOW)/feedthrough_pin_order.txt
+
+# The sign-off command's early checks of the constraints and taps, on the placed design.
+early: $(FLOW)/7_timing_place.def
+	signoff run signoff/violet_host.toml --early $< --out $(FLOW)/early -j $(FLOW_THREADS)
+
+FORCE:

@@ -1,0 +1,60 @@
+# CLOCKS
+# The tester drives both clocks at 10 ns from one source in shift, so they are timed together here
+# and the lockup latches between their chains get their hold checks.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name regclk -period 10000 [get_ports regclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so they take 10% in place of 5%.
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# MODE
+# Every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# scan
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
+
+# The neighbours shift too, so the other ports take the scan ports' budget.
+set functional_inputs [get_ports {rel_* ft_in[*] hub_req_ready hub_rsp_* db_valid db_chid[*] db_put[*] disp_ready}]
+set functional_outputs [get_ports {ft_out[*] hub_req_valid hub_req_addr[*] hub_req_tag[*] db_ready disp_valid disp_data[*]}]
+set_input_delay {*}$core -min 0 $functional_inputs
+set_input_delay {*}$core -max 3000 $functional_inputs
+set_output_delay {*}$core -min 0 $functional_outputs
+set_output_delay {*}$core -max 3000 $functional_outputs
+
+# register port
+set register_port [at_mean_arrival regclk]
+set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
+set_input_delay {*}$register_port -min 0 $register_inputs
+set_input_delay {*}$register_port -max 3000 $register_inputs
+set_output_delay {*}$register_port -min 0 $register_outputs
+set_output_delay {*}$register_port -max 3000 $register_outputs
+
+# RESET
+# rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.
+# The zero input delay only gives the timer a start; hold has no meaning there.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
+set_false_path -hold -from [get_ports rst_n]

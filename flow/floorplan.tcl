@@ -1,0 +1,246 @@
+source flow/settings.tcl
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design violet_host
+read_sdc $::env(SDC_FILE)
+
+# Every endpoint constrained, every register clocked
+check_setup -verbose
+check_run {clocked timed}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Instances of one macro master, by name.
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc master_um {inst what} {
+    set master [$inst getMaster]
+    expr {[$master get$what] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# OUTLINE
+# Cells and macros of the synthesised netlist fill the share $utilisation of the core.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set area [expr {[master_um $inst Width] * [master_um $inst Height]}]
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+
+foreach library [[ord::get_db] getLibs] {
+    if {[$library findSite $site] ne "NULL"} {
+        set site_object [$library findSite $site]
+    }
+}
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+
+# The die is $aspect_ratio times as wide as tall, and the core lies $core_margin inside it, so that
+# only the M7 straps reach the die's edge. Core width w and height h solve w * h = core_area with
+# w + 2m = ratio * (h + 2m).
+set m $core_margin
+set a $aspect_ratio
+set core_height [expr {((1 - $a) * $m + sqrt(pow((1 - $a) * $m, 2) + $a * $core_area)) / $a}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $m}]
+set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $m}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]] -site $site
+source $platform/openRoad/make_tracks.tcl
+set_wires
+
+# Core edges
+set west $m
+set south $m
+set east [expr {$die_width - $m}]
+set north [expr {$die_height - $m}]
+
+# MACRO CHANNELS
+# A pin channel holds about five hold buffers for each input pin of the macros beside it, at half density.
+set buffer_master [[ord::get_db] findMaster $hold_buffer]
+set buffer_area [expr {[$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu * $dbu)}]
+proc channel_width {master_name} {
+    global buffer_area hold_buffers_per_pin channel_density least_channel
+    set master [[ord::get_db] findMaster $master_name]
+    set inputs 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+    set height [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set needed [expr {$inputs * $hold_buffers_per_pin * $buffer_area / ($height * $channel_density)}]
+    expr {max($needed, $least_channel)}
+}
+
+# Places macros in mirrored pairs from the west edge: the first of a pair turns its pins east,
+# the second keeps them west, so both face the channel between them. Returns the row's east end.
+proc place_pair_row {instances y} {
+    global macro_keepout west
+    set x $west
+    foreach {first second} $instances {
+        set macro_width [master_um $first Width]
+        set channel [expr {2 * [channel_width [[$first getMaster] getName]]}]
+        place_macro -macro_name [$first getName] -location [list $x $y] -orientation MY -exact
+        set x [expr {$x + $macro_width + $channel}]
+        place_macro -macro_name [$second getName] -location [list $x $y] -orientation R0 -exact
+        set x [expr {$x + $macro_width + 2 * $macro_keepout}]
+    }
+    expr {$x - 2 * $macro_keepout}
+}
+
+# WATCH WAYS AND CHANNEL STATE
+# One row along the north edge and one along the south edge, both from the west edge.
+set watch_ways [macros_of fakeram_256x128]
+set watch_height [master_um [lindex $watch_ways 0] Height]
+set watch_end [place_pair_row $watch_ways [expr {$north - $watch_height}]]
+
+set channel_state [macros_of fakeram_256x64]
+set state_height [master_um [lindex $channel_state 0] Height]
+set state_end [place_pair_row $channel_state $south]
+set rows_end [expr {max($watch_end, $state_end)}]
+
+# RUNLIST
+# East of the two rows and midway between them, with its pins west towards the scheduler.
+set runlist [lindex [macros_of fakeram7_256x32] 0]
+set runlist_x [expr {$rows_end + [channel_width fakeram7_256x32] + $macro_keepout}]
+set runlist_y [expr {($south + $north - [master_um $runlist Height]) / 2}]
+place_macro -macro_name [$runlist getName] -location [list $runlist_x $runlist_y] -orientation R0 -exact
+
+# METHOD FIFOS
+# Two rows of SLOTS/2 west of the dispatch logic, each macro with its pin channel on its west side.
+set fifos [macros_of fakeregfile_128x64]
+set fifo_width [master_um [lindex $fifos 0] Width]
+set fifo_height [master_um [lindex $fifos 0] Height]
+set fifo_channel [channel_width fakeregfile_128x64]
+set per_row [expr {([llength $fifos] + 1) / 2}]
+set field_width [expr {$per_row * ($fifo_channel + $fifo_width)}]
+set field_x [expr {$west + $core_width * (1 - $feedthrough_share) - $field_width / 2}]
+set middle [expr {($south + $north) / 2}]
+set rows_y [list [expr {$middle + $macro_keepout}] [expr {$middle - $macro_keepout - $fifo_height}]]
+set index 0
+foreach fifo $fifos {
+    set column [expr {$index % $per_row}]
+    set y [lindex $rows_y [expr {$index / $per_row}]]
+    set x [expr {$field_x + $column * ($fifo_channel + $fifo_width) + $fifo_channel}]
+    place_macro -macro_name [$fifo getName] -location [list $x $y] -orientation R0 -exact
+    incr index
+}
+
+# KEEP-OUTS
+# A hard keep-out of $macro_keepout around every macro; the pin channel is held at
+# $channel_density during placement so that the hold buffers find room later.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    set k $macro_keepout
+    create_blockage -region [list [expr {max($west, $x1 - $k)}] [expr {max($south, $y1 - $k)}] \
+        [expr {min($east, $x2 + $k)}] [expr {min($north, $y2 + $k)}]] -inst [$inst getName]
+    set channel [channel_width [[$inst getMaster] getName]]
+    if {[$inst getOrient] eq "MY"} {
+        set channel_box [list [expr {$x2 + $k}] $y1 [expr {min($east, $x2 + $channel)}] $y2]
+    } else {
+        set channel_box [list [expr {max($west, $x1 - $channel)}] $y1 [expr {$x1 - $k}] $y2]
+    }
+    create_blockage -region $channel_box -max_density [expr {round(100 * $channel_density)}]
+}
+
+# FEEDTHROUGH PINS
+# ft_in[i] lies straight above ft_out[i] on one track, in order from the west, over the east third.
+set bits [llength [get_ports {ft_in[*]}]]
+set span_start [expr {$west + $core_width * (1 - $feedthrough_share)}]
+set span [expr {$east - $span_start}]
+set layer [[ord::get_db_tech] findLayer $feedthrough_pin_layer]
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {$track_origin / double($dbu)}]
+set track [expr {$track_step / double($dbu)}]
+set pitch [expr {min($feedthrough_pin_pitch, floor($span / $bits / $track) * $track)}]
+set first_x [expr {$span_start + ($span - ($bits - 1) * $pitch) / 2}]
+set first_x [expr {$track_origin + ceil(($first_x - $track_origin) / $track) * $track}]
+set order_file [open $::env(PIN_ORDER) w]
+puts $order_file "# bit x_um north_port south_port layer"
+for {set bit 0} {$bit < $bits} {incr bit} {
+    set x [expr {$first_x + $bit * $pitch}]
+    place_pin -pin_name "ft_in\[$bit\]" -layer $feedthrough_pin_layer -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name "ft_out\[$bit\]" -layer $feedthrough_pin_layer -location [list $x 0] -force_to_die_boundary
+    puts $order_file [format "%d %.3f ft_in\[%d\] ft_out\[%d\] %s" $bit $x $bit $bit $feedthrough_pin_layer]
+}
+close $order_file
+
+# OTHER PINS
+set west_low [expr {$south + $state_height + $macro_keepout}]
+set west_high [expr {$north - $watch_height - $macro_keepout}]
+set west_middle [expr {($west_low + $west_high) / 2}]
+set west_half [expr {min($west_pin_height, $west_high - $west_low) / 2}]
+set west_region "left:[expr {$west_middle - $west_half}]-[expr {$west_middle + $west_half}]"
+set west_ports [get_ports {clk regclk rst_n hub_* db_* reg_*}]
+set_io_pin_constraint -pin_names $west_ports -region $west_region
+
+set release_end [expr {min($span_start - 1, $watch_end + $span / 2)}]
+set_io_pin_constraint -pin_names [get_ports {rel_*}] -region "top:[expr {$watch_end + 1}]-$release_end"
+set_io_pin_constraint -pin_names [get_ports {disp_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region "bottom:[expr {$state_end + 1}]-[expr {$span_start - 1}]"
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+
+# FEEDTHROUGH STATIONS
+# Station 1 in a band under the north pins, station 2 in a band above the south pins.
+# The bands are fences: their flops stay inside and other cells stay out. A band holds
+# one scan flop a bit at $feedthrough_density.
+proc station_cells {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc fence {name cells box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+}
+set scan_flop [[ord::get_db] findMaster [lindex $scan_twins 1]]
+set flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu * $dbu)}]
+set band_rows [expr {int(ceil($bits * $flop_area / ($span * $feedthrough_density) / $row_height))}]
+set band [expr {$band_rows * $row_height}]
+set station_1 [station_cells u_ft.stage1*]
+set station_2 [station_cells u_ft.stage2*]
+if {[llength $station_1] != $bits || [llength $station_2] != $bits} {
+    error "feedthrough stations have [llength $station_1] and [llength $station_2] flops, not $bits each"
+}
+fence station_1 $station_1 [list $span_start [expr {$north - $band}] $east $north]
+fence station_2 $station_2 [list $span_start $south $east [expr {$south + $band}]]
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

@@ -1,0 +1,81 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32}
+set liberty_dir $platform/lib/NLDM
+set site asap7sc7p5t
+
+# FLOORPLAN
+set utilisation 0.52
+set aspect_ratio 1.5
+set hold_buffers_per_pin 5
+set hold_buffer BUFx2_ASAP7_75t_R
+set channel_density 0.5
+set least_channel 6.0                ;# um, floor for pin escapes and tapped rows
+set core_margin 0.54                 ;# um, keeps rails and lower straps off the die edge
+set macro_keepout 1.0
+set feedthrough_share 0.333          ;# the east third
+set feedthrough_pin_layer M5
+set feedthrough_pin_pitch 0.144
+set feedthrough_density 0.5
+set west_pin_height 40.0             ;# um between the macro rows
+set signal_layers M2-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25                  ;# um, under the kit's 30 um
+
+# POWER GRID
+set supply_pin_layer M7
+
+# SCAN
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# REPORTS AND CHECKS
+set report_path_count 20
+set utilisation_ceiling 0.60
+set slvt_share_limit 0.32
+
+# Reads the views and the design; each stage starts so.
+proc read_views {} {
+    global tech_lef cell_lefs macro_masters platform liberty_dir
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform/lef/$macro.lef
+    }
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    }
+    foreach macro $macro_masters {
+        read_liberty $liberty_dir/$macro.lib
+    }
+}
+
+# Wire values of the platform, and the layers that routing may use.
+proc set_wires {} {
+    global platform signal_layers
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+}

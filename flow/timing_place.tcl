@@ -1,0 +1,18 @@
+source flow/settings.tcl
+read_views
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+set_wires
+check_run {clocked timed}
+
+# Repairs take RVT and SLVT logic; LVT stays for the flops and the clock tree.
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells *_ASAP7_75t_L]
+
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

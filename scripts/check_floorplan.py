@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from check_utilisation import utilisation
+from layout_files import default_lefs, read_def, read_lef_sizes, read_settings
+
+# The requirements' targets
+ASPECT_RATIO = 1.5
+STARTING_UTILISATION = 0.52
+TOP_LAYER = 7
+EDGES = {
+    "north": r"rel_.*|ft_in\[\d+\]",
+    "south": r"ft_out\[\d+\]|scan_.*",
+    "west": r"clk|regclk|rst_n|hub_.*|db_.*|reg_.*",
+    "east": r"disp_.*",
+}
+WATCH = "fakeram_256x128"
+STATE = "fakeram_256x64"
+FIFO = "fakeregfile_128x64"
+RUNLIST = "fakeram7_256x32"
+TOLERANCE = 0.01
+
+
+class Findings:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, rule, text):
+        if not condition:
+            self.failures.append(f"{rule}: {text}")
+        return condition
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def box_of(component, sizes):
+    width, height, _ = sizes[component.master]
+    if component.orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component.x, component.y, component.x + width, component.y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def macros_of(design, master):
+    return sorted((c for c in design.components.values() if c.master == master), key=lambda c: (c.y, c.x))
+
+
+def check_outline(found, floorplan, settings, sizes):
+    x1, y1, x2, y2 = floorplan.die
+    ratio = (x2 - x1) / (y2 - y1)
+    found.expect(float(settings["aspect_ratio"]) == ASPECT_RATIO, "outline", f"settings give aspect {settings['aspect_ratio']}")
+    found.expect(abs(ratio - ASPECT_RATIO) < 0.005 * ASPECT_RATIO, "outline", f"die is {ratio:.4f} times as wide as tall")
+    start = utilisation(floorplan, sizes)
+    found.expect(float(settings["utilisation"]) == STARTING_UTILISATION, "utilisation", f"settings give {settings['utilisation']}")
+    found.expect(abs(start - STARTING_UTILISATION) < 0.005, "utilisation", f"starting utilisation is {100 * start:.1f}%")
+    print(f"outline: {x2 - x1:.2f} x {y2 - y1:.2f} um, ratio {ratio:.3f}, starting utilisation {100 * start:.1f}%")
+
+
+def check_layers(found, design, settings):
+    low, high = (layer_number(name) for name in settings["signal_layers"].split("-"))
+    found.expect(high == TOP_LAYER, "layers", f"signal routing ends at M{high}")
+    found.expect(low is not None and low >= 1, "layers", f"signal routing starts at M{low}")
+    for name in settings["pin_layers_horizontal"] + settings["pin_layers_vertical"]:
+        found.expect(1 <= (layer_number(name) or 99) <= TOP_LAYER, "layers", f"pin layer {name}")
+    for name in design.special_layers:
+        number = layer_number(name)
+        found.expect(number is not None and number <= TOP_LAYER, "layers", f"supply wire on {name}")
+    for pin in design.pins.values():
+        for name in pin.layers:
+            found.expect(1 <= (layer_number(name) or 99) <= TOP_LAYER, "layers", f"pin {pin.name} on {name}")
+        if pin.use in ("POWER", "GROUND"):
+            found.expect(pin.layers == {settings["supply_pin_layer"]}, "layers", f"supply pin {pin.name} on {sorted(pin.layers)}")
+    found.expect(settings["supply_pin_layer"] == f"M{TOP_LAYER}", "layers", f"supply pins on {settings['supply_pin_layer']}")
+
+
+def edge_of(pin, die):
+    x1, y1, x2, y2 = die
+    distances = {"west": pin.x - x1, "east": x2 - pin.x, "south": pin.y - y1, "north": y2 - pin.y}
+    edge = min(distances, key=distances.get)
+    return edge if distances[edge] < 1.0 else None
+
+
+def check_pins(found, design, settings, sizes, pin_order):
+    x1, y1, x2, y2 = design.core
+    watch = [box_of(c, sizes) for c in macros_of(design, WATCH)]
+    state = [box_of(c, sizes) for c in macros_of(design, STATE)]
+    span_start = x2 - (x2 - x1) * float(settings["feedthrough_share"])
+    signal_pins = [pin for pin in design.pins.values() if pin.use not in ("POWER", "GROUND")]
+    for pin in signal_pins:
+        found.expect(pin.placed, "pins", f"{pin.name} is not placed")
+        wanted = [edge for edge, pattern in EDGES.items() if re.fullmatch(pattern, pin.name)]
+        if not found.expect(len(wanted) == 1, "pins", f"{pin.name} has no edge in the plan"):
+            continue
+        edge = edge_of(pin, design.die)
+        if not found.expect(edge == wanted[0], "pins", f"{pin.name} is on the {edge} edge, not the {wanted[0]}"):
+            continue
+        if edge == "west" and watch and state:
+            low = max(box[3] for box in state)
+            high = min(box[1] for box in watch)
+            found.expect(low <= pin.y <= high, "pins", f"{pin.name} at y {pin.y:.2f} is not between the macro rows")
+        if pin.name.startswith("rel_") and watch:
+            found.expect(max(box[2] for box in watch) < pin.x < span_start, "pins", f"{pin.name} is not just east of the watch row")
+        if pin.name.startswith("ft_"):
+            found.expect(span_start - TOLERANCE <= pin.x <= design.die[2], "pins", f"{pin.name} is not over the east third")
+
+    bits = sorted(int(m.group(1)) for name in design.pins if (m := re.fullmatch(r"ft_in\[(\d+)\]", name)))
+    found.expect(len(bits) == 576, "feedthrough", f"{len(bits)} ft_in bits")
+    previous = None
+    for bit in bits:
+        north = design.pins[f"ft_in[{bit}]"]
+        south = design.pins.get(f"ft_out[{bit}]")
+        if not found.expect(south is not None, "feedthrough", f"ft_out[{bit}] is missing"):
+            continue
+        found.expect(abs(north.x - south.x) < TOLERANCE, "feedthrough", f"ft_in[{bit}] is not above ft_out[{bit}]")
+        found.expect(north.layers == south.layers, "feedthrough", f"bit {bit} changes layer")
+        if previous is not None:
+            found.expect(north.x > previous, "feedthrough", f"bit {bit} is out of order")
+        previous = north.x
+
+    listed = 0
+    if pin_order:
+        for line in Path(pin_order).read_text().splitlines():
+            if line.startswith("#") or not line.strip():
+                continue
+            bit, x, north, south, layer = line.split()
+            listed += 1
+            pin = design.pins.get(north)
+            found.expect(pin is not None and abs(pin.x - float(x)) < TOLERANCE, "feedthrough", f"pin order file disagrees at {north}")
+        found.expect(listed == 576, "feedthrough", f"pin order file lists {listed} bits")
+
+
+def check_pair_row(found, design, sizes, settings, master, edge):
+    rule = f"macros {master}"
+    x1, y1, x2, y2 = design.core
+    macros = sorted(macros_of(design, master), key=lambda c: c.x)
+    if not found.expect(macros and len(macros) % 2 == 0, rule, f"{len(macros)} macros, not pairs"):
+        return
+    channel = 2 * float(settings["least_channel"])
+    for component in macros:
+        box = box_of(component, sizes)
+        found.expect(component.status == "FIXED", rule, f"{component.name} is not fixed")
+        if edge == "north":
+            found.expect(abs(box[3] - y2) < TOLERANCE, rule, f"{component.name} is not on the north edge")
+        else:
+            found.expect(abs(box[1] - y1) < TOLERANCE, rule, f"{component.name} is not on the south edge")
+        found.expect(box[2] <= (x1 + x2) / 2 + TOLERANCE, rule, f"{component.name} is not in the west half")
+    for first, second in zip(macros[0::2], macros[1::2]):
+        found.expect(first.orient == "FN" and second.orient == "N", rule,
+                     f"{first.name} and {second.name} are {first.orient} and {second.orient}, not a mirrored pair")
+        gap = second.x - box_of(first, sizes)[2]
+        found.expect(gap >= channel - TOLERANCE, rule, f"channel between {first.name} and {second.name} is {gap:.2f} um")
+
+
+def west_channel_free(found, design, sizes, settings, component, rule):
+    box = box_of(component, sizes)
+    channel = (box[0] - float(settings["least_channel"]), box[1], box[0], box[3])
+    for other in design.components.values():
+        if other is component or sizes.get(other.master, (0, 0, ""))[2] != "BLOCK":
+            continue
+        found.expect(not overlaps(channel, box_of(other, sizes)), rule, f"{other.name} stands in the pin channel of {component.name}")
+
+
+def check_macros(found, design, sizes, settings):
+    x1, y1, x2, y2 = design.core
+    check_pair_row(found, design, sizes, settings, WATCH, "north")
+    check_pair_row(found, design, sizes, settings, STATE, "south")
+
+    fifos = macros_of(design, FIFO)
+    rule = f"macros {FIFO}"
+    rows = sorted({round(c.y, 3) for c in fifos})
+    if found.expect(len(fifos) >= 2 and len(rows) == 2, rule, f"{len(fifos)} FIFOs in {len(rows)} rows"):
+        for row in rows:
+            count = sum(1 for c in fifos if round(c.y, 3) == row)
+            found.expect(count == len(fifos) // 2, rule, f"row at y {row} holds {count}, not {len(fifos) // 2}")
+    for component in fifos:
+        box = box_of(component, sizes)
+        found.expect(component.orient == "N", rule, f"{component.name} is {component.orient}; its pins must face west")
+        found.expect((box[0] + box[2]) / 2 > (x1 + x2) / 2, rule, f"{component.name} is not in the east half")
+        west_channel_free(found, design, sizes, settings, component, rule)
+
+    rule = f"macros {RUNLIST}"
+    for component in macros_of(design, RUNLIST):
+        box = box_of(component, sizes)
+        found.expect(component.orient == "N", rule, f"{component.name} is {component.orient}; its pins must face west")
+        centre_x = (box[0] + box[2]) / 2
+        centre_y = (box[1] + box[3]) / 2
+        found.expect(x1 + 0.25 * (x2 - x1) <= centre_x <= x1 + 0.6 * (x2 - x1), rule, f"{component.name} is not centre-west")
+        found.expect(abs(centre_y - (y1 + y2) / 2) <= (y2 - y1) / 6, rule, f"{component.name} is not midway between the macro rows")
+        west_channel_free(found, design, sizes, settings, component, rule)
+
+
+def check_keepouts(found, design, sizes, settings, placed):
+    keepout = float(settings["macro_keepout"])
+    density = 100 * float(settings["channel_density"])
+    x1, y1, x2, y2 = design.core
+    macros = [c for c in design.components.values() if sizes[c.master][2] == "BLOCK"]
+    rings = {}
+    for component in macros:
+        box = box_of(component, sizes)
+        inside = box[0] >= x1 - TOLERANCE and box[1] >= y1 - TOLERANCE and box[2] <= x2 + TOLERANCE and box[3] <= y2 + TOLERANCE
+        found.expect(inside, "macros", f"{component.name} is not inside the core")
+        ring = (max(x1, box[0] - keepout), max(y1, box[1] - keepout), min(x2, box[2] + keepout), min(y2, box[3] + keepout))
+        rings[component.name] = ring
+        hard = [b for b in design.blockages if b.component == component.name and b.partial == 0]
+        covered = any(all(abs(a - b) < TOLERANCE for a, b in zip(h.box, ring)) for h in hard)
+        found.expect(covered, "keep-outs", f"{component.name} has no hard keep-out of {keepout} um")
+        side = box[2] + keepout if component.orient == "FN" else box[0] - keepout
+        channels = [b for b in design.blockages if b.partial > 0 and
+                    (abs(b.box[0] - side) < TOLERANCE or abs(b.box[2] - side) < TOLERANCE) and
+                    b.box[1] <= box[1] + TOLERANCE and b.box[3] >= box[3] - TOLERANCE]
+        if found.expect(channels, "keep-outs", f"{component.name} has no pin channel"):
+            found.expect(abs(channels[0].partial - density) < 0.5, "keep-outs",
+                         f"pin channel of {component.name} is held at {channels[0].partial}%")
+    for first in macros:
+        for second in macros:
+            if first.name < second.name:
+                found.expect(not overlaps(box_of(first, sizes), rings[second.name]), "keep-outs",
+                             f"{first.name} lies in the keep-out of {second.name}")
+    cells = [c for c in placed.components.values() if sizes[c.master][2] != "BLOCK"]
+    intruders = 0
+    for cell in cells:
+        if cell.status == "UNPLACED":
+            continue
+        box = box_of(cell, sizes)
+        if any(overlaps(box, ring) for ring in rings.values()):
+            intruders += 1
+    found.expect(intruders == 0, "keep-outs", f"{intruders} cells lie in macro keep-outs")
+    found.expect(all(c.status != "UNPLACED" for c in cells), "placement", "some cells are unplaced")
+
+
+def check_stations(found, design, settings):
+    x1, y1, x2, y2 = design.core
+    span_start = x2 - (x2 - x1) * float(settings["feedthrough_share"])
+    for name, pattern, edge in (("station_1", "u_ft.stage1*", "north"), ("station_2", "u_ft.stage2*", "south")):
+        region = design.regions.get(name)
+        if not found.expect(region is not None, "feedthrough", f"no region {name}"):
+            continue
+        boxes, kind = region
+        found.expect(kind == "FENCE", "feedthrough", f"{name} is a {kind} region, not a fence")
+        for box in boxes:
+            found.expect(box[0] >= span_start - 0.1 and abs(box[2] - x2) < TOLERANCE, "feedthrough", f"{name} is not over the east third")
+            if edge == "north":
+                found.expect(abs(box[3] - y2) < TOLERANCE, "feedthrough", f"{name} is not under the north pins")
+            else:
+                found.expect(abs(box[1] - y1) < TOLERANCE, "feedthrough", f"{name} is not above the south pins")
+        members = design.groups.get(name, ([], ""))[0]
+        flops = [m for m in members if m.replace("\\", "").startswith(pattern.rstrip("*"))]
+        found.expect(len(flops) == 576, "feedthrough", f"{name} holds {len(flops)} station flops, not 576")
+
+
+def check_scan(found, design):
+    plain = [c.name for c in design.components.values() if c.master.startswith("DFFHQN")]
+    scan = sum(1 for c in design.components.values() if c.master.startswith("SDFH"))
+    found.expect(not plain, "scan", f"{len(plain)} flops without scan, such as {plain[:1]}")
+    found.expect(scan > 0, "scan", "no scan flops")
+    print(f"scan: {scan} scan flops; chains are judged after stitching")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--settings", default=None, help="the flow's settings.tcl")
+    parser.add_argument("--pin-order", default=None, help="the feedthrough pin order file")
+    parser.add_argument("--lef", action="append", help="LEF files; default the platform's")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings) if arguments.settings else read_settings()
+    sizes = read_lef_sizes(arguments.lef or default_lefs(settings))
+    floorplan = read_def(arguments.floorplan)
+    placed = read_def(arguments.placed)
+    missing = sorted({c.master for c in placed.components.values() if c.master not in sizes})
+    if missing:
+        sys.exit(f"FAIL floorplan: no LEF size for {', '.join(missing[:5])}")
+
+    found = Findings()
+    check_outline(found, floorplan, settings, sizes)
+    check_layers(found, placed, settings)
+    check_pins(found, placed, settings, sizes, arguments.pin_order)
+    check_macros(found, placed, sizes, settings)
+    check_keepouts(found, placed, sizes, settings, placed)
+    check_stations(found, placed, settings)
+    check_scan(found, placed)
+
+    for failure in found.failures[:40]:
+        print(f"FAIL {failure}")
+    if found.failures:
+        sys.exit(f"FAIL floorplan: {len(found.failures)} findings")
+    print("PASS floorplan")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,67 @@
+include = "signoff/violet_host.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/7_timing_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
+
+# The clocks and the reset come from the same drivers as the budgeted ports.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "regclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# rst_n is bounded by set_max_delay; its zero input delay only starts the timer.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+# In func the scan inputs reach only SI pins, which scan_en = 0 shuts off.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+# In shift the neighbours shift too; every other port takes the scan ports' budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,96 @@
+import subprocess
+import sys
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+LEF = ["--lef", str(CASES / "cells.lef")]
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+class Utilisation(unittest.TestCase):
+    def test_good_floorplan_passes(self):
+        code, text = run("check_utilisation.py", CASES / "floorplan_good.def", *LEF)
+        self.assertEqual(code, 0, text)
+        self.assertIn("utilisation: 52.1%", text)
+
+    def test_full_core_fails(self):
+        code, text = run("check_utilisation.py", CASES / "bad_utilisation.def", *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("FAIL utilisation: 70.1% is over 60%", text)
+
+
+class VtMix(unittest.TestCase):
+    def test_good_netlist_passes(self):
+        code, text = run("check_vt_mix.py", CASES / "vt_good.v")
+        self.assertEqual(code, 0, text)
+        self.assertIn("SLVT 25.0%", text)
+
+    def test_slvt_over_limit_fails(self):
+        code, text = run("check_vt_mix.py", CASES / "bad_vt_mix.v")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("FAIL vt_mix: SLVT is 41.7% of the cells, over 32%", text)
+
+    def test_def_counts_placed_cells(self):
+        code, text = run("check_vt_mix.py", CASES / "floorplan_good.def")
+        self.assertEqual(code, 0, text)
+        self.assertIn("1272 cells (LVT 1152, RVT 120, SLVT 0)", text)
+
+
+class Floorplan(unittest.TestCase):
+    def check(self, placed, floorplan="floorplan_good.def", order=None):
+        arguments = ["--floorplan", CASES / floorplan, "--placed", CASES / placed, *LEF]
+        if order:
+            arguments += ["--pin-order", CASES / order]
+        return run("check_floorplan.py", *arguments)
+
+    def assertFinding(self, placed, finding, floorplan="floorplan_good.def"):
+        code, text = self.check(placed, floorplan)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn(finding, text)
+
+    def test_good_floorplan_passes(self):
+        code, text = self.check("floorplan_good.def", order="feedthrough_pin_order.txt")
+        self.assertEqual(code, 0, text)
+        self.assertIn("PASS floorplan", text)
+
+    def test_pin_on_wrong_edge(self):
+        self.assertFinding("bad_pin_edge.def", "rel_valid is on the south edge, not the north")
+
+    def test_macro_pair_not_mirrored(self):
+        self.assertFinding("bad_macro_orientation.def",
+                           "u_watch.u_way0 and u_watch.u_way1 are N and N, not a mirrored pair")
+
+    def test_macro_outside_core(self):
+        self.assertFinding("bad_macro_outside.def", "macros: u_sched.u_runlist.u_macro is not inside the core")
+
+    def test_cell_in_keepout(self):
+        self.assertFinding("bad_keepout.def", "keep-outs: 1 cells lie in macro keep-outs")
+
+    def test_outline_ratio(self):
+        self.assertFinding("bad_outline.def", "die is 1.7298 times as wide as tall", floorplan="bad_outline.def")
+
+    def test_supply_above_top_layer(self):
+        self.assertFinding("bad_layers.def", "layers: supply wire on M8")
+
+    def test_flop_without_scan(self):
+        self.assertFinding("bad_scan.def", "scan: 1 flops without scan")
+
+    def test_routing_above_top_layer(self):
+        code, text = run("check_floorplan.py", "--floorplan", CASES / "floorplan_good.def",
+                         "--placed", CASES / "floorplan_good.def", "--settings", CASES / "bad_settings.tcl", *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("layers: signal routing ends at M8", text)
+
+    def test_missing_feedthrough(self):
+        self.assertFinding("bad_pin_edge.def", "feedthrough: 0 ft_in bits")
+
+
+if __name__ == "__main__":
+    unittest.main()
