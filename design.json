@@ -11,6 +11,7 @@
     "rtl/vh_fifo_ram.sv",
     "rtl/vh_ft.sv",
     "rtl/vh_watch.sv",
+    "rtl/vh_sched_pick.sv",
     "rtl/vh_sched.sv",
     "rtl/vh_chst.sv",
     "rtl/vh_db.sv",
@@ -22,14 +23,30 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "regclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "regclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "vh_tb",
-    "files": ["tb/vh_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/vh_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -50,9 +67,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/vh_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
