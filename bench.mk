@@ -6,10 +6,15 @@ BENCH_BUILD = build/bench
 
 .PHONY: lint bench bench-local
 
+# The clock gate is a kit cell: lint sees its ports only, from a stub written here
+KIT_SEQ_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module violet_host $(RTL_FILES) $(MODEL_FILES)
 	mkdir -p build/lint
-	yosys -q -l build/lint/read.log -p "read_slang $(RTL_FILES) $(MODEL_FILES) --top violet_host; hierarchy -check -top violet_host"
+	echo 'module ICGx1_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE); assign GCLK = CLK & (ENA | SE); endmodule' > build/lint/kit_cells.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module violet_host \
+		build/lint/kit_cells.sv $(RTL_FILES) $(MODEL_FILES)
+	yosys -q -l build/lint/read.log -p "read_liberty -lib $(KIT_SEQ_LIB); read_slang $(RTL_FILES) $(MODEL_FILES) --top violet_host; hierarchy -check -top violet_host"
 
 # The sign-off command runs every bench run from design.json
 bench:

@@ -12,6 +12,7 @@
     "rtl/vh_ft.sv",
     "rtl/vh_watch.sv",
     "rtl/vh_sched_pick.sv",
+    "rtl/vh_sched_final.sv",
     "rtl/vh_sched.sv",
     "rtl/vh_chst.sv",
     "rtl/vh_db.sv",

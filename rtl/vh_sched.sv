@@ -76,6 +76,16 @@ module vh_sched
   logic [CHANNELS-1:0] priority_high;
   logic [CHANNELS-1:0] priority_low;
 
+  // Enable and priority are held inverted. The kit's flops have only an inverted output,
+  // so these three bitmaps then need no inverter behind each flop.
+  logic [CHANNELS-1:0] enable_inverse;
+  logic [CHANNELS-1:0] priority_high_inverse;
+  logic [CHANNELS-1:0] priority_low_inverse;
+
+  assign enable = ~enable_inverse;
+  assign priority_high = ~priority_high_inverse;
+  assign priority_low = ~priority_low_inverse;
+
   // SLOT STATE
   logic [SLOTS-1:0]      busy;
   logic [SLOTS-1:0][8:0] slot_chid;
@@ -182,18 +192,16 @@ module vh_sched
 
   // ROUND-ROBIN POINTERS
   // One pointer per priority level: the chid loaded last at that level. Each group gets,
-  // per level, whether it lies wholly after the pointer or holds it, and the positions
-  // after it.
-  logic [3:0][8:0]            level_pointer;
-  logic [3:0][GROUP_SIZE-1:0] level_mask;
-  logic [GROUPS-1:0][3:0]     level_below;
-  logic [GROUPS-1:0][3:0]     level_here;
+  // per level, whether it lies wholly after the pointer or holds it, and the pointer's
+  // position in the group.
+  logic [3:0][8:0]               level_pointer;
+  logic [3:0][GROUP_INDEX_W-1:0] level_index;
+  logic [GROUPS-1:0][3:0]        level_below;
+  logic [GROUPS-1:0][3:0]        level_here;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      for (int i = 0; i < GROUP_SIZE; i++) begin
-        level_mask[l][i] = GROUP_INDEX_W'(i) > level_pointer[l][4:0];
-      end
+      level_index[l] = level_pointer[l][4:0];
       for (int g = 0; g < GROUPS; g++) begin
         level_below[g][l] = GROUP_W'(g) > level_pointer[l][8:5];
         level_here[g][l] = GROUP_W'(g) == level_pointer[l][8:5];
@@ -220,13 +228,12 @@ module vh_sched
       .request       (eligible[g*GROUP_SIZE +: GROUP_SIZE]),
       .priority_high (priority_high[g*GROUP_SIZE +: GROUP_SIZE]),
       .priority_low  (priority_low[g*GROUP_SIZE +: GROUP_SIZE]),
-      .pointer_mask  (level_mask),
+      .pointer_index (level_index),
       .pointer_below (level_below[g]),
       .pointer_here  (level_here[g]),
       .found         (group_found[g]),
       .found_after   (group_after_next[g]),
       .level         (group_level_next[g]),
-      .onehot        (),
       .index         (group_index_next[g])
     );
   end
@@ -277,18 +284,15 @@ module vh_sched
     end
   end
 
-  vh_sched_pick #(
+  vh_sched_final #(
     .WIDTH   (GROUPS),
     .INDEX_W (GROUP_W)
   ) u_final (
     .request       (offer),
     .priority_high (offer_high),
     .priority_low  (offer_low),
-    .pointer_mask  ({4{group_after}}),
-    .pointer_below (4'b0000),
-    .pointer_here  (4'b1111),
+    .after         (group_after),
     .found         (final_found),
-    .found_after   (),
     .level         (final_level),
     .onehot        (final_onehot),
     .index         (final_group)
@@ -424,9 +428,13 @@ module vh_sched
 
   // DISABLE OF A BLOCKED CHANNEL
   // The entry is cleared only while the channel is still blocked and not being woken in
-  // this cycle. Once woken, its way may be refilled by another channel.
+  // this cycle. Once woken, its way may be refilled by another channel. The blocked bit is
+  // read in the cycle of the runlist write; ctrl_write_chid holds still from the cycle
+  // before, as no control write starts while one is pending.
   logic ctrl_blocked;      // blocked bit of the control write's channel
   logic ctrl_woken;
+
+  assign ctrl_blocked = |(blocked & ctrl_hit);
 
   always_comb begin
     ctrl_woken = 1'b0;
@@ -476,21 +484,19 @@ module vh_sched
       blocked <= '0;
       parked <= '0;
       resident <= '0;
-      enable <= '0;
+      enable_inverse <= '1;
       satisfied <= '0;
-      priority_high <= '0;
-      priority_low <= '0;
-      ctrl_blocked <= 1'b0;
+      priority_high_inverse <= '1;
+      priority_low_inverse <= '1;
     end else begin
       runnable <= (runnable & ~(leave_hit & {CHANNELS{leave_clear_now}})) | bcast_hit | kick_hit;
       blocked <= blocked_next;
-      ctrl_blocked <= |(blocked_next & ctrl_hit);
       parked <= (parked & ~{CHANNELS{wake_parked}} & ~ctrl_clear_hit) | park_hit;
       satisfied <= (satisfied & ~load_hit & ~ctrl_clear_hit) | wake_hit;
       resident <= (resident & ~leave_hit) | load_hit;
-      enable <= (enable & ~ctrl_write_hit) | (ctrl_write_hit & {CHANNELS{ctrl_write_enable}});
-      priority_high <= (priority_high & ~ctrl_write_hit) | (ctrl_write_hit & {CHANNELS{ctrl_write_priority[1]}});
-      priority_low <= (priority_low & ~ctrl_write_hit) | (ctrl_write_hit & {CHANNELS{ctrl_write_priority[0]}});
+      enable_inverse <= (enable_inverse & ~ctrl_write_hit) | (ctrl_write_hit & {CHANNELS{~ctrl_write_enable}});
+      priority_high_inverse <= (priority_high_inverse & ~ctrl_write_hit) | (ctrl_write_hit & {CHANNELS{~ctrl_write_priority[1]}});
+      priority_low_inverse <= (priority_low_inverse & ~ctrl_write_hit) | (ctrl_write_hit & {CHANNELS{~ctrl_write_priority[0]}});
     end
   end
 
