@@ -3,7 +3,7 @@ Violet-HOST interface
 
 Violet-HOST is the semaphore and channel-switch host engine of a GPU.
 It serves 512 time-sliced channels.
-It keeps up to ``SLOTS`` channels resident (8 in this build), fetches their pushbuffers over the memory hub's read port, unpacks methods into one FIFO per slot, and dispatches one method per cycle on the east port.
+It keeps up to ``SLOTS`` channels resident (6 in this build), fetches their pushbuffers over the memory hub's read port, unpacks methods into one FIFO per slot, and dispatches one method per cycle on the east port.
 A semaphore acquire that fails blocks its channel in a four-way hashed watch list.
 Releases on the release bus wake the satisfied waiters.
 
@@ -316,7 +316,7 @@ A refused or erroneous write changes nothing. ``reg_rdata`` is 0 on a write or a
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5648_0100 (``SLOTS`` in bits 7:0 is added: 0x5648_0108 at ``SLOTS`` = 8)
+     - 0x5648_0100 plus ``SLOTS`` in bits 7:0 (0x5648_0106 at ``SLOTS`` = 6)
    * - 0x0004
      - ``STATUS``
      - RO

@@ -2,7 +2,7 @@
 package vh_pkg;
 
   // SIZES
-  parameter int SLOTS = 8;              // resident channels, one method FIFO each
+  parameter int SLOTS = 6;              // resident channels, one method FIFO each
   parameter int SLOT_W = 4;             // slot field of the hub tag
   parameter int BEATS = 2;              // staging beats per slot
   parameter int CHANNELS = 512;

@@ -281,12 +281,15 @@ module vh_slot
 
   // PACKET START RULE
   logic [23:0] available;         // (PUT - GET) mod limit, one cycle old
-  logic [23:0] distance;
+  logic [24:0] distance;          // PUT - GET with its borrow
+  logic [23:0] wrapped;           // PUT + limit - GET
 
-  assign distance = put - get;
+  // Both differences are formed side by side; the borrow selects one
+  assign distance = {1'b0, put} - {1'b0, get};
+  assign wrapped = put + limit - get;
 
   always_ff @(posedge clk) begin
-    available <= (put >= get) ? distance : distance + limit;
+    available <= distance[24] ? wrapped : distance[23:0];
   end
 
   // HEADER

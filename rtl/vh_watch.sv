@@ -322,10 +322,12 @@ module vh_watch
   assign way_addr = steal ? side_set : candidate_set;
   assign way_wdata = {40'd0, ins_entry_geq, ins_entry_target, ins_entry_addr, ins_entry_chid};
 
+  // Every release reads the ways, so the read enable does not wait for the 256-way valid
+  // multiplexer. A release to a set without valid bits or parked flag matches nothing.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_write[w] = ins_write_now & (steal_way == 2'(w));
-      way_enable[w] = release_read | way_write[w] | (debug_read_now & (dbg_way == 2'(w)));
+      way_enable[w] = candidate_served | way_write[w] | (debug_read_now & (dbg_way == 2'(w)));
     end
   end
 
