@@ -1,0 +1,39 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS (0.63 V, 100 C) in ``func``, with ideal clocks and estimated wires until a clock tree and routing exist.
+Hold, overflow and DRC are "-" until the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um2)
+   * - :doc:`place-slots8`
+     - d2e0e40
+     - timing-driven placement
+     - -107.7
+     - -959.7
+     - -
+     - -
+     - -
+     - 96,687 placed
+     - not kept
+   * - :doc:`place-slots6`
+     - 04b99ab
+     - timing-driven placement
+     - +4.8
+     - 0
+     - -
+     - -
+     - -
+     - 75,874 synthesised, 82,366 placed
+     - 40,649
