@@ -34,7 +34,11 @@ set_keep_registers
 set_thread_count $threads
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-synthesize
+
+# The stages guide the equivalence check of the placed netlist; the netlist stays the same.
+set stages [file rootname $::env(SYNTH_NETLIST)]_stages
+file delete -force $stages
+synthesize -stages $stages
 report_results
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
 report_cell_usage -flat > $::env(SYNTH_CELLS)
