@@ -3,6 +3,7 @@ SHELL = /bin/bash
 
 # Lint, simulation and bench targets
 -include bench.mk
+-include ci.mk
 include tools/tools.mk
 
 DESIGN_TOP = violet_host
@@ -121,5 +122,7 @@ check: $(FLOW)/2_floorplan.odb $(FLOW)/7_timing_place.def
 # The sign-off command's early checks of the constraints and taps, on the placed design.
 early: $(FLOW)/7_timing_place.def
 	signoff run signoff/violet_host.toml --early $< --out $(FLOW)/early -j $(FLOW_THREADS)
+
+include tools/equiv.mk
 
 FORCE:

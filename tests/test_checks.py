@@ -1,11 +1,26 @@
 import subprocess
 import sys
+import tempfile
 import unittest
 from pathlib import Path
+
+from make_cases import write_cases
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 LEF = ["--lef", str(CASES / "cells.lef")]
+
+# The DEF cases and the pin order are written from tests/cases/layouts.toml for each run.
+LAYOUTS = tempfile.TemporaryDirectory()
+LAYOUT_CASES = Path(LAYOUTS.name)
+
+
+def setUpModule():
+    write_cases(LAYOUT_CASES)
+
+
+def tearDownModule():
+    LAYOUTS.cleanup()
 
 
 def run(script, *arguments):
@@ -16,12 +31,12 @@ def run(script, *arguments):
 
 class Utilisation(unittest.TestCase):
     def test_good_floorplan_passes(self):
-        code, text = run("check_utilisation.py", CASES / "floorplan_good.def", *LEF)
+        code, text = run("check_utilisation.py", LAYOUT_CASES / "floorplan_good.def", *LEF)
         self.assertEqual(code, 0, text)
         self.assertIn("utilisation: 52.1%", text)
 
     def test_full_core_fails(self):
-        code, text = run("check_utilisation.py", CASES / "bad_utilisation.def", *LEF)
+        code, text = run("check_utilisation.py", LAYOUT_CASES / "bad_utilisation.def", *LEF)
         self.assertNotEqual(code, 0, text)
         self.assertIn("FAIL utilisation: 70.1% is over 60%", text)
 
@@ -38,16 +53,16 @@ class VtMix(unittest.TestCase):
         self.assertIn("FAIL vt_mix: SLVT is 41.7% of the cells, over 32%", text)
 
     def test_def_counts_placed_cells(self):
-        code, text = run("check_vt_mix.py", CASES / "floorplan_good.def")
+        code, text = run("check_vt_mix.py", LAYOUT_CASES / "floorplan_good.def")
         self.assertEqual(code, 0, text)
         self.assertIn("1272 cells (LVT 1152, RVT 120, SLVT 0)", text)
 
 
 class Floorplan(unittest.TestCase):
     def check(self, placed, floorplan="floorplan_good.def", order=None):
-        arguments = ["--floorplan", CASES / floorplan, "--placed", CASES / placed, *LEF]
+        arguments = ["--floorplan", LAYOUT_CASES / floorplan, "--placed", LAYOUT_CASES / placed, *LEF]
         if order:
-            arguments += ["--pin-order", CASES / order]
+            arguments += ["--pin-order", LAYOUT_CASES / order]
         return run("check_floorplan.py", *arguments)
 
     def assertFinding(self, placed, finding, floorplan="floorplan_good.def"):
@@ -83,8 +98,8 @@ class Floorplan(unittest.TestCase):
         self.assertFinding("bad_scan.def", "scan: 1 flops without scan")
 
     def test_routing_above_top_layer(self):
-        code, text = run("check_floorplan.py", "--floorplan", CASES / "floorplan_good.def",
-                         "--placed", CASES / "floorplan_good.def", "--settings", CASES / "bad_settings.tcl", *LEF)
+        code, text = run("check_floorplan.py", "--floorplan", LAYOUT_CASES / "floorplan_good.def",
+                         "--placed", LAYOUT_CASES / "floorplan_good.def", "--settings", CASES / "bad_settings.tcl", *LEF)
         self.assertNotEqual(code, 0, text)
         self.assertIn("layers: signal routing ends at M8", text)
 
