@@ -175,7 +175,15 @@ module vh_watch
   logic                    ins_load;
   logic [SLOT_INDEX_W-1:0] ins_load_slot;
 
-  assign ins_seen_now = ins_seen[ins_slot];
+  // Slot numbers above SLOTS - 1 select nothing, so no read falls outside the arrays
+  always_comb begin
+    ins_seen_now = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (ins_slot == SLOT_INDEX_W'(s)) begin
+        ins_seen_now = ins_seen[s];
+      end
+    end
+  end
 
   // A slot still holds ins_req in the cycle of its pulse
   assign ins_open = ins_req & ~ins_done & ~ins_park & ~ins_cancel;
@@ -238,20 +246,23 @@ module vh_watch
       end else if (ins_write_now | ins_park_now | ins_cancel_now) begin
         ins_busy <= 1'b0;
       end
-      ins_done <= '0;
-      ins_park <= '0;
-      ins_cancel <= '0;
-      ins_done[ins_slot] <= ins_write_now;
-      ins_park[ins_slot] <= ins_park_now;
-      ins_cancel[ins_slot] <= ins_cancel_now;
+      for (int s = 0; s < SLOTS; s++) begin
+        ins_done[s] <= ins_write_now && (ins_slot == SLOT_INDEX_W'(s));
+        ins_park[s] <= ins_park_now && (ins_slot == SLOT_INDEX_W'(s));
+        ins_cancel[s] <= ins_cancel_now && (ins_slot == SLOT_INDEX_W'(s));
+      end
     end
     if (ins_load) begin
       ins_slot <= ins_load_slot;
-      ins_entry_chid <= ins_chid[ins_load_slot];
-      ins_entry_addr <= ins_addr[ins_load_slot];
-      ins_entry_target <= ins_target[ins_load_slot];
-      ins_entry_geq <= ins_geq[ins_load_slot];
-      ins_set <= watch_set(ins_addr[ins_load_slot]);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (ins_load_slot == SLOT_INDEX_W'(s)) begin
+          ins_entry_chid <= ins_chid[s];
+          ins_entry_addr <= ins_addr[s];
+          ins_entry_target <= ins_target[s];
+          ins_entry_geq <= ins_geq[s];
+          ins_set <= watch_set(ins_addr[s]);
+        end
+      end
     end
   end
 
