@@ -126,3 +126,7 @@ early: $(FLOW)/7_timing_place.def
 include tools/equiv.mk
 
 FORCE:
+
+# README picture, reduced from the placed design's picture
+doc/placement.png: $(FLOW)/place.png
+	convert $< -resize 640x -colors 32 $@

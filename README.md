@@ -1,0 +1,92 @@
+# Violet-HOST
+
+Violet-HOST is the semaphore and channel-switch host engine of a datacenter GPU.
+It serves 512 time-sliced channels with 6 resident slots.
+It fetches pushbuffers over the memory hub's read port, unpacks 32-bit method headers into one method FIFO per slot, and dispatches one 64-bit method per cycle.
+A failed semaphore acquire blocks its channel in a four-way hashed watch list, and releases on the 80-bit release bus wake the satisfied waiters.
+A 576-bit bus of the memory hub crosses the block through two pipeline stations.
+The block is one flat level, `violet_host`, in ASAP7 at 900 MHz.
+
+![Placed layout](doc/placement.png)
+
+The picture is the placed design of commit 04b99ab, reduced by `make doc/placement.png`: watch ways along the north edge, channel state along the south edge, the six method FIFOs in the east centre, and the feedthrough stations as bands under the north and over the south pins.
+
+## Targets and results
+
+Figures come from the commit or run named in each row. The design is not signed off: it has been placed, not routed.
+
+| Target | Requirement | Result | Source |
+|---|---|---|---|
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +4.8 ps worst setup slack after placement, ideal clocks, estimated wires | run place-slots6, 04b99ab |
+| Hold at FF | closed | not run (no clock tree yet) | - |
+| Register-port clock | 200 MHz, asynchronous | constrained; not timed after a tree | - |
+| Scan | 16 chains, shift at 100 MHz | scan flops in place; chains not stitched | - |
+| Outline | 1.5 : 1 at 52% starting utilisation | 247.2 x 164.4 um core, 51.9% | run place-slots6 |
+| Routing | M1 to M7 | not routed | - |
+| SLVT share | at most 32% of cells | 7.5% after placement | run place-slots6 |
+| Static IR drop | 2% per rail | not run | - |
+| Release to fetch | at most 12 cycles | see bench figures below | bench |
+| Feedthrough | exactly 2 cycles | see bench figures below | bench |
+| Dispatch rate | at least 98 per 100 cycles | see bench figures below | bench |
+
+## Build and test
+
+The test command is `make ci`, which `.ci/run` calls. It runs, in order:
+
+- `signoff lock`, which compares the locked limits with their copy in `signoff/`;
+- `make lint`, Verilator and Yosys reading the RTL;
+- the tests of the project's own checks (`python3 -m unittest discover -s tests`);
+- `signoff run signoff/violet_host.toml --only lock,design,bench,mutants`;
+- `make place check`: synthesis, floorplan, taps, power grid, scan-flop swap, global and timing-driven placement, and the floorplan, utilisation and SLVT checks on the placed design;
+- `make equiv`, the equivalence check of the placed netlist with the RTL;
+- `signoff run signoff/violet_host.toml --early` on the placed DEF.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make picture`, `make early`, `make bench`.
+Each layout stage writes its database to `build/flow/` and is redone only when the content of its inputs changes.
+
+The project needs the installed `signoff` command (the project's sign-off), Verilator, Yosys, OpenROAD, Python 3.11 and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
+The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`.
+
+## Documents
+
+- `doc/interface.rst`: ports, pushbuffer and method formats, semaphores, register map, reset, requests that meet.
+- `doc/spec.rst`: units, the release-loop pipeline, the rules between units.
+- `doc/design_review.rst`: the review table, with the test that covers each finding.
+- `doc/flow.rst`: floorplan, pin plan and constraints.
+- `runs/runs.rst`: the table of runs and a record of each.
+
+## Size
+
+`SLOTS` was set after the first synthesis of the whole RTL, which counted 87,123 cells at `SLOTS` = 8.
+Each slot with its share of dispatch took about 4,350 cells, so 6 slots come nearest the planned 50,000 cells.
+At `SLOTS` = 6 synthesis counts 75,874 cells (commit 04b99ab):
+
+| Unit | Cells |
+|---|---|
+| `u_sched` | 31,176 |
+| `u_slot` (6) | 22,378 |
+| `u_watch` | 11,219 |
+| `u_disp` | 3,693 |
+| `u_ft` | 2,304 |
+| `u_chst` | 1,955 |
+| `u_hub` | 1,578 |
+| `u_regs` | 1,077 |
+| `u_db` | 455 |
+| other | 39 |
+
+The scheduler's 512-channel bitmaps and their per-channel updates are the largest part.
+The planned 50,000 cells is an estimate; the locked ceiling is 100,000.
+
+## Closed and open
+
+Closed:
+
+- Full RTL of every unit at `SLOTS` = 6, 15 macros.
+- Placement within the clock at SS (commit 04b99ab).
+
+Open:
+
+- Clock trees, routing, GDS and the full sign-off.
+- Scan stitching and the shift-mode flush test.
+- Coverage and mutants are measured in CI but not yet at their bars.
+- The 1,152 inverters that synthesis puts behind the feedthrough flops (the scan flops give QN only).
