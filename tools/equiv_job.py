@@ -23,14 +23,13 @@ missing = [name for name in arguments.liberty if not Path(name).is_file()]
 if missing:
     sys.exit(f"missing library: {missing[0]}")
 
-# An x of the reference must match the netlist whatever it holds, unless the RTL itself leaves
-# values open (reads past an end, full_case, parallel_case): such an x may then be any value.
+# An x of the reference must match the netlist whatever it holds. Values that the RTL
+# leaves open are listed, and the proof must still close without leave to choose them.
 open_kinds = ("x", "undriven", "full_case", "parallel_case")
 golden_x = "free"
 for line in Path(arguments.findings).read_text().splitlines():
     if line.split(" ")[0] in open_kinds:
         print(f"open in the RTL: {line}")
-        golden_x = "dont_care"
 
 values = {
     "@GOLDEN_X@": golden_x,
