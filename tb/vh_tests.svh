@@ -1,0 +1,1273 @@
+// The twelve runs of the testbench, selected by +test=NAME.
+
+  localparam bit [47:0] SEMAPHORE_REGION = 48'h51E0_0000_0000;
+
+  function automatic bit [47:0] semaphore_address(int index, bit [7:0] set);
+    return address_in_set(SEMAPHORE_REGION, index, set);
+  endfunction
+
+  function automatic longint test_watchdog_ns(string name);
+    case (name)
+      "workload": return 40000;
+      "dr1", "dr2", "dr5": return 60000;
+      default: return 30000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "dr1": test_dr1();
+      "dr2": test_dr2();
+      "dr3": test_dr3();
+      "dr4": test_dr4();
+      "dr5": test_dr5();
+      "dr6_dr10": test_dr6_dr10();
+      "dr7": test_dr7();
+      "dr8": test_dr8();
+      "review": test_review();
+      "regs_reset": test_regs_reset();
+      default: fail($sformatf("no run named %s", name));
+    endcase
+  endtask
+
+  // COMMON STEPS
+  // Uncontended port: fixed round trip, always ready
+  function automatic void quiet_ports(int latency);
+    hub_latency_min = latency;
+    hub_latency_max = latency;
+    hub_ready_percent = 100;
+    disp_ready_percent = 100;
+  endfunction
+
+  // No doorbell queued and no hub request outstanding
+  task automatic wait_quiet(int limit_cycles, string what);
+    longint start;
+    start = cycle;
+    while ((doorbell_queue.size() > 0 || doorbell_pending || !hub_idle()) && cycle - start < limit_cycles)
+      @(negedge clk);
+    if (cycle - start >= limit_cycles)
+      fail($sformatf("%s: ports still busy after %0d cycles", what, limit_cycles));
+  endtask
+
+  // Waits until the listed channels have dispatched every expected method
+  task automatic wait_channels(int chids[4], int limit_cycles, string what);
+    longint start;
+    int left;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      left = 0;
+      foreach (chids[i])
+        left += model.channels[chids[i]].expected.size();
+    end while (left > 0 && cycle - start < limit_cycles);
+    if (left > 0) begin
+      fail($sformatf("%s: %0d methods not dispatched after %0d cycles", what, left, limit_cycles));
+      report_outstanding();
+    end
+  endtask
+
+  // One packet of a random kind, the reserved and malformed ones included
+  function automatic void push_random_packet(int chid);
+    int kind;
+    kind = random.range(0, 9);
+    case (kind)
+      0, 1, 2: push_incr(chid, random.range(1, 12));
+      3: push_methods(chid, OP_NONINCR, 16'(random.next()), random.range(1, 8));
+      4: push_methods(chid, OP_NOP, 16'(random.next()), random.range(0, 5));
+      5: push_methods(chid, OP_RESERVED2, 16'(random.next()), random.range(0, 3));
+      6: push_methods(chid, random.chance(50) ? OP_RESERVED6 : OP_RESERVED7, 16'(random.next()), random.range(0, 3));
+      7: push_methods(chid, random.chance(50) ? OP_ACQ_EQ : OP_ACQ_GEQ, 16'(random.next()), random.chance(50) ? 2 : 4);
+      8: push_methods(chid, OP_INCR, 16'hFFFE, random.range(3, 6));
+      default: push_incr(chid, 0);
+    endcase
+  endfunction
+
+  // Cycle at which the doorbell queue became empty and the last one was taken
+  task automatic doorbell_and_wait(int chid, output longint accepted);
+    doorbell(chid);
+    wait_doorbells();
+    accepted = cycle;
+  endtask
+
+  // Reads one watch entry; while entries may change, until two reads agree
+  task automatic watch_read(bit [7:0] set, bit [1:0] way, bit changing, output bit valid, output bit parked,
+                            output bit [127:0] entry);
+    bit [127:0] first;
+    bit [31:0] data;
+    bit [31:0] status;
+    lock_channel_registers();
+    reg_write(REG_WATCH_SEL, {22'b0, way, set});
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_read(REG_WATCH_STATUS, status);
+      entry = 0;
+      if (status[0])
+        for (int w = 0; w < 4; w++) begin
+          reg_read(REG_WATCH_DATA0 + 16'(4 * w), data);
+          entry[32 * w +: 32] = data;
+        end
+      if (!changing || (attempt > 0 && entry == first))
+        break;
+      first = entry;
+    end
+    unlock_channel_registers();
+    valid = status[0];
+    parked = status[1];
+  endtask
+
+  // True when some way of the set holds an entry for the channel
+  task automatic watch_holds(int chid, bit [7:0] set, output bit found);
+    bit valid;
+    bit parked;
+    bit [127:0] entry;
+    found = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      watch_read(set, 2'(way), 0, valid, parked, entry);
+      if (valid && int'(entry[8:0]) == chid)
+        found = 1;
+    end
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int chids[6] = '{3, 77, 200, 511, 40, 300};
+    int worst;
+    int delay;
+    worst = 0;
+    quiet_ports(64);
+    hub_sample_delay = 30;
+    for (int trial = 0; trial < 6; trial++) begin
+      int chid;
+      bit [47:0] addr;
+      bit geq;
+      longint latency;
+      chid = chids[trial];
+      addr = semaphore_address(trial, 8'(random.next()));
+      geq = trial % 2;
+      semaphore_write(addr, 32'h100 + trial);
+      channel_setup(chid, 64, 0, trial % 4);
+      push_acquire(chid, addr, 32'h101 + trial, geq);
+      push_incr(chid, 6);
+      doorbell(chid);
+      wait_status(chid, ST_BLOCKED, 1, 3000, "blocked on its acquire");
+      wait_status(chid, ST_RESIDENT, 0, 3000, "left its slot");
+      wait_quiet(100, "latency set-up");
+      wait_cycles(30);
+
+      latency_chid = chid;
+      latency_fetch_cycle = -1;
+      release_now(addr, 32'h101 + trial);
+      while (latency_fetch_cycle < 0 && cycle - release_cycle < 200)
+        @(negedge clk);
+      if (latency_fetch_cycle < 0)
+        fail($sformatf("latency trial %0d: channel %0d made no fetch within 200 cycles of its release", trial, chid));
+      else begin
+        latency = latency_fetch_cycle - release_cycle;
+        $display("latency trial %0d: channel %0d, release in cycle %0d, first fetch in cycle %0d: %0d cycles",
+                 trial, chid, release_cycle, latency_fetch_cycle, latency);
+        if (latency > 12)
+          fail($sformatf("release to fetch took %0d cycles, more than 12 (channel %0d)", latency, chid));
+        if (latency > worst)
+          worst = int'(latency);
+      end
+      latency_chid = -1;
+      wait_dispatched(2000, "latency trial");
+    end
+    $display("FIGURE release_to_fetch_cycles %0d", worst);
+
+    delay = feedthrough_delay();
+    if (delay != 2)
+      fail($sformatf("feedthrough delay measured as %0d edges, not 2", delay));
+    $display("FIGURE feedthrough_cycles %0d", delay);
+  endtask
+
+  // WORKLOAD
+  int workload_channels[12] = '{5, 42, 79, 116, 153, 190, 227, 264, 301, 338, 375, 412};
+  bit workload_producing;
+  bit workload_window;
+  bit [31:0] workload_target[int];
+
+  task automatic workload_producer(int index);
+    int chid;
+    bit [47:0] addr;
+    bit blocking;
+    chid = workload_channels[index];
+    addr = semaphore_address(100 + index, 8'(index * 37));
+    blocking = index < 4;
+    while (workload_producing) begin
+      if (ring_words(chid) + model.channels[chid].pending_words() < 320 && model.channels[chid].free_words() > 140) begin
+        if (blocking && random.chance(30)) begin
+          bit [31:0] target;
+          workload_target[chid] = workload_target[chid] + 1;
+          target = workload_target[chid];
+          if (workload_window)
+            release_raise(addr, target);
+          push_acquire(chid, addr, target, 1);
+          if (!workload_window)
+            fork
+              begin
+                wait_cycles(random.range(10, 300));
+                release_raise(addr, target);
+              end
+            join_none
+        end
+        if (!workload_window && random.chance(20))
+          push_random_packet(chid);
+        push_incr(chid, 63);
+        push_incr(chid, 63);
+        doorbell(chid);
+      end
+      wait_cycles(random.range(20, 60));
+    end
+  endtask
+
+  task automatic workload_registers();
+    bit [31:0] data;
+    while (workload_producing) begin
+      reg_expect(0, REG_ID, 0, 0, ID_VALUE, 32'hFFFF_FFFF);
+      reg_read(REG_STATUS, data);
+      if (data[16])
+        fail("STATUS reports a lost release");
+      channel_read(workload_channels[random.range(0, 11)], REG_CH_STATUS, data);
+      if (!data[ST_ENABLE])
+        fail($sformatf("CH_STATUS %h of a workload channel shows it disabled", data));
+      wait_cycles(random.range(50, 150));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint window_start;
+    int window_cycles;
+    int percent;
+    hub_latency_min = 60;
+    hub_latency_max = 68;
+    hub_ready_percent = 90;
+    disp_ready_percent = 90;
+    window_cycles = 3000;
+    for (int i = 0; i < 12; i++) begin
+      bit [47:0] addr;
+      addr = semaphore_address(100 + i, 8'(i * 37));
+      workload_target[workload_channels[i]] = 0;
+      semaphore_write(addr, 0);
+      channel_setup(workload_channels[i], 1024, 700, i % 2);
+    end
+
+    workload_producing = 1;
+    workload_window = 0;
+    for (int i = 0; i < 12; i++)
+      fork
+        automatic int index = i;
+        workload_producer(index);
+      join_none
+    fork
+      workload_registers();
+    join_none
+
+    wait_cycles(1500);
+    workload_window = 1;
+    quiet_ports(64);
+    wait_cycles(80);
+    window_start = cycle;
+    dispatch_window_count = 0;
+    dispatch_window_open = 1;
+    wait_cycles(window_cycles);
+    dispatch_window_open = 0;
+    if (window_trips_off > 0)
+      fail($sformatf("workload: %0d hub returns in the window had a round trip other than 64 cycles", window_trips_off));
+    percent = int'(dispatch_window_count * 100 / window_cycles);
+    $display("workload: %0d methods in %0d cycles from cycle %0d", dispatch_window_count, window_cycles, window_start);
+    $display("FIGURE dispatch_pct %0d", percent);
+    if (percent < 98)
+      fail($sformatf("dispatch rate %0d methods per 100 cycles, below 98", percent));
+
+    workload_window = 0;
+    hub_latency_min = 60;
+    hub_latency_max = 68;
+    hub_ready_percent = 90;
+    disp_ready_percent = 85;
+    wait_cycles(1000);
+    workload_producing = 0;
+    wait_cycles(100);
+    wait_dispatched(8000, "workload drain");
+  endtask
+
+  // DR-1: RELEASE AT EVERY CYCLE AROUND AN ACQUIRE
+  task automatic test_dr1();
+    int chid;
+    bit [47:0] addr;
+    longint to_read;
+    int round_trip;
+    int covered[int];
+    int low;
+    int high;
+    chid = 17;
+    round_trip = 64;
+    quiet_ports(round_trip);
+    hub_sample_delay = 1;
+    addr = semaphore_address(7, 8'h5A);
+    semaphore_write(addr, 0);
+    channel_setup(chid, 4096, 0, 2);
+    low = -2;
+    high = round_trip + 16;
+    to_read = -1;
+
+    for (int offset = low - 1; offset <= high; offset++) begin
+      longint accepted;
+      longint planned;
+      longint read_cycle;
+      bit [31:0] target;
+      target = 2 * (offset - low + 2);
+      push_acquire(chid, addr, target, 1);
+      push_incr(chid, 3);
+      semaphore_read_cycle = -1;
+      doorbell_and_wait(chid, accepted);
+      if (to_read < 0) begin
+        // First trial finds the doorbell-to-read delay; its release comes late
+        while (semaphore_read_cycle < 0)
+          @(negedge clk);
+        to_read = semaphore_read_cycle - accepted;
+        planned = semaphore_read_cycle + round_trip + 40;
+      end
+      else
+        planned = accepted + to_read + offset;
+      while (cycle < planned - 1)
+        @(negedge clk);
+      release_now(addr, target);
+      while (semaphore_read_cycle < 0 && cycle < planned + 400)
+        @(negedge clk);
+      read_cycle = semaphore_read_cycle;
+      if (offset >= low) begin
+        int actual;
+        actual = int'(release_cycle - read_cycle);
+        covered[actual] = 1;
+        if (actual != offset)
+          $display("dr1: planned offset %0d, release came %0d cycles after the read", offset, actual);
+      end
+      wait_dispatched(1500, $sformatf("dr1 release %0d cycles after the semaphore read", release_cycle - read_cycle));
+      wait_cycles(40);
+    end
+
+    for (int offset = low; offset <= high; offset++)
+      if (!covered.exists(offset))
+        fail($sformatf("dr1: no trial placed the release %0d cycles after the read", offset));
+    $display("dr1: %0d release offsets from %0d to %0d around the semaphore read, read %0d cycles after the doorbell",
+             covered.size(), low, high, to_read);
+  endtask
+
+  // DR-2: RELEASES AROUND AN INSERTION INTO A SET WITH A STALE ENTRY
+  task automatic test_dr2();
+    int first;
+    int second;
+    bit [7:0] set;
+    bit [47:0] old_addr;
+    bit [47:0] new_addr;
+    bit [47:0] other_addr;
+    int round_trip;
+    int trial;
+    first = 33;
+    second = 34;
+    round_trip = 64;
+    quiet_ports(round_trip);
+    hub_sample_delay = 1;
+    set = 8'hC3;
+    old_addr = semaphore_address(1, set);
+    new_addr = semaphore_address(2, set);
+    other_addr = semaphore_address(3, set);
+    semaphore_write(old_addr, 0);
+    semaphore_write(new_addr, 0);
+    semaphore_write(other_addr, 0);
+    channel_setup(first, 4096, 0, 1);
+    channel_setup(second, 4096, 0, 1);
+    trial = 0;
+
+    for (int offset = -2; offset <= 12; offset++)
+      for (int variant = 0; variant < 2; variant++) begin
+        bit [31:0] value;
+        longint planned;
+        value = 32'(trial + 1);
+        trial++;
+
+        // First channel: stale entry in the set, then blocked on another address of it
+        push_acquire(first, old_addr, value, 1);
+        push_incr(first, 2);
+        push_acquire(first, other_addr, value, 1);
+        push_incr(first, 2);
+        doorbell(first);
+        wait_status(first, ST_BLOCKED, 1, 3000, "blocked on the old address");
+        release_now(old_addr, value);
+        while (model.channels[first].expected.size() > 2)
+          @(negedge clk);
+        wait_status(first, ST_BLOCKED, 1, 3000, "blocked on the other address");
+        wait_quiet(1000, "dr2 set-up");
+
+        // Second channel inserts into the set while a release arrives
+        push_acquire(second, new_addr, value, 1);
+        push_incr(second, 2);
+        semaphore_read_cycle = -1;
+        doorbell(second);
+        while (semaphore_read_cycle < 0)
+          @(negedge clk);
+        planned = semaphore_read_cycle + round_trip + offset;
+        while (cycle < planned - 1)
+          @(negedge clk);
+        if (variant == 0)
+          release_now(new_addr, value);
+        else
+          release_now(old_addr, value);
+        wait_cycles(150);
+        if (variant == 1) begin
+          if (model.channels[first].expected.size() != 2)
+            fail($sformatf("dr2: stale release %0d cycles after the return woke channel %0d", offset, first));
+          release_now(new_addr, value);
+        end
+        release_now(other_addr, value);
+        wait_dispatched(2000, $sformatf("dr2 offset %0d variant %0d", offset, variant));
+        wait_cycles(40);
+      end
+  endtask
+
+  // DR-3: A RELEASE EVERY CYCLE FOR 1,000 CYCLES
+  int dr3_channels[12] = '{64, 65, 66, 67, 68, 96, 128, 160, 192, 224, 256, 288};
+  bit [47:0] dr3_addr[12];
+  bit dr3_flooding;
+  bit dr3_reader_done;
+  int dr3_watch_reads;
+
+  // Watch entries are read during the flood; a read may wait until the flood ends
+  task automatic dr3_watch_reader();
+    while (dr3_flooding) begin
+      bit valid;
+      bit parked;
+      bit [127:0] entry;
+      bit [7:0] set;
+      string message;
+      set = watch_set(dr3_addr[random.range(0, 11)]);
+      watch_read(set, 2'(random.range(0, 3)), 1, valid, parked, entry);
+      dr3_watch_reads += int'(dr3_flooding);
+      if (valid) begin
+        message = model.watch_entry_error(set, entry);
+        if (message != "")
+          fail(message);
+      end
+    end
+    dr3_reader_done = 1;
+  endtask
+
+  // Every valid entry in the sets of three channels, the shared set first, with the count of valid ones
+  task automatic dr3_watch_scan(output int valid_entries);
+    valid_entries = 0;
+    for (int i = 4; i < 7; i++)
+      for (int way = 0; way < WAYS; way++) begin
+        bit valid;
+        bit parked;
+        bit [127:0] entry;
+        string message;
+        watch_read(watch_set(dr3_addr[i]), 2'(way), 0, valid, parked, entry);
+        if (valid) begin
+          valid_entries++;
+          message = model.watch_entry_error(watch_set(dr3_addr[i]), entry);
+          if (message != "")
+            fail(message);
+        end
+      end
+  endtask
+
+  // Acquire k of channel i; an EQ channel has a word for each acquire, so a later release cannot pass its value
+  function automatic bit [47:0] dr3_address(int i, int k);
+    return semaphore_address(20 + i + ((i % 3) == 0 ? 16 * k : 0), i < 5 ? 8'h3E : 8'(i * 19 + 1));
+  endfunction
+
+  task automatic test_dr3();
+    bit [31:0] released[12];
+    bit [31:0] data;
+    int wakes;
+    int valid_entries;
+    hub_latency_min = 56;
+    hub_latency_max = 72;
+    hub_ready_percent = 90;
+    disp_ready_percent = 90;
+    for (int i = 0; i < 12; i++) begin
+      // Five channels share one set of four ways, so one of them parks
+      dr3_addr[i] = dr3_address(i, 1);
+      released[i] = 0;
+      channel_setup(dr3_channels[i], 512, 0, 0);
+      for (int k = 1; k <= 4; k++) begin
+        semaphore_write(dr3_address(i, k), 0);
+        push_acquire(dr3_channels[i], dr3_address(i, k), k, (i % 3) != 0);
+        push_incr(dr3_channels[i], 3);
+      end
+      doorbell(dr3_channels[i]);
+    end
+    wait_cycles(400);
+
+    dr3_flooding = 1;
+    dr3_reader_done = 0;
+    dr3_watch_reads = 0;
+    fork
+      dr3_watch_reader();
+    join_none
+    wakes = 0;
+    for (int c = 0; c < 1000; c++) begin
+      int pick;
+      pick = random.range(0, 11);
+      if (random.chance(6) && released[pick] < 4) begin
+        released[pick]++;
+        wakes++;
+        release_now(dr3_address(pick, released[pick]), released[pick]);
+      end
+      else if (random.chance(50))
+        release_now(semaphore_address(200 + random.range(0, 40), 8'(random.next())), random.next());
+      else
+        release_now(dr3_address(pick, released[pick] > 0 ? released[pick] : 1), released[pick]);
+    end
+    dr3_flooding = 0;
+    $display("dr3: flood ends in cycle %0d", cycle);
+    while (!dr3_reader_done)
+      @(negedge clk);
+    dr3_watch_scan(valid_entries);
+    $display("dr3: 1000 releases, %0d of them satisfying; %0d watch reads done during the flood; %0d valid entries after it",
+             wakes, dr3_watch_reads, valid_entries);
+    if (valid_entries == 0)
+      fail("dr3: no valid watch entry after the flood, while channels still wait");
+
+    for (int i = 0; i < 12; i++)
+      while (released[i] < 4) begin
+        released[i]++;
+        release_now(dr3_address(i, released[i]), released[i]);
+        wait_cycles(100);
+      end
+    wait_dispatched(6000, "dr3");
+    reg_read(REG_STATUS, data);
+    if (data[16])
+      fail("STATUS bit 16 reports a lost release");
+  endtask
+
+  // DR-4: ONE SLOT'S BEATS BACK TO BACK AND OUT OF ORDER
+  task automatic test_dr4();
+    int chids[3] = '{9, 10, 11};
+    hub_latency_min = 64;
+    hub_latency_max = 64;
+    hub_ready_percent = 100;
+    disp_ready_percent = 100;
+    hub_reverse_bursts = 1;
+    foreach (chids[i])
+      channel_setup(chids[i], 1024, 0, 0);
+
+    // One channel alone, then three together
+    for (int k = 0; k < 10; k++)
+      push_incr(chids[0], 31);
+    doorbell(chids[0]);
+    wait_dispatched(4000, "dr4 one slot");
+
+    disp_ready_percent = 70;
+    for (int round = 0; round < 3; round++) begin
+      foreach (chids[i]) begin
+        for (int k = 0; k < 12; k++)
+          push_random_packet(chids[i]);
+        push_incr(chids[i], 40);
+        doorbell(chids[i]);
+      end
+      wait_cycles(300);
+    end
+    wait_dispatched(6000, "dr4 three slots");
+    if (hub_reordered == 0)
+      fail("dr4: the hub model returned no beat ahead of an older one");
+  endtask
+
+  // DR-5: DOORBELLS WHILE STREAMING, IDLE, AT LOAD AND AT SAVE
+  task automatic check_saved_pointers(int chid, string what);
+    bit [31:0] data;
+    wait_status(chid, ST_RESIDENT, 0, 2000, $sformatf("%s: left its slot", what));
+    channel_read(chid, REG_CH_PUT, data);
+    if (data[23:0] != doorbell_last_put[chid])
+      fail($sformatf("%s: CH_PUT of channel %0d reads %0d, last doorbell put %0d", what, chid, data[23:0], doorbell_last_put[chid]));
+    channel_read(chid, REG_CH_GET, data);
+    if (data[23:0] != 24'(model.channels[chid].put))
+      fail($sformatf("%s: CH_GET of channel %0d reads %0d after its ring emptied at %0d", what, chid, data[23:0], model.channels[chid].put));
+  endtask
+
+  task automatic test_dr5();
+    int streaming;
+    int loading;
+    int saving;
+    streaming = 50;
+    loading = 51;
+    saving = 52;
+    hub_latency_min = 60;
+    hub_latency_max = 68;
+    hub_ready_percent = 90;
+    disp_ready_percent = 90;
+    channel_setup(streaming, 256, 0, 0);
+    channel_setup(loading, 256, 0, 0);
+    channel_setup(saving, 256, 0, 0);
+
+    // While streaming: a doorbell every few cycles
+    for (int k = 0; k < 60; k++) begin
+      while (model.channels[streaming].free_words() < 40)
+        @(negedge clk);
+      push_incr(streaming, random.range(1, 20));
+      doorbell(streaming);
+      wait_cycles(random.range(3, 30));
+    end
+    wait_dispatched(3000, "dr5 streaming");
+    check_saved_pointers(streaming, "dr5 streaming");
+    $display("dr5: doorbells while streaming done at cycle %0d", cycle);
+
+    // While idle at GET = PUT
+    push_incr(streaming, 5);
+    doorbell(streaming);
+    wait_dispatched(1000, "dr5 idle");
+    check_saved_pointers(streaming, "dr5 idle");
+
+    $display("dr5: doorbell while idle done at cycle %0d", cycle);
+
+    // Around the load: a second doorbell 0 to 20 cycles after the first
+    quiet_ports(64);
+    for (int offset = 0; offset <= 20; offset++) begin
+      longint accepted;
+      push_incr(loading, 4);
+      doorbell_and_wait(loading, accepted);
+      while (cycle < accepted + offset)
+        @(negedge clk);
+      push_incr(loading, 4);
+      doorbell(loading);
+      wait_dispatched(1000, $sformatf("dr5 doorbell %0d cycles after the load's", offset));
+      check_saved_pointers(loading, $sformatf("dr5 load offset %0d", offset));
+    end
+
+    $display("dr5: doorbells around the load done at cycle %0d", cycle);
+
+    // Around the ring-empty save: a doorbell 0 to 34 cycles after the first method of the last packet
+    for (int offset = 0; offset <= 34; offset++) begin
+      longint first_method;
+      int dispatched_before;
+      push_incr(saving, 6);
+      dispatched_before = model.channels[saving].dispatched;
+      doorbell(saving);
+      while (model.channels[saving].dispatched == dispatched_before)
+        @(negedge clk);
+      first_method = cycle;
+      while (cycle < first_method + offset)
+        @(negedge clk);
+      push_incr(saving, 3);
+      doorbell(saving);
+      wait_dispatched(1000, $sformatf("dr5 doorbell %0d cycles around the save", offset));
+      check_saved_pointers(saving, $sformatf("dr5 save offset %0d", offset));
+    end
+  endtask
+
+  // Scheduling order: every slot held at a header, then one slot freed for four waiting channels
+  task automatic dr6_priority();
+    int holders[SLOTS];
+    int waiting[4] = '{110, 111, 112, 113};
+    bit [31:0] data;
+    foreach (holders[i])
+      holders[i] = 160 + i;
+    foreach (holders[i]) begin
+      int start;
+      channel_setup(holders[i], 256, 0, 0);
+      start = model.channels[holders[i]].write_index;
+      push_incr(holders[i], 20);
+      doorbell_put(holders[i], start + 5);
+    end
+    foreach (holders[i])
+      wait_status(holders[i], ST_RESIDENT, 1, 2000, "resident at a header");
+    reg_read(REG_STATUS, data);
+    if (data[15:0] != 16'((1 << SLOTS) - 1))
+      fail($sformatf("STATUS %h with every slot holding a channel", data));
+
+    foreach (waiting[i]) begin
+      channel_setup(waiting[i], 256, 0, i);
+      push_incr(waiting[i], 4);
+      doorbell(waiting[i]);
+    end
+    wait_doorbells();
+    wait_cycles(100);
+    first_fetch.delete();
+    foreach (waiting[i])
+      if (model.channels[waiting[i]].dispatched != 0)
+        fail($sformatf("channel %0d ran with every slot taken", waiting[i]));
+
+    doorbell(holders[0]);
+    wait_channels(waiting, 3000, "dr6 waiting channels");
+    for (int i = 0; i < 3; i++)
+      if (!first_fetch.exists(waiting[i]) || !first_fetch.exists(waiting[i + 1]) ||
+          first_fetch[waiting[i + 1]] > first_fetch[waiting[i]])
+        fail($sformatf("channel %0d of priority %0d was loaded before channel %0d of priority %0d",
+                       waiting[i], i, waiting[i + 1], i + 1));
+    foreach (holders[i])
+      doorbell(holders[i]);
+    wait_dispatched(3000, "dr6 holders");
+  endtask
+
+  // DR-6 AND DR-10: ONE CHANNEL LOADED ONCE, FOUR WAKES IN ONE RELEASE, STALE ENTRY AFTER A DISABLE
+  task automatic test_dr6_dr10();
+    int lone;
+    int waiters[4] = '{100, 101, 102, 103};
+    int parked_channel;
+    int stale;
+    bit [47:0] shared_addr;
+    bit [47:0] parked_addr;
+    bit [47:0] old_addr;
+    bit [47:0] new_addr;
+    bit [7:0] status;
+    bit found;
+    int acquire;
+    lone = 7;
+    parked_channel = 104;
+    stale = 105;
+    quiet_ports(64);
+
+    // One runnable channel and every slot free
+    channel_setup(lone, 512, 0, 3);
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 6; k++)
+        push_incr(lone, 20);
+      doorbell(lone);
+      wait_dispatched(2000, "dr6 lone channel");
+      wait_cycles(round * 7);
+    end
+    channel_write(lone, REG_CH_KICK, 1);
+    wait_status(lone, ST_RESIDENT, 0, 1000, "lone channel left after a kick at GET = PUT");
+
+    dr6_priority();
+
+    // Four waiters on one address, and a fifth on the same set, which parks
+    shared_addr = semaphore_address(40, 8'h77);
+    parked_addr = semaphore_address(41, 8'h77);
+    semaphore_write(shared_addr, 10);
+    semaphore_write(parked_addr, 10);
+    foreach (waiters[i]) begin
+      channel_setup(waiters[i], 256, 0, i % 4);
+      push_acquire(waiters[i], shared_addr, 11, 0);
+      push_incr(waiters[i], 8);
+      doorbell(waiters[i]);
+    end
+    foreach (waiters[i])
+      wait_status(waiters[i], ST_BLOCKED, 1, 3000, "blocked on the shared address");
+    channel_setup(parked_channel, 256, 0, 0);
+    push_acquire(parked_channel, parked_addr, 12, 1);
+    push_incr(parked_channel, 4);
+    doorbell(parked_channel);
+    wait_status(parked_channel, ST_PARKED, 1, 3000, "parked on a full set");
+    wait_quiet(500, "dr6 set-up");
+    release_now(shared_addr, 11);
+    wait_channels(waiters, 2000, "dr6 four wakes");
+    wait_cycles(400);
+    channel_status(parked_channel, status);
+    if (!(status[ST_BLOCKED] || status[ST_PARKED]) || model.channels[parked_channel].dispatched != 0)
+      fail($sformatf("dr6: parked channel %0d woken by another address shows CH_STATUS %b", parked_channel, status));
+    release_now(parked_addr, 12);
+    wait_dispatched(2000, "dr6 parked channel");
+
+    // DR-10: disable while blocked, move GET to a second acquire, release the old address
+    old_addr = semaphore_address(42, 8'h91);
+    new_addr = semaphore_address(43, 8'h91);
+    semaphore_write(old_addr, 1);
+    semaphore_write(new_addr, 1);
+    channel_setup(stale, 256, 0, 1);
+    push_acquire(stale, old_addr, 2, 0);
+    push_acquire(stale, new_addr, 2, 0);
+    push_incr(stale, 5);
+    doorbell(stale);
+    wait_status(stale, ST_BLOCKED, 1, 3000, "blocked on the old address");
+    watch_holds(stale, watch_set(old_addr), found);
+    if (!found)
+      fail($sformatf("dr10: no watch entry of blocked channel %0d in set %h", stale, watch_set(old_addr)));
+    channel_enable(stale, 0);
+    channel_status(stale, status);
+    if (status[ST_BLOCKED] || status[ST_PARKED] || status[ST_SATISFIED] || status[ST_ENABLE])
+      fail($sformatf("dr10: CH_STATUS %b after disabling a blocked channel", status));
+    watch_holds(stale, watch_set(old_addr), found);
+    if (found)
+      fail($sformatf("dr10: watch entry of channel %0d left after its disable", stale));
+    acquire = model.latest_acquire(stale) - 1;
+    model.waive(acquire);
+    channel_write(stale, REG_CH_GET, 4);
+    channel_enable(stale, 1);
+    wait_status(stale, ST_BLOCKED, 1, 3000, "blocked on the new address");
+    release_now(old_addr, 2);
+    wait_cycles(300);
+    channel_status(stale, status);
+    if (!status[ST_BLOCKED] || model.channels[stale].dispatched != 0)
+      fail($sformatf("dr10: release of the old address woke channel %0d (CH_STATUS %b)", stale, status));
+    release_now(new_addr, 2);
+    wait_dispatched(2000, "dr10");
+  endtask
+
+  // DR-7: TIME SLICE EXPIRY INSIDE 64-WORD PACKETS
+  task automatic dr7_producer(int chid);
+    for (int packet = 0; packet < 5; packet++) begin
+      int start;
+      while (model.channels[chid].free_words() < 65)
+        @(negedge clk);
+      start = model.channels[chid].write_index;
+      push_incr(chid, 64);
+      doorbell_put(chid, (start + random.range(1, 63)) % model.channels[chid].limit);
+      wait_cycles(random.range(20, 120));
+      doorbell(chid);
+      wait_cycles(random.range(0, 60));
+    end
+  endtask
+
+  task automatic test_dr7();
+    hub_latency_min = 60;
+    hub_latency_max = 68;
+    hub_ready_percent = 90;
+    disp_ready_percent = 90;
+    for (int i = 0; i < 10; i++)
+      channel_setup(120 + i, 256, 20, 0);
+    for (int i = 0; i < 10; i++)
+      fork
+        automatic int chid = 120 + i;
+        dr7_producer(chid);
+      join_none
+    wait_cycles(200);
+    wait_dispatched(12000, "dr7");
+  endtask
+
+  // DR-8: BLOCKS AND SLICE SWITCHES UNDER LONG, REORDERED RETURNS
+  task automatic dr8_producer(int index);
+    int chid;
+    bit [47:0] addr;
+    chid = 140 + index;
+    addr = semaphore_address(60 + index, 8'(index * 11));
+    for (int round = 1; round <= 4; round++) begin
+      for (int k = 0; k < 4; k++)
+        push_random_packet(chid);
+      push_acquire(chid, addr, round, 1);
+      push_incr(chid, random.range(4, 30));
+      doorbell(chid);
+      fork
+        automatic int value = round;
+        begin
+          wait_cycles(random.range(50, 400));
+          release_raise(addr, value);
+        end
+      join_none
+      wait_cycles(random.range(100, 300));
+    end
+  endtask
+
+  task automatic test_dr8();
+    hub_latency_min = 64;
+    hub_latency_max = 220;
+    hub_ready_percent = 75;
+    disp_ready_percent = 80;
+    for (int i = 0; i < 10; i++) begin
+      semaphore_write(semaphore_address(60 + i, 8'(i * 11)), 0);
+      channel_setup(140 + i, 512, 60, i % 2);
+    end
+    for (int i = 0; i < 10; i++)
+      fork
+        automatic int index = i;
+        dr8_producer(index);
+      join_none
+    wait_cycles(1500);
+    wait_dispatched(10000, "dr8");
+  endtask
+
+  // REVIEW CASES
+  task automatic review_stale_beat();
+    int chid;
+    chid = 200;
+    channel_setup(chid, 256, 0, 0);
+    for (int trial = 0; trial < 4; trial++) begin
+      int first;
+      int written;
+      first = model.channels[chid].write_index;
+      written = 2 + trial;
+      push_incr(chid, written - 1);
+      doorbell(chid);
+      forever begin
+        @(hub_sampled_event);
+        if (hub_last_sampled.chid == chid &&
+            {hub_last_sampled.addr, 5'b0} == model.channels[chid].word_address(first))
+          break;
+      end
+      // The hub has read the whole beat; the rest of it is written only now
+      push_incr(chid, 8 - written - 1);
+      doorbell(chid);
+      wait_doorbells();
+      if (!beat_outstanding(chid, model.channels[chid].word_address(first)))
+        fail("review: the stale beat returned before the doorbell that moved PUT past it");
+      wait_dispatched(1500, "review stale beat");
+    end
+  endtask
+
+  task automatic review_release_at_insertion();
+    int chid;
+    bit [47:0] addr;
+    chid = 201;
+    addr = semaphore_address(80, 8'h19);
+    semaphore_write(addr, 7);
+    channel_setup(chid, 1024, 0, 0);
+    quiet_ports(64);
+    hub_sample_delay = 1;
+    for (int offset = 60; offset <= 74; offset++) begin
+      longint planned;
+      push_acquire(chid, addr, 8 + offset, 0);
+      push_incr(chid, 2);
+      semaphore_read_cycle = -1;
+      doorbell(chid);
+      while (semaphore_read_cycle < 0)
+        @(negedge clk);
+      planned = semaphore_read_cycle + offset;
+      while (cycle < planned - 1)
+        @(negedge clk);
+      release_now(addr, 8 + offset);
+      wait_dispatched(1500, $sformatf("review release %0d cycles after the read", offset));
+      wait_cycles(30);
+    end
+    hub_sample_delay = 30;
+  endtask
+
+  task automatic review_wake_during_drain();
+    int chid;
+    bit [47:0] addr;
+    chid = 202;
+    addr = semaphore_address(81, 8'h2A);
+    semaphore_write(addr, 0);
+    channel_setup(chid, 1024, 0, 0);
+    quiet_ports(64);
+    for (int trial = 0; trial < 4; trial++) begin
+      disp_ready_percent = 0;
+      push_incr(chid, 60);
+      push_acquire(chid, addr, trial + 1, 1);
+      push_incr(chid, 3);
+      semaphore_read_cycle = -1;
+      doorbell(chid);
+      while (semaphore_read_cycle < 0)
+        @(negedge clk);
+      wait_cycles(64 + 10 * trial);
+      release_now(addr, trial + 1);
+      if (model.channels[chid].expected.size() <= 3)
+        fail("review: the FIFO had drained before the release; no wake during the drain was tested");
+      wait_cycles(40);
+      disp_ready_percent = 100;
+      wait_dispatched(1500, "review wake during drain");
+    end
+  endtask
+
+  task automatic review_disable_resident();
+    int waiting;
+    int streaming;
+    int start;
+    bit [7:0] status;
+    waiting = 203;
+    streaming = 204;
+    quiet_ports(64);
+
+    // Waiting at a header
+    channel_setup(waiting, 256, 0, 0);
+    start = model.channels[waiting].write_index;
+    push_incr(waiting, 20);
+    doorbell_put(waiting, start + 10);
+    wait_status(waiting, ST_RESIDENT, 1, 2000, "resident at a header");
+    wait_cycles(100);
+    channel_enable(waiting, 0);
+    wait_status(waiting, ST_RESIDENT, 0, 2000, "freed after a disable at a header");
+    channel_enable(waiting, 1);
+    doorbell(waiting);
+    wait_dispatched(1500, "review header channel");
+
+    // Streaming
+    disp_ready_percent = 50;
+    channel_setup(streaming, 1024, 0, 0);
+    for (int k = 0; k < 40; k++)
+      push_incr(streaming, 8);
+    doorbell(streaming);
+    while (model.channels[streaming].dispatched < 40)
+      @(negedge clk);
+    channel_enable(streaming, 0);
+    disp_ready_percent = 100;
+    wait_status(streaming, ST_RESIDENT, 0, 2000, "freed after a disable while streaming");
+    // The output buffer may still hold methods that left the slot
+    wait_cycles(20);
+    channel_stopped[streaming] = 1;
+    if (model.channels[streaming].expected.size() == 0)
+      fail("review: disabled streaming channel ran to the end of its ring");
+    else if (!model.channels[streaming].expected[0].packet_first)
+      fail($sformatf("review: disabled channel stopped inside a packet after %0d methods", model.channels[streaming].dispatched));
+    wait_cycles(300);
+    channel_stopped[streaming] = 0;
+    channel_enable(streaming, 1);
+    wait_dispatched(3000, "review streaming channel enabled again");
+  endtask
+
+  task automatic review_disable_blocked();
+    int chid;
+    bit [47:0] addr;
+    bit [7:0] status;
+    chid = 205;
+    addr = semaphore_address(82, 8'h4C);
+    semaphore_write(addr, 3);
+    channel_setup(chid, 256, 0, 2);
+    push_acquire(chid, addr, 4, 0);
+    push_incr(chid, 4);
+    doorbell(chid);
+    wait_status(chid, ST_BLOCKED, 1, 3000, "blocked before its disable");
+    channel_enable(chid, 0);
+    channel_status(chid, status);
+    if (status[ST_BLOCKED] || status[ST_PARKED] || status[ST_SATISFIED])
+      fail($sformatf("review: CH_STATUS %b after disabling a blocked channel", status));
+    channel_enable(chid, 1);
+    wait_status(chid, ST_BLOCKED, 1, 3000, "blocked again after enable");
+    wait_cycles(200);
+    if (model.channels[chid].dispatched != 0)
+      fail("review: channel enabled again went past its acquire");
+    release_now(addr, 4);
+    wait_dispatched(2000, "review channel enabled again");
+  endtask
+
+  task automatic test_review();
+    hub_latency_min = 60;
+    hub_latency_max = 68;
+    hub_ready_percent = 100;
+    disp_ready_percent = 100;
+    review_stale_beat();
+    review_release_at_insertion();
+    review_wake_during_drain();
+    review_disable_resident();
+    review_disable_blocked();
+  endtask
+
+  // REGISTERS AND RESET
+  task automatic registers_behaviour();
+    bit [15:0] unmapped[8] = '{16'h0008, 16'h000C, 16'h0038, 16'h003C, 16'h0058, 16'h0100, 16'h8000, 16'hFFFC};
+    bit [15:0] read_only[8] = '{REG_ID, REG_STATUS, REG_CH_STATUS, REG_WATCH_DATA0, REG_WATCH_DATA1,
+                                REG_WATCH_DATA2, REG_WATCH_DATA3, REG_WATCH_STATUS};
+    bit [15:0] state_registers[6] = '{REG_CH_GET, REG_CH_PUT, REG_CH_BASE_LO, REG_CH_BASE_HI, REG_CH_LIMIT, REG_CH_SLICE};
+    bit [31:0] written[6];
+    bit [31:0] first_get;
+    bit [31:0] data;
+    bit [7:0] status;
+    int resident;
+    int start;
+
+    // Identity and status; address bits 1:0 are ignored
+    for (int low = 0; low < 4; low++)
+      reg_expect(0, REG_ID + 16'(low), 0, 0, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(0, REG_STATUS, 0, 0, 0, 32'h0001_FFFF);
+
+    // Unmapped addresses and wrong directions
+    foreach (unmapped[i]) begin
+      reg_expect(0, unmapped[i], 0, register_error(unmapped[i], 0), 0, 0);
+      reg_expect(1, unmapped[i], random.next(), register_error(unmapped[i], 1), 0, 0);
+    end
+    foreach (read_only[i])
+      reg_expect(1, read_only[i], random.next(), register_error(read_only[i], 1), 0, 0);
+    reg_expect(0, REG_CH_KICK, 0, register_error(REG_CH_KICK, 0), 0, 0);
+    reg_expect(0, REG_ID, 0, 0, ID_VALUE, 32'hFFFF_FFFF);
+
+    // Read and write of every RW register of two disabled channels
+    for (int chid = 300; chid <= 301; chid++) begin
+      reg_write(REG_CH_SEL, 32'hFFFF_FE00 | chid);
+      reg_expect(0, REG_CH_SEL, 0, 0, chid, register_mask(REG_CH_SEL));
+      foreach (state_registers[i]) begin
+        written[i] = random.next();
+        reg_write(state_registers[i], written[i]);
+      end
+      foreach (state_registers[i])
+        reg_expect(0, state_registers[i], 0, 0, written[i], register_mask(state_registers[i]));
+      if (chid == 300)
+        first_get = written[0];
+      reg_write(REG_CH_CTRL, 32'hFFFF_FFF8 | (chid == 300 ? 32'h4 : 32'h2));
+      reg_expect(0, REG_CH_CTRL, 0, 0, chid == 300 ? 32'h4 : 32'h2, register_mask(REG_CH_CTRL));
+      reg_read(REG_CH_STATUS, data);
+      if (data[ST_ENABLE] || data[7:6] != (chid == 300 ? 2'd2 : 2'd1) || data[3:0] != 0)
+        fail($sformatf("CH_STATUS of disabled channel %0d reads %h", chid, data));
+    end
+    reg_write(REG_CH_SEL, 300);
+    reg_expect(0, REG_CH_GET, 0, 0, first_get, register_mask(REG_CH_GET));
+
+    // Kick and doorbell of a disabled channel make it runnable only
+    reg_write(REG_CH_KICK, 0);
+    reg_read(REG_CH_STATUS, data);
+    if (data[ST_RUNNABLE])
+      fail("writing 0 to CH_KICK made the channel runnable");
+    reg_write(REG_CH_KICK, 1);
+    reg_read(REG_CH_STATUS, data);
+    if (!data[ST_RUNNABLE] || data[ST_RESIDENT])
+      fail($sformatf("CH_STATUS %h after a kick of a disabled channel", data));
+    doorbell_queue.push_back('{chid: 9'd301, put: 24'h123});
+    wait_doorbells();
+    wait_cycles(20);
+    channel_read(301, REG_CH_PUT, data);
+    if (data != 32'h123)
+      fail($sformatf("doorbell to a disabled channel: CH_PUT reads %h, expected 123", data));
+    channel_status(301, status);
+    if (!status[ST_RUNNABLE] || status[ST_ENABLE])
+      fail($sformatf("doorbell to a disabled channel: CH_STATUS %b", status));
+
+    // Watch registers with an empty list
+    reg_write(REG_WATCH_SEL, 32'hFFFF_FD5A);
+    reg_expect(0, REG_WATCH_SEL, 0, 0, 32'h15A, register_mask(REG_WATCH_SEL));
+    reg_expect(0, REG_WATCH_STATUS, 0, 0, 0, 32'h3);
+
+    // Writes to a resident channel are refused and change nothing
+    resident = 302;
+    channel_setup(resident, 256, 0, 0);
+    start = model.channels[resident].write_index;
+    push_incr(resident, 30);
+    doorbell_put(resident, start + 12);
+    wait_status(resident, ST_RESIDENT, 1, 2000, "resident at a header");
+    reg_read(REG_STATUS, data);
+    if ($countones(data[7:0]) != 1 || data[16:8] != 0)
+      fail($sformatf("STATUS %h with one channel resident", data));
+    lock_channel_registers();
+    reg_write(REG_CH_SEL, resident);
+    foreach (state_registers[i])
+      reg_expect(1, state_registers[i], 32'h0000_0008, 1, 0, 0);
+    reg_expect(0, REG_CH_GET, 0, 0, 0, register_mask(REG_CH_GET));
+    reg_expect(0, REG_CH_PUT, 0, 0, start + 12, register_mask(REG_CH_PUT));
+    reg_expect(0, REG_CH_LIMIT, 0, 0, 256, register_mask(REG_CH_LIMIT));
+    reg_expect(0, REG_CH_BASE_LO, 0, 0, ring_base(resident) >> 8, register_mask(REG_CH_BASE_LO));
+    reg_expect(0, REG_CH_SLICE, 0, 0, 0, register_mask(REG_CH_SLICE));
+    unlock_channel_registers();
+    doorbell(resident);
+    wait_dispatched(2000, "resident channel after refused writes");
+    reg_expect(0, REG_STATUS, 0, 0, 0, 32'h0001_0000);
+  endtask
+
+  // Traffic on six channels to be cut by a reset
+  task automatic reset_traffic();
+    for (int i = 0; i < 6; i++) begin
+      bit [47:0] addr;
+      addr = semaphore_address(90 + i, 8'(i * 5));
+      semaphore_write(addr, 0);
+      channel_setup(400 + i, 512, 100, i % 4);
+      for (int k = 0; k < 8; k++)
+        push_random_packet(400 + i);
+      push_acquire(400 + i, addr, 1, 1);
+      for (int k = 0; k < 8; k++)
+        push_incr(400 + i, 16);
+      doorbell(400 + i);
+    end
+  endtask
+
+  task automatic test_regs_reset();
+    bit [31:0] data;
+    bit [7:0] status;
+    bit err;
+    bit [47:0] first_addr;
+    longint acked;
+    hub_latency_min = 60;
+    hub_latency_max = 68;
+    hub_ready_percent = 90;
+    disp_ready_percent = 90;
+    registers_behaviour();
+
+    // Reset in mid-traffic, with every input port driven while rst_n is low
+    reset_traffic();
+    wait_cycles(random.range(300, 500));
+    release_now(semaphore_address(90, 8'h0), 1);
+    wait_cycles(random.range(10, 60));
+    reset_noise = 1;
+    noise_chid = 410;
+    @(negedge clk);
+    rst_n = 0;
+    doorbell_queue.delete();
+    #(25.0);
+    // A request raised in reset is acknowledged only after it
+    @(negedge regclk);
+    reg_wr = 0;
+    reg_addr = REG_ID;
+    reg_req = 1;
+    #(10.0);
+    @(negedge clk);
+    rst_n = 1;
+    reset_noise = 0;
+    model.reset();
+    semaphore_blocks.delete();
+    do begin
+      @(posedge regclk);
+      if (reg_ack && !reg_active)
+        fail("register request raised in reset was acknowledged in reset");
+    end while (!reg_ack);
+    if (reg_rdata != ID_VALUE || reg_err)
+      fail($sformatf("register request held through reset read %h err %b", reg_rdata, reg_err));
+    @(negedge regclk);
+    reg_req = 0;
+    do @(posedge regclk); while (reg_ack);
+    wait_core_active();
+    reg_expect(0, REG_STATUS, 0, 0, 0, 32'h0001_FFFF);
+    for (int chid = 400; chid <= 410; chid++) begin
+      channel_status(chid, status);
+      if (status[5:0] != 0)
+        fail($sformatf("channel %0d shows CH_STATUS %b after reset", chid, status));
+    end
+    for (int i = 0; i < 6; i++) begin
+      bit valid;
+      bit parked;
+      bit [127:0] entry;
+      for (int way = 0; way < WAYS; way++) begin
+        watch_read(watch_set(semaphore_address(90 + i, 8'(i * 5))), 2'(way), 0, valid, parked, entry);
+        if (valid || parked)
+          fail($sformatf("watch set %h way %0d not empty after reset", watch_set(semaphore_address(90 + i, 8'(i * 5))), way));
+      end
+    end
+
+    // Traffic again after the reset
+    reset_traffic();
+    for (int i = 0; i < 6; i++)
+      release_now(semaphore_address(90 + i, 8'(i * 5)), 1);
+    wait_dispatched(8000, "traffic after reset");
+
+    // A second reset; every port is used in the first cycle after it
+    @(negedge clk);
+    rst_n = 0;
+    model.reset();
+    semaphore_blocks.delete();
+    first_addr = semaphore_address(95, 8'h66);
+    channel_setup_model_only(9, 256);
+    for (int k = 0; k < 4; k++)
+      push_incr(9, 7);
+    #(25.0);
+    doorbell_put(9, model.channels[9].write_index);
+    hub_ready_percent = 100;
+    disp_ready_percent = 100;
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        wait_core_active();
+        release_drive(first_addr, 5);
+      end
+      begin
+        do @(negedge regclk); while (!reg_active);
+        reg_wr = 0;
+        reg_addr = REG_ID;
+        reg_req = 1;
+        do @(posedge regclk); while (!reg_ack);
+        acked = reg_cycle;
+        if (reg_rdata != ID_VALUE || reg_err)
+          fail($sformatf("register read in the first cycle after reset gave %h err %b", reg_rdata, reg_err));
+        @(negedge regclk);
+        reg_req = 0;
+        do @(posedge regclk); while (reg_ack);
+      end
+    join
+    wait_doorbells();
+    if (doorbell_last_put[9] != 24'(model.channels[9].put))
+      fail("doorbell of the first cycle after reset was not taken");
+    lock_channel_registers();
+    reg_write(REG_CH_SEL, 9);
+    reg_write(REG_CH_GET, 0);
+    reg_write(REG_CH_BASE_LO, ring_base(9) >> 8);
+    reg_write(REG_CH_BASE_HI, 32'(ring_base(9) >> 40));
+    reg_write(REG_CH_LIMIT, 256);
+    reg_write(REG_CH_SLICE, 0);
+    reg_expect(0, REG_CH_PUT, 0, 0, model.channels[9].put, 32'hFFFF_FFFF);
+    reg_write(REG_CH_CTRL, 1);
+    unlock_channel_registers();
+    wait_dispatched(2000, "channel rung in the first cycle after reset");
+  endtask
+
+  // Channel known to the model whose registers software writes later
+  function automatic void channel_setup_model_only(int chid, int limit);
+    model.configure(chid, ring_base(chid), limit, 0, 0);
+  endfunction
