@@ -25,9 +25,12 @@ Figures come from the commit or run named in each row. The design is not signed 
 | Routing | M1 to M7 | not routed | - |
 | SLVT share | at most 32% of cells | 7.5% after placement | run place-slots6 |
 | Static IR drop | 2% per rail | not run | - |
-| Release to fetch | at most 12 cycles | see bench figures below | bench |
-| Feedthrough | exactly 2 cycles | see bench figures below | bench |
-| Dispatch rate | at least 98 per 100 cycles | see bench figures below | bench |
+| Release to fetch | at most 12 cycles | 10 cycles (worst of 6 trials) | bench `latency`, e5281c0 |
+| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run | bench, e5281c0 |
+| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | bench `workload`, e5281c0 |
+| Bench | every run passes | 12 of 12 runs pass | sign-off command, e5281c0 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | sign-off command, e5281c0 |
+| Mutants | 85% of 30, 70% of 20 in control | 66.7% (20 of 30), 90% (18 of 20) | sign-off command, e5281c0 |
 
 ## Build and test
 
@@ -82,11 +85,14 @@ The planned 50,000 cells is an estimate; the locked ceiling is 100,000.
 Closed:
 
 - Full RTL of every unit at `SLOTS` = 6, 15 macros.
-- Placement within the clock at SS (commit 04b99ab).
+- The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies and the dispatch rate measured.
+- Placement within the clock at SS (commit 04b99ab), and the placed netlist proved equal to the RTL by the equivalence check.
+- Coverage above its bars.
 
-Open:
+Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- Clock trees, routing, GDS and the full sign-off.
+- Mutants: 20 of 30 caught against a bar of 26.
+- Clock trees, routing, GDS and the full sign-off run.
 - Scan stitching and the shift-mode flush test.
-- Coverage and mutants are measured in CI but not yet at their bars.
-- The 1,152 inverters that synthesis puts behind the feedthrough flops (the scan flops give QN only).
+- The 1,152 inverters that synthesis puts behind the feedthrough flops. The scan flops give QN only, and the synthesis tool keeps register polarity for the whole design, with no option per module.
+- The plan's skip of the way read for a release to an empty set: every release now reads the ways, for timing (`doc/spec.rst`).
