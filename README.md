@@ -44,6 +44,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 - `make equiv`, the equivalence check of the placed netlist with the RTL;
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
+A clean clone ran `make ci` in 32 minutes on this machine at commit c1f800d (8 threads, with other jobs running).
+Its early sign-off run on the placed DEF gave SIGNOFF PARTIAL, the best that an early run gives: sdc (21 items), constrained (19), exceptions (3) and the tap rule passed.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make picture`, `make early`, `make bench`.
 Each layout stage writes its database to `build/flow/` and is redone only when the content of its inputs changes.
 
