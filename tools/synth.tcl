@@ -23,6 +23,9 @@ foreach macro $::env(MACROS) {
 # DFFASRHQN stays free for the reset synchronisers, which assert asynchronously.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF* DFF*_R ICG*_L}
 set_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# The kit's FF view of the RVT XOR2 and XNOR2 cells has arcs that its SS view lacks, so the
+# layout stages, which time both corners in one session, cannot take them.
+set_dont_use {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 
 # DESIGN
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(DESIGN_FILES)
