@@ -58,3 +58,10 @@ set_output_delay {*}$register_port -max 3000 $register_outputs
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
 set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS
+# Every flop takes SI here, and the chains cross between the clocks only from clk to regclk,
+# through the lockup latch on clk. No chain link runs from regclk to clk, so those paths end
+# on D pins that do not capture in shift; their hold is cut. The latch's own checks stay.
+set_false_path -hold -from [get_clocks regclk] -to [get_clocks clk]
+

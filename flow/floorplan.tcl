@@ -52,10 +52,15 @@ set site_width [expr {[$site_object getWidth] / double($dbu)}]
 # The die is $aspect_ratio times as wide as tall, and the core lies $core_margin inside it, so that
 # only the M7 straps reach the die's edge. Core width w and height h solve w * h = core_area with
 # w + 2m = ratio * (h + 2m).
-set m $core_margin
+# The M4 tracks, like the macro pins above their macro's origin, lie 12 nm above a multiple of
+# 48 nm. The core's edges lie on multiples of 2.16 um, the least length of whole rows (0.27 um)
+# and whole M4 pitches, so that the macro rows along them stand flush and on the tracks: the
+# margin is rounded up to 2.16 um, and the core height to 8 rows.
+set row_block [expr {8 * $row_height}]
+set m [expr {ceil($core_margin / $row_block - 1e-9) * $row_block}]
 set a $aspect_ratio
 set core_height [expr {((1 - $a) * $m + sqrt(pow((1 - $a) * $m, 2) + $a * $core_area)) / $a}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_height [expr {round($core_height / $row_block) * $row_block}]
 set die_height [expr {$core_height + 2 * $m}]
 set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $m}]
@@ -136,13 +141,66 @@ set field_width [expr {$per_row * ($fifo_channel + $fifo_width)}]
 set field_x [expr {$west + $core_width * (1 - $feedthrough_share) - $field_width / 2}]
 set middle [expr {($south + $north) / 2}]
 set rows_y [list [expr {$middle + $macro_keepout}] [expr {$middle - $macro_keepout - $fifo_height}]]
+# Each FIFO's west edge, where its pins lie, stands 3 nm east of an M5 track, so that no
+# M5 track crosses the 24 nm pins. At 7 nm, 615 router violations were left at the pins.
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
+proc clear_of_m5 {x} {
+    global dbu m5_origin m5_step
+    set x_dbu [expr {round($x * $dbu)}]
+    set off [expr {($x_dbu - $m5_origin - 3 * $dbu / 1000) % $m5_step}]
+    expr {($x_dbu + ($m5_step - $off) % $m5_step) / double($dbu)}
+}
 set index 0
 foreach fifo $fifos {
     set column [expr {$index % $per_row}]
     set y [lindex $rows_y [expr {$index / $per_row}]]
-    set x [expr {$field_x + $column * ($fifo_channel + $fifo_width) + $fifo_channel}]
+    set x [clear_of_m5 [expr {$field_x + $column * ($fifo_channel + $fifo_width) + $fifo_channel}]]
     place_macro -macro_name [$fifo getName] -location [list $x $y] -orientation R0 -exact
     incr index
+}
+
+# MACROS ON THE M4 TRACKS
+# The macro pins are 24 nm squares on M4, and the router reaches them only on an M4 track.
+# Each macro moves in y, towards the middle of the die, until its first M4 signal pin is
+# centred on a track; all its pins then are, since they lie on the macro's 48 nm grid.
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_step
+set middle_dbu [expr {round(($south + $north) / 2 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                set box [$iterm getBBox]
+                set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                break
+            }
+            if {$pin_y ne ""} break
+        }
+        if {$pin_y ne ""} break
+    }
+    if {$pin_y eq ""} {
+        error "[$inst getName] has no signal pin on M4"
+    }
+    set off [expr {($pin_y - $m4_origin) % $m4_step}]
+    if {$off == 0} continue
+    lassign [$inst getLocation] x y
+    if {$y + [[$inst getMaster] getHeight] / 2 > $middle_dbu} {
+        set shift [expr {-$off}]
+    } else {
+        set shift [expr {$m4_step - $off}]
+    }
+    # place_macro locks the macro; it moves, then locks again.
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus $status
+    puts [format "%s: y moved %d nm onto the M4 tracks" [$inst getName] \
+        [expr {round($shift * 1000.0 / $dbu)}]]
 }
 
 # KEEP-OUTS

@@ -1,0 +1,196 @@
+Routing notes
+=============
+
+These notes cover the stages after timing-driven placement: scan stitching, the clock trees with setup and hold repair, global and detailed routing, fill and GDS.
+Each stage is one Tcl file in ``flow/`` that reads the database of the stage before it, except the GDS, which ``scripts/stream_gds.py`` streams from the filled DEF.
+``flow_route.mk`` holds the targets ``stitch cts groute droute fill gds``, and like the Makefile it redoes a stage when the content of its inputs changes.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+   * - ``stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``8_scan_stitch.odb``, ``scan_chains.txt``, ``8_scan_stitch_report.txt``
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``9_cts.odb``, ``9_cts_report.txt``
+   * - ``groute``
+     - ``flow/route_global.tcl``
+     - ``10_route_global.odb``, ``10_route_global_report.txt``, ``10_congestion.rpt``
+   * - ``droute``
+     - ``flow/route_detail.tcl``
+     - ``11_route_detail.odb``, ``11_route_detail_report.txt``, ``11_route_drc.rpt``, ``11_antenna.rpt``
+   * - ``fill``
+     - ``flow/fill.tcl``
+     - ``12_fill.odb``, ``12_fill.def``
+   * - ``gds``
+     - ``scripts/stream_gds.py``, ``flow/picture.tcl``
+     - ``violet_host.gds``, ``route.png``
+
+The router and the repairs run on 6 threads (``ROUTE_THREADS``).
+
+Scan chains
+-----------
+
+There is one chain for each ``scan_in`` port, 16 in all.
+The clk flops are cut by x into 16 bands of equal count, west to east.
+In each band the west half runs north and the east half runs south, in strips of 2.16 um that alternate in direction, so every chain starts and ends near the scan pins on the south edge.
+The feedthrough flops are in the chains like any other.
+
+- Chain 0 also takes the 86 regclk flops, which stand at the west pins. They follow the clk part behind one lockup latch (``DLLx1_ASAP7_75t_R``, clocked by clk and open while clk is low), so chain 0 has 86 fewer clk flops.
+- The first stage of each synchroniser (``u_regs.*sync*``, ``u_reset_*``) stands just ahead of its second stage. No chain ends on a first stage, and a first stage feeds no flop outside its synchroniser.
+- ``scan_in[i]`` drives the first SI of chain i. The last QN drives the buffer at ``scan_out[i]``, which a tie cell drove before. ``SDFH`` has only QN, so the chains invert at every flop.
+- ``scan_en`` already has a buffer tree from placement. The stage repairs slew and load again with the ``scan_en`` net included.
+- ``scan_chains.txt`` lists every element as ``chain position instance clock``.
+
+Floorplan
+---------
+
+The macro pins are 24 nm squares on M4, whose centres lie 12 nm above a multiple of 48 nm in the macro. The M4 tracks lie at 12 nm plus a multiple of 48 nm.
+``flow/floorplan.tcl`` rounds the core margin up to 2.16 um and the core height to a multiple of 2.16 um, the least length of whole rows (0.27 um) and whole M4 pitches. The macro rows along the north and south edges then stand flush with the core and on the tracks.
+It then moves each other macro in y, towards the middle of the die, until its M4 pins lie on tracks (the FIFOs by 40 nm, the runlist by 24 nm in the run below).
+Each FIFO's west edge, where its pins lie, stands 3 nm east of an M5 track, so that no M5 track crosses the pins. With a FIFO column 7 nm east of an M5 track, 615 router violations were left at its pins. The die is 252.720 x 168.480 um.
+
+The stitch stage also removes the part-density blockages of the macro pin channels.
+They keep room for hold cells during placement, and from here on the hold cells need that room.
+Fixed end caps lie under them, which the placement check counts as a fault once the cells are legalised.
+
+Clock trees
+-----------
+
+- The macros' clock pins are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own that arrives apart from the registers.
+- The tree uses LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx16f`` root. Its skew is bounded at 30 ps, the most by which a port register may stand off the mean arrival. That bound is an option of the tree builder's own, so it lives in ``tools/cts_hook.tcl``.
+- Clock trunks route on M4 to M7 and are estimated with the M5 values (19 ohm/um, against the platform's 51 ohm/um for clock wires).
+- After the tree each macro gets a buffer of its own beside its clock pins. It is a copy of the nearest leaf buffer that no clock gate feeds, on that buffer's input net, so the macro is clocked as the registers of that leaf are. A direct wire from the leaf net to a watch way's clock pin, 74 um long, had arrived 140 ps after the registers.
+- ``::clock_tree_built`` is then set and the SDC is read again, so that the port budgets count from the mean register arrival.
+
+Repair at two corners
+---------------------
+
+SS times setup and FF times hold, both in one session.
+The macros have one Liberty view, which serves both corners. The timer reads a library only once under one name, so the FF corner reads a copy with the library renamed (``views/NAME_ff.lib``, made by ``flow_route.mk``).
+
+- The kit's FF view of the RVT ``XOR2`` and ``XNOR2`` cells has timing arcs that its SS view lacks, so the two corners cannot time them in one session. Synthesis bars them (``tools/synth.tcl``), and the synthesised netlist has none. The repairs of timing-driven placement bring them back, since ``flow/settings.tcl`` does not bar them there (1,252 cells in the run below). The CTS stage still swaps these for their SLVT twins, and no later repair uses them.
+- Repairs use RVT and SLVT cells and the RVT hold cells ``HB1xp67`` to ``HB4xp67``. The settings bar these with the pattern ``*xp*``, and a hook frees them. One ``HB4xp67`` gives 68 ps at SS. With ``BUFx2`` alone, the ``ft_in`` hold cells filled the station 1 fence, and 264 ``hub_rsp`` inputs stayed 58 ps short of hold.
+- ``func.sdc`` gives ``scan_in`` the 3 ns shift budget that sign-off states for func. In func ``scan_en`` is 0, so no SI pin captures. A multicycle of 3 clk cycles (3.333 ns) on the setup checks from ``scan_in`` keeps that budget, and hold stays at the launch edge. Sign-off states no func budget for ``scan_out``; it takes an output delay of 0 against clk. Chain 0 ends on regclk flops, so the crossing bound of 1,111 ps holds there too.
+- Setup repair runs first, then hold repair with a margin of 5 ps, then detailed placement. At global route the same repair runs again on the routed estimates, after a repair of slew and load, and the changed nets are routed again.
+- Each of the two stages then adds the mode ``shift`` with scenes of its own at both corners (``shift_ss``, ``shift_ff``), reads ``shift.sdc`` there, and repairs hold once more. The first mode is named ``func`` before ``func.sdc`` is read, so that func keeps its constraints and scenes; the reports and the end checks cover both modes.
+- ``shift.sdc`` times clk and regclk together for the lockup latch. The chains cross between the clocks only from clk to regclk, through the latch. ``shift.sdc`` cuts hold from regclk to clk, where no chain link runs and the D pins do not capture. The latch's checks stay. Without that cut, shift hold failed by 106 ps on regclk-to-clk paths; with it, the shift hold repair at the tree finds no violation.
+- At global route the shift hold repair is followed by a repair of slew and load. Without it, 4 pins were over their slew limit at the end of the stage.
+
+Routing
+-------
+
+- Signals route on M2 to M7, as ``flow/settings.tcl`` says, and clock trunks on M4 to M7. M1 holds only the pins and rails.
+- Global routing holds back a quarter of the tracks of each layer for the detailed router, as the platform does. It stops with an error when a gcell edge lacks tracks. ``10_congestion.rpt`` lists the edges that use part of the reserve, and the report gives their count.
+- Detailed routing reports its violations in ``11_route_drc.rpt``, and the antenna check follows. ASAP7 has no antenna rules in its LEF, so that check finds nothing by construction.
+- The database is written before extraction. Extraction refuses a layout with shorts, so on a route with a short the report says that timing on extracted wires was not checked. Otherwise func and shift are both timed on the extracted wires, which ``11_route_detail.spef`` keeps.
+- Fill uses the ``FILLER`` and ``FILLERxp5`` cells of all three threshold voltages, since the rows of LVT cells need their own.
+
+GDS
+---
+
+``scripts/stream_gds.py`` reads the filled DEF with the platform's KLayout technology file and its layer map.
+The LEF files are given with full paths, because the technology file names them relative to the DEF's folder and a DEF read from elsewhere loses its vias without an error.
+The LEF views of the cells are then replaced by the cells' GDS, and the cells stay instances.
+The platform has no layout for any of the four macros (``fakeram*`` and ``fakeregfile_128x64``), so they remain empty cells, which the pattern ``fake.*`` allows.
+Any other cell without a layout stops the script.
+
+Strict mode
+-----------
+
+The layout command of ``tools/tools.mk`` runs every stage with ``--no-guess``.
+The stages name their end checks and their allowances through hooks in ``tools/``, since these are the router's own commands.
+
+- ``tools/stitch_hook.tcl``: the stitch stage checks placement, clocks, constraints and setup. Clocks are still ideal there. Hold waits for the tree stage, which repairs it. The limits wait too: the pulse-width check reads an ideal clock as a low phase of -144 ps on every flop.
+- ``tools/timing_hook.tcl``: the tree, global-route and detailed-route stages check placement or routing, router violations, clocks, setup, hold and limits. Four allowances are stated there, each with its reason.
+
+  - The end checks run the constraint check, which names no scene. Its constraints are the same at SS and FF.
+  - ``reg_addr[1:0]`` and ``rel_addr[1:0]`` are byte address bits, unread by design. With no loads, the four ports count as unconstrained endpoints once the tree is built. The check of timed ends is off. The constraint check's message is allowed only with the count 4 and the first name ``reg_addr[0]``, so any other unconstrained endpoint still stops the stage.
+  - The kit's LEF gives M5 and Pad density limits, which no step of the router holds. This flow has no metal fill, so density is not checked.
+  - The kit's LEF has no antenna rules, so the antenna check is off.
+
+- ``tools/cts_hook.tcl``: the tree builder's skew bound, and the freeing of the ``HB*xp67`` hold cells.
+- ``flow_route.mk`` counts the hooks in the stamps of the stages that source them. It removes a stage's database when the stage fails, since the database is written before the end checks.
+
+Run rt
+------
+
+The run ``rt`` (``build/rt/``, 2026-12-21) went from synthesis to GDS in a folder that was empty at its start, with ``SLOTS`` = 6, on commit ``9e10ca9``.
+That commit has the RTL of ``1a48137``.
+The files changed on top of it were ``Makefile`` (the line ``include flow_route.mk``), ``constraints/func.sdc``, ``constraints/shift.sdc``, ``flow/floorplan.tcl``, ``tools/synth.tcl``, and the new ``flow/scan_stitch.tcl``, ``flow/cts.tcl``, ``flow/route_global.tcl``, ``flow/route_detail.tcl``, ``flow/fill.tcl``, ``scripts/stream_gds.py``, ``flow_route.mk``, ``tools/cts_hook.tcl``, ``tools/stitch_hook.tcl`` and ``tools/timing_hook.tcl``, as they stand.
+The commands were ``make FLOW=build/rt FLOW_THREADS=6`` with ``place``, ``check``, ``stitch``, ``cts``, ``groute``, ``droute``, ``fill`` and ``gds``, one at a time, in the strict mode of ``tools/tools.mk``.
+The first ``groute`` of the run ended on 4 pins over their slew limit. The repair of slew and load after the shift hold repair was added then, and ``groute`` onward ran again on the same tree.
+``make check`` passed after ``place``: 15 tests, utilisation 56.7%, SLVT 7.8% of the synthesised netlist and 8.1% of the placed one, against a limit of 32%, and the floorplan checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF hold (ps)
+     - TNS setup / hold (ps)
+     - Notes
+   * - placement (ideal clocks)
+     - 18.3
+     - not timed
+     - not timed
+     - 0 / not timed
+     - 83,070 cells
+   * - stitching (ideal clocks)
+     - 5.6
+     - -6.9
+     - not timed
+     - not checked
+     - 16 chains of 1,011 to 1,014 elements, 1 lockup latch; 16,109 clk and 86 regclk flops
+   * - tree and repair
+     - 23.1
+     - 17.1
+     - 6.1
+     - 0 / 0
+     - estimated wires; shift hold then +17.1 ps at SS and +6.5 ps at FF, with no shift repair needed
+   * - global route
+     - 11.0
+     - 12.3
+     - -20.0
+     - 0 / -686.2
+     - wires from the routes
+   * - repair at global route
+     - 59.6
+     - 21.4
+     - 6.5
+     - 0 / 0
+     - no edge short of tracks; 286 edges use 329 tracks of the reserve; shift hold +21.4 ps at SS and +6.6 ps at FF
+   * - detailed route
+     - 73.6
+     - 17.2
+     - 1.8
+     - 0 / 0
+     - extracted wires; 0 router violations, no short; shift hold +17.2 ps at SS and +1.8 ps at FF
+
+The TNS figures are setup at SS and hold at FF.
+The stages took 53 s (synthesis to placement), 14 s (stitching), 91 s (tree and repairs), 83 s (global routing and its repairs), 86 s (detailed routing with extraction and its reports; 44 s in the router), 19 s (fill) and 53 s (GDS and picture).
+The router started from 10,862 violations and ended with none.
+All stages ended with the strict mode's checks passed, the allowances above stated.
+The routed design has 92,206 cells without fill and taps, 8,064 of them ``HB*xp67`` hold cells, at 58.4% utilisation.
+SLVT is 9.3% of those cells.
+The CTS stage swapped 1,252 RVT ``XOR2`` and ``XNOR2`` cells to SLVT.
+
+``make FLOW=build/rt EQUIV=build/rt-eq equiv`` proved the placed netlist (``7_timing_place.odb``) equal to the RTL with ``scan_en`` at 0: exit 0 in 29 s.
+The netlist after the swap, the tree and the repairs has not been proved.
+
+Open points
+-----------
+
+- The repairs of timing-driven placement bring back the RVT ``XOR2`` and ``XNOR2`` cells that synthesis bars. Barring them in ``dont_use_cells`` of ``flow/settings.tcl`` would end the swap in the CTS stage.
+- FF hold ends at +1.8 ps on extracted wires, under the 5 ps margin of the repairs. Sign-off has not been run on this layout.
+- The FIFO pins route clean with their west edge 3 nm east of an M5 track. Other offsets have been tried only once each (7 nm: 615 violations).
+- The scan chains are not yet flushed in simulation.
+- No equivalence check has run on the routed netlist.
