@@ -1,9 +1,14 @@
 include = "signoff/violet_host.limits.toml"
 design = "design.json"
 
+# The placed DEF serves CI; a whole run takes the routed layout: -D layout=12_fill
+[vars]
+layout = "7_timing_place"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/7_timing_place.def"
+def = "build/flow/$layout.def"
+gds = "build/flow/violet_host.gds"
 
 [[mode]]
 name = "func"
