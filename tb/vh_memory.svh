@@ -43,6 +43,10 @@
   int hub_reordered;                    // returns that passed an older request of their slot
   int window_trips_off;                 // returns in the workload's window whose round trip was not 64
   longint first_fetch[int];             // channel -> cycle of its first fetch transfer since cleared
+  int semaphore_reads[bit [47:5]];      // semaphore reads of each 32-byte block since cleared
+  int fetch_run_chid[SLOTS];            // channel of each slot's latest fetch
+  int fetch_run_length[SLOTS];          // fetches of that channel in the slot without another between
+  int fetch_run_max[int];               // channel -> longest such run since cleared
   longint hub_round_trip_min;
   longint hub_round_trip_max;
   event hub_sampled_event;
@@ -95,6 +99,16 @@
         else begin
           if (!first_fetch.exists(request.chid))
             first_fetch[request.chid] = cycle;
+          if (slot < SLOTS) begin
+            if (fetch_run_chid[slot] == request.chid)
+              fetch_run_length[slot]++;
+            else begin
+              fetch_run_chid[slot] = request.chid;
+              fetch_run_length[slot] = 1;
+            end
+            if (!fetch_run_max.exists(request.chid) || fetch_run_max[request.chid] < fetch_run_length[slot])
+              fetch_run_max[request.chid] = fetch_run_length[slot];
+          end
           if (!model.fetch_allowed(request.chid, {hub_req_addr, 5'b0}))
             fail($sformatf("fetch %h of channel %0d holds no word between the consumed point %0d and PUT %0d",
                            {hub_req_addr, 5'b0}, request.chid, model.channels[request.chid].consumed,
@@ -110,6 +124,7 @@
           fail($sformatf("semaphore read %h (tag %h) holds no semaphore word", {hub_req_addr, 5'b0}, hub_req_tag));
         semaphore_read_cycle = cycle;
         semaphore_read_slot = slot;
+        semaphore_reads[hub_req_addr] = semaphore_reads.exists(hub_req_addr) ? semaphore_reads[hub_req_addr] + 1 : 1;
         ->semaphore_read_event;
       end
       hub_outstanding.push_back(request);
@@ -207,6 +222,16 @@
     hub_round_trip_max = 0;
     latency_chid = -1;
     latency_fetch_cycle = -1;
+    for (int s = 0; s < SLOTS; s++) begin
+      fetch_run_chid[s] = -1;
+      fetch_run_length[s] = 0;
+    end
+  endfunction
+
+  function automatic int semaphore_read_count(bit [47:0] addr);
+    if (semaphore_reads.exists(addr[47:5]))
+      return semaphore_reads[addr[47:5]];
+    return 0;
   endfunction
 
   function automatic bit hub_idle();

@@ -9,7 +9,8 @@
   function automatic longint test_watchdog_ns(string name);
     case (name)
       "workload": return 40000;
-      "dr1", "dr2", "dr5": return 60000;
+      "dr1", "dr2", "dr5", "dr6_dr10", "regs_reset": return 60000;
+      "review", "dr7": return 50000;
       default: return 30000;
     endcase
   endfunction
@@ -544,8 +545,79 @@
   endtask
 
   // DR-4: ONE SLOT'S BEATS BACK TO BACK AND OUT OF ORDER
+  // Staging beats of slot 4: a beat consumed is fetched again while the other is in use
+  int beat_chid = -1;
+  int beat_slot;
+  longint beat_fetch[int];              // beat of the ring -> cycle of its first fetch
+  longint beat_dispatch[$];             // cycle of each method of the channel
+  int beat_wrong_slot;
+
+  always @(posedge clk)
+    if (core_active && beat_chid >= 0) begin
+      if (hub_req_valid && hub_req_ready && !hub_req_tag[7] && model.ring_of({hub_req_addr, 5'b0}) == beat_chid) begin
+        int beat;
+        beat = int'(({hub_req_addr, 5'b0} - ring_base(beat_chid)) >> 5);
+        if (!beat_fetch.exists(beat))
+          beat_fetch[beat] = cycle;
+        if (int'(hub_req_tag[6:3]) != beat_slot)
+          beat_wrong_slot++;
+      end
+      if (disp_valid && disp_ready && int'(disp_data[56:48]) == beat_chid)
+        beat_dispatch.push_back(cycle);
+    end
+
+  task automatic dr4_staging_beats();
+    int holders[4] = '{12, 13, 14, 15};
+    int worst;
+    int beats;
+    quiet_ports(64);
+    foreach (holders[i]) begin
+      int start;
+      channel_setup(holders[i], 256, 0, 0);
+      start = model.channels[holders[i]].write_index;
+      push_incr(holders[i], 20);
+      doorbell_put(holders[i], start + 5);
+      wait_status(holders[i], ST_RESIDENT, 1, 2000, "resident at a header");
+    end
+
+    // One packet from word 0: method k is word k + 1, so beat b ends with method 8 * b + 6
+    beat_chid = 16;
+    beat_slot = 4;
+    beat_fetch.delete();
+    beat_dispatch.delete();
+    beat_wrong_slot = 0;
+    channel_setup(beat_chid, 1024, 0, 0);
+    push_incr(beat_chid, 800);
+    doorbell(beat_chid);
+    wait_dispatched(6000, "dr4 staging beats");
+    if (beat_wrong_slot > 0)
+      fail($sformatf("dr4: %0d fetches of channel %0d came from a slot other than %0d", beat_wrong_slot, beat_chid, beat_slot));
+
+    // Lag from the last method of beat b to the fetch of beat b + 2
+    worst = -1000;
+    beats = 0;
+    for (int b = 0; 8 * b + 6 < beat_dispatch.size() && beat_fetch.exists(b + 2) && 8 * (b + 3) <= 800; b++) begin
+      longint lag;
+      lag = beat_fetch[b + 2] - beat_dispatch[8 * b + 6];
+      if (lag > worst)
+        worst = int'(lag);
+      beats++;
+    end
+    $display("dr4: staging beats of slot %0d: fetch of beat b + 2 at most %0d cycles after the last method of beat b (%0d beats)",
+             beat_slot, worst, beats);
+    if (beats < 90)
+      fail($sformatf("dr4: only %0d staging beats measured", beats));
+    if (worst > 2)
+      fail($sformatf("dr4: slot %0d fetched a beat %0d cycles after the beat two before it was dispatched", beat_slot, worst));
+    beat_chid = -1;
+    foreach (holders[i])
+      doorbell(holders[i]);
+    wait_dispatched(2000, "dr4 staging holders");
+  endtask
+
   task automatic test_dr4();
     int chids[3] = '{9, 10, 11};
+    dr4_staging_beats();
     hub_latency_min = 64;
     hub_latency_max = 64;
     hub_ready_percent = 100;
@@ -701,6 +773,252 @@
     wait_dispatched(3000, "dr6 holders");
   endtask
 
+  // Round robin within one priority: the pointer sits inside a group of 32, one slot frees at a time
+  task automatic dr6_round_robin();
+    int holders[SLOTS];
+    int pointer_channel;
+    int order[4] = '{362, 364, 354, 356};
+    int waiting[4];
+    int start;
+    foreach (holders[i])
+      holders[i] = 170 + i;
+    foreach (holders[i]) begin
+      channel_setup(holders[i], 256, 0, 0);
+      start = model.channels[holders[i]].write_index;
+      push_incr(holders[i], 20);
+      doorbell_put(holders[i], start + 5);
+    end
+    foreach (holders[i])
+      wait_status(holders[i], ST_RESIDENT, 1, 2000, "resident at a header");
+
+    // The channel loaded last at priority 1 is 360, held at a header
+    pointer_channel = 360;
+    channel_setup(pointer_channel, 256, 0, 1);
+    start = model.channels[pointer_channel].write_index;
+    push_incr(pointer_channel, 20);
+    doorbell_put(pointer_channel, start + 5);
+    wait_doorbells();
+    doorbell(holders[0]);
+    wait_status(pointer_channel, ST_RESIDENT, 1, 3000, "loaded into the freed slot");
+
+    // Channels below and above the pointer wait with every slot taken
+    foreach (order[i]) begin
+      waiting[i] = order[i];
+      channel_setup(order[i], 256, 0, 1);
+      push_incr(order[i], 4);
+      doorbell(order[i]);
+    end
+    wait_doorbells();
+    wait_cycles(100);
+    foreach (order[i])
+      if (model.channels[order[i]].dispatched != 0)
+        fail($sformatf("channel %0d ran with every slot taken", order[i]));
+
+    first_fetch.delete();
+    doorbell(pointer_channel);
+    wait_channels(waiting, 4000, "round robin channels");
+    for (int i = 0; i < 3; i++)
+      if (!first_fetch.exists(order[i]) || !first_fetch.exists(order[i + 1]) ||
+          first_fetch[order[i + 1]] < first_fetch[order[i]])
+        fail($sformatf("round robin after chid %0d: channel %0d was loaded before channel %0d",
+                       pointer_channel, order[i + 1], order[i]));
+    foreach (holders[i])
+      doorbell(holders[i]);
+    wait_dispatched(3000, "round robin holders");
+  endtask
+
+  // Two slots held at headers, so that a reload takes slot 2
+  task automatic hold_low_slots(int first_holder);
+    for (int i = 0; i < 2; i++) begin
+      int start;
+      channel_setup(first_holder + i, 256, 0, 0);
+      start = model.channels[first_holder + i].write_index;
+      push_incr(first_holder + i, 20);
+      doorbell_put(first_holder + i, start + 5);
+      wait_status(first_holder + i, ST_RESIDENT, 1, 2000, "resident at a header");
+    end
+  endtask
+
+  // Blocks a channel on one acquire that fails, with methods behind it
+  task automatic block_on(int chid, bit [47:0] addr, bit [31:0] target, int status_bit, string what);
+    channel_setup(chid, 256, 0, 0);
+    push_acquire(chid, addr, target, 0);
+    push_incr(chid, 4);
+    doorbell(chid);
+    wait_status(chid, status_bit, 1, 3000, what);
+  endtask
+
+  // Releases an address and waits for one channel's methods
+  task automatic release_and_drain(int chid, bit [47:0] addr, bit [31:0] value, string what);
+    int chids[4];
+    chids = '{chid, chid, chid, chid};
+    release_now(addr, value);
+    wait_channels(chids, 2000, what);
+  endtask
+
+  // Exactly one valid way in a set, the channel's own
+  task automatic expect_one_entry(int chid, bit [7:0] set);
+    int valid_ways;
+    bit found;
+    valid_ways = 0;
+    found = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      bit valid;
+      bit parked;
+      bit [127:0] entry;
+      watch_read(set, 2'(way), 0, valid, parked, entry);
+      valid_ways += int'(valid);
+      if (valid && int'(entry[8:0]) == chid)
+        found = 1;
+    end
+    if (valid_ways != 1 || !found)
+      fail($sformatf("watch set %h holds %0d valid ways after channel %0d blocked alone in it (own entry %0s)",
+                     set, valid_ways, chid, found ? "found" : "missing"));
+  endtask
+
+  // Parked flag of a set as WATCH_STATUS reads it
+  task automatic expect_parked_flag(bit [7:0] set, bit expected);
+    bit valid;
+    bit parked;
+    bit [127:0] entry;
+    watch_read(set, 2'(0), 0, valid, parked, entry);
+    if (parked != expected)
+      fail($sformatf("WATCH_STATUS of set %h shows parked %b, expected %b", set, parked, expected));
+  endtask
+
+  // A watched channel, once woken, reloads without a semaphore read
+  task automatic watch_wake_without_read();
+    int first;
+    int second;
+    bit [47:0] first_addr;
+    bit [47:0] second_addr;
+    first = 180;
+    second = 181;
+    first_addr = semaphore_address(44, 8'h3B);
+    second_addr = semaphore_address(45, 8'h3B);
+    semaphore_write(first_addr, 0);
+    semaphore_write(second_addr, 0);
+    hold_low_slots(176);
+    block_on(first, first_addr, 1, ST_BLOCKED, "blocked on the first address of set 3B");
+    expect_one_entry(first, watch_set(first_addr));
+    block_on(second, second_addr, 1, ST_BLOCKED, "blocked on the second address of set 3B");
+    wait_quiet(500, "watched wake set-up");
+    semaphore_reads.delete();
+    release_and_drain(second, second_addr, 1, "second watched channel");
+    if (semaphore_read_count(second_addr) != 0)
+      fail($sformatf("channel %0d woken from the watch list read its semaphore again (%0d reads)",
+                     second, semaphore_read_count(second_addr)));
+    release_and_drain(first, first_addr, 1, "first watched channel");
+    if (semaphore_read_count(first_addr) != 0)
+      fail($sformatf("channel %0d woken from the watch list read its semaphore again (%0d reads)",
+                     first, semaphore_read_count(first_addr)));
+    doorbell(176);
+    doorbell(177);
+    wait_dispatched(2000, "watched wake holders");
+  endtask
+
+  // A parked channel stays parked through a release of another set, and wakes on its own set
+  task automatic watch_parked_other_set();
+    int waiters[4] = '{184, 185, 186, 187};
+    bit [7:0] unparked[6] = '{8'h6E, 8'h00, 8'h08, 8'h5C, 8'hA2, 8'hF7};
+    int parked_channel;
+    int other;
+    bit [47:0] full_addr[4];
+    bit [47:0] parked_addr;
+    bit [47:0] other_addr;
+    bit [7:0] status;
+    parked_channel = 188;
+    other = 189;
+    foreach (waiters[i]) begin
+      full_addr[i] = semaphore_address(46 + i, 8'h5D);
+      semaphore_write(full_addr[i], 0);
+      block_on(waiters[i], full_addr[i], 1, ST_BLOCKED, "blocked in set 5D");
+    end
+    parked_addr = semaphore_address(50, 8'h5D);
+    other_addr = semaphore_address(51, 8'h6E);
+    semaphore_write(parked_addr, 0);
+    semaphore_write(other_addr, 0);
+    block_on(parked_channel, parked_addr, 1, ST_PARKED, "parked on the full set 5D");
+    block_on(other, other_addr, 1, ST_BLOCKED, "blocked in set 6E");
+    wait_quiet(500, "parked set-up");
+    expect_parked_flag(8'h5D, 1);
+    foreach (unparked[i])
+      expect_parked_flag(unparked[i], 0);
+
+    semaphore_reads.delete();
+    release_and_drain(other, other_addr, 1, "waiter of set 6E");
+    wait_cycles(300);
+    if (semaphore_read_count(parked_addr) != 0)
+      fail($sformatf("release of set 6E woke channel %0d parked on set 5D (%0d semaphore reads)",
+                     parked_channel, semaphore_read_count(parked_addr)));
+    channel_status(parked_channel, status);
+    if (!status[ST_PARKED] || model.channels[parked_channel].dispatched != 0)
+      fail($sformatf("channel %0d parked on set 5D shows CH_STATUS %b after a release of set 6E", parked_channel, status));
+
+    release_and_drain(parked_channel, parked_addr, 1, "parked channel");
+    if (semaphore_read_count(parked_addr) == 0)
+      fail($sformatf("parked channel %0d woke without a new semaphore read", parked_channel));
+    foreach (waiters[i])
+      release_and_drain(waiters[i], full_addr[i], 1, "waiter of set 5D");
+  endtask
+
+  // A disable clears its own entry only; a later insertion into the freed way is watched
+  task automatic watch_clear_one_entry();
+    int disabled;
+    int kept;
+    int later;
+    bit [47:0] disabled_addr;
+    bit [47:0] kept_addr;
+    bit [47:0] later_addr;
+    bit [7:0] status;
+    bit found;
+    disabled = 190;
+    kept = 191;
+    later = 192;
+    disabled_addr = semaphore_address(52, 8'h07);
+    kept_addr = semaphore_address(53, 8'h07);
+    later_addr = semaphore_address(54, 8'h07);
+    semaphore_write(disabled_addr, 0);
+    semaphore_write(kept_addr, 0);
+    semaphore_write(later_addr, 0);
+    block_on(disabled, disabled_addr, 1, ST_BLOCKED, "blocked before its disable");
+    block_on(kept, kept_addr, 1, ST_BLOCKED, "blocked beside the disabled channel");
+    channel_enable(disabled, 0);
+    channel_status(disabled, status);
+    if (status[ST_BLOCKED])
+      fail($sformatf("channel %0d still blocked after its disable (CH_STATUS %b)", disabled, status));
+    wait_cycles(50);
+    block_on(later, later_addr, 1, ST_BLOCKED, "blocked after the disable");
+    wait_quiet(500, "clear set-up");
+
+    // A control write that keeps enable leaves the entry in place
+    channel_enable(kept, 1);
+    watch_holds(kept, watch_set(kept_addr), found);
+    if (!found)
+      fail($sformatf("watch entry of channel %0d lost after a CH_CTRL write that kept it enabled", kept));
+    release_and_drain(kept, kept_addr, 1, "waiter beside a disabled channel");
+    release_and_drain(later, later_addr, 1, "waiter inserted after a disable");
+    channel_enable(disabled, 1);
+    wait_status(disabled, ST_BLOCKED, 1, 3000, "blocked again after enable");
+    release_and_drain(disabled, disabled_addr, 1, "channel enabled again");
+  endtask
+
+  // Control writes that keep enable leave every way of a full set watched
+  task automatic watch_control_keeps_entries();
+    int chids[4] = '{195, 196, 197, 198};
+    bit [47:0] addrs[4];
+    foreach (chids[i]) begin
+      addrs[i] = semaphore_address(57 + i, 8'h07);
+      semaphore_write(addrs[i], 0);
+      block_on(chids[i], addrs[i], 1, ST_BLOCKED, "blocked in set 07");
+    end
+    foreach (chids[i])
+      channel_enable(chids[i], 1);
+    wait_quiet(500, "control writes set-up");
+    foreach (chids[i])
+      release_and_drain(chids[i], addrs[i], 1, "waiter after a control write that kept it enabled");
+  endtask
+
   // DR-6 AND DR-10: ONE CHANNEL LOADED ONCE, FOUR WAKES IN ONE RELEASE, STALE ENTRY AFTER A DISABLE
   task automatic test_dr6_dr10();
     int lone;
@@ -732,6 +1050,7 @@
     wait_status(lone, ST_RESIDENT, 0, 1000, "lone channel left after a kick at GET = PUT");
 
     dr6_priority();
+    dr6_round_robin();
 
     // Four waiters on one address, and a fifth on the same set, which parks
     shared_addr = semaphore_address(40, 8'h77);
@@ -794,6 +1113,12 @@
       fail($sformatf("dr10: release of the old address woke channel %0d (CH_STATUS %b)", stale, status));
     release_now(new_addr, 2);
     wait_dispatched(2000, "dr10");
+
+    // Watch list: wakes without a read, parked flags per set, clears of one entry
+    watch_wake_without_read();
+    watch_parked_other_set();
+    watch_clear_one_entry();
+    watch_control_keeps_entries();
   endtask
 
   // DR-7: TIME SLICE EXPIRY INSIDE 64-WORD PACKETS
@@ -811,6 +1136,32 @@
     end
   endtask
 
+  // Slice 32 with twice as many channels as slots: every channel leaves after its slice
+  task automatic dr7_fairness();
+    int chids[12];
+    int longest;
+    quiet_ports(64);
+    foreach (chids[i]) begin
+      chids[i] = 130 + 2 * i;
+      channel_setup(chids[i], 512, 32, 0);
+      for (int k = 0; k < 20; k++)
+        push_incr(chids[i], 15);
+    end
+    fetch_run_max.delete();
+    foreach (chids[i])
+      doorbell(chids[i]);
+    wait_dispatched(20000, "dr7 fairness");
+    longest = 0;
+    foreach (chids[i]) begin
+      if (fetch_run_max[chids[i]] > longest)
+        longest = fetch_run_max[chids[i]];
+      if (fetch_run_max[chids[i]] > 12)
+        fail($sformatf("dr7: channel %0d fetched %0d beats in one slot without leaving, slice 32 and channels waiting",
+                       chids[i], fetch_run_max[chids[i]]));
+    end
+    $display("dr7: longest run of fetches in one slot %0d beats", longest);
+  endtask
+
   task automatic test_dr7();
     hub_latency_min = 60;
     hub_latency_max = 68;
@@ -825,6 +1176,7 @@
       join_none
     wait_cycles(200);
     wait_dispatched(12000, "dr7");
+    dr7_fairness();
   endtask
 
   // DR-8: BLOCKS AND SLICE SWITCHES UNDER LONG, REORDERED RETURNS
@@ -1021,6 +1373,47 @@
     wait_dispatched(2000, "review channel enabled again");
   endtask
 
+  // Priority writes while a blocking channel records its watch location
+  task automatic review_priority_writes();
+    int chid;
+    int other;
+    bit [47:0] addr;
+    bit [31:0] data;
+    int chids[4];
+    chid = 206;
+    other = 207;
+    chids = '{chid, chid, chid, chid};
+    addr = semaphore_address(83, 8'h5E);
+    semaphore_write(addr, 0);
+    channel_setup(chid, 1024, 0, 0);
+    quiet_ports(64);
+    lock_channel_registers();
+    reg_write(REG_CH_SEL, other);
+    for (int offset = -30; offset <= 10; offset++) begin
+      bit [1:0] level;
+      longint planned;
+      level = 2'(1 + (offset & 1));
+      push_acquire(chid, addr, offset + 31, 0);
+      push_incr(chid, 2);
+      semaphore_read_cycle = -1;
+      doorbell(chid);
+      while (semaphore_read_cycle < 0)
+        @(negedge clk);
+      planned = semaphore_read_cycle + 64 + offset;
+      while (cycle < planned)
+        @(negedge clk);
+      reg_write(REG_CH_CTRL, {29'b0, level, 1'b0});
+      reg_expect(0, REG_CH_CTRL, 0, 0, {29'b0, level, 1'b0}, 32'h7);
+      reg_read(REG_CH_STATUS, data);
+      if (data[7:6] != level)
+        fail($sformatf("review: CH_STATUS priority %0d after writing priority %0d, %0d cycles from the block",
+                       data[7:6], level, offset));
+      release_now(addr, offset + 31);
+      wait_channels(chids, 1500, "review priority writes");
+    end
+    unlock_channel_registers();
+  endtask
+
   task automatic test_review();
     hub_latency_min = 60;
     hub_latency_max = 68;
@@ -1031,6 +1424,7 @@
     review_wake_during_drain();
     review_disable_resident();
     review_disable_blocked();
+    review_priority_writes();
   endtask
 
   // REGISTERS AND RESET
@@ -1265,6 +1659,43 @@
     reg_write(REG_CH_CTRL, 1);
     unlock_channel_registers();
     wait_dispatched(2000, "channel rung in the first cycle after reset");
+    reset_with_held_request();
+  endtask
+
+  // A request acknowledged before a reset and held through it
+  task automatic reset_with_held_request();
+    while (reg_busy) @(negedge regclk);
+    reg_busy = 1;
+    @(negedge regclk);
+    reg_wr = 0;
+    reg_addr = REG_STATUS;
+    reg_req = 1;
+    do @(posedge regclk); while (!reg_ack);
+    @(negedge clk);
+    rst_n = 0;
+    model.reset();
+    semaphore_blocks.delete();
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      @(posedge regclk);
+      @(negedge regclk);
+      if (edge_count >= 3 && reg_ack !== 0)
+        fail($sformatf("reg_ack %b at regclk edge %0d after rst_n fell, with reg_req held", reg_ack, edge_count));
+    end
+    @(negedge clk);
+    rst_n = 1;
+    do begin
+      @(posedge regclk);
+      if (reg_ack && !reg_active)
+        fail("request held through reset was acknowledged in reset");
+    end while (!reg_ack);
+    if (reg_rdata != 0 || reg_err)
+      fail($sformatf("request held through reset: STATUS %h err %b", reg_rdata, reg_err));
+    @(negedge regclk);
+    reg_req = 0;
+    do @(posedge regclk); while (reg_ack);
+    reg_busy = 0;
+    wait_core_active();
+    reg_expect(0, REG_ID, 0, 0, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
   // Channel known to the model whose registers software writes later
