@@ -131,3 +131,7 @@ FORCE:
 # README picture, reduced from the placed design's picture
 doc/placement.png: $(FLOW)/place.png
 	convert $< -resize 640x -colors 32 $@
+
+# Routed picture for the routing notes
+doc/route.png: $(FLOW)/route.png
+	convert $< -resize 640x -colors 64 $@

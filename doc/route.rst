@@ -186,6 +186,10 @@ The CTS stage swapped 1,252 RVT ``XOR2`` and ``XNOR2`` cells to SLVT.
 ``make FLOW=build/rt EQUIV=build/rt-eq equiv`` proved the placed netlist (``7_timing_place.odb``) equal to the RTL with ``scan_en`` at 0: exit 0 in 29 s.
 The netlist after the swap, the tree and the repairs has not been proved.
 
+.. image:: route.png
+
+The picture is the routed layout of run ``rt``, reduced by ``make doc/route.png``.
+
 Open points
 -----------
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS (0.63 V, 100 C) in ``func``, with ideal clocks and estimated wires until a clock tree and routing exist.
-Hold, overflow and DRC are "-" until the stage that measures them has run.
+Hold, overflow and DRC are "-" until the stage that measures them has run. The routed run is timed on extracted wires; DRC there counts the router's own violations, not the sign-off deck.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +37,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run.
      - -
      - 75,874 synthesised, 82,366 placed
      - 40,649
+   * - :doc:`route-rt`
+     - 582e6d7
+     - detailed route, fill, GDS
+     - +73.6
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 92,206 routed
+     - die 42,578

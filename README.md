@@ -13,16 +13,16 @@ The picture is the placed design of commit 04b99ab, reduced by `make doc/placeme
 
 ## Targets and results
 
-Figures come from the commit or run named in each row. The design is not signed off: it has been placed, not routed.
+Figures come from the commit or run named in each row. The design is not signed off: the routed layout of run rt has not yet been through the sign-off command.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +4.8 ps worst setup slack after placement, ideal clocks, estimated wires | run place-slots6, 04b99ab |
-| Hold at FF | closed | not run (no clock tree yet) | - |
-| Register-port clock | 200 MHz, asynchronous | constrained; not timed after a tree | - |
-| Scan | 16 chains, shift at 100 MHz | scan flops in place; chains not stitched | - |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +73.6 ps worst setup slack on extracted wires after detailed routing (flow's own timing, not sign-off) | run rt, 582e6d7 |
+| Hold at FF | closed | +1.8 ps on extracted wires (flow's own timing) | run rt |
+| Register-port clock | 200 MHz, asynchronous | constrained, crossings bounded by set_max_delay; timed in run rt with the core clock | run rt |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; shift hold +1.8 ps at FF; no flush simulation yet | run rt |
 | Outline | 1.5 : 1 at 52% starting utilisation | 247.2 x 164.4 um core, 51.9% | run place-slots6 |
-| Routing | M1 to M7 | not routed | - |
+| Routing | M1 to M7 | routed on M2 to M7, M1 for pins and rails; 0 router violations, no gcell edge short of tracks | run rt |
 | SLVT share | at most 32% of cells | 7.5% after placement | run place-slots6 |
 | Static IR drop | 2% per rail | not run | - |
 | Release to fetch | at most 12 cycles | 10 cycles (worst of 6 trials) | bench `latency`, e5281c0 |
@@ -59,6 +59,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 - `doc/spec.rst`: units, the release-loop pipeline, the rules between units.
 - `doc/design_review.rst`: the review table, with the test that covers each finding.
 - `doc/flow.rst`: floorplan, pin plan and constraints.
+- `doc/route.rst`: scan stitching, clock trees, routing and GDS, with the figures of run rt and a picture of the routed layout.
 - `runs/runs.rst`: the table of runs and a record of each.
 
 ## Size
@@ -94,8 +95,9 @@ Closed:
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- Mutants: 20 of 30 caught against a bar of 26.
-- Clock trees, routing, GDS and the full sign-off run.
-- Scan stitching and the shift-mode flush test.
+- Mutants: see the table above.
+- The sign-off command has not been run on the routed layout. Scan stitching, clock trees, routing, fill and GDS run as scripted stages (`doc/route.rst`, `make stitch cts groute droute fill gds`), outside CI.
+- No flush simulation of the scan chains, and no equivalence check of the routed netlist.
+- The early sign-off checks of the stitched design fail on `scan_out` in func: it has no port budget in the configuration, and chain 0's end on regclk is timed for setup with hold cut. CI runs the early checks on the placed design, before stitching.
 - The 1,152 inverters that synthesis puts behind the feedthrough flops. The scan flops give QN only, and the synthesis tool keeps register polarity for the whole design, with no option per module.
 - The plan's skip of the way read for a release to an empty set: every release now reads the ways, for timing (`doc/spec.rst`).
