@@ -27,8 +27,8 @@ route_picture: $(FLOW)/route.png
 $(FLOW)/8_scan_stitch.stamp: $(FLOW)/7_timing_place.odb FORCE
 	@$(STAMP) $@ $(FLOW)/7_timing_place.odb flow/scan_stitch.tcl tools/stitch_hook.tcl $(SETTINGS) $(FUNC_SDC)
 
-$(FLOW)/8_scan_stitch.odb $(FLOW)/scan_chains.txt &: $(FLOW)/8_scan_stitch.stamp
-	INPUT_DB=$(FLOW)/7_timing_place.odb OUTPUT_DB=$(FLOW)/8_scan_stitch.odb SDC_FILE=$(FUNC_SDC) \
+$(FLOW)/8_scan_stitch.odb $(FLOW)/8_scan_stitch.def $(FLOW)/scan_chains.txt &: $(FLOW)/8_scan_stitch.stamp
+	INPUT_DB=$(FLOW)/7_timing_place.odb OUTPUT_DB=$(FLOW)/8_scan_stitch.odb OUTPUT_DEF=$(FLOW)/8_scan_stitch.def SDC_FILE=$(FUNC_SDC) \
 	CHAINS=$(FLOW)/scan_chains.txt REPORT=$(FLOW)/8_scan_stitch_report.txt \
 	$(call run_logged,$(LAYOUT) flow/scan_stitch.tcl,$(FLOW)/8_scan_stitch.log)
 	cat $(FLOW)/8_scan_stitch_report.txt

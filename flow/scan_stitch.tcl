@@ -162,6 +162,9 @@ if {[tcl::mathfunc::max {*}$lengths] > 1.1 * [tcl::mathfunc::min {*}$lengths]} {
 
 global_connect
 
+# scan_in now drives the chains, so its exceptions in the constraints apply
+read_sdc $::env(SDC_FILE)
+
 # The new wires and loads, scan_en's tree included, within the cells' limits.
 estimate_parasitics -placement
 repair_design -case_ports
@@ -176,3 +179,4 @@ puts $report [format "SS, ideal clocks, estimated wires: setup %.1f ps, hold %.1
 close $report
 
 write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
