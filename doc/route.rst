@@ -198,3 +198,4 @@ Open points
 - The FIFO pins route clean with their west edge 3 nm east of an M5 track. Other offsets have been tried only once each (7 nm: 615 violations).
 - The scan chains are not yet flushed in simulation.
 - No equivalence check has run on the routed netlist.
+- The two multicycles from ``scan_in`` in ``func.sdc`` rest on ``scan_en`` being 0 in func, so that no SI pin captures. The sign-off command marks them as needing a proof or an assertion; neither exists yet.
