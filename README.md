@@ -25,12 +25,12 @@ Figures come from the commit or run named in each row. The design is not signed 
 | Routing | M1 to M7 | routed on M2 to M7, M1 for pins and rails; 0 router violations, no gcell edge short of tracks | run rt |
 | SLVT share | at most 32% of cells | 7.5% after placement | run place-slots6 |
 | Static IR drop | 2% per rail | not run | - |
-| Release to fetch | at most 12 cycles | 10 cycles (worst of 6 trials) | bench `latency`, e5281c0 |
-| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run | bench, e5281c0 |
-| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | bench `workload`, e5281c0 |
-| Bench | every run passes | 12 of 12 runs pass | sign-off command, e5281c0 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | sign-off command, e5281c0 |
-| Mutants | 85% of 30, 70% of 20 in control | 66.7% (20 of 30), 90% (18 of 20) | sign-off command, e5281c0 |
+| Release to fetch | at most 12 cycles | 10 cycles (worst of 6 trials) | bench `latency`, 5973a73 |
+| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run | bench, 5973a73 |
+| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | bench `workload`, 5973a73 |
+| Bench | every run passes | 12 of 12 runs pass, 8.1 s of simulation together | sign-off command, 5973a73 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | sign-off command, 5973a73 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | sign-off command, 5973a73 |
 
 ## Build and test
 
@@ -44,7 +44,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 - `make equiv`, the equivalence check of the placed netlist with the RTL;
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
-A clean clone ran `make ci` in 32 minutes on this machine at commit c1f800d (8 threads, with other jobs running).
+A clean clone ran `make ci` in 32 minutes on this machine at commit c1f800d (8 threads, with other jobs running). The checks added to the bench in 5973a73 lengthen its build to about 28 minutes, so CI now takes over an hour.
 Its early sign-off run on the placed DEF gave SIGNOFF PARTIAL, the best that an early run gives: sdc (21 items), constrained (19), exceptions (3) and the tap rule passed.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make picture`, `make early`, `make bench`.
@@ -91,11 +91,11 @@ Closed:
 - Full RTL of every unit at `SLOTS` = 6, 15 macros.
 - The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies and the dispatch rate measured.
 - Placement within the clock at SS (commit 04b99ab), and the placed netlist proved equal to the RTL by the equivalence check.
-- Coverage above its bars.
+- Coverage and mutants above their bars. Four mutants survive (listed under Open).
 
-Open (each miss of the sign-off command stands in `signoff/pending`):
+Open:
 
-- Mutants: see the table above.
+- Surviving mutants of the drawn 30: 0 (a watch valid bit set for every way of a set, reachable only through a disable between an insertion's grant and write), 4 and 18 (no difference found at the ports), and 6 (round robin within a group; a check of the order passes on it, cause not found).
 - The sign-off command has not been run on the routed layout. Scan stitching, clock trees, routing, fill and GDS run as scripted stages (`doc/route.rst`, `make stitch cts groute droute fill gds`), outside CI.
 - No flush simulation of the scan chains, and no equivalence check of the routed netlist.
 - The early sign-off checks of the stitched design fail on `scan_out` in func: it has no port budget in the configuration, and chain 0's end on regclk is timed for setup with hold cut. CI runs the early checks on the placed design, before stitching.
