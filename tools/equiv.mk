@@ -1,8 +1,10 @@
 # EQUIVALENCE
-# eqcheck proves the placed netlist equal to the RTL in functional mode (scan_en held at 0).
+# eqcheck proves a layout netlist equal to the RTL in functional mode (scan_en held at 0).
+# CI takes the placed one; the routed one is `make equiv EQUIV=build/eq-route EQUIV_STAGE=12_fill`.
 # It refuses a path through a symbolic link and inputs in its working folder, so it runs in
 # the real folder of EQUIV and reads everything from EQUIV/in.
 EQUIV = build/eq
+EQUIV_STAGE = 7_timing_place
 EQUIV_INPUTS = $(EQUIV)/in
 EQUIVALENCE = eqcheck
 REFERENCE = gatesyn ref
@@ -20,10 +22,10 @@ REFERENCE_LIBERTY = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach 
 
 .PHONY: equiv
 
-# Placed netlist, and a copy without the scan outputs and taps
-$(FLOW)/7_timing_place.v $(EQUIV_INPUTS)/netlist.v &: $(FLOW)/7_timing_place.odb flow/write_netlist.tcl
+# Layout netlist, and a copy without the scan outputs and taps
+$(FLOW)/$(EQUIV_STAGE).v $(EQUIV_INPUTS)/netlist.v &: $(FLOW)/$(EQUIV_STAGE).odb flow/write_netlist.tcl
 	mkdir -p $(EQUIV_INPUTS)
-	INPUT_DB=$< OUTPUT_NETLIST=$(FLOW)/7_timing_place.v OUTPUT_FUNCTIONAL_NETLIST=$(EQUIV_INPUTS)/netlist.v \
+	INPUT_DB=$< OUTPUT_NETLIST=$(FLOW)/$(EQUIV_STAGE).v OUTPUT_FUNCTIONAL_NETLIST=$(EQUIV_INPUTS)/netlist.v \
 	REMOVE_PORTS="$(SCAN_OUTPUTS)*" $(call run_logged,$(LAYOUT) flow/write_netlist.tcl,$(EQUIV)/write_netlist.log)
 
 # Reference from the RTL that synthesis read
