@@ -124,6 +124,7 @@ early: $(FLOW)/7_timing_place.def
 	signoff run signoff/violet_host.toml --early $< --out $(FLOW)/early -j $(FLOW_THREADS)
 
 include tools/equiv.mk
+include tools/xreset.mk
 include flow_route.mk
 
 FORCE:

@@ -8,6 +8,7 @@ CI_THREADS = 8
 ci:
 	signoff lock
 	$(MAKE) lint
+	$(MAKE) xreset xreset-bad
 	python3 -m unittest discover -s tests -v
 	$(MAKE) ci-signoff
 	$(MAKE) place check
