@@ -6,7 +6,8 @@ read_sdc $::env(SDC_FILE)
 
 # Every endpoint constrained, every register clocked
 check_setup -verbose
-check_run {clocked timed}
+source tools/check_hook.tcl
+stage_checks {clocked timed}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,11 +29,16 @@ proc master_um {inst what} {
 }
 
 # OUTLINE
-# Cells and macros of the synthesised netlist fill the share $utilisation of the core.
+# Cells and macros of the synthesised netlist fill the share $utilisation of the core. Each
+# flop counts at the size of its scan twin, which replaces it after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
-    set area [expr {[master_um $inst Width] * [master_um $inst Height]}]
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
@@ -64,7 +70,7 @@ set core_height [expr {round($core_height / $row_block) * $row_block}]
 set die_height [expr {$core_height + 2 * $m}]
 set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $m}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
+puts [format "outline: cells with scan %.0f um2, macros %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
     $cell_area $macro_area $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

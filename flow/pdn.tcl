@@ -31,6 +31,7 @@ pdngen
 # An unconnected supply stops the flow here.
 check_power_grid -net VDD
 check_power_grid -net VSS
-check_run power_grid
+source tools/check_hook.tcl
+stage_checks power_grid
 
 write_db $::env(OUTPUT_DB)

@@ -4,7 +4,8 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 set_wires
 estimate_parasitics -placement
-check_run {clocked timed}
+source tools/check_hook.tcl
+stage_checks {clocked timed}
 
 # The unit of a pin: its path down to the first u_* level, or the port itself.
 proc unit_of {name} {

@@ -3,7 +3,8 @@ read_views
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 set_wires
-check_run {clocked timed}
+source tools/check_hook.tcl
+stage_checks {clocked timed}
 
 # Repairs take RVT and SLVT logic; LVT stays for the flops and the clock tree.
 set_dont_use $dont_use_cells

@@ -59,7 +59,13 @@ def check_outline(found, floorplan, settings, sizes):
     ratio = (x2 - x1) / (y2 - y1)
     found.expect(float(settings["aspect_ratio"]) == ASPECT_RATIO, "outline", f"settings give aspect {settings['aspect_ratio']}")
     found.expect(abs(ratio - ASPECT_RATIO) < 0.005 * ASPECT_RATIO, "outline", f"die is {ratio:.4f} times as wide as tall")
-    start = utilisation(floorplan, sizes)
+    # Flops count at the size of their scan twins, which replace them after the floorplan.
+    twins = settings["scan_twins"]
+    scan_sizes = dict(sizes)
+    for plain, scan in zip(twins[0::2], twins[1::2]):
+        if plain in sizes:
+            scan_sizes[plain] = sizes[scan]
+    start = utilisation(floorplan, scan_sizes)
     found.expect(float(settings["utilisation"]) == STARTING_UTILISATION, "utilisation", f"settings give {settings['utilisation']}")
     found.expect(abs(start - STARTING_UTILISATION) < 0.005, "utilisation", f"starting utilisation is {100 * start:.1f}%")
     print(f"outline: {x2 - x1:.2f} x {y2 - y1:.2f} um, ratio {ratio:.3f}, starting utilisation {100 * start:.1f}%")
