@@ -69,21 +69,12 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 set_output_delay {*}$register_port -max 2000 $register_outputs
 
 # scan
-# Sign-off gives scan_in the shift budget of 3 ns in func too.
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 $scan_inputs
-set_input_delay {*}$core -max 3000 $scan_inputs
-# scan_en = 0 here, so no SI pin captures. The SI setup checks take 3 clk cycles (3.333 ns)
-# for that budget; hold stays at the launch edge. Before the chains are stitched scan_in
-# drives nothing, and the exception is left out.
-if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]] > 0} {
-    set_multicycle_path -setup 3 -from $scan_inputs
-    set_multicycle_path -hold 2 -from $scan_inputs
-}
-# Sign-off states no func budget for scan_out, which only the tester reads, in shift. Its
-# delay of 0 leaves the path the whole period; chain 0 ends on regclk flops, whose crossing
-# bound of 1111 ps then holds too.
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# The chains gate scan_in and scan_out with scan_en, so these ports carry no path here.
+# They take the shift budgets of 3 ns.
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.

@@ -28,12 +28,17 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+set register_port [at_mean_arrival regclk]
 
 # scan
+# Chain 0 ends on the regclk flops, so its scan_out counts from regclk and keeps its hold check.
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports -regexp {scan_out\[([1-9]|1[0-5])\]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$register_port -max 3000 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
 
 # The neighbours shift too, so the other ports take the scan ports' budget.
 set functional_inputs [get_ports {rel_* ft_in[*] hub_req_ready hub_rsp_* db_valid db_chid[*] db_put[*] disp_ready}]
@@ -44,7 +49,6 @@ set_output_delay {*}$core -min 0 $functional_outputs
 set_output_delay {*}$core -max 3000 $functional_outputs
 
 # register port
-set register_port [at_mean_arrival regclk]
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
 set_input_delay {*}$register_port -min 0 $register_inputs

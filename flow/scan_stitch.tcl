@@ -108,6 +108,24 @@ foreach inst [concat $core_flops $port_flops] {
     }]
 }
 
+# SCAN PORT GATES
+# Each scan_in reaches its chain, and each chain its scan_out, through an AND with scan_en.
+# In func, where scan_en is 0, the scan ports then carry no path, so they need neither a
+# multicycle nor an output budget there, and scan_out stays at 0 as in the RTL.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+proc port_gate {name input x y} {
+    global block gate_master scan_en_net
+    set gate [odb::dbInst_create $block $gate_master $name]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $input
+    [$gate findITerm B] connect $scan_en_net
+    set output [odb::dbNet_create $block ${name}_y]
+    [$gate findITerm Y] connect $output
+    return $output
+}
+
 # STITCH
 # SDFH has only QN, so each chain inverts at every flop.
 set clock_net [[$block findBTerm clk] getNet]
@@ -115,7 +133,9 @@ set lengths {}
 set chain_file [open $::env(CHAINS) w]
 puts $chain_file "# chain position instance clock"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set pin_box [$in_port getBBox]
+    set previous [port_gate scan_in_gate_$chain [$in_port getNet] [$pin_box xMin] [$pin_box yMin]]
     set position 0
     foreach element [lindex $chains $chain] {
         if {$element eq "LOCKUP"} {
@@ -141,9 +161,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position
     }
 
-    # The buffer at scan_out is fed by a tie cell until now; it takes the last QN.
+    # The buffer at scan_out is fed by a tie cell until now; it takes the gated last QN.
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set out_buffer [[$out_net getFirstOutput] getInst]
+    lassign [centre $out_buffer] x y
+    set previous [port_gate scan_out_gate_$chain $previous $x $y]
     set input [$out_buffer findITerm A]
     set tie_net [$input getNet]
     $input disconnect
@@ -161,9 +183,6 @@ if {[tcl::mathfunc::max {*}$lengths] > 1.1 * [tcl::mathfunc::min {*}$lengths]} {
 }
 
 global_connect
-
-# scan_in now drives the chains, so its exceptions in the constraints apply
-read_sdc $::env(SDC_FILE)
 
 # The new wires and loads, scan_en's tree included, within the cells' limits.
 estimate_parasitics -placement

@@ -55,12 +55,20 @@ name = "rst_n"
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 
-# In func the scan inputs reach only SI pins, which scan_en = 0 shuts off.
+# In func each scan port meets an AND with scan_en, which is 0, so the ports carry no path.
+# They keep the shift budgets.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 # In shift the neighbours shift too; every other port takes the scan ports' budget.
 [[timing.port]]
