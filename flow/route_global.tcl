@@ -99,10 +99,13 @@ puts $report [format "setup TNS %.1f ps at SS, hold TNS %.1f ps at FF" \
 
 # REPAIR ON THE ROUTES
 # Slew and load first, since the routes lengthen some nets past the cells' limits.
+# Hold takes a margin of 10 ps: extraction after detailed routing read the watch ways' wd_in
+# pins up to 7 ps worse than these estimates.
+set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -123,7 +126,7 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -format end
 global_route -start_incremental
 add_shift_mode
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 # The hold cells load some nets past their slew limit (4 pins in the first run).
 repair_design
 detailed_placement
