@@ -126,6 +126,7 @@ early: $(FLOW)/7_timing_place.def
 include tools/equiv.mk
 include tools/xreset.mk
 include flow_route.mk
+include handoff.mk
 
 FORCE:
 
