@@ -31,13 +31,13 @@ def main():
     settings = read_settings(arguments.settings) if arguments.settings else read_settings()
     sizes = read_lef_sizes(arguments.lef or default_lefs(settings))
     design = read_def(arguments.def_file)
+    if not design.components:
+        sys.exit("FAIL utilisation: the DEF has no components")
     share = utilisation(design, sizes)
     ceiling = float(settings["utilisation_ceiling"])
     print(f"utilisation: {100 * share:.1f}% of the core (cells, taps and macros), ceiling {100 * ceiling:.0f}%")
     if arguments.report_only:
         return
-    if not design.components:
-        sys.exit("FAIL utilisation: the DEF has no components")
     if share > ceiling:
         sys.exit(f"FAIL utilisation: {100 * share:.1f}% is over {100 * ceiling:.0f}%")
     print("PASS utilisation")

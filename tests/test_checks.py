@@ -40,6 +40,11 @@ class Utilisation(unittest.TestCase):
         self.assertNotEqual(code, 0, text)
         self.assertIn("FAIL utilisation: 70.1% is over 60%", text)
 
+    def test_empty_def_fails_in_report_mode(self):
+        code, text = run("check_utilisation.py", CASES / "empty.def", "--report-only", *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("FAIL utilisation: the DEF has no components", text)
+
 
 class VtMix(unittest.TestCase):
     def test_good_netlist_passes(self):
