@@ -127,6 +127,8 @@ include tools/equiv.mk
 include tools/xreset.mk
 include flow_route.mk
 include handoff.mk
+include figures.mk
+include tools/flush.mk
 
 FORCE:
 
