@@ -139,3 +139,7 @@ doc/placement.png: $(FLOW)/place.png
 # Routed picture for the routing notes
 doc/route.png: $(FLOW)/route.png
 	convert $< -resize 640x -colors 64 $@
+
+# Congestion map at global route, over the stitched placement's macros
+doc/congestion.png: $(FLOW)/10_congestion.rpt $(FLOW)/8_scan_stitch.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(FLOW)/10_congestion.rpt --def $(FLOW)/8_scan_stitch.def --out $@

@@ -112,5 +112,26 @@ class Floorplan(unittest.TestCase):
         self.assertFinding("bad_pin_edge.def", "feedthrough: 0 ft_in bits")
 
 
+class CongestionMap(unittest.TestCase):
+    def draw(self, report):
+        with tempfile.TemporaryDirectory() as folder:
+            picture = Path(folder) / "map.png"
+            code, text = run("congestion_map.py", CASES / report, "--def", LAYOUT_CASES / "floorplan_good.def",
+                             "--out", picture, *LEF)
+            return code, text, picture.exists() and picture.read_bytes()[:8] == b"\x89PNG\r\n\x1a\n"
+
+    def test_good_report_draws(self):
+        code, text, drawn = self.draw("congestion_good.rpt")
+        self.assertEqual(code, 0, text)
+        self.assertIn("congestion map: 2 gcell edges into the reserve, worst 2 tracks over", text)
+        self.assertTrue(drawn)
+
+    def test_entry_without_box_fails(self):
+        code, text, drawn = self.draw("congestion_bad.rpt")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("entry without a box", text)
+        self.assertFalse(drawn)
+
+
 if __name__ == "__main__":
     unittest.main()
