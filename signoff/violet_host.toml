@@ -34,6 +34,42 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch between the clk and regclk parts of scan chain 0, added by the scan stitching"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "rel_addr[0]", "rel_addr[1]"]
+reason = "byte address bits of 32-bit words; the interface note requires them to be 0 and the block does not read them"
+
+# CROSSINGS
+# The register port (regclk) and the core (clk) meet in u_regs by a four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done", "u_regs.port_req"]
+reason = "request level into clk and completion level into regclk, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage1", "u_reset_reg.stage1"]
+reason = "rst_n is asynchronous at the port and meets a two-flop reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_wr", "u_regs.port_addr", "u_regs.port_wdata"]
+to = ["u_regs.access_wr", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held on regclk while the request is high; clk takes them when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.result_data", "u_regs.result_err"]
+to = ["u_regs.rdata_flop", "u_regs.err_flop"]
+reason = "held on clk while done is high; regclk takes them when the synchronised done rises"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
