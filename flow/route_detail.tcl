@@ -65,19 +65,35 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-set violations 0
-set shorts 0
-set drc [open $::env(DRC_REPORT)]
-foreach line [split [read $drc] "\n"] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-        incr violations
+# Counts the violations and the shorts in the router's report.
+proc count_violations {} {
+    set violations 0
+    set shorts 0
+    set drc [open $::env(DRC_REPORT)]
+    foreach line [split [read $drc] "\n"] {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+        if {$line eq "violation type: Short"} {
+            incr shorts
+        }
     }
-    if {$line eq "violation type: Short"} {
-        incr shorts
-    }
+    close $drc
+    list $violations $shorts
 }
-close $drc
+lassign [count_violations] violations shorts
+
+# SECOND PASS
+# A few violations can stay where the search swings between two layouts of one pin's
+# neighbourhood (2 end-of-line keep-outs at a FIFO's pins in one run). A second pass keeps
+# the sound wires and routes what is left on another seed.
+if {$violations > 0} {
+    puts "second pass after $violations violations"
+    detailed_route -output_drc $::env(DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+        -or_seed 1
+    lassign [count_violations] violations shorts
+}
 set antennas [check_antennas -report_file $::env(ANTENNA_REPORT)]
 
 # The database is written before extraction, which drops the router's patches.
