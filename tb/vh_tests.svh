@@ -10,7 +10,8 @@
     case (name)
       "workload": return 40000;
       "dr1", "dr2", "dr5", "dr6_dr10", "regs_reset": return 60000;
-      "review", "dr7": return 50000;
+      "review": return 100000;
+      "dr7": return 50000;
       default: return 30000;
     endcase
   endfunction
@@ -773,15 +774,14 @@
     wait_dispatched(3000, "dr6 holders");
   endtask
 
-  // Round robin within one priority: the pointer sits inside a group of 32, one slot frees at a time
-  task automatic dr6_round_robin();
+  // Round robin within one priority: the pointer sits inside a group of 32, one slot frees at a time.
+  // Interface, Channel scheduling: channels of one priority are taken in round-robin order of chid.
+  task automatic dr6_round_robin(int first_holder, int pointer_channel, int priority_level, int order[4]);
     int holders[SLOTS];
-    int pointer_channel;
-    int order[4] = '{362, 364, 354, 356};
     int waiting[4];
     int start;
     foreach (holders[i])
-      holders[i] = 170 + i;
+      holders[i] = first_holder + i;
     foreach (holders[i]) begin
       channel_setup(holders[i], 256, 0, 0);
       start = model.channels[holders[i]].write_index;
@@ -791,9 +791,8 @@
     foreach (holders[i])
       wait_status(holders[i], ST_RESIDENT, 1, 2000, "resident at a header");
 
-    // The channel loaded last at priority 1 is 360, held at a header
-    pointer_channel = 360;
-    channel_setup(pointer_channel, 256, 0, 1);
+    // The channel loaded last at the priority, held at a header
+    channel_setup(pointer_channel, 256, 0, priority_level);
     start = model.channels[pointer_channel].write_index;
     push_incr(pointer_channel, 20);
     doorbell_put(pointer_channel, start + 5);
@@ -804,7 +803,7 @@
     // Channels below and above the pointer wait with every slot taken
     foreach (order[i]) begin
       waiting[i] = order[i];
-      channel_setup(order[i], 256, 0, 1);
+      channel_setup(order[i], 256, 0, priority_level);
       push_incr(order[i], 4);
       doorbell(order[i]);
     end
@@ -1050,7 +1049,9 @@
     wait_status(lone, ST_RESIDENT, 0, 1000, "lone channel left after a kick at GET = PUT");
 
     dr6_priority();
-    dr6_round_robin();
+    dr6_round_robin(170, 360, 1, '{362, 364, 354, 356});
+    // Pointer above two of the waiting channels, in the upper half of group 352 to 383
+    dr6_round_robin(210, 378, 2, '{380, 383, 370, 375});
 
     // Four waiters on one address, and a fifth on the same set, which parks
     shared_addr = semaphore_address(40, 8'h77);
@@ -1414,6 +1415,51 @@
     unlock_channel_registers();
   endtask
 
+  // A release wakes the waiter in way 0 while a second acquire of the set is inserted.
+  // Interface, Register port (WATCH_STATUS): the woken entry leaves the set; the new entry is its only valid way.
+  task automatic review_release_beside_insertion();
+    int waiter;
+    int inserted;
+    int waiter_chids[4];
+    bit [47:0] waiter_addr;
+    bit [47:0] inserted_addr;
+    waiter = 208;
+    inserted = 209;
+    waiter_chids = '{waiter, waiter, waiter, waiter};
+    waiter_addr = semaphore_address(84, 8'hA3);
+    inserted_addr = semaphore_address(85, 8'hA3);
+    semaphore_write(waiter_addr, 0);
+    semaphore_write(inserted_addr, 0);
+    channel_setup(waiter, 1024, 0, 0);
+    channel_setup(inserted, 1024, 0, 0);
+    quiet_ports(64);
+    for (int offset = 56; offset <= 80; offset++) begin
+      longint planned;
+      // Way 0 of the empty set
+      push_acquire(waiter, waiter_addr, offset, 1);
+      push_incr(waiter, 2);
+      doorbell(waiter);
+      wait_status(waiter, ST_BLOCKED, 1, 3000, "first waiter of set A3");
+
+      // Second acquire of the set, released waiter at an offset from its semaphore read
+      push_acquire(inserted, inserted_addr, offset, 1);
+      push_incr(inserted, 2);
+      semaphore_read_cycle = -1;
+      doorbell(inserted);
+      while (semaphore_read_cycle < 0)
+        @(negedge clk);
+      planned = semaphore_read_cycle + offset;
+      while (cycle < planned - 1)
+        @(negedge clk);
+      release_now(waiter_addr, offset);
+      wait_channels(waiter_chids, 1500, $sformatf("review waiter released %0d cycles after the read", offset));
+      wait_status(inserted, ST_BLOCKED, 1, 3000, "second waiter of set A3");
+      wait_quiet(500, "review release beside an insertion");
+      expect_one_entry(inserted, 8'hA3);
+      release_and_drain(inserted, inserted_addr, offset, "review inserted waiter");
+    end
+  endtask
+
   task automatic test_review();
     hub_latency_min = 60;
     hub_latency_max = 68;
@@ -1425,6 +1471,7 @@
     review_disable_resident();
     review_disable_blocked();
     review_priority_writes();
+    review_release_beside_insertion();
   endtask
 
   // REGISTERS AND RESET
@@ -1659,18 +1706,30 @@
     reg_write(REG_CH_CTRL, 1);
     unlock_channel_registers();
     wait_dispatched(2000, "channel rung in the first cycle after reset");
-    reset_with_held_request();
+    reset_with_held_request(REG_STATUS, 0, 0);
+    reset_with_held_request(REG_STATUS, 0, 1);
+    reset_with_held_request(16'h0008, 1, 1);
   endtask
 
-  // A request acknowledged before a reset and held through it
-  task automatic reset_with_held_request();
+  // A request acknowledged before a reset and held through it.
+  // Interface, Clocks and reset: reg_ack and reg_err are 0 while the regclk domain is in reset,
+  // which it enters two regclk edges after rst_n falls.
+  task automatic reset_with_held_request(bit [15:0] addr, bit expect_err, bit before_edge);
     while (reg_busy) @(negedge regclk);
     reg_busy = 1;
     @(negedge regclk);
     reg_wr = 0;
-    reg_addr = REG_STATUS;
+    reg_addr = addr;
     reg_req = 1;
     do @(posedge regclk); while (!reg_ack);
+    if (reg_err != expect_err)
+      fail($sformatf("held request to %h before reset: reg_err %b, expected %b", addr, reg_err, expect_err));
+    // rst_n falls 0.4 to 1.5 ns before a regclk edge.
+    // The clk domain then clears its result too late to lower reg_ack by the third edge.
+    if (before_edge) begin
+      @(posedge regclk);
+      #(regclk_period_ns - 1.5);
+    end
     @(negedge clk);
     rst_n = 0;
     model.reset();
@@ -1680,6 +1739,8 @@
       @(negedge regclk);
       if (edge_count >= 3 && reg_ack !== 0)
         fail($sformatf("reg_ack %b at regclk edge %0d after rst_n fell, with reg_req held", reg_ack, edge_count));
+      if (edge_count >= 3 && reg_err !== 0)
+        fail($sformatf("reg_err %b at regclk edge %0d after rst_n fell, with reg_req held", reg_err, edge_count));
     end
     @(negedge clk);
     rst_n = 1;
@@ -1688,8 +1749,9 @@
       if (reg_ack && !reg_active)
         fail("request held through reset was acknowledged in reset");
     end while (!reg_ack);
-    if (reg_rdata != 0 || reg_err)
-      fail($sformatf("request held through reset: STATUS %h err %b", reg_rdata, reg_err));
+    if (reg_rdata != 0 || reg_err != expect_err)
+      fail($sformatf("request to %h held through reset: data %h err %b, expected 0 err %b",
+                     addr, reg_rdata, reg_err, expect_err));
     @(negedge regclk);
     reg_req = 0;
     do @(posedge regclk); while (reg_ack);
