@@ -89,7 +89,7 @@ $(FLOW)/6_place.odb: $(FLOW)/6_place.stamp
 	$(call run_logged,$(LAYOUT) flow/place.tcl,$(FLOW)/6_place.log)
 
 $(FLOW)/7_timing_place.stamp: $(FLOW)/6_place.odb FORCE
-	@$(STAMP) $@ $(FLOW)/6_place.odb flow/timing_place.tcl $(SETTINGS) $(FUNC_SDC)
+	@$(STAMP) $@ $(FLOW)/6_place.odb flow/timing_place.tcl flow/port_buffers.tcl $(SETTINGS) $(FUNC_SDC)
 
 $(FLOW)/7_timing_place.odb $(FLOW)/7_timing_place.def &: $(FLOW)/7_timing_place.stamp
 	INPUT_DB=$(FLOW)/6_place.odb OUTPUT_DB=$(FLOW)/7_timing_place.odb OUTPUT_DEF=$(FLOW)/7_timing_place.def \
@@ -122,6 +122,17 @@ check: $(FLOW)/2_floorplan.odb $(FLOW)/7_timing_place.def
 # The sign-off command's early checks of the constraints and taps, on the placed design.
 early: $(FLOW)/7_timing_place.def
 	signoff run signoff/violet_host.toml --early $< --out $(FLOW)/early -j $(FLOW_THREADS)
+
+# WHOLE SIGN-OFF
+# The layout to GDS, the project's own checks on it, the hand-off views, then the sign-off
+# command on the filled layout, whose figures go to runs/signoff.csv.
+SIGNOFF_THREADS = 8
+.PHONY: signoff
+signoff: gds
+	$(MAKE) xreset xreset-bad flush flush-broken figures
+	$(MAKE) equiv EQUIV=build/eq-route EQUIV_STAGE=11_route_detail
+	$(MAKE) handoff
+	signoff run signoff/violet_host.toml -D layout=12_fill --record -j $(SIGNOFF_THREADS) --out build/signoff/violet_host
 
 include tools/equiv.mk
 include tools/xreset.mk

@@ -10,7 +10,7 @@ $(ROUTE_TARGETS): FLOW_THREADS = $(ROUTE_THREADS)
 .PHONY: $(ROUTE_TARGETS)
 
 # Tool hooks that the stages source
-ROUTE_HOOKS = tools/cts_hook.tcl tools/timing_hook.tcl
+ROUTE_HOOKS = tools/cts_hook.tcl tools/timing_hook.tcl tools/repair_hook.tcl flow/port_buffers.tcl
 
 # A stage whose end checks fail has already written its database; make removes it.
 .DELETE_ON_ERROR:
@@ -25,7 +25,7 @@ route_picture: $(FLOW)/route.png
 
 # SCAN STITCHING
 $(FLOW)/8_scan_stitch.stamp: $(FLOW)/7_timing_place.odb FORCE
-	@$(STAMP) $@ $(FLOW)/7_timing_place.odb flow/scan_stitch.tcl tools/stitch_hook.tcl $(SETTINGS) $(FUNC_SDC)
+	@$(STAMP) $@ $(FLOW)/7_timing_place.odb flow/scan_stitch.tcl tools/stitch_hook.tcl tools/repair_hook.tcl $(SETTINGS) $(FUNC_SDC)
 
 $(FLOW)/8_scan_stitch.odb $(FLOW)/8_scan_stitch.def $(FLOW)/scan_chains.txt &: $(FLOW)/8_scan_stitch.stamp
 	INPUT_DB=$(FLOW)/7_timing_place.odb OUTPUT_DB=$(FLOW)/8_scan_stitch.odb OUTPUT_DEF=$(FLOW)/8_scan_stitch.def SDC_FILE=$(FUNC_SDC) \

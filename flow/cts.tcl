@@ -47,21 +47,16 @@ proc add_shift_mode {args} {
 read_db $::env(INPUT_DB)
 
 # XOR AND XNOR
-# The kit's FF view of the RVT XOR2 and XNOR2 cells has timing arcs that its SS view lacks,
-# so the two corners cannot time them together. Synthesis bars them, but the repairs of
-# placement, which the settings do not bar them from, bring them back. They become their
-# SLVT twins here, and the repairs below leave them out.
+# The kit's FF view of the RVT XOR2 and XNOR2 cells has timing arcs that its SS view lacks, so
+# the two corners cannot time them together. Synthesis and the settings bar them; the stage
+# stops if one is left.
 set block [ord::get_db_block]
 set odd_cells {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
-set swapped 0
 foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {$master_name in $odd_cells} {
-        $inst swapMaster [[ord::get_db] findMaster [string map {_R _SL} $master_name]]
-        incr swapped
+    if {[[$inst getMaster] getName] in $odd_cells} {
+        error "[$inst getName] is an RVT XOR2 or XNOR2"
     }
 }
-puts "XOR and XNOR cells to SLVT: $swapped"
 
 # The hook names the checks that end the stage.
 source tools/timing_hook.tcl

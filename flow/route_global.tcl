@@ -101,9 +101,16 @@ puts $report [format "setup TNS %.1f ps at SS, hold TNS %.1f ps at FF" \
 # Slew and load first, since the routes lengthen some nets past the cells' limits.
 # Hold takes a margin of 10 ps: extraction after detailed routing read the watch ways' wd_in
 # pins up to 7 ps worse than these estimates.
+# Ports that the repairs before left on logic get their buffers back first. Slew keeps 10% in
+# hand: sign-off's extraction read a net of ten loads at 328 ps, against a limit of 320 ps that
+# these estimates had met.
 set hold_margin 10
+set slew_margin 10
+source flow/port_buffers.tcl
+source tools/repair_hook.tcl
 global_route -start_incremental
-repair_design
+buffer_bare_ports $port_buffer
+repair_design_all -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -128,7 +135,8 @@ add_shift_mode
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 # The hold cells load some nets past their slew limit (4 pins in the first run).
-repair_design
+buffer_bare_ports $port_buffer
+repair_design_all -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -186,7 +186,8 @@ global_connect
 
 # The new wires and loads, scan_en's tree included, within the cells' limits.
 estimate_parasitics -placement
-repair_design -case_ports
+source tools/repair_hook.tcl
+repair_design_all
 detailed_placement
 
 # REPORT

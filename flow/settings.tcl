@@ -42,9 +42,12 @@ set scan_twins {
 }
 
 # PLACEMENT
+set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.60
 set place_seed 1
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+# The kit's FF view of the RVT XOR2 and XNOR2 cells has arcs that its SS view lacks, so the
+# two corners of the later stages cannot time them together.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
 
 # REPORTS AND CHECKS
 set report_path_count 20

@@ -10,6 +10,10 @@ stage_checks {clocked timed}
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_ASAP7_75t_L]
 
+# A buffer at every port that switches, placed at its pin
+source flow/port_buffers.tcl
+buffer_bare_ports $port_buffer
+
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,0 +1,36 @@
+# PORT BUFFERS
+# Every port that switches meets a buffer: an input drives one buffer and nothing else, and an
+# output is driven by a buffer. Repairs may take such a buffer out or leave a port on logic,
+# so the stages that end with repairs call this last. Ports that nothing reads are left alone.
+proc is_buffer {master_name} {
+    expr {[string match BUF* $master_name] || [string match HB*xp67* $master_name]}
+}
+
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc buffer_bare_ports {buffer_cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            set bare [expr {[llength $iterms] > 1 || ![is_buffer [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+        } else {
+            set driver [$net getFirstOutput]
+            set bare [expr {$driver eq "NULL" || ![is_buffer [[[$driver getInst] getMaster] getName]]}]
+        }
+        if {!$bare} continue
+        # Inputs are buffered after the port, outputs after their driver.
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] -location [pin_centre $bterm] \
+            -buffer_name port_buffer -net_name port_net
+        incr added
+    }
+    puts "port buffers added: $added"
+}
