@@ -34,7 +34,7 @@ set register_port [at_mean_arrival regclk]
 # Chain 0 ends on the regclk flops, so its scan_out counts from regclk and keeps its hold check.
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set core_scan_outputs [get_ports -regexp {scan_out\[([1-9]|1[0-5])\]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$register_port -max 3000 [get_ports {scan_out[0]}]
 set_output_delay {*}$core -min 0 $core_scan_outputs

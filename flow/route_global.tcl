@@ -110,7 +110,11 @@ source flow/port_buffers.tcl
 source tools/repair_hook.tcl
 global_route -start_incremental
 buffer_bare_ports $port_buffer
-repair_design_all -slew_margin $slew_margin
+# The nets behind scan_en are constant under its case analysis, and the repair passes them by,
+# yet sign-off judges their slew (329 ps on one net of ten loads). It is lifted for this repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
