@@ -17,7 +17,7 @@ ci:
 	@echo "ci: every step passed"
 
 ci-signoff:
-	signoff run signoff/violet_host.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out build/signoff-ci
+	signoff run signoff/violet_host.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff-ci
 
 ci-early:
 	signoff run signoff/violet_host.toml --early $(FLOW)/7_timing_place.def -j $(CI_THREADS) --out build/signoff-early
