@@ -50,8 +50,9 @@ Outline
 -------
 
 The die is 1.5 times as wide as tall.
-The core lies 0.54 um inside the die, so that only the M7 straps reach the die's edge and the supply pins stay on M7.
+The core lies 2.16 um inside the die, the settings' 0.54 um rounded up to whole rows and M4 pitches, so that only the M7 straps reach the die's edge and the supply pins stay on M7.
 The core is sized so that the synthesised cells and the macros fill 52% of it.
+Each flop counts at the size of its scan twin (``SDFHx1`` is 0.27 um wider than ``DFFHQNx1``), since the twins replace the flops after the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -59,18 +60,19 @@ The core is sized so that the synthesised cells and the macros fill 52% of it.
    * - Figure
      - Value
    * - cells after synthesis
-     - 87,123 (18,643 flops)
-   * - cell area
-     - 12,298 um2
-   * - macro area (17 macros)
-     - 11,025 um2
+     - 76,378 (16,195 flops)
+   * - cell area with scan
+     - 11,938 um2 (10,757 um2 before the scan swap)
+   * - macro area (15 macros)
+     - 10,463 um2
    * - core
-     - 259.740 x 172.800 um
+     - 254.880 x 168.480 um (42,942 um2)
    * - die
-     - 260.820 x 173.880 um
+     - 259.200 x 172.800 um (44,790 um2)
 
-The run counted 87,123 cells, against the 50,000 that the plan estimated.
-The scheduler (``u_sched``, 33,536 cells) and the slots (``u_slot``, 29,821 cells for eight) are the largest units.
+The figures come from the floorplan stage at commit 8f30bd6 (``2_floorplan.log``).
+The planned 50,000 cells was an estimate.
+The scheduler (``u_sched``) and the six slots (``u_slot``) are the largest units.
 ``cells_by_unit.txt`` gives the count of every unit.
 
 Macros

@@ -45,7 +45,8 @@ The feedthrough flops are in the chains like any other.
 
 - Chain 0 also takes the 86 regclk flops, which stand at the west pins. They follow the clk part behind one lockup latch (``DLLx1_ASAP7_75t_R``, clocked by clk and open while clk is low), so chain 0 has 86 fewer clk flops.
 - The first stage of each synchroniser (``u_regs.*sync*``, ``u_reset_*``) stands just ahead of its second stage. No chain ends on a first stage, and a first stage feeds no flop outside its synchroniser.
-- ``scan_in[i]`` drives the first SI of chain i. The last QN drives the buffer at ``scan_out[i]``, which a tie cell drove before. ``SDFH`` has only QN, so the chains invert at every flop.
+- ``scan_in[i]`` reaches the first SI of chain i through an ``AND2`` with ``scan_en`` (``scan_in_gate_i``). The last QN reaches the buffer at ``scan_out[i]``, which a tie cell drove before, through another (``scan_out_gate_i``). ``SDFH`` has only QN, so the chains invert at every flop.
+- In func ``scan_en`` is 0, so the gates hold every SI at the chain's head and every ``scan_out`` at 0, as the RTL ties it. The scan ports then carry no timing path in func, and need no multicycle path there.
 - ``scan_en`` already has a buffer tree from placement. The stage repairs slew and load again with the ``scan_en`` net included.
 - ``scan_chains.txt`` lists every element as ``chain position instance clock``.
 
@@ -76,10 +77,10 @@ Repair at two corners
 SS times setup and FF times hold, both in one session.
 The macros have one Liberty view, which serves both corners. The timer reads a library only once under one name, so the FF corner reads a copy with the library renamed (``views/NAME_ff.lib``, made by ``flow_route.mk``).
 
-- The kit's FF view of the RVT ``XOR2`` and ``XNOR2`` cells has timing arcs that its SS view lacks, so the two corners cannot time them in one session. Synthesis bars them (``tools/synth.tcl``), and the synthesised netlist has none. The repairs of timing-driven placement bring them back, since ``flow/settings.tcl`` does not bar them there (1,252 cells in the run below). The CTS stage still swaps these for their SLVT twins, and no later repair uses them.
+- The kit's FF view of the RVT ``XOR2`` and ``XNOR2`` cells has timing arcs that its SS view lacks, so the two corners cannot time them in one session. Synthesis and ``dont_use_cells`` in ``flow/settings.tcl`` bar them, and the CTS stage stops if one is left.
 - Repairs use RVT and SLVT cells and the RVT hold cells ``HB1xp67`` to ``HB4xp67``. The settings bar these with the pattern ``*xp*``, and a hook frees them. One ``HB4xp67`` gives 68 ps at SS. With ``BUFx2`` alone, the ``ft_in`` hold cells filled the station 1 fence, and 264 ``hub_rsp`` inputs stayed 58 ps short of hold.
-- ``func.sdc`` gives ``scan_in`` the 3 ns shift budget that sign-off states for func. In func ``scan_en`` is 0, so no SI pin captures. A multicycle of 3 clk cycles (3.333 ns) on the setup checks from ``scan_in`` keeps that budget, and hold stays at the launch edge. Sign-off states no func budget for ``scan_out``; it takes an output delay of 0 against clk. Chain 0 ends on regclk flops, so the crossing bound of 1,111 ps holds there too.
-- Setup repair runs first, then hold repair with a margin of 5 ps, then detailed placement. At global route the same repair runs again on the routed estimates, after a repair of slew and load, and the changed nets are routed again.
+- ``func.sdc`` and ``shift.sdc`` give the scan ports the shift budget of 3 ns. In ``shift.sdc``, ``scan_out[0]`` counts from regclk, since chain 0 ends on the regclk flops, so that its hold check is not cut by the regclk-to-clk exception.
+- Setup repair runs first, then hold repair with a margin of 5 ps, then detailed placement. At global route the same repair runs again on the routed estimates, after a repair of slew and load, with a hold margin of 10 ps, and the changed nets are routed again. Extraction after detailed routing had read a watch way's ``wd_in`` pin 7 ps worse than the global-route estimate, and a margin of 5 ps left a -1.6 ps hold miss at FF.
 - Each of the two stages then adds the mode ``shift`` with scenes of its own at both corners (``shift_ss``, ``shift_ff``), reads ``shift.sdc`` there, and repairs hold once more. The first mode is named ``func`` before ``func.sdc`` is read, so that func keeps its constraints and scenes; the reports and the end checks cover both modes.
 - ``shift.sdc`` times clk and regclk together for the lockup latch. The chains cross between the clocks only from clk to regclk, through the latch. ``shift.sdc`` cuts hold from regclk to clk, where no chain link runs and the D pins do not capture. The latch's checks stay. Without that cut, shift hold failed by 106 ps on regclk-to-clk paths; with it, the shift hold repair at the tree finds no violation.
 - At global route the shift hold repair is followed by a repair of slew and load. Without it, 4 pins were over their slew limit at the end of the stage.
@@ -89,7 +90,7 @@ Routing
 
 - Signals route on M2 to M7, as ``flow/settings.tcl`` says, and clock trunks on M4 to M7. M1 holds only the pins and rails.
 - Global routing holds back a quarter of the tracks of each layer for the detailed router, as the platform does. It stops with an error when a gcell edge lacks tracks. ``10_congestion.rpt`` lists the edges that use part of the reserve, and the report gives their count.
-- Detailed routing reports its violations in ``11_route_drc.rpt``, and the antenna check follows. ASAP7 has no antenna rules in its LEF, so that check finds nothing by construction.
+- Detailed routing reports its violations in ``11_route_drc.rpt``, and the antenna check follows. When violations are left, a second pass keeps the sound wires and routes the rest on another seed. In one run the first pass swung between two layouts of one FIFO's pin neighbourhood and ended on 2 end-of-line keep-out violations on M5; the second pass cleared them. ASAP7 has no antenna rules in its LEF, so that check finds nothing by construction.
 - The database is written before extraction. Extraction refuses a layout with shorts, so on a route with a short the report says that timing on extracted wires was not checked. Otherwise func and shift are both timed on the extracted wires, which ``11_route_detail.spef`` keeps.
 - Fill uses the ``FILLER`` and ``FILLERxp5`` cells of all three threshold voltages, since the rows of LVT cells need their own.
 
@@ -119,15 +120,12 @@ The stages name their end checks and their allowances through hooks in ``tools/`
 - ``tools/cts_hook.tcl``: the tree builder's skew bound, and the freeing of the ``HB*xp67`` hold cells.
 - ``flow_route.mk`` counts the hooks in the stamps of the stages that source them. It removes a stage's database when the stage fails, since the database is written before the end checks.
 
-Run rt
+Run s1
 ------
 
-The run ``rt`` (``build/rt/``, 2026-12-21) went from synthesis to GDS in a folder that was empty at its start, with ``SLOTS`` = 6, on commit ``9e10ca9``.
-That commit has the RTL of ``1a48137``.
-The files changed on top of it were ``Makefile`` (the line ``include flow_route.mk``), ``constraints/func.sdc``, ``constraints/shift.sdc``, ``flow/floorplan.tcl``, ``tools/synth.tcl``, and the new ``flow/scan_stitch.tcl``, ``flow/cts.tcl``, ``flow/route_global.tcl``, ``flow/route_detail.tcl``, ``flow/fill.tcl``, ``scripts/stream_gds.py``, ``flow_route.mk``, ``tools/cts_hook.tcl``, ``tools/stitch_hook.tcl`` and ``tools/timing_hook.tcl``, as they stand.
-The commands were ``make FLOW=build/rt FLOW_THREADS=6`` with ``place``, ``check``, ``stitch``, ``cts``, ``groute``, ``droute``, ``fill`` and ``gds``, one at a time, in the strict mode of ``tools/tools.mk``.
-The first ``groute`` of the run ended on 4 pins over their slew limit. The repair of slew and load after the shift hold repair was added then, and ``groute`` onward ran again on the same tree.
-``make check`` passed after ``place``: 15 tests, utilisation 56.7%, SLVT 7.8% of the synthesised netlist and 8.1% of the placed one, against a limit of 32%, and the floorplan checks.
+Run s1 is ``make signoff`` on commit ec98bc4, 6 threads for the layout stages, in ``build/flow``.
+It rebuilt every stage whose inputs had changed since the run before, which was every stage from synthesis on.
+Run rt, the first routed run, is kept in ``runs/route-rt.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -136,66 +134,49 @@ The first ``groute`` of the run ended on 4 pins over their slew limit. The repai
      - SS setup (ps)
      - SS hold (ps)
      - FF hold (ps)
-     - TNS setup / hold (ps)
      - Notes
-   * - placement (ideal clocks)
-     - 18.3
-     - not timed
-     - not timed
-     - 0 / not timed
-     - 83,070 cells
    * - stitching (ideal clocks)
-     - 5.6
-     - -6.9
+     - 4.5
+     - 30.0
      - not timed
-     - not checked
-     - 16 chains of 1,011 to 1,014 elements, 1 lockup latch; 16,109 clk and 86 regclk flops
+     - 16 chains of 1,011 to 1,014 elements, 1 lockup latch
    * - tree and repair
-     - 23.1
-     - 17.1
+     - 33.4
+     - 18.1
      - 6.1
-     - 0 / 0
-     - estimated wires; shift hold then +17.1 ps at SS and +6.5 ps at FF, with no shift repair needed
+     - estimated wires; shift hold +18.1 ps at SS and +6.1 ps at FF
    * - global route
-     - 11.0
-     - 12.3
-     - -20.0
-     - 0 / -686.2
-     - wires from the routes
+     - 1.6
+     - 13.6
+     - -1.8
+     - wires from the routes; 119 gcell edges use 129 tracks of the reserve, none short
    * - repair at global route
-     - 59.6
-     - 21.4
-     - 6.5
-     - 0 / 0
-     - no edge short of tracks; 286 edges use 329 tracks of the reserve; shift hold +21.4 ps at SS and +6.6 ps at FF
+     - 40.1
+     - 25.1
+     - 10.1
+     - 44 port buffers put back; shift hold +25.1 ps at SS and +10.1 ps at FF
    * - detailed route
-     - 73.6
-     - 17.2
-     - 1.8
-     - 0 / 0
-     - extracted wires; 0 router violations, no short; shift hold +17.2 ps at SS and +1.8 ps at FF
+     - 43.8
+     - 19.4
+     - 5.4
+     - extracted wires; 0 router violations, no short; shift hold +19.4 ps at SS and +7.1 ps at FF
 
-The TNS figures are setup at SS and hold at FF.
-The stages took 53 s (synthesis to placement), 14 s (stitching), 91 s (tree and repairs), 83 s (global routing and its repairs), 86 s (detailed routing with extraction and its reports; 44 s in the router), 19 s (fill) and 53 s (GDS and picture).
-The router started from 10,862 violations and ended with none.
-All stages ended with the strict mode's checks passed, the allowances above stated.
-The routed design has 92,206 cells without fill and taps, 8,064 of them ``HB*xp67`` hold cells, at 58.4% utilisation.
-SLVT is 9.3% of those cells.
-The CTS stage swapped 1,252 RVT ``XOR2`` and ``XNOR2`` cells to SLVT.
-
-``make FLOW=build/rt EQUIV=build/rt-eq equiv`` proved the placed netlist (``7_timing_place.odb``) equal to the RTL with ``scan_en`` at 0: exit 0 in 29 s.
-The netlist after the swap, the tree and the repairs has not been proved.
+The figures are the flow's own timing, in one session with SS and FF loaded.
+The sign-off command's figures for the same layout are in ``runs/signoff-s1.rst``.
 
 .. image:: route.png
 
-The picture is the routed layout of run ``rt``, reduced by ``make doc/route.png``.
+The picture is the routed layout of run s1, reduced by ``make doc/route.png``.
+
+.. image:: congestion.png
+
+The congestion map shows the gcell edges that use part of the reserved quarter of their tracks after the repairs at global route of run s1 (``10_congestion.rpt``), in orange for one track and red for two, over the macros in grey.
+``make doc/congestion.png`` draws it with ``scripts/congestion_map.py``.
+79 edges use the reserve, 2 tracks at most. Most lie over the north edge of the easternmost channel-state macro (``u_chst.u_bank1_lo``), at its pin edges, and a few at the west pin edges of the FIFOs.
 
 Open points
 -----------
 
-- The repairs of timing-driven placement bring back the RVT ``XOR2`` and ``XNOR2`` cells that synthesis bars. Barring them in ``dont_use_cells`` of ``flow/settings.tcl`` would end the swap in the CTS stage.
-- FF hold ends at +1.8 ps on extracted wires, under the 5 ps margin of the repairs. Sign-off has not been run on this layout.
 - The FIFO pins route clean with their west edge 3 nm east of an M5 track. Other offsets have been tried only once each (7 nm: 615 violations).
-- The scan chains are not yet flushed in simulation.
-- No equivalence check has run on the routed netlist.
-- The two multicycles from ``scan_in`` in ``func.sdc`` rest on ``scan_en`` being 0 in func, so that no SI pin captures. The sign-off command marks them as needing a proof or an assertion; neither exists yet.
+- The port-buffer stage runs at timing-driven placement, before the clock nets are marked as clocks, so ``clk`` and ``regclk`` each got a port buffer (``BUFx4_ASAP7_75t_R``), which the tree builder then kept inside its tree: ``port_buffer1`` behind ``clkbuf_leaf_0_clk`` and ``port_buffer1655`` behind ``clkbuf_0_regclk``. The insertion delay at SS rose from 258 to 342 ps on clk and from 75 to 126 ps on regclk against the run before the port buffers. The clock ports should be left out by name.
+- The 1,152 inverters behind the feedthrough flops stay, because the scan flops give QN only.
