@@ -22,49 +22,49 @@ The status column gives the commit at which the named bench run last passed unde
      - high
      - Acquire monitor per slot, armed at the read request, compared with every release at the port flops; ``seen`` turns a failed read into a pass.
      - bench ``dr1``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-2
      - An insertion into set S beside a release of S wakes a stale entry and misses the new waiter.
      - high
      - Valid bits sampled with the way read; no insertion into S while a release of S is between read and wake.
      - bench ``dr2``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-3
      - A release flood overflows the release queue while insertions steal way cycles.
      - high
      - Releases own the ways; insertions and debug reads take a way cycle only when no release reads and the queue has room.
      - bench ``dr3``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-4
      - Two beats of one slot return back to back and the second overwrites the first; one beat in flight misses the dispatch rate.
      - high
      - Two staging beats per slot, indexed by the tag's sequence; credit in free beats and FIFO room.
      - bench ``dr4``, ``workload`` (``FIGURE dispatch_pct``)
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-5
      - A doorbell to a resident channel updates channel state only; the slot never sees it and its save writes the old ``PUT`` back.
      - high
      - Doorbell broadcast to the slots; saves write half lo only; ring empty is a leave cause; a doorbell during a ring-empty leave keeps the channel runnable.
      - bench ``dr5``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-6
      - The two-stage pick loads one runnable channel into two slots.
      - high
      - ``resident`` set by the final stage; the group stage masks the final stage's chid.
      - bench ``dr6_dr10``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-7
      - Time-slice expiry inside a packet saves ``GET`` mid-packet.
      - high
      - Expiry acts at the next packet boundary; a packet starts only when its last word lies before ``PUT``.
      - bench ``dr7``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-8
      - A slot is freed with methods or returns in flight; the channel dispatches out of order or old beats land in the next channel's FIFO.
      - high
      - A slot is freed only when its FIFO and head registers are drained and every request has returned.
      - bench ``dr8``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-9
      - Watch ways over channel state overfill the west column and cover the west pins.
      - medium
@@ -76,49 +76,49 @@ The status column gives the commit at which the named bench run last passed unde
      - high
      - The runlist record stores the watch location; disabling a blocked channel clears the entry.
      - bench ``dr6_dr10``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - DR-11
      - The release loop used all 12 cycles, leaving none for wire distance.
      - medium
      - Recounted at 10 cycles (see the edge table in the design specification).
      - bench ``latency`` (``FIGURE release_to_fetch_cycles``)
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - R2-1
      - A fetched beat holds words beyond ``PUT``; software later writes them and moves ``PUT``; the stale words are dispatched.
      - high
      - A fetch covers only the words before ``PUT`` at its issue; later words are fetched again.
      - bench ``review``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - R2-2
      - A release reaches the bus before its memory write is readable; an acquire read in between fails and the channel sleeps.
      - high
      - Ordering rule in the interface note: a release is on the bus only when later hub reads see it. The bench's memory model keeps the rule and checks it.
      - bench, every run
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - R2-3
      - A release sets ``seen`` after the read failed but before the insertion is written; the entry stays valid or the wake is lost.
      - high
      - The insertion is decided at its write edge: ``seen`` cancels it and the acquire passes; after the write ``seen`` is ignored.
      - bench ``review``, ``dr2``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - R2-4
      - A wake arrives while the blocking slot drains; ``blocked`` set later with the save leaves the channel asleep.
      - high
      - ``blocked`` and ``parked`` are set at the watch write; the save never writes them.
      - bench ``review``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - R2-5
      - A disabled resident channel that waits at a header is never freed, and its state writes are refused for ever.
      - medium
      - Disable is a leave cause, at the next packet boundary or at once at a header; ``CH_STATUS.resident`` shows when it has left.
      - bench ``review``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
    * - R2-6
      - A channel disabled while blocked and enabled again either hangs or runs past its unsatisfied acquire.
      - high
      - Every block saves ``GET`` at the acquire header; a wake sets ``satisfied``, which passes the acquire on reload; disable clears the entry, ``blocked`` and ``satisfied``.
      - bench ``review``
-     - pass at 5973a73
+     - pass in run s1 (ec98bc4)
 
 What the bench does not see
 ---------------------------

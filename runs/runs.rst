@@ -47,3 +47,23 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router)
      - 92,206 routed
      - die 42,578
+   * - :doc:`signoff-layout1`
+     - 622ee68
+     - detailed route, fill, GDS, sign-off without the bench
+     - +43.5 (sign-off)
+     - 0
+     - +2.9 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 91,964 routed
+     - die 44,790
+   * - :doc:`signoff-s1`
+     - ec98bc4
+     - detailed route, fill, GDS, whole sign-off
+     - +51.1 (sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 91,730 routed
+     - die 44,790
