@@ -32,7 +32,7 @@ The sign-off command gave **SIGNOFF PASS** on run s1: 28 checks passed, and froz
 | Release to fetch | at most 12 cycles | 10 cycles (worst of 6 trials) | bench `latency`, run s1 |
 | Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | bench and `make figures`, run s1 |
 | Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | bench `workload`, run s1 |
-| Bench | every run passes | 12 of 12 runs pass, 8.2 s of simulation together | run s1 |
+| Bench | every run passes | 12 of 12 runs pass, 8.4 s of simulation together | run s1 |
 | Coverage | 90% of lines and branches | 99.5% of lines (1,052 of 1,057), 99.6% of branches (461 of 463) | run s1 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) in control; survivor 4 is listed under Open | run s1 |
 
@@ -111,7 +111,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Four-state reset (`make xreset`) | no control output unknown after reset, none 1 in reset | 5 control outputs, 0 faults in 1,000 clk and 220 regclk cycles; the bad wrapper and a zero start fail it | run s1 |
 | Scan flush (`make flush`) | a pattern through every chain | 16 chains, 2,092 to 2,094 bits each, 0 mismatches; a skipped SI, a crossed SI and a chain list short of one flop fail it | run s1 |
 | Routed equivalence | routed netlist equal to the RTL | equivalent with `scan_en` = 0, 27 s | run s1 |
-| Clock insertion and skew (`make figures`) | reported | clk 329.2 to 354.1 ps at SS (skew 24.9 ps), 194.2 to 213.8 ps at FF; regclk 125.0 to 126.8 ps at SS | run s1 |
+| Clock insertion and skew (`make figures`) | reported | clk 329.2 to 354.1 ps at SS (skew 24.9 ps), 194.2 to 213.8 ps at FF; regclk 125.0 to 126.8 ps at SS. The sign-off command's own figures: latency 344 ps, skew 34 ps, port skew 11.3 ps, clock slew 34.3 ps | run s1 |
 | Long buses (`make figures`) | stations, layers, repeaters, slack | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | run s1 |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree | 1,772 signal pins in every view; LEF size equals the die | run s1 |
 
