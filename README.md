@@ -115,6 +115,20 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Long buses (`make figures`) | stations, layers, repeaters, slack | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | run s1 |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree | 1,772 signal pins in every view; LEF size equals the die | run s1 |
 
+## Long buses
+
+From `make figures` in run s1; `doc/bus_plan.rst` gives each hop. Slack is in ps, setup at SS and hold at FF, on the flow's extracted wires.
+
+| Bus | Bits | Stations a bit | Layers | Repeaters (most a bit) | Setup | Hold |
+|---|---|---|---|---|---|---|
+| feedthrough | 576 | 2 | M2 to M7, mostly M5 and M7 | 4,401 (10) | +247.5 | +19.7 |
+| hub return | 265 | 2 | M2 to M7 | 793 (3) | +295.6 | +10.4 |
+| hub request | 53 | 1 | M2 to M7, mostly M4 and M6 | 107 (3) | +143.2 | +20.5 |
+| dispatch | 66 | 1 | M2 to M7 | 137 (5) | +184.1 | +39.5 |
+| release | 81 | 1 (0 for `rel_addr[1:0]`) | M2 to M7, mostly M3, M5 and M7 | 167 (3) | +197.1 | +5.9 |
+
+The repeaters count the port buffers, the hold cells and the inverter behind each station flop, since the scan flops give QN only.
+
 ## Documents
 
 - `doc/interface.rst`: ports, pushbuffer and method formats, semaphores, register map, reset, requests that meet.
