@@ -121,7 +121,7 @@ From `make figures` in run s1; `doc/bus_plan.rst` gives each hop. Slack is in ps
 
 | Bus | Bits | Stations a bit | Layers | Repeaters (most a bit) | Setup | Hold |
 |---|---|---|---|---|---|---|
-| feedthrough | 576 | 2 | M2 to M7, mostly M5 and M7 | 4,401 (10) | +247.5 | +19.7 |
+| feedthrough | 576 | 2 | M2 to M7, mostly M3, M5 and M7 | 4,401 (10) | +247.5 | +19.7 |
 | hub return | 265 | 2 | M2 to M7 | 793 (3) | +295.6 | +10.4 |
 | hub request | 53 | 1 | M2 to M7, mostly M4 and M6 | 107 (3) | +143.2 | +20.5 |
 | dispatch | 66 | 1 | M2 to M7 | 137 (5) | +184.1 | +39.5 |
