@@ -109,3 +109,9 @@ max = 12
 figure = "bench_feedthrough_cycles"
 min = 2
 max = 2
+
+# Outline: 1.5 : 1 at 52% starting utilisation, from the synthesised cell area with scan
+# flops and the macro area at RTL freeze: die 259.20 x 172.80 um.
+[[goal]]
+figure = "die_area_um2"
+max = 44800
