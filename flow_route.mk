@@ -10,7 +10,8 @@ $(ROUTE_TARGETS): FLOW_THREADS = $(ROUTE_THREADS)
 .PHONY: $(ROUTE_TARGETS)
 
 # Tool hooks that the stages source
-ROUTE_HOOKS = tools/cts_hook.tcl tools/timing_hook.tcl tools/repair_hook.tcl flow/port_buffers.tcl
+ROUTE_HOOKS = tools/cts_hook.tcl tools/timing_hook.tcl tools/repair_hook.tcl tools/route_hook.tcl flow/port_buffers.tcl \
+	flow/feedthrough_nets.tcl
 
 # A stage whose end checks fail has already written its database; make removes it.
 .DELETE_ON_ERROR:

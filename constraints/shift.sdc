@@ -17,10 +17,6 @@ set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
-# MODE
-# Every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -31,9 +27,11 @@ set core [at_mean_arrival clk]
 set register_port [at_mean_arrival regclk]
 
 # scan
+# scan_en is timed as the scan inputs are: the tester moves it 3.0 ns after an edge, between
+# the shift and capture cycles, and it reaches every SE pin and every clock gate's test enable.
 # Chain 0 ends on the regclk flops, so its scan_out counts from regclk and keeps its hold check.
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$core -max 3000 [get_ports {scan_in[*] scan_en}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$register_port -max 3000 [get_ports {scan_out[0]}]
@@ -64,8 +62,9 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# Every flop takes SI here, and the chains cross between the clocks only from clk to regclk,
-# through the lockup latch on clk. No chain link runs from regclk to clk, so those paths end
-# on D pins that do not capture in shift; their hold is cut. The latch's own checks stay.
+# While scan_en is 1 every flop takes SI, and the chains cross between the clocks only from clk
+# to regclk, through the lockup latch on clk; the floorplan check fails a chain that does
+# otherwise. No chain link runs from regclk to clk, so those paths end on D pins, which take no
+# data in shift; their hold is cut. The latch's own checks stay.
 set_false_path -hold -from [get_clocks regclk] -to [get_clocks clk]
 

@@ -74,18 +74,37 @@ set_wire_rc -clock -layer M5
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which arrives apart from the registers.
 # Their clock pins leave the clock net here and join leaf nets of the register tree below.
-set clock_net [[$block findBTerm clk] getNet]
+# The clock net is found from the clock's source in the constraints, and through any buffer
+# that stands on it ahead of the tree.
+set clock_port [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]
+set clock_net [[$block findBTerm $clock_port] getNet]
+set clock_nets [list $clock_net]
+for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+    foreach iterm [[lindex $clock_nets $index] getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $clock_nets} {
+            lappend clock_nets $output
+        }
+    }
+}
 set macro_pins {}
+set macro_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    incr macro_count
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
+        if {[$iterm getNet] in $clock_nets} {
+            puts "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
             $iterm disconnect
             dict lappend macro_pins $inst $iterm
         }
     }
 }
-puts "macros off the tree: [dict size $macro_pins]"
+puts "macros off the tree: [dict size $macro_pins] of $macro_count"
+if {[dict size $macro_pins] < $macro_count} {
+    error "only [dict size $macro_pins] of $macro_count macros have a clock pin on $clock_port"
+}
 
 # TREE
 # The hook gives the tree builder's own options, its skew bound among them.
@@ -203,7 +222,11 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format end
 add_shift_mode
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
+# scan_en switches in shift, so its nets now meet the slew limits there.
+source tools/repair_hook.tcl
+repair_design_all -slew_margin 10
 detailed_placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 estimate_parasitics -placement
 puts $report "After the shift hold repair"
 foreach scene {ss ff shift_ss shift_ff} {

@@ -232,7 +232,9 @@ foreach inst [$block getInsts] {
 }
 
 # FEEDTHROUGH PINS
-# ft_in[i] lies straight above ft_out[i] on one track, in order from the west, over the east third.
+# ft_in[i] lies straight above ft_out[i] on one track, in order from the west, over the east
+# third. The wires run on M7 between the stations, so the pins take every
+# $feedthrough_pin_tracks-th M7 track that is clear of the M7 straps of the power grid.
 set bits [llength [get_ports {ft_in[*]}]]
 set span_start [expr {$west + $core_width * (1 - $feedthrough_share)}]
 set span [expr {$east - $span_start}]
@@ -240,18 +242,47 @@ set layer [[ord::get_db_tech] findLayer $feedthrough_pin_layer]
 lassign [[$block findTrackGrid $layer] getGridPatternX 0] track_origin track_count track_step
 set track_origin [expr {$track_origin / double($dbu)}]
 set track [expr {$track_step / double($dbu)}]
-set pitch [expr {min($feedthrough_pin_pitch, floor($span / $bits / $track) * $track)}]
-set first_x [expr {$span_start + ($span - ($bits - 1) * $pitch) / 2}]
-set first_x [expr {$track_origin + ceil(($first_x - $track_origin) / $track) * $track}]
+set clearance [expr {[$layer getWidth] / 2.0 / $dbu + [$layer getSpacing] / double($dbu)}]
+
+# A track is clear when a wire on it keeps its spacing from both straps of every pair.
+proc clear_of_straps {x} {
+    global west strap_offset strap_width strap_spacing strap_pitch clearance
+    set start [expr {$west + $strap_offset - $strap_width / 2}]
+    set end [expr {$start + 2 * $strap_width + $strap_spacing}]
+    set phase [expr {fmod($x - $start + $clearance, $strap_pitch)}]
+    expr {$phase >= $end - $start + 2 * $clearance}
+}
+set pin_xs {}
+set x [expr {$track_origin + ceil(($span_start - $track_origin) / $track) * $track}]
+set free 0
+while {$x < $east && [llength $pin_xs] < $bits} {
+    if {[clear_of_straps $x]} {
+        if {$free % $feedthrough_pin_tracks == 0} {
+            lappend pin_xs $x
+        }
+        incr free
+    } else {
+        set free 0
+    }
+    set x [expr {$x + $track}]
+}
+if {[llength $pin_xs] < $bits} {
+    error "the east [format %.2f $span] um hold [llength $pin_xs] clear $feedthrough_pin_layer tracks for $bits feedthrough bits"
+}
+# The group is centred in the span by whole strap periods, so the gaps keep their phase.
+set spare [expr {$east - [lindex $pin_xs end] - ([lindex $pin_xs 0] - $span_start)}]
+set shift [expr {floor($spare / 2 / $strap_pitch) * $strap_pitch}]
 set order_file [open $::env(PIN_ORDER) w]
 puts $order_file "# bit x_um north_port south_port layer"
 for {set bit 0} {$bit < $bits} {incr bit} {
-    set x [expr {$first_x + $bit * $pitch}]
+    set x [expr {[lindex $pin_xs $bit] + $shift}]
     place_pin -pin_name "ft_in\[$bit\]" -layer $feedthrough_pin_layer -location [list $x $die_height] -force_to_die_boundary
     place_pin -pin_name "ft_out\[$bit\]" -layer $feedthrough_pin_layer -location [list $x 0] -force_to_die_boundary
     puts $order_file [format "%d %.3f ft_in\[%d\] ft_out\[%d\] %s" $bit $x $bit $bit $feedthrough_pin_layer]
 }
 close $order_file
+puts [format "feedthrough pins: %d bits on %s from x %.3f to %.3f um" $bits $feedthrough_pin_layer \
+    [expr {[lindex $pin_xs 0] + $shift}] [expr {[lindex $pin_xs end] + $shift}]]
 
 # OTHER PINS
 set west_low [expr {$south + $state_height + $macro_keepout}]
@@ -264,7 +295,8 @@ set_io_pin_constraint -pin_names $west_ports -region $west_region
 
 set release_end [expr {min($span_start - 1, $watch_end + $span / 2)}]
 set_io_pin_constraint -pin_names [get_ports {rel_*}] -region "top:[expr {$watch_end + 1}]-$release_end"
-set_io_pin_constraint -pin_names [get_ports {disp_*}] -region right:*
+set east_half [expr {$east_pin_height / 2}]
+set_io_pin_constraint -pin_names [get_ports {disp_*}] -region "right:[expr {$middle - $east_half}]-[expr {$middle + $east_half}]"
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region "bottom:[expr {$state_end + 1}]-[expr {$span_start - 1}]"
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 
@@ -281,14 +313,14 @@ proc station_cells {pattern} {
     }
     return $found
 }
-proc fence {name cells box} {
+proc fence {name cells box {type EXCLUSIVE}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     lassign $box x1 y1 x2 y2
     odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $type
     set group [odb::dbGroup_create $region $name]
     foreach inst $cells {
         $group addInst $inst
@@ -305,6 +337,96 @@ if {[llength $station_1] != $bits || [llength $station_2] != $bits} {
 }
 fence station_1 $station_1 [list $span_start [expr {$north - $band}] $east $north]
 fence station_2 $station_2 [list $span_start $south $east [expr {$south + $band}]]
+
+# PORT REGISTERS
+# The first register of each budgeted input and the last register of each output stand in a
+# region at their pins, so that no port path crosses the die. The registers are found by
+# walking from the ports to the nearest register pins. A region is inclusive: its registers
+# stay inside and other cells may share it. It runs along its pins' edge and is as deep as
+# its registers need at $port_register_density.
+proc port_registers {inputs outputs} {
+    set cells {}
+    if {$inputs ne ""} {
+        foreach cell [get_fanout -from [get_ports $inputs] -endpoints_only -flat -only_cells] {
+            lappend cells $cell
+        }
+    }
+    if {$outputs ne ""} {
+        foreach cell [get_fanin -to [get_ports $outputs] -startpoints_only -flat -only_cells] {
+            lappend cells $cell
+        }
+    }
+    set registers {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name eq "" || ![get_property $cell is_sequential]} continue
+        lappend registers $name
+    }
+    return [lsort -unique $registers]
+}
+
+proc pins_extent {patterns} {
+    set xs {}
+    set ys {}
+    foreach port [get_ports $patterns] {
+        lassign [pin_centre [[ord::get_db_block] findBTerm [get_full_name $port]]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc registers_area {names} {
+    global scan_twins
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach name $names {
+        set master [[$block findInst $name] getMaster]
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+
+proc port_region {name edge inputs outputs low high} {
+    global west east north row_height port_register_density
+    set registers [port_registers $inputs $outputs]
+    set area [registers_area $registers]
+    set depth [expr {$area / (($high - $low) * $port_register_density)}]
+    set depth [expr {ceil($depth / $row_height) * $row_height}]
+    switch $edge {
+        north {set box [list $low [expr {$north - $depth}] $high $north]}
+        west {set box [list $west $low [expr {$west + $depth}] $high]}
+        east {set box [list [expr {$east - $depth}] $low $east $high]}
+    }
+    set block [ord::get_db_block]
+    set instances {}
+    foreach register $registers {
+        lappend instances [$block findInst $register]
+    }
+    fence $name $instances $box INCLUSIVE
+    puts [format "%s: %d registers, %.1f um2, region %s um, %.2f um deep" $name [llength $registers] $area \
+        [join [lmap value $box {format %.2f $value}] " "] $depth]
+}
+
+# The west region spans the whole gap between the macro rows; the others span their pins.
+set release_pins [pins_extent {rel_*}]
+set dispatch_pins [pins_extent {disp_*}]
+port_region release_port north {rel_*} {} \
+    [expr {max([lindex $release_pins 0] - $port_region_margin, $watch_end + 2 * $macro_keepout)}] \
+    [expr {min([lindex $release_pins 2] + $port_region_margin, $span_start)}]
+port_region west_ports west {hub_req_ready hub_rsp_* db_valid db_chid* db_put* reg_req reg_wr reg_addr* reg_wdata*} \
+    {hub_req_valid hub_req_addr* hub_req_tag* db_ready reg_ack reg_rdata* reg_err} $west_low $west_high
+port_region dispatch_port east {disp_ready} {disp_valid disp_data*} \
+    [expr {[lindex $dispatch_pins 1] - $port_region_margin}] [expr {[lindex $dispatch_pins 3] + $port_region_margin}]
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)

@@ -68,6 +68,18 @@ set_dont_use {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_
 set_dont_use [get_lib_cells *_ASAP7_75t_L]
 free_hold_cells
 
+# FEEDTHROUGH ON M7
+# The plan runs the 576 wires between the stations on M7 over the FIFO field, with M6 for
+# jogs, so that M5 stays free over the macros' pin edges. They are routed first, each no
+# longer than the die is tall.
+source flow/feedthrough_nets.tcl
+source tools/route_hook.tcl
+set die [[ord::get_db_block] getDieArea]
+set die_height [expr {[$die dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set station_net_names [station_nets]
+route_nets_on [get_nets $station_net_names] M6-M7 $die_height
+puts "station nets on M6-M7: [llength $station_net_names]"
+
 # GLOBAL ROUTE
 # A quarter of each layer's tracks is held back for the detailed router, as the platform does.
 # The route stops with an error if any overflow is left; the congestion report then tells where.

@@ -18,11 +18,14 @@ set channel_density 0.5
 set least_channel 6.0                ;# um, floor for pin escapes and tapped rows
 set core_margin 0.54                 ;# um, keeps rails and lower straps off the die edge
 set macro_keepout 1.0
-set feedthrough_share 0.333          ;# the east third
-set feedthrough_pin_layer M5
-set feedthrough_pin_pitch 0.144
+set feedthrough_share 0.36           ;# the east third, widened to clear tracks for 576 bits
+set feedthrough_pin_layer M7
+set feedthrough_pin_tracks 2         ;# every second clear M7 track
 set feedthrough_density 0.5
 set west_pin_height 40.0             ;# um between the macro rows
+set east_pin_height 40.0             ;# um, dispatch pins about the middle of the east edge
+set port_register_density 0.5
+set port_region_margin 2.0           ;# um beyond the outer pins
 set signal_layers M2-M7
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
@@ -33,6 +36,12 @@ set tap_distance 25                  ;# um, under the kit's 30 um
 
 # POWER GRID
 set supply_pin_layer M7
+# M7 straps in pairs, VDD then VSS; the feedthrough pins keep clear of them. Offset from
+# the core's west edge to the first strap's centre.
+set strap_width 0.544
+set strap_spacing 0.128
+set strap_pitch 8.64
+set strap_offset 4.32
 
 # SCAN
 set scan_twins {
