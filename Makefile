@@ -125,14 +125,16 @@ early: $(FLOW)/7_timing_place.def
 
 # WHOLE SIGN-OFF
 # The layout to GDS, the project's own checks on it, the hand-off views, then the sign-off
-# command on the filled layout, whose figures go to runs/signoff.csv.
+# command on the filled layout, whose figures go to runs/signoff.csv. A release run adds
+# --release: make signoff SIGNOFF_FLAGS="--record --release"
 SIGNOFF_THREADS = 8
+SIGNOFF_FLAGS = --record
 .PHONY: signoff
 signoff: gds
-	$(MAKE) xreset xreset-bad flush flush-broken figures
+	$(MAKE) xreset xreset-bad flush flush-broken figures scan-paths
 	$(MAKE) equiv EQUIV=build/eq-route EQUIV_STAGE=11_route_detail
 	$(MAKE) handoff
-	signoff run signoff/violet_host.toml -D layout=12_fill --record -j $(SIGNOFF_THREADS) --out build/signoff/violet_host
+	signoff run signoff/violet_host.toml -D layout=12_fill $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/violet_host
 
 include tools/equiv.mk
 include tools/xreset.mk

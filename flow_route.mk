@@ -33,6 +33,7 @@ $(FLOW)/8_scan_stitch.odb $(FLOW)/8_scan_stitch.def $(FLOW)/scan_chains.txt &: $
 	CHAINS=$(FLOW)/scan_chains.txt REPORT=$(FLOW)/8_scan_stitch_report.txt \
 	$(call run_logged,$(LAYOUT) flow/scan_stitch.tcl,$(FLOW)/8_scan_stitch.log)
 	cat $(FLOW)/8_scan_stitch_report.txt
+	python3 scripts/check_floorplan.py --stitched $(FLOW)/8_scan_stitch.def
 
 # FF VIEWS OF THE MACROS
 # The macros have one Liberty view, which serves at SS and FF. The timer reads a library
@@ -98,3 +99,22 @@ $(FLOW)/violet_host.gds: $(FLOW)/12_fill.def scripts/stream_gds.py
 $(FLOW)/route.png: $(FLOW)/12_fill.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< PICTURE=$@ \
 	$(call run_logged,$(PICTURE) flow/picture.tcl,$(FLOW)/route_picture.log)
+
+# WORST SCAN PATHS
+# One corner a session, in the shift mode, on the routed database and its extraction.
+SCAN_PATHS_DB = $(FLOW)/11_route_detail.odb
+SCAN_PATHS_SPEF = $(FLOW)/11_route_detail.spef
+SCAN_PATHS_DIR = $(FLOW)/scan_paths
+SCAN_PATHS_THREADS = 4
+
+.PHONY: scan-paths
+
+scan-paths: FLOW_THREADS = $(SCAN_PATHS_THREADS)
+scan-paths: $(SCAN_PATHS_DIR)/scan_paths_ss.txt $(SCAN_PATHS_DIR)/scan_paths_ff.txt
+	head -n 14 $^
+
+$(SCAN_PATHS_DIR)/scan_paths_%.txt: $(SCAN_PATHS_DB) $(SCAN_PATHS_SPEF) $(SHIFT_SDC) flow/scan_paths.tcl \
+		tools/timing_hook.tcl $(SETTINGS)
+	@mkdir -p $(SCAN_PATHS_DIR)
+	CORNER=$* INPUT_DB=$(SCAN_PATHS_DB) SPEF_FILE=$(SCAN_PATHS_SPEF) SDC_FILE=$(SHIFT_SDC) REPORT=$@ \
+	$(call run_logged,$(LAYOUT) flow/scan_paths.tcl,$(SCAN_PATHS_DIR)/scan_paths_$*.log)

@@ -15,6 +15,9 @@ source flow/port_buffers.tcl
 buffer_bare_ports $port_buffer
 
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+# Legal rows, so that the checks of the placed design read the keep-outs and regions as the
+# later stages see them.
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import re
 import sys
 from pathlib import Path
 
 from check_utilisation import utilisation
-from layout_files import default_lefs, read_def, read_lef_sizes, read_settings
+from layout_files import ROOT, default_lefs, read_def, read_lef_sizes, read_settings
 
 # The requirements' targets
 ASPECT_RATIO = 1.5
@@ -22,6 +23,18 @@ STATE = "fakeram_256x64"
 FIFO = "fakeregfile_128x64"
 RUNLIST = "fakeram7_256x32"
 TOLERANCE = 0.01
+PACKAGE = ROOT / "rtl" / "vh_pkg.sv"
+
+# SCAN CHAINS
+# Masters that the clock and scan traces pass through or stop at
+REPEATER = re.compile(r"(BUF|HB\d|INV|CKINV)")
+CLOCK_GATE = re.compile(r"ICG")
+SCAN_FLOP = re.compile(r"SDFH")
+LATCH = re.compile(r"D[HL]L")
+# The lockup latch is open while clk is low
+LOCKUP_LATCH = re.compile(r"DLL")
+SCAN_GATE = re.compile(r"AND2")
+LONGEST_TRACE = 1000
 
 
 class Findings:
@@ -204,6 +217,26 @@ def check_macros(found, design, sizes, settings):
         west_channel_free(found, design, sizes, settings, component, rule)
 
 
+def read_slots(package):
+    text = Path(package).read_text()
+    match = re.search(r"\b(?:parameter|localparam)\s+(?:int\s+)?SLOTS\s*=\s*(\d+)\s*;", text)
+    if not match:
+        sys.exit(f"FAIL floorplan: no SLOTS in {package}")
+    return int(match.group(1))
+
+
+def check_macro_count(found, design, sizes, slots):
+    # By master name; other masters of class BLOCK count as unplanned macros
+    wanted = {WATCH: 4, STATE: 4, FIFO: slots, RUNLIST: 1}
+    counts = collections.Counter(c.master for c in design.components.values()
+                                 if c.master in wanted or sizes[c.master][2] == "BLOCK")
+    for master in sorted(set(wanted) | set(counts)):
+        found.expect(counts[master] == wanted.get(master, 0), "macros",
+                     f"{counts[master]} {master}, not {wanted.get(master, 0)} at SLOTS = {slots}")
+    listed = ", ".join(f"{counts[master]} {master}" for master in wanted)
+    print(f"macros: {sum(counts.values())} ({listed}), {sum(wanted.values())} planned at SLOTS = {slots}")
+
+
 def check_keepouts(found, design, sizes, settings, placed):
     keepout = float(settings["macro_keepout"])
     density = 100 * float(settings["channel_density"])
@@ -271,37 +304,211 @@ def check_scan(found, design):
     print(f"scan: {scan} scan flops; chains are judged after stitching")
 
 
+def read_lef_pins(paths):
+    """{master: {pin: direction}} of the LEF files."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                pins[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] in (pin, macro):
+                if words[1] == pin:
+                    pin = None
+                else:
+                    macro = None
+    return pins
+
+
+class Netlist:
+    """Connections of a DEF's NETS section: the net of each pin, the driver of each net."""
+
+    def __init__(self, path, design, lef_pins):
+        self.design = design
+        self.net_of = {}
+        self.driver = {}
+        text = Path(path).read_text()
+        match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+        if not match:
+            sys.exit(f"FAIL chains: {path} has no NETS section")
+        for statement in match.group(1).split(" ;"):
+            tokens = statement.split()
+            if not tokens:
+                continue
+            net = tokens[1]
+            index = 2
+            while index + 3 < len(tokens) and tokens[index] == "(" and tokens[index + 3] == ")":
+                cell, pin = tokens[index + 1], tokens[index + 2]
+                index += 4
+                self.net_of[(cell, pin)] = net
+                if cell == "PIN":
+                    port = design.pins.get(pin)
+                    if port is not None and port.direction == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    continue
+                component = design.components.get(cell)
+                if component is None:
+                    sys.exit(f"FAIL chains: net {net} names {cell}, which is no component")
+                direction = lef_pins.get(component.master, {}).get(pin)
+                if direction is None:
+                    sys.exit(f"FAIL chains: no LEF direction for pin {pin} of {component.master}")
+                if direction == "OUTPUT":
+                    self.driver[net] = (cell, pin)
+
+    def master(self, cell):
+        return self.design.components[cell].master
+
+    def source(self, cell, pin, through_gates=False):
+        """What drives a pin past repeaters, and past clock gates if asked: (cell, pin), ("PIN", port) or None."""
+        for _ in range(LONGEST_TRACE):
+            driver = self.driver.get(self.net_of.get((cell, pin)))
+            if driver is None or driver[0] == "PIN":
+                return driver
+            cell = driver[0]
+            if REPEATER.match(self.master(cell)):
+                pin = "A"
+            elif through_gates and CLOCK_GATE.match(self.master(cell)):
+                pin = "CLK"
+            else:
+                return driver
+        sys.exit(f"FAIL chains: no end to the trace from {cell} {pin}")
+
+    def clock_of(self, cell):
+        """The port that clocks a flop or latch, or what stopped the trace."""
+        driver = self.source(cell, "CLK", through_gates=True)
+        if driver is None:
+            return "nothing"
+        if driver[0] == "PIN":
+            return driver[1]
+        return f"{driver[0]} ({self.master(driver[0])})"
+
+    def scan_source(self, cell):
+        """The element before a scan flop's SI, and the latches between: (kind, name, latches)."""
+        latches = []
+        pin = "SI"
+        for _ in range(LONGEST_TRACE):
+            driver = self.source(cell, pin)
+            if driver is None:
+                return "nothing", "", latches
+            if driver[0] == "PIN":
+                return "port", driver[1], latches
+            cell, output = driver
+            master = self.master(cell)
+            if SCAN_FLOP.match(master) and output == "QN":
+                return "flop", cell, latches
+            if LATCH.match(master):
+                latches.append(cell)
+                pin = "D"
+            elif SCAN_GATE.match(master) and ("PIN", "scan_en") in (self.source(cell, "A"), self.source(cell, "B")):
+                # A scan port gate: one input is scan_en, the other carries the chain
+                pin = "B" if self.source(cell, "A") == ("PIN", "scan_en") else "A"
+            else:
+                return "other", f"{cell} ({master})", latches
+        sys.exit(f"FAIL chains: no end to the scan trace at {cell}")
+
+
+def check_chains(found, path, lef_pins):
+    """Scan links: none from regclk to clk, and clk to regclk only through a lockup latch on clk."""
+    design = read_def(path)
+    netlist = Netlist(path, design, lef_pins)
+    flops = sorted(c.name for c in design.components.values() if SCAN_FLOP.match(c.master))
+    if not found.expect(flops, "chains", f"no scan flops in {path}"):
+        return
+    clocks = {name: netlist.clock_of(name) for name in flops}
+    for name, clock in clocks.items():
+        found.expect(clock in ("clk", "regclk"), "chains", f"clock of {name} traces to {clock}, not clk or regclk")
+
+    following = {}
+    heads = []
+    crossings = []
+    latches_used = set()
+    for name in flops:
+        kind, before, latches = netlist.scan_source(name)
+        latches_used.update(latches)
+        if kind == "port":
+            if found.expect(re.fullmatch(r"scan_in\[\d+\]", before), "chains", f"SI of {name} comes from port {before}"):
+                heads.append(name)
+            continue
+        if kind == "nothing":
+            found.expect(False, "chains", f"SI of {name} has no driver")
+            continue
+        if not found.expect(kind == "flop", "chains", f"SI of {name} comes from {before}, not a scan flop"):
+            continue
+        following[before] = name
+        start, end = clocks[before], clocks[name]
+        if start == "regclk" and end == "clk":
+            found.expect(False, "chains", f"regclk flop {before} feeds the SI of clk flop {name}")
+        elif start == "clk" and end == "regclk":
+            crossings.append(f"{before} to {name} through {','.join(latches) or 'nothing'}")
+            found.expect(latches, "chains", f"clk flop {before} feeds the SI of regclk flop {name} without a lockup latch")
+        for latch in latches:
+            latch_clock = netlist.clock_of(latch)
+            found.expect(LOCKUP_LATCH.match(netlist.master(latch)) and latch_clock == "clk", "chains",
+                         f"lockup latch {latch} is {netlist.master(latch)} on {latch_clock}, not open while clk is low")
+
+    # Chain lengths from each head, for the summary
+    lengths = []
+    for name in heads:
+        length = 1
+        while name in following and length <= len(flops):
+            name = following[name]
+            length += 1
+        lengths.append(length)
+    counts = collections.Counter(clocks.values())
+    print(f"chains: {len(heads)} from scan_in, {min(lengths, default=0)} to {max(lengths, default=0)} flops; "
+          f"{len(flops)} scan flops ({counts['clk']} clk, {counts['regclk']} regclk), lockup latches {len(latches_used)}")
+    for crossing in crossings:
+        print(f"chains: clk to regclk at {crossing}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--floorplan", help="DEF written by the floorplan stage")
+    parser.add_argument("--placed", help="DEF of the placed design")
+    parser.add_argument("--stitched", help="DEF with the scan chains stitched; its chains are checked")
     parser.add_argument("--settings", default=None, help="the flow's settings.tcl")
     parser.add_argument("--pin-order", default=None, help="the feedthrough pin order file")
+    parser.add_argument("--package", default=PACKAGE, help="the RTL package that sets SLOTS")
     parser.add_argument("--lef", action="append", help="LEF files; default the platform's")
     arguments = parser.parse_args()
+    if bool(arguments.floorplan) != bool(arguments.placed) or not (arguments.placed or arguments.stitched):
+        parser.error("give --floorplan with --placed, --stitched, or all three")
 
     settings = read_settings(arguments.settings) if arguments.settings else read_settings()
-    sizes = read_lef_sizes(arguments.lef or default_lefs(settings))
-    floorplan = read_def(arguments.floorplan)
-    placed = read_def(arguments.placed)
-    missing = sorted({c.master for c in placed.components.values() if c.master not in sizes})
-    if missing:
-        sys.exit(f"FAIL floorplan: no LEF size for {', '.join(missing[:5])}")
-
+    lefs = arguments.lef or default_lefs(settings)
     found = Findings()
-    check_outline(found, floorplan, settings, sizes)
-    check_layers(found, placed, settings)
-    check_pins(found, placed, settings, sizes, arguments.pin_order)
-    check_macros(found, placed, sizes, settings)
-    check_keepouts(found, placed, sizes, settings, placed)
-    check_stations(found, placed, settings)
-    check_scan(found, placed)
+    if arguments.placed:
+        sizes = read_lef_sizes(lefs)
+        floorplan = read_def(arguments.floorplan)
+        placed = read_def(arguments.placed)
+        missing = sorted({c.master for c in placed.components.values() if c.master not in sizes})
+        if missing:
+            sys.exit(f"FAIL floorplan: no LEF size for {', '.join(missing[:5])}")
+        check_outline(found, floorplan, settings, sizes)
+        check_layers(found, placed, settings)
+        check_pins(found, placed, settings, sizes, arguments.pin_order)
+        check_macro_count(found, placed, sizes, read_slots(arguments.package))
+        check_macros(found, placed, sizes, settings)
+        check_keepouts(found, placed, sizes, settings, placed)
+        check_stations(found, placed, settings)
+        check_scan(found, placed)
+    if arguments.stitched:
+        check_chains(found, arguments.stitched, read_lef_pins(lefs))
 
+    checked = " and ".join(name for name, given in (("floorplan", arguments.placed), ("chains", arguments.stitched)) if given)
     for failure in found.failures[:40]:
         print(f"FAIL {failure}")
     if found.failures:
-        sys.exit(f"FAIL floorplan: {len(found.failures)} findings")
-    print("PASS floorplan")
+        sys.exit(f"FAIL {checked}: {len(found.failures)} findings")
+    print(f"PASS {checked}")
 
 
 if __name__ == "__main__":

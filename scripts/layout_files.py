@@ -153,6 +153,8 @@ def read_lef_sizes(paths):
                 kind = ""
             elif words[0] == "CLASS" and name:
                 kind = words[1]
+                if name in sizes:
+                    sizes[name] = sizes[name][:2] + (kind,)
             elif words[0] == "SIZE" and name:
                 sizes[name] = (float(words[1]), float(words[3]), kind)
             elif words[0] == "END" and len(words) > 1 and words[1] == name:

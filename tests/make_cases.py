@@ -4,7 +4,10 @@ import copy
 import tomllib
 from pathlib import Path
 
-DESCRIPTION = Path(__file__).resolve().parent / "cases" / "layouts.toml"
+CASES = Path(__file__).resolve().parent / "cases"
+DESCRIPTION = CASES / "layouts.toml"
+SIX_SLOTS = CASES / "six_slots.toml"
+CHAINS = CASES / "stitch_chains.toml"
 SCALE = 1000
 SITE = "asap7sc7p5t"
 SITE_WIDTH = 0.054
@@ -158,6 +161,7 @@ def apply_changes(base, changes):
     for key in ("die", "rows", "row_sites", "supply_layers", "macros", "pins", "logic", "add_cells"):
         if key in changes:
             layout[key] = changes[key]
+    layout["macros"] += copy.deepcopy(changes.get("add_macros", []))
     for macro in layout["macros"]:
         if macro[0] in changes.get("orient", {}):
             macro[4] = changes["orient"][macro[0]]
@@ -169,6 +173,42 @@ def apply_changes(base, changes):
     return layout
 
 
+def write_netlist(netlist, path):
+    """A DEF of ports, cells at the origin and the nets between their pins."""
+    ports = dict(netlist["ports"])
+    nets = {}
+    for name, (_, pins) in netlist["cells"].items():
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append(f"( {name} {pin} )")
+    lines = [
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN violet_host ;",
+        f"UNITS DISTANCE MICRONS {SCALE} ;",
+        "DIEAREA ( 0 0 ) ( 10000 10000 ) ;",
+        f"COMPONENTS {len(netlist['cells'])} ;",
+    ]
+    for name, (master, _) in netlist["cells"].items():
+        lines.append(f"    - {name} {master} + PLACED ( 0 0 ) N ;")
+    lines += ["END COMPONENTS", f"PINS {len(ports)} ;"]
+    for name, direction in ports.items():
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL ;")
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    for net, pins in nets.items():
+        port = [f"( PIN {net} )"] if net in ports else []
+        lines.append(f"    - {net} {' '.join(port + pins)} + USE SIGNAL ;")
+    lines += ["END NETS", "END DESIGN"]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def connect(netlist, changes):
+    netlist = copy.deepcopy(netlist)
+    for cell, pins in changes.get("connect", {}).items():
+        netlist["cells"][cell][1].update(pins)
+    return netlist
+
+
 def write_cases(folder, description=DESCRIPTION):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -177,6 +217,17 @@ def write_cases(folder, description=DESCRIPTION):
         feedthrough = cases["feedthrough"] if changes.get("feedthrough") else None
         write_def(apply_changes(cases["base"], changes), feedthrough, folder / f"{name}.def")
     write_pin_order(cases["feedthrough"], folder / "feedthrough_pin_order.txt")
+
+    # The cases at SLOTS = 6 start from the base with its own changes.
+    six_slots = tomllib.loads(SIX_SLOTS.read_text())
+    base = apply_changes(cases["base"], six_slots["base_changes"])
+    for name, changes in six_slots["cases"].items():
+        feedthrough = cases["feedthrough"] if changes.get("feedthrough") else None
+        write_def(apply_changes(base, changes), feedthrough, folder / f"{name}.def")
+
+    chains = tomllib.loads(CHAINS.read_text())
+    for name, changes in chains["cases"].items():
+        write_netlist(connect(chains["base"], changes), folder / f"{name}.def")
 
 
 if __name__ == "__main__":

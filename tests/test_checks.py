@@ -9,6 +9,7 @@ from make_cases import write_cases
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 LEF = ["--lef", str(CASES / "cells.lef")]
+STITCH_LEF = ["--lef", str(CASES / "stitch_cells.lef")]
 
 # The DEF cases and the pin order are written from tests/cases/layouts.toml for each run.
 LAYOUTS = tempfile.TemporaryDirectory()
@@ -76,9 +77,20 @@ class Floorplan(unittest.TestCase):
         self.assertIn(finding, text)
 
     def test_good_floorplan_passes(self):
-        code, text = self.check("floorplan_good.def", order="feedthrough_pin_order.txt")
+        code, text = self.check("six_slots_good.def", floorplan="six_slots_good.def", order="feedthrough_pin_order.txt")
         self.assertEqual(code, 0, text)
+        self.assertIn("15 planned at SLOTS = 6", text)
         self.assertIn("PASS floorplan", text)
+
+    def test_macro_count_follows_slots(self):
+        self.assertFinding("bad_macro_count.def", "macros: 8 fakeregfile_128x64, not 6 at SLOTS = 6",
+                           floorplan="six_slots_good.def")
+
+    def test_package_without_slots_fails(self):
+        code, text = run("check_floorplan.py", "--floorplan", LAYOUT_CASES / "six_slots_good.def",
+                         "--placed", LAYOUT_CASES / "six_slots_good.def", "--package", CASES / "cells.lef", *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("no SLOTS in", text)
 
     def test_pin_on_wrong_edge(self):
         self.assertFinding("bad_pin_edge.def", "rel_valid is on the south edge, not the north")
@@ -112,6 +124,44 @@ class Floorplan(unittest.TestCase):
         self.assertFinding("bad_pin_edge.def", "feedthrough: 0 ft_in bits")
 
 
+class ScanChains(unittest.TestCase):
+    def check(self, stitched):
+        return run("check_floorplan.py", "--stitched", LAYOUT_CASES / stitched, *STITCH_LEF)
+
+    def assertFinding(self, stitched, finding):
+        code, text = self.check(stitched)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn(finding, text)
+
+    def test_good_chains_pass(self):
+        code, text = self.check("chains_good.def")
+        self.assertEqual(code, 0, text)
+        self.assertIn("6 scan flops (4 clk, 2 regclk), lockup latches 1", text)
+        self.assertIn("clk to regclk at u_core.f1 to u_regs.r0 through scan_lockup_0", text)
+        self.assertIn("PASS chains", text)
+
+    def test_regclk_to_clk_fails(self):
+        self.assertFinding("bad_chain_regclk_to_clk.def", "regclk flop u_regs.r1 feeds the SI of clk flop u_core.f3")
+
+    def test_clk_to_regclk_without_lockup_fails(self):
+        self.assertFinding("bad_chain_no_lockup.def",
+                           "clk flop u_core.f1 feeds the SI of regclk flop u_regs.r0 without a lockup latch")
+
+    def test_lockup_on_regclk_fails(self):
+        self.assertFinding("bad_chain_lockup_clock.def",
+                           "lockup latch scan_lockup_0 is DLLx1_ASAP7_75t_R on regclk, not open while clk is low")
+
+    def test_untraced_clock_fails(self):
+        self.assertFinding("bad_chain_clock_unknown.def", "clock of u_core.f2 traces to nothing, not clk or regclk")
+
+    def test_scan_input_from_logic_fails(self):
+        self.assertFinding("bad_chain_si_unknown.def",
+                           "SI of u_core.f3 comes from u_core.clock_gate (ICGx1_ASAP7_75t_R), not a scan flop")
+
+    def test_scan_input_from_other_port_fails(self):
+        self.assertFinding("bad_chain_si_port.def", "SI of u_core.f2 comes from port scan_en")
+
+
 class CongestionMap(unittest.TestCase):
     def draw(self, report):
         with tempfile.TemporaryDirectory() as folder:
@@ -135,3 +185,12 @@ class CongestionMap(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class LefSizes(unittest.TestCase):
+    def test_class_after_size(self):
+        sys.path.insert(0, str(ROOT / "scripts"))
+        from layout_files import read_lef_sizes
+        sizes = read_lef_sizes([CASES / "size_before_class.lef"])
+        self.assertEqual(sizes["ram_a"], (8.36, 42.0, "BLOCK"))
+        self.assertEqual(sizes["inv_a"], (0.162, 0.27, "CORE"))
