@@ -185,9 +185,9 @@ proc clock_pin_of {instance} {
 }
 
 # Input pins of a register but its clock and scan pins.
-proc data_pins {instance} {
+proc data_pins {cell} {
     set found {}
-    foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin is_register_clock] || [get_property $pin lib_pin_name] in {SI SE}} {
             continue
         }
@@ -196,23 +196,38 @@ proc data_pins {instance} {
     return $found
 }
 
-# A hop's worst path at one side: slack, then the repeaters, logic cells and layers on it.
-proc hop_path {from to side} {
-    set options [list -path_delay $side]
-    if {$from ne ""} {
-        lappend options -from [pin_object $from]
+# Wire of each net, decoded once
+set net_wires [dict create]
+proc net_wire {net_name} {
+    global net_wires
+    if {![dict exists $net_wires $net_name]} {
+        dict set net_wires $net_name [net_layers $net_name]
     }
-    if {$to ne ""} {
-        lappend options -to [pin_object $to]
+    return [dict get $net_wires $net_name]
+}
+
+# Sums the wire per layer of nets, as layer=um items.
+proc layer_items {nets} {
+    set lengths [dict create]
+    foreach net [lsort -unique $nets] {
+        dict for {layer length} [net_wire $net] {
+            if {![dict exists $lengths $layer]} {
+                dict set lengths $layer 0.0
+            }
+            dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+        }
     }
-    set paths [find_timing_paths {*}$options]
-    if {[llength $paths] == 0} {
-        return [list none {} 0 {}]
+    set items {}
+    foreach layer [lsort [dict keys $lengths]] {
+        lappend items $layer=[format %.1f [dict get $lengths $layer]]
     }
-    set path [lindex $paths 0]
+    return $items
+}
+
+# The repeaters, the count of logic cells and the nets of a timed path.
+proc path_cells {path} {
     set repeaters {}
     set logic 0
-    set layers {}
     set nets {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -232,19 +247,61 @@ proc hop_path {from to side} {
             incr logic
         }
     }
-    set lengths [dict create]
-    foreach net [lsort -unique $nets] {
-        dict for {layer length} [net_layers $net] {
-            if {![dict exists $lengths $layer]} {
-                dict set lengths $layer 0.0
-            }
-            dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+    return [list $repeaters $logic [lsort -unique $nets]]
+}
+
+# A hop's worst path at one side: slack, then the repeaters, logic cells and layers on it.
+proc hop_path {from to side} {
+    set options [list -path_delay $side]
+    if {$from ne ""} {
+        lappend options -from [pin_object $from]
+    }
+    if {$to ne ""} {
+        lappend options -to [pin_object $to]
+    }
+    set paths [find_timing_paths {*}$options]
+    if {[llength $paths] == 0} {
+        return [list none {} 0 {}]
+    }
+    set path [lindex $paths 0]
+    lassign [path_cells $path] repeaters logic nets
+    return [list [figure [get_property $path slack]] $repeaters $logic [layer_items $nets]]
+}
+
+# POSITIONS
+# Centre of a port's pin shapes, of a cell's outline or of a macro pin's shapes, in um. A macro
+# is large and has its pins on one edge, so its pins stand for it.
+set centres [dict create]
+proc centre {name} {
+    global block centres
+    if {[dict exists $centres $name]} {
+        return [dict get $centres $name]
+    }
+    if {[string first / $name] < 0} {
+        set object [$block findBTerm $name]
+    } else {
+        set object [$block findInst [instance_of $name]]
+        if {$object ne "NULL" && $object ne "" && [[$object getMaster] isBlock]} {
+            set object [$object findITerm [string range $name [expr {[string last / $name] + 1}] end]]
         }
     }
-    foreach layer [lsort [dict keys $lengths]] {
-        lappend layers $layer=[format %.1f [dict get $lengths $layer]]
+    if {$object eq "NULL" || $object eq ""} {
+        error "no pin or cell in the layout for $name"
     }
-    return [list [figure [get_property $path slack]] $repeaters $logic $layers]
+    set box [$object getBBox]
+    set unit [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    set point [list $x $y]
+    dict set centres $name $point
+    return $point
+}
+
+# Manhattan distance in um between two pins, ports or cells
+proc distance {first second} {
+    lassign [centre $first] x1 y1
+    lassign [centre $second] x2 y2
+    return [format %.1f [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
 }
 
 # DUMPS
@@ -319,7 +376,8 @@ foreach clock {clk regclk} {
 close_dump $file
 
 # PORTS
-# Each port but the clocks: its worst slack and the registers next to it.
+# Each port but the clocks: its worst slack, and the registers next to it with their distance
+# from the pin.
 set first_registers [dict create]
 set file [open_dump ports]
 put_line $file "design $design_slack"
@@ -338,11 +396,11 @@ foreach port [concat [all_inputs] [all_outputs]] {
     put_line $file [format "port %s %s %s %s" $name $direction \
         [figure [get_property $port slack_max]] [figure [get_property $port slack_min]]]
     foreach pin $next {
-        if {[string first / $pin] < 0} {
-            put_line $file "port_register $name $pin"
-        } else {
-            put_line $file "port_register $name [clock_pin_of [instance_of $pin]]"
+        set register $pin
+        if {[string first / $pin] >= 0} {
+            set register [clock_pin_of [instance_of $pin]]
         }
+        put_line $file "port_register $name $register [distance $name $pin]"
     }
 }
 close_dump $file
@@ -356,6 +414,7 @@ set buses {
     hub_request {hub_req_*}
     dispatch {disp_*}
     release {rel_*}
+    doorbell {db_*}
 }
 # A bound on a chain's length, against a loop of registers
 set most_stations 8
@@ -394,7 +453,7 @@ dict for {bus pattern} $buses {
             if {$direction eq "in"} {
                 set next [registers_after [get_pins -of_objects [get_cells $instance] -filter "direction == output"]]
             } else {
-                set next [registers_before [data_pins $instance]]
+                set next [registers_before [data_pins [get_cells $instance]]]
             }
             if {[llength $next] != 1} {
                 break
@@ -406,7 +465,7 @@ dict for {bus pattern} $buses {
                 if {$direction eq "in"} {
                     write_hop $file $name $level [clock_pin_of $instance] $following
                 } else {
-                    write_hop $file $name $level $following [get_full_name [lindex [data_pins $instance] 0]]
+                    write_hop $file $name $level $following [get_full_name [lindex [data_pins [get_cells $instance]] 0]]
                 }
                 put_line $file "end_port $name $following"
                 break
@@ -415,10 +474,160 @@ dict for {bus pattern} $buses {
             if {$direction eq "in"} {
                 write_hop $file $name $level [clock_pin_of $instance] $following
             } else {
-                write_hop $file $name $level $following [get_full_name [lindex [data_pins $instance] 0]]
+                write_hop $file $name $level $following [get_full_name [lindex [data_pins [get_cells $instance]] 0]]
             }
             set pin $following
         }
+    }
+}
+close_dump $file
+
+# BUS PLAN
+# Each hop of a bus by its key, where it starts and where it ends. cell: names registers and
+# macros, which start at their clock pins and end at their data pins; port: and pin: name ports
+# and pins. Every path that starts and ends so is timed, the worst to each end.
+set plan {
+    feedthrough {
+        in_to_s1 {port:ft_in[*]} {cell:u_ft.stage1*}
+        s1_to_s2 {cell:u_ft.stage1*} {cell:u_ft.stage2*}
+        s2_to_out {cell:u_ft.stage2*} {port:ft_out[*]}
+    }
+    hub_return {
+        pins {port:hub_rsp_*} {cell:u_hub.port_*}
+        retiming {cell:u_hub.port_*} {cell:u_hub.rsp_*}
+        staging {cell:u_hub.rsp_*} {cell:g_slot[*].u_slot.* pin:g_slot[*].u_slot.g_beat[*].u_gate.u_cell/ENA}
+        unpacker {cell:g_slot[*].u_slot.g_beat[*].stored*} {cell:g_slot[*].u_slot.fifo_wdata*}
+        fifo_write {cell:g_slot[*].u_slot.fifo_wdata*} {pin:g_slot[*].u_fifo.u_macro/wdata_in*}
+    }
+    dispatch {
+        read_address {cell:u_disp.*} {pin:g_slot[*].u_fifo.u_macro/raddr_in* pin:g_slot[*].u_fifo.u_macro/ren_in}
+        read_data {cell:g_slot[*].u_fifo.u_macro} {cell:u_disp.*}
+        pick {cell:u_disp.*} {cell:u_disp.disp_* cell:u_disp.spare_data* cell:u_disp.buffer_full*}
+        pins {cell:u_disp.*} {port:disp_valid port:disp_data[*]}
+        ready {port:disp_ready} {cell:u_disp.*}
+        pop {cell:u_disp.*} {cell:g_slot[*].u_slot.*}
+    }
+    release_loop {
+        e0 {port:rel_*} {cell:u_watch.port_*}
+        e1 {cell:u_watch.port_*} {cell:u_watch.read_* pin:u_watch.u_way*.u_macro/addr_in* pin:u_watch.u_way*.u_macro/ce_in}
+        e1_monitors {cell:u_watch.port_*} {cell:g_slot[*].u_slot.*}
+        e2 {cell:u_watch.read_* cell:u_watch.u_way*} {cell:u_watch.wake_*}
+        e3 {cell:u_watch.wake_*} {cell:u_sched.*}
+        e4 {cell:u_sched.*} {cell:u_sched.group_*}
+        e5 {cell:u_sched.*} {cell:u_sched.load_*}
+        e6 {cell:u_sched.load_*} {pin:u_chst.u_bank*.u_macro/addr_in* pin:u_chst.u_bank*.u_macro/ce_in cell:u_chst.fill_*}
+        e7 {cell:u_chst.u_bank* cell:u_chst.fill_*} {cell:g_slot[*].u_slot.*}
+        e8 {cell:g_slot[*].u_slot.*} {cell:g_slot[*].u_slot.req_*}
+        e9 {cell:g_slot[*].u_slot.req_*} {cell:u_hub.*}
+        pins {cell:u_hub.hub_req_*} {port:hub_req_valid port:hub_req_addr[*] port:hub_req_tag[*]}
+    }
+    hub_request {
+        arbiter {cell:g_slot[*].u_slot.req_*} {cell:u_hub.*}
+        grant {cell:u_hub.buffer_full* cell:u_hub.last_grant*} {cell:g_slot[*].u_slot.*}
+        skid {cell:u_hub.spare_* cell:u_hub.buffer_full*} {cell:u_hub.hub_req_*}
+        pins {cell:u_hub.*} {port:hub_req_valid port:hub_req_addr[*] port:hub_req_tag[*]}
+        ready {port:hub_req_ready} {cell:u_hub.*}
+    }
+    doorbell {
+        pins {port:db_valid port:db_chid[*] port:db_put[*]} {cell:u_db.*}
+        queue {cell:u_db.port_*} {cell:u_db.*}
+        ready {cell:u_db.* cell:u_reset_core.*} {port:db_ready}
+        channel_state {cell:u_db.*} {cell:u_chst.*}
+    }
+}
+# Enough paths for one to every end of the largest hop
+set most_ends 100000
+
+# Timing objects of one side of a hop, kept by spec, since several hops share them.
+set spec_objects [dict create]
+proc hop_objects {specs side} {
+    global spec_objects
+    set objects {}
+    foreach spec $specs {
+        if {[dict exists $spec_objects $side:$spec]} {
+            lappend objects {*}[dict get $spec_objects $side:$spec]
+            continue
+        }
+        set kind [string range $spec 0 [expr {[string first : $spec] - 1}]]
+        set pattern [string range $spec [expr {[string first : $spec] + 1}] end]
+        set found {}
+        switch -- $kind {
+            port {
+                set found [get_ports $pattern]
+            }
+            pin {
+                set found [get_pins $pattern]
+            }
+            cell {
+                foreach cell [get_cells $pattern] {
+                    if {![is_register $cell]} {
+                        continue
+                    }
+                    if {$side eq "from"} {
+                        lappend found $cell
+                    } else {
+                        lappend found {*}[data_pins $cell]
+                    }
+                }
+            }
+            default {
+                error "hop spec $spec: kind $kind is not cell, port or pin"
+            }
+        }
+        if {[llength $found] == 0} {
+            error "hop spec $spec matches nothing at the $side side"
+        }
+        dict set spec_objects $side:$spec $found
+        lappend objects {*}$found
+    }
+    return $objects
+}
+
+# Paths of one side of a hop, the worst to each end; a full count would hide ends.
+proc hop_paths {from to side} {
+    global most_ends
+    set paths [find_timing_paths -from $from -to $to -path_delay $side \
+        -group_path_count $most_ends -endpoint_path_count 1]
+    if {[llength $paths] >= $most_ends} {
+        error "a hop has $most_ends ends or more; raise most_ends"
+    }
+    return $paths
+}
+
+# One line a hop end: its worst setup path with the cells and wire on it, and its worst hold
+# slack. An end timed for hold alone gets a line without setup, which the script reports.
+# A hop closes with the wire of every net of those paths, each net once.
+set file [open_dump plan]
+dict for {bus hops} $plan {
+    foreach {key from_specs to_specs} $hops {
+        put_line $file "plan_hop $bus $key [join $from_specs ,] [join $to_specs ,]"
+        set from [hop_objects $from_specs from]
+        set to [hop_objects $to_specs to]
+        set holds [dict create]
+        foreach path [hop_paths $from $to min] {
+            dict set holds [get_full_name [get_property $path endpoint]] $path
+        }
+        set hop_nets {}
+        foreach path [hop_paths $from $to max] {
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            set hold none
+            if {[dict exists $holds $end]} {
+                set hold [figure [get_property [dict get $holds $end] slack]]
+                dict unset holds $end
+            }
+            lassign [path_cells $path] repeaters logic nets
+            lappend hop_nets {*}$nets
+            put_line $file [format "plan_path %s %s %s %s %s %s %s %d %s %s" $bus $key $start $end \
+                [figure [get_property $path slack]] $hold [distance $start $end] $logic \
+                [join_or_dash $repeaters] [join_or_dash [layer_items $nets]]]
+        }
+        dict for {end path} $holds {
+            set start [get_full_name [get_property $path startpoint]]
+            put_line $file [format "plan_path %s %s %s %s none %s %s 0 - -" $bus $key $start $end \
+                [figure [get_property $path slack]] [distance $start $end]]
+        }
+        put_line $file "plan_wire $bus $key [join_or_dash [layer_items $hop_nets]]"
     }
 }
 close_dump $file

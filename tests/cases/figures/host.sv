@@ -9,6 +9,7 @@ module violet_host (
   input  logic         hub_req_ready,
   input  logic         hub_rsp_valid,
   output logic         disp_valid,
+  input  logic         db_valid,
   input  logic         reg_req
 );
 endmodule
