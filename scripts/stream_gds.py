@@ -54,7 +54,10 @@ def main():
     empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty())
     print(f"cells without a layout, allowed: {' '.join(empty) or 'none'}")
 
-    result.write(arguments.out)
+    # No time stamp in the library header, so that the same layout gives the same file.
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(arguments.out, options)
     print(f"wrote {arguments.out}: {result.cells()} cells")
     return 0
 
