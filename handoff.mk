@@ -1,45 +1,72 @@
 # HAND-OFF VIEWS
-# The views of the routed block for the top: GDS, abstract LEF, Liberty at SS and FF, netlists,
-# SPEF, SDC and the feedthrough pin order. The layout stages write them from HANDOFF_DB.
+# handoff-commit copies the abstract, the timing models, the constraints and the pin order to
+# HANDOFF_COMMIT; the GDS, netlists and SPEF stay built files.
 HANDOFF_DB = $(FLOW)/12_fill.odb
 HANDOFF_GDS = $(FLOW)/violet_host.gds
-HANDOFF_PIN_ORDER = $(FLOW)/feedthrough_pin_order.txt
 HANDOFF_DIR = build/handoff/views
 HANDOFF_WORK = $(dir $(HANDOFF_DIR))work
+HANDOFF_COMMIT = handoff
 HANDOFF_THREADS = 4
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
 
-HANDOFF_LIBERTY = $(HANDOFF_DIR)/violet_host_ss.lib $(HANDOFF_DIR)/violet_host_ff.lib
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/violet_host_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/violet_host_$(mode)_$(corner).sdc))
+HANDOFF_ARRIVALS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/violet_host.v $(HANDOFF_DIR)/violet_host_pg.v
-HANDOFF_SDC = $(HANDOFF_DIR)/violet_host_func.sdc $(HANDOFF_DIR)/violet_host_shift.sdc
-HANDOFF_VIEWS = $(HANDOFF_DIR)/violet_host.gds $(HANDOFF_DIR)/violet_host.lef $(HANDOFF_LIBERTY) \
-	$(HANDOFF_NETLISTS) $(HANDOFF_DIR)/violet_host.spef $(HANDOFF_SDC) $(HANDOFF_DIR)/feedthrough_pin_order.txt
-HANDOFF_SESSIONS = $(HANDOFF_DIR)/violet_host.lef $(HANDOFF_LIBERTY) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/violet_host.spef
+HANDOFF_PIN_ORDER = $(HANDOFF_DIR)/feedthrough_pin_order.txt
+HANDOFF_COMMITTED = $(HANDOFF_DIR)/violet_host.lef $(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_PIN_ORDER)
+HANDOFF_BUILT_ONLY = $(HANDOFF_DIR)/violet_host.gds $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/violet_host.spef
+HANDOFF_VIEWS = $(HANDOFF_COMMITTED) $(HANDOFF_BUILT_ONLY)
+HANDOFF_SESSIONS = $(HANDOFF_DIR)/violet_host.lef $(HANDOFF_LIBERTY) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/violet_host.spef \
+	$(HANDOFF_ARRIVALS)
+HANDOFF_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_CHECKS = scripts/check_handoff.py scripts/check_pin_order.py scripts/feedthrough_pin_order.py \
+	scripts/check_portable.py
 
 # The route stages that make may run on the way keep their thread count; the view sessions
 # take fewer, since each is short.
 handoff: FLOW_THREADS = $(ROUTE_THREADS)
 $(HANDOFF_SESSIONS): private FLOW_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-commit
+.SECONDARY: $(HANDOFF_ARRIVALS)
 
 # Fails when a step left one of its files missing or empty.
 nonempty = @for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/violet_host.def scripts/check_handoff.py
+# The views drop the first line when it only names the writing tool and its build.
+unstamped = sed -e '1{/generated-by:/d}' $(1) > $(2)
+
+# CHECKS
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/violet_host.def $(HANDOFF_CHECKS)
 	python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/violet_host.v \
 		--power-netlist $(HANDOFF_DIR)/violet_host_pg.v --lef $(HANDOFF_DIR)/violet_host.lef \
-		--slow $(HANDOFF_DIR)/violet_host_ss.lib --fast $(HANDOFF_DIR)/violet_host_ff.lib \
-		--def $(HANDOFF_WORK)/violet_host.def --pin-order $(HANDOFF_DIR)/feedthrough_pin_order.txt \
+		--slow $(HANDOFF_DIR)/violet_host_ss.lib --typical $(HANDOFF_DIR)/violet_host_tt.lib \
+		--fast $(HANDOFF_DIR)/violet_host_ff.lib --def $(HANDOFF_WORK)/violet_host.def --pin-order $(HANDOFF_PIN_ORDER) \
 		> $(HANDOFF_WORK)/check.txt || { cat $(HANDOFF_WORK)/check.txt; exit 1; }
-	cat $(HANDOFF_WORK)/check.txt
+	python3 scripts/check_pin_order.py --def $(HANDOFF_WORK)/violet_host.def --pin-order $(HANDOFF_PIN_ORDER) \
+		--cell-lef $(HANDOFF_CELL_LEFS) > $(HANDOFF_WORK)/pin_order.txt || { cat $(HANDOFF_WORK)/pin_order.txt; exit 1; }
+	python3 scripts/check_portable.py $(HANDOFF_COMMITTED) > $(HANDOFF_WORK)/portable.txt \
+		|| { cat $(HANDOFF_WORK)/portable.txt; exit 1; }
+	cat $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/pin_order.txt $(HANDOFF_WORK)/portable.txt
 	ls -l $(HANDOFF_VIEWS)
+	sha256sum $(HANDOFF_BUILT_ONLY) | tee $(HANDOFF_WORK)/sha256.txt
 
-# ABSTRACT, AND THE DEF FOR ITS CHECK
+# COMMITTED COPIES
+# Taken from the checked views, so that the committed files equal the built ones.
+handoff-commit: handoff
+	mkdir -p $(HANDOFF_COMMIT)
+	cp $(HANDOFF_COMMITTED) $(HANDOFF_COMMIT)/
+	python3 scripts/check_portable.py $(addprefix $(HANDOFF_COMMIT)/,$(notdir $(HANDOFF_COMMITTED)))
+
+# ABSTRACT, AND THE DEF FOR THE CHECKS
 $(HANDOFF_DIR)/violet_host.lef $(HANDOFF_WORK)/violet_host.def &: $(HANDOFF_DB) flow/handoff_lef.tcl $(SETTINGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	INPUT_DB=$(HANDOFF_DB) OUTPUT_LEF=$(HANDOFF_DIR)/violet_host.lef OUTPUT_DEF=$(HANDOFF_WORK)/violet_host.def \
+	INPUT_DB=$(HANDOFF_DB) OUTPUT_LEF=$(HANDOFF_WORK)/violet_host.lef OUTPUT_DEF=$(HANDOFF_WORK)/violet_host.def \
 	$(call run_logged,$(LAYOUT) flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log)
-	$(call nonempty,$(HANDOFF_DIR)/violet_host.lef $(HANDOFF_WORK)/violet_host.def)
+	$(call nonempty,$(HANDOFF_WORK)/violet_host.lef $(HANDOFF_WORK)/violet_host.def)
+	$(call unstamped,$(HANDOFF_WORK)/violet_host.lef,$(HANDOFF_DIR)/violet_host.lef)
 
 # NETLISTS
 $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) flow/handoff_netlist.tcl $(SETTINGS)
@@ -68,31 +95,48 @@ $(HANDOFF_WORK)/func_views.sdc: $(FUNC_SDC)
 	! grep -n -E 'set_driving_cell| -to | -through ' $@
 
 # TIMING MODELS
-# One session a corner: CORNER is ss or ff.
+# One session a corner: CORNER is ss, tt or ff.
 $(HANDOFF_DIR)/violet_host_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/violet_host.spef $(HANDOFF_WORK)/func_views.sdc \
-		flow/handoff_liberty.tcl $(SETTINGS)
+		flow/handoff_liberty.tcl flow/handoff_views.tcl $(SETTINGS)
 	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_DIR)/violet_host.spef SDC_FILE=$(HANDOFF_WORK)/func_views.sdc \
-	CORNER=$* OUTPUT_LIBERTY=$@ \
+	CORNER=$* OUTPUT_LIBERTY=$(HANDOFF_WORK)/violet_host_$*.lib \
 	$(call run_logged,$(LAYOUT) flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log)
+	$(call nonempty,$(HANDOFF_WORK)/violet_host_$*.lib)
+	$(call unstamped,$(HANDOFF_WORK)/violet_host_$*.lib,$@)
+
+# CLOCK ARRIVALS OF THE PORT BUDGETS
+# One session a mode and corner. Each lists the register that at_mean_arrival names for each
+# clock, with its early and late clock arrival.
+$(HANDOFF_WORK)/arrival_func_%.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/violet_host.spef $(FUNC_SDC) \
+		flow/handoff_arrival.tcl flow/handoff_views.tcl $(SETTINGS)
+	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_DIR)/violet_host.spef SDC_FILE=$(FUNC_SDC) CORNER=$* OUTPUT_ARRIVALS=$@ \
+	$(call run_logged,$(LAYOUT) flow/handoff_arrival.tcl,$(HANDOFF_WORK)/arrival_func_$*.log)
 	$(call nonempty,$@)
 
-# COPIES
-$(HANDOFF_DIR)/violet_host_func.sdc: $(FUNC_SDC)
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_WORK)/arrival_shift_%.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/violet_host.spef $(SHIFT_SDC) \
+		flow/handoff_arrival.tcl flow/handoff_views.tcl $(SETTINGS)
+	INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_DIR)/violet_host.spef SDC_FILE=$(SHIFT_SDC) CORNER=$* OUTPUT_ARRIVALS=$@ \
+	$(call run_logged,$(LAYOUT) flow/handoff_arrival.tcl,$(HANDOFF_WORK)/arrival_shift_$*.log)
 	$(call nonempty,$@)
 
-$(HANDOFF_DIR)/violet_host_shift.sdc: $(SHIFT_SDC)
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# CONSTRAINTS OF THE TOP
+# One SDC a mode and corner, with the port budgets counted from the clock ports.
+$(HANDOFF_DIR)/violet_host_func_%.sdc: $(HANDOFF_WORK)/arrival_func_%.txt $(FUNC_SDC) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc $(FUNC_SDC) --arrivals $< --corner $* --out $@
 	$(call nonempty,$@)
 
+$(HANDOFF_DIR)/violet_host_shift_%.sdc: $(HANDOFF_WORK)/arrival_shift_%.txt $(SHIFT_SDC) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc $(SHIFT_SDC) --arrivals $< --corner $* --out $@
+	$(call nonempty,$@)
+
+# FEEDTHROUGH PIN ORDER
+# Read from the routed DEF, so that it holds where the pins ended.
+$(HANDOFF_PIN_ORDER): $(HANDOFF_WORK)/violet_host.def scripts/feedthrough_pin_order.py
+	python3 scripts/feedthrough_pin_order.py --def $< --out $@
+	$(call nonempty,$@)
+
+# GDS
 $(HANDOFF_DIR)/violet_host.gds: $(HANDOFF_GDS)
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-	$(call nonempty,$@)
-
-$(HANDOFF_DIR)/feedthrough_pin_order.txt: $(HANDOFF_PIN_ORDER)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 	$(call nonempty,$@)

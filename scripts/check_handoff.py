@@ -223,23 +223,24 @@ def liberty_model(path, top):
 
 # PIN ORDER
 def pin_order_findings(path, shapes, height, tolerance):
-    """Each line 'bit x_um north_port south_port layer' against the LEF's pin shapes."""
+    """Each line 'bit north_pin x layer width south_pin x layer width' against the LEF's pin shapes."""
     findings = []
     lines = [line.split() for line in read_text(path, "pin order").splitlines()]
     entries = [words for words in lines if words and not words[0].startswith("#")]
     if not entries:
         raise ValueError(f"pin order {path} lists no pin")
-    if any(len(words) != 5 for words in entries):
-        raise ValueError(f"pin order {path} has a line without 5 fields")
-    for bit, x, north, south, layer in entries:
-        for name, edge in ((north, height), (south, 0.0)):
+    if any(len(words) != 9 for words in entries):
+        raise ValueError(f"pin order {path} has a line without 9 fields")
+    for words in entries:
+        for (name, x, layer, width), edge in ((words[1:5], height), (words[5:9], 0.0)):
             if name not in shapes:
                 findings.append(f"pin order: {name} is not a pin in the LEF")
                 continue
             shape_layer, x1, y1, x2, y2 = shapes[name]
-            if abs((x1 + x2) / 2 - float(x)) > tolerance or shape_layer != layer:
-                findings.append(f"pin order: {name} is at x {(x1 + x2) / 2:.3f} um on {shape_layer} in the LEF, "
-                                f"at {x} um on {layer} in the order")
+            if (abs((x1 + x2) / 2 - float(x)) > tolerance or shape_layer != layer
+                    or abs(x2 - x1 - float(width)) > tolerance):
+                findings.append(f"pin order: {name} is at x {(x1 + x2) / 2:.3f} um on {shape_layer}, "
+                                f"{x2 - x1:.3f} um wide in the LEF, at {x} um on {layer}, {width} um wide in the order")
             if edge not in (y1, y2):
                 findings.append(f"pin order: {name} does not touch the edge at y {edge:.3f} um")
     return findings, len(entries)
@@ -294,6 +295,7 @@ def main():
     parser.add_argument("--power-netlist", required=True, help="netlist with supplies")
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--slow", required=True, help="Liberty model at SS")
+    parser.add_argument("--typical", required=True, help="Liberty model at TT")
     parser.add_argument("--fast", required=True, help="Liberty model at FF")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same layout")
     parser.add_argument("--pin-order", required=True, help="feedthrough pin order for both neighbours")
@@ -308,6 +310,7 @@ def main():
         size, lef_ports, shapes, obstructions = lef_macro(arguments.lef, arguments.top)
         order_findings, order_bits = pin_order_findings(arguments.pin_order, shapes, size[1], arguments.tolerance)
         models = {"SS": liberty_model(arguments.slow, arguments.top),
+                  "TT": liberty_model(arguments.typical, arguments.top),
                   "FF": liberty_model(arguments.fast, arguments.top)}
         die = def_die(arguments.def_file)
     except (ValueError, OSError) as error:
@@ -345,22 +348,25 @@ def main():
     if abs(size[0] - width) > arguments.tolerance or abs(size[1] - height) > arguments.tolerance:
         findings.append(f"the LEF is {size[0]:.3f} x {size[1]:.3f} um, the DEF's die {width:.3f} x {height:.3f} um")
 
-    # Corners: FF must be faster. A model written with both corners loaded took the SS
-    # clock-to-output at FF, or the SS least period of clk.
-    for clock in arguments.clocks:
-        slow_period, fast_period = models["SS"].periods.get(clock), models["FF"].periods.get(clock)
-        if slow_period is None or fast_period is None:
-            findings.append(f"clock {clock} has no least period in both Liberty files")
-        elif fast_period >= slow_period:
-            findings.append(f"clock {clock}: least period {fast_period:.1f} ps at FF, {slow_period:.1f} ps at SS")
-    slow, fast = models["SS"].late_outputs, models["FF"].late_outputs
-    common = sorted(set(slow) & set(fast))
-    if not common:
-        findings.append("no output has a clock-to-output arc in both Liberty files")
-    else:
-        not_faster = [name for name in common if fast[name] >= slow[name]]
-        if not_faster:
-            findings.append(f"{len(not_faster)} outputs are no faster at FF than at SS, first {not_faster[0]}")
+    # Corners: TT must be faster than SS, and FF than TT. A model written with several corners
+    # loaded took the SS clock-to-output at FF, or the SS least period of clk.
+    for slower, faster in (("SS", "TT"), ("TT", "FF")):
+        for clock in arguments.clocks:
+            slow_period, fast_period = models[slower].periods.get(clock), models[faster].periods.get(clock)
+            if slow_period is None or fast_period is None:
+                findings.append(f"clock {clock} has no least period in the {slower} and {faster} Liberty files")
+            elif fast_period >= slow_period:
+                findings.append(f"clock {clock}: least period {fast_period:.1f} ps at {faster}, "
+                                f"{slow_period:.1f} ps at {slower}")
+        slow, fast = models[slower].late_outputs, models[faster].late_outputs
+        common = sorted(set(slow) & set(fast))
+        if not common:
+            findings.append(f"no output has a clock-to-output arc in both the {slower} and {faster} Liberty files")
+        else:
+            not_faster = [name for name in common if fast[name] >= slow[name]]
+            if not_faster:
+                findings.append(f"{len(not_faster)} outputs are no faster at {faster} than at {slower}, "
+                                f"first {not_faster[0]}")
 
     print(f"handoff: netlist {len(ports)} ports, {bit_count(ports)} bits, {len(supplies)} supplies")
     print(f"handoff: LEF {size[0]:.3f} x {size[1]:.3f} um, {bit_count(lef_signals)} signal pins, "
@@ -373,8 +379,11 @@ def main():
                             else f"{clock} none" for clock in arguments.clocks)
         print(f"handoff: {corner} Liberty {bit_count(model.ports)} pins, {len(model.supplies)} supplies, "
               f"clocks {arcs}, least periods {periods}")
+    outputs = {corner: model.late_outputs for corner, model in models.items()}
+    common = sorted(set(outputs["SS"]) & set(outputs["TT"]) & set(outputs["FF"]))
     for name in dict.fromkeys(common[:3] + common[-2:]):
-        print(f"handoff: clock-to-output {name}: SS {slow[name]:.1f} ps, FF {fast[name]:.1f} ps")
+        times = ", ".join(f"{corner} {outputs[corner][name]:.1f} ps" for corner in models)
+        print(f"handoff: clock-to-output {name}: {times}")
     if findings:
         for finding in findings:
             print(f"FAIL handoff: {finding}")
