@@ -111,7 +111,7 @@ SCAN_PATHS_THREADS = 4
 
 scan-paths: FLOW_THREADS = $(SCAN_PATHS_THREADS)
 scan-paths: $(SCAN_PATHS_DIR)/scan_paths_ss.txt $(SCAN_PATHS_DIR)/scan_paths_ff.txt
-	head -n 14 $^
+	head -n 16 $^
 
 $(SCAN_PATHS_DIR)/scan_paths_%.txt: $(SCAN_PATHS_DB) $(SCAN_PATHS_SPEF) $(SHIFT_SDC) flow/scan_paths.tcl \
 		tools/timing_hook.tcl $(SETTINGS)

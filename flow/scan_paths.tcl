@@ -42,8 +42,11 @@ set scan_out_ports [get_ports {scan_out[*]}]
 set si_pins [get_pins -hierarchical */SI]
 set lockup_d [get_pins -quiet scan_lockup_*/D]
 set registers [all_registers -cells]
-if {[llength $scan_in_ports] == 0 || [llength $scan_out_ports] == 0 || [llength $si_pins] == 0} {
-    error "scan pins missing: [llength $scan_in_ports] scan_in, [llength $scan_out_ports] scan_out, [llength $si_pins] SI"
+# SE of every scan flop and the test enable of every clock gate
+set scan_enable [get_ports scan_en]
+set se_pins [get_pins -hierarchical */SE]
+if {[llength $scan_in_ports] == 0 || [llength $scan_out_ports] == 0 || [llength $si_pins] == 0 || [llength $se_pins] == 0} {
+    error "scan pins missing: [llength $scan_in_ports] scan_in, [llength $scan_out_ports] scan_out, [llength $si_pins] SI, [llength $se_pins] SE"
 }
 
 # PROCEDURES
@@ -85,9 +88,11 @@ proc path_points {file path} {
 
 # KINDS OF SCAN PATH
 # scan_in to the first flop's SI, register to SI along the chain (the lockup latch's Q
-# included), flop to the lockup latch's D, and the last flop to scan_out.
+# included), flop to the lockup latch's D, the last flop to scan_out, and scan_en to the SE
+# pins.
 set kinds [list \
     scan_in $scan_in_ports $si_pins \
+    scan_en $scan_enable $se_pins \
     chain $registers $si_pins \
     scan_out $registers $scan_out_ports]
 if {[llength $lockup_d] > 0} {
