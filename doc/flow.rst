@@ -2,9 +2,9 @@ Flow notes
 ==========
 
 These notes say how the floorplan, the pin plan and the constraints were derived.
-The figures come from one run of ``make synth place picture check`` on the full RTL with ``SLOTS`` = 8, at 8 threads, which took 3 min 42 s.
-They are estimates until the design is routed and extracted, and the macros have typical views only.
-The RTL was still changing, so later runs give other figures.
+The design has ``SLOTS`` = 6.
+Unless a figure names another run, it comes from run s2, the layout that ``make signoff`` builds from a clean checkout at 6 threads (``runs/runs.rst``).
+Figures before routing are estimates, and the macros have typical views only.
 
 Stages
 ------
@@ -43,6 +43,7 @@ The Makefile redoes a stage when the content of its inputs changes, by a hash st
      - ``flow/report.tcl``, ``flow/picture.tcl``
      - ``place_report.txt``, ``place.png``
 
+The stages after placement (scan stitching, clock trees, routing, fill, GDS) are in the routing notes.
 ``make check`` runs the checks in ``scripts/`` and their tests.
 ``make early`` runs the sign-off command's early checks on the placed DEF.
 
@@ -120,8 +121,8 @@ The floor leaves room for the M4 pin escapes and for row pieces that take a tap.
 Every macro has a hard keep-out of 1 um, and its channel is a placement blockage held at 50% density, which keeps half of it free for the hold buffers.
 
 The runlist stands east of the two rows, midway between them, with its pins west towards the scheduler.
-The eight FIFOs stand in two rows of four, centred on the line two thirds of the way east, each with its pin channel on its west side.
-The runlist cannot stand between the rows, because the gap between them (47 um) is less than its height plus keep-outs.
+The six FIFOs stand in two rows of three, centred on the west edge of the feedthrough span (x = 165.3 um), each with its pin channel on its west side.
+The runlist cannot stand between the rows, because the gap between them (40.5 um) is less than its height plus keep-outs.
 
 Pins
 ----
@@ -149,18 +150,78 @@ Pins
      - between the channel-state row and the feedthrough
    * - east
      - dispatch
-     - anywhere along the edge
+     - 40 um centred on the east edge
 
-``ft_in[i]`` and ``ft_out[i]`` share one M5 track, at a pitch of 0.144 um from bit 0 in the west.
-``feedthrough_pin_order.txt`` lists the x position of every bit for both neighbours.
+The feedthrough pins lie on M7, the layer that their wires take between the stations.
+``ft_in[i]`` and ``ft_out[i]`` share one M7 track.
+The pins take every second M7 track (0.128 um) from bit 0 in the west, and skip the tracks that lie within the M7 spacing of a supply strap pair (1.31 um in every 8.64 um).
+576 bits then need 85.8 um, from x = 165.328 um to 251.088 um, so the span is the east 36% of the core (91.8 um) in place of the east third (85.0 um).
+The power-grid stage stops if a strap lies within spacing of a feedthrough pin.
+``feedthrough_pin_order.txt`` lists the x position of every bit, and the hand-off notes give the pin order for both neighbours.
 The other pins go on M4 and M6 (west, east) and M5 and M7 (north, south).
+
+Port registers
+--------------
+
+Every budgeted input lands on a register at its pins, and every budgeted output leaves from one.
+``flow/floorplan.tcl`` finds these registers by walking from the ports to the nearest register pins (the fan-out of each input to its first registers, the fan-in of each output to its last), so a skid buffer's registers and a queue's entries count too.
+Each interface group gets an inclusive region at its edge: its registers must stay inside, and other cells may share it, so that the port buffers and hold cells can stand beside them.
+A region runs along its pins, 2 um beyond the outer ones, and is deep enough for its registers at 50% density, in whole rows on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Area (um2)
+     - Box (um)
+     - Depth (um)
+   * - ``release_port``, north
+     - 79: the release port flops of ``u_watch`` (``port_valid``, ``port_addr``, ``port_value``)
+     - 28.8
+     - x 97.04 to 142.75, y 169.29 to 170.64
+     - 1.35
+   * - ``west_ports``, west
+     - 491: the hub return input stage (``u_hub.port_valid``, ``port_tag``, ``port_data``), the hub request skid buffer (``hub_req_valid``, ``hub_req_addr``, ``hub_req_tag``, ``buffer_full``, ``spare_*``), the doorbell queue (``u_db``), the register port flops (``u_regs.port_*``, ``rdata_flop``, ``err_flop``, ``ack``) and the two reset synchroniser outputs that gate ``db_ready`` and ``reg_rdata``
+     - 179.0
+     - x 2.16 to 11.07, y 45.16 to 85.64
+     - 8.91
+   * - ``dispatch_port``, east
+     - 130: the dispatch skid buffer (``u_disp.disp_valid``, ``disp_data``, ``buffer_full``, ``spare_data``)
+     - 47.4
+     - x 245.43 to 257.04, y 64.44 to 72.67
+     - 11.61
+
+The west region fills the whole gap between the two macro rows, because the four west interfaces share the west pin span.
+The pin placer packs the dispatch pins into 4.2 um (y = 66.4 to 70.7 um) of their 40 um range, so their region is 8.2 um long and deeper than long.
+``make figures`` reports the largest distance from a pin to its register for each interface and fails beyond the reach of the region (50 um north, 52 um west, 25 um east).
+In run s2 the largest distances are 45.5 um (release), 27.3 um (hub request), 29.9 um (hub return), 24.8 um (doorbell), 32.4 um (register port) and 17.7 um (dispatch).
+In run s1, before the regions, they were 96.7, 142.1, 108.1, 236.1, 62.4 and 147.9 um.
+
+Where the units sit
+-------------------
+
+The east 36% of the core (x > 165.3 um), under the feedthrough, holds 43,448 of the 94,863 placed logic cells.
+The scheduler makes most of it: 29,978 of the 30,720 cells of ``u_sched`` lie there (median x = 219.5 um).
+The rest are 2,917 of the 3,683 cells of ``u_disp``, the 2,256 feedthrough flops and inverters of ``u_ft``, and 7,161 repair, hold and port buffers.
+The slots (``g_slot[*].u_slot``) stay in the centre (median x = 70 to 125 um), beside the channel-state row and west of their FIFOs, and the watch logic stays under the watch row.
+
+The scheduler sits east because its cells need more room than the plan's centre-west holds and its ports are narrow.
+Its 512-entry bitmaps and two-stage pick are 32% of the cells.
+The gap between the macro rows west of the runlist is 40.5 um by about 100 um, and the hub, the slots, the channel-state arbiters and the watch logic fill it.
+The scheduler exchanges only channel numbers with the rest of the block (wakes, blocks, doorbell updates, the pick and the runlist record), so the placer puts it where the area is free, and its few long nets cost less wire than moving the slots would.
+The release loop therefore runs from the watch row to the east third and back to the channel-state row.
+Its tightest stage (E4, group pick, ``u_sched.runnable`` to ``u_sched.group_index``) is also the block's worst setup path, +39.6 ps at SS on the flow's extraction in run s2 (bus plan).
 
 Feedthrough stations
 --------------------
 
-Station 1 (``u_ft.stage1*``) is fenced in a band under the north pins over the east third, and station 2 (``u_ft.stage2*``) in a band above the south pins.
-A band is 576 scan flops of 0.36 um2 at 50% density over the 86.5 um span, rounded up to 18 rows (4.86 um).
+Station 1 (``u_ft.stage1*``) is fenced in a band under the north pins over the feedthrough span, and station 2 (``u_ft.stage2*``) in a band above the south pins.
+A band is 576 scan flops of 0.36 um2 at 50% density over the 91.8 um span, rounded up to 17 rows (4.59 um).
 The netlist has an inverter behind each station flop, because the ASAP7 scan flops give QN only and synthesis keeps the stored polarity.
+The nets between the stations route on M6 and M7 only, and first (``flow/feedthrough_nets.tcl``, with the router's own command in ``tools/route_hook.tcl``).
+In run s2 the feedthrough's wires (all three hops) have 96,414 um on M7, 3,217 um on M6, 4,402 um on M5 and 5,159 um on M3, most of the lower layers in the short hops at the pins.
+In run s1, with the layers left to the router, they had 32,811 um on M7, 47,257 um on M5 and 25,927 um on M3.
 
 Power grid
 ----------
@@ -174,10 +235,10 @@ The M6 to M7 vias use a cut pitch of 0.078 um, because the default pitch breaks 
 Scan
 ----
 
-After the floorplan, every ``DFFHQN*`` becomes the ``SDFH*`` of the same drive under the same name and fence.
+After the floorplan, every ``DFFHQN*`` becomes the ``SDFH*`` of the same drive under the same name and region, 16,195 flops in all, the reset synchronisers' flops among them.
 SE is wired to ``scan_en``.
 Until the chains are stitched, SI reads the flop's own QN, which keeps every SI net local.
-The reset synchronisers' flops stay as they are.
+The routing notes describe the chains.
 
 Constraints
 -----------
@@ -189,10 +250,12 @@ Constraints
 - Port budgets count from the mean clock arrival (``at_mean_arrival``), with ``-min 0`` and the maximum from the specification: release 600 ps, hub and doorbell 550 ps, feedthrough 500 ps, dispatch 400 ps, register port 2000 ps on ``regclk``.
 - ``rst_n`` and the crossings between ``clk`` and ``regclk`` are bounded by ``set_max_delay -ignore_clock_latency`` at one core period (1111 ps), with hold cut by ``set_false_path -hold``.
   ``rst_n`` also has an input delay of 0 on ``clk``, which only gives the timer a start, so that no synchroniser input is left unconstrained.
-- In ``func`` ``scan_en`` is 0 by case analysis, and ``scan_in`` keeps the shift budget (3000 ps), since it reaches only SI pins.
-- In ``shift`` both clocks run at 10 ns and are timed together, so the lockup latches between their chains get hold checks.
-  ``scan_en`` is 1 by case analysis.
+- In ``func`` ``scan_en`` is 0 by case analysis. ``scan_in`` and ``scan_out`` keep the shift budget (3000 ps), and carry no path, since an ``AND2`` with ``scan_en`` gates each of them.
+- In ``shift`` both clocks run at 10 ns and are timed together, so the lockup latch between the clk and regclk parts of chain 0 gets its hold checks.
+  ``scan_en`` is timed as an input with the scan budget, so its net (the SE pins of 16,195 flops and the test enables of the clock gates) is timed for setup, hold and slew.
   The scan ports carry the specification's 3000 ps, and every other port takes the same budget, since the neighbours shift too.
+- Hold from regclk to clk is cut in ``shift``, because no chain link runs from a regclk flop to a clk flop and those paths end on D pins, which take no data while ``scan_en`` is 1.
+  The chain check (``scripts/check_floorplan.py --stitched``, run by the stitch stage) fails a chain that crosses from regclk to clk, or from clk to regclk other than through the lockup latch.
 
 The specification gives no budget for the clocks, ``rst_n``, ``scan_in`` in ``func`` and the other ports in ``shift``.
 ``signoff/violet_host.toml`` names their drivers, loads and budgets as above.
@@ -200,8 +263,7 @@ The specification gives no budget for the clocks, ``rst_n``, ``scan_in`` in ``fu
 Placement
 ---------
 
-Global placement runs at a target density of 0.60, first by wire length alone and then timing-driven from those places.
-Timing-driven placement added 5.2% of cell area in buffers and sizing.
+Global placement runs at a target density of 0.60, first by wire length alone and then timing-driven from those places, and the timing-driven stage ends with legal rows.
 
 .. list-table::
    :header-rows: 1
@@ -209,21 +271,15 @@ Timing-driven placement added 5.2% of cell area in buffers and sizing.
    * - Figure
      - Value
    * - taps and end caps
-     - 1,860 and 3,180
+     - 1,784 and 3,148
    * - flops swapped to scan flops
-     - 18,643
-   * - worst setup slack at SS (estimated wires, ideal clocks)
-     - -165 ps
-   * - total negative slack
-     - -2,553 ps
+     - 16,195
+   * - port buffers
+     - 1,734 (the clock ports ``clk`` and ``regclk`` get none)
+   * - worst setup slack at SS after placement (estimated wires, ideal clocks)
+     - +19.6 ps
    * - utilisation after placement (cells, taps and macros)
-     - 56.9%
-   * - SLVT share after synthesis and after placement
-     - 10.6% and 11.4%
+     - 54.4%
 
-Fourteen of the 20 worst paths end in the slots' ``available`` counters (down to -165 ps).
-The others end in the scheduler (``group_index``, ``ctrl_blocked``), in the channel-state address from the doorbell (``u_db`` to ``u_chst``, -62 ps) and in the watch ways' chip enables (-51 ps).
-``place_report.txt`` lists them by unit.
-
-A trial global route of the placed design, outside the flow and before the clock tree, ended with no overflow.
-Its tightest spot (122% of what detailed routing can fill) lay in the pin channel of the second channel-state pair, and 4.5% of the die was above 100%.
+The placed design has no cell in a macro keep-out.
+Before the timing-driven stage legalised, the check of the placed DEF read cells at their global positions, and 443 of them lay in keep-outs.

@@ -1,16 +1,21 @@
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed block that the top needs.
-``handoff.mk`` holds the target.
-The layout stages read ``HANDOFF_DB``, by default ``build/flow/12_fill.odb``.
-The views go to ``HANDOFF_DIR``, by default ``build/handoff/views``.
-Logs, the constraints of the timing models, the DEF for the check and the check's report go to ``build/handoff/work``.
-Each step fails when its output is missing or empty.
-The views are built files and are not committed.
+Violet-HOST is handed to the top as one hard block, ``violet_host``, with an abstract, timing models at three corners, constraints of both modes, the feedthrough pin order for the north and south neighbours, the GDS and the netlists with their parasitics.
+``make handoff`` builds every view from the routed database and checks that they agree.
+``make handoff-commit`` runs the same target and then copies the views that the top reads into ``handoff/``.
+``handoff.mk`` holds both targets.
+
+The figures in these notes come from the layout of run s2, which ``make signoff`` builds from a clean checkout (``runs/runs.rst``), with the hand-off scripts of this commit.
+Figures that name run s1 (commit ec98bc4) were measured on that layout and have not been measured again.
 
 Views
 -----
+
+The Out of scope paragraph of the Violet-HOST requirements puts netlists, routed databases, GDS, SPEF and logs out of the repository.
+We commit the abstract, the models, the constraints and the pin order, and keep the rest as built files.
+The committed views in ``handoff/`` come from the layout of run s2 (commit 4f51344).
+The sign-off command's ``rebuilt`` check (``[[rebuilt]]`` in ``signoff/violet_host.toml``) holds each committed view equal to the one that ``make handoff`` builds in ``build/handoff/views``.
 
 .. list-table::
    :header-rows: 1
@@ -18,107 +23,470 @@ Views
    * - File
      - View
      - Written by
-   * - ``violet_host.gds``
-     - layout, copied from ``build/flow/violet_host.gds`` (``make gds``)
-     - ``scripts/stream_gds.py``
+     - Kept
    * - ``violet_host.lef``
-     - abstract: size, pins, supply straps and obstructions
+     - abstract: size, pins, supply straps, obstructions
      - ``flow/handoff_lef.tcl``
-   * - ``violet_host_ss.lib``, ``violet_host_ff.lib``
-     - timing models at SS and FF, one cell ``violet_host``
+     - committed
+   * - ``violet_host_ss.lib``, ``violet_host_tt.lib``, ``violet_host_ff.lib``
+     - timing models, one cell ``violet_host`` each
      - ``flow/handoff_liberty.tcl``
+     - committed
+   * - ``violet_host_func_ss.sdc`` and the five others of each mode and corner
+     - constraints of ``func`` and ``shift`` with the port budgets counted from the clock pins
+     - ``flow/handoff_arrival.tcl``, ``scripts/handoff_sdc.py``
+     - committed
+   * - ``feedthrough_pin_order.txt``
+     - x, layer and width of the north and south pin of each feedthrough bit
+     - ``scripts/feedthrough_pin_order.py``
+     - committed
+   * - ``violet_host.gds``
+     - layout, copied from ``make gds``
+     - ``scripts/stream_gds.py``
+     - built
    * - ``violet_host.v``
      - netlist without supplies, taps and fillers, for timing and simulation
      - ``flow/handoff_netlist.tcl``
+     - built
    * - ``violet_host_pg.v``
-     - netlist with ``VDD`` and ``VSS`` and every cell, for LVS
+     - netlist with ``VDD``, ``VSS`` and every cell, for LVS
      - ``flow/handoff_netlist.tcl``
+     - built
    * - ``violet_host.spef``
      - parasitics of the routed nets
      - ``flow/handoff_spef.tcl``
-   * - ``violet_host_func.sdc``, ``violet_host_shift.sdc``
-     - constraints of the two modes, copies of ``constraints/``
-     - ``handoff.mk``
-   * - ``feedthrough_pin_order.txt``
-     - x position and layer of each feedthrough bit, for the north and the south neighbour
-     - ``flow/floorplan.tcl``
+     - built
 
-Abstract
---------
-
-The block is 252.720 x 168.480 um.
-Its 1,772 signal pins lie on the die's edge: 289 on M4, 1,221 on M5, 217 on M6 and 45 on M7.
-``VDD`` and ``VSS`` are 29 straps each on M7, 0.544 um wide.
-Each of M1 to M7 is one obstruction over the whole die, so the top routes over the block on M8 and M9 only.
-
-Timing models
--------------
-
-- SS is 0.63 V and 100 C; FF is 0.77 V and 0 C.
-- Each corner is written in a session of its own. With SS and FF loaded together, the FF model of run ``rt`` took the SS least period of ``clk`` (1,035.2 ps in place of 667.1 ps).
-- The models time the func mode on the extracted wires, after the clock tree.
-- They are written from a copy of ``func.sdc`` without ``set_driving_cell``, so that no driving cell counts into an arc. Run ``rt`` gave the same SS model with it.
-- The copy also leaves out the exceptions that end at a clock, the crossing bounds between ``clk`` and ``regclk``. The model leaves them out in any case; run ``rt`` gave the same file with and without them.
-- The block's derates (5%, 10% on the macros) are in the setup, hold and pulse-width checks. The clock-to-output arcs carry none.
-- The clock uncertainty (33 ps setup) is only in the least period of each clock.
-- The macros have one typical view, which serves both corners.
-
-Run ``rt`` gave these figures at the least clock slew and load:
+The built views of run s2:
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc
-     - SS (ps)
-     - FF (ps)
-   * - least period of ``clk``
-     - 1,035.2
-     - 667.1
-   * - least period of ``regclk``
-     - 605.2
-     - 316.9
-   * - ``clk`` to ``db_ready``
-     - 570.7
-     - 331.6
-   * - ``clk`` to ``disp_data[0]``
-     - 340.4
-     - 200.6
-   * - ``clk`` to ``scan_out[9]``
-     - 389.9
-     - 223.0
+   * - File
+     - Bytes
+     - sha256
+   * - ``violet_host.gds``
+     - 189,342,924
+     - ``a9aa373734b03b0caab74458e2c9d7b5b0483fcdb34fa02f3a8fd4c7931085ce``
+   * - ``violet_host.v``
+     - 16,464,683
+     - ``b324b552ecc90db99a80736589d30808160c50d7da2d67547146834f8ff0c630``
+   * - ``violet_host_pg.v``
+     - 58,629,207
+     - ``7a490489ce7af5870023735ed8e7a5b628e7a5c3bd534a74f2066b28bcf0beb2``
+   * - ``violet_host.spef``
+     - 142,202,769
+     - ``e11e54d7451e15efe0ee6367b4949f4aa7f508f9773644ad7ffa10ad33f40251``
 
-Check
------
+The GDS view is a copy of the GDS that ``make gds`` writes, and its sum is that file's.
+The GDS has no time stamp in its header (commit dd2cfa7), so one layout gives one sum.
+``make handoff`` prints these sums into ``sha256.txt`` beside its logs.
+In run s1 two builds from the same database gave the same bytes in every view.
 
-``scripts/check_handoff.py`` runs last and fails on any disagreement between the views:
-
-- each port of the netlist is a pin of the LEF and of both models, with the same direction and bits;
-- the netlist with supplies has the same ports and the supplies that the LEF and the models name;
-- the LEF's size equals the die of the DEF, which the LEF stage writes from the same database;
-- the LEF obstructs each of M1 to M7;
-- each line of the pin order matches the LEF pin's x, layer and edge;
-- both models have the clocks ``clk`` and ``regclk`` with arcs;
-- at FF, each clock's least period and each clock-to-output is shorter than at SS.
-
-``tests/test_handoff.py`` runs it on the small cases in ``tests/cases/handoff/``.
-
-Run ``rt``
-----------
-
-``make handoff HANDOFF_DB=build/rt/11_route_detail.odb HANDOFF_GDS=build/rt/violet_host.gds HANDOFF_PIN_ORDER=build/rt/feedthrough_pin_order.txt`` took 59 s on 4 threads.
-The check passed.
-The views took 7 s (LEF and DEF), 11 s (extraction), 16 s (SS), 17 s (FF) and 4 s (netlists).
-From ``12_fill.odb`` of the same run it took 68 s, with the same netlist, SPEF and models.
-
-Left out
+Building
 --------
 
-- No model of the shift mode. ``scan_en`` has no arc in the models, since func holds it at 0. The top times shift with ``violet_host_shift.sdc`` on the netlist and SPEF.
-- ``reg_addr[1:0]`` and ``rel_addr[1:0]`` have no arc: they have no loads by design.
-- No exception between ``clk`` and ``regclk`` in the models. The top states how its clocks relate.
-- No TT corner, no power or leakage in the models, no antenna values in the LEF (the kit's LEF has no antenna rules).
-- One SPEF from the kit's one set of extraction rules, for both corners.
-- The macros are empty cells in the GDS; the kit has no layout for them.
-- The GDS comes from the filled DEF. With another ``HANDOFF_DB`` the GDS is still the one of ``HANDOFF_GDS``.
-- The SDC copies source ``/opt/signoff/sdc.tcl`` for the port budgets, which count from the mean clock arrival.
-- The netlist of the routed design has not been proved equal to the RTL.
+The layout stages read ``HANDOFF_DB``, by default ``$(FLOW)/12_fill.odb``, and the GDS is copied from ``HANDOFF_GDS``, by default ``$(FLOW)/violet_host.gds``.
+The views go to ``HANDOFF_DIR``, by default ``build/handoff/views``.
+Logs, the DEF of the same database, the clock arrivals and the reports of the checks go to ``HANDOFF_WORK``, by default ``build/handoff/work``.
+``HANDOFF_COMMIT`` names the folder of the committed copies, by default ``handoff``.
+Each timing session runs on ``HANDOFF_THREADS`` threads (4).
+
+Each step fails when its output is missing or empty.
+The LEF and the models drop their first line when it only names the writing tool and its build, so that the committed views carry no tool stamp.
+
+To take the views from a layout that make must not rebuild, we name its database and GDS as old files:
+
+.. code-block:: text
+
+   make handoff-commit -o build/flow/12_fill.odb -o build/flow/violet_host.gds
+
+Outline and pins
+----------------
+
+The abstract is 259.200 x 172.800 um, the die of the DEF (run s2).
+The core is 254.880 x 168.480 um (floorplan stage, run s2).
+The block has 1,772 signal pins on the die's edge and the two supplies ``VDD`` and ``VSS``.
+
+.. list-table:: Signal pins by edge, run s2 (span of the pin centres)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span (um)
+   * - north
+     - ``ft_in[575:0]``
+     - M7
+     - x 165.328 to 251.088
+   * - north
+     - ``rel_valid``, ``rel_addr[47:0]``, ``rel_value[31:0]``
+     - M5 (53), M7 (28)
+     - x 96.060 to 140.748
+   * - south
+     - ``ft_out[575:0]``
+     - M7
+     - x 165.328 to 251.088
+   * - south
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5 (20), M7 (13)
+     - x 96.060 to 164.076
+   * - west
+     - ``clk``, ``regclk``, ``rst_n``, hub request and return, doorbell, register port
+     - M4 (267), M6 (173)
+     - y 45.420 to 85.392
+   * - east
+     - ``disp_valid``, ``disp_ready``, ``disp_data[63:0]``
+     - M4 (37), M6 (29)
+     - y 66.444 to 70.672
+
+By layer the signal pins are 304 on M4, 73 on M5, 202 on M6 and 1,193 on M7 (run s2).
+In run s1, with the feedthrough pins on M5, they were 301 on M4, 1,222 on M5, 205 on M6 and 44 on M7.
+
+Supplies
+--------
+
+``flow/pdn.tcl`` builds the grid, with the M7 strap figures from ``flow/settings.tcl``.
+Rails run on M1 and M2 along the rows (0.018 um, 0.54 um pitch).
+Straps run on M5 (0.120 um wide, 2.16 um pitch), M6 (0.288 um, 4.32 um) and M7 (0.544 um, 8.64 um, 0.128 um between the ``VDD`` and the ``VSS`` strap of a pair).
+The block's supply pins are its M7 straps.
+
+.. list-table:: Supply pins, run s2
+   :header-rows: 1
+
+   * - Pin
+     - Straps on M7
+     - Width (um)
+     - x span (um)
+     - y span (um)
+   * - ``VDD``
+     - 29
+     - 0.544
+     - 6.880 to 249.344
+     - 2.151 to 170.649
+   * - ``VSS``
+     - 30
+     - 0.544
+     - 6.208 to 257.312
+     - 2.151 to 170.649
+
+The figures come from the LEF of run s2; they equal those of run s1.
+The straps stop 2.151 um short of the north and south edges, so the top joins them from M8 through V7 over the block.
+Each strap of a net is 8.64 um from the next.
+The feedthrough pins on M7 lie between the straps: the power-grid stage stops if a strap lies within the M7 spacing of a feedthrough pin.
+
+Obstructions
+------------
+
+The abstract obstructs each layer that the block uses with one rectangle over the whole die, 0 0 259.2 172.8 (run s2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Obstruction
+   * - M1 to M7
+     - the whole die
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - the whole die
+   * - M8, M9
+     - none
+
+The pins and the supply straps stay as pin shapes inside the obstructions of their layers.
+The top therefore reaches the signal pins at the die's edge and the straps from M8, and routes over the block on M8 and M9 only.
+
+Timing models
+-------------
+
+Each model is written by the timer in a session of its own, with the one corner's cell views loaded.
+With SS and FF loaded together, the FF model of run rt took the SS least period of ``clk`` (1,035.2 ps in place of 667.1 ps), which hides hold misses at the top.
+The session reads the routed database, the SPEF of the hand-off, and a copy of ``constraints/func.sdc``, and propagates the clocks.
+
+- The copy leaves out ``set_driving_cell``, so that no driving cell counts into an arc.
+- The copy leaves out the exceptions that end at a clock, the crossing bounds between ``clk`` and ``regclk``. The model leaves them out in any case.
+- The derates of ``func.sdc`` (5%, 10% on the macros) are read. Run rt found them in the setup, hold and pulse-width checks and not in the clock-to-output arcs; we have not checked that again on run s1 or run s2.
+- The clock uncertainty (33 ps setup) entered only the least period of each clock in run rt.
+- The macros have one typical view, which serves all three corners.
+- One SPEF from the kit's one set of extraction rules serves every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Voltage
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+Run s2 gave these figures at the least clock slew and load.
+The least periods and the clock-to-output times are those that the check prints (section "Checks"); the tree paths are read from the three Liberty files.
+
+.. list-table:: Model figures, run s2
+   :header-rows: 1
+
+   * - Arc (ps)
+     - SS
+     - TT
+     - FF
+   * - least period of ``clk``
+     - 1,071.4
+     - 770.2
+     - 669.5
+   * - least period of ``regclk``
+     - 486.7
+     - 334.2
+     - 250.1
+   * - ``clk`` tree path, rise, least to most
+     - 227.5 to 268.6
+     - 170.1 to 203.8
+     - 137.1 to 167.8
+   * - ``regclk`` tree path, rise, least to most
+     - 63.7 to 69.6
+     - 49.0 to 54.3
+     - 41.0 to 45.9
+   * - ``clk`` to ``db_ready``
+     - 442.5
+     - 322.9
+     - 255.3
+   * - ``clk`` to ``disp_data[0]``
+     - 386.7
+     - 284.8
+     - 225.6
+   * - ``clk`` to ``disp_data[10]``
+     - 386.6
+     - 284.9
+     - 225.9
+   * - ``regclk`` to ``reg_rdata[8]``
+     - 299.4
+     - 212.6
+     - 162.9
+   * - ``regclk`` to ``reg_rdata[9]``
+     - 291.2
+     - 205.6
+     - 156.8
+
+The clock ports have no port buffer in run s2 (Routing notes, section "Clock trees").
+The ``clk`` tree path at SS is 81.2 ps shorter than in run s1 (308.7 to 349.8 ps), and the ``regclk`` tree path 48.0 to 48.5 ps shorter (111.7 to 118.1 ps).
+In run s1 ``clk`` to ``db_ready`` took 683.5 ps at SS; its registers then stood up to 214.4 um from the pin, against 24.8 um in run s2 (Bus plan, section "Port registers at their pins").
+
+Each model has 3,474 arcs on 1,772 pins, as in run s1.
+These pins have no arc: ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, which func holds off by ``scan_en`` = 0, and ``reg_addr[1:0]`` and ``rel_addr[1:0]``, which have no loads by design.
+
+The models leave out:
+
+- The shift mode. The top times shift with ``violet_host_shift_*.sdc`` on the netlist and the SPEF.
+- Every exception between ``clk`` and ``regclk``. The top states how its clocks relate.
+- Power and leakage.
+- A macro corner: the fakeram views are typical only, so every path through a macro is an estimate at SS and FF.
+
+Constraints for the top
+-----------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` count each port budget from the register whose clock arrival lies nearest the mean, which the sign-off command's own SDC procedure ``at_mean_arrival`` finds in the session.
+The hand-off copies must stand alone, so we resolve that register at each corner and write one SDC for each mode and corner.
+
+``flow/handoff_arrival.tcl`` reads the routed database, the hand-off SPEF and the mode's SDC at one corner, asks ``at_mean_arrival`` for the reference register of each clock, and writes its early and late clock arrival.
+``scripts/handoff_sdc.py`` then rewrites each budget as a plain delay from the clock port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget in the SDC
+     - Delay in the hand-off copy
+   * - input, ``-max B``
+     - B + late arrival
+   * - input, ``-min B``
+     - B + early arrival
+   * - output, ``-max B``
+     - B - early arrival
+   * - output, ``-min B``
+     - B - late arrival
+
+The comment under PORT BUDGETS in each copy names the register and its arrivals.
+The rest of the SDC is copied line for line.
+The copies name no path of the machine, source no file and call no procedure of the sign-off command.
+
+The reference registers of run s2, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Register clock pin
+     - Early (ps)
+     - Late (ps)
+     - Mean of all registers (ps)
+   * - SS
+     - ``clk``
+     - ``u_watch.parked[81]$_DFFE_PP_/CLK``
+     - 239.1
+     - 277.4
+     - 258.2
+   * - SS
+     - ``regclk``
+     - ``u_reset_reg.stage2$_DFF_P_/CLK``
+     - 80.9
+     - 94.7
+     - 87.8
+   * - TT
+     - ``clk``
+     - ``u_disp.head[107]$_DFFE_PP_/CLK``
+     - 179.6
+     - 207.4
+     - 193.5
+   * - TT
+     - ``regclk``
+     - ``u_regs.rdata_flop[0]$_SDFFE_PP0P_/CLK``
+     - 59.6
+     - 69.5
+     - 64.6
+   * - FF
+     - ``clk``
+     - ``u_hub.port_data[133]$_DFF_P_/CLK``
+     - 145.3
+     - 168.8
+     - 157.0
+   * - FF
+     - ``regclk``
+     - ``u_regs.ack_flop$_SDFFE_PP0P_/CLK``
+     - 48.4
+     - 56.4
+     - 52.4
+
+So the SS copy of ``func`` gives ``ft_in`` an input delay of 239.1 ps (``-min 0``) to 777.4 ps (``-max 500``) after the ``clk`` edge at the pin.
+
+In run s1 the sign-off command took its arrivals from its own extraction and named other registers for ``clk`` at every corner and for ``regclk`` at TT and FF.
+At the registers that it named, the hand-off SPEF of run s1 gave arrivals within 1.3 ps of the hand-off's own.
+We have not made that comparison on run s2.
+
+The top applies a copy in one of two ways:
+
+- To time the block's netlist with its SPEF at one corner, it reads ``violet_host_MODE_CORNER.sdc`` as it stands, with the clocks propagated.
+- To budget its own paths to the block, it counts every delay from the clock edge at the block's ``clk`` or ``regclk`` pin. An input must arrive at the pin between the ``-min`` and the ``-max`` delay after that edge. After an output pin, the ``-max`` delay is the external setup budget and the ``-min`` delay the external hold budget, as ``set_output_delay`` defines them.
+
+In run s1 we timed every port with the copies and with the SDC they came from, on the hand-off SPEF (func at SS, TT and FF, shift at SS and FF).
+The data inputs kept their slack within 0.05 ps.
+The outputs lost 13.6 to 31.3 ps of slack at SS, 9.4 to 19.4 ps at TT and 6.9 to 18.5 ps at FF.
+That loss is the clock reconvergence credit on the part of the clock tree that the reference register shares with the launching flop, which a delay from the clock port cannot carry.
+The copies are therefore pessimistic on the outputs by that amount, and exact on the inputs.
+These are run s1 figures: we have not repeated the comparison on run s2, whose clock ports have no buffer.
+The shift copies at TT were not compared.
+
+The shift copies time ``scan_en`` as an input with the scan budget, as ``constraints/shift.sdc`` does since commit 0962c3e.
+``make scan-paths`` times the scan paths of the routed layout with ``constraints/shift.sdc`` and ``11_route_detail.spef``, one corner a session (``scan_paths_ss.txt``, ``scan_paths_ff.txt``):
+
+.. list-table:: Worst scan paths in shift, run s2 (slack in ps)
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``scan_in`` to the first SI
+     - 6,683.7
+     - 55.4
+     - 6,817.7
+     - 16.8
+   * - ``scan_en`` to the SE pins and clock-gate test enables
+     - 4,765.2
+     - 88.3
+     - 5,941.5
+     - 27.8
+   * - chain links, QN to SI
+     - 4,674.2
+     - 22.4
+     - 4,800.2
+     - 9.1
+   * - last QN to ``scan_out``
+     - 6,431.0
+     - 130.2
+     - 6,704.4
+     - 63.9
+   * - lockup latch
+     - 4,867.9
+     - 71.2
+     - 4,912.3
+     - 32.3
+
+The least hold slack in shift, +9.1 ps at FF, lies on the chain link from ``u_watch.dbg_entry[119]`` to ``g_slot[0].u_slot.g_beat[0].stored[105]``.
+
+Feedthrough pin order
+---------------------
+
+``scripts/feedthrough_pin_order.py`` reads the pins of the routed DEF, not the floorplan's own list, so the file holds where the pins ended.
+Each line gives a bit, then the name, x, layer and width of its north pin (``ft_in``) and of its south pin (``ft_out``):
+
+.. code-block:: text
+
+   # bit north_pin x_um layer width_um south_pin x_um layer width_um
+   0 ft_in[0] 165.328 M7 0.032 ft_out[0] 165.328 M7 0.032
+
+In run s2 the 576 bits lie at x 165.328 to 251.088 um on M7, 0.032 um wide.
+The pitch is 0.128 um, and the pins skip the M7 straps: of the 575 steps from bit to bit, 565 are 0.128 um and 10 are 1.344 um, one across each strap pair in the span.
+The pin order of the floorplan stage gives the same x for every bit (Flow notes, section "Pins").
+In run s1 the pins lay on M5, 0.024 um wide, at x 173.244 to 256.044 um and a pitch of 0.144 um.
+The north neighbour drives ``ft_in[i]`` at the x of bit i, and the south neighbour takes ``ft_out[i]`` at the same x.
+
+Checks
+------
+
+``make handoff`` runs three checks last, each of which fails on any finding:
+
+- ``scripts/check_handoff.py``: each port of the netlist is a pin of the LEF and of the three models, with the same direction and bits; the netlist with supplies has the supplies that the LEF and the models name; the LEF's size equals the DEF's die; the LEF obstructs each of M1 to M7; each line of the pin order matches the LEF pin's x, layer, width and edge; every model has ``clk`` and ``regclk`` with arcs; each clock's least period and each clock-to-output is shorter at TT than at SS, and at FF than at TT.
+- ``scripts/check_pin_order.py``: the pin order matches the routed DEF; bit i of ``ft_in`` and of ``ft_out`` sit at the same x; x rises with the bit; ``ft_in[i]`` reaches the first-station flop of bit i (``u_ft.stage1[i]``), which reaches the second-station flop of bit i (``u_ft.stage2[i]``), which drives ``ft_out[i]``, each hop through buffers and inverters only, with an even count of inversions in all. It prints the least and the largest pitch.
+- ``scripts/check_portable.py``: no committed view names an absolute path or an environment variable, sources a file or calls a procedure of the sign-off command.
+
+``tests/test_handoff.py`` runs them on the small cases in ``tests/cases/handoff/``, each bad case once.
+
+Run s2 gave:
+
+.. code-block:: text
+
+   handoff: netlist 32 ports, 1772 bits, 2 supplies
+   handoff: LEF 259.200 x 172.800 um, 1772 signal pins, 2 supplies, obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP
+   handoff: DEF die 259.200 x 172.800 um
+   handoff: pin order 576 bits
+   handoff: SS Liberty 1772 pins, 2 supplies, clocks clk 3303 arcs, regclk 167 arcs, least periods clk 1071.4 ps, regclk 486.7 ps
+   handoff: TT Liberty 1772 pins, 2 supplies, clocks clk 3303 arcs, regclk 167 arcs, least periods clk 770.2 ps, regclk 334.2 ps
+   handoff: FF Liberty 1772 pins, 2 supplies, clocks clk 3303 arcs, regclk 167 arcs, least periods clk 669.5 ps, regclk 250.1 ps
+   handoff: clock-to-output db_ready: SS 442.5 ps, TT 322.9 ps, FF 255.3 ps
+   handoff: clock-to-output disp_data[0]: SS 386.7 ps, TT 284.8 ps, FF 225.6 ps
+   handoff: clock-to-output disp_data[10]: SS 386.6 ps, TT 284.9 ps, FF 225.9 ps
+   handoff: clock-to-output reg_rdata[8]: SS 299.4 ps, TT 212.6 ps, FF 162.9 ps
+   handoff: clock-to-output reg_rdata[9]: SS 291.2 ps, TT 205.6 ps, FF 156.8 ps
+   PASS handoff
+   pin order: 576 bits, x 165.328 to 251.088 um, layers M7
+   pin order: pitch 0.128 to 1.344 um
+   pin order: stations u_ft.stage1 and u_ft.stage2, at most 4 repeaters on one hop
+   PASS pin order
+   portable: 11 files
+   PASS portable
+
+``make handoff-commit`` took 3 min 18 s on 4 threads from the layout of run s2, with every view built anew.
+
+Limitations
+-----------
+
+- The macros' timing views are typical only, and serve all three corners. Paths through them are estimates.
+- The IR drop of the block (0.44% at TT, run s1) was judged with the supplies ideal at the block's own M7 pins. The top's grid and bumps add to it, and the two levels share the 2% limit.
+- The sign-off command's DRC deck ran on 94 of the die's 468 windows in run s1. The rest of the GDS was not checked by the deck.
+- The models hold no exception that ends at a clock, and the top must restate the crossings between ``clk`` and ``regclk``.
+- The hand-off SDCs lose the clock reconvergence credit on outputs (up to 31.3 ps at SS, run s1).
+- The macros are empty cells in the GDS, since the kit has no layout for them.
+- The LEF has no antenna values, since the kit's LEF has no antenna rules.
+- The netlist and the SPEF describe the routed database, whose netlist was proved equal to the RTL at ``11_route_detail`` in run s1; the hand-off netlist itself was not compared.
+
+Open items
+----------
+
+- The models' derates and uncertainty were checked on run rt only.
+- The output loss of the stand-alone SDCs and the arrivals at the sign-off command's reference registers were measured on run s1 only.

@@ -56,7 +56,7 @@ Floorplan
 The macro pins are 24 nm squares on M4, whose centres lie 12 nm above a multiple of 48 nm in the macro. The M4 tracks lie at 12 nm plus a multiple of 48 nm.
 ``flow/floorplan.tcl`` rounds the core margin up to 2.16 um and the core height to a multiple of 2.16 um, the least length of whole rows (0.27 um) and whole M4 pitches. The macro rows along the north and south edges then stand flush with the core and on the tracks.
 It then moves each other macro in y, towards the middle of the die, until its M4 pins lie on tracks (the FIFOs by 40 nm, the runlist by 24 nm in the run below).
-Each FIFO's west edge, where its pins lie, stands 3 nm east of an M5 track, so that no M5 track crosses the pins. With a FIFO column 7 nm east of an M5 track, 615 router violations were left at its pins. The die is 252.720 x 168.480 um.
+Each FIFO's west edge, where its pins lie, stands 3 nm east of an M5 track, so that no M5 track crosses the pins. With a FIFO column 7 nm east of an M5 track, 615 router violations were left at its pins. The die is 259.200 x 172.800 um.
 
 The stitch stage also removes the part-density blockages of the macro pin channels.
 They keep room for hold cells during placement, and from here on the hold cells need that room.
@@ -65,7 +65,8 @@ Fixed end caps lie under them, which the placement check counts as a fault once 
 Clock trees
 -----------
 
-- The macros' clock pins are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own that arrives apart from the registers.
+- The macros' clock pins are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own that arrives apart from the registers. The stage finds the clock net from the source of clock ``clk`` in the constraints, through any buffer on it, names each macro clock pin in its log (21 pins on the 15 macros: ``wclk`` and ``rclk`` on each FIFO, ``clk`` on the others) and stops if a macro has none.
+- The clock ports get no port buffer. The port-buffer stage leaves out every port that the constraints name as a clock source, because a buffer there stands ahead of the tree's root, where its delay is derated on every port path.
 - The tree uses LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx16f`` root. Its skew is bounded at 30 ps, the most by which a port register may stand off the mean arrival. That bound is an option of the tree builder's own, so it lives in ``tools/cts_hook.tcl``.
 - Clock trunks route on M4 to M7 and are estimated with the M5 values (19 ohm/um, against the platform's 51 ohm/um for clock wires).
 - After the tree each macro gets a buffer of its own beside its clock pins. It is a copy of the nearest leaf buffer that no clock gate feeds, on that buffer's input net, so the macro is clocked as the registers of that leaf are. A direct wire from the leaf net to a watch way's clock pin, 74 um long, had arrived 140 ps after the registers.
@@ -82,13 +83,15 @@ The macros have one Liberty view, which serves both corners. The timer reads a l
 - ``func.sdc`` and ``shift.sdc`` give the scan ports the shift budget of 3 ns. In ``shift.sdc``, ``scan_out[0]`` counts from regclk, since chain 0 ends on the regclk flops, so that its hold check is not cut by the regclk-to-clk exception.
 - Setup repair runs first, then hold repair with a margin of 5 ps, then detailed placement. At global route the same repair runs again on the routed estimates, after a repair of slew and load, with a hold margin of 10 ps, and the changed nets are routed again. Extraction after detailed routing had read a watch way's ``wd_in`` pin 7 ps worse than the global-route estimate, and a margin of 5 ps left a -1.6 ps hold miss at FF.
 - Each of the two stages then adds the mode ``shift`` with scenes of its own at both corners (``shift_ss``, ``shift_ff``), reads ``shift.sdc`` there, and repairs hold once more. The first mode is named ``func`` before ``func.sdc`` is read, so that func keeps its constraints and scenes; the reports and the end checks cover both modes.
-- ``shift.sdc`` times clk and regclk together for the lockup latch. The chains cross between the clocks only from clk to regclk, through the latch. ``shift.sdc`` cuts hold from regclk to clk, where no chain link runs and the D pins do not capture. The latch's checks stay. Without that cut, shift hold failed by 106 ps on regclk-to-clk paths; with it, the shift hold repair at the tree finds no violation.
+- ``shift.sdc`` times clk and regclk together for the lockup latch. The chains cross between the clocks only from clk to regclk, through the latch. ``shift.sdc`` cuts hold from regclk to clk, where no chain link runs and the D pins do not capture. The latch's checks stay. Without that cut, shift hold failed by 106 ps on regclk-to-clk paths. The stitch stage runs the chain check, which fails a chain that breaks this order.
+- ``scan_en`` is timed in shift, as an input with the scan budget. Its nets then meet the slew limits in shift, so the tree stage repairs slew and load after the shift hold repair (one pin was over its slew limit without it).
 - At global route the shift hold repair is followed by a repair of slew and load. Without it, 4 pins were over their slew limit at the end of the stage.
 
 Routing
 -------
 
 - Signals route on M2 to M7, as ``flow/settings.tcl`` says, and clock trunks on M4 to M7. M1 holds only the pins and rails.
+- The nets between the feedthrough stations (from each station 1 flop through its inverter to the station 2 flop, ``flow/feedthrough_nets.tcl``) route on M6 and M7 only, and first, each bounded by the die's height. Nets behind the repair buffers keep the range. The pins lie on M7 on the same tracks, so each bit runs straight down one M7 track.
 - Global routing holds back a quarter of the tracks of each layer for the detailed router, as the platform does. It stops with an error when a gcell edge lacks tracks. ``10_congestion.rpt`` lists the edges that use part of the reserve, and the report gives their count.
 - Detailed routing reports its violations in ``11_route_drc.rpt``, and the antenna check follows. When violations are left, a second pass keeps the sound wires and routes the rest on another seed. In one run the first pass swung between two layouts of one FIFO's pin neighbourhood and ended on 2 end-of-line keep-out violations on M5; the second pass cleared them. ASAP7 has no antenna rules in its LEF, so that check finds nothing by construction.
 - The database is written before extraction. Extraction refuses a layout with shorts, so on a route with a short the report says that timing on extracted wires was not checked. Otherwise func and shift are both timed on the extracted wires, which ``11_route_detail.spef`` keeps.
@@ -178,5 +181,4 @@ Open points
 -----------
 
 - The FIFO pins route clean with their west edge 3 nm east of an M5 track. Other offsets have been tried only once each (7 nm: 615 violations).
-- The port-buffer stage runs at timing-driven placement, before the clock nets are marked as clocks, so ``clk`` and ``regclk`` each got a port buffer (``BUFx4_ASAP7_75t_R``), which the tree builder then kept inside its tree: ``port_buffer1`` behind ``clkbuf_leaf_0_clk`` and ``port_buffer1655`` behind ``clkbuf_0_regclk``. The insertion delay at SS rose from 258 to 342 ps on clk and from 75 to 126 ps on regclk against the run before the port buffers. The clock ports should be left out by name.
 - The 1,152 inverters behind the feedthrough flops stay, because the scan flops give QN only.
