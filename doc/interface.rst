@@ -382,10 +382,52 @@ A write to ``CH_CTRL`` that clears ``enable``:
 - removes a blocked channel's watch entry and clears blocked, parked and satisfied, so the acquire is executed again when the channel is enabled and picked.
 
 Reads of the channel-state registers return the saved state. While the channel is resident the saved ``GET`` may be older than the slot's.
-``WATCH_DATA`` reads are served between releases. They may wait while releases arrive every cycle.
 Writes to read-only registers and reads of ``CH_KICK`` give ``reg_err``.
 
 Watch entry (``WATCH_DATA``): bits 8:0 chid, 54:9 ``addr[47:2]``, 86:55 target value, 87 op (0 ``ACQ_EQ``, 1 ``ACQ_GEQ``), 127:88 0.
+
+Watch debug reads
+~~~~~~~~~~~~~~~~~
+
+A read of ``WATCH_DATA0`` to ``WATCH_DATA3`` or ``WATCH_STATUS`` is a watch access.
+Each watch access makes exactly one debug read of the set and way that ``WATCH_SEL`` selects.
+The debug read takes one way cycle, a ``clk`` cycle in which the watch ways serve it instead of a release.
+No other register access takes a way cycle, and an access to ``WATCH_SEL`` takes none either.
+
+We count ``clk`` cycles from cycle s, the first cycle in which the request is seen in ``clk``.
+Cycle s starts at the second rising edge of ``clk`` after the rising edge of ``regclk`` that first samples ``reg_req`` at 1.
+While the release queue has a free entry and no insertion goes first, a watch access runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - s + 3
+     - way cycle of the debug read
+   * - s + 6
+     - result ready; ``reg_ack`` is 1 from the third rising edge of ``regclk`` after the edge that starts cycle s + 6
+
+The result is the entry, the valid bit and the parked flag as they stand in the way cycle.
+A valid bit that a wake clears at the edge ending the way cycle still reads as 1.
+
+A release is due at the watch ways in the cycle after its ``rel_valid`` cycle.
+When a debug read or an insertion takes that cycle, the release waits in the release queue, and every later release queues behind it.
+The queue has 4 entries and loses one for each cycle without a release.
+A debug read thus delays by exactly 1 cycle the release due in its way cycle, the releases then queued, and every later release until the queue has drained.
+One watch access adds at most 1 cycle to the wake of any release and to the woken channel's fetch.
+With the queue empty, the release due in way cycle s + 3 is the one whose ``rel_valid`` cycle is s + 2.
+Without an insertion or a watch access no release waits, so other register accesses never delay a wake.
+
+Releases delay the debug read only through the queue:
+
+- The debug read keeps way cycle s + 3 while the queue has a free entry.
+- The queue fills only when releases arrive in every cycle. Each way cycle that an insertion or a debug read takes during such a stream adds one entry. Four of them fill the queue.
+- With the queue full, the debug read waits for a cycle c in which ``rel_valid`` is 0. Its way cycle is then c + 3 and its result is ready in cycle c + 6.
+- An insertion that waits at the same time goes first at most once, since the two take turns.
+
+A watch access can thus wait as long as releases arrive in every cycle with the queue full.
+For example, with four watch accesses served in one unbroken stream and a fifth waiting, the last release before cycle c is due at the ways 5 cycles late, and its fetch comes 15 cycles after its ``rel_valid`` cycle.
 
 Requests that meet
 ------------------

@@ -123,6 +123,71 @@
     reg_err_before <= reg_err;
   end
 
+  // WATCH ACCESS TIMING
+  // Edge times, so that a timed register request can keep clear of clk edges
+  realtime clk_rise_time;
+  realtime clk_step;
+  realtime regclk_rise_time;
+  realtime regclk_step;
+
+  always @(posedge clk) begin
+    clk_step = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge regclk) begin
+    regclk_step = $realtime - regclk_rise_time;
+    regclk_rise_time = $realtime;
+  end
+
+  // Phase of a time after the last rising edge of a clock
+  function automatic realtime edge_phase(realtime at, realtime rise, realtime step);
+    realtime phase;
+    if (step <= 0)
+      return 0;
+    phase = at - rise;
+    while (phase >= step)
+      phase -= step;
+    while (phase < 0)
+      phase += step;
+    return phase;
+  endfunction
+
+  // reg_req as the regclk port flop and the two-flop synchronizer bring it into clk
+  logic watch_port_req;
+  logic [1:0] watch_seen_sync;
+
+  always @(posedge regclk)
+    watch_port_req <= reg_req;
+
+  always @(posedge clk)
+    watch_seen_sync <= {watch_seen_sync[0], watch_port_req};
+
+  // Expected reg_ack of a timed access: the result is ready from the clk cycle
+  // watch_done_cycle on, then passes two regclk synchronizer flops and the ack flop.
+  longint watch_done_cycle;             // -1 while not known
+  bit watch_timed;                      // a timed access waits for its reg_ack
+  logic watch_done_model;
+  logic [2:0] watch_ack_model;
+
+  always @(posedge clk)
+    watch_done_model <= watch_done_cycle >= 0 && cycle + 1 >= watch_done_cycle;
+
+  always @(posedge regclk)
+    watch_ack_model <= {watch_ack_model[1:0], watch_done_model};
+
+  // Compared between edges, so that the order of events at an edge does not matter
+  always @(negedge regclk)
+    if (watch_timed) begin
+      if (reg_ack !== watch_ack_model[2]) begin
+        fail($sformatf("timed watch access: reg_ack %b in regclk cycle %0d, expected %b (result due in clk cycle %0d)",
+                       reg_ack, reg_cycle, watch_ack_model[2], watch_done_cycle));
+        watch_timed = 0;
+      end
+      else if (reg_ack)
+        watch_timed = 0;
+    end
+
   function automatic void assertion_defaults();
     core_high_edges = 0;
     core_low_edges = 0;
@@ -141,4 +206,10 @@
     reg_req_before = 0;
     reg_rdata_before = 0;
     reg_err_before = 0;
+    clk_rise_time = 0;
+    clk_step = 0;
+    regclk_rise_time = 0;
+    regclk_step = 0;
+    watch_done_cycle = -1;
+    watch_timed = 0;
   endfunction

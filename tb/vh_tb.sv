@@ -86,6 +86,7 @@ module vh_tb;
   string test_name;
   int errors;
   int error_prints;
+  bit stop_at_failure;                  // $error stops the simulator at once
   longint watchdog_ns;
 
   function automatic void fail(string message);
@@ -93,7 +94,8 @@ module vh_tb;
     if (error_prints < 40) begin
       error_prints++;
       $display("BENCH FAIL at cycle %0d (%0t): %s", cycle, $time, message);
-      $error("%s", message);
+      if (stop_at_failure)
+        $error("%s", message);
     end
   endfunction
 
@@ -151,6 +153,8 @@ module vh_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // The latency run goes on after a failure, so that it still prints its FIGURE lines
+    stop_at_failure = test_name != "latency";
     random = new(seed);
     model = new();
     bench_defaults();

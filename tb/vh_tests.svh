@@ -177,11 +177,220 @@
       wait_dispatched(2000, "latency trial");
     end
     $display("FIGURE release_to_fetch_cycles %0d", worst);
+    watch_access_timing();
 
     delay = feedthrough_delay();
     if (delay != 2)
       fail($sformatf("feedthrough delay measured as %0d edges, not 2", delay));
     $display("FIGURE feedthrough_cycles %0d", delay);
+  endtask
+
+  // WATCH ACCESS TIMING
+  // Interface, Register port (Watch debug reads): the way cycle is s + 3 and the result is ready in
+  // cycle s + 6; the release due in the way cycle waits 1 cycle; the release queue holds 4.
+
+  // Raises a register request at a regclk edge at least 0.1 ns from every clk edge and returns
+  // the clk cycle s in which the synchronized request is first 1.
+  // With immediate set, the result is expected in cycle s + 6.
+  task automatic watch_request(bit [15:0] addr, bit immediate, output longint seen);
+    realtime phase;
+    realtime done_phase;
+    int tries;
+    int waited;
+    lock_channel_registers();
+    while (reg_busy) @(negedge regclk);
+    reg_busy = 1;
+    tries = 0;
+    forever begin
+      @(negedge regclk);
+      phase = edge_phase(regclk_rise_time + regclk_step, clk_rise_time, clk_step);
+      if (phase >= 0.1 && clk_step - phase >= 0.1)
+        break;
+      tries++;
+      if (tries == 8) begin
+        fail("timed watch access: no regclk edge found 0.1 ns away from the clk edges");
+        break;
+      end
+    end
+    watch_done_cycle = -1;
+    reg_wr = 0;
+    reg_addr = addr;
+    reg_wdata = 0;
+    reg_req = 1;
+    watch_timed = 1;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!watch_seen_sync[1] && waited < 100);
+    if (!watch_seen_sync[1])
+      fail($sformatf("timed watch access of %h: request not seen in clk after 100 cycles", addr));
+    seen = cycle;
+    if (!immediate)
+      return;
+    // The regclk synchronizer must not sample the result at its own edge
+    done_phase = edge_phase(clk_rise_time + 6 * clk_step, regclk_rise_time, regclk_step);
+    if (done_phase < 0.1 || regclk_step - done_phase < 0.1)
+      fail($sformatf("timed watch access: the result edge lies %0.3f ns from a regclk edge", done_phase));
+    watch_done_cycle = seen + 6;
+  endtask
+
+  // Waits for the timed access's reg_ack and ends the handshake
+  task automatic watch_complete(output bit [31:0] rdata, output bit err);
+    int waited;
+    waited = 0;
+    while ((watch_timed || !reg_ack) && waited < 400) begin
+      @(negedge regclk);
+      waited++;
+    end
+    if (!reg_ack)
+      fail($sformatf("timed watch access of %h not acknowledged in 400 regclk cycles", reg_addr));
+    watch_timed = 0;
+    rdata = reg_rdata;
+    err = reg_err;
+    if (err)
+      fail($sformatf("timed watch access of %h gave reg_err", reg_addr));
+    reg_req = 0;
+    watch_done_cycle = -1;
+    do @(posedge regclk); while (reg_ack);
+    reg_busy = 0;
+    unlock_channel_registers();
+  endtask
+
+  // Blocks the channel in way 0 of its set, with nothing else in flight
+  task automatic watch_timing_block(int chid, bit [47:0] addr, bit [31:0] target);
+    push_acquire(chid, addr, target, 0);
+    push_incr(chid, 4);
+    doorbell(chid);
+    wait_status(chid, ST_BLOCKED, 1, 3000, "blocked before a timed watch access");
+    wait_status(chid, ST_RESIDENT, 0, 3000, "left its slot before a timed watch access");
+    wait_quiet(100, "timed watch access set-up");
+    wait_cycles(30);
+    latency_chid = chid;
+    latency_fetch_cycle = -1;
+  endtask
+
+  // Release to fetch of the latest release, which woke latency_chid
+  task automatic watch_wake_latency(int expected, string what);
+    longint latency;
+    while (latency_fetch_cycle < 0 && cycle - release_cycle < 200)
+      @(negedge clk);
+    latency = latency_fetch_cycle - release_cycle;
+    if (latency_fetch_cycle < 0)
+      fail($sformatf("%s: channel %0d made no fetch within 200 cycles of its release", what, latency_chid));
+    else if (latency != expected)
+      fail($sformatf("%s: release to fetch took %0d cycles, expected %0d", what, latency, expected));
+    $display("watch timing: %s: release to fetch %0d cycles", what, latency);
+    latency_chid = -1;
+  endtask
+
+  // One timed WATCH_STATUS read, the waiter released in cycle s + offset.
+  // The release due in the way cycle s + 3 (released in cycle s + 2) waits 1 cycle.
+  // The read shows the valid bit as it is in the way cycle.
+  task automatic watch_access_offset(int chid, bit [47:0] addr, bit [31:0] target, int offset);
+    longint seen;
+    bit [31:0] status;
+    bit err;
+    string what;
+    what = $sformatf("release in cycle s + %0d of a WATCH_STATUS read", offset);
+    watch_timing_block(chid, addr, target);
+    watch_request(REG_WATCH_STATUS, 1, seen);
+    while (cycle < seen + offset)
+      @(negedge clk);
+    release_drive(addr, target);
+    watch_complete(status, err);
+    if (status[0] != (offset > 0))
+      fail($sformatf("%s: WATCH_STATUS valid %b, expected %b", what, status[0], offset > 0));
+    watch_wake_latency(offset == 2 ? 11 : 10, what);
+    wait_dispatched(2000, what);
+  endtask
+
+  // Releases in every cycle up to cycle watch_stream_stop - 1, whose release wakes the waiter
+  longint watch_stream_stop;
+
+  task automatic watch_release_stream(bit [47:0] last_addr, bit [31:0] last_value);
+    int index;
+    index = 0;
+    forever begin
+      @(negedge clk);
+      if (watch_stream_stop >= 0 && cycle >= watch_stream_stop - 1) begin
+        release_drive(last_addr, last_value);
+        break;
+      end
+      release_drive(semaphore_address(120 + index % 8, 8'(16 + index % 8)), 32'(index));
+      index++;
+    end
+  endtask
+
+  // Watch accesses while a release arrives in every cycle. ID and WATCH_SEL take no way cycle.
+  // Four reads take their way cycles at once and fill the release queue, so the fifth waits until
+  // cycle c + 3, c being the first cycle without a release, and the last release of the stream
+  // waits 5 cycles. The fifth result is placed 0.1 to 0.9 ns after or before a regclk edge,
+  // so that a result one cycle early or late moves reg_ack.
+  task automatic watch_access_stream(int chid, bit [47:0] addr, bit [31:0] target, bit after_edge);
+    longint seen;
+    longint stop;
+    bit [31:0] data;
+    bit err;
+    string what;
+    what = $sformatf("watch accesses in a release stream, result %0s a regclk edge", after_edge ? "after" : "before");
+    watch_timing_block(chid, addr, target);
+    watch_stream_stop = -1;
+    fork
+      watch_release_stream(addr, target);
+    join_none
+    wait_cycles(20);
+    reg_expect(0, REG_ID, 0, 0, ID_VALUE, 32'hFFFF_FFFF);
+    reg_write(REG_WATCH_SEL, {22'b0, 2'd0, watch_set(addr)});
+    for (int k = 0; k < 4; k++) begin
+      watch_request(k % 2 ? REG_WATCH_DATA0 : REG_WATCH_STATUS, 1, seen);
+      watch_complete(data, err);
+      if (k % 2 && int'(data[8:0]) != chid)
+        fail($sformatf("%s: WATCH_DATA0 %h does not hold channel %0d", what, data, chid));
+      if (!(k % 2) && data[0] != 1)
+        fail($sformatf("%s: WATCH_STATUS %h shows no valid entry", what, data));
+    end
+
+    watch_request(REG_WATCH_STATUS, 0, seen);
+    stop = -1;
+    for (int j = 0; j < 9 && stop < 0; j++) begin
+      realtime phase;
+      phase = edge_phase(clk_rise_time + (8 + j + 6) * clk_step, regclk_rise_time, regclk_step);
+      if (after_edge && phase >= 0.1 && phase <= 0.9)
+        stop = seen + 8 + j;
+      if (!after_edge && regclk_step - phase >= 0.1 && regclk_step - phase <= 0.9)
+        stop = seen + 8 + j;
+    end
+    if (stop < 0) begin
+      fail($sformatf("%s: no stream end places the result near a regclk edge", what));
+      stop = seen + 8;
+    end
+    watch_stream_stop = stop;
+    watch_done_cycle = stop + 6;
+    watch_complete(data, err);
+    if (data[0] != 1)
+      fail($sformatf("%s: WATCH_STATUS %h of the waiting read shows no valid entry", what, data));
+    watch_wake_latency(15, what);
+    wait_dispatched(2000, what);
+  endtask
+
+  task automatic watch_access_timing();
+    int chid;
+    bit [47:0] addr;
+    bit [31:0] target;
+    chid = 450;
+    addr = semaphore_address(20, 8'hD2);
+    target = 1;
+    semaphore_write(addr, 0);
+    channel_setup(chid, 512, 0, 0);
+    reg_write(REG_WATCH_SEL, {22'b0, 2'd0, watch_set(addr)});
+    for (int offset = 0; offset <= 3; offset++) begin
+      watch_access_offset(chid, addr, target, offset);
+      target++;
+    end
+    watch_access_stream(chid, addr, target, 1);
+    target++;
+    watch_access_stream(chid, addr, target, 0);
   endtask
 
   // WORKLOAD
