@@ -1,14 +1,16 @@
 include = "signoff/violet_host.limits.toml"
 design = "design.json"
 
-# The placed DEF serves CI; a whole run takes the routed layout: -D layout=12_fill
+# The placed DEF serves CI; a whole run takes the routed layout: -D layout=12_fill.
+# -D flow=NAME reads another flow folder under build/.
 [vars]
 layout = "7_timing_place"
+flow = "flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/$layout.def"
-gds = "build/flow/violet_host.gds"
+synth = "build/$flow/1_synth.v"
+def = "build/$flow/$layout.def"
+gds = "build/$flow/violet_host.gds"
 
 [[mode]]
 name = "func"
@@ -114,3 +116,61 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# HAND-OFF VIEWS
+# The committed views equal the ones that make handoff builds from the layout.
+[[rebuilt]]
+committed = "handoff/violet_host.lef"
+built = "build/handoff/views/violet_host.lef"
+
+[[rebuilt]]
+committed = "handoff/violet_host_ss.lib"
+built = "build/handoff/views/violet_host_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/violet_host_tt.lib"
+built = "build/handoff/views/violet_host_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/violet_host_ff.lib"
+built = "build/handoff/views/violet_host_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/violet_host_func_ss.sdc"
+built = "build/handoff/views/violet_host_func_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/violet_host_func_tt.sdc"
+built = "build/handoff/views/violet_host_func_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/violet_host_func_ff.sdc"
+built = "build/handoff/views/violet_host_func_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/violet_host_shift_ss.sdc"
+built = "build/handoff/views/violet_host_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/violet_host_shift_tt.sdc"
+built = "build/handoff/views/violet_host_shift_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/violet_host_shift_ff.sdc"
+built = "build/handoff/views/violet_host_shift_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/feedthrough_pin_order.txt"
+built = "build/handoff/views/feedthrough_pin_order.txt"
+
+# FAULTS
+# Each patch rebuilds the bench, about 28 minutes, so they run at a release only.
+[[fault]]
+patch = "tests/faults/ft_third_station.patch"
+fails = "bench:run/test=latency"                # prints FIGURE feedthrough_cycles 3
+release = true
+
+[[fault]]
+patch = "tests/faults/wake_three_stages.patch"
+fails = "bench:run/test=latency"                # prints FIGURE release_to_fetch_cycles 13
+release = true
