@@ -167,18 +167,65 @@ Run rt, the first routed run, is kept in ``runs/route-rt.rst``.
 The figures are the flow's own timing, in one session with SS and FF loaded.
 The sign-off command's figures for the same layout are in ``runs/signoff-s1.rst``.
 
+Run s2
+------
+
+Run s2 is ``make signoff`` on commit 1c6335d from a clean checkout, 6 threads for the layout stages.
+Its layout has the clock ports without port buffers, the macro clock pins on the register tree, the port-register regions, the feedthrough on M7 and ``scan_en`` timed in shift.
+Trial run f4 (``runs/closure-trials.rst``) had built the same layout: the placed and filled DEF, the SPEF and the GDS were equal byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF hold (ps)
+     - Notes
+   * - stitching (ideal clocks)
+     - 15.3
+     - 30.3
+     - not timed
+     - 16 chains of 1,011 to 1,014 elements, 1 lockup latch; the chain check passes
+   * - tree and repair
+     - 34.2
+     - 19.0
+     - 5.4
+     - estimated wires; 15 of 15 macros, 21 clock pins, on the register tree; shift hold +20.1 ps at SS and +6.7 ps at FF
+   * - global route
+     - 5.3
+     - 19.0
+     - -6.1
+     - wires from the routes; 573 gcell edges use 818 tracks of the reserve, none short
+   * - repair at global route
+     - 33.4
+     - 26.4
+     - 10.0
+     - 28 port buffers put back; shift hold +26.4 ps at SS and +10.0 ps at FF
+   * - detailed route
+     - 39.6
+     - 22.4
+     - 9.1
+     - extracted wires; 0 router violations, no short; shift hold +22.4 ps at SS and +9.1 ps at FF
+
+The sign-off command's figures for this layout are in ``runs/signoff-s2.rst``.
+
 .. image:: route.png
 
-The picture is the routed layout of run s1, reduced by ``make doc/route.png``.
+The picture is the routed layout of run s2, reduced by ``make doc/route.png``.
 
 .. image:: congestion.png
 
-The congestion map shows the gcell edges that use part of the reserved quarter of their tracks after the repairs at global route of run s1 (``10_congestion.rpt``), in orange for one track and red for two, over the macros in grey.
+The congestion map shows the gcell edges that use part of the reserved quarter of their tracks after the repairs at global route of run s2 (``10_congestion.rpt``), in orange for one track and red for two or more, over the macros in grey.
 ``make doc/congestion.png`` draws it with ``scripts/congestion_map.py``.
-79 edges use the reserve, 2 tracks at most. Most lie over the north edge of the easternmost channel-state macro (``u_chst.u_bank1_lo``), at its pin edges, and a few at the west pin edges of the FIFOs.
+546 edges use the reserve, 6 tracks at most (run s1: 79 edges, 2 tracks).
+Most lie in the west port region, where 491 port registers, their port buffers and hold cells and the 440 west pins share 9 um by 40 um, and around the runlist, at its pin edge.
+The router left no violation there.
 
 Open points
 -----------
 
 - The FIFO pins route clean with their west edge 3 nm east of an M5 track. Other offsets have been tried only once each (7 nm: 615 violations).
 - The 1,152 inverters behind the feedthrough flops stay, because the scan flops give QN only.
+- The west port region is the most crowded place of the die after global route (6 tracks into the reserve at most). It routes clean; a deeper region would trade pin distance for room.
+- Between ``ft_in`` and station 1 each bit carries one to three hold cells beside its port buffer (1,667 in run s2). They serve the input budget's minimum of 0 ps, counted from the mean clock arrival, against the late derated clock of the station flops (Bus plan).

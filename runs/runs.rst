@@ -67,3 +67,23 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router)
      - 91,730 routed
      - die 44,790
+   * - :doc:`closure-trials` (f3)
+     - 0962c3e
+     - detailed route, fill, GDS, sign-off timing group
+     - +53.0 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - not counted
+     - die 44,790
+   * - :doc:`closure-trials` (f4)
+     - 2c57ab0
+     - detailed route, fill, GDS, own checks, hand-off views
+     - +39.6 (flow)
+     - 0
+     - +9.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 93,122 routed
+     - die 44,790
