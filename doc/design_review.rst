@@ -32,7 +32,7 @@ The status column gives the commit at which the named bench run last passed unde
    * - DR-3
      - A release flood overflows the release queue while insertions steal way cycles.
      - high
-     - Releases own the ways; insertions and debug reads take a way cycle only when no release reads and the queue has room.
+     - Releases own the ways; insertions and debug reads take a way cycle only when the queue has room, never two in a row, and the release due in that cycle waits in the queue.
      - bench ``dr3``
      - pass in run s1 (ec98bc4)
    * - DR-4

@@ -146,7 +146,7 @@ Insertion
 ~~~~~~~~~
 
 - A slot whose acquire failed raises ``ins_req`` with ``ins_chid``, ``ins_addr``, ``ins_target``, ``ins_geq`` and holds them until one of the pulses ``ins_done``, ``ins_park`` or ``ins_cancel``. ``ins_seen`` is the registered ``seen`` bit.
-- ``u_watch`` serves one insertion at a time. It takes a way cycle at edge W only when no release reads the ways at W and the release queue has a free entry. It never writes into set S while a release of set S is between its way read and its wake.
+- ``u_watch`` serves one insertion at a time. It takes a way cycle at edge W only when the release queue has a free entry and the edge before W was not taken; a release due at W then waits in the queue. It never writes into set S while a release of set S is between its way read and its wake.
 - At edge W ``u_watch`` decides on ``ins_seen`` as it was in the cycle before W:
 
   - ``ins_seen`` is 1: nothing is written; ``ins_cancel`` pulses in cycle W and the acquire passes.
@@ -200,7 +200,7 @@ Register accesses
 - Channel-state reads: ``cs_req`` with ``cs_write`` 0 returns both halves on ``cs_rdata`` ({hi, lo}) with ``cs_done``.
 - ``ctrl_valid`` pulses a runlist write of enable and priority. Clearing ``enable`` of a blocked channel reads its location, pulses ``clear_*`` to ``u_watch``, and clears ``blocked``, ``parked`` and ``satisfied``; ``ctrl_done`` pulses when this is complete.
 - ``status_bits`` are registered from ``status_chid``; they are valid two cycles after ``status_chid`` is stable.
-- Debug reads of the watch ways wait for a free way cycle (``dbg_req`` held until ``dbg_ack``).
+- Debug reads of the watch ways take a way cycle by the same rule as insertions, in turn with them (``dbg_req`` held until ``dbg_ack``). The interface note (Watch debug reads) gives their timing.
 
 Hub port
 ~~~~~~~~
