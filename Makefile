@@ -4,6 +4,7 @@ SHELL = /bin/bash
 # Lint, simulation and bench targets
 -include bench.mk
 -include ci.mk
+-include model.mk
 include tools/tools.mk
 
 DESIGN_TOP = violet_host

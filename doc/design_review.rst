@@ -120,6 +120,26 @@ The status column gives the commit at which the named bench run last passed unde
      - bench ``review``
      - pass in run s1 (ec98bc4)
 
+Model checking added one case, M-1, found by the message and the cycle models of the wake protocol (Specification, Model checking).
+It is open: the RTL is frozen, and no bench run covers it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M-1
+     - A ``CH_CTRL`` write that disables a blocked channel meets a wake of that channel in flight (``rel_valid`` 1 to 3 cycles before the runlist write completes). The channel ends disabled and not blocked, with ``satisfied`` set, since the wake's set wins over the disable's clear. Enabled again, it passes its acquire without a semaphore read, the DR-10 failure.
+     - high
+     - None yet. The disable's clear of ``satisfied`` must win over a wake in the same cycle in ``u_sched``; that is an RTL change after the freeze.
+     - ``make model-fault`` (both models find it); a directed simulation of ``vh_watch`` and ``vh_sched`` reproduced it for releases 1 to 3 cycles before the write. A bench sweep of the release against the disable is still to be written.
+     - open
+
 What the bench does not see
 ---------------------------
 

@@ -235,3 +235,266 @@ See the flow notes for the derivation.
 The watch ways stand in one row along the north edge (west half), the channel-state macros in one row along the south edge (west half), the FIFOs in two rows in the east centre, the runlist beside the scheduler.
 Feedthrough station 1 is a band under the north pins, station 2 a band above the south pins, over the east third.
 ``clk`` enters on the west edge. Macro clock pins are on the register tree.
+
+Model checking
+--------------
+
+We check the semaphore wake protocol with two Murphi models in ``model/``, which Rumur turns into verifiers.
+``make model`` runs them outside CI, one thread each.
+The message model ``model/wake.m`` takes the protocol as messages between the slots, the watch list and the scheduler, in every order.
+The cycle model ``model/watch.m`` takes ``u_watch`` one ``clk`` cycle per step, with its tables and the slot and scheduler signals around it.
+An event that a state does not expect stops either model with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Message model
+     - Cycle model
+   * - No lost wake (DR-1, DR-2, R2-2, R2-3)
+     - once every release has passed, no waiting channel is owed a wake, and none waits on a value that satisfies it
+     - the same
+   * - No wrong wake (DR-2, DR-10)
+     - a wake finds its channel blocked and its entry live and unchanged; a valid entry belongs to a blocked channel
+     - a wake finds its channel blocked, or woken and not yet loaded; a valid entry belongs to a blocked channel; a disabled channel is never satisfied
+   * - One residency (DR-6)
+     - a channel is resident in one slot at most
+     - not modelled (one slot per channel)
+   * - Other checks
+     - a woken channel passes its acquire without a read
+     - the queue never overflows; the queue head's set matches the head; a debug read takes one way cycle and shows the way as it stood then
+   * - No deadlock
+     - every slot can go idle and every waiting channel can run again
+     - every waiting channel can run again and every debug access can complete
+
+A waiting channel is one that is blocked or parked.
+A channel is owed a wake when a release that satisfies it reached the bus while its acquire waited, from the read request on.
+The no-deadlock checks are Rumur liveness properties: from every reachable state, a state of the kind named can be reached.
+
+Message model
+~~~~~~~~~~~~~
+
+The model holds two channels, two slots with their acquire monitors, and one semaphore address in one watch set of two ways.
+A second run with one way fills the set and parks the other channel.
+Releases carry the value 1 or 2, and the memory starts at 0.
+Each acquire is EQ 1, EQ 2 or GEQ 1, chosen when the channel reaches it and kept until it passes. GEQ 2 equals EQ 2 at these values.
+
+A release takes four steps: the memory write, the bus cycle, in which every armed monitor compares it, the way read, and the compare (E2).
+The scheduler takes the wakes in a fifth step (E3).
+The ordering rule of the interface note puts the memory write before the bus cycle.
+A semaphore read samples the memory in a step of its own, at any point after its monitor is armed, and returns in a later step.
+
+We had to decide the following:
+
+- The read stage and the wake register hold one release each, so a release reads the ways only after the release before it has cleared its matches.
+- The insertion decision is one step: the ``seen`` check, the way write or park, and the blocked or parked bit. The RTL does all of it at one edge, W.
+- The group stage may still hold a channel that the final stage has just loaded. The final stage picks again only after the group stage has looked once more. This is how ``u_sched`` keeps DR-6: it makes no final pick in the cycle after a load, which has the effect of the masking described under Pick and load.
+- Every channel stays runnable. A time slice may end at any packet header but the first one after a wake, whose acquire passes first.
+- A disable evicts at once at a header. A slot that waits for its insertion decision takes the decision first, so a channel disabled during its acquire can end up blocked and disabled with a live entry. The interface note does not state this outcome. The model accepts it, and a later release wakes the channel as usual.
+- A disable of a blocked channel clears its entry unless its wake is in the wake register, as ``u_sched`` does. No disable starts while a wake of its channel is between way read and scheduler, unless the constant ``DISABLE_RACE`` is true. That case is the known fault below.
+- A cleared entry keeps no data.
+
+The model leaves out doorbells, ring-empty leaves and the runnable bit, and priorities and round robin (any eligible channel may be picked).
+It also leaves out fetch, the FIFOs and dispatch, the time-slice counter, and the runlist memory (the location is kept with the channel).
+The release queue has one entry, there is one set and one address, debug reads are absent, and the 32-bit wrap of GEQ is not modelled.
+
+Cycle model
+~~~~~~~~~~~
+
+The model follows ``vh_watch`` register by register:
+
+- the port flops and the 4-entry release queue, with ``queue_head_set`` and its bypass;
+- the way-cycle grant: ``steal``, ``steal_write``, ``steal_park``, ``steal_debug``, ``steal_way`` and ``debug_turn``;
+- the valid bits, the parked flag, the way memory and the macro outputs, where a read and a write at one edge return the old data;
+- the read stage with the valid bits sampled at the way read, and the compare and wake registers;
+- the insertion register with its round-robin pointer, and the debug read from its way cycle to ``dbg_ack``.
+
+Two slots hold one channel each.
+A slot's monitor is armed at the request edge and sets ``seen`` one cycle after a satisfying release in the port flops.
+Its semaphore read reaches the hub one cycle after the request, samples the memory in any later cycle and returns one cycle after that.
+``ins_req`` is held until ``ins_done``, ``ins_park`` or ``ins_cancel``.
+The scheduler's blocked, parked and satisfied bits change at E3 as in ``vh_sched``, a set winning over a clear.
+A woken channel can be loaded again once it has been eligible for one cycle (the group stage), and it takes its ``satisfied`` bit along.
+
+In each cycle the release bus carries nothing, a release of the semaphore with value 1 or 2, or a release of a word in another set.
+The memory takes a release's value in its ``rel_valid`` cycle, the latest that the ordering rule allows.
+Channel 0 waits on EQ 1 and channel 1 on GEQ 1, so a release of 1 satisfies both and a release of 2 only channel 1.
+
+We had to decide the following:
+
+- Only the semaphore's set holds entries. The other set never has a valid bit or a parked flag, so its releases take queue entries and way cycles but read nothing.
+- The data of a cleared way is dropped. A macro output is kept only in the cycle after the read edge that made it, which is where the compare and the debug read use it.
+- Debug reads select way 0 of the semaphore's set.
+- A release read in the cycle after another release of the same set still sees the valid bits that the first one clears at that edge. It wakes the same channel a second time, one cycle after the first wake. The pick needs two cycles, so the channel is still satisfied and not yet loaded when the second wake arrives, and the check allows this case. At the ports the channel is woken once, as the interface note requires.
+- The register port disables only a channel out of its slot, one channel a cycle, when the constant ``DISABLE`` is true. The restriction of the message model applies unless ``DISABLE_RACE`` is true.
+
+The model leaves out the parked flags of other sets. A parked wake in the RTL clears the flag of every set.
+It also leaves out the address compare beyond one address per set, the hash, debug reads of other ways and sets, and the register-port crossing before the way cycle.
+The 12-cycle latency, wakes of more than two ways, the pick across channels, the slot's drain and save, doorbells and the disable of a resident channel are not modelled.
+
+At full size, with two channels, debug reads and releases of another set, the model ran once to the end: 1,385,146 states, no error, in 381 s.
+That is past the five-minute limit, so ``make model`` checks cuts of it: without debug reads, without releases of another set, with one channel, and with one way and no debug reads. A fifth run adds the disable.
+
+Results
+~~~~~~~
+
+The figures below come from ``make model``, ``make model-bad`` and ``make model-fault`` on the tree of commit 1a1f025 with the model files added, each run on one thread at nice 15.
+The run at full size above was made the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Model and constants
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``wake``
+     - message, 2 ways
+     - 2,107,414
+     - 12,564,426
+     - 79 s
+     - pass
+   * - ``wake-full-set``
+     - message, ``WAYS=1``
+     - 4,640,741
+     - 29,107,183
+     - 177 s
+     - pass
+   * - ``watch-no-debug``
+     - cycle, ``DEBUG=false``
+     - 92,558
+     - 628,456
+     - 13 s
+     - pass
+   * - ``watch-full-set``
+     - cycle, ``WAYS=1 DEBUG=false``
+     - 102,024
+     - 724,424
+     - 18 s
+     - pass
+   * - ``watch-one-set``
+     - cycle, ``OTHER_SET=false``
+     - 130,699
+     - 842,778
+     - 23 s
+     - pass
+   * - ``watch-one-channel``
+     - cycle, ``CHANNELS=1``
+     - 71,222
+     - 465,752
+     - 15 s
+     - pass
+   * - ``watch-disable``
+     - cycle, ``DEBUG=false DISABLE=true``
+     - 591,830
+     - 5,305,080
+     - 143 s
+     - pass
+
+``make model`` took 9 min 37 s in all, ``make model-bad`` 7 min 47 s.
+Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 17 variants fails with the property that its first line names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Rule broken
+     - Failure
+     - States
+   * - ``model_wake_no_monitor``
+     - no acquire monitor (DR-1)
+     - no lost wake
+     - 6,599
+   * - ``model_wake_release_before_memory``
+     - release on the bus before the memory write (R2-2)
+     - no waiter sleeps on a satisfying value
+     - 8,626
+   * - ``model_wake_disarm_at_return``
+     - monitor disarmed when the read returns (R2-3)
+     - no waiter sleeps on a satisfying value
+     - 6,873
+   * - ``model_wake_first_design``
+     - data from the way read, valid bits at the compare, no insertion hold (DR-2)
+     - wake from an entry that is no longer live
+     - 2,478,053
+   * - ``model_wake_pick_twice``
+     - final pick in the cycle after a load (DR-6)
+     - a channel is resident in at most one slot
+     - 30
+   * - ``model_wake_disable_keeps_entry``
+     - disable leaves the entry valid (DR-10)
+     - a valid entry belongs to a blocked channel
+     - 1,108
+   * - ``model_wake_satisfied_lost``
+     - load drops ``satisfied``
+     - a woken channel reads its semaphore again
+     - 169,697
+   * - ``model_wake_no_overflow_flag``
+     - park without the parked flag, one way
+     - no lost wake
+     - 225,836
+   * - ``model_wake_no_cancel``
+     - no ``ins_cancel``
+     - every slot can go idle (liveness)
+     - 2,107,414
+   * - ``model_watch_no_monitor``
+     - ``seen`` never set
+     - no lost wake
+     - 14,178
+   * - ``model_watch_decide_at_grant_no_hold``
+     - insertion decided on ``ins_seen`` at the grant, no insertion hold
+     - no lost wake
+     - 13,854
+   * - ``model_watch_park_flag_not_set``
+     - park without the parked flag, one way
+     - no lost wake
+     - 4,894
+   * - ``model_watch_queue_full_ignored``
+     - grant with the queue full
+     - release queue overflow
+     - 537,446
+   * - ``model_watch_grants_back_to_back``
+     - grant in a steal cycle
+     - second way cycle for one debug access
+     - 2,098
+   * - ``model_watch_head_set_stale``
+     - ``queue_head_set`` not advanced past a pop
+     - queue head set matches the head
+     - 20,460
+   * - ``model_watch_debug_bits_late``
+     - debug valid bit taken after the way cycle
+     - debug read does not show its way cycle
+     - 97,610
+   * - ``model_watch_debug_turn_stuck``
+     - debug read never granted after an insertion, one channel
+     - every debug access completes (liveness)
+     - 53,914
+
+Known fault
+~~~~~~~~~~~
+
+A disable that meets a wake of its channel in flight leaves the disabled channel satisfied.
+``make model-fault`` runs both models with ``DISABLE_RACE`` true and must find it. The message model fails after 25,409 states with "wake from an entry that is no longer live", the cycle model after 5,023 states with "a disabled channel is not satisfied".
+
+In the cycle model's trace, channel 1 (GEQ 1) is written into way 0 at the end of cycle 7, the cycle in which a release of 1 is on ``rel_valid``.
+The release reads the ways at the end of cycle 8, matches way 0 in cycle 9 and registers the wake at the end of cycle 9.
+In cycle 10 ``wake_valid`` names channel 1, and the runlist write of a disable of channel 1 completes (``ctrl_finish``).
+``ctrl_woken`` is 1, so no ``clear_valid`` is sent, and the entry was already cleared by the match.
+At the end of cycle 10 ``u_sched`` clears enable and blocked, but ``satisfied`` is set, because the wake's set wins over the disable's clear.
+
+A directed simulation of ``u_watch`` and ``u_sched`` alone, outside the bench, shows the same on the RTL.
+It swept the release against the disable, with channel 5 blocked on EQ 1 and ``ctrl_finish`` in cycle F.
+The releases whose ``rel_valid`` cycle is F - 3, F - 2 or F - 1 leave the channel disabled, not blocked and satisfied. Their way reads fall at the ends of cycles F - 2, F - 1 and F, so their wakes reach ``u_sched`` in cycle F (``ctrl_woken``), F + 1 or F + 2.
+The releases before and after that window leave it not satisfied.
+``CH_STATUS`` then reads enable 0, blocked 0 and satisfied 1. When the channel is enabled again it is loaded with ``load_satisfied`` and passes the acquire at its saved ``GET`` without a semaphore read, so the disable does not have the effect that the interface note states.
+If software moves ``GET`` while the channel is disabled, the first acquire at the new ``GET`` passes unsatisfied. This is the failure of DR-10, in a window of three cycles.
+
+The bench can show this at the ports: it can sweep a release from some cycles before to some cycles after a ``CH_CTRL`` write that clears enable of a blocked channel, and read ``CH_STATUS.satisfied``. The RTL is frozen, so the fault stands.
+
+Findings on the rules
+~~~~~~~~~~~~~~~~~~~~~
+
+- The insertion hold and the insertion decision on ``ins_seen`` in the cycle before W cover the same release: the one whose way read comes just before W. The cycle model passes with the hold removed (93,000 states) and with the decision moved to the grant (92,598 states), both at ``DEBUG=false``, and fails with both changes (``model_watch_decide_at_grant_no_hold``).
+- Sampling the valid bits at the way read is not needed against DR-2 in this pipeline. A way write needs a steal cycle, in which no release is served, so no write lands between a release's way read and its compare. The cycle model passes with the plan's first design (valid bits at the compare, no hold, stale data kept) in 333,764 states at ``DEBUG=false``. The message model, which has no cycles, fails with it (``model_wake_first_design``). The message model also passes without the hold alone (2,164,346 states).
