@@ -5,7 +5,7 @@ The plan was reviewed by reading it against the requirements before design work 
 Each finding below has a failing case, a severity, the fix now in the specification, and the test or run that covers it.
 DR-1 to DR-11 are the findings of the plan's design review (Violet-HOST design review of the architecture plan), cited by ID.
 R2-1 to R2-6 are the cases of a second review of the plan.
-The status column gives the commit at which the named bench run last passed under the sign-off command.
+The status column gives the run and commit at which the named bench run last passed under the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -22,49 +22,49 @@ The status column gives the commit at which the named bench run last passed unde
      - high
      - Acquire monitor per slot, armed at the read request, compared with every release at the port flops; ``seen`` turns a failed read into a pass.
      - bench ``dr1``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-2
      - An insertion into set S beside a release of S wakes a stale entry and misses the new waiter.
      - high
      - Valid bits sampled with the way read; no insertion into S while a release of S is between read and wake.
      - bench ``dr2``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-3
      - A release flood overflows the release queue while insertions steal way cycles.
      - high
      - Releases own the ways; insertions and debug reads take a way cycle only when the queue has room, never two in a row, and the release due in that cycle waits in the queue.
      - bench ``dr3``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-4
      - Two beats of one slot return back to back and the second overwrites the first; one beat in flight misses the dispatch rate.
      - high
      - Two staging beats per slot, indexed by the tag's sequence; credit in free beats and FIFO room.
      - bench ``dr4``, ``workload`` (``FIGURE dispatch_pct``)
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-5
      - A doorbell to a resident channel updates channel state only; the slot never sees it and its save writes the old ``PUT`` back.
      - high
      - Doorbell broadcast to the slots; saves write half lo only; ring empty is a leave cause; a doorbell during a ring-empty leave keeps the channel runnable.
      - bench ``dr5``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-6
      - The two-stage pick loads one runnable channel into two slots.
      - high
      - ``resident`` set by the final stage; the group stage masks the final stage's chid.
      - bench ``dr6_dr10``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-7
      - Time-slice expiry inside a packet saves ``GET`` mid-packet.
      - high
      - Expiry acts at the next packet boundary; a packet starts only when its last word lies before ``PUT``.
      - bench ``dr7``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-8
      - A slot is freed with methods or returns in flight; the channel dispatches out of order or old beats land in the next channel's FIFO.
      - high
      - A slot is freed only when its FIFO and head registers are drained and every request has returned.
      - bench ``dr8``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-9
      - Watch ways over channel state overfill the west column and cover the west pins.
      - medium
@@ -76,49 +76,49 @@ The status column gives the commit at which the named bench run last passed unde
      - high
      - The runlist record stores the watch location; disabling a blocked channel clears the entry.
      - bench ``dr6_dr10``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - DR-11
      - The release loop used all 12 cycles, leaving none for wire distance.
      - medium
      - Recounted at 10 cycles (see the edge table in the design specification).
      - bench ``latency`` (``FIGURE release_to_fetch_cycles``)
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - R2-1
      - A fetched beat holds words beyond ``PUT``; software later writes them and moves ``PUT``; the stale words are dispatched.
      - high
      - A fetch covers only the words before ``PUT`` at its issue; later words are fetched again.
      - bench ``review``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - R2-2
      - A release reaches the bus before its memory write is readable; an acquire read in between fails and the channel sleeps.
      - high
      - Ordering rule in the interface note: a release is on the bus only when later hub reads see it. The bench's memory model keeps the rule and checks it.
      - bench, every run
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - R2-3
      - A release sets ``seen`` after the read failed but before the insertion is written; the entry stays valid or the wake is lost.
      - high
      - The insertion is decided at its write edge: ``seen`` cancels it and the acquire passes; after the write ``seen`` is ignored.
      - bench ``review``, ``dr2``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - R2-4
      - A wake arrives while the blocking slot drains; ``blocked`` set later with the save leaves the channel asleep.
      - high
      - ``blocked`` and ``parked`` are set at the watch write; the save never writes them.
      - bench ``review``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - R2-5
      - A disabled resident channel that waits at a header is never freed, and its state writes are refused for ever.
      - medium
      - Disable is a leave cause, at the next packet boundary or at once at a header; ``CH_STATUS.resident`` shows when it has left.
      - bench ``review``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
    * - R2-6
      - A channel disabled while blocked and enabled again either hangs or runs past its unsatisfied acquire.
      - high
      - Every block saves ``GET`` at the acquire header; a wake sets ``satisfied``, which passes the acquire on reload; disable clears the entry, ``blocked`` and ``satisfied``.
      - bench ``review``
-     - pass in run s1 (ec98bc4)
+     - pass in run s2 (1c6335d)
 
 Model checking added one case, M-1, found by the message and the cycle models of the wake protocol (Specification, Model checking).
 It is open: the RTL is frozen, and no bench run covers it yet.
