@@ -81,7 +81,7 @@ The built views of run s2:
 The GDS view is a copy of the GDS that ``make gds`` writes, and its sum is that file's.
 The GDS has no time stamp in its header (commit dd2cfa7), so one layout gives one sum.
 ``make handoff`` prints these sums into ``sha256.txt`` beside its logs.
-In run s1 two builds from the same database gave the same bytes in every view.
+In run s2 the clean checkout rebuilt the 11 committed views byte for byte from its own layout (the sign-off command's rebuilt check, 11 of 11), and the GDS, netlists and SPEF equal those of trial run f4.
 
 Building
 --------
@@ -477,13 +477,13 @@ Limitations
 -----------
 
 - The macros' timing views are typical only, and serve all three corners. Paths through them are estimates.
-- The IR drop of the block (0.44% at TT, run s1) was judged with the supplies ideal at the block's own M7 pins. The top's grid and bumps add to it, and the two levels share the 2% limit.
-- The sign-off command's DRC deck ran on 94 of the die's 468 windows in run s1. The rest of the GDS was not checked by the deck.
+- The IR drop of the block (0.48% at TT, run s2) was judged with the supplies ideal at the block's own M7 pins. The top's grid and bumps add to it, and the two levels share the 2% limit.
+- The sign-off command's DRC deck runs on 94 of the die's 468 windows in a draw. Run s2 and three more draws on the same layout (seeds 2 to 4) covered 219 windows with no judged violation (``runs/drc-windows-s2.txt``). The other 249 windows were not checked by the deck.
 - The models hold no exception that ends at a clock, and the top must restate the crossings between ``clk`` and ``regclk``.
 - The hand-off SDCs lose the clock reconvergence credit on outputs (up to 31.3 ps at SS, run s1).
 - The macros are empty cells in the GDS, since the kit has no layout for them.
 - The LEF has no antenna values, since the kit's LEF has no antenna rules.
-- The netlist and the SPEF describe the routed database, whose netlist was proved equal to the RTL at ``11_route_detail`` in run s1; the hand-off netlist itself was not compared.
+- The netlist and the SPEF describe the routed database, whose netlist was proved equal to the RTL at ``11_route_detail`` in run s2; the hand-off netlist itself was not compared.
 
 Open items
 ----------

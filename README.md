@@ -9,36 +9,54 @@ The block is one flat level, `violet_host`, in ASAP7 at 900 MHz.
 
 ![Routed layout](doc/route.png)
 
-The picture is the routed and filled layout of run s1 (commit ec98bc4), reduced by `make doc/route.png`: watch ways along the north-west edge, channel state along the south-west edge, the runlist between them, the six method FIFOs in the east centre, and the feedthrough stations in the east third, as bands under the north pins and over the south pins.
+The picture is the routed and filled layout of run s2 (commit 1c6335d), reduced by `make doc/route.png`: watch ways along the north-west edge, channel state along the south-west edge, the runlist between them, the six method FIFOs in the centre, the scheduler in the east third, and the feedthrough, whose 576 wires run north to south on M7 between a band of station flops under the north pins and one over the south pins.
+
+## Sign-off
+
+Run s2 is `make signoff SIGNOFF_THREADS=11` from a clean checkout of commit 1c6335d: the layout from synthesis to GDS, the project's own checks, the hand-off views, and the whole sign-off command with `--record` (`runs/signoff-s2.rst`).
+The sign-off command gave **SIGNOFF PASS** on run s2: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to judge (`runs/signoff-s2-excerpts.txt`, `runs/signoff.csv`).
+Commit a38dc8b holds its record; later commits change documents only.
+
+Release 1.0 is not made yet.
+The sign-off command refuses `--release` together with `--record`, since a release compares its figures with the record, so the release is a second whole run, `make signoff SIGNOFF_FLAGS=--release`, on the commit that holds the record of run s2.
+That run has not been made; it also plants the two latency faults, which run only at a release.
 
 ## Targets and results
 
-Figures come from the run or commit named in each row.
-Run s1 is `make signoff` on the scripts and RTL of commit ec98bc4: the layout from synthesis to GDS, the project's own checks, the hand-off views and the sign-off command (`runs/signoff-s1.rst`).
-The sign-off command gave **SIGNOFF PASS** on run s1: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge (`runs/signoff-s1-excerpts.txt`, `runs/signoff.csv`).
+Each figure comes from run s2 unless the row names another source.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +51.1 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | run s1 |
-| Hold at FF | closed | +7.5 ps worst hold slack at FF, from the sign-off command | run s1 |
-| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | run s1 |
-| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; shift setup +861 ps at SS and hold +7.5 ps at FF from the sign-off command; flush through every chain with 0 mismatches | run s1 |
-| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -11.2 to +7.4 ps of that mean at SS | run s1 |
-| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um, core 254.88 x 168.48 um, 52.2% with scan flops counted | commit 8f30bd6 |
-| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI | CI |
-| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; 0 router violations, no gcell edge short of tracks | run s1 |
-| SLVT share | at most 32% of cells | 6.7% of the routed cells (6,111 of 91,730) | run s1 |
-| Static IR drop | 2% per rail | 0.44% on VDD and on VSS (3.1 mV of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins), from the sign-off command | run s1 |
-| Release to fetch | at most 12 cycles | 10 cycles (worst of 6 trials) | bench `latency`, run s1 |
-| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | bench and `make figures`, run s1 |
-| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | bench `workload`, run s1 |
-| Bench | every run passes | 12 of 12 runs pass, 8.4 s of simulation together | run s1 |
-| Coverage | 90% of lines and branches | 99.5% of lines (1,052 of 1,057), 99.6% of branches (461 of 463) | run s1 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) in control; survivor 4 is listed under Open | run s1 |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +48.3 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | run s2 |
+| Hold at FF | closed | +8.5 ps (func and shift) worst hold slack at FF, from the sign-off command | run s2 |
+| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | run s2 |
+| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; worst scan path in shift: scan_in to SI +6,683.7 ps setup at SS, +16.8 ps hold at FF; SI to SI +4,674.2 ps and +9.1 ps; last flop to scan_out +6,431.0 ps and +63.9 ps; scan_en to SE +4,765.2 ps and +27.8 ps (`make scan-paths`); flush through every chain with 0 mismatches | run s2 |
+| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -7.1 to +6.8 ps of that mean (`make figures`); port skew 11.2 ps from the sign-off command | run s2 |
+| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um (44,790 um2, the locked bound 44,800 um2), core 254.88 x 168.48 um, 52.2% with scan flops counted | run s2 |
+| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI; the first and last registers of every budgeted port lie in a region at their pins, at most 45.5 um from the pin | run s2 |
+| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; the feedthrough on M6 and M7; 0 router violations, no gcell edge short of tracks | run s2 |
+| SLVT share | at most 32% of cells | 7.7% of the routed cells (7,156 of 93,122) | run s2 |
+| Static IR drop | 2% per rail | 0.48% on VDD and on VSS (3.3 mV of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins), from the sign-off command | run s2 |
+| Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | run s2 |
+| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | run s2 |
+| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | run s2 |
+| Bench | every run passes | 12 of 12 runs pass, 8.5 s of simulation together | run s2 |
+| Coverage | 90% of lines and branches | 99.5% of lines (1,052 of 1,057), 99.6% of branches (461 of 463) | run s2 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) in control | run s2 |
+| Latency faults | each latency can fail | a third feedthrough station and three more wake stages each fail the latency run (a faults run of the sign-off command, outside the release); planted at a release only, so run s2 did not judge them | run s2 |
+| Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones | run s2 |
+
+## Both fixed latencies
+
+The bench measures both latencies in its `latency` run, on the RTL and, through the sign-off command's gate simulation, on the synthesised and the final netlist.
+In run s2 the bench printed `FIGURE release_to_fetch_cycles 10` (10 cycles in each of its 6 uncontended trials, against at most 12) and `FIGURE feedthrough_cycles 2` (`ft_out` equal to `ft_in` two edges before, in every cycle of every run).
+The gate simulation of run s2 ran the same latency run on the synthesised and the routed netlist, each from three random starts and from all ones: all 8 runs printed 10 and 2.
+The latency run also times WATCH debug reads against releases (interface note, Watch debug reads): a debug read takes way cycle s + 3, delays the release due then by exactly 1 cycle, and the bench measures 10, 10, 11 and 10 cycles for releases around it.
+Two faults of the sign-off configuration show that these checks can fail: a third feedthrough station and three more stages on the wake path each fail the latency run (`tests/faults/`, run at a release).
 
 ## Areas
 
-The outline is fixed from these figures (floorplan stage, commit 8f30bd6).
+The outline is fixed from these figures (floorplan stage, run s2; the same as at commit 8f30bd6).
 
 | Figure | Value |
 |---|---|
@@ -48,13 +66,13 @@ The outline is fixed from these figures (floorplan stage, commit 8f30bd6).
 | Core at 52% | 254.88 x 168.48 um, 42,942 um2 |
 | Die at 1.5 : 1 | 259.20 x 172.80 um, 44,790 um2 |
 
-After routing the block has 91,730 cells without taps and fill and fills 55.4% of the core (run s1).
+After routing the block has 93,122 cells without taps and fill and fills 55.6% of the core (run s2).
 
 ## Size by unit
 
 `SLOTS` was set after the first synthesis of the whole RTL, which counted 87,123 cells at `SLOTS` = 8.
 Each slot with its share of dispatch took about 4,350 cells, so 6 slots come nearest the planned 50,000 cells.
-At `SLOTS` = 6 synthesis counts 76,378 cells (run s1):
+At `SLOTS` = 6 synthesis counts 76,378 cells (run s1; run s2 synthesised the same netlist):
 
 | Unit | Cells |
 |---|---|
@@ -79,13 +97,13 @@ The sign-off command times the whole flat netlist with its own extraction, so th
 
 ## RTL freeze
 
-The RTL is frozen at commit ec98bc4, the commit of run s1.
-The files in `rtl/` have not changed since commit dc1cdb3; the layout runs of this freeze called for no RTL change.
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit ec98bc4.
+The files in `rtl/` have not changed since commit dc1cdb3; the closure at the locked outline called for no RTL change.
+The bench has changed since the freeze: the timed WATCH debug reads of the latency run.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs, in order:
+The test command is `make ci`, which `.ci/run` calls after it has checked the tools, the flow's platform files and the kit, and installed with apt-get the Debian commands that are missing. It runs, in order:
 
 - `signoff lock`, which compares the locked limits with their copy in `signoff/`;
 - `make lint`, Verilator and Yosys reading the RTL;
@@ -96,10 +114,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 - `make equiv`, the equivalence check of the placed netlist with the RTL;
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
-A clean clone ran `make ci` in 81 minutes on this machine at commit f2cbbb1, at a lower priority beside a whole sign-off run. The bench's build takes about 28 minutes of that, once for the bench, once for coverage and once for the mutants.
+A clean clone ran `.ci/run` at commit 1c6335d in 189 minutes on this machine, at a low priority beside the whole sign-off run s2, with an empty `HOME`; every step passed. The bench's build takes 35 to 60 minutes of that, once for the bench, once for coverage and once for the mutants.
 
-`make signoff` runs the rest, outside CI: scan stitching, clock trees, routing, fill and GDS (`make gds`), the four-state reset check, the scan flush through every chain and its broken-chain cases (`make flush flush-broken`), the routed figures and bus plan (`make figures`), the equivalence of the routed netlist, the hand-off views (`make handoff`), and the whole sign-off command on the filled layout, which records its figures in `runs/signoff.csv`.
+`make signoff` runs the rest, outside CI: scan stitching with the chain check, clock trees, routing, fill and GDS (`make gds`), the four-state reset check, the scan flush through every chain and its broken-chain cases (`make flush flush-broken`), the routed figures and bus plan (`make figures`), the worst scan paths (`make scan-paths`), the equivalence of the routed netlist, the hand-off views (`make handoff`), and the whole sign-off command on the filled layout, which records its figures in `runs/signoff.csv`.
+`make signoff SIGNOFF_FLAGS="--record --release"` applies the release bars as well.
 Each layout stage writes its database to `build/flow/` and is redone only when the content of its inputs changes.
+The flow repeats exactly at its pinned thread counts: a clean checkout rebuilt the placed and filled DEF and the SPEF of trial run f4 byte for byte.
+
+Every view rebuilds from committed files: `make signoff` builds the GDS, the netlists and the SPEF in `build/handoff/views/`, and `make handoff-commit` copies the LEF, the Liberty models at SS, TT and FF, the stand-alone SDC of each mode and corner and the feedthrough pin order into `handoff/`, which the sign-off command holds to the rebuilt ones (`doc/handoff.rst`).
 
 The project needs the installed `signoff` command (the project's sign-off), Verilator, Yosys, OpenROAD, KLayout with its Python module, Python 3.11 and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`.
@@ -108,36 +130,41 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 
 | Check | Target | Result | Source |
 |---|---|---|---|
-| Four-state reset (`make xreset`) | no control output unknown after reset, none 1 in reset | 5 control outputs, 0 faults in 1,000 clk and 220 regclk cycles; the bad wrapper and a zero start fail it | run s1 |
-| Scan flush (`make flush`) | a pattern through every chain | 16 chains, 2,092 to 2,094 bits each, 0 mismatches; a skipped SI, a crossed SI and a chain list short of one flop fail it | run s1 |
-| Routed equivalence | routed netlist equal to the RTL | equivalent with `scan_en` = 0, 27 s | run s1 |
-| Clock insertion and skew (`make figures`) | reported | clk 329.2 to 354.1 ps at SS (skew 24.9 ps), 194.2 to 213.8 ps at FF; regclk 125.0 to 126.8 ps at SS. The sign-off command's own figures: latency 344 ps, skew 34 ps, port skew 11.3 ps, clock slew 34.3 ps | run s1 |
-| Long buses (`make figures`) | stations, layers, repeaters, slack | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | run s1 |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree | 1,772 signal pins in every view; LEF size equals the die | run s1 |
+| Four-state reset (`make xreset`) | no control output unknown after reset, none 1 in reset | 5 control outputs, 0 faults; the bad wrapper and a zero start fail it | run s2 |
+| Scan flush (`make flush`) | a pattern through every chain | 16 chains, 2,092 to 2,094 bits each, 0 mismatches; a skipped SI, a crossed SI and a chain list short of one flop fail it | run s2 |
+| Chain plan (stitch stage) | no chain link from regclk to clk, clk to regclk only through the lockup latch | 16 chains pass; six bad netlists fail it (`tests/cases/stitch_chains.toml`) | run s2 |
+| Routed equivalence | routed netlist equal to the RTL | equivalent with `scan_en` = 0, 28 s | run s2 |
+| Clock insertion and skew (`make figures`) | reported | clk 248.8 to 270.4 ps at SS (skew 21.6 ps), 146.9 to 164.4 ps at FF; regclk 86.2 to 88.7 ps at SS. Run s1, with a port buffer ahead of each tree: clk 329.2 to 354.1 ps, regclk 125.0 to 126.8 ps at SS | run s2 |
+| Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25); run s1 had up to 236.1 um | run s2 |
+| Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | run s2 |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | run s2 |
+| DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | the deck ran on 94 of the 468 windows of 10 um in each draw; four draws (run s2 and seeds 2 to 4) cover 219 windows, 0 judged violations (`runs/drc-windows-s2.txt`) | run s2, seeds 2 and 3 |
 
 ## Long buses
 
-From `make figures` in run s1; `doc/bus_plan.rst` gives each hop. Slack is in ps, setup at SS and hold at FF, on the flow's extracted wires.
+From `make figures` in run s2; `doc/bus_plan.rst` gives each hop, with the hub return, the dispatch gather and the release loop stage by stage. Slack is in ps, setup at SS and hold at FF, on the flow's extracted wires.
 
 | Bus | Bits | Stations a bit | Layers | Repeaters (most a bit) | Setup | Hold |
 |---|---|---|---|---|---|---|
-| feedthrough | 576 | 2 | M2 to M7, mostly M3, M5 and M7 | 4,401 (10) | +247.5 | +19.7 |
-| hub return | 265 | 2 | M2 to M7 | 793 (3) | +295.6 | +10.4 |
-| hub request | 53 | 1 | M2 to M7, mostly M4 and M6 | 107 (3) | +143.2 | +20.5 |
-| dispatch | 66 | 1 | M2 to M7 | 137 (5) | +184.1 | +39.5 |
-| release | 81 | 1 (0 for `rel_addr[1:0]`) | M2 to M7, mostly M3, M5 and M7 | 167 (3) | +197.1 | +5.9 |
+| feedthrough | 576 | 2 | M7 between the stations (96,414 um), M2 to M6 at the pins | 4,528 (9) | +291.2 | +24.9 |
+| hub return | 265 | 2 | M2 to M7, mostly M4 and M6 | 869 (6) | +245.8 | +20.6 |
+| hub request | 53 | 1 | M2 to M7, mostly M6 | 107 (3) | +112.8 | +29.3 |
+| dispatch | 66 | 1 | M2 to M6 | 136 (6) | +187.0 | +31.1 |
+| release | 81 | 1 (0 for `rel_addr[1:0]`) | M2 to M7, mostly M4 | 229 (4) | +198.1 | +23.3 |
+| doorbell | 35 | 1 | M2 to M7, mostly M4 and M6 | 81 (3) | +130.0 | +21.9 |
 
 The repeaters count the port buffers, the hold cells and the inverter behind each station flop, since the scan flops give QN only.
+Between `ft_in` and station 1 each bit carries one to three hold cells beside its port buffer (1,667 in all): the input budget's minimum of 0 ps counts from the mean clock arrival, while station 1 captures on its late, derated clock 22 to 28 ps after it, and hold asks 8 ps of uncertainty and 6.6 ps more (`doc/bus_plan.rst`).
 
 ## Documents
 
-- `doc/interface.rst`: ports, pushbuffer and method formats, semaphores, register map, reset, requests that meet.
+- `doc/interface.rst`: ports, pushbuffer and method formats, semaphores, register map with the timing of WATCH debug reads, reset, requests that meet.
 - `doc/spec.rst`: units, the release-loop pipeline, the rules between units.
 - `doc/design_review.rst`: the review table, with the test that covers each finding.
-- `doc/flow.rst`: floorplan, pin plan and constraints.
+- `doc/flow.rst`: floorplan, pin plan, port-register regions, constraints.
 - `doc/route.rst`: scan stitching, clock trees, routing and GDS.
-- `doc/bus_plan.rst`: the bus plan, with the figures of run s1.
-- `doc/handoff.rst`: the hand-off views.
+- `doc/bus_plan.rst`: the bus plan, with the figures of run s2.
+- `doc/handoff.rst`: the hand-off views and how the top applies them.
 - `runs/runs.rst`: the table of runs and a record of each.
 
 ## Closed and open
@@ -145,19 +172,26 @@ The repeaters count the port buffers, the hold cells and the inverter behind eac
 Closed:
 
 - Full RTL of every unit at `SLOTS` = 6, 15 macros, frozen at ec98bc4.
-- The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies and the dispatch rate measured. Three more checks in c40f7cc (reset in mid-handshake, round robin past the pointer, a release beside an insertion) catch three mutants that had survived.
-- Layout from synthesis to GDS as scripted stages, with a database after each: scan stitching with gated scan ports, clock trees, repair at SS and FF in func and shift, global and detailed routing on M2 to M7 with 0 router violations, fill, GDS (`doc/route.rst`).
-- The project's own checks on the routed design: four-state reset, scan flush, routed equivalence, clock and bus figures, hand-off views (table above).
-- CI on a clean clone at f2cbbb1.
+- The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies, the dispatch rate and the timing of WATCH debug reads measured.
+- Layout from synthesis to GDS as scripted stages, with a database after each, at the locked outline: clock ports without port buffers, the 21 macro clock pins on the register tree, the first and last registers of every budgeted port in a region at their pins, the feedthrough on M7 between two fenced stations, scan stitching with gated scan ports and a checked chain plan, `scan_en` timed in shift, repair at SS and FF in func and shift, global and detailed routing on M2 to M7 with 0 router violations, fill, GDS (`doc/flow.rst`, `doc/route.rst`).
+- The project's own checks on the routed design (table above).
+- The bus plan of every long bus, hop by hop (`doc/bus_plan.rst`).
+- The hand-off views, committed under `handoff/` and held to the rebuilt ones by the sign-off command (`doc/handoff.rst`).
+- Run s2: the whole sign-off command on the layout at the locked outline, SIGNOFF PASS, recorded in `runs/signoff.csv`.
+- Model checking of the semaphore wake protocol (`make model`, outside CI; Specification, Model checking).
 
 Open:
 
-- Mutant 4 survives: a stuck value in the multiplexer of `u_regs.dbg_req` makes the watch list's debug read run every 4 cycles. By reading the RTL, it delays a release by at most one cycle (10 cycles measured against 12 allowed) and ages the WATCH data by about 3 cycles; the interface note states neither closely enough for a check.
-- The clock ports got a port buffer (`BUFx4_ASAP7_75t_R`) at timing-driven placement, which the tree builder kept inside the clk and regclk trees. It adds about 80 ps to the clk insertion delay and 50 ps to regclk's. `flow/port_buffers.tcl` should leave the clock ports out by name.
-- Hold at FF closes with +7.5 ps at sign-off, against a repair margin of 10 ps at global route.
+- Release 1.0: the release run (`make signoff SIGNOFF_FLAGS=--release` on commit a38dc8b or later) has not been made, so the release bars and the two latency faults have not been judged by the sign-off command at a release.
+- M-1, found by model checking: a disable of a blocked channel that meets a wake of that channel in flight leaves it disabled with `satisfied` set, so it passes its acquire without a read when enabled again (`doc/design_review.rst`). The fix is an RTL change in `u_sched` after the freeze, and no bench run covers the case yet; `make model-fault` shows it.
+- The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their sizes and checksums.
+- The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
+- Between `ft_in` and station 1 each bit carries one to three hold cells (1,667 in all), for the input budget's minimum of 0 ps at the mean clock arrival against the station flops' late derated clock.
+- Hold at FF closes with +8.5 ps at sign-off, against a repair margin of 10 ps at global route.
 - The 1,152 inverters that synthesis puts behind the feedthrough flops. The scan flops give QN only, and the synthesis tool keeps register polarity for the whole design, with no option per module.
 - The IR drop is judged with the supplies ideal at the block's own M7 pins; the top's bumps are not known here.
 - The macro figures rest on the kit's abstract fakeram views with a typical corner only, so paths through them are estimates.
-- The plan's skip of the way read for a release to an empty set: every release now reads the ways, for timing (`doc/spec.rst`).
-- The plan's model-checking item for the protocol was not done.
-- CI takes over an hour, against an aim of 20 minutes, mostly in three builds of the bench.
+- DRC: 249 of the die's 468 windows have not been checked by the deck in any draw.
+- The stand-alone hand-off SDCs lose the clock reconvergence credit on outputs; that loss was measured on run s1 only (up to 31.3 ps at SS).
+- The plan's skip of the way read for a release to an empty set: every release reads the ways, for timing (`doc/spec.rst`).
+- CI takes about three hours on a loaded machine, against an aim of 20 minutes, mostly in three builds of the bench.
