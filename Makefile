@@ -126,8 +126,9 @@ early: $(FLOW)/7_timing_place.def
 
 # WHOLE SIGN-OFF
 # The layout to GDS, the project's own checks on it, the hand-off views, then the sign-off
-# command on the filled layout, whose figures go to runs/signoff.csv. A release run adds
-# --release: make signoff SIGNOFF_FLAGS="--record --release"
+# command on the filled layout, whose figures go to runs/signoff.csv. A release run replaces
+# --record with --release, since the command refuses both in one run: the release compares its
+# figures with the record that an earlier run wrote (make signoff SIGNOFF_FLAGS=--release).
 SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS = --record
 .PHONY: signoff
