@@ -21,9 +21,46 @@ bench:
 	signoff run signoff/violet_host.toml --only lock,design,bench
 
 # Quick local build of the bench, one run at a time: make bench-local TEST=latency
+# The clock gate is a kit cell; its model here latches the enable while the clock is low, as
+# the cell does. The C++ is built at -O1, since the bench's main block is one large function.
 TEST ?= workload
-bench-local:
+BENCH_KIT_CELLS = build/bench-cells/kit_cells.sv
+VERILATE_BENCH = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module vh_tb -Itb \
+	--timescale 1ns/1ps --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+$(BENCH_KIT_CELLS):
+	mkdir -p $(dir $@)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic CLK, input logic ENA, input logic SE);' \
+		'  logic enable;' '  always_latch if (!CLK) enable = ENA | SE;' '  assign GCLK = CLK & enable;' 'endmodule' > $@
+
+bench-local: $(BENCH_KIT_CELLS)
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module vh_tb -Itb \
-		-Mdir $(BENCH_BUILD)/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb
+	$(VERILATE_BENCH) -Mdir $(BENCH_BUILD)/obj $(BENCH_KIT_CELLS) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb
 	$(BENCH_BUILD)/obj/vh_tb +test=$(TEST) +period_ns=1.111
+
+# DISABLE AGAINST A WAKE IN FLIGHT
+# Run dr10_race sweeps the release against a disable (design review M-1). It fails on the
+# frozen RTL, so it stays out of the sign-off list as a listed miss. bench-m1 runs it on the
+# frozen RTL; bench-m1-fix runs it on a copy with the candidate fix eco/m1_satisfied.patch.
+BENCH_M1 = build/bench-m1
+BENCH_NICE = nice -n 15
+M1_RTL_FILES = $(addprefix $(BENCH_M1)/fix/,$(RTL_FILES))
+
+.PHONY: bench-m1 bench-m1-fix
+
+bench-m1: $(BENCH_KIT_CELLS)
+	mkdir -p $(BENCH_M1)/frozen
+	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(BENCH_M1)/frozen/obj $(BENCH_KIT_CELLS) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb \
+		> $(BENCH_M1)/frozen/build.log 2>&1 || { tail -n 40 $(BENCH_M1)/frozen/build.log; exit 1; }
+	$(BENCH_M1)/frozen/obj/vh_tb +test=dr10_race +period_ns=1.111 | tee $(BENCH_M1)/frozen/run.log
+	grep -q '^BENCH PASS' $(BENCH_M1)/frozen/run.log
+
+bench-m1-fix: $(BENCH_KIT_CELLS)
+	rm -rf $(BENCH_M1)/fix
+	mkdir -p $(BENCH_M1)/fix
+	cp -r rtl $(BENCH_M1)/fix/
+	patch -s -d $(BENCH_M1)/fix -p1 < eco/m1_satisfied.patch
+	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(BENCH_M1)/fix/obj $(BENCH_KIT_CELLS) $(M1_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb \
+		> $(BENCH_M1)/fix/build.log 2>&1 || { tail -n 40 $(BENCH_M1)/fix/build.log; exit 1; }
+	$(BENCH_M1)/fix/obj/vh_tb +test=dr10_race +period_ns=1.111 | tee $(BENCH_M1)/fix/run.log
+	grep -q '^BENCH PASS' $(BENCH_M1)/fix/run.log

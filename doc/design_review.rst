@@ -121,7 +121,7 @@ The status column gives the run and commit at which the named bench run last pas
      - pass in run s2 (1c6335d)
 
 Model checking added one case, M-1, found by the message and the cycle models of the wake protocol (Specification, Model checking).
-It is open: the RTL is frozen, and no bench run covers it yet.
+It is open: the RTL is frozen, and the bench run that shows it fails on the frozen RTL, so that run stays out of the sign-off list as a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +136,9 @@ It is open: the RTL is frozen, and no bench run covers it yet.
    * - M-1
      - A ``CH_CTRL`` write that disables a blocked channel meets a wake of that channel in flight (``rel_valid`` 1 to 3 cycles before the runlist write completes). The channel ends disabled and not blocked, with ``satisfied`` set, since the wake's set wins over the disable's clear. Enabled again, it passes its acquire without a semaphore read, the DR-10 failure.
      - high
-     - None yet. The disable's clear of ``satisfied`` must win over a wake in the same cycle in ``u_sched``; that is an RTL change after the freeze.
-     - ``make model-fault`` (both models find it); a directed simulation of ``vh_watch`` and ``vh_sched`` reproduced it for releases 1 to 3 cycles before the write. A bench sweep of the release against the disable is still to be written.
-     - open
+     - Not applied. Candidate: ``eco/m1_satisfied.patch``, in which a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled in ``u_sched``. It is an RTL change after the freeze, and no layout carries it.
+     - ``make model-fault`` (both models find it). Bench run ``dr10_race`` (``make bench-m1``, outside the sign-off list) sweeps the release from 0 to 47 cycles after the ``CH_CTRL`` write's request: on the frozen RTL it fails at 7, 8 and 9 cycles (``CH_STATUS`` 01010001, then 4 methods past a failing acquire); with the candidate patch (``make bench-m1-fix``) all 48 offsets pass.
+     - open, listed miss
 
 What the bench does not see
 ---------------------------

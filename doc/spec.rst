@@ -491,7 +491,13 @@ The releases before and after that window leave it not satisfied.
 ``CH_STATUS`` then reads enable 0, blocked 0 and satisfied 1. When the channel is enabled again it is loaded with ``load_satisfied`` and passes the acquire at its saved ``GET`` without a semaphore read, so the disable does not have the effect that the interface note states.
 If software moves ``GET`` while the channel is disabled, the first acquire at the new ``GET`` passes unsatisfied. This is the failure of DR-10, in a window of three cycles.
 
-The bench can show this at the ports: it can sweep a release from some cycles before to some cycles after a ``CH_CTRL`` write that clears enable of a blocked channel, and read ``CH_STATUS.satisfied``. The RTL is frozen, so the fault stands.
+The bench shows this at the ports in run ``dr10_race``, which ``make bench-m1`` builds and runs outside the sign-off list.
+For each offset from 0 to 47 it blocks a channel, writes ``CH_CTRL`` to disable it and drives a satisfying release that many ``clk`` cycles after the write's request.
+It then reads ``CH_STATUS``, sets the semaphore back to a failing value and enables the channel, which must block again.
+On the frozen RTL the offsets 7, 8 and 9 fail: ``CH_STATUS`` reads 01010001 (enable 0, satisfied 1), and the enabled channel dispatches its 4 methods without a semaphore read.
+At every other offset the channel reads its semaphore again and blocks.
+``make bench-m1-fix`` runs the same on a copy of the RTL with ``eco/m1_satisfied.patch``, in which a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled: all 48 offsets pass.
+The RTL is frozen, so the fault stands, and the run is a listed miss.
 
 Findings on the rules
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// The twelve runs of the testbench, selected by +test=NAME.
+// The runs of the testbench, selected by +test=NAME.
 
   localparam bit [47:0] SEMAPHORE_REGION = 48'h51E0_0000_0000;
 
@@ -12,6 +12,7 @@
       "dr1", "dr2", "dr5", "dr6_dr10", "regs_reset": return 60000;
       "review": return 100000;
       "dr7": return 50000;
+      "dr10_race": return 400000;
       default: return 30000;
     endcase
   endfunction
@@ -30,6 +31,7 @@
       "dr8": test_dr8();
       "review": test_review();
       "regs_reset": test_regs_reset();
+      "dr10_race": test_dr10_race();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1581,6 +1583,76 @@
       fail("review: channel enabled again went past its acquire");
     release_now(addr, 4);
     wait_dispatched(2000, "review channel enabled again");
+  endtask
+
+  // DISABLE AGAINST A WAKE IN FLIGHT
+  // A CH_CTRL write disables a blocked channel, and a release that satisfies it is driven
+  // offset cycles after the write's request. In either order the disable clears satisfied,
+  // so a channel whose saved GET is still at its acquire reads the semaphore again when it
+  // is enabled. The semaphore is set back to a failing value first, so that a pass without
+  // a read shows as methods dispatched.
+  int dr10_race_passed_first;            // offsets at which the acquire passed before the disable
+
+  task automatic dr10_race_trial(int offset);
+    int chid;
+    bit [47:0] addr;
+    bit [7:0] status;
+    bit [31:0] get;
+    chid = 300 + offset;
+    addr = semaphore_address(120 + offset, 8'(8'h20 + offset));
+    semaphore_write(addr, 5);
+    channel_setup(chid, 256, 0, 1);
+    push_acquire(chid, addr, 6, 0);
+    push_incr(chid, 4);
+    doorbell(chid);
+    wait_status(chid, ST_BLOCKED, 1, 3000, "dr10 race: blocked before the disable");
+    wait_quiet(500, "dr10 race set-up");
+
+    lock_channel_registers();
+    reg_write(REG_CH_SEL, chid);
+    fork
+      reg_write(REG_CH_CTRL, {29'b0, 2'(model.channels[chid].priority_level), 1'b0});
+      begin
+        wait_cycles(offset);
+        release_now(addr, 6);
+      end
+    join
+    unlock_channel_registers();
+    wait_status(chid, ST_RESIDENT, 0, 2000, "dr10 race: left its slot after the disable");
+    wait_cycles(50);
+
+    channel_status(chid, status);
+    if (status[ST_ENABLE] || status[ST_BLOCKED] || status[ST_PARKED] || status[ST_SATISFIED])
+      fail($sformatf("dr10 race, release %0d cycles after the request: CH_STATUS %b after the disable", offset, status));
+    channel_read(chid, REG_CH_GET, get);
+    if (get != 0) begin
+      // The wake came first and the channel passed its acquire before it left
+      dr10_race_passed_first++;
+      channel_enable(chid, 1);
+      wait_dispatched(3000, "dr10 race: methods after the acquire");
+      return;
+    end
+
+    semaphore_write(addr, 5);
+    channel_enable(chid, 1);
+    wait_status(chid, ST_BLOCKED, 1, 3000, "dr10 race: blocked again after the enable");
+    wait_cycles(200);
+    if (model.channels[chid].dispatched != 0)
+      fail($sformatf("dr10 race, release %0d cycles after the request: %0d methods dispatched past a failing acquire",
+                     offset, model.channels[chid].dispatched));
+    release_now(addr, 6);
+    wait_dispatched(3000, "dr10 race: methods after the second release");
+  endtask
+
+  // The write's request reaches clk within about 12 cycles and the runlist write follows, so
+  // offsets 0 to 47 run from a release well before the disable to one well after it.
+  task automatic test_dr10_race();
+    quiet_ports(64);
+    dr10_race_passed_first = 0;
+    for (int offset = 0; offset < 48; offset++)
+      dr10_race_trial(offset);
+    $display("FIGURE dr10_race_acquire_passed_first %0d", dr10_race_passed_first);
+    $display("FIGURE dr10_race_acquire_read_again %0d", 48 - dr10_race_passed_first);
   endtask
 
   // Priority writes while a blocking channel records its watch location
