@@ -82,6 +82,7 @@ The GDS view is a copy of the GDS that ``make gds`` writes, and its sum is that 
 The GDS has no time stamp in its header (commit dd2cfa7), so one layout gives one sum.
 ``make handoff`` prints these sums into ``sha256.txt`` beside its logs.
 In run s2 the clean checkout rebuilt the 11 committed views byte for byte from its own layout (the sign-off command's rebuilt check, 11 of 11), and the GDS, netlists and SPEF equal those of trial run f4.
+The release 1.0 run (commit 91480f0) rebuilt the GDS, both netlists and the SPEF with the same sums.
 
 Building
 --------

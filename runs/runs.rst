@@ -97,3 +97,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck, 4 draws)
      - 93,122 routed
      - die 44,790
+   * - :doc:`release-1.0`
+     - 91480f0
+     - detailed route, fill, GDS, whole sign-off at the release bars (release 1.0)
+     - +48.3 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,122 routed
+     - die 44,790

@@ -9,50 +9,54 @@ The block is one flat level, `violet_host`, in ASAP7 at 900 MHz.
 
 ![Routed layout](doc/route.png)
 
-The picture is the routed and filled layout of run s2 (commit 1c6335d), reduced by `make doc/route.png`: watch ways along the north-west edge, channel state along the south-west edge, the runlist between them, the six method FIFOs in the centre, the scheduler in the east third, and the feedthrough, whose 576 wires run north to south on M7 between a band of station flops under the north pins and one over the south pins.
+The picture is the routed and filled layout of run s2 (commit 1c6335d), reduced by `make doc/route.png`; release 1.0 rebuilt the same layout byte for byte: watch ways along the north-west edge, channel state along the south-west edge, the runlist between them, the six method FIFOs in the centre, the scheduler in the east third, and the feedthrough, whose 576 wires run north to south on M7 between a band of station flops under the north pins and one over the south pins.
 
 ## Sign-off
+
+Release 1.0 is commit 91480f0.
+Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit: the layout from synthesis to GDS, the project's own checks, the hand-off views, and the whole sign-off command at the release bars (`runs/release-1.0.rst`).
+The sign-off command gave **SIGNOFF PASS** at the release bars: 31 checks passed, and frozen, antenna and levels had nothing to judge (`runs/signoff-release-1.0-excerpts.txt`).
+The release run judged the two latency faults, which run only at a release, and caught both, and it held its 19 figures to the record of run s2, which they equal.
+Commits after 91480f0 change the bench, the documents and the run records, not the RTL, the constraints or the flow.
 
 Run s2 is `make signoff SIGNOFF_THREADS=11` from a clean checkout of commit 1c6335d: the layout from synthesis to GDS, the project's own checks, the hand-off views, and the whole sign-off command with `--record` (`runs/signoff-s2.rst`).
 The sign-off command gave **SIGNOFF PASS** on run s2: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to judge (`runs/signoff-s2-excerpts.txt`, `runs/signoff.csv`).
 Commit a38dc8b holds its record; later commits change documents only.
 
-Release 1.0 is not made yet.
-The sign-off command refuses `--release` together with `--record`, since a release compares its figures with the record, so the release is a second whole run, `make signoff SIGNOFF_FLAGS=--release`, on the commit that holds the record of run s2.
-That run has not been made; it also plants the two latency faults, which run only at a release.
+The sign-off command refuses `--release` together with `--record`, since a release compares its figures with the record, so the release was a second whole run on a commit that holds the record of run s2.
 
 ## Targets and results
 
-Each figure comes from run s2 unless the row names another source.
+Each figure comes from the release 1.0 run (commit 91480f0) unless the row names another source. Its figures equal those of run s2.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +48.3 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | run s2 |
-| Hold at FF | closed | +8.5 ps (func and shift) worst hold slack at FF, from the sign-off command | run s2 |
-| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | run s2 |
-| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; worst scan path in shift: scan_in to SI +6,683.7 ps setup at SS, +16.8 ps hold at FF; SI to SI +4,674.2 ps and +9.1 ps; last flop to scan_out +6,431.0 ps and +63.9 ps; scan_en to SE +4,765.2 ps and +27.8 ps (`make scan-paths`); flush through every chain with 0 mismatches | run s2 |
-| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -7.1 to +6.8 ps of that mean (`make figures`); port skew 11.2 ps from the sign-off command | run s2 |
-| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um (44,790 um2, the locked bound 44,800 um2), core 254.88 x 168.48 um, 52.2% with scan flops counted | run s2 |
-| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI; the first and last registers of every budgeted port lie in a region at their pins, at most 45.5 um from the pin | run s2 |
-| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; the feedthrough on M6 and M7; 0 router violations, no gcell edge short of tracks | run s2 |
-| SLVT share | at most 32% of cells | 7.7% of the routed cells (7,156 of 93,122) | run s2 |
-| Static IR drop | 2% per rail | 0.48% on VDD and on VSS (3.3 mV of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins), from the sign-off command | run s2 |
-| Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | run s2 |
-| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | run s2 |
-| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | run s2 |
-| Bench | every run passes | 12 of 12 runs pass, 8.5 s of simulation together | run s2 |
-| Coverage | 90% of lines and branches | 99.5% of lines (1,052 of 1,057), 99.6% of branches (461 of 463) | run s2 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) in control | run s2 |
-| Latency faults | each latency can fail | a third feedthrough station and three more wake stages each fail the latency run (a faults run of the sign-off command, outside the release); planted at a release only, so run s2 did not judge them | run s2 |
-| Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones | run s2 |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +48.3 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | release 1.0 |
+| Hold at FF | closed | +8.5 ps (func and shift) worst hold slack at FF, from the sign-off command | release 1.0 |
+| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | release 1.0 |
+| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; worst scan path in shift: scan_in to SI +6,683.7 ps setup at SS, +16.8 ps hold at FF; SI to SI +4,674.2 ps and +9.1 ps; last flop to scan_out +6,431.0 ps and +63.9 ps; scan_en to SE +4,765.2 ps and +27.8 ps (`make scan-paths`); flush through every chain with 0 mismatches | release 1.0 |
+| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -7.1 to +6.8 ps of that mean (`make figures`); port skew 11.2 ps from the sign-off command | release 1.0 |
+| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um (44,790 um2, the locked bound 44,800 um2), core 254.88 x 168.48 um, 52.2% with scan flops counted | release 1.0 |
+| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI; the first and last registers of every budgeted port lie in a region at their pins, at most 45.5 um from the pin | release 1.0 |
+| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; the feedthrough on M6 and M7; 0 router violations, no gcell edge short of tracks | release 1.0 |
+| SLVT share | at most 32% of cells | 7.7% of the routed cells (7,156 of 93,122) | release 1.0 |
+| Static IR drop | 2% per rail | 0.48% on VDD and on VSS (3.3 mV of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins), from the sign-off command | release 1.0 |
+| Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | release 1.0 |
+| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | release 1.0 |
+| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | release 1.0 |
+| Bench | every run passes | 12 of 12 runs of the sign-off list pass, 8.5 s of simulation together; the 13th run, `dr10_race`, is added after the release and fails on the frozen RTL (M-1, under Open) | release 1.0 |
+| Coverage | 90% of lines and branches | 99.5% of lines (1,052 of 1,057), 99.6% of branches (461 of 463) | release 1.0 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) in control | release 1.0 |
+| Latency faults | each latency can fail | 2 of 2 caught by the sign-off command: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run | release 1.0 |
+| Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones | release 1.0 |
 
 ## Both fixed latencies
 
 The bench measures both latencies in its `latency` run, on the RTL and, through the sign-off command's gate simulation, on the synthesised and the final netlist.
-In run s2 the bench printed `FIGURE release_to_fetch_cycles 10` (10 cycles in each of its 6 uncontended trials, against at most 12) and `FIGURE feedthrough_cycles 2` (`ft_out` equal to `ft_in` two edges before, in every cycle of every run).
-The gate simulation of run s2 ran the same latency run on the synthesised and the routed netlist, each from three random starts and from all ones: all 8 runs printed 10 and 2.
+In the release 1.0 run, as in run s2, the bench printed `FIGURE release_to_fetch_cycles 10` (10 cycles in each of its 6 uncontended trials, against at most 12) and `FIGURE feedthrough_cycles 2` (`ft_out` equal to `ft_in` two edges before, in every cycle of every run).
+The gate simulation of the release run ran the same latency run on the synthesised and the routed netlist, each from three random starts and from all ones: all 8 runs printed 10 and 2.
 The latency run also times WATCH debug reads against releases (interface note, Watch debug reads): a debug read takes way cycle s + 3, delays the release due then by exactly 1 cycle, and the bench measures 10, 10, 11 and 10 cycles for releases around it.
-Two faults of the sign-off configuration show that these checks can fail: a third feedthrough station and three more stages on the wake path each fail the latency run (`tests/faults/`, run at a release).
+Two faults of the sign-off configuration show that these checks can fail: a third feedthrough station and three more stages on the wake path each fail the latency run (`tests/faults/`). The release run planted both and caught both (`runs/release-1.0.rst`).
 
 ## Areas
 
@@ -99,7 +103,7 @@ The sign-off command times the whole flat netlist with its own extraction, so th
 
 The RTL is frozen at commit ec98bc4.
 The files in `rtl/` have not changed since commit dc1cdb3; the closure at the locked outline called for no RTL change.
-The bench has changed since the freeze: the timed WATCH debug reads of the latency run.
+The bench has changed since the freeze: the timed WATCH debug reads of the latency run, and the `dr10_race` run of fault M-1, which is not in the sign-off list.
 
 ## Build and test
 
@@ -114,10 +118,10 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 - `make equiv`, the equivalence check of the placed netlist with the RTL;
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
-A clean clone ran `.ci/run` at commit 1c6335d in 189 minutes on this machine, at a low priority beside the whole sign-off run s2, with an empty `HOME`; every step passed. The bench's build takes 35 to 60 minutes of that, once for the bench, once for coverage and once for the mutants.
+A clean clone ran `.ci/run` at commit 0878b95 in 75 minutes on this machine, at a low priority beside the release run, with an empty `HOME`; every step passed. Most of that time goes to three builds of the bench, once for the bench, once for coverage and once for the mutants.
 
 `make signoff` runs the rest, outside CI: scan stitching with the chain check, clock trees, routing, fill and GDS (`make gds`), the four-state reset check, the scan flush through every chain and its broken-chain cases (`make flush flush-broken`), the routed figures and bus plan (`make figures`), the worst scan paths (`make scan-paths`), the equivalence of the routed netlist, the hand-off views (`make handoff`), and the whole sign-off command on the filled layout, which records its figures in `runs/signoff.csv`.
-`make signoff SIGNOFF_FLAGS="--record --release"` applies the release bars as well.
+`make signoff SIGNOFF_FLAGS=--record` writes the record, and `make signoff SIGNOFF_FLAGS=--release` applies the release bars and plants the latency faults; the command refuses both flags in one run.
 Each layout stage writes its database to `build/flow/` and is redone only when the content of its inputs changes.
 The flow repeats exactly at its pinned thread counts: a clean checkout rebuilt the placed and filled DEF and the SPEF of trial run f4 byte for byte.
 
@@ -130,14 +134,14 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 
 | Check | Target | Result | Source |
 |---|---|---|---|
-| Four-state reset (`make xreset`) | no control output unknown after reset, none 1 in reset | 5 control outputs, 0 faults; the bad wrapper and a zero start fail it | run s2 |
-| Scan flush (`make flush`) | a pattern through every chain | 16 chains, 2,092 to 2,094 bits each, 0 mismatches; a skipped SI, a crossed SI and a chain list short of one flop fail it | run s2 |
-| Chain plan (stitch stage) | no chain link from regclk to clk, clk to regclk only through the lockup latch | 16 chains pass; six bad netlists fail it (`tests/cases/stitch_chains.toml`) | run s2 |
-| Routed equivalence | routed netlist equal to the RTL | equivalent with `scan_en` = 0, 28 s | run s2 |
-| Clock insertion and skew (`make figures`) | reported | clk 248.8 to 270.4 ps at SS (skew 21.6 ps), 146.9 to 164.4 ps at FF; regclk 86.2 to 88.7 ps at SS. Run s1, with a port buffer ahead of each tree: clk 329.2 to 354.1 ps, regclk 125.0 to 126.8 ps at SS | run s2 |
-| Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25); run s1 had up to 236.1 um | run s2 |
-| Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | run s2 |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | run s2 |
+| Four-state reset (`make xreset`) | no control output unknown after reset, none 1 in reset | 5 control outputs, 0 faults; the bad wrapper and a zero start fail it | release 1.0 |
+| Scan flush (`make flush`) | a pattern through every chain | 16 chains, 2,092 to 2,094 bits each, 0 mismatches; a skipped SI, a crossed SI and a chain list short of one flop fail it | release 1.0 |
+| Chain plan (stitch stage) | no chain link from regclk to clk, clk to regclk only through the lockup latch | 16 chains pass; six bad netlists fail it (`tests/cases/stitch_chains.toml`) | release 1.0 |
+| Routed equivalence | routed netlist equal to the RTL | equivalent with `scan_en` = 0, 28 s | release 1.0 |
+| Clock insertion and skew (`make figures`) | reported | clk 248.8 to 270.4 ps at SS (skew 21.6 ps), 146.9 to 164.4 ps at FF; regclk 86.2 to 88.7 ps at SS. Run s1, with a port buffer ahead of each tree: clk 329.2 to 354.1 ps, regclk 125.0 to 126.8 ps at SS | release 1.0 |
+| Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25); run s1 had up to 236.1 um | release 1.0 |
+| Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | release 1.0 |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | release 1.0 |
 | DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | the deck ran on 94 of the 468 windows of 10 um in each draw; four draws (run s2 and seeds 2 to 4) cover 219 windows, 0 judged violations (`runs/drc-windows-s2.txt`) | run s2, seeds 2 and 3 |
 
 ## Long buses
@@ -178,12 +182,12 @@ Closed:
 - The bus plan of every long bus, hop by hop (`doc/bus_plan.rst`).
 - The hand-off views, committed under `handoff/` and held to the rebuilt ones by the sign-off command (`doc/handoff.rst`).
 - Run s2: the whole sign-off command on the layout at the locked outline, SIGNOFF PASS, recorded in `runs/signoff.csv`.
+- Release 1.0, commit 91480f0: the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS, both latency faults caught (`runs/release-1.0.rst`).
 - Model checking of the semaphore wake protocol (`make model`, outside CI; Specification, Model checking).
 
 Open:
 
-- Release 1.0: the release run (`make signoff SIGNOFF_FLAGS=--release` on commit a38dc8b or later) has not been made, so the release bars and the two latency faults have not been judged by the sign-off command at a release.
-- M-1, found by model checking: a disable of a blocked channel that meets a wake of that channel in flight leaves it disabled with `satisfied` set, so it passes its acquire without a read when enabled again (`doc/design_review.rst`). The fix is an RTL change in `u_sched` after the freeze, and no bench run covers the case yet; `make model-fault` shows it.
+- M-1, found by model checking: a disable of a blocked channel that meets a wake of that channel in flight leaves it disabled with `satisfied` set, so it passes its acquire without a read when enabled again (`doc/design_review.rst`). Release 1.0 carries it. The bench run `dr10_race` sweeps the disable across 48 offsets from the release: the frozen RTL fails at offsets 7, 8 and 9 (`make bench-m1`, a listed miss kept out of the sign-off list), and a copy of the RTL with the candidate fix `eco/m1_satisfied.patch` passes at all 48 (`make bench-m1-fix`); `make model-fault` shows the case in the model. The fix needs an ECO on the routed database with its own sign-off configuration, which has not been made.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their sizes and checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - Between `ft_in` and station 1 each bit carries one to three hold cells (1,667 in all), for the input budget's minimum of 0 ps at the mean clock arrival against the station flops' late derated clock.
@@ -194,4 +198,4 @@ Open:
 - DRC: 249 of the die's 468 windows have not been checked by the deck in any draw.
 - The stand-alone hand-off SDCs lose the clock reconvergence credit on outputs; that loss was measured on run s1 only (up to 31.3 ps at SS).
 - The plan's skip of the way read for a release to an empty set: every release reads the ways, for timing (`doc/spec.rst`).
-- CI takes about three hours on a loaded machine, against an aim of 20 minutes, mostly in three builds of the bench.
+- CI took 75 minutes at commit 0878b95 and up to three hours on a loaded machine, against an aim of 20 minutes, mostly in three builds of the bench.
