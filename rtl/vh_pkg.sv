@@ -1,4 +1,4 @@
-// Sizes, field layouts and helpers shared by the Violet-HOST units.
+// Sizes, field layouts and functions common to the Violet-HOST units.
 package vh_pkg;
 
   // SIZES
