@@ -13,6 +13,7 @@
       "review": return 100000;
       "dr7": return 50000;
       "dr10_race": return 400000;
+      "dr10_park_race": return 1200000;
       default: return 30000;
     endcase
   endfunction
@@ -32,6 +33,7 @@
       "review": test_review();
       "regs_reset": test_regs_reset();
       "dr10_race": test_dr10_race();
+      "dr10_park_race": test_dr10_park_race();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1653,6 +1655,135 @@
       dr10_race_trial(offset);
     $display("FIGURE dr10_race_acquire_passed_first %0d", dr10_race_passed_first);
     $display("FIGURE dr10_race_acquire_read_again %0d", 48 - dr10_race_passed_first);
+  endtask
+
+  // DISABLE AGAINST A BLOCK IN FLIGHT
+  // A CH_CTRL write clears enable while the channel's acquire fails and its slot inserts it
+  // into the watch list, or parks it when the set's four ways are full. The write's request
+  // is driven offset - 24 cycles from the failing read's return, so offsets 0 to 47 run from
+  // a disable well before the insertion to one well after it. Two outcomes are accepted:
+  // - cleared: blocked, parked and satisfied 0 and no entry; enabled again, the channel reads
+  //   the semaphore and blocks again;
+  // - kept: the slot took the insertion decision first, so the channel is blocked with its
+  //   entry, or parked with the set's parked flag; enabled again, it stays waiting without a
+  //   read. The interface note does not state this outcome; the specification does.
+  // Any other CH_STATUS, a pass of the failing acquire, or a lost wake fails.
+  localparam int DR10_PARK_RACE_ROUND_TRIP = 64;
+  localparam int DR10_PARK_RACE_LEAD = 24;
+  localparam bit [7:0] DR10_PARK_RACE_FULL_SET = 8'hC3;
+  int dr10_park_race_cleared[2];         // per variant: 0 free way, 1 full set
+  int dr10_park_race_kept[2];
+
+  task automatic dr10_park_race_trial(bit full, int offset);
+    string what;
+    int chid;
+    int waiting_bit;
+    bit [47:0] addr;
+    bit [7:0] set;
+    bit [7:0] status;
+    bit [31:0] get;
+    bit found;
+    bit kept;
+    int chids[4];
+    longint planned;
+    longint returned;
+    longint requested;
+    what = $sformatf("dr10 park race, %0s, offset %0d", full ? "full set" : "free way", offset);
+    chid = (full ? 464 : 400) + offset;
+    chids = '{chid, chid, chid, chid};
+    set = full ? DR10_PARK_RACE_FULL_SET : 8'(8'h60 + offset);
+    addr = semaphore_address(full ? 260 + offset : 210 + offset, set);
+    waiting_bit = full ? ST_PARKED : ST_BLOCKED;
+    semaphore_write(addr, 5);
+    channel_setup(chid, 256, 0, 1);
+    push_acquire(chid, addr, 6, 0);
+    push_incr(chid, 4);
+    wait_quiet(500, {what, ": set-up"});
+
+    // Hazard: CH_SEL is written before the doorbell, so the disable below is one access
+    lock_channel_registers();
+    reg_write(REG_CH_SEL, chid);
+    semaphore_read_cycle = -1;
+    doorbell(chid);
+    while (semaphore_read_cycle < 0)
+      @(negedge clk);
+    returned = semaphore_read_cycle + DR10_PARK_RACE_ROUND_TRIP;
+    planned = returned - DR10_PARK_RACE_LEAD + offset;
+    while (cycle < planned)
+      @(negedge clk);
+    requested = cycle;
+    reg_write(REG_CH_CTRL, {29'b0, 2'(model.channels[chid].priority_level), 1'b0});
+    unlock_channel_registers();
+    wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot after the disable"});
+    wait_cycles(50);
+
+    // Outcome after the disable
+    channel_status(chid, status);
+    channel_read(chid, REG_CH_GET, get);
+    watch_holds(chid, set, found);
+    $display("TRIAL %s: request %0d cycles from the read return, CH_STATUS %b, GET %0d, entry %0d",
+             what, requested - returned, status, get, found);
+    kept = status[waiting_bit];
+    if (status[ST_ENABLE] || status[ST_SATISFIED] || status[full ? ST_BLOCKED : ST_PARKED] || get != 0 ||
+        found != (kept && !full))
+      fail($sformatf("%s: CH_STATUS %b, GET %0d, watch entry %0s after the disable",
+                     what, status, get, found ? "valid" : "absent"));
+    // A cleared park may leave the set's flag either way; a kept one must have it
+    if (full && kept)
+      expect_parked_flag(set, 1);
+    if (kept)
+      dr10_park_race_kept[full]++;
+    else
+      dr10_park_race_cleared[full]++;
+
+    // Enabled again with the semaphore still failing
+    semaphore_reads.delete();
+    channel_enable(chid, 1);
+    if (!kept)
+      wait_status(chid, waiting_bit, 1, 3000, {what, ": waiting again after the enable"});
+    wait_cycles(200);
+    channel_status(chid, status);
+    if (!status[waiting_bit] || model.channels[chid].dispatched != 0)
+      fail($sformatf("%s: CH_STATUS %b, %0d methods dispatched past a failing acquire",
+                     what, status, model.channels[chid].dispatched));
+    if (semaphore_read_count(addr) != (kept ? 0 : 1))
+      fail($sformatf("%s: %0d semaphore reads after the enable, expected %0d",
+                     what, semaphore_read_count(addr), kept ? 0 : 1));
+
+    // A satisfying release wakes it; a parked channel reads again, a watched one does not
+    semaphore_reads.delete();
+    release_now(addr, 6);
+    // The full set's waiters keep methods outstanding, so only this channel is awaited
+    wait_channels(chids, 3000, {what, ": methods after the release"});
+    if (semaphore_read_count(addr) != (full ? 1 : 0))
+      fail($sformatf("%s: %0d semaphore reads after the wake, expected %0d",
+                     what, semaphore_read_count(addr), full ? 1 : 0));
+  endtask
+
+  task automatic test_dr10_park_race();
+    int fillers[4] = '{460, 461, 462, 463};
+    bit [47:0] filler_addr[4];
+    quiet_ports(DR10_PARK_RACE_ROUND_TRIP);
+    dr10_park_race_cleared = '{0, 0};
+    dr10_park_race_kept = '{0, 0};
+    for (int offset = 0; offset < 48; offset++)
+      dr10_park_race_trial(0, offset);
+
+    // Four ways of the full set held by waiters on other addresses
+    foreach (fillers[i]) begin
+      filler_addr[i] = semaphore_address(320 + i, DR10_PARK_RACE_FULL_SET);
+      semaphore_write(filler_addr[i], 0);
+      block_on(fillers[i], filler_addr[i], 1, ST_BLOCKED, "dr10 park race: blocked in the full set");
+    end
+    for (int offset = 0; offset < 48; offset++)
+      dr10_park_race_trial(1, offset);
+    foreach (fillers[i])
+      release_and_drain(fillers[i], filler_addr[i], 1, "dr10 park race: waiter of the full set");
+
+    $display("FIGURE dr10_park_race_free_cleared %0d", dr10_park_race_cleared[0]);
+    $display("FIGURE dr10_park_race_free_kept %0d", dr10_park_race_kept[0]);
+    $display("FIGURE dr10_park_race_full_cleared %0d", dr10_park_race_cleared[1]);
+    $display("FIGURE dr10_park_race_full_kept %0d", dr10_park_race_kept[1]);
   endtask
 
   // Priority writes while a blocking channel records its watch location
