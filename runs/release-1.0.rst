@@ -85,3 +85,6 @@ The release bars allow nothing pending, and the project has no pending list (``s
 Fault M-1 of the design review (a disable that meets a wake in flight) is not in the sign-off command's list.
 Its bench run ``dr10_race``, added after the release in commit 0878b95, fails on the frozen RTL and is kept as a listed miss (``make bench-m1``).
 The deck ran on 94 of the die's 468 DRC windows in the release run's own draw.
+Seven more draws on the release layout (``--only drc`` with ``--seed`` 5 to 11, 28 minutes each at 2 threads) passed with 0 judged violations.
+The eight draws cover 273 windows (``runs/drc-windows-release-1.0.txt``, written by ``scripts/drc_windows.py``).
+With the four draws of run s2 on the same layout (``runs/drc-windows-s2.txt``) they cover 293 windows, and 175 windows were not checked by the deck.

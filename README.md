@@ -17,7 +17,7 @@ Release 1.0 is commit 91480f0.
 Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit: the layout from synthesis to GDS, the project's own checks, the hand-off views, and the whole sign-off command at the release bars (`runs/release-1.0.rst`).
 The sign-off command gave **SIGNOFF PASS** at the release bars: 31 checks passed, and frozen, antenna and levels had nothing to judge (`runs/signoff-release-1.0-excerpts.txt`).
 The release run judged the two latency faults, which run only at a release, and caught both, and it held its 19 figures to the record of run s2, which they equal.
-Commits after 91480f0 change the bench, the documents and the run records, not the RTL, the constraints or the flow.
+Commits after 91480f0 change the bench, the documents, the run records and one comment line of `rtl/vh_pkg.sv`, not the constraints or the flow.
 
 Run s2 is `make signoff SIGNOFF_THREADS=11` from a clean checkout of commit 1c6335d: the layout from synthesis to GDS, the project's own checks, the hand-off views, and the whole sign-off command with `--record` (`runs/signoff-s2.rst`).
 The sign-off command gave **SIGNOFF PASS** on run s2: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to judge (`runs/signoff-s2-excerpts.txt`, `runs/signoff.csv`).
@@ -44,7 +44,7 @@ Each figure comes from the release 1.0 run (commit 91480f0) unless the row names
 | Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | release 1.0 |
 | Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | release 1.0 |
 | Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | release 1.0 |
-| Bench | every run passes | 12 of 12 runs of the sign-off list pass, 8.5 s of simulation together; the 13th run, `dr10_race`, is added after the release and fails on the frozen RTL (M-1, under Open) | release 1.0 |
+| Bench | every run passes | 12 of 12 runs of the sign-off list pass, 8.5 s of simulation together; two runs outside the list are added after the release: `dr10_race` fails on the frozen RTL (M-1, under Open), and `dr10_park_race` passes its 96 trials | release 1.0 |
 | Coverage | 90% of lines and branches | 99.5% of lines (1,052 of 1,057), 99.6% of branches (461 of 463) | release 1.0 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) in control | release 1.0 |
 | Latency faults | each latency can fail | 2 of 2 caught by the sign-off command: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run | release 1.0 |
@@ -102,8 +102,9 @@ The sign-off command times the whole flat netlist with its own extraction, so th
 ## RTL freeze
 
 The RTL is frozen at commit ec98bc4.
-The files in `rtl/` have not changed since commit dc1cdb3; the closure at the locked outline called for no RTL change.
-The bench has changed since the freeze: the timed WATCH debug reads of the latency run, and the `dr10_race` run of fault M-1, which is not in the sign-off list.
+The logic in `rtl/` has not changed since commit dc1cdb3; the closure at the locked outline called for no RTL change.
+After release 1.0 the first comment line of `rtl/vh_pkg.sv` was reworded; synthesis and layout on that RTL gave a netlist, a filled DEF and a GDS with the same sha256 sums as the release run's.
+The bench has changed since the freeze: the timed WATCH debug reads of the latency run, and the `dr10_race` and `dr10_park_race` runs of the disable races, which are not in the sign-off list.
 
 ## Build and test
 
@@ -142,7 +143,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25); run s1 had up to 236.1 um | release 1.0 |
 | Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | release 1.0 |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | release 1.0 |
-| DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | the deck ran on 94 of the 468 windows of 10 um in each draw; four draws (run s2 and seeds 2 to 4) cover 219 windows, 0 judged violations (`runs/drc-windows-s2.txt`) | run s2, seeds 2 and 3 |
+| DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | the deck ran on 94 of the 468 windows of 10 um in each draw; the release run's draw and seeds 5 to 11 cover 273 windows (`runs/drc-windows-release-1.0.txt`), and with the draws of run s2 and seeds 2 to 4 on the same layout (`runs/drc-windows-s2.txt`) 293 windows, 0 judged violations in every draw | release 1.0, run s2 |
 
 ## Long buses
 
@@ -195,7 +196,8 @@ Open:
 - The 1,152 inverters that synthesis puts behind the feedthrough flops. The scan flops give QN only, and the synthesis tool keeps register polarity for the whole design, with no option per module.
 - The IR drop is judged with the supplies ideal at the block's own M7 pins; the top's bumps are not known here.
 - The macro figures rest on the kit's abstract fakeram views with a typical corner only, so paths through them are estimates.
-- DRC: 249 of the die's 468 windows have not been checked by the deck in any draw.
+- DRC: 175 of the die's 468 windows have not been checked by the deck in any of the 12 draws on this layout.
 - The stand-alone hand-off SDCs lose the clock reconvergence credit on outputs; that loss was measured on run s1 only (up to 31.3 ps at SS).
+- A disable that meets a channel whose acquire is failing can leave it disabled and still blocked with its entry, or parked: the bench run `dr10_park_race` (`make bench-local TEST=dr10_park_race`) sees this kept outcome for a disable request 4 or more cycles before the read's return, and the cleared outcome after that, in 48 offsets each with a free way and a full set, and checks the wake after the enable in every trial. The specification states the kept outcome; the interface note does not yet.
 - The plan's skip of the way read for a release to an empty set: every release reads the ways, for timing (`doc/spec.rst`).
 - CI took 75 minutes at commit 0878b95 and up to three hours on a loaded machine, against an aim of 20 minutes, mostly in three builds of the bench.
