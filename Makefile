@@ -126,11 +126,11 @@ early: $(FLOW)/7_timing_place.def
 
 # WHOLE SIGN-OFF
 # The layout to GDS, the project's own checks on it, the hand-off views, then the sign-off
-# command on the filled layout, whose figures go to runs/signoff.csv. A release run replaces
-# --record with --release, since the command refuses both in one run: the release compares its
-# figures with the record that an earlier run wrote (make signoff SIGNOFF_FLAGS=--release).
+# command on the filled layout. A plain run compares its figures with runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes them there instead, and SIGNOFF_FLAGS=--release applies the
+# release bars and compares with the record.
 SIGNOFF_THREADS = 8
-SIGNOFF_FLAGS = --record
+SIGNOFF_FLAGS =
 .PHONY: signoff
 signoff: gds
 	$(MAKE) xreset xreset-bad flush flush-broken figures scan-paths

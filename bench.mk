@@ -22,7 +22,7 @@ bench:
 
 # Quick local build of the bench, one run at a time: make bench-local TEST=latency
 # The clock gate is a kit cell; its model here latches the enable while the clock is low, as
-# the cell does. The C++ is built at -O1, since the bench's main block is one large function.
+# the cell does. The C++ is built at -O1, as the sign-off command builds it.
 TEST ?= workload
 BENCH_KIT_CELLS = build/bench-cells/kit_cells.sv
 VERILATE_BENCH = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module vh_tb -Itb \

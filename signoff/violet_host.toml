@@ -164,7 +164,7 @@ committed = "handoff/feedthrough_pin_order.txt"
 built = "build/handoff/views/feedthrough_pin_order.txt"
 
 # FAULTS
-# Each patch rebuilds the bench, about 28 minutes, so they run at a release only.
+# Each patch rebuilds the bench (about 2 minutes); they run at a release.
 [[fault]]
 patch = "tests/faults/ft_third_station.patch"
 fails = "bench:run/test=latency"                # prints FIGURE feedthrough_cycles 3

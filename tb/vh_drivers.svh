@@ -45,48 +45,83 @@
   bit reg_busy;
   bit channel_lock;
 
+  // One process performs every access, in the order asked. The simulator copies a task into
+  // each caller, and reg_access has over 700 callers, so a caller only queues its request and
+  // waits for the result. A request asked while the port was busy waits for the next falling
+  // edge first, as a caller polling reg_busy would.
+  typedef struct {
+    bit write;
+    bit [15:0] addr;
+    bit [31:0] wdata;
+    bit asked_busy;
+  } reg_request_t;
+
+  reg_request_t reg_requests[$];
+  bit [32:0] reg_results[int];          // {err, rdata} by ticket
+  int reg_tickets = 0;
+  int reg_started = 0;
+  int reg_served = 0;
+
   task automatic reg_access(bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit err);
+    int ticket;
+    ticket = reg_tickets;
+    reg_tickets++;
+    reg_requests.push_back('{write, addr, wdata, reg_busy || reg_started > reg_served});
+    wait (reg_served > ticket);
+    {err, rdata} = reg_results[ticket];
+    reg_results.delete(ticket);
+  endtask
+
+  initial begin
+    reg_request_t request;
     int waited;
     string kind;
-    kind = "read";
-    if (write)
-      kind = "write";
-    while (reg_busy) @(negedge regclk);
-    reg_busy = 1;
-    @(negedge regclk);
-    reg_wr = write;
-    reg_addr = addr;
-    reg_wdata = wdata;
-    reg_req = 1;
-    waited = 0;
-    do begin
-      @(posedge regclk);
-      waited++;
-      if (waited == 1000)
-        $display("vh_tb: register %s of %h waits for reg_ack since regclk cycle %0d (cycle %0d)",
-                 kind, addr, reg_cycle - 1000, cycle);
-    end while (!(reg_active && reg_ack) && waited < 4000);
-    if (waited >= 4000)
-      fail($sformatf("register %s of %h not acknowledged in 4000 regclk cycles", kind, addr));
-    else if (waited > 100)
-      $display("vh_tb: register %s of %h acknowledged after %0d regclk cycles (cycle %0d)",
-               kind, addr, waited, cycle);
-    rdata = reg_rdata;
-    err = reg_err;
-    @(negedge regclk);
-    reg_req = 0;
-    reg_wr = 1'(random.next());
-    reg_addr = 16'(random.next());
-    reg_wdata = random.next();
-    waited = 0;
-    do begin
-      @(posedge regclk);
-      waited++;
-    end while (reg_ack && waited < 4000);
-    if (waited >= 4000)
-      fail($sformatf("reg_ack of the %s of %h still high 4000 regclk cycles after reg_req fell", kind, addr));
-    reg_busy = 0;
-  endtask
+    forever begin
+      wait (reg_tickets > reg_started);
+      request = reg_requests.pop_front();
+      reg_started++;
+      kind = "read";
+      if (request.write)
+        kind = "write";
+      if (request.asked_busy)
+        do @(negedge regclk); while (reg_busy);
+      while (reg_busy) @(negedge regclk);
+      reg_busy = 1;
+      @(negedge regclk);
+      reg_wr = request.write;
+      reg_addr = request.addr;
+      reg_wdata = request.wdata;
+      reg_req = 1;
+      waited = 0;
+      do begin
+        @(posedge regclk);
+        waited++;
+        if (waited == 1000)
+          $display("vh_tb: register %s of %h waits for reg_ack since regclk cycle %0d (cycle %0d)",
+                   kind, request.addr, reg_cycle - 1000, cycle);
+      end while (!(reg_active && reg_ack) && waited < 4000);
+      if (waited >= 4000)
+        fail($sformatf("register %s of %h not acknowledged in 4000 regclk cycles", kind, request.addr));
+      else if (waited > 100)
+        $display("vh_tb: register %s of %h acknowledged after %0d regclk cycles (cycle %0d)",
+                 kind, request.addr, waited, cycle);
+      reg_results[reg_served] = {reg_err, reg_rdata};
+      @(negedge regclk);
+      reg_req = 0;
+      reg_wr = 1'(random.next());
+      reg_addr = 16'(random.next());
+      reg_wdata = random.next();
+      waited = 0;
+      do begin
+        @(posedge regclk);
+        waited++;
+      end while (reg_ack && waited < 4000);
+      if (waited >= 4000)
+        fail($sformatf("reg_ack of the %s of %h still high 4000 regclk cycles after reg_req fell", kind, request.addr));
+      reg_busy = 0;
+      reg_served++;
+    end
+  end
 
   task automatic reg_write(bit [15:0] addr, bit [31:0] data);
     bit [31:0] rdata;

@@ -163,7 +163,12 @@ module vh_tb;
 
     $display("vh_tb: test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
     reset_dut(30.0);
-    run_test(test_name);
+    if (run_known(test_name)) begin
+      run_start = 1;
+      wait (run_done);
+    end else begin
+      fail($sformatf("no run named %s", test_name));
+    end
     finish_checks();
 
     $display("FIGURE cycles %0d", cycle);

@@ -18,25 +18,132 @@
     endcase
   endfunction
 
-  task automatic run_test(string name);
+  // RUN SELECTION
+  // Each run starts in an initial block of its own. The simulator copies every task into its
+  // caller, so one block that called all runs would compile as one very large function.
+  // Initialised here, since the gate-level runs fill uninitialised variables at random
+  bit run_start = 0;
+  bit run_done = 0;
+
+  function automatic bit run_known(string name);
     case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "dr1": test_dr1();
-      "dr2": test_dr2();
-      "dr3": test_dr3();
-      "dr4": test_dr4();
-      "dr5": test_dr5();
-      "dr6_dr10": test_dr6_dr10();
-      "dr7": test_dr7();
-      "dr8": test_dr8();
-      "review": test_review();
-      "regs_reset": test_regs_reset();
-      "dr10_race": test_dr10_race();
-      "dr10_park_race": test_dr10_park_race();
-      default: fail($sformatf("no run named %s", name));
+      "workload", "latency", "dr1", "dr2", "dr3", "dr4", "dr5", "dr6_dr10", "dr7", "dr8": return 1;
+      "review", "regs_reset", "dr10_race", "dr10_park_race": return 1;
+      default: return 0;
     endcase
-  endtask
+  endfunction
+
+  initial begin
+    wait (run_start);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "latency") begin
+      test_latency();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr1") begin
+      test_dr1();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr2") begin
+      test_dr2();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr3") begin
+      test_dr3();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr4") begin
+      test_dr4();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr5") begin
+      test_dr5();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr6_dr10") begin
+      test_dr6_dr10();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr7") begin
+      test_dr7();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr8") begin
+      test_dr8();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "review") begin
+      test_review();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "regs_reset") begin
+      test_regs_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr10_race") begin
+      test_dr10_race();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "dr10_park_race") begin
+      test_dr10_park_race();
+      run_done = 1;
+    end
+  end
 
   // COMMON STEPS
   // Uncontended port: fixed round trip, always ready

@@ -121,7 +121,7 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 
 A clean clone ran `.ci/run` at commit 0878b95 in 75 minutes on this machine, at a low priority beside the release run, with an empty `HOME`; every step passed. Most of that time goes to three builds of the bench, once for the bench, once for coverage and once for the mutants.
 
-`make signoff` runs the rest, outside CI: scan stitching with the chain check, clock trees, routing, fill and GDS (`make gds`), the four-state reset check, the scan flush through every chain and its broken-chain cases (`make flush flush-broken`), the routed figures and bus plan (`make figures`), the worst scan paths (`make scan-paths`), the equivalence of the routed netlist, the hand-off views (`make handoff`), and the whole sign-off command on the filled layout, which records its figures in `runs/signoff.csv`.
+`make signoff` runs the rest, outside CI: scan stitching with the chain check, clock trees, routing, fill and GDS (`make gds`), the four-state reset check, the scan flush through every chain and its broken-chain cases (`make flush flush-broken`), the routed figures and bus plan (`make figures`), the worst scan paths (`make scan-paths`), the equivalence of the routed netlist, the hand-off views (`make handoff`), and the whole sign-off command on the filled layout, which compares its figures with `runs/signoff.csv`.
 `make signoff SIGNOFF_FLAGS=--record` writes the record, and `make signoff SIGNOFF_FLAGS=--release` applies the release bars and plants the latency faults; the command refuses both flags in one run.
 Each layout stage writes its database to `build/flow/` and is redone only when the content of its inputs changes.
 The flow repeats exactly at its pinned thread counts: a clean checkout rebuilt the placed and filled DEF and the SPEF of trial run f4 byte for byte.
