@@ -8,8 +8,13 @@ SHELL = /bin/bash
 include tools/tools.mk
 
 DESIGN_TOP = violet_host
+# RELEASE 1.0 RTL
+# rtl/ holds the RTL of release 1.1, which carries the M-1 fix. The layout flow builds release
+# 1.0's database, which the ECO of release 1.1 starts from, so it reads a copy of rtl/ with
+# eco/m1_satisfied.patch taken back out.
+BASE_RTL = build/base-rtl
 ifndef DESIGN_FILES
-DESIGN_FILES := $(shell python3 scripts/design_list.py files)
+DESIGN_FILES := $(addprefix $(BASE_RTL)/,$(shell python3 scripts/design_list.py files))
 endif
 UNIT_MODULES = vh_*
 MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
@@ -35,8 +40,16 @@ place: $(FLOW)/7_timing_place.def report
 report: $(FLOW)/place_report.txt
 picture: $(FLOW)/place.png
 
+# Copied at every call; the stamps below follow the content.
+.PHONY: base-rtl
+base-rtl:
+	rm -rf $(BASE_RTL)
+	mkdir -p $(BASE_RTL)
+	cp -r rtl $(BASE_RTL)/
+	patch -R -s -d $(BASE_RTL) -p1 < eco/m1_satisfied.patch
+
 # SYNTHESIS
-$(FLOW)/1_synth.stamp: FORCE
+$(FLOW)/1_synth.stamp: $(if $(filter $(BASE_RTL)/%,$(DESIGN_FILES)),base-rtl) FORCE
 	@test -n "$(DESIGN_FILES)" || { echo "no RTL: design.json names a missing file"; exit 1; }
 	@$(STAMP) $@ tools/synth.tcl $(FUNC_SDC) $(DESIGN_FILES) \
 		--value "$(DESIGN_TOP) $(UNIT_MODULES) $(MACROS) $(LIB_DIR)"

@@ -39,28 +39,19 @@ bench-local: $(BENCH_KIT_CELLS)
 	$(BENCH_BUILD)/obj/vh_tb +test=$(TEST) +period_ns=1.111
 
 # DISABLE AGAINST A WAKE IN FLIGHT
-# Run dr10_race sweeps the release against a disable (design review M-1). It fails on the
-# frozen RTL, so it stays out of the sign-off list as a listed miss. bench-m1 runs it on the
-# frozen RTL; bench-m1-fix runs it on a copy with the candidate fix eco/m1_satisfied.patch.
+# Run dr10_race sweeps a release against a disable of its blocked channel (design review M-1).
+# bench-m1 runs it on release 1.0's RTL, which lacks the fix, and passes when the run fails there.
 BENCH_M1 = build/bench-m1
 BENCH_NICE = nice -n 15
-M1_RTL_FILES = $(addprefix $(BENCH_M1)/fix/,$(RTL_FILES))
+M1_RTL_FILES = $(addprefix $(BASE_RTL)/,$(RTL_FILES))
 
-.PHONY: bench-m1 bench-m1-fix
+.PHONY: bench-m1
 
-bench-m1: $(BENCH_KIT_CELLS)
-	mkdir -p $(BENCH_M1)/frozen
-	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(BENCH_M1)/frozen/obj $(BENCH_KIT_CELLS) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb \
-		> $(BENCH_M1)/frozen/build.log 2>&1 || { tail -n 40 $(BENCH_M1)/frozen/build.log; exit 1; }
-	$(BENCH_M1)/frozen/obj/vh_tb +test=dr10_race +period_ns=1.111 | tee $(BENCH_M1)/frozen/run.log
-	grep -q '^BENCH PASS' $(BENCH_M1)/frozen/run.log
-
-bench-m1-fix: $(BENCH_KIT_CELLS)
-	rm -rf $(BENCH_M1)/fix
-	mkdir -p $(BENCH_M1)/fix
-	cp -r rtl $(BENCH_M1)/fix/
-	patch -s -d $(BENCH_M1)/fix -p1 < eco/m1_satisfied.patch
-	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(BENCH_M1)/fix/obj $(BENCH_KIT_CELLS) $(M1_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb \
-		> $(BENCH_M1)/fix/build.log 2>&1 || { tail -n 40 $(BENCH_M1)/fix/build.log; exit 1; }
-	$(BENCH_M1)/fix/obj/vh_tb +test=dr10_race +period_ns=1.111 | tee $(BENCH_M1)/fix/run.log
-	grep -q '^BENCH PASS' $(BENCH_M1)/fix/run.log
+bench-m1: $(BENCH_KIT_CELLS) base-rtl
+	mkdir -p $(BENCH_M1)
+	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(BENCH_M1)/obj $(BENCH_KIT_CELLS) $(M1_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb \
+		> $(BENCH_M1)/build.log 2>&1 || { tail -n 40 $(BENCH_M1)/build.log; exit 1; }
+	$(BENCH_M1)/obj/vh_tb +test=dr10_race +period_ns=1.111 > $(BENCH_M1)/run.log 2>&1 || true
+	grep 'BENCH FAIL' $(BENCH_M1)/run.log | head -n 4
+	grep -q '^BENCH FAIL$$' $(BENCH_M1)/run.log
+	@echo "bench-m1: dr10_race fails on release 1.0's RTL, as it must"
