@@ -1,7 +1,7 @@
 # SCAN FLUSH
 # A pattern through every scan chain of a routed or stitched netlist, in shift mode.
 # make flush FLUSH_DB=D.odb FLUSH_CHAINS=scan_chains.txt; make flush-broken on the same inputs.
-FLUSH_DB ?= $(FLOW)/11_route_detail.odb
+FLUSH_DB ?= $(FLOW)/$(ROUTED_STAGE).odb
 FLUSH_CHAINS ?= $(FLOW)/scan_chains.txt
 FLUSH_DIR ?= build/flush
 FLUSH_THREADS = 4
