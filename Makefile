@@ -23,6 +23,10 @@ FUNC_SDC = constraints/func.sdc
 
 FLOW = build/flow
 FLOW_THREADS = 8
+# The routed and filled layouts that the checks and views read: release 1.0's database after
+# the ECO of release 1.1 (eco.mk)
+ROUTED_STAGE = 13_eco
+FINAL_STAGE = 14_fill
 STAMP = python3 scripts/content_stamp.py
 SETTINGS = flow/settings.tcl
 export FLOW_THREADS
@@ -145,15 +149,17 @@ early: $(FLOW)/7_timing_place.def
 SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS =
 .PHONY: signoff
-signoff: gds
+signoff: gds eco-synth
 	$(MAKE) xreset xreset-bad flush flush-broken figures scan-paths
-	$(MAKE) equiv EQUIV=build/eq-route EQUIV_STAGE=11_route_detail
+	$(MAKE) equiv EQUIV=build/eq-eco EQUIV_STAGE=$(ROUTED_STAGE) EQUIV_RTL="$(RTL_FILES)" EQUIV_SYNTH=$(ECO_SYNTH)/1_synth
 	$(MAKE) handoff
-	signoff run signoff/violet_host.toml -D layout=12_fill $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/violet_host
+	signoff run signoff/violet_host.toml -D layout=$(FINAL_STAGE) -D synth=eco-synth $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) \
+		--out build/signoff/violet_host
 
 include tools/equiv.mk
 include tools/xreset.mk
 include flow_route.mk
+include eco.mk
 include handoff.mk
 include figures.mk
 include tools/flush.mk

@@ -2,9 +2,9 @@
 # flow/figures.tcl times one corner a session and dumps the clock arrivals, the port registers,
 # the long buses and the bus plan; scripts/route_figures.py reads the dumps of both corners and
 # the DEF.
-FIGURES_DB = $(FLOW)/11_route_detail.odb
-FIGURES_SPEF = $(FLOW)/11_route_detail.spef
-FIGURES_DEF = $(FLOW)/12_fill.def
+FIGURES_DB = $(FLOW)/$(ROUTED_STAGE).odb
+FIGURES_SPEF = $(FLOW)/$(ROUTED_STAGE).spef
+FIGURES_DEF = $(FLOW)/$(FINAL_STAGE).def
 FIGURES_SDC = $(FUNC_SDC)
 FIGURES_DIR = build/figures
 FIGURES_THREADS = 4

@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # The router and the repairs run on 6 threads of the 15 cores, so that other runs keep room.
 ROUTE_THREADS = 6
-ROUTE_TARGETS = stitch cts groute droute fill gds route_picture
+ROUTE_TARGETS = stitch cts groute droute fill base
 $(ROUTE_TARGETS): FLOW_THREADS = $(ROUTE_THREADS)
 
 .PHONY: $(ROUTE_TARGETS)
@@ -21,7 +21,7 @@ cts: $(FLOW)/9_cts.odb
 groute: $(FLOW)/10_route_global.odb
 droute: $(FLOW)/11_route_detail.odb
 fill: $(FLOW)/12_fill.odb
-gds: $(FLOW)/violet_host.gds route_picture
+base: $(FLOW)/base.gds
 route_picture: $(FLOW)/route.png
 
 # SCAN STITCHING
@@ -86,24 +86,29 @@ $(FLOW)/12_fill.odb $(FLOW)/12_fill.def &: $(FLOW)/12_fill.stamp
 
 # GDS
 # Streamed from the DEF, with the cells' layouts as instances; the macros have no layout.
-$(FLOW)/violet_host.gds: $(FLOW)/12_fill.def scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# base.gds is release 1.0's layout; violet_host.gds is the layout after the ECO (eco.mk).
+define stream_gds
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 		$(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		--allow-empty 'fake.*' --out $@ > $(FLOW)/gds.log 2>&1 || { tail -n 40 $(FLOW)/gds.log; exit 1; }
-	tail -n 5 $(FLOW)/gds.log
+		--allow-empty 'fake.*' --out $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
+	tail -n 5 $(3)
+endef
+
+$(FLOW)/base.gds: $(FLOW)/12_fill.def scripts/stream_gds.py
+	$(call stream_gds,$<,$@,$(FLOW)/base_gds.log)
 
 # PICTURE OF THE ROUTED LAYOUT
-$(FLOW)/route.png: $(FLOW)/12_fill.def flow/picture.tcl
+$(FLOW)/route.png: $(FLOW)/$(FINAL_STAGE).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< PICTURE=$@ \
 	$(call run_logged,$(PICTURE) flow/picture.tcl,$(FLOW)/route_picture.log)
 
 # WORST SCAN PATHS
 # One corner a session, in the shift mode, on the routed database and its extraction.
-SCAN_PATHS_DB = $(FLOW)/11_route_detail.odb
-SCAN_PATHS_SPEF = $(FLOW)/11_route_detail.spef
+SCAN_PATHS_DB = $(FLOW)/$(ROUTED_STAGE).odb
+SCAN_PATHS_SPEF = $(FLOW)/$(ROUTED_STAGE).spef
 SCAN_PATHS_DIR = $(FLOW)/scan_paths
 SCAN_PATHS_THREADS = 4
 

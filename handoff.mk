@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # handoff-commit copies the abstract, the timing models, the constraints and the pin order to
 # HANDOFF_COMMIT; the GDS, netlists and SPEF stay built files.
-HANDOFF_DB = $(FLOW)/12_fill.odb
+HANDOFF_DB = $(FLOW)/$(FINAL_STAGE).odb
 HANDOFF_GDS = $(FLOW)/violet_host.gds
 HANDOFF_DIR = build/handoff/views
 HANDOFF_WORK = $(dir $(HANDOFF_DIR))work

@@ -45,6 +45,39 @@ The Makefile redoes a stage when the content of its inputs changes, by a hash st
 
 The stages after placement (scan stitching, clock trees, routing, fill, GDS) are in the routing notes.
 ``make check`` runs the checks in ``scripts/`` and their tests.
+
+Release 1.0 base and the ECO
+----------------------------
+
+Release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO.
+``rtl/`` holds the fixed RTL, and ``eco/m1_satisfied.patch`` holds the fix as a patch.
+Stages 1 to 12 build release 1.0's database, which the ECO starts from.
+They read a copy of ``rtl/`` in ``build/base-rtl/`` with the patch reversed (``make base-rtl``, called by the synthesis stage).
+That copy equals the RTL of commit 91480f0, so synthesis gives the same netlist, and the routed and filled databases repeat release 1.0's.
+``make base`` streams the filled base to ``build/flow/base.gds``, which must have release 1.0's sha256 sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Output in ``build/flow/``
+   * - ECO plan from release 1.0's routed netlist
+     - ``flow/write_netlist.tcl``, ``scripts/eco_plan.py``
+     - ``eco/base_routed.v``, ``eco/plan.txt``
+   * - new gates, placed and routed
+     - ``flow/eco.tcl``
+     - ``11_route_detail.def`` (the start), ``13_eco.odb``, ``13_eco.spef``, ``13_eco_report.txt``
+   * - fill
+     - ``flow/fill.tcl``
+     - ``14_fill.odb``, ``14_fill.def``
+   * - GDS
+     - ``scripts/stream_gds.py``
+     - ``violet_host.gds``
+
+``make gds`` runs every stage to the GDS.
+``make eco-synth`` synthesises the fixed RTL alone into ``build/eco-synth/1_synth.v``, which the sign-off command's equivalence check compares with the ECO netlist.
+The routing notes describe the ECO stage.
 ``make early`` runs the sign-off command's early checks on the placed DEF.
 
 Outline

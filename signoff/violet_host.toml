@@ -1,16 +1,26 @@
 include = "signoff/violet_host.limits.toml"
 design = "design.json"
 
-# The placed DEF serves CI; a whole run takes the routed layout: -D layout=12_fill.
+# The placed DEF of release 1.0's flow serves CI. A whole run takes the layout after the ECO
+# and the fixed RTL's own synthesis: -D layout=14_fill -D synth=eco-synth.
 # -D flow=NAME reads another flow folder under build/.
 [vars]
 layout = "7_timing_place"
 flow = "flow"
+synth = "flow"
 
 [files]
-synth = "build/$flow/1_synth.v"
+synth = "build/$synth/1_synth.v"
 def = "build/$flow/$layout.def"
 gds = "build/$flow/violet_host.gds"
+
+# RELEASE 1.1
+# The M-1 fix enters release 1.0's routed database as new gates (flow/eco.tcl), which writes
+# that database as the start DEF before its first edit.
+[frozen]
+start = "build/$flow/11_route_detail.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO"
 
 [[mode]]
 name = "func"
