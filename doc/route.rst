@@ -222,6 +222,65 @@ The congestion map shows the gcell edges that use part of the reserved quarter o
 Most lie in the west port region, where 491 port registers, their port buffers and hold cells and the 440 west pins share 9 um by 40 um, and around the runlist, at its pin edge.
 The router left no violation there.
 
+ECO of release 1.1
+------------------
+
+Release 1.1 adds the M-1 fix to release 1.0's routed database (stage 11 of the base flow) as new gates, and changes nothing else.
+In release 1.0, ``satisfied[i]`` takes ``~reset & ((satisfied[i] & ~load_hit[i] & ~ctrl_clear_hit[i]) | wake_hit[i])``.
+The fix lets a wake set it only for a blocked channel that is not being disabled, so the new D input is the old one ANDed with ``~ctrl_clear_hit[i] & (blocked[i] | (satisfied[i] & ~load_hit[i]))``.
+
+The routed netlist keeps no names for ``ctrl_clear_hit`` or ``load_hit``.
+``scripts/eco_plan.py`` finds them by value.
+It simulates the fan-in cone of each flop's D input on random register values, 8,192 patterns for ``ctrl_clear_hit`` (its 13 registers in every combination) and 32,768 for ``load_hit``.
+``ctrl_clear_hit[i]`` must equal ``ctrl_pending & op_active & op_ctrl & ~ctrl_write_enable & (ctrl_write_chid == i)``.
+``load_hit[i]`` must equal the D input of ``resident[i]`` with ``resident[i]`` at 0 out of reset.
+Where no single net carries ``~load_hit[i]``, a net for ``satisfied[i] & ~load_hit[i]`` serves, and for 7 flops two nets whose OR gives it.
+The script then simulates the new gates against the formula and stops on any difference.
+The proof is the equivalence check: eqcheck finds the routed netlist after the ECO equal to ``rtl/`` (``make equiv`` with ``EQUIV_RTL`` and ``EQUIV_SYNTH`` as the Makefile's ``signoff`` target sets them, 33 s).
+
+``flow/eco.tcl`` is the stage.
+It writes the start database as ``11_route_detail.def`` for the sign-off command's frozen check, then adds the gates of the plan on their flops' places.
+Every start cell is locked while ``detailed_placement`` legalises the new ones.
+The wires of each existing net whose pins changed are destroyed, and the incremental global route and the detailed router route those nets and the new ones.
+The stage has no timing repair, since the new paths meet setup by 66.6 ps and hold by 32.9 ps.
+
+These figures come from run e1, ``make gds`` on commit acaf988 at 6 threads (``13_eco_report.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - cells added
+     - 
+     - 1,561: 512 AND3x1, 406 NAND2x1, 106 OAI21x1, 7 NOR2x1, 530 INVx1, all RVT
+   * - cells moved, resized or removed
+     - 
+     - 0
+   * - existing nets rerouted
+     - 
+     - 3,205, with 1,561 new nets
+   * - router violations
+     - 0
+     - 0
+   * - ``satisfied`` D inputs, setup at SS (ps)
+     - 108.8
+     - 66.6
+   * - ``satisfied`` D inputs, hold at FF (ps)
+     - 41.7
+     - 32.9
+   * - design, setup at SS (ps)
+     - 39.6
+     - 34.1
+   * - design, hold at FF (ps)
+     - 9.1
+     - 9.1
+
+The slack figures are the flow's own, on its extraction (``rcx_patterns.rules``), before any derate.
+Each new gate lies within 1.19 um of its flop (median 0.43 um).
+The 512 ``satisfied`` flops, and so the new cells, spread over x = 182 to 249 um and y = 12 to 125 um, inside the scheduler's mass (5% to 95% of ``u_sched``'s 30,396 cells lie in x = 176 to 250 um and y = 17 to 124 um).
+
 Open points
 -----------
 
