@@ -9,6 +9,8 @@ HANDOFF_COMMIT = handoff
 HANDOFF_THREADS = 4
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
+# Ports that the abstract marks USE CLOCK
+HANDOFF_CLOCKS = clk regclk
 
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/violet_host_$(corner).lib)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/violet_host_$(mode)_$(corner).sdc))
@@ -44,6 +46,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/violet_host.def $(HANDOFF_CHECKS)
 		--power-netlist $(HANDOFF_DIR)/violet_host_pg.v --lef $(HANDOFF_DIR)/violet_host.lef \
 		--slow $(HANDOFF_DIR)/violet_host_ss.lib --typical $(HANDOFF_DIR)/violet_host_tt.lib \
 		--fast $(HANDOFF_DIR)/violet_host_ff.lib --def $(HANDOFF_WORK)/violet_host.def --pin-order $(HANDOFF_PIN_ORDER) \
+		--clocks $(HANDOFF_CLOCKS) \
 		> $(HANDOFF_WORK)/check.txt || { cat $(HANDOFF_WORK)/check.txt; exit 1; }
 	python3 scripts/check_pin_order.py --def $(HANDOFF_WORK)/violet_host.def --pin-order $(HANDOFF_PIN_ORDER) \
 		--cell-lef $(HANDOFF_CELL_LEFS) > $(HANDOFF_WORK)/pin_order.txt || { cat $(HANDOFF_WORK)/pin_order.txt; exit 1; }
@@ -64,6 +67,7 @@ handoff-commit: handoff
 $(HANDOFF_DIR)/violet_host.lef $(HANDOFF_WORK)/violet_host.def &: $(HANDOFF_DB) flow/handoff_lef.tcl $(SETTINGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	INPUT_DB=$(HANDOFF_DB) OUTPUT_LEF=$(HANDOFF_WORK)/violet_host.lef OUTPUT_DEF=$(HANDOFF_WORK)/violet_host.def \
+	CLOCK_PORTS="$(HANDOFF_CLOCKS)" \
 	$(call run_logged,$(LAYOUT) flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log)
 	$(call nonempty,$(HANDOFF_WORK)/violet_host.lef $(HANDOFF_WORK)/violet_host.def)
 	$(call unstamped,$(HANDOFF_WORK)/violet_host.lef,$(HANDOFF_DIR)/violet_host.lef)

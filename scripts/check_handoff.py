@@ -323,9 +323,17 @@ def main():
     findings += compare_ports(ports, signal_power_ports, "netlist with supplies")
     if not supplies:
         findings.append("the netlist with supplies has no supply port")
-    lef_signals = {name: port for name, port in lef_ports.items() if port.use == "signal"}
+    lef_signals = {name: port for name, port in lef_ports.items() if port.use in ("signal", "clock")}
     lef_supplies = {name for name, port in lef_ports.items() if port.use in ("power", "ground")}
     findings += compare_ports(ports, lef_signals, "LEF")
+    # Clock pins: USE CLOCK on each clock port, and on no other pin.
+    lef_clocks = sorted(name for name, port in lef_signals.items() if port.use == "clock")
+    for clock in arguments.clocks:
+        if clock in lef_signals and lef_signals[clock].use != "clock":
+            findings.append(f"the LEF pin {clock} has USE {lef_signals[clock].use.upper()}, not USE CLOCK")
+    for name in lef_clocks:
+        if name not in arguments.clocks:
+            findings.append(f"the LEF pin {name} has USE CLOCK, but is no clock port")
     if lef_supplies != supplies:
         findings.append(f"supplies: {sorted(supplies)} in the netlist, {sorted(lef_supplies)} in the LEF")
     missing_layers = [layer for layer in ROUTING_LAYERS if layer not in obstructions]
@@ -370,7 +378,8 @@ def main():
 
     print(f"handoff: netlist {len(ports)} ports, {bit_count(ports)} bits, {len(supplies)} supplies")
     print(f"handoff: LEF {size[0]:.3f} x {size[1]:.3f} um, {bit_count(lef_signals)} signal pins, "
-          f"{len(lef_supplies)} supplies, obstructions on {', '.join(sorted(obstructions))}")
+          f"{len(lef_supplies)} supplies, USE CLOCK on {', '.join(lef_clocks) or 'no pin'}, "
+          f"obstructions on {', '.join(sorted(obstructions))}")
     print(f"handoff: DEF die {width:.3f} x {height:.3f} um")
     print(f"handoff: pin order {order_bits} bits")
     for corner, model in models.items():

@@ -56,6 +56,7 @@ class Handoff(unittest.TestCase):
         self.assertEqual(code, 0, text)
         self.assertIn("netlist 8 ports, 14 bits, 2 supplies", text)
         self.assertIn("pin order 2 bits", text)
+        self.assertIn("USE CLOCK on clk, regclk,", text)
         self.assertIn("clock-to-output db_ready: SS 400.0 ps, TT 320.0 ps, FF 240.0 ps", text)
         self.assertIn("PASS handoff", text)
 
@@ -65,6 +66,12 @@ class Handoff(unittest.TestCase):
     def test_pin_missing_from_lef(self):
         self.assertFails("hub_req_addr is output [7:5] in the netlist, output bits 5,7 in the LEF",
                          "--lef", "bad_missing_pin.lef")
+
+    def test_clock_pin_without_clock_use(self):
+        self.assertFails("the LEF pin regclk has USE SIGNAL, not USE CLOCK", "--lef", "bad_clock_signal.lef")
+
+    def test_clock_use_on_other_pin(self):
+        self.assertFails("the LEF pin rst_n has USE CLOCK, but is no clock port", "--lef", "bad_clock_extra.lef")
 
     def test_layer_without_obstruction(self):
         self.assertFails("the LEF obstructs no shape on M7", "--lef", "bad_obstruction.lef")

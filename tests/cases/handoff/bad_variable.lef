@@ -12,7 +12,7 @@ MACRO violet_host
   SIZE 10.8 BY 7.2 ;
   PIN clk
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M4 ;
         RECT  0 0.5 0.084 0.524 ;
@@ -28,7 +28,7 @@ MACRO violet_host
   END db_ready
   PIN regclk
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M4 ;
         RECT  0 1.5 0.084 1.524 ;
