@@ -26,6 +26,33 @@ HANDOFF_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 HANDOFF_CHECKS = scripts/check_handoff.py scripts/check_pin_order.py scripts/feedthrough_pin_order.py \
 	scripts/check_portable.py
 
+# TIMING MODEL CHECK
+# Each corner's Liberty model against the routed netlist with its SPEF, port by port: one session
+# a view and corner (flow/timing_model_check.tcl), then scripts/timing_model_check.py, which fails
+# where the model's slack exceeds the netlist's by more than TIMING_MODEL_LIMIT ps.
+# The model, under a top that wires each port straight to its pin, takes the hand-off SDC of its
+# corner, whose budgets are those of func.sdc as delays from the clock ports. The netlist is timed
+# twice: with constraints/func.sdc, and with the same hand-off SDC as the model, so that the second
+# comparison differs in model against netlist only. The first also holds the budgets' conversion:
+# func.sdc credits the clock reconvergence at its reference register, which the delays from the
+# clock ports cannot carry.
+TIMING_MODEL_CORNERS = ss ff
+TIMING_MODEL_DB = $(HANDOFF_DB)
+TIMING_MODEL_SPEF = $(HANDOFF_DIR)/violet_host.spef
+TIMING_MODEL_VIEWS = $(HANDOFF_DIR)
+TIMING_MODEL_DIR = $(dir $(HANDOFF_DIR))timing_model
+TIMING_MODEL_LIMIT = 2
+TIMING_MODEL_TOP = violet_host_model_top
+# The models leave rst_n out (flow/handoff_liberty.tcl).
+TIMING_MODEL_LEFT_OUT = rst_n
+# Bad input: one arc of the SS model made 10 ps faster, which the check must fail on
+TIMING_MODEL_FAULT = tests/cases/timing_model/faster_arc.toml
+TIMING_MODEL_FAULT_PORT = db_ready
+
+TIMING_MODEL_REPORTS = $(foreach corner,$(TIMING_MODEL_CORNERS),$(TIMING_MODEL_DIR)/check_$(corner).txt)
+TIMING_MODEL_SESSIONS = $(foreach view,netlist_func netlist_handoff model,$(foreach corner,$(TIMING_MODEL_CORNERS),\
+	$(TIMING_MODEL_DIR)/$(view)_$(corner).txt)) $(TIMING_MODEL_DIR)/fault_model_ss.txt
+
 # The route stages that make may run on the way keep their thread count; the view sessions
 # take fewer, since each is short.
 handoff: FLOW_THREADS = $(ROUTE_THREADS)
@@ -41,7 +68,7 @@ nonempty = @for file in $(1); do test -s $$file || { echo "handoff: $$file is mi
 unstamped = sed -e '1{/generated-by:/d}' $(1) > $(2)
 
 # CHECKS
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/violet_host.def $(HANDOFF_CHECKS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/violet_host.def $(HANDOFF_CHECKS) $(TIMING_MODEL_REPORTS)
 	python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/violet_host.v \
 		--power-netlist $(HANDOFF_DIR)/violet_host_pg.v --lef $(HANDOFF_DIR)/violet_host.lef \
 		--slow $(HANDOFF_DIR)/violet_host_ss.lib --typical $(HANDOFF_DIR)/violet_host_tt.lib \
@@ -52,7 +79,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/violet_host.def $(HANDOFF_CHECKS)
 		--cell-lef $(HANDOFF_CELL_LEFS) > $(HANDOFF_WORK)/pin_order.txt || { cat $(HANDOFF_WORK)/pin_order.txt; exit 1; }
 	python3 scripts/check_portable.py $(HANDOFF_COMMITTED) > $(HANDOFF_WORK)/portable.txt \
 		|| { cat $(HANDOFF_WORK)/portable.txt; exit 1; }
-	cat $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/pin_order.txt $(HANDOFF_WORK)/portable.txt
+	cat $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/pin_order.txt $(HANDOFF_WORK)/portable.txt $(TIMING_MODEL_REPORTS)
 	ls -l $(HANDOFF_VIEWS)
 	sha256sum $(HANDOFF_BUILT_ONLY) | tee $(HANDOFF_WORK)/sha256.txt
 
@@ -144,3 +171,82 @@ $(HANDOFF_DIR)/violet_host.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 	$(call nonempty,$@)
+
+# TIMING MODEL CHECK
+$(TIMING_MODEL_SESSIONS): private FLOW_THREADS = $(HANDOFF_THREADS)
+
+.PHONY: timing-model-check timing-model-check-bad
+.SECONDARY: $(TIMING_MODEL_SESSIONS)
+
+timing-model-check: $(TIMING_MODEL_REPORTS)
+	cat $^
+
+# The top that holds the model, with the ports of the hand-off netlist
+$(TIMING_MODEL_DIR)/wrapper.v: $(TIMING_MODEL_VIEWS)/violet_host.v scripts/model_wrapper.py scripts/check_handoff.py
+	mkdir -p $(TIMING_MODEL_DIR)
+	python3 scripts/model_wrapper.py --netlist $< --top $(TIMING_MODEL_TOP) --out $@
+
+# Slack at each port with the netlist at one corner, under func.sdc and under the hand-off SDC
+timing_model_netlist = VIEW=netlist CORNER=$(1) INPUT_DB=$(TIMING_MODEL_DB) INPUT_SPEF=$(TIMING_MODEL_SPEF) \
+	SDC_FILE=$(2) REPORT=$(3) $(call run_logged,$(LAYOUT) flow/timing_model_check.tcl,$(3:.txt=.log))
+
+$(TIMING_MODEL_DIR)/netlist_func_%.txt: $(TIMING_MODEL_DB) $(TIMING_MODEL_SPEF) $(FUNC_SDC) \
+		flow/timing_model_check.tcl flow/handoff_views.tcl $(SETTINGS)
+	mkdir -p $(TIMING_MODEL_DIR)
+	$(call timing_model_netlist,$*,$(FUNC_SDC),$@)
+	$(call nonempty,$@)
+
+$(TIMING_MODEL_DIR)/netlist_handoff_%.txt: $(TIMING_MODEL_DB) $(TIMING_MODEL_SPEF) \
+		$(TIMING_MODEL_VIEWS)/violet_host_func_%.sdc flow/timing_model_check.tcl flow/handoff_views.tcl $(SETTINGS)
+	mkdir -p $(TIMING_MODEL_DIR)
+	$(call timing_model_netlist,$*,$(TIMING_MODEL_VIEWS)/violet_host_func_$*.sdc,$@)
+	$(call nonempty,$@)
+
+# Slack at each port with a model (Liberty file $(2)) at one corner
+timing_model_model = VIEW=model CORNER=$(1) MODEL_LIBERTY=$(2) MODEL_LEF=$(TIMING_MODEL_VIEWS)/violet_host.lef \
+	MODEL_CELL=violet_host WRAPPER_NETLIST=$(TIMING_MODEL_DIR)/wrapper.v WRAPPER_TOP=$(TIMING_MODEL_TOP) \
+	SDC_FILE=$(TIMING_MODEL_VIEWS)/violet_host_func_$(1).sdc REPORT=$(3) \
+	$(call run_logged,$(LAYOUT) flow/timing_model_check.tcl,$(3:.txt=.log))
+
+$(TIMING_MODEL_DIR)/model_%.txt: $(TIMING_MODEL_VIEWS)/violet_host_%.lib $(TIMING_MODEL_VIEWS)/violet_host.lef \
+		$(TIMING_MODEL_VIEWS)/violet_host_func_%.sdc $(TIMING_MODEL_DIR)/wrapper.v flow/timing_model_check.tcl \
+		flow/handoff_views.tcl tools/model_check_hook.tcl $(SETTINGS)
+	$(call timing_model_model,$*,$<,$@)
+	$(call nonempty,$@)
+
+# Both comparisons of one corner. A failed check moves its report to check_CORNER_failed.txt,
+# so that make runs it again.
+timing_model_compare = python3 scripts/timing_model_check.py --netlist $(1) --model $(2) --corner $(3) \
+	--reference $(4) --limit $(TIMING_MODEL_LIMIT) --left-out $(TIMING_MODEL_LEFT_OUT) --liberty $(5)
+
+$(TIMING_MODEL_DIR)/check_%.txt: $(TIMING_MODEL_DIR)/netlist_func_%.txt $(TIMING_MODEL_DIR)/netlist_handoff_%.txt \
+		$(TIMING_MODEL_DIR)/model_%.txt $(TIMING_MODEL_VIEWS)/violet_host_%.lib scripts/timing_model_check.py
+	{ $(call timing_model_compare,$<,$(TIMING_MODEL_DIR)/model_$*.txt,$*,"the netlist with func.sdc",\
+		$(TIMING_MODEL_VIEWS)/violet_host_$*.lib) && echo && \
+	  $(call timing_model_compare,$(TIMING_MODEL_DIR)/netlist_handoff_$*.txt,$(TIMING_MODEL_DIR)/model_$*.txt,$*,\
+		"the netlist with the hand-off SDC",$(TIMING_MODEL_VIEWS)/violet_host_$*.lib); } > $@ \
+		|| { cat $@; mv $@ $(TIMING_MODEL_DIR)/check_$*_failed.txt; exit 1; }
+	rm -f $(TIMING_MODEL_DIR)/check_$*_failed.txt
+
+# BAD INPUT
+# The SS model with the late clock-to-output arc of TIMING_MODEL_FAULT_PORT made 10 ps faster.
+$(TIMING_MODEL_DIR)/fault/violet_host_ss.lib: $(TIMING_MODEL_VIEWS)/violet_host_ss.lib $(TIMING_MODEL_FAULT) \
+		scripts/faster_arc.py
+	mkdir -p $(dir $@)
+	python3 scripts/faster_arc.py --case $(TIMING_MODEL_FAULT) --liberty $< --out $@
+
+$(TIMING_MODEL_DIR)/fault_model_ss.txt: $(TIMING_MODEL_DIR)/fault/violet_host_ss.lib \
+		$(TIMING_MODEL_VIEWS)/violet_host.lef $(TIMING_MODEL_VIEWS)/violet_host_func_ss.sdc $(TIMING_MODEL_DIR)/wrapper.v \
+		flow/timing_model_check.tcl flow/handoff_views.tcl tools/model_check_hook.tcl $(SETTINGS)
+	$(call timing_model_model,ss,$<,$@)
+	$(call nonempty,$@)
+
+# Passes only when the comparison with the netlist under the hand-off SDC fails, on the faster port
+timing-model-check-bad: $(TIMING_MODEL_DIR)/netlist_handoff_ss.txt $(TIMING_MODEL_DIR)/fault_model_ss.txt \
+		$(TIMING_MODEL_DIR)/fault/violet_host_ss.lib scripts/timing_model_check.py
+	! $(call timing_model_compare,$<,$(TIMING_MODEL_DIR)/fault_model_ss.txt,ss,"the netlist with the hand-off SDC",\
+		$(TIMING_MODEL_DIR)/fault/violet_host_ss.lib) > $(TIMING_MODEL_DIR)/check_fault_ss.txt
+	grep 'FAIL timing model SS: $(TIMING_MODEL_FAULT_PORT) setup' $(TIMING_MODEL_DIR)/check_fault_ss.txt \
+		|| { cat $(TIMING_MODEL_DIR)/check_fault_ss.txt; echo "timing-model-check-bad: the faster arc was not caught"; exit 1; }
+	@echo "timing-model-check-bad: the check failed the model with the faster arc, as it must"
+
