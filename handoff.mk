@@ -250,3 +250,10 @@ timing-model-check-bad: $(TIMING_MODEL_DIR)/netlist_handoff_ss.txt $(TIMING_MODE
 		|| { cat $(TIMING_MODEL_DIR)/check_fault_ss.txt; echo "timing-model-check-bad: the faster arc was not caught"; exit 1; }
 	@echo "timing-model-check-bad: the check failed the model with the faster arc, as it must"
 
+# LIBERTY CHANGES
+# The largest change of each kind of arc by interface, between the committed models and the built ones.
+.PHONY: handoff-liberty-changes
+handoff-liberty-changes: $(HANDOFF_LIBERTY) scripts/compare_liberty.py
+	python3 scripts/compare_liberty.py --old $(HANDOFF_COMMIT) --new $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) \
+		> $(HANDOFF_WORK)/liberty_changes.txt || { cat $(HANDOFF_WORK)/liberty_changes.txt; exit 1; }
+	cat $(HANDOFF_WORK)/liberty_changes.txt

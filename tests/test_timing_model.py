@@ -60,6 +60,32 @@ class TimingModelCheck(unittest.TestCase):
         self.assertFails("no_such.txt is missing", "no_such.txt")
 
 
+class Liberty(unittest.TestCase):
+    def compare(self, new):
+        return run("compare_liberty.py", ["--old", CASES / "handoff", "--new", new, "--corners", "ss"])
+
+    def test_same_models(self):
+        code, text = self.compare(CASES / "handoff")
+        self.assertEqual(code, 0, text)
+        self.assertNotRegex(text, r"[-+](?!0\.00)\d+\.\d\d ")
+        self.assertIn("clock to output late               doorbell          +0.00  db_ready (ps)", text)
+
+    def test_faster_arc(self):
+        code, text = self.compare(CASES / "liberty" / "faster")
+        self.assertEqual(code, 0, text)
+        self.assertIn("clock to output late               doorbell         -10.00  db_ready (ps)", text)
+
+    def test_missing_arc(self):
+        code, text = self.compare(CASES / "liberty" / "missing")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("only the old set has hold (rise_constraint) of rst_n from clk", text)
+
+    def test_missing_model(self):
+        code, text = self.compare(CASES / "liberty")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("is missing", text)
+
+
 class FasterArc(unittest.TestCase):
     def test_case_gives_the_committed_model(self):
         with tempfile.TemporaryDirectory() as folder:
