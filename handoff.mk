@@ -250,6 +250,23 @@ timing-model-check-bad: $(TIMING_MODEL_DIR)/netlist_handoff_ss.txt $(TIMING_MODE
 		|| { cat $(TIMING_MODEL_DIR)/check_fault_ss.txt; echo "timing-model-check-bad: the faster arc was not caught"; exit 1; }
 	@echo "timing-model-check-bad: the check failed the model with the faster arc, as it must"
 
+# HAND-OFF NETLIST AGAINST THE SIGN-OFF COMMAND'S
+# The sign-off command exports the layout into its own folder when it runs a check that reads
+# the final netlist, such as --only structure; HANDOFF_SIGNOFF_LAYOUT names that folder's layout/.
+# Both netlists are compared by ports, cells and connections; taps and fillers may stand in the
+# netlist with supplies only.
+HANDOFF_SIGNOFF_LAYOUT = build/signoff-structure/layout
+HANDOFF_PHYSICAL_ONLY = 'TAPCELL_*' 'FILLER*'
+
+.PHONY: handoff-netlist-check
+handoff-netlist-check: $(HANDOFF_NETLISTS) scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py $(HANDOFF_DIR)/violet_host.v $(HANDOFF_SIGNOFF_LAYOUT)/final.v \
+		> $(HANDOFF_WORK)/netlist_check.txt || { cat $(HANDOFF_WORK)/netlist_check.txt; exit 1; }
+	python3 scripts/compare_netlists.py $(HANDOFF_DIR)/violet_host_pg.v $(HANDOFF_SIGNOFF_LAYOUT)/final.pg.v \
+		--physical-only $(HANDOFF_PHYSICAL_ONLY) > $(HANDOFF_WORK)/netlist_pg_check.txt \
+		|| { cat $(HANDOFF_WORK)/netlist_pg_check.txt; exit 1; }
+	cat $(HANDOFF_WORK)/netlist_check.txt $(HANDOFF_WORK)/netlist_pg_check.txt
+
 # LIBERTY CHANGES
 # The largest change of each kind of arc by interface, between the committed models and the built ones.
 .PHONY: handoff-liberty-changes

@@ -119,5 +119,42 @@ class Wrapper(unittest.TestCase):
             self.assertEqual(wrapper.count("    ."), 8)
 
 
+class Netlists(unittest.TestCase):
+    def compare(self, other):
+        return run("compare_netlists.py", [CASES / "netlists" / "handoff.v", CASES / "netlists" / other,
+                                           "--physical-only", "TAPCELL_*", "FILLER*"])
+
+    def test_other_escapes_and_order(self):
+        code, text = self.compare("signoff.v")
+        self.assertEqual(code, 0, text)
+        self.assertIn("5 instances in both, 13 pin connections compared", text)
+        self.assertIn("PASS netlists", text)
+
+    def test_tap_in_one_only(self):
+        code, text = self.compare("tap.v")
+        self.assertEqual(code, 0, text)
+        self.assertIn("1 TAPCELL_ASAP7_75t_R only in tap.v, physical only", text)
+
+    def test_pins_swapped(self):
+        code, text = self.compare("bad_swapped.v")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("only bad_swapped.v has a net that joins _1_/A, port_buffer1/Y", text)
+
+    def test_other_cell(self):
+        code, text = self.compare("bad_cell.v")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("instance _1_ is AND2x2_ASAP7_75t_R in handoff.v, AND2x4_ASAP7_75t_R in bad_cell.v", text)
+
+    def test_extra_cell(self):
+        code, text = self.compare("bad_extra.v")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("instance extra_1 (BUFx2_ASAP7_75t_R) is only in bad_extra.v", text)
+
+    def test_missing_netlist(self):
+        code, text = self.compare("no_such.v")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("no_such.v is missing or empty", text)
+
+
 if __name__ == "__main__":
     unittest.main()
