@@ -206,7 +206,8 @@ The session reads the routed database, the SPEF of the hand-off, and a copy of `
 - The copy leaves out ``set_driving_cell``, so that no driving cell counts into an arc.
 - The copy leaves out the exceptions that end at a clock, the crossing bounds between ``clk`` and ``regclk``. The model leaves them out in any case.
 - The derates of ``func.sdc`` (5%, 10% on the macros) are read. Run rt found them in the setup, hold and pulse-width checks and not in the clock-to-output arcs; we have not checked that again on run s1 or run s2.
-- The clock uncertainty (33 ps setup) entered only the least period of each clock in run rt.
+- The clock uncertainty (33 ps setup) entered only the least period of each clock in run rt. A hold uncertainty of 10 ps in place of 8 ps changed no arc of the SS model on the release 1.0 layout.
+- The early data delays take a derate of 0.93 in place of 0.95, a hold margin for the lumped pin capacitance of the inputs (section "Timing model check").
 - The macros have one typical view, which serves all three corners.
 - One SPEF from the kit's one set of extraction rules serves every corner.
 
@@ -277,13 +278,14 @@ The clock ports have no port buffer in run s2 (Routing notes, section "Clock tre
 The ``clk`` tree path at SS is 81.2 ps shorter than in run s1 (308.7 to 349.8 ps), and the ``regclk`` tree path 48.0 to 48.5 ps shorter (111.7 to 118.1 ps).
 In run s1 ``clk`` to ``db_ready`` took 683.5 ps at SS; its registers then stood up to 214.4 um from the pin, against 24.8 um in run s2 (Bus plan, section "Port registers at their pins").
 
-Each model has 3,474 arcs on 1,772 pins, as in run s1.
-These pins have no arc: ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, which func holds off by ``scan_en`` = 0, and ``reg_addr[1:0]`` and ``rel_addr[1:0]``, which have no loads by design.
+Each model has 3,472 arcs on 1,772 pins (release 1.0 layout, commit 2ae4b87); run s1 and run s2 had 3,474, with the two setup arcs of ``rst_n``.
+These pins have no arc: ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, which func holds off by ``scan_en`` = 0, ``reg_addr[1:0]`` and ``rel_addr[1:0]``, which have no loads by design, and ``rst_n``, which the models leave out.
 
 The models leave out:
 
 - The shift mode. The top times shift with ``violet_host_shift_*.sdc`` on the netlist and the SPEF.
 - Every exception between ``clk`` and ``regclk``. The top states how its clocks relate.
+- ``rst_n``. func.sdc bounds it by ``set_max_delay -ignore_clock_latency``, which no Liberty arc holds (section "Timing model check"). The top times it with the hand-off SDC on the netlist, or restates the bound.
 - Power and leakage.
 - A macro corner: the fakeram views are typical only, so every path through a macro is an estimate at SS and FF.
 
@@ -440,15 +442,16 @@ The north neighbour drives ``ft_in[i]`` at the x of bit i, and the south neighbo
 Checks
 ------
 
-``make handoff`` runs three checks last, each of which fails on any finding:
+``make handoff`` runs four checks last, each of which fails on any finding:
 
-- ``scripts/check_handoff.py``: each port of the netlist is a pin of the LEF and of the three models, with the same direction and bits; the netlist with supplies has the supplies that the LEF and the models name; the LEF's size equals the DEF's die; the LEF obstructs each of M1 to M7; each line of the pin order matches the LEF pin's x, layer, width and edge; every model has ``clk`` and ``regclk`` with arcs; each clock's least period and each clock-to-output is shorter at TT than at SS, and at FF than at TT.
+- ``scripts/check_handoff.py``: each port of the netlist is a pin of the LEF and of the three models, with the same direction and bits; ``clk`` and ``regclk`` are ``USE CLOCK`` in the LEF, and no other pin is; the netlist with supplies has the supplies that the LEF and the models name; the LEF's size equals the DEF's die; the LEF obstructs each of M1 to M7; each line of the pin order matches the LEF pin's x, layer, width and edge; every model has ``clk`` and ``regclk`` with arcs; each clock's least period and each clock-to-output is shorter at TT than at SS, and at FF than at TT.
 - ``scripts/check_pin_order.py``: the pin order matches the routed DEF; bit i of ``ft_in`` and of ``ft_out`` sit at the same x; x rises with the bit; ``ft_in[i]`` reaches the first-station flop of bit i (``u_ft.stage1[i]``), which reaches the second-station flop of bit i (``u_ft.stage2[i]``), which drives ``ft_out[i]``, each hop through buffers and inverters only, with an even count of inversions in all. It prints the least and the largest pitch.
 - ``scripts/check_portable.py``: no committed view names an absolute path or an environment variable, sources a file or calls a procedure of the sign-off command.
+- ``scripts/timing_model_check.py``: the SS and FF models against the routed netlist, port by port (section "Timing model check").
 
 ``tests/test_handoff.py`` runs them on the small cases in ``tests/cases/handoff/``, each bad case once.
 
-Run s2 gave:
+Run s2 gave these lines; the layout of release 1.0 at commit 2ae4b87 gives the same, but for ``USE CLOCK on clk, regclk`` in the LEF line and 3,302 and 166 arcs of ``clk`` and ``regclk`` in the Liberty lines:
 
 .. code-block:: text
 
@@ -474,6 +477,292 @@ Run s2 gave:
 
 ``make handoff-commit`` took 3 min 18 s on 4 threads from the layout of run s2, with every view built anew.
 
+Timing model check
+------------------
+
+``make timing-model-check`` times each boundary arc with the Liberty model and with the routed netlist, at SS and at FF, one corner a session (``flow/timing_model_check.tcl``).
+``make handoff`` runs it as its fourth check.
+
+- Netlist: the routed database ``HANDOFF_DB`` with the hand-off SPEF, timed twice, with ``constraints/func.sdc`` and with the hand-off SDC of the corner (``violet_host_func_CORNER.sdc``).
+- Model: a top, ``violet_host_model_top``, that holds the block as one cell of its LEF and Liberty model, each port wired straight to its pin (``scripts/model_wrapper.py``, ports from the hand-off netlist), timed with the hand-off SDC of the corner.
+- Both: the same clocks, port budgets, uncertainty, derates, driving cells and loads; clocks propagated.
+
+Each session writes the setup and the hold slack at every port: for an input, of its paths to the first registers; for an output, of the clock-to-output paths from the last registers.
+``scripts/timing_model_check.py`` compares the model's slack with the netlist's, port by port, against each netlist run.
+It fails where the model's slack exceeds the netlist's by more than 2 ps (``TIMING_MODEL_LIMIT``), where the netlist times a port that the model does not, where a report lacks a port or its closing count, and on a slack it cannot read.
+A port that the models leave out on purpose (``TIMING_MODEL_LEFT_OUT``, ``rst_n``) must have no arc in the Liberty file and must be timed with the netlist.
+
+The hand-off SDC states func.sdc's budgets as delays from the clock ports (section "Constraints for the top").
+func.sdc counts them from a reference register and credits the clock reconvergence on the tree that the register shares with each output's launching flop; a delay from the clock port cannot carry that credit.
+Against the netlist with func.sdc the model therefore reads 2.9 to 18.7 ps pessimistic on every output, and that offset would hide an optimistic output arc: the SS model with ``db_ready`` 10 ps faster passed that comparison (-1.91 ps).
+Against the netlist with the same hand-off SDC the two runs differ in model against netlist only; that comparison fails the same model (+9.73 ps, ``make timing-model-check-bad``, case ``tests/cases/timing_model/faster_arc.toml``).
+Both comparisons must pass.
+
+``tests/test_timing_model.py`` runs the comparison on the small reports in ``tests/cases/timing_model/``: an optimistic port, a port untimed with the model, a missing port, an unfinished report, a wrong count, an unreadable slack and a missing report each fail it.
+
+Model fixes
+~~~~~~~~~~~
+
+The first run of the check, on the models of release 1.0 (committed under ``handoff/`` at commit 7ad9a87), failed on two ports:
+
+.. list-table:: Optimistic arcs of the release 1.0 models, layout of release 1.0
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - SS (ps)
+     - FF (ps)
+     - Cause
+   * - ``rst_n``
+     - setup
+     - +68.96
+     - +42.54
+     - func.sdc bounds ``rst_n`` by ``set_max_delay -ignore_clock_latency``; the model wrote a setup arc that credits the clock latency to the synchronisers
+   * - ``hub_rsp_data[252]``
+     - hold
+     - +2.11
+     - +1.94
+     - the model's lumped pin capacitance (9.6 fF): the driver at the top sees the whole pin net at once, and its early delay comes out 1.9 ps too long
+
+``flow/handoff_liberty.tcl`` now writes the models so:
+
+- ``set_false_path -from [get_ports rst_n]``: the models leave ``rst_n`` out, since no Liberty arc holds a bound without clock latency. The top times ``rst_n`` with the hand-off SDC, which keeps the bound.
+- ``set_timing_derate -early -data -cell_delay 0.93`` in place of 0.95: the early data delays inside the block are 2% shorter, which moves the input hold arcs only (the setup, clock-to-output, least period and pulse width arcs stay as they were). Input hold at ``hub_rsp_data[252]`` went from +2.11 to -0.05 ps at SS.
+
+The input pin capacitance grows with the pin net's wire; the 15 inputs of most hold optimism before the fix were all ``hub_rsp_data`` bits of 5.3 to 9.6 fF.
+
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 2ae4b87 on the layout of release 1.0, rebuilt by ``make gds FLOW_THREADS=4 ROUTE_THREADS=4`` from commit 7ad9a87 (GDS sha256 ``a9aa3737``, equal to the release's; hand-off netlist and SPEF sums equal to run s2's).
+Model slack minus netlist slack in ps, the netlist with the hand-off SDC; a positive figure is optimistic.
+1,733 of the 1,770 data ports are timed in both views; ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``reg_addr[1:0]`` and ``rel_addr[1:0]`` are timed in neither.
+
+.. list-table:: Model against netlist at SS, release 1.0 layout, commit 2ae4b87
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Setup, most optimistic
+     - Setup, most pessimistic
+     - Hold, most optimistic
+     - Hold, most pessimistic
+   * - release bus, in
+     - 79
+     - +0.23
+     - -0.27
+     - -2.09
+     - -3.99
+   * - feedthrough, in
+     - 576
+     - +0.22
+     - -0.07
+     - -2.49
+     - -3.79
+   * - feedthrough, out
+     - 576
+     - -0.35
+     - -0.64
+     - +0.26
+     - -0.06
+   * - hub request, in
+     - 1
+     - -0.41
+     - -0.41
+     - -2.44
+     - -2.44
+   * - hub request, out
+     - 52
+     - -0.42
+     - -0.65
+     - -0.15
+     - -2.04
+   * - hub return, in
+     - 265
+     - +0.01
+     - -2.40
+     - -0.05
+     - -3.94
+   * - doorbell, in
+     - 34
+     - +0.01
+     - -4.79
+     - -2.61
+     - -3.46
+   * - doorbell, out
+     - 1
+     - -0.77
+     - -0.77
+     - -0.39
+     - -0.39
+   * - register port, in
+     - 48
+     - +0.23
+     - -0.60
+     - -1.18
+     - -2.42
+   * - register port, out
+     - 34
+     - -0.64
+     - -0.94
+     - +0.53
+     - +0.40
+   * - dispatch, in
+     - 1
+     - +0.14
+     - +0.14
+     - -3.44
+     - -3.44
+   * - dispatch, out
+     - 65
+     - -0.34
+     - -0.64
+     - +0.22
+     - -0.50
+
+.. list-table:: Model against netlist at FF, release 1.0 layout, commit 2ae4b87
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Setup, most optimistic
+     - Setup, most pessimistic
+     - Hold, most optimistic
+     - Hold, most pessimistic
+   * - release bus, in
+     - 79
+     - +0.16
+     - -0.25
+     - -1.17
+     - -2.13
+   * - feedthrough, in
+     - 576
+     - +0.16
+     - -0.06
+     - -1.45
+     - -2.05
+   * - feedthrough, out
+     - 576
+     - -0.36
+     - -0.51
+     - +0.14
+     - +0.04
+   * - hub request, in
+     - 1
+     - -4.89
+     - -4.89
+     - -1.25
+     - -1.25
+   * - hub request, out
+     - 52
+     - -0.14
+     - -0.52
+     - -0.03
+     - -1.25
+   * - hub return, in
+     - 265
+     - +0.03
+     - -2.34
+     - +0.77
+     - -1.83
+   * - doorbell, in
+     - 34
+     - +0.07
+     - -1.32
+     - -1.19
+     - -1.66
+   * - doorbell, out
+     - 1
+     - -0.53
+     - -0.53
+     - -0.10
+     - -0.10
+   * - register port, in
+     - 48
+     - +0.21
+     - -0.62
+     - -0.35
+     - -1.27
+   * - register port, out
+     - 34
+     - -0.61
+     - -0.75
+     - +0.44
+     - +0.32
+   * - dispatch, in
+     - 1
+     - +0.11
+     - +0.11
+     - -1.78
+     - -1.78
+   * - dispatch, out
+     - 65
+     - -0.32
+     - -0.51
+     - +0.20
+     - -0.23
+
+The largest optimism is +0.77 ps (FF, hold, ``hub_rsp_data[252]``); the largest pessimism on setup is 4.89 ps (FF, ``hub_req_ready``) and on hold 3.99 ps (SS, ``rel_value[20]``).
+Against the netlist with func.sdc the inputs read within 0.05 ps of these figures. The netlist itself loses 11.6 to 13.8 ps of output slack at SS and 7.2 to 18.1 ps at FF when timed with the hand-off SDC in place of func.sdc, the reconvergence credit above; inputs keep theirs within 0.04 ps.
+``rst_n`` has 1,040.39 ps of setup slack with the netlist at SS and 1,074.80 ps at FF; with the model it is timed as a bare pin under the SDC's bound (1,104.85 and 1,108.23 ps) and is not compared.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+**To be filled from the ECO layout of release 1.1.**
+Run ``make timing-model-check`` with the ECO database, and ``make handoff-liberty-changes`` against the models of release 1.0, and give here the commit, the layout and the same two tables.
+
+Running on another layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check reads ``HANDOFF_DB`` and the views that ``make handoff`` builds from it, so a layout of another stage reruns it unchanged:
+
+.. code-block:: text
+
+   make timing-model-check HANDOFF_DB=build/flow/NEW.odb HANDOFF_GDS=build/flow/NEW.gds
+   make timing-model-check-bad HANDOFF_DB=build/flow/NEW.odb HANDOFF_GDS=build/flow/NEW.gds
+
+``TIMING_MODEL_DB``, ``TIMING_MODEL_SPEF`` and ``TIMING_MODEL_VIEWS`` name the database, the SPEF and the folder of the views apart, and ``TIMING_MODEL_DIR`` the folder of the reports (``build/handoff/timing_model``).
+The six sessions of both corners, with the SS and FF models written anew, took 1 min 15 s on 4 threads.
+
+Netlist against the sign-off command's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command exports the layout into its own folder when it runs a check that reads the final netlist: ``signoff run signoff/violet_host.toml -D layout=12_fill --only structure -j 2 --out build/signoff-structure`` (1 min 47 s) writes ``layout/final.v`` and ``layout/final.pg.v`` from ``build/flow/12_fill.def``; ``--only rebuilt`` exports nothing.
+``make handoff-netlist-check`` compares ``violet_host.v`` with ``final.v`` and ``violet_host_pg.v`` with ``final.pg.v`` (``scripts/compare_netlists.py``; ``HANDOFF_SIGNOFF_LAYOUT`` names the export's folder).
+It compares the ports with their directions and bits, the cell of each instance, and for each net the set of instance pins, port bits and constants that it joins, after the assign statements; names read the same through either escape, ``\u_db.ready`` or ``u_db\.ready``.
+Taps and fillers may stand in one netlist only (``HANDOFF_PHYSICAL_ONLY``); any other difference fails it.
+
+.. list-table:: Hand-off netlists against the sign-off command's export, release 1.0 layout, commit 6dab99c
+   :header-rows: 1
+
+   * - Pair
+     - Instances compared
+     - Pin connections compared
+     - In one only
+     - Result
+   * - ``violet_host.v``, ``final.v``
+     - 93,137
+     - 386,341
+     - none
+     - equal
+   * - ``violet_host_pg.v``, ``final.pg.v``
+     - 93,137
+     - 572,615
+     - 608,470 fillers and 6,844 taps in ``violet_host_pg.v``
+     - equal
+
+The two files of each pair differ as text: the sign-off command's export, read from the DEF, declares its wires in another order (``final.v`` is 16,464,683 bytes, as ``violet_host.v``, with another sha256).
+
+Liberty changes
+~~~~~~~~~~~~~~~
+
+``scripts/compare_liberty.py`` compares two sets of the models corner by corner and prints, for each kind of arc (setup, hold, clock to output early and late, their transitions, least period, pulse width, clock tree paths) and each interface, the largest change of any table value in ps, new minus old, with the pin capacitances in fF.
+It reads each table at the new table's index points, the old one interpolated there, and fails on an arc or a pin that one set lacks.
+``make handoff-liberty-changes`` compares the committed models (``HANDOFF_COMMIT``) with the built ones.
+On release 1.0's models against themselves every row is 0.00.
+Against the fixed models only input hold moves, by at most +3.6 to +5.7 ps by interface at SS and +2.0 to +3.0 ps at FF at the tables' points, and it lists the four setup tables of ``rst_n`` as gone.
+
 Limitations
 -----------
 
@@ -481,13 +770,15 @@ Limitations
 - The IR drop of the block (0.48% at TT, run s2) was judged with the supplies ideal at the block's own M7 pins. The top's grid and bumps add to it, and the two levels share the 2% limit.
 - The sign-off command's DRC deck runs on 94 of the die's 468 windows in a draw. Run s2 and three more draws on the same layout (seeds 2 to 4) covered 219 windows with no judged violation (``runs/drc-windows-s2.txt``). The other 249 windows were not checked by the deck.
 - The models hold no exception that ends at a clock, and the top must restate the crossings between ``clk`` and ``regclk``.
-- The hand-off SDCs lose the clock reconvergence credit on outputs (up to 31.3 ps at SS, run s1).
+- The hand-off SDCs lose the clock reconvergence credit on outputs: 11.6 to 13.8 ps at SS and 7.2 to 18.1 ps at FF on the release 1.0 layout (section "Timing model check"); up to 31.3 ps at SS in run s1.
+- The models give each input one lumped pin capacitance; the early data derate of 0.93 covers the error that it makes on input hold, 2.11 ps at most on the release 1.0 layout.
 - The macros are empty cells in the GDS, since the kit has no layout for them.
 - The LEF has no antenna values, since the kit's LEF has no antenna rules.
-- The netlist and the SPEF describe the routed database, whose netlist was proved equal to the RTL at ``11_route_detail`` in run s2; the hand-off netlist itself was not compared.
+- The netlist and the SPEF describe the routed database, whose netlist was proved equal to the RTL at ``11_route_detail`` in run s2. The hand-off netlists equal the sign-off command's export of the filled DEF in ports, cells and connections (release 1.0 layout, section "Timing model check"); they were not proved equal to the RTL themselves.
 
 Open items
 ----------
 
-- The models' derates and uncertainty were checked on run rt only.
-- The output loss of the stand-alone SDCs and the arrivals at the sign-off command's reference registers were measured on run s1 only.
+- The models' derates were checked on run rt; on the release 1.0 layout the timing model check covers their effect on every port's slack at SS and FF, and not at TT.
+- The arrivals at the sign-off command's reference registers were measured on run s1 only.
+- The timing model check runs at SS and FF; the TT model is not checked.
