@@ -278,7 +278,7 @@ The clock ports have no port buffer in run s2 (Routing notes, section "Clock tre
 The ``clk`` tree path at SS is 81.2 ps shorter than in run s1 (308.7 to 349.8 ps), and the ``regclk`` tree path 48.0 to 48.5 ps shorter (111.7 to 118.1 ps).
 In run s1 ``clk`` to ``db_ready`` took 683.5 ps at SS; its registers then stood up to 214.4 um from the pin, against 24.8 um in run s2 (Bus plan, section "Port registers at their pins").
 
-Each model has 3,472 arcs on 1,772 pins (release 1.0 layout, commit 2ae4b87); run s1 and run s2 had 3,474, with the two setup arcs of ``rst_n``.
+Each model has 3,472 arcs on 1,772 pins (release 1.0 layout, commit 536e6a3); run s1 and run s2 had 3,474, with the two setup arcs of ``rst_n``.
 These pins have no arc: ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, which func holds off by ``scan_en`` = 0, ``reg_addr[1:0]`` and ``rel_addr[1:0]``, which have no loads by design, and ``rst_n``, which the models leave out.
 
 The models leave out:
@@ -451,7 +451,7 @@ Checks
 
 ``tests/test_handoff.py`` runs them on the small cases in ``tests/cases/handoff/``, each bad case once.
 
-Run s2 gave these lines; the layout of release 1.0 at commit 2ae4b87 gives the same, but for ``USE CLOCK on clk, regclk`` in the LEF line and 3,302 and 166 arcs of ``clk`` and ``regclk`` in the Liberty lines:
+Run s2 gave these lines; the layout of release 1.0 at commit 536e6a3 gives the same, but for ``USE CLOCK on clk, regclk`` in the LEF line and 3,302 and 166 arcs of ``clk`` and ``regclk`` in the Liberty lines:
 
 .. code-block:: text
 
@@ -534,11 +534,11 @@ The input pin capacitance grows with the pin net's wire; the 15 inputs of most h
 Figures of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Commit 2ae4b87 on the layout of release 1.0, rebuilt by ``make gds FLOW_THREADS=4 ROUTE_THREADS=4`` from commit 7ad9a87 (GDS sha256 ``a9aa3737``, equal to the release's; hand-off netlist and SPEF sums equal to run s2's).
+Commit 536e6a3 on the layout of release 1.0, rebuilt by ``make gds FLOW_THREADS=4 ROUTE_THREADS=4`` from commit 7ad9a87 (GDS sha256 ``a9aa3737``, equal to the release's; hand-off netlist and SPEF sums equal to run s2's).
 Model slack minus netlist slack in ps, the netlist with the hand-off SDC; a positive figure is optimistic.
 1,733 of the 1,770 data ports are timed in both views; ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``reg_addr[1:0]`` and ``rel_addr[1:0]`` are timed in neither.
 
-.. list-table:: Model against netlist at SS, release 1.0 layout, commit 2ae4b87
+.. list-table:: Model against netlist at SS, release 1.0 layout, commit 536e6a3
    :header-rows: 1
 
    * - Interface
@@ -620,7 +620,7 @@ Model slack minus netlist slack in ps, the netlist with the hand-off SDC; a posi
      - +0.22
      - -0.50
 
-.. list-table:: Model against netlist at FF, release 1.0 layout, commit 2ae4b87
+.. list-table:: Model against netlist at FF, release 1.0 layout, commit 536e6a3
    :header-rows: 1
 
    * - Interface
@@ -733,7 +733,7 @@ The sign-off command exports the layout into its own folder when it runs a check
 It compares the ports with their directions and bits, the cell of each instance, and for each net the set of instance pins, port bits and constants that it joins, after the assign statements; names read the same through either escape, ``\u_db.ready`` or ``u_db\.ready``.
 Taps and fillers may stand in one netlist only (``HANDOFF_PHYSICAL_ONLY``); any other difference fails it.
 
-.. list-table:: Hand-off netlists against the sign-off command's export, release 1.0 layout, commit 6dab99c
+.. list-table:: Hand-off netlists against the sign-off command's export, release 1.0 layout, commit 12a308e
    :header-rows: 1
 
    * - Pair
