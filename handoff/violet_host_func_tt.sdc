@@ -25,40 +25,40 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At TT the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_disp.head[107]$_DFFE_PP_/CLK, 179.6 ps early, 207.4 ps late
+# clk: g_slot[5].u_slot.get[10]$_DFFE_PP_/CLK, 179.0 ps early, 208.0 ps late
 # regclk: u_regs.rdata_flop[0]$_SDFFE_PP0P_/CLK, 59.6 ps early, 69.5 ps late
 
 # release bus
 set release_inputs [get_ports {rel_valid rel_addr[*] rel_value[*]}]
-set_input_delay -clock clk -min 179.6 $release_inputs
-set_input_delay -clock clk -max 807.4 $release_inputs
+set_input_delay -clock clk -min 179.0 $release_inputs
+set_input_delay -clock clk -max 808.0 $release_inputs
 
 # feedthrough
-set_input_delay -clock clk -min 179.6 [get_ports {ft_in[*]}]
-set_input_delay -clock clk -max 707.4 [get_ports {ft_in[*]}]
-set_output_delay -clock clk -min -207.4 [get_ports {ft_out[*]}]
-set_output_delay -clock clk -max 320.4 [get_ports {ft_out[*]}]
+set_input_delay -clock clk -min 179.0 [get_ports {ft_in[*]}]
+set_input_delay -clock clk -max 708.0 [get_ports {ft_in[*]}]
+set_output_delay -clock clk -min -208.0 [get_ports {ft_out[*]}]
+set_output_delay -clock clk -max 321.0 [get_ports {ft_out[*]}]
 
 # hub read request and return
 set hub_inputs [get_ports {hub_req_ready hub_rsp_valid hub_rsp_tag[*] hub_rsp_data[*]}]
 set hub_outputs [get_ports {hub_req_valid hub_req_addr[*] hub_req_tag[*]}]
-set_input_delay -clock clk -min 179.6 $hub_inputs
-set_input_delay -clock clk -max 757.4 $hub_inputs
-set_output_delay -clock clk -min -207.4 $hub_outputs
-set_output_delay -clock clk -max 370.4 $hub_outputs
+set_input_delay -clock clk -min 179.0 $hub_inputs
+set_input_delay -clock clk -max 758.0 $hub_inputs
+set_output_delay -clock clk -min -208.0 $hub_outputs
+set_output_delay -clock clk -max 371.0 $hub_outputs
 
 # doorbell
 set doorbell_inputs [get_ports {db_valid db_chid[*] db_put[*]}]
-set_input_delay -clock clk -min 179.6 $doorbell_inputs
-set_input_delay -clock clk -max 757.4 $doorbell_inputs
-set_output_delay -clock clk -min -207.4 [get_ports db_ready]
-set_output_delay -clock clk -max 370.4 [get_ports db_ready]
+set_input_delay -clock clk -min 179.0 $doorbell_inputs
+set_input_delay -clock clk -max 758.0 $doorbell_inputs
+set_output_delay -clock clk -min -208.0 [get_ports db_ready]
+set_output_delay -clock clk -max 371.0 [get_ports db_ready]
 
 # dispatch
-set_input_delay -clock clk -min 179.6 [get_ports disp_ready]
-set_input_delay -clock clk -max 607.4 [get_ports disp_ready]
-set_output_delay -clock clk -min -207.4 [get_ports {disp_valid disp_data[*]}]
-set_output_delay -clock clk -max 220.4 [get_ports {disp_valid disp_data[*]}]
+set_input_delay -clock clk -min 179.0 [get_ports disp_ready]
+set_input_delay -clock clk -max 608.0 [get_ports disp_ready]
+set_output_delay -clock clk -min -208.0 [get_ports {disp_valid disp_data[*]}]
+set_output_delay -clock clk -max 221.0 [get_ports {disp_valid disp_data[*]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
@@ -71,10 +71,10 @@ set_output_delay -clock regclk -max 1940.4 $register_outputs
 # scan
 # The chains gate scan_in and scan_out with scan_en, so these ports carry no path here.
 # They take the shift budgets of 3 ns.
-set_input_delay -clock clk -min 179.6 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 3207.4 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -min -207.4 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -max 2820.4 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -min 179.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 3208.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -min -208.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 2821.0 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.
