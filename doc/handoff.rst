@@ -709,8 +709,101 @@ Against the netlist with func.sdc the inputs read within 0.05 ps of these figure
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-**To be filled from the ECO layout of release 1.1.**
-Run ``make timing-model-check`` with the ECO database, and ``make handoff-liberty-changes`` against the models of release 1.0, and give here the commit, the layout and the same two tables.
+Run e1 is the ECO layout of release 1.1 (``make gds`` on commit acaf988; ``make handoff`` on commit bf8e8f8).
+The check passes at both corners.
+The largest optimism is +0.77 ps (FF, hold, ``hub_rsp_data[252]``) and the largest pessimism 4.89 ps (FF, setup, ``hub_req_ready``), as on release 1.0's layout.
+Every figure below lies within 0.05 ps of release 1.0's: the ECO touches no net between a port and its first or last register.
+
+.. list-table:: Model against netlist, release 1.1 layout (run e1), hand-off SDC, ps
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - SS setup, opt. / pess.
+     - SS hold, opt. / pess.
+     - FF setup, opt. / pess.
+     - FF hold, opt. / pess.
+   * - release bus, in
+     - 79
+     - +0.23 / -0.27
+     - -2.09 / -3.99
+     - +0.16 / -0.25
+     - -1.17 / -2.13
+   * - feedthrough, in
+     - 576
+     - +0.22 / -0.07
+     - -2.49 / -3.79
+     - +0.16 / -0.06
+     - -1.45 / -2.06
+   * - feedthrough, out
+     - 576
+     - -0.35 / -0.64
+     - +0.27 / -0.06
+     - -0.37 / -0.51
+     - +0.14 / +0.04
+   * - hub request, in
+     - 1
+     - -0.41 / -0.41
+     - -2.44 / -2.44
+     - -4.89 / -4.89
+     - -1.25 / -1.25
+   * - hub request, out
+     - 52
+     - -0.42 / -0.65
+     - -0.15 / -2.04
+     - -0.14 / -0.52
+     - -0.03 / -1.25
+   * - hub return, in
+     - 265
+     - +0.01 / -2.40
+     - -0.05 / -3.94
+     - +0.03 / -2.34
+     - +0.77 / -1.83
+   * - doorbell, in
+     - 34
+     - +0.01 / -4.79
+     - -2.61 / -3.46
+     - +0.07 / -1.32
+     - -1.19 / -1.66
+   * - doorbell, out
+     - 1
+     - -0.77 / -0.77
+     - -0.39 / -0.39
+     - -0.53 / -0.53
+     - -0.10 / -0.10
+   * - register port, in
+     - 48
+     - +0.23 / -0.60
+     - -1.18 / -2.42
+     - +0.21 / -0.62
+     - -0.35 / -1.27
+   * - register port, out
+     - 34
+     - -0.64 / -0.94
+     - +0.53 / +0.40
+     - -0.61 / -0.75
+     - +0.44 / +0.32
+   * - dispatch, in
+     - 1
+     - +0.14 / +0.14
+     - -3.44 / -3.44
+     - +0.11 / +0.11
+     - -1.77 / -1.77
+   * - dispatch, out
+     - 65
+     - -0.35 / -0.64
+     - +0.22 / -0.50
+     - -0.32 / -0.52
+     - +0.20 / -0.23
+
+Against release 1.0's committed models, the release 1.1 models differ as ``runs/handoff-liberty-changes-1.1.txt`` lists (``make handoff-liberty-changes`` with ``HANDOFF_COMMIT`` holding the models of commit 91480f0):
+
+- input hold arcs move by +2.0 to +6.0 ps, the early derate of 0.93 above;
+- clock-to-output arcs move by at most +0.29 ps (SS, ``ft_out``), setup arcs by at most 0.04 ps;
+- the four setup arcs of ``rst_n`` are gone, since the models leave ``rst_n`` out;
+- pin capacitances move by at most 0.03 fF.
+
+The comparison fails by design on the arcs of ``rst_n`` that only release 1.0's models have.
 
 Running on another layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
