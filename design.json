@@ -54,16 +54,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=dr1",
-      "+test=dr2",
-      "+test=dr3",
-      "+test=dr4",
+      "+test=dr1_dr2",
+      "+test=dr3_dr4",
       "+test=dr5",
       "+test=dr6_dr10",
-      "+test=dr7",
-      "+test=dr8",
+      "+test=dr7_dr8",
       "+test=review",
-      "+test=regs_reset"
+      "+test=regs_reset",
+      "+test=regs_race",
+      "+test=dr10_race",
+      "+test=dr10_park_race"
     ]
   },
   "spec": "doc/interface.rst",

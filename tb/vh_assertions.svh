@@ -109,6 +109,8 @@
   logic reg_err_before;
 
   always @(posedge regclk) begin
+    if (reg_ack && !reg_ack_before)
+      reg_ack_cycle = cycle;
     if (reg_active && rst_n) begin
       if (reg_ack && !reg_ack_before && !reg_req)
         fail("reg_ack rose with reg_req low");
@@ -163,6 +165,18 @@
   always @(posedge clk)
     watch_seen_sync <= {watch_seen_sync[0], watch_port_req};
 
+  // Cycle s of the latest register access (the first clk cycle in which its request is seen)
+  // and the clk cycle in which its reg_ack was first seen 1
+  longint reg_seen_cycle;
+  longint reg_ack_cycle;
+  logic reg_seen_before;
+
+  always @(negedge clk) begin
+    if (watch_seen_sync[1] && !reg_seen_before)
+      reg_seen_cycle = cycle;
+    reg_seen_before = watch_seen_sync[1];
+  end
+
   // Expected reg_ack of a timed access: the result is ready from the clk cycle
   // watch_done_cycle on, then passes two regclk synchronizer flops and the ack flop.
   longint watch_done_cycle;             // -1 while not known
@@ -212,4 +226,7 @@
     regclk_step = 0;
     watch_done_cycle = -1;
     watch_timed = 0;
+    reg_seen_cycle = -1;
+    reg_ack_cycle = -1;
+    reg_seen_before = 0;
   endfunction

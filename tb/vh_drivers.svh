@@ -270,6 +270,7 @@
   doorbell_entry doorbell_queue[$];
   bit doorbell_pending;
   int doorbells_accepted;
+  longint doorbell_accept_cycle;        // port cycle of the latest accepted doorbell
   bit [23:0] doorbell_last_put[int];
 
   // Queues a doorbell that makes every written word visible
@@ -288,6 +289,7 @@
   always @(posedge clk)
     if (core_active && db_valid && db_ready) begin
       doorbells_accepted++;
+      doorbell_accept_cycle = cycle;
       doorbell_last_put[int'(db_chid)] = db_put;
       doorbell_pending = 0;
     end
@@ -411,6 +413,7 @@
     channel_lock = 0;
     doorbell_pending = 0;
     doorbells_accepted = 0;
+    doorbell_accept_cycle = -1;
     release_cycle = -1;
     releases_sent = 0;
     reset_noise = 0;

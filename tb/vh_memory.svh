@@ -56,6 +56,7 @@
   int latency_chid;
   longint latency_fetch_cycle;
   longint semaphore_read_cycle;
+  longint semaphore_return_cycle;       // port cycle of the latest semaphore read return
   int semaphore_read_slot;
   event semaphore_read_event;
 
@@ -179,6 +180,8 @@
         hub_rsp_valid <= 1;
         hub_rsp_tag <= hub_outstanding[pick].tag;
         hub_rsp_data <= hub_outstanding[pick].data;
+        if (hub_outstanding[pick].tag[7])
+          semaphore_return_cycle = cycle;
         if (trip < hub_round_trip_min)
           hub_round_trip_min = trip;
         if (trip > hub_round_trip_max)
@@ -222,6 +225,7 @@
     hub_round_trip_max = 0;
     latency_chid = -1;
     latency_fetch_cycle = -1;
+    semaphore_return_cycle = -1;
     for (int s = 0; s < SLOTS; s++) begin
       fetch_run_chid[s] = -1;
       fetch_run_length[s] = 0;

@@ -9,11 +9,15 @@
   function automatic longint test_watchdog_ns(string name);
     case (name)
       "workload": return 40000;
-      "dr1", "dr2", "dr5", "dr6_dr10", "regs_reset": return 60000;
+      "dr5", "regs_reset": return 60000;
+      "dr6_dr10": return 80000;
+      "dr3_dr4": return 60000;
+      "dr1_dr2": return 120000;
+      "dr7_dr8": return 100000;
       "review": return 100000;
-      "dr7": return 50000;
-      "dr10_race": return 400000;
-      "dr10_park_race": return 1200000;
+      "regs_race": return 60000;
+      "dr10_race": return 80000;
+      "dr10_park_race": return 250000;
       default: return 30000;
     endcase
   endfunction
@@ -27,8 +31,8 @@
 
   function automatic bit run_known(string name);
     case (name)
-      "workload", "latency", "dr1", "dr2", "dr3", "dr4", "dr5", "dr6_dr10", "dr7", "dr8": return 1;
-      "review", "regs_reset", "dr10_race", "dr10_park_race": return 1;
+      "workload", "latency", "dr1_dr2", "dr3_dr4", "dr5", "dr6_dr10", "dr7_dr8": return 1;
+      "review", "regs_reset", "regs_race", "dr10_race", "dr10_park_race": return 1;
       default: return 0;
     endcase
   endfunction
@@ -51,15 +55,9 @@
 
   initial begin
     wait (run_start);
-    if (test_name == "dr1") begin
+    if (test_name == "dr1_dr2") begin
       test_dr1();
-      run_done = 1;
-    end
-  end
-
-  initial begin
-    wait (run_start);
-    if (test_name == "dr2") begin
+      fresh_start();
       test_dr2();
       run_done = 1;
     end
@@ -67,15 +65,9 @@
 
   initial begin
     wait (run_start);
-    if (test_name == "dr3") begin
+    if (test_name == "dr3_dr4") begin
       test_dr3();
-      run_done = 1;
-    end
-  end
-
-  initial begin
-    wait (run_start);
-    if (test_name == "dr4") begin
+      fresh_start();
       test_dr4();
       run_done = 1;
     end
@@ -99,15 +91,9 @@
 
   initial begin
     wait (run_start);
-    if (test_name == "dr7") begin
+    if (test_name == "dr7_dr8") begin
       test_dr7();
-      run_done = 1;
-    end
-  end
-
-  initial begin
-    wait (run_start);
-    if (test_name == "dr8") begin
+      fresh_start();
       test_dr8();
       run_done = 1;
     end
@@ -131,6 +117,14 @@
 
   initial begin
     wait (run_start);
+    if (test_name == "regs_race") begin
+      test_regs_race();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
     if (test_name == "dr10_race") begin
       test_dr10_race();
       run_done = 1;
@@ -146,6 +140,16 @@
   end
 
   // COMMON STEPS
+  // A run that holds two tests resets the block between them, so each starts from reset
+  task automatic fresh_start();
+    wait_doorbells();
+    hub_defaults();
+    disp_ready_percent = 80;
+    semaphore_reads.delete();
+    first_fetch.delete();
+    reset_dut(30.0);
+  endtask
+
   // Uncontended port: fixed round trip, always ready
   function automatic void quiet_ports(int latency);
     hub_latency_min = latency;
@@ -1094,7 +1098,7 @@
     wait_dispatched(3000, "dr6 holders");
   endtask
 
-  // Round robin within one priority: the pointer sits inside a group of 32, one slot frees at a time.
+  // Round robin within one priority: the pointer channel is loaded last at its level, one slot frees at a time.
   // Interface, Channel scheduling: channels of one priority are taken in round-robin order of chid.
   task automatic dr6_round_robin(int first_holder, int pointer_channel, int priority_level, int order[4]);
     int holders[SLOTS];
@@ -1372,6 +1376,11 @@
     dr6_round_robin(170, 360, 1, '{362, 364, 354, 356});
     // Pointer above two of the waiting channels, in the upper half of group 352 to 383
     dr6_round_robin(210, 378, 2, '{380, 383, 370, 375});
+    // Across groups: the final stage takes the first group after the pointer's, and the
+    // pointer's own group last for a channel below the pointer (group 64 to 95)
+    dr6_round_robin(220, 70, 3, '{200, 480, 20, 64});
+    // Past chid 511 to chid 0, after one more channel of the pointer's group
+    dr6_round_robin(230, 500, 3, '{505, 3, 40, 130});
 
     // Four waiters on one address, and a fifth on the same set, which parks
     shared_addr = semaphore_address(40, 8'h77);
@@ -1701,6 +1710,7 @@
   // is enabled. The semaphore is set back to a failing value first, so that a pass without
   // a read shows as methods dispatched.
   int dr10_race_passed_first;            // offsets at which the acquire passed before the disable
+  bit dr10_race_lead[int];               // release cycle c - s of the write, over the trials
 
   task automatic dr10_race_trial(int offset);
     int chid;
@@ -1727,6 +1737,11 @@
       end
     join
     unlock_channel_registers();
+    // The runlist write of the disable is in cycle s + 4; the wake reaches u_sched in cycle c + 3
+    $display("TRIAL dr10 race, offset %0d: release in cycle s %0s %0d of the CH_CTRL write",
+             offset, release_cycle >= reg_seen_cycle ? "+" : "-",
+             release_cycle >= reg_seen_cycle ? release_cycle - reg_seen_cycle : reg_seen_cycle - release_cycle);
+    dr10_race_lead[int'(release_cycle - reg_seen_cycle)] = 1;
     wait_status(chid, ST_RESIDENT, 0, 2000, "dr10 race: left its slot after the disable");
     wait_cycles(50);
 
@@ -1753,53 +1768,114 @@
     wait_dispatched(3000, "dr10 race: methods after the second release");
   endtask
 
-  // The write's request reaches clk within about 12 cycles and the runlist write follows, so
-  // offsets 0 to 47 run from a release well before the disable to one well after it.
+  // The write is seen in clk in cycle s about 6 cycles after it is asked for, and its runlist
+  // write is in cycle s + 4.
+  // Offset 0 puts the release in cycle s - 6 and offset 15 in cycle s + 9. A release in cycle
+  // s + 4 or later reads the ways after the disable has cleared the entry, so offsets past 15
+  // repeat offset 15; the 48 offsets 0 to 47 gave the same outcome at each.
+  localparam int DR10_RACE_FIRST = 0;
+  localparam int DR10_RACE_LAST = 15;
+
   task automatic test_dr10_race();
     quiet_ports(64);
     dr10_race_passed_first = 0;
-    for (int offset = 0; offset < 48; offset++)
+    dr10_race_lead.delete();
+    for (int offset = DR10_RACE_FIRST; offset <= DR10_RACE_LAST; offset++)
       dr10_race_trial(offset);
+    // Release 1.0 fails for c = s + 1 to s + 3, so the sweep must reach s - 1 to s + 5
+    for (int lead = -1; lead <= 5; lead++)
+      if (!dr10_race_lead.exists(lead))
+        fail($sformatf("dr10 race: no trial put the release in cycle s %0s %0d", lead < 0 ? "-" : "+", lead < 0 ? -lead : lead));
     $display("FIGURE dr10_race_acquire_passed_first %0d", dr10_race_passed_first);
-    $display("FIGURE dr10_race_acquire_read_again %0d", 48 - dr10_race_passed_first);
+    $display("FIGURE dr10_race_acquire_read_again %0d", DR10_RACE_LAST - DR10_RACE_FIRST + 1 - dr10_race_passed_first);
   endtask
 
   // DISABLE AGAINST A BLOCK IN FLIGHT
-  // A CH_CTRL write clears enable while the channel's acquire fails and its slot inserts it
-  // into the watch list, or parks it when the set's four ways are full. The write's request
-  // is driven offset - 24 cycles from the failing read's return, so offsets 0 to 47 run from
-  // a disable well before the insertion to one well after it. Two outcomes are accepted:
-  // - cleared: blocked, parked and satisfied 0 and no entry; enabled again, the channel reads
-  //   the semaphore and blocks again;
-  // - kept: the slot took the insertion decision first, so the channel is blocked with its
-  //   entry, or parked with the set's parked flag; enabled again, it stays waiting without a
-  //   read. The interface note does not state this outcome; the specification does.
-  // Any other CH_STATUS, a pass of the failing acquire, or a lost wake fails.
+  // Interface, Register port (CH_CTRL): a CH_CTRL write clears enable while the channel's acquire
+  // fails and its slot inserts it into the watch list, or parks it when the set's four ways are
+  // full. The slot takes its insertion decision first. With r the port cycle of the failing read's
+  // return and s the first cycle in which the write is seen in clk, and the block otherwise idle:
+  // - kept, for s <= r + 2: the runlist write of the disable (cycle s + 4) comes no later than the
+  //   insertion (cycle r + 6). The channel stays blocked with its entry, or parked;
+  // - cleared, for s >= r + 3: blocked, parked and satisfied 0 and no entry.
+  // Either way a full set keeps its parked flag. The kept channel is then taken one of three ways:
+  // - enabled, it waits on without a new read (offset a multiple of 4);
+  // - a second disable clears it, and enabled it reads the semaphore again (offset 2 mod 4);
+  // - a release wakes it while disabled, a second disable clears satisfied, and enabled with the
+  //   semaphore failing again it reads again (odd offset).
+  // A cleared channel reads the semaphore again when enabled. Any other CH_STATUS, a pass of the
+  // failing acquire or a lost wake fails.
+  // The write's request is driven offset - 24 cycles from the return. Offsets 12 to 31 run from a
+  // disable that completes before the read returns (s = r - 4) to one that finds the channel out
+  // of its slot (s = r + 15). Offsets 0 to 47 gave the same outcome and path beyond these.
+  // The regclk edges drift against clk from trial to trial, so s - r skips some values. Offset 19
+  // runs again 0 to 8 cycles later, a phase in each cycle of two regclk periods, until the
+  // variant has seen s = r + 2 and s = r + 3.
   localparam int DR10_PARK_RACE_ROUND_TRIP = 64;
   localparam int DR10_PARK_RACE_LEAD = 24;
+  localparam int DR10_PARK_RACE_FIRST = 12;
+  localparam int DR10_PARK_RACE_LAST = 31;
+  localparam int DR10_PARK_RACE_EDGE = 19;  // offset repeated at the edge
   localparam bit [7:0] DR10_PARK_RACE_FULL_SET = 8'hC3;
   int dr10_park_race_cleared[2];         // per variant: 0 free way, 1 full set
   int dr10_park_race_kept[2];
+  bit dr10_park_race_lead[int];          // 100 * variant + s - r, over the trials
 
-  task automatic dr10_park_race_trial(bit full, int offset);
+  // Valid bit, parked flag and chid of way 0 of a set
+  task automatic watch_way0(bit [7:0] set, output bit valid, output bit parked, output int chid);
+    bit [31:0] data;
+    lock_channel_registers();
+    reg_write(REG_WATCH_SEL, {22'b0, 2'd0, set});
+    reg_read(REG_WATCH_STATUS, data);
+    valid = data[0];
+    parked = data[1];
+    chid = -1;
+    if (valid) begin
+      reg_read(REG_WATCH_DATA0, data);
+      chid = int'(data[8:0]);
+    end
+    unlock_channel_registers();
+  endtask
+
+  // CH_STATUS bits 5:0 against an expected value
+  task automatic expect_status(int chid, bit [5:0] expected, string what);
+    bit [7:0] status;
+    channel_status(chid, status);
+    if (status[5:0] != expected)
+      fail($sformatf("%s: CH_STATUS %b, expected bits 5:0 %b", what, status, expected));
+  endtask
+
+  task automatic dr10_park_race_trial(bit full, int offset, int extra);
     string what;
     int chid;
     int waiting_bit;
+    int entry_chid;
     bit [47:0] addr;
     bit [7:0] set;
     bit [7:0] status;
     bit [31:0] get;
+    bit valid;
+    bit flag;
     bit found;
     bit kept;
+    bit reread;
+    int index;
     int chids[4];
     longint planned;
     longint returned;
-    longint requested;
+    longint seen;
     what = $sformatf("dr10 park race, %0s, offset %0d", full ? "full set" : "free way", offset);
-    chid = (full ? 464 : 400) + offset;
+    if (extra >= 0)
+      what = $sformatf("%s, %0d cycles later", what, extra);
+    // Trials of the edge take the numbers after those of the sweep
+    if (extra >= 0)
+      index = DR10_PARK_RACE_LAST + 1 + extra;
+    else
+      index = offset;
+    chid = (full ? 464 : 400) + index;
     chids = '{chid, chid, chid, chid};
-    set = full ? DR10_PARK_RACE_FULL_SET : 8'(8'h60 + offset);
-    addr = semaphore_address(full ? 260 + offset : 210 + offset, set);
+    set = full ? DR10_PARK_RACE_FULL_SET : 8'(8'h60 + index);
+    addr = semaphore_address(full ? 260 + index : 210 + index, set);
     waiting_bit = full ? ST_PARKED : ST_BLOCKED;
     semaphore_write(addr, 5);
     channel_setup(chid, 256, 0, 1);
@@ -1810,52 +1886,89 @@
     // Hazard: CH_SEL is written before the doorbell, so the disable below is one access
     lock_channel_registers();
     reg_write(REG_CH_SEL, chid);
+    // The doorbell follows a register access, so the read's return keeps one phase to regclk,
+    // whose edges start the write. Two regclk periods are 9 clk cycles. A delay of 8 to 0 cycles
+    // as the offset grows puts the write's request in one place against those edges, so that
+    // s - r grows by 1 from each offset to the next.
+    wait_cycles((9 - offset % 9) % 9 + (extra >= 0 ? extra : 0));
     semaphore_read_cycle = -1;
     doorbell(chid);
     while (semaphore_read_cycle < 0)
       @(negedge clk);
-    returned = semaphore_read_cycle + DR10_PARK_RACE_ROUND_TRIP;
-    planned = returned - DR10_PARK_RACE_LEAD + offset;
+    planned = semaphore_read_cycle + DR10_PARK_RACE_ROUND_TRIP - DR10_PARK_RACE_LEAD + offset;
     while (cycle < planned)
       @(negedge clk);
-    requested = cycle;
     reg_write(REG_CH_CTRL, {29'b0, 2'(model.channels[chid].priority_level), 1'b0});
+    seen = reg_seen_cycle;
     unlock_channel_registers();
     wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot after the disable"});
+    returned = semaphore_return_cycle;
     wait_cycles(50);
 
     // Outcome after the disable
     channel_status(chid, status);
     channel_read(chid, REG_CH_GET, get);
-    watch_holds(chid, set, found);
-    $display("TRIAL %s: request %0d cycles from the read return, CH_STATUS %b, GET %0d, entry %0d",
-             what, requested - returned, status, get, found);
+    watch_way0(set, valid, flag, entry_chid);
+    found = valid && entry_chid == chid;
     kept = status[waiting_bit];
+    dr10_park_race_lead[100 * int'(full) + int'(seen - returned)] = 1;
+    $display("TRIAL %s: write seen in cycle r %0s %0d, CH_STATUS %b, GET %0d, entry %0d, parked flag %0d",
+             what, seen >= returned ? "+" : "-", seen >= returned ? seen - returned : returned - seen,
+             status, get, found, flag);
+    if (kept != (seen <= returned + 2))
+      fail($sformatf("%s: write seen in cycle %0d, read returned in cycle %0d: outcome %0s, expected %0s",
+                     what, seen, returned, kept ? "kept" : "cleared", seen <= returned + 2 ? "kept" : "cleared"));
     if (status[ST_ENABLE] || status[ST_SATISFIED] || status[full ? ST_BLOCKED : ST_PARKED] || get != 0 ||
-        found != (kept && !full))
+        (!full && found != kept))
       fail($sformatf("%s: CH_STATUS %b, GET %0d, watch entry %0s after the disable",
                      what, status, get, found ? "valid" : "absent"));
-    // A cleared park may leave the set's flag either way; a kept one must have it
-    if (full && kept)
-      expect_parked_flag(set, 1);
+    // The park set the flag, and a disable leaves it
+    if (full && !flag)
+      fail($sformatf("%s: parked flag of set %h is 0 after the disable", what, set));
     if (kept)
       dr10_park_race_kept[full]++;
     else
       dr10_park_race_cleared[full]++;
 
-    // Enabled again with the semaphore still failing
+    reread = !kept;
+    if (kept && offset % 4 == 2) begin
+      // A second disable clears the kept channel and its entry
+      channel_enable(chid, 0);
+      expect_status(chid, 6'b000001, {what, ": second disable"});
+      if (!full) begin
+        watch_way0(set, valid, flag, entry_chid);
+        if (valid)
+          fail($sformatf("%s: entry of channel %0d left after a second disable", what, entry_chid));
+      end
+      reread = 1;
+    end
+    else if (kept && offset % 2 == 1) begin
+      // Woken while disabled: a watched channel is satisfied, a parked one is no longer parked
+      semaphore_reads.delete();
+      release_now(addr, 6);
+      wait_cycles(100);
+      expect_status(chid, full ? 6'b000001 : 6'b010001, {what, ": release while disabled"});
+      if (semaphore_read_count(addr) != 0)
+        fail($sformatf("%s: disabled channel read its semaphore after its wake", what));
+      channel_enable(chid, 0);
+      expect_status(chid, 6'b000001, {what, ": second disable after the wake"});
+      semaphore_write(addr, 5);
+      reread = 1;
+    end
+
+    // Enabled again with the semaphore failing
     semaphore_reads.delete();
     channel_enable(chid, 1);
-    if (!kept)
+    if (reread)
       wait_status(chid, waiting_bit, 1, 3000, {what, ": waiting again after the enable"});
     wait_cycles(200);
     channel_status(chid, status);
     if (!status[waiting_bit] || model.channels[chid].dispatched != 0)
       fail($sformatf("%s: CH_STATUS %b, %0d methods dispatched past a failing acquire",
                      what, status, model.channels[chid].dispatched));
-    if (semaphore_read_count(addr) != (kept ? 0 : 1))
+    if (semaphore_read_count(addr) != int'(reread))
       fail($sformatf("%s: %0d semaphore reads after the enable, expected %0d",
-                     what, semaphore_read_count(addr), kept ? 0 : 1));
+                     what, semaphore_read_count(addr), int'(reread)));
 
     // A satisfying release wakes it; a parked channel reads again, a watched one does not
     semaphore_reads.delete();
@@ -1867,14 +1980,70 @@
                      what, semaphore_read_count(addr), full ? 1 : 0));
   endtask
 
+  // Offset 19 again, later by 0 to 8 cycles, until both sides of the edge were seen
+  task automatic dr10_park_race_edge(bit full);
+    for (int extra = 0; extra < 9; extra++) begin
+      if (dr10_park_race_lead.exists(100 * int'(full) + 2) && dr10_park_race_lead.exists(100 * int'(full) + 3))
+        break;
+      dr10_park_race_trial(full, DR10_PARK_RACE_EDGE, extra);
+    end
+  endtask
+
+  // Interface, Register port (CH_CTRL): a disable clears a parked channel's parked bit and leaves
+  // its set's parked flag. The next release of the set clears the flag and wakes no other channel.
+  task automatic dr10_park_flag_after_disable(bit [47:0] filler_addr);
+    int chid;
+    int chids[4];
+    bit [47:0] addr;
+    bit [7:0] set;
+    string what;
+    chid = 458;
+    chids = '{chid, chid, chid, chid};
+    set = DR10_PARK_RACE_FULL_SET;
+    addr = semaphore_address(330, set);
+    what = "parked flag after a disable";
+    semaphore_write(addr, 5);
+    channel_setup(chid, 256, 0, 1);
+    push_acquire(chid, addr, 6, 0);
+    push_incr(chid, 4);
+    doorbell(chid);
+    wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked on the full set"});
+    wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot"});
+    wait_quiet(500, what);
+    expect_parked_flag(set, 1);
+    channel_enable(chid, 0);
+    expect_status(chid, 6'b000001, {what, ": disabled"});
+    expect_parked_flag(set, 1);
+
+    // A release of the set that satisfies no waiter
+    semaphore_reads.delete();
+    release_now(filler_addr, 0);
+    wait_cycles(100);
+    expect_parked_flag(set, 0);
+    expect_status(chid, 6'b000001, {what, ": after a release of the set"});
+    if (semaphore_read_count(addr) != 0)
+      fail($sformatf("%s: disabled channel read its semaphore", what));
+
+    // Enabled again it reads, parks and sets the flag, and wakes on its release
+    channel_enable(chid, 1);
+    wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked again after the enable"});
+    expect_parked_flag(set, 1);
+    if (semaphore_read_count(addr) != 1)
+      fail($sformatf("%s: %0d semaphore reads after the enable, expected 1", what, semaphore_read_count(addr)));
+    release_now(addr, 6);
+    wait_channels(chids, 3000, {what, ": methods after the release"});
+  endtask
+
   task automatic test_dr10_park_race();
     int fillers[4] = '{460, 461, 462, 463};
     bit [47:0] filler_addr[4];
     quiet_ports(DR10_PARK_RACE_ROUND_TRIP);
     dr10_park_race_cleared = '{0, 0};
     dr10_park_race_kept = '{0, 0};
-    for (int offset = 0; offset < 48; offset++)
-      dr10_park_race_trial(0, offset);
+    dr10_park_race_lead.delete();
+    for (int offset = DR10_PARK_RACE_FIRST; offset <= DR10_PARK_RACE_LAST; offset++)
+      dr10_park_race_trial(0, offset, -1);
+    dr10_park_race_edge(0);
 
     // Four ways of the full set held by waiters on other addresses
     foreach (fillers[i]) begin
@@ -1882,11 +2051,19 @@
       semaphore_write(filler_addr[i], 0);
       block_on(fillers[i], filler_addr[i], 1, ST_BLOCKED, "dr10 park race: blocked in the full set");
     end
-    for (int offset = 0; offset < 48; offset++)
-      dr10_park_race_trial(1, offset);
+    for (int offset = DR10_PARK_RACE_FIRST; offset <= DR10_PARK_RACE_LAST; offset++)
+      dr10_park_race_trial(1, offset, -1);
+    dr10_park_race_edge(1);
+    dr10_park_flag_after_disable(filler_addr[0]);
     foreach (fillers[i])
       release_and_drain(fillers[i], filler_addr[i], 1, "dr10 park race: waiter of the full set");
 
+    // Each variant must reach both sides of the boundary
+    for (int full = 0; full < 2; full++)
+      for (int lead = 2; lead <= 3; lead++)
+        if (!dr10_park_race_lead.exists(100 * full + lead))
+          fail($sformatf("dr10 park race: no %0s trial saw the write in cycle r + %0d",
+                         full ? "full-set" : "free-way", lead));
     $display("FIGURE dr10_park_race_free_cleared %0d", dr10_park_race_cleared[0]);
     $display("FIGURE dr10_park_race_free_kept %0d", dr10_park_race_kept[0]);
     $display("FIGURE dr10_park_race_full_cleared %0d", dr10_park_race_cleared[1]);
@@ -1991,6 +2168,169 @@
     review_disable_blocked();
     review_priority_writes();
     review_release_beside_insertion();
+  endtask
+
+  // REGISTER WRITES THAT MEET A DOORBELL OR A PICK
+
+  // Doorbell against a CH_PUT write of the same disabled channel.
+  // Interface, Requests that meet: the two take effect in the order in which they reach channel
+  // state, and the later PUT stands. With the block otherwise idle the doorbell goes first when it
+  // is accepted in cycle s + 3 or before, s being the first cycle in which the write is seen in
+  // clk; a doorbell accepted after the write's reg_ack always goes last. Either way the doorbell
+  // makes the channel runnable. The doorbell is driven 0 to 35 cycles after the write is asked
+  // for, which runs from acceptance in cycle s - 6 to acceptance after reg_ack.
+  task automatic regs_put_race();
+    int chid;
+    int first[2];                        // per outcome: doorbell first, write first
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit err;
+    bit [31:0] status;
+    longint seen;
+    longint acked;
+    longint accepted;
+    bit [23:0] write_put;
+    bit [23:0] ring_put;
+    bit doorbell_first;
+    chid = 470;
+    first = '{0, 0};
+    quiet_ports(64);
+    // Nothing is written in the ring, so no PUT here makes a packet
+    channel_setup(chid, 256, 0, 0);
+    channel_enable(chid, 0);
+    for (int offset = 0; offset < 36; offset++) begin
+      write_put = 24'(8 + 2 * offset);
+      ring_put = 24'(9 + 2 * offset);
+      lock_channel_registers();
+      reg_write(REG_CH_SEL, chid);
+      fork
+        reg_access(1, REG_CH_PUT, 32'(write_put), rdata, err);
+        begin
+          wait_cycles(offset);
+          doorbell_put(chid, ring_put);
+          wait_doorbells();
+        end
+      join
+      seen = reg_seen_cycle;
+      acked = reg_ack_cycle;
+      accepted = doorbell_accept_cycle;
+      reg_read(REG_CH_PUT, data);
+      reg_read(REG_CH_STATUS, status);
+      unlock_channel_registers();
+      doorbell_first = data[23:0] == write_put;
+      $display("TRIAL put race, offset %0d: doorbell accepted in cycle s %0s %0d, reg_ack in cycle s + %0d, CH_PUT %0d (%0s stands)",
+               offset, accepted >= seen ? "+" : "-", accepted >= seen ? accepted - seen : seen - accepted,
+               acked - seen, data[23:0], doorbell_first ? "write" : "doorbell");
+      if (err)
+        fail($sformatf("put race, offset %0d: CH_PUT write of a disabled channel refused", offset));
+      if (data[23:0] != write_put && data[23:0] != ring_put)
+        fail($sformatf("put race, offset %0d: CH_PUT reads %0d, neither the write's %0d nor the doorbell's %0d",
+                       offset, data[23:0], write_put, ring_put));
+      else if (doorbell_first != (accepted <= seen + 3))
+        fail($sformatf("put race, offset %0d: doorbell accepted in cycle %0d, write seen in cycle %0d: %0s stands",
+                       offset, accepted, seen, doorbell_first ? "the write" : "the doorbell"));
+      if (accepted > acked && doorbell_first)
+        fail($sformatf("put race, offset %0d: doorbell accepted after reg_ack went first", offset));
+      if (status[5:0] != 6'b000001)
+        fail($sformatf("put race, offset %0d: CH_STATUS %b, expected runnable and disabled", offset, status));
+      model.set_put(chid, int'(data[23:0]));
+      first[doorbell_first]++;
+    end
+    if (first[0] == 0 || first[1] == 0)
+      fail($sformatf("put race: %0d trials with the doorbell first, %0d with the write first; both must occur",
+                     first[1], first[0]));
+    $display("FIGURE put_race_doorbell_first %0d", first[1]);
+    $display("FIGURE put_race_write_first %0d", first[0]);
+  endtask
+
+  // A CH_PUT write to a channel that a release wakes and the scheduler picks.
+  // Interface, Requests that meet: the write is refused (the channel became resident) or it
+  // completes before the load, which then uses the written PUT. The released channel is picked in
+  // cycle c + 5, c being the release's rel_valid cycle, and the write holds the channel out of the
+  // final pick from cycle s + 2, so with the block otherwise idle the write is refused for
+  // c <= s - 4 and completes first for c >= s - 3. The write makes 3 more methods visible; a
+  // load that took the old PUT after an accepted write would leave them undispatched.
+  // The release is driven 6 cycles before to 12 cycles after the write is asked for.
+  task automatic regs_pick_race();
+    int chid;
+    int chids[4];
+    int outcome[2];                      // per outcome: completed first, refused
+    bit [47:0] addr;
+    bit [31:0] rdata;
+    bit [31:0] data;
+    bit err;
+    longint seen;
+    int old_put;
+    int new_put;
+    chid = 471;
+    chids = '{chid, chid, chid, chid};
+    outcome = '{0, 0};
+    addr = semaphore_address(400, 8'h3C);
+    semaphore_write(addr, 0);
+    quiet_ports(64);
+    channel_setup(chid, 1024, 0, 0);
+    for (int offset = -6; offset <= 12; offset++) begin
+      string what;
+      bit [31:0] target;
+      what = $sformatf("pick race, offset %0d", offset);
+      target = 32'(offset + 7);
+      push_acquire(chid, addr, target, 0);
+      push_incr(chid, 4);
+      doorbell(chid);
+      wait_status(chid, ST_BLOCKED, 1, 3000, {what, ": blocked"});
+      wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot"});
+      wait_quiet(500, {what, ": set-up"});
+      // Words beyond PUT, made visible by the write
+      old_put = model.channels[chid].put;
+      push_incr(chid, 3);
+      new_put = model.channels[chid].write_index;
+
+      lock_channel_registers();
+      reg_write(REG_CH_SEL, chid);
+      fork
+        begin
+          wait_cycles(6);
+          reg_access(1, REG_CH_PUT, 32'(new_put), rdata, err);
+        end
+        begin
+          wait_cycles(6 + offset);
+          release_drive(addr, target);
+        end
+      join
+      seen = reg_seen_cycle;
+      $display("TRIAL %s: release in cycle s %0s %0d, write %0s",
+               what, release_cycle >= seen ? "+" : "-",
+               release_cycle >= seen ? release_cycle - seen : seen - release_cycle, err ? "refused" : "done");
+      if (err != (release_cycle <= seen - 4))
+        fail($sformatf("%s: release in cycle %0d, write seen in cycle %0d: write %0s, expected %0s",
+                       what, release_cycle, seen, err ? "refused" : "done",
+                       release_cycle <= seen - 4 ? "refused" : "done"));
+      outcome[err]++;
+      if (!err)
+        model.set_put(chid, new_put);
+      // Accepted: all 7 methods in one residence. Refused: 4, then the ring is empty
+      wait_channels(chids, 2000, {what, ": methods after the wake"});
+      reg_read(REG_CH_PUT, data);
+      unlock_channel_registers();
+      if (int'(data[23:0]) != (err ? old_put : new_put))
+        fail($sformatf("%s: CH_PUT reads %0d, expected %0d", what, data[23:0], err ? old_put : new_put));
+      wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot at the end of the ring"});
+      if (err) begin
+        doorbell(chid);
+        wait_channels(chids, 2000, {what, ": methods after the doorbell"});
+        wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot after the doorbell"});
+      end
+    end
+    if (outcome[0] == 0 || outcome[1] == 0)
+      fail($sformatf("pick race: %0d writes refused, %0d done before the load; both must occur",
+                     outcome[1], outcome[0]));
+    $display("FIGURE pick_race_refused %0d", outcome[1]);
+    $display("FIGURE pick_race_done_first %0d", outcome[0]);
+  endtask
+
+  task automatic test_regs_race();
+    regs_put_race();
+    regs_pick_race();
   endtask
 
   // REGISTERS AND RESET
