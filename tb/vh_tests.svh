@@ -1786,8 +1786,9 @@
     for (int lead = -1; lead <= 5; lead++)
       if (!dr10_race_lead.exists(lead))
         fail($sformatf("dr10 race: no trial put the release in cycle s %0s %0d", lead < 0 ? "-" : "+", lead < 0 ? -lead : lead));
-    $display("FIGURE dr10_race_acquire_passed_first %0d", dr10_race_passed_first);
-    $display("FIGURE dr10_race_acquire_read_again %0d", DR10_RACE_LAST - DR10_RACE_FIRST + 1 - dr10_race_passed_first);
+    // Counts print as plain lines: the sign-off record holds the figures of workload and latency only
+    $display("vh_tb: dr10_race_acquire_passed_first %0d", dr10_race_passed_first);
+    $display("vh_tb: dr10_race_acquire_read_again %0d", DR10_RACE_LAST - DR10_RACE_FIRST + 1 - dr10_race_passed_first);
   endtask
 
   // DISABLE AGAINST A BLOCK IN FLIGHT
@@ -2064,10 +2065,10 @@
         if (!dr10_park_race_lead.exists(100 * full + lead))
           fail($sformatf("dr10 park race: no %0s trial saw the write in cycle r + %0d",
                          full ? "full-set" : "free-way", lead));
-    $display("FIGURE dr10_park_race_free_cleared %0d", dr10_park_race_cleared[0]);
-    $display("FIGURE dr10_park_race_free_kept %0d", dr10_park_race_kept[0]);
-    $display("FIGURE dr10_park_race_full_cleared %0d", dr10_park_race_cleared[1]);
-    $display("FIGURE dr10_park_race_full_kept %0d", dr10_park_race_kept[1]);
+    $display("vh_tb: dr10_park_race_free_cleared %0d", dr10_park_race_cleared[0]);
+    $display("vh_tb: dr10_park_race_free_kept %0d", dr10_park_race_kept[0]);
+    $display("vh_tb: dr10_park_race_full_cleared %0d", dr10_park_race_cleared[1]);
+    $display("vh_tb: dr10_park_race_full_kept %0d", dr10_park_race_kept[1]);
   endtask
 
   // Priority writes while a blocking channel records its watch location
@@ -2239,8 +2240,8 @@
     if (first[0] == 0 || first[1] == 0)
       fail($sformatf("put race: %0d trials with the doorbell first, %0d with the write first; both must occur",
                      first[1], first[0]));
-    $display("FIGURE put_race_doorbell_first %0d", first[1]);
-    $display("FIGURE put_race_write_first %0d", first[0]);
+    $display("vh_tb: put_race_doorbell_first %0d", first[1]);
+    $display("vh_tb: put_race_write_first %0d", first[0]);
   endtask
 
   // A CH_PUT write to a channel that a release wakes and the scheduler picks.
@@ -2324,8 +2325,8 @@
     if (outcome[0] == 0 || outcome[1] == 0)
       fail($sformatf("pick race: %0d writes refused, %0d done before the load; both must occur",
                      outcome[1], outcome[0]));
-    $display("FIGURE pick_race_refused %0d", outcome[1]);
-    $display("FIGURE pick_race_done_first %0d", outcome[0]);
+    $display("vh_tb: pick_race_refused %0d", outcome[1]);
+    $display("vh_tb: pick_race_done_first %0d", outcome[0]);
   endtask
 
   task automatic test_regs_race();
