@@ -6,6 +6,7 @@ Each finding below has a failing case, a severity, the fix now in the specificat
 DR-1 to DR-11 are the findings of the plan's design review (Violet-HOST design review of the architecture plan), cited by ID.
 R2-1 to R2-6 are the cases of a second review of the plan.
 The status column gives the run and commit at which the named bench run last passed under the sign-off command.
+Since commit 9bf5bbf the runs dr1 and dr2, dr3 and dr4, and dr7 and dr8 run in pairs, each pair under one run name with a reset between its two parts.
 
 .. list-table::
    :header-rows: 1
@@ -21,25 +22,25 @@ The status column gives the run and commit at which the named bench run last pas
      - A release arrives while an acquire read is in flight; the read returns the old value and the channel is inserted after the release, so it never wakes.
      - high
      - Acquire monitor per slot, armed at the read request, compared with every release at the port flops; ``seen`` turns a failed read into a pass.
-     - bench ``dr1``
+     - bench ``dr1_dr2`` (first part)
      - pass in run s2 (1c6335d)
    * - DR-2
      - An insertion into set S beside a release of S wakes a stale entry and misses the new waiter.
      - high
      - Valid bits sampled with the way read; no insertion into S while a release of S is between read and wake.
-     - bench ``dr2``
+     - bench ``dr1_dr2`` (second part)
      - pass in run s2 (1c6335d)
    * - DR-3
      - A release flood overflows the release queue while insertions steal way cycles.
      - high
      - Releases own the ways; insertions and debug reads take a way cycle only when the queue has room, never two in a row, and the release due in that cycle waits in the queue.
-     - bench ``dr3``
+     - bench ``dr3_dr4`` (first part)
      - pass in run s2 (1c6335d)
    * - DR-4
      - Two beats of one slot return back to back and the second overwrites the first; one beat in flight misses the dispatch rate.
      - high
      - Two staging beats per slot, indexed by the tag's sequence; credit in free beats and FIFO room.
-     - bench ``dr4``, ``workload`` (``FIGURE dispatch_pct``)
+     - bench ``dr3_dr4`` (second part), ``workload`` (``FIGURE dispatch_pct``)
      - pass in run s2 (1c6335d)
    * - DR-5
      - A doorbell to a resident channel updates channel state only; the slot never sees it and its save writes the old ``PUT`` back.
@@ -57,13 +58,13 @@ The status column gives the run and commit at which the named bench run last pas
      - Time-slice expiry inside a packet saves ``GET`` mid-packet.
      - high
      - Expiry acts at the next packet boundary; a packet starts only when its last word lies before ``PUT``.
-     - bench ``dr7``
+     - bench ``dr7_dr8`` (first part)
      - pass in run s2 (1c6335d)
    * - DR-8
      - A slot is freed with methods or returns in flight; the channel dispatches out of order or old beats land in the next channel's FIFO.
      - high
      - A slot is freed only when its FIFO and head registers are drained and every request has returned.
-     - bench ``dr8``
+     - bench ``dr7_dr8`` (second part)
      - pass in run s2 (1c6335d)
    * - DR-9
      - Watch ways over channel state overfill the west column and cover the west pins.
@@ -99,7 +100,7 @@ The status column gives the run and commit at which the named bench run last pas
      - A release sets ``seen`` after the read failed but before the insertion is written; the entry stays valid or the wake is lost.
      - high
      - The insertion is decided at its write edge: ``seen`` cancels it and the acquire passes; after the write ``seen`` is ignored.
-     - bench ``review``, ``dr2``
+     - bench ``review``, ``dr1_dr2``
      - pass in run s2 (1c6335d)
    * - R2-4
      - A wake arrives while the blocking slot drains; ``blocked`` set later with the save leaves the channel asleep.
@@ -121,7 +122,7 @@ The status column gives the run and commit at which the named bench run last pas
      - pass in run s2 (1c6335d)
 
 Model checking added one case, M-1, found by the message and the cycle models of the wake protocol (Specification, Model checking).
-It is open: the RTL is frozen, and the bench run that shows it fails on the frozen RTL, so that run stays out of the sign-off list as a listed miss.
+Release 1.0 carries it. The RTL of release 1.1 holds the fix, and the bench run that shows the case is in the sign-off list.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +137,52 @@ It is open: the RTL is frozen, and the bench run that shows it fails on the froz
    * - M-1
      - A ``CH_CTRL`` write that disables a blocked channel meets a wake of that channel in flight (``rel_valid`` 1 to 3 cycles before the runlist write completes). The channel ends disabled and not blocked, with ``satisfied`` set, since the wake's set wins over the disable's clear. Enabled again, it passes its acquire without a semaphore read, the DR-10 failure.
      - high
-     - Not applied. Candidate: ``eco/m1_satisfied.patch``, in which a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled in ``u_sched``. It is an RTL change after the freeze, and no layout carries it.
-     - ``make model-fault`` (both models find it). Bench run ``dr10_race`` (``make bench-m1``, outside the sign-off list) sweeps the release from 0 to 47 cycles after the ``CH_CTRL`` write's request: on the frozen RTL it fails at 7, 8 and 9 cycles (``CH_STATUS`` 01010001, then 4 methods past a failing acquire); with the candidate patch (``make bench-m1-fix``) all 48 offsets pass.
-     - open, listed miss
+     - Fixed in ``rtl/`` for release 1.1 (``eco/m1_satisfied.patch``): a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled in ``u_sched``. Release 1.0's layout takes it by an ECO with its own sign-off, which this table does not cover.
+     - Bench ``dr10_race``, in the sign-off list: the release in cycle s - 6 to s + 9 of the write (s: the write seen in ``clk``). Release 1.0's RTL fails for the release in cycles s + 1 to s + 3 (``make bench-m1``: ``CH_STATUS`` 01010001, then 4 methods past a failing acquire). ``make model`` checks the fixed rule with the race let in; ``make model-fault`` finds the release 1.0 rule in both models.
+     - fixed in RTL; pass under the sign-off command at 9bf5bbf
+
+Release 1.1 adds cases that no run covered before: the three that the list below named, and two outcomes of ``CH_CTRL`` that the interface note now states (Violet-HOST interface, Register port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome stated
+     - Test or run
+     - Status
+   * - C-1
+     - Round robin within one priority across groups of 32, and past chid 511 to chid 0. The earlier cases kept the pointer and the waiting channels in one group.
+     - medium
+     - The next channel of a priority is the first eligible one above that priority's pointer, up to 511, then from 0 (Channel scheduling).
+     - bench ``dr6_dr10``: pointer 70 with channels 200, 480, 20, 64 waiting; pointer 500 with 505, 3, 40, 130.
+     - pass under the sign-off command at 9bf5bbf
+   * - C-2
+     - A doorbell races a ``CH_PUT`` write to the same channel.
+     - medium
+     - The later to reach channel state stands, whole; the doorbell sets runnable either way; with the block idle a doorbell accepted in cycle s + 3 or earlier goes first (Requests that meet).
+     - bench ``regs_race``: doorbell accepted from cycle s - 6 to s + 28, past ``reg_ack`` (s + 24 or s + 25): the write stands up to s + 3, the doorbell from s + 4.
+     - pass under the sign-off command at 9bf5bbf
+   * - C-3
+     - A register write to a channel that a release wakes and the scheduler picks.
+     - medium
+     - Refused with the state unchanged, or done before the load, which uses the written ``PUT``; with the block idle refused for a release in cycle s - 4 or earlier (Requests that meet).
+     - bench ``regs_race``: release from cycle s - 11 to s + 7; refused up to s - 4, done from s - 3, and 3 methods that only the written ``PUT`` shows are dispatched.
+     - pass under the sign-off command at 9bf5bbf
+   * - C-4
+     - A ``CH_CTRL`` disable meets an acquire that fails and is being entered into the watch list or parked.
+     - medium
+     - Kept (blocked with the entry, or parked) for s <= r + 2, cleared for s >= r + 3, r being the read's return; a second disable clears a kept channel (Disable against a failing acquire).
+     - bench ``dr10_park_race``: s from r - 4 to r + 15, with a free way and with a full set; every kept channel taken through the enable, a second disable, or a wake while disabled.
+     - pass under the sign-off command at 9bf5bbf
+   * - C-5
+     - A disable of a parked channel, and the set's parked flag.
+     - low
+     - The parked bit clears; the set's flag stays until a release of a set with its flag at 1 (Register port).
+     - bench ``dr10_park_race``: the flag reads 1 after the disable of the set's only parked channel and 0 after a release of the set that satisfies no waiter; the disabled channel reads nothing.
+     - pass under the sign-off command at 9bf5bbf
 
 What the bench does not see
 ---------------------------
@@ -149,4 +193,5 @@ Some of these cases turn on internal timing that the ports do not show.
 - DR-4: a write into a full staging beat is seen only through the method stream.
 - DR-7: the switch time is not measured.
 - R2-1: a stale word used as a header shows as a stall that ends in undispatched methods, not as a direct message.
-- Not covered by any run: round robin within one priority (only priority order and the absence of starvation), a doorbell that races a ``CH_PUT`` write, and a register write to a channel that is being picked.
+- C-1: no run holds back a group by a register write or a disable while its channels wait; the interface note states that case from the RTL.
+- The races of C-2, C-3 and C-4 are swept with the block otherwise idle. Their boundaries under load (queued doorbells, bank traffic, queued location writes, releases that take way cycles) are not swept.

@@ -279,6 +279,9 @@ Channel scheduling
 
 A channel is picked when it is enabled, runnable, not resident, not blocked and not parked.
 Among such channels the highest ``priority`` (3 highest) goes first, and channels of one priority are taken in round-robin order of chid.
+Each priority has its own round-robin pointer, the chid loaded last at that priority.
+The next channel of the priority is the first eligible one above the pointer, up to chid 511, then from chid 0.
+While a register write holds a channel, or a disable of it is in progress, that channel is not picked; in the cycles in which it would be the pick of its group of 32 (chid / 32), no channel of that group is picked.
 A picked channel is loaded into a free slot, where it is resident.
 It leaves its slot (its state is saved) when:
 
@@ -381,6 +384,45 @@ A write to ``CH_CTRL`` that clears ``enable``:
 - makes a resident channel leave its slot (see Channel scheduling);
 - removes a blocked channel's watch entry and clears blocked, parked and satisfied, so the acquire is executed again when the channel is enabled and picked.
 
+A disable clears a parked channel's parked bit (``CH_STATUS.parked``) but not the parked flag of its watch set.
+``WATCH_STATUS`` bit 1 of the set still reads 1, also when no channel is parked on the set any more.
+The flag stays until a release whose address maps to a set with its parked flag at 1.
+That release clears the flag of every set and wakes every parked channel, as for any parked wake.
+A flag left by a disable thus costs at most one parked wake; it wakes no disabled channel.
+
+Disable against a failing acquire
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A disable can meet a resident channel whose acquire has failed and whose slot is entering it into the watch list, or parking it.
+The slot takes this insertion decision before it leaves, so there are two outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - When
+     - State after the write
+   * - kept
+     - the disable reaches the scheduler no later than the insertion
+     - disabled and blocked with its watch entry, or disabled and parked with its set's parked flag
+   * - cleared
+     - the insertion reaches the scheduler first
+     - disabled; blocked, parked and satisfied 0; no watch entry
+
+We count cycle r as the cycle in which ``hub_rsp_valid`` carries the failing read's return, and cycle s as under Watch debug reads: the first cycle in which the ``CH_CTRL`` write is seen in ``clk``.
+With no other register access, insertion, watch access or release in flight, the disable reaches the scheduler in cycle s + 4 and the insertion in cycle r + 6.
+The outcome is kept for s <= r + 2 and cleared for s >= r + 3.
+A location write queued in the runlist delays the disable, and a way cycle taken by a release queue or a watch access delays the insertion, so under load software sees either outcome and cannot choose.
+
+A kept channel stays a waiter while it is disabled:
+
+- enabled again, it waits on without a new semaphore read;
+- a satisfying release wakes it, enabled or not: a blocked channel then has satisfied 1 and passes its acquire without a read when loaded, a parked one has parked 0 and reads again when loaded.
+
+Software that disables a channel to change its state waits until ``CH_STATUS.resident`` is 0.
+If blocked, parked or satisfied then reads 1, it writes ``CH_CTRL`` with enable 0 once more.
+That second disable clears blocked, parked, satisfied and the watch entry, so the acquire at the saved ``GET``, or at a ``GET`` that software writes, is executed again with a read.
+
 Reads of the channel-state registers return the saved state. While the channel is resident the saved ``GET`` may be older than the slot's.
 Writes to read-only registers and reads of ``CH_KICK`` give ``reg_err``.
 
@@ -433,7 +475,15 @@ Requests that meet
 ------------------
 
 - A doorbell and a register write of ``CH_PUT`` to the same channel take effect in the order in which they reach channel state; the order between a doorbell and a register write that overlap in time is free.
+  The later one's ``PUT`` stands, whole: ``CH_PUT`` then reads one of the two values, never another.
+  The doorbell makes the channel runnable in either order.
+  Software may rely on two orders only: a doorbell accepted after the write's ``reg_ack`` takes effect after the write, and a doorbell whose ``PUT`` a ``CH_PUT`` read has returned took effect before any later write.
+  With cycle s as under Watch debug reads and no other doorbell or channel-state access in flight, a doorbell accepted in cycle s + 3 or earlier goes first, so the write's ``PUT`` stands; one accepted in cycle s + 4 or later goes last, so its own ``PUT`` stands.
+  A queued doorbell, or a load or save of the same bank, moves this boundary.
 - Two doorbells to one channel take effect in acceptance order; the last ``PUT`` stands.
 - A release in the same cycle as a channel's acquire read request is seen by that acquire (through the read or the monitor).
 - Several releases that satisfy the same waiter wake it once.
 - A register write to a channel that is being picked is either refused (the channel became resident) or completes before the load, which then uses the written state.
+  A refused write changes nothing, and the load uses the state from before it.
+  From cycle s + 2 the write holds the channel out of the pick until the write is in channel state.
+  A channel woken by a release in cycle c is picked in cycle c + 5 when the block is otherwise idle, so its write is refused for c <= s - 4 and completes first for c >= s - 3.

@@ -44,7 +44,7 @@ Each figure comes from the release 1.0 run (commit 91480f0) unless the row names
 | Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | release 1.0 |
 | Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | release 1.0 |
 | Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | release 1.0 |
-| Bench | every run passes | 12 of 12 runs of the sign-off list pass, 8.5 s of simulation together; two runs outside the list are added after the release: `dr10_race` fails on the frozen RTL (M-1, under Open), and `dr10_park_race` passes its 96 trials | release 1.0 |
+| Bench | every run passes | 12 of 12 runs of the sign-off list pass, 8.5 s of simulation together. After the release the list holds `dr10_race` (M-1) and `dr10_park_race`, which pass on the RTL of release 1.1, and `regs_race`; dr1 and dr2, dr3 and dr4, dr7 and dr8 run in pairs to stay at 12 runs | release 1.0 |
 | Coverage | 90% of lines and branches | 99.5% of lines (1,052 of 1,057), 99.6% of branches (461 of 463) | release 1.0 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) in control | release 1.0 |
 | Latency faults | each latency can fail | 2 of 2 caught by the sign-off command: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run | release 1.0 |
@@ -104,7 +104,8 @@ The sign-off command times the whole flat netlist with its own extraction, so th
 The RTL is frozen at commit ec98bc4.
 The logic in `rtl/` has not changed since commit dc1cdb3; the closure at the locked outline called for no RTL change.
 After release 1.0 the first comment line of `rtl/vh_pkg.sv` was reworded; synthesis and layout on that RTL gave a netlist, a filled DEF and a GDS with the same sha256 sums as the release run's.
-The bench has changed since the freeze: the timed WATCH debug reads of the latency run, and the `dr10_race` and `dr10_park_race` runs of the disable races, which are not in the sign-off list.
+The bench has changed since the freeze: the timed WATCH debug reads of the latency run, the `dr10_race` and `dr10_park_race` runs of the disable races, the `regs_race` run of register writes that meet a doorbell or a pick, and round robin across groups in `dr6_dr10`. All are in the sign-off list.
+`rtl/vh_sched.sv` holds the M-1 fix for release 1.1 (`eco/m1_satisfied.patch`); the layout flow builds release 1.0's database from a copy of `rtl/` with the patch taken back out.
 
 ## Build and test
 
@@ -188,7 +189,7 @@ Closed:
 
 Open:
 
-- M-1, found by model checking: a disable of a blocked channel that meets a wake of that channel in flight leaves it disabled with `satisfied` set, so it passes its acquire without a read when enabled again (`doc/design_review.rst`). Release 1.0 carries it. The bench run `dr10_race` sweeps the disable across 48 offsets from the release: the frozen RTL fails at offsets 7, 8 and 9 (`make bench-m1`, a listed miss kept out of the sign-off list), and a copy of the RTL with the candidate fix `eco/m1_satisfied.patch` passes at all 48 (`make bench-m1-fix`); `make model-fault` shows the case in the model. The fix needs an ECO on the routed database with its own sign-off configuration, which has not been made.
+- M-1, found by model checking: a disable of a blocked channel that meets a wake of that channel in flight leaves it disabled with `satisfied` set, so it passes its acquire without a read when enabled again (`doc/design_review.rst`). Release 1.0 carries it. The RTL of release 1.1 holds the fix, and the bench run `dr10_race`, in the sign-off list, passes on it; on release 1.0's RTL it fails for a release in cycles s + 1 to s + 3 of the write (`make bench-m1`). `make model` checks the fixed rule with the race let in, and `make model-fault` finds release 1.0's rule in both models. Release 1.0's layout takes the fix by an ECO with its own sign-off configuration, which this record does not cover.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their sizes and checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - Between `ft_in` and station 1 each bit carries one to three hold cells (1,667 in all), for the input budget's minimum of 0 ps at the mean clock arrival against the station flops' late derated clock.
@@ -198,6 +199,6 @@ Open:
 - The macro figures rest on the kit's abstract fakeram views with a typical corner only, so paths through them are estimates.
 - DRC: 175 of the die's 468 windows have not been checked by the deck in any of the 12 draws on this layout.
 - The stand-alone hand-off SDCs lose the clock reconvergence credit on outputs; that loss was measured on run s1 only (up to 31.3 ps at SS).
-- A disable that meets a channel whose acquire is failing can leave it disabled and still blocked with its entry, or parked: the bench run `dr10_park_race` (`make bench-local TEST=dr10_park_race`) sees this kept outcome for a disable request 4 or more cycles before the read's return, and the cleared outcome after that, in 48 offsets each with a free way and a full set, and checks the wake after the enable in every trial. The specification states the kept outcome; the interface note does not yet.
+- A disable that meets a channel whose acquire is failing leaves it disabled and still blocked with its entry, or parked, when the write is seen in `clk` no later than 2 cycles after the read's return, and cleared after that, with the block otherwise idle. The interface note states it (Register port, Disable against a failing acquire), with the second disable that clears a kept channel, and that a disable leaves the set's parked flag; `dr10_park_race` checks both in the sign-off list. The boundary under load is not swept.
 - The plan's skip of the way read for a release to an empty set: every release reads the ways, for timing (`doc/spec.rst`).
 - CI took 75 minutes at commit 0878b95 and up to three hours on a loaded machine, against an aim of 20 minutes, mostly in three builds of the bench.
