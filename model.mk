@@ -61,7 +61,9 @@ endef
 
 # CHECKS
 # The cycle model at full size (both channels, debug reads and releases of another set)
-# runs past five minutes. Each cut below leaves one of these out.
+# runs past five minutes. Each cut below leaves one of these out. The last two let a disable
+# meet a wake in flight, with the wake's rule of release 1.1 (M1_FIX true); with releases of
+# another set the cycle model's race runs past five minutes.
 model: model-tools
 	$(call model_pass,wake,model/wake.m,)
 	$(call model_pass,wake-full-set,model/wake.m,WAYS=1)
@@ -70,6 +72,8 @@ model: model-tools
 	$(call model_pass,watch-one-set,model/watch.m,OTHER_SET=false)
 	$(call model_pass,watch-one-channel,model/watch.m,CHANNELS=1)
 	$(call model_pass,watch-disable,model/watch.m,DEBUG=false DISABLE=true)
+	$(call model_pass,wake-disable-race,model/wake.m,DISABLE_RACE=true)
+	$(call model_pass,watch-disable-race,model/watch.m,DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true)
 	@echo "model: every check passed"
 
 # BROKEN VARIANTS
@@ -96,13 +100,13 @@ model-case:
 	$(call model_verify,$(MODEL_CASE))
 	$(call model_fail,$(MODEL_CASE),$(MODEL_CASE_EXPECT))
 
-# KNOWN FAULT
-# A disable that meets a wake of its channel in flight leaves the channel satisfied. The
-# checks above hold that case out; these runs let it in and must still find it.
+# KNOWN FAULT OF RELEASE 1.0 (M-1)
+# With the wake's rule of release 1.0 (M1_FIX false), a disable that meets a wake of its channel
+# in flight leaves the channel satisfied. These runs let the race in and must find it.
 model-fault: model-tools
-	$(call model_build,fault-wake,model/wake.m,DISABLE_RACE=true)
+	$(call model_build,fault-wake,model/wake.m,DISABLE_RACE=true M1_FIX=false)
 	$(call model_verify,fault-wake)
-	$(call model_fail,fault-wake,wake from an entry that is no longer live)
-	$(call model_build,fault-watch,model/watch.m,DEBUG=false DISABLE=true DISABLE_RACE=true)
+	$(call model_fail,fault-wake,invariant "a satisfied channel was woken from an entry written since its disable" failed)
+	$(call model_build,fault-watch,model/watch.m,DEBUG=false DISABLE=true DISABLE_RACE=true M1_FIX=false)
 	$(call model_verify,fault-watch)
 	$(call model_fail,fault-watch,invariant "a disabled channel is not satisfied" failed)

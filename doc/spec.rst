@@ -255,8 +255,8 @@ An event that a state does not expect stops either model with an error.
      - once every release has passed, no waiting channel is owed a wake, and none waits on a value that satisfies it
      - the same
    * - No wrong wake (DR-2, DR-10)
-     - a wake finds its channel blocked and its entry live and unchanged; a valid entry belongs to a blocked channel
-     - a wake finds its channel blocked, or woken and not yet loaded; a valid entry belongs to a blocked channel; a disabled channel is never satisfied
+     - a wake finds its channel blocked and its entry live and unchanged, or cleared by a disable since the way read; a valid entry belongs to a blocked channel; a satisfied channel was woken from an entry written since its last disable
+     - a wake finds its channel blocked, or woken and not yet loaded, or cleared by a disable while the wake was in flight; a valid entry belongs to a blocked channel; a disabled channel is never satisfied
    * - One residency (DR-6)
      - a channel is resident in one slot at most
      - not modelled (one slot per channel)
@@ -290,8 +290,10 @@ We had to decide the following:
 - The insertion decision is one step: the ``seen`` check, the way write or park, and the blocked or parked bit. The RTL does all of it at one edge, W.
 - The group stage may still hold a channel that the final stage has just loaded. The final stage picks again only after the group stage has looked once more. This is how ``u_sched`` keeps DR-6: it makes no final pick in the cycle after a load, which has the effect of the masking described under Pick and load.
 - Every channel stays runnable. A time slice may end at any packet header but the first one after a wake, whose acquire passes first.
-- A disable evicts at once at a header. A slot that waits for its insertion decision takes the decision first, so a channel disabled during its acquire can end up blocked and disabled with a live entry. The interface note does not state this outcome. The model accepts it, and a later release wakes the channel as usual.
-- A disable of a blocked channel clears its entry unless its wake is in the wake register, as ``u_sched`` does. No disable starts while a wake of its channel is between way read and scheduler, unless the constant ``DISABLE_RACE`` is true. That case is the known fault below.
+- A disable evicts at once at a header. A slot that waits for its insertion decision takes the decision first, so a channel disabled during its acquire can end up blocked and disabled with a live entry. The interface note states this kept outcome (Register port, Disable against a failing acquire). The model accepts it, and a later release wakes the channel as usual.
+- A disable of a blocked channel clears its entry unless its wake is in the wake register, as ``u_sched`` does. With the constant ``DISABLE_RACE`` false, no disable starts while a wake of its channel is between way read and scheduler.
+- With ``DISABLE_RACE`` true a disable may meet that wake, as in the RTL. An entry that the disable clears after the way read still gives its wake, from the data read. With ``M1_FIX`` true, the rule of release 1.1, the scheduler sets ``satisfied`` only for a channel still blocked, so the wake of a cleared channel changes nothing. With ``M1_FIX`` false, the rule of release 1.0, the wake sets ``satisfied`` (M-1, the known fault below).
+- No enable comes while a wake of a cleared channel is in flight. An enable is a register write, and a blocked channel then needs a reload and a semaphore read, while a wake takes 2 cycles from way read to scheduler.
 - A cleared entry keeps no data.
 
 The model leaves out doorbells, ring-empty leaves and the runnable bit, and priorities and round robin (any eligible channel may be picked).
@@ -327,6 +329,7 @@ We had to decide the following:
 - Debug reads select way 0 of the semaphore's set.
 - A release read in the cycle after another release of the same set still sees the valid bits that the first one clears at that edge. It wakes the same channel a second time, one cycle after the first wake. The pick needs two cycles, so the channel is still satisfied and not yet loaded when the second wake arrives, and the check allows this case. At the ports the channel is woken once, as the interface note requires.
 - The register port disables only a channel out of its slot, one channel a cycle, when the constant ``DISABLE`` is true. The restriction of the message model applies unless ``DISABLE_RACE`` is true.
+- With ``DISABLE_RACE`` true a wake may reach a channel that a disable cleared while the wake was in flight, at the edge of the disable or after it. ``M1_FIX`` chooses the rule for ``satisfied`` at that edge as in the message model; with ``M1_FIX`` true a wake sets it only for a channel blocked before the edge and not cleared at it, as ``u_sched`` does.
 
 The model leaves out the parked flags of other sets. A parked wake in the RTL clears the flag of every set.
 It also leaves out the address compare beyond one address per set, the hash, debug reads of other ways and sets, and the register-port crossing before the way cycle.
@@ -334,12 +337,28 @@ The 12-cycle latency, wakes of more than two ways, the pick across channels, the
 
 At full size, with two channels, debug reads and releases of another set, the model ran once to the end: 1,385,146 states, no error, in 381 s.
 That is past the five-minute limit, so ``make model`` checks cuts of it: without debug reads, without releases of another set, with one channel, and with one way and no debug reads. A fifth run adds the disable.
+Two more runs let the disable meet a wake in flight with the rule of release 1.1: the message model with two ways, and the cycle model with the disable and without debug reads and releases of another set (Changes for release 1.1).
+
+Changes for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 holds the M-1 fix, so the models now check the fixed protocol with the disable race let in:
+
+- Both models have the constant ``M1_FIX``, true by default: a wake sets ``satisfied`` only for a channel still blocked and not being disabled. ``M1_FIX`` false gives the rule of release 1.0.
+- The message model lets an entry that a disable cleared after the way read give its wake, as the RTL does, and it takes no enable while a wake of a cleared channel is in flight. It checks one more property: a satisfied channel was woken from an entry written since its last disable.
+- The cycle model's wake check admits a channel that a disable cleared while its wake was in flight.
+- ``make model`` adds two runs with ``DISABLE_RACE`` true: ``wake-disable-race`` and ``watch-disable-race``.
+- ``make model-fault`` sets ``M1_FIX`` false. The message model now fails on the new property, not on "wake from an entry that is no longer live"; the cycle model fails as before.
+- Two broken variants, ``model_wake_disable_keeps_entry`` and ``model_wake_first_design``, were rewritten to the new text of the disable and compare rules, with the same breaks. They fail as before.
+
+Two race runs stay out of ``make model``, as too near or past the five-minute limit on a shared machine: the message model with one way passed in 291 s (5,022,755 states), and the cycle model with releases of another set explored 1,100,000 states in 291 s and had not finished its liveness proofs at 300 s.
 
 Results
 ~~~~~~~
 
 The figures below come from ``make model``, ``make model-bad`` and ``make model-fault`` on the tree of commit 1a1f025 with the model files added, each run on one thread at nice 15.
 The run at full size above was made the same way.
+The runs of release 1.1 below ran on a shared machine with other jobs at a load of 8 to 13, so their times are longer. With the new constants at their defaults, the seven runs of release 1.0 gave the same states and rules fired as in the table.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +411,21 @@ The run at full size above was made the same way.
      - 5,305,080
      - 143 s
      - pass
+   * - ``wake-disable-race`` (release 1.1)
+     - message, ``DISABLE_RACE=true``
+     - 2,358,644
+     - 14,258,074
+     - 101 s
+     - pass
+   * - ``watch-disable-race`` (release 1.1)
+     - cycle, ``DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true``
+     - 20,739
+     - 180,330
+     - 4 s
+     - pass
 
-``make model`` took 9 min 37 s in all, ``make model-bad`` 7 min 47 s.
+``make model`` took 9 min 37 s in all, ``make model-bad`` 7 min 47 s. For release 1.1, with the two race runs and at the load above, ``make model`` took 13 min 35 s, of which ``wake-full-set`` took 250 s of its 300, and ``make model-bad`` 7 min 12 s.
+In release 1.1 every variant fails with the same property after the same number of states as in the table below, except ``model_wake_first_design``, which fails after 2,478,000 states.
 Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 17 variants fails with the property that its first line names:
 
 .. list-table::
@@ -475,8 +507,10 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
 Known fault
 ~~~~~~~~~~~
 
-A disable that meets a wake of its channel in flight leaves the disabled channel satisfied.
-``make model-fault`` runs both models with ``DISABLE_RACE`` true and must find it. The message model fails after 25,409 states with "wake from an entry that is no longer live", the cycle model after 5,023 states with "a disabled channel is not satisfied".
+In release 1.0 a disable that meets a wake of its channel in flight leaves the disabled channel satisfied (M-1).
+The RTL of release 1.1 holds the fix, ``eco/m1_satisfied.patch``: a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled.
+``make model-fault`` runs both models with ``DISABLE_RACE`` true and ``M1_FIX`` false, the rule of release 1.0, and must find the fault.
+Until release 1.1 the message model failed with "wake from an entry that is no longer live", since it did not let a cleared entry give its wake. Now that it does, it fails after 45,372 states with "a satisfied channel was woken from an entry written since its disable". The cycle model fails after 5,023 states with "a disabled channel is not satisfied".
 
 In the cycle model's trace, channel 1 (GEQ 1) is written into way 0 at the end of cycle 7, the cycle in which a release of 1 is on ``rel_valid``.
 The release reads the ways at the end of cycle 8, matches way 0 in cycle 9 and registers the wake at the end of cycle 9.
@@ -491,13 +525,13 @@ The releases before and after that window leave it not satisfied.
 ``CH_STATUS`` then reads enable 0, blocked 0 and satisfied 1. When the channel is enabled again it is loaded with ``load_satisfied`` and passes the acquire at its saved ``GET`` without a semaphore read, so the disable does not have the effect that the interface note states.
 If software moves ``GET`` while the channel is disabled, the first acquire at the new ``GET`` passes unsatisfied. This is the failure of DR-10, in a window of three cycles.
 
-The bench shows this at the ports in run ``dr10_race``, which ``make bench-m1`` builds and runs outside the sign-off list.
-For each offset from 0 to 47 it blocks a channel, writes ``CH_CTRL`` to disable it and drives a satisfying release that many ``clk`` cycles after the write's request.
+The bench shows this at the ports in run ``dr10_race``, which is in the sign-off list.
+For each offset from 0 to 15 it blocks a channel, writes ``CH_CTRL`` to disable it and drives a satisfying release that many ``clk`` cycles after the write is asked for; the release falls in cycles s - 6 to s + 9, s being the first cycle in which the write is seen in ``clk`` (F = s + 4).
 It then reads ``CH_STATUS``, sets the semaphore back to a failing value and enables the channel, which must block again.
-On the frozen RTL the offsets 7, 8 and 9 fail: ``CH_STATUS`` reads 01010001 (enable 0, satisfied 1), and the enabled channel dispatches its 4 methods without a semaphore read.
-At every other offset the channel reads its semaphore again and blocks.
-``make bench-m1-fix`` runs the same on a copy of the RTL with ``eco/m1_satisfied.patch``, in which a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled: all 48 offsets pass.
-The RTL is frozen, so the fault stands, and the run is a listed miss.
+The run fails unless its releases cover cycles s - 1 to s + 5.
+On release 1.0's RTL (``make bench-m1``) the releases in cycles s + 1, s + 2 and s + 3 fail: ``CH_STATUS`` reads 01010001 (enable 0, satisfied 1), and the enabled channel dispatches its 4 methods without a semaphore read.
+On the RTL of release 1.1 every offset passes: the channel reads its semaphore again and blocks.
+Offsets 0 to 47 gave the same at the offsets beyond 15, where the release reads the ways after the disable has cleared the entry.
 
 Findings on the rules
 ~~~~~~~~~~~~~~~~~~~~~

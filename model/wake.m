@@ -3,6 +3,7 @@ const
   WAYS: 2;
   QUEUE: 1;                    -- releases between the bus and the way read
   DISABLE_RACE: false;         -- true: a disable may meet a wake in flight, as in the RTL
+  M1_FIX: true;                -- a wake sets satisfied only for a channel still blocked (release 1.1)
 
 type
   channel_t: scalarset(2);
@@ -45,6 +46,7 @@ type
     location: way_t;
     owed: boolean;             -- a satisfying release passed the bus while the acquire waited
     woken: boolean;            -- woken from its entry, acquire not yet passed
+    inserted: boolean;         -- an entry was written since the last disable or pass
   end;
 
 var
@@ -66,6 +68,7 @@ var
   read_valid: boolean;
   read_match: array [way_t] of boolean;
   read_entry: array [way_t] of entry_t;      -- matched entries only
+  read_cleared: array [way_t] of boolean;    -- matched entry cleared by a disable since the read
   read_parked: boolean;
 
   -- WAKE TO SCHEDULER (E2 to E3)
@@ -152,6 +155,7 @@ begin
   undefine channel[c].acquire;
   channel[c].owed := false;
   channel[c].woken := false;
+  channel[c].inserted := false;
 end;
 
 procedure clear_read_stage();
@@ -160,6 +164,7 @@ begin
   for w: way_t do
     read_match[w] := false;
     undefine read_entry[w];
+    read_cleared[w] := false;
   end;
   read_parked := false;
 end;
@@ -206,6 +211,7 @@ begin
     undefine channel[c].location;
     channel[c].owed := false;
     channel[c].woken := false;
+    channel[c].inserted := false;
   end;
 end;
 
@@ -287,13 +293,15 @@ begin
   queue_count := queue_count - 1;
 end;
 
+-- An entry that a disable cleared after the way read still gives its wake, from the data read.
 rule "compare and wake"
   read_valid & !wake_valid
 ==>
 begin
   for w: way_t do
     if read_match[w] then
-      assert way_valid[w] & way_entry[w] = read_entry[w] "wake from an entry that is no longer live";
+      assert (way_valid[w] & way_entry[w] = read_entry[w]) | read_cleared[w]
+             "wake from an entry that is no longer live";
       way_valid[w] := false;
       undefine way_entry[w];
       wake_chid[read_entry[w].chid] := true;
@@ -337,6 +345,7 @@ ruleset s: slot_t do
     assert !channel[c].blocked & !channel[c].parked "insertion of a channel already waiting";
     channel[c].blocked := true;
     channel[c].location := free;
+    channel[c].inserted := true;
     slot[s].armed := false;
     slot[s].seen := false;
     slot[s].state := LEAVE;
@@ -365,12 +374,15 @@ rule "scheduler takes the wakes"
 begin
   for c: channel_t do
     if wake_chid[c] then
-      assert channel[c].blocked "wake to a channel that is not blocked";
-      channel[c].blocked := false;
-      undefine channel[c].location;
-      channel[c].satisfied := true;
-      channel[c].owed := false;
-      channel[c].woken := true;
+      -- A disable that met the wake in flight has cleared the channel, which stays disabled
+      assert channel[c].blocked | (DISABLE_RACE & !channel[c].enable) "wake to a channel that is not blocked";
+      if channel[c].blocked | !M1_FIX then
+        channel[c].blocked := false;
+        undefine channel[c].location;
+        channel[c].satisfied := true;
+        channel[c].owed := false;
+        channel[c].woken := true;
+      end;
     end;
   end;
   if wake_parked then
@@ -430,8 +442,12 @@ end;
 
 -- DISABLE AND ENABLE
 -- A blocked channel's entry is cleared unless its wake is in the wake register.
--- The RTL lets a disable meet a wake of its channel between way read and scheduler, which
--- leaves the channel satisfied. The checks run without that case unless DISABLE_RACE is true.
+-- The RTL lets a disable meet a wake of its channel between way read and scheduler. Release 1.0
+-- then leaves the channel satisfied (M1_FIX false); release 1.1 sets satisfied only for a
+-- channel still blocked. Without DISABLE_RACE no disable meets a wake in flight.
+-- An enable takes a register write, and a blocked channel a reload and a semaphore read, while a
+-- wake is 2 cycles from way read to scheduler: no enable comes while a wake of a cleared channel
+-- is in flight.
 ruleset c: channel_t do
   rule "disable"
     channel[c].enable & (DISABLE_RACE | !wake_in_flight(c))
@@ -439,6 +455,9 @@ ruleset c: channel_t do
   begin
     channel[c].enable := false;
     if channel[c].blocked & !(wake_valid & wake_chid[c]) then
+      if read_valid & read_match[channel[c].location] then
+        read_cleared[channel[c].location] := true;
+      end;
       way_valid[channel[c].location] := false;
       undefine way_entry[channel[c].location];
     end;
@@ -448,10 +467,11 @@ ruleset c: channel_t do
     channel[c].satisfied := false;
     channel[c].owed := false;
     channel[c].woken := false;
+    channel[c].inserted := false;
   end;
 
   rule "enable"
-    !channel[c].enable
+    !channel[c].enable & !(wake_in_flight(c) & !channel[c].blocked)
   ==>
   begin
     channel[c].enable := true;
@@ -547,6 +567,11 @@ invariant "a blocked channel has its live entry"
 invariant "a valid entry belongs to a blocked channel"
   forall w: way_t do
     way_valid[w] -> (channel[way_entry[w].chid].blocked & channel[way_entry[w].chid].location = w)
+  end;
+
+invariant "a satisfied channel was woken from an entry written since its disable"
+  forall c: channel_t do
+    channel[c].satisfied -> channel[c].inserted
   end;
 
 invariant "no lost wake"

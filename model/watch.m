@@ -8,6 +8,8 @@ const
   OTHER_SET: true;             -- releases of a word in another set
   DISABLE: false;              -- the register port may disable and enable a waiting channel
   DISABLE_RACE: false;         -- true: a disable may meet a wake in flight, as in the RTL
+  M1_FIX: true;                -- a wake sets satisfied only for a channel still blocked and not
+                               -- being disabled (release 1.1); false: the wake wins (release 1.0)
 
 type
   slot_t: 0..SLOTS-1;
@@ -51,6 +53,7 @@ type
     location: way_t;
     eligible_cycles: 0..1;     -- eligible in the cycle before, for the group stage
     owed: boolean;             -- a satisfying release passed the port while the acquire waited
+    cleared_in_flight: boolean; -- a disable cleared it while a wake of it was in flight
   end;
 
   state_t: record
@@ -283,6 +286,7 @@ begin
       assert st.channel[st.wake_chid[w]].blocked
              | (st.channel[st.wake_chid[w]].satisfied & st.channel[st.wake_chid[w]].enable
                 & st.slot[st.wake_chid[w]].state = OUT)
+             | st.channel[st.wake_chid[w]].cleared_in_flight
              "wake to a channel that is neither blocked nor woken";
     end;
   end;
@@ -523,7 +527,14 @@ begin
     clear_hit := action[c] = 1 & st.slot[c].state = OUT & st.channel[c].enable;
     n.channel[c].blocked := (st.channel[c].blocked & !wake_hit & !clear_hit) | block_hit;
     n.channel[c].parked := (st.channel[c].parked & !st.wake_parked & !clear_hit) | park_hit;
-    n.channel[c].satisfied := (st.channel[c].satisfied & !load_hit & !clear_hit) | wake_hit;
+    if M1_FIX then
+      n.channel[c].satisfied := (st.channel[c].satisfied & !load_hit & !clear_hit)
+                                | (wake_hit & st.channel[c].blocked & !clear_hit);
+    else
+      n.channel[c].satisfied := (st.channel[c].satisfied & !load_hit & !clear_hit) | wake_hit;
+    end;
+    -- kept while a wake of the channel is in flight
+    n.channel[c].cleared_in_flight := (clear_hit | st.channel[c].cleared_in_flight) & wake_in_flight(c);
     if block_hit then
       n.channel[c].location := st.steal_way;
     elsif !n.channel[c].blocked then
@@ -609,6 +620,7 @@ begin
     undefine st.channel[s].location;
     st.channel[s].eligible_cycles := 0;
     st.channel[s].owed := false;
+    st.channel[s].cleared_in_flight := false;
   end;
   -- a release of 1 satisfies both channels, a release of 2 only channel 1
   acquire[0].op := EQ;
