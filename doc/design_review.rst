@@ -6,7 +6,7 @@ Each finding below has a failing case, a severity, the fix now in the specificat
 DR-1 to DR-11 are the findings of the plan's design review (Violet-HOST design review of the architecture plan), cited by ID.
 R2-1 to R2-6 are the cases of a second review of the plan.
 The status column gives the run and commit at which the named bench run last passed under the sign-off command.
-Since commit 9bf5bbf the runs dr1 and dr2, dr3 and dr4, and dr7 and dr8 run in pairs, each pair under one run name with a reset between its two parts.
+Since commit b98d71e the runs dr1 and dr2, dr3 and dr4, and dr7 and dr8 run in pairs, each pair under one run name with a reset between its two parts.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ Since commit 9bf5bbf the runs dr1 and dr2, dr3 and dr4, and dr7 and dr8 run in p
      - medium
      - Watch ways in a row on the north edge, channel state in a row on the south edge, west pins between them.
      - floorplan and placement run; global route
-     - placed at 04b99ab; global route not run
+     - pass: macros legal, global route with no gcell edge short of tracks and 0 router violations in run s2 and release 1.0 (91480f0); release 1.1's ECO route 0 violations (run e1)
    * - DR-10
      - A disabled blocked channel keeps its watch entry and is later woken past an unsatisfied acquire.
      - high
@@ -137,9 +137,9 @@ Release 1.0 carries it. The RTL of release 1.1 holds the fix, and the bench run 
    * - M-1
      - A ``CH_CTRL`` write that disables a blocked channel meets a wake of that channel in flight (``rel_valid`` 1 to 3 cycles before the runlist write completes). The channel ends disabled and not blocked, with ``satisfied`` set, since the wake's set wins over the disable's clear. Enabled again, it passes its acquire without a semaphore read, the DR-10 failure.
      - high
-     - Fixed in ``rtl/`` for release 1.1 (``eco/m1_satisfied.patch``): a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled in ``u_sched``. Release 1.0's layout takes it by an ECO with its own sign-off, which this table does not cover.
+     - Fixed in ``rtl/`` for release 1.1 (``eco/m1_satisfied.patch``): a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled in ``u_sched``. Release 1.1 adds it to release 1.0's routed database by the ECO stage (``flow/eco.tcl``, run e1), and the sign-off command's ``frozen`` check holds the rest of the layout to release 1.0.
      - Bench ``dr10_race``, in the sign-off list: the release in cycle s - 6 to s + 9 of the write (s: the write seen in ``clk``). Release 1.0's RTL fails for the release in cycles s + 1 to s + 3 (``make bench-m1``: ``CH_STATUS`` 01010001, then 4 methods past a failing acquire). ``make model`` checks the fixed rule with the race let in; ``make model-fault`` finds the release 1.0 rule in both models.
-     - fixed in RTL; pass under the sign-off command at 9bf5bbf
+     - fixed in RTL; pass under the sign-off command at b98d71e
 
 Release 1.1 adds cases that no run covered before: the three that the list below named, and two outcomes of ``CH_CTRL`` that the interface note now states (Violet-HOST interface, Register port).
 
@@ -158,31 +158,31 @@ Release 1.1 adds cases that no run covered before: the three that the list below
      - medium
      - The next channel of a priority is the first eligible one above that priority's pointer, up to 511, then from 0 (Channel scheduling).
      - bench ``dr6_dr10``: pointer 70 with channels 200, 480, 20, 64 waiting; pointer 500 with 505, 3, 40, 130.
-     - pass under the sign-off command at 9bf5bbf
+     - pass under the sign-off command at b98d71e
    * - C-2
      - A doorbell races a ``CH_PUT`` write to the same channel.
      - medium
      - The later to reach channel state stands, whole; the doorbell sets runnable either way; with the block idle a doorbell accepted in cycle s + 3 or earlier goes first (Requests that meet).
      - bench ``regs_race``: doorbell accepted from cycle s - 6 to s + 28, past ``reg_ack`` (s + 24 or s + 25): the write stands up to s + 3, the doorbell from s + 4.
-     - pass under the sign-off command at 9bf5bbf
+     - pass under the sign-off command at b98d71e
    * - C-3
      - A register write to a channel that a release wakes and the scheduler picks.
      - medium
      - Refused with the state unchanged, or done before the load, which uses the written ``PUT``; with the block idle refused for a release in cycle s - 4 or earlier (Requests that meet).
      - bench ``regs_race``: release from cycle s - 11 to s + 7; refused up to s - 4, done from s - 3, and 3 methods that only the written ``PUT`` shows are dispatched.
-     - pass under the sign-off command at 9bf5bbf
+     - pass under the sign-off command at b98d71e
    * - C-4
      - A ``CH_CTRL`` disable meets an acquire that fails and is being entered into the watch list or parked.
      - medium
      - Kept (blocked with the entry, or parked) for s <= r + 2, cleared for s >= r + 3, r being the read's return; a second disable clears a kept channel (Disable against a failing acquire).
      - bench ``dr10_park_race``: s from r - 4 to r + 15, with a free way and with a full set; every kept channel taken through the enable, a second disable, or a wake while disabled.
-     - pass under the sign-off command at 9bf5bbf
+     - pass under the sign-off command at b98d71e
    * - C-5
      - A disable of a parked channel, and the set's parked flag.
      - low
      - The parked bit clears; the set's flag stays until a release of a set with its flag at 1 (Register port).
      - bench ``dr10_park_race``: the flag reads 1 after the disable of the set's only parked channel and 0 after a release of the set that satisfies no waiter; the disabled channel reads nothing.
-     - pass under the sign-off command at 9bf5bbf
+     - pass under the sign-off command at b98d71e
 
 What the bench does not see
 ---------------------------

@@ -107,3 +107,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 93,122 routed
      - die 44,790
+   * - :doc:`eco-e1`
+     - acaf988
+     - release 1.0 rebuilt to GDS, ECO of release 1.1, fill, GDS, sign-off without the bench (stopped)
+     - +34.1 (flow)
+     - 0
+     - +9.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 94,683 routed
+     - die 44,790
