@@ -6,8 +6,22 @@ Violet-HOST is handed to the top as one hard block, ``violet_host``, with an abs
 ``make handoff-commit`` runs the same target and then copies the views that the top reads into ``handoff/``.
 ``handoff.mk`` holds both targets.
 
-The figures in these notes come from the layout of run s2, which ``make signoff`` builds from a clean checkout (``runs/runs.rst``), with the hand-off scripts of this commit.
+The figures in these notes come from the layout of run s2, which ``make signoff`` builds from a clean checkout (``runs/runs.rst``), with the hand-off scripts of this commit, unless they name another run.
 Figures that name run s1 (commit ec98bc4) were measured on that layout and have not been measured again.
+
+Changes for the top from release 1.0
+------------------------------------
+
+Release 1.1 is release 1.0's layout with the M-1 fix added by an ECO inside the scheduler (routing notes, ECO of release 1.1).
+The committed views come from the ECO layout (run e1, ``make handoff-commit`` on commit bf8e8f8).
+For the top:
+
+- Outline, pins, pin shapes, pin order and the feedthrough are release 1.0's; the sign-off command's ``frozen`` check holds them.
+- The LEF gives ``clk`` and ``regclk`` USE CLOCK; no other line of it changed.
+- The Liberty models leave ``rst_n`` out, and the top times it with the hand-off SDC (Timing model check).
+- Input hold arcs are 2.0 to 6.0 ps longer, from the models' early derate of 0.93 (Timing model check). Clock-to-output arcs moved by 0.29 ps at most, setup arcs by 0.04 ps at most, and pin capacitances by 0.03 fF at most (``runs/handoff-liberty-changes-1.1.txt``).
+- The stand-alone SDCs moved by 0.1 ps: the register at the mean clock arrival is another one, 0.1 ps from release 1.0's.
+- The netlist has 1,561 more cells; the GDS, netlists and SPEF have new sums.
 
 Views
 -----
@@ -87,7 +101,7 @@ The release 1.0 run (commit 91480f0) rebuilt the GDS, both netlists and the SPEF
 Building
 --------
 
-The layout stages read ``HANDOFF_DB``, by default ``$(FLOW)/12_fill.odb``, and the GDS is copied from ``HANDOFF_GDS``, by default ``$(FLOW)/violet_host.gds``.
+The layout stages read ``HANDOFF_DB``, by default ``$(FLOW)/14_fill.odb`` (the ECO layout), and the GDS is copied from ``HANDOFF_GDS``, by default ``$(FLOW)/violet_host.gds``.
 The views go to ``HANDOFF_DIR``, by default ``build/handoff/views``.
 Logs, the DEF of the same database, the clock arrivals and the reports of the checks go to ``HANDOFF_WORK``, by default ``build/handoff/work``.
 ``HANDOFF_COMMIT`` names the folder of the committed copies, by default ``handoff``.

@@ -9,21 +9,31 @@ The block is one flat level, `violet_host`, in ASAP7 at 900 MHz.
 
 ![Routed layout](doc/route.png)
 
-The picture is the routed and filled layout of run s2 (commit 1c6335d), reduced by `make doc/route.png`; release 1.0 rebuilt the same layout byte for byte: watch ways along the north-west edge, channel state along the south-west edge, the runlist between them, the six method FIFOs in the centre, the scheduler in the east third, and the feedthrough, whose 576 wires run north to south on M7 between a band of station flops under the north pins and one over the south pins.
+The picture is the routed and filled layout of release 1.1 (run e1, commit acaf988), reduced by `make doc/route.png`: watch ways along the north-west edge, channel state along the south-west edge, the runlist between them, the six method FIFOs in the centre, the scheduler in the east third, and the feedthrough, whose 576 wires run north to south on M7 between a band of station flops under the north pins and one over the south pins.
+Release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO; the two look the same at this scale.
 
 ## Sign-off
 
+@SIGNOFF@
+
 Release 1.0 is commit 91480f0.
-Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit: the layout from synthesis to GDS, the project's own checks, the hand-off views, and the whole sign-off command at the release bars (`runs/release-1.0.rst`).
-The sign-off command gave **SIGNOFF PASS** at the release bars: 31 checks passed, and frozen, antenna and levels had nothing to judge (`runs/signoff-release-1.0-excerpts.txt`).
-The release run judged the two latency faults, which run only at a release, and caught both, and it held its 19 figures to the record of run s2, which they equal.
-Commits after 91480f0 change the bench, the documents, the run records and one comment line of `rtl/vh_pkg.sv`, not the constraints or the flow.
+Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit (`runs/release-1.0.rst`): **SIGNOFF PASS** at the release bars, 31 checks passed, both latency faults caught, and its 19 figures equal to the record of run s2.
+Release 1.0 carries M-1 (`doc/design_review.rst`): a `CH_CTRL` disable that meets a wake of its channel in flight leaves the channel disabled with `satisfied` set.
 
-Run s2 is `make signoff SIGNOFF_THREADS=11` from a clean checkout of commit 1c6335d: the layout from synthesis to GDS, the project's own checks, the hand-off views, and the whole sign-off command with `--record` (`runs/signoff-s2.rst`).
-The sign-off command gave **SIGNOFF PASS** on run s2: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to judge (`runs/signoff-s2-excerpts.txt`, `runs/signoff.csv`).
-Commit a38dc8b holds its record; later commits change documents only.
+## Release 1.1
 
-The sign-off command refuses `--release` together with `--record`, since a release compares its figures with the record, so the release was a second whole run on a commit that holds the record of run s2.
+Release 1.1 fixes M-1 by a functional ECO on release 1.0's routed database.
+`rtl/vh_sched.sv` holds the fix, and `eco/m1_satisfied.patch` holds it as a patch.
+The layout flow builds release 1.0's database from a copy of `rtl/` with the patch reversed (`build/base-rtl/`); stages 1 to 12 give release 1.0's netlist, filled DEF and GDS byte for byte (`base.gds`, sha256 `a9aa3737`).
+Stage 13 (`flow/eco.tcl`) adds 1,561 gates before the 512 `satisfied` flops with every start cell locked, and routes the 3,205 existing nets whose pins changed and the 1,561 new ones; stage 14 fills (`doc/route.rst`, ECO of release 1.1; `runs/eco-e1.rst`).
+The sign-off configuration holds ports, pins, pin order, outline, placement and clock tree to release 1.0's routed database (`[frozen]`).
+
+What changed for a user of the block:
+
+- A wake sets `satisfied` only for a channel that is still blocked and not being disabled. `dr10_race`, which failed on release 1.0 for a release 1 to 3 cycles after the disable's write, passes in the sign-off list.
+- The interface note now states the outcome of a disable that meets a failing acquire, and that a disable leaves the set's parked flag (Register port, `CH_CTRL`).
+- The hand-off LEF gives `clk` and `regclk` USE CLOCK. The Liberty models leave `rst_n` out (the top times it with the hand-off SDC) and have input hold arcs 2.0 to 6.0 ps longer; clock-to-output arcs moved by 0.29 ps at most (`runs/handoff-liberty-changes-1.1.txt`, `doc/handoff.rst`).
+- Pins, pin order, outline and the feedthrough are those of release 1.0.
 
 ## Targets and results
 
@@ -64,13 +74,14 @@ The outline is fixed from these figures (floorplan stage, run s2; the same as at
 
 | Figure | Value |
 |---|---|
-| Cells after synthesis | 76,378 (16,195 flops) |
+| Cells after synthesis | 76,378 instances: 76,363 standard cells (16,195 flops), the sign-off command's `synth_cells` of release 1.0, and the 15 macros |
 | Standard-cell area with scan | 11,938 um2 (10,757 um2 before the scan flops replace the flops) |
 | Macro area, 15 macros | 10,463 um2 |
 | Core at 52% | 254.88 x 168.48 um, 42,942 um2 |
 | Die at 1.5 : 1 | 259.20 x 172.80 um, 44,790 um2 |
 
 After routing the block has 93,122 cells without taps and fill and fills 55.6% of the core (run s2).
+The fixed RTL of release 1.1 synthesises to 76,750 standard cells (`make eco-synth`), and the ECO adds 1,561 cells to release 1.0's routed layout (94,683 cells, run e1); the outline stays release 1.0's.
 
 ## Size by unit
 
@@ -101,11 +112,9 @@ The sign-off command times the whole flat netlist with its own extraction, so th
 
 ## RTL freeze
 
-The RTL is frozen at commit ec98bc4.
-The logic in `rtl/` has not changed since commit dc1cdb3; the closure at the locked outline called for no RTL change.
-After release 1.0 the first comment line of `rtl/vh_pkg.sv` was reworded; synthesis and layout on that RTL gave a netlist, a filled DEF and a GDS with the same sha256 sums as the release run's.
-The bench has changed since the freeze: the timed WATCH debug reads of the latency run, the `dr10_race` and `dr10_park_race` runs of the disable races, the `regs_race` run of register writes that meet a doorbell or a pick, and round robin across groups in `dr6_dr10`. All are in the sign-off list.
-`rtl/vh_sched.sv` holds the M-1 fix for release 1.1 (`eco/m1_satisfied.patch`); the layout flow builds release 1.0's database from a copy of `rtl/` with the patch taken back out.
+The RTL was frozen at commit ec98bc4, and release 1.0's logic has not changed since commit dc1cdb3.
+The only change since is the M-1 fix in `rtl/vh_sched.sv` for release 1.1 (commit 7ad9a87), which the design review table records with its failing run.
+The bench has grown since the freeze: the timed WATCH debug reads of the latency run, the `dr10_race` and `dr10_park_race` runs of the disable races, the `regs_race` run of register writes that meet a doorbell or a pick, and round robin across groups in `dr6_dr10`. All are in the sign-off list.
 
 ## Build and test
 
@@ -115,17 +124,30 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 - `make lint`, Verilator and Yosys reading the RTL;
 - `make xreset xreset-bad`, the four-state reset simulation and its bad inputs;
 - the tests of the project's own checks (`python3 -m unittest discover -s tests`);
-- `signoff run signoff/violet_host.toml --only lock,design,bench,coverage,mutants`;
-- `make place check`: synthesis, floorplan, taps, power grid, scan-flop swap, global and timing-driven placement, and the floorplan, utilisation and SLVT checks on the placed design;
-- `make equiv`, the equivalence check of the placed netlist with the RTL;
+- `signoff run signoff/violet_host.toml --only lock,design,bench,coverage,mutants`, on `rtl/`;
+- `make place check`: release 1.0's flow from synthesis to timing-driven placement, and the floorplan, utilisation and SLVT checks on the placed design;
+- `make equiv`, the equivalence check of that placed netlist with release 1.0's RTL (`build/base-rtl/`);
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
-A clean clone ran `.ci/run` at commit 0878b95 in 75 minutes on this machine, at a low priority beside the release run, with an empty `HOME`; every step passed. Most of that time goes to three builds of the bench, once for the bench, once for coverage and once for the mutants.
+@CI@
 
-`make signoff` runs the rest, outside CI: scan stitching with the chain check, clock trees, routing, fill and GDS (`make gds`), the four-state reset check, the scan flush through every chain and its broken-chain cases (`make flush flush-broken`), the routed figures and bus plan (`make figures`), the worst scan paths (`make scan-paths`), the equivalence of the routed netlist, the hand-off views (`make handoff`), and the whole sign-off command on the filled layout, which compares its figures with `runs/signoff.csv`.
-`make signoff SIGNOFF_FLAGS=--record` writes the record, and `make signoff SIGNOFF_FLAGS=--release` applies the release bars and plants the latency faults; the command refuses both flags in one run.
+The bench builds in about 2 minutes: in the sign-off command's bench check on commit 4acddec, Verilator took 9 s and the C++ compile 93 s.
+The largest generated file is `Vbench_vh_tb__3.cpp` (3.2 MB), and its largest function, the initial block of run `dr6_dr10`, has 46,815 lines.
+Each run starts from its own initial block, and one process serves every register access, so no C++ function holds the whole test programme (before commit 4acddec one function of 226,086 lines held it, and its compile took over 44 minutes).
+
+`make signoff` runs the rest, outside CI: scan stitching with the chain check, clock trees, routing, fill, the ECO and GDS (`make gds`), the fixed RTL's own synthesis (`make eco-synth`), the four-state reset check, the scan flush through every chain and its broken-chain cases (`make flush flush-broken`), the routed figures and bus plan (`make figures`), the worst scan paths (`make scan-paths`), the equivalence of the ECO's routed netlist, the hand-off views with the timing model check (`make handoff`), and the whole sign-off command on the filled layout, which compares its figures with `runs/signoff.csv`.
+`make signoff SIGNOFF_FLAGS=--record` writes the record instead, and `make signoff SIGNOFF_FLAGS=--release` applies the release bars and plants the latency faults; the command refuses both flags in one run.
 Each layout stage writes its database to `build/flow/` and is redone only when the content of its inputs changes.
-The flow repeats exactly at its pinned thread counts: a clean checkout rebuilt the placed and filled DEF and the SPEF of trial run f4 byte for byte.
+The flow repeats exactly at its pinned thread counts.
+
+Each equivalence check compares one netlist with one RTL:
+
+| Check | Netlist | RTL |
+|---|---|---|
+| `make equiv` in CI (eqcheck) | release 1.0's placed netlist (`7_timing_place`) | release 1.0's, `build/base-rtl/` |
+| `make equiv` in `make signoff` (eqcheck) | the ECO's routed netlist (`13_eco`), hints from `build/eco-synth/` | `rtl/` |
+| sign-off command, `equiv` | the final netlist from `14_fill.def` | the fixed RTL's synthesis, `build/eco-synth/1_synth.v` |
+| sign-off command, `rtl` | the final netlist from `14_fill.def` | `rtl/` |
 
 Every view rebuilds from committed files: `make signoff` builds the GDS, the netlists and the SPEF in `build/handoff/views/`, and `make handoff-commit` copies the LEF, the Liberty models at SS, TT and FF, the stand-alone SDC of each mode and corner and the feedthrough pin order into `handoff/`, which the sign-off command holds to the rebuilt ones (`doc/handoff.rst`).
 
@@ -177,28 +199,27 @@ Between `ft_in` and station 1 each bit carries one to three hold cells beside it
 
 Closed:
 
-- Full RTL of every unit at `SLOTS` = 6, 15 macros, frozen at ec98bc4.
-- The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies, the dispatch rate and the timing of WATCH debug reads measured.
-- Layout from synthesis to GDS as scripted stages, with a database after each, at the locked outline: clock ports without port buffers, the 21 macro clock pins on the register tree, the first and last registers of every budgeted port in a region at their pins, the feedthrough on M7 between two fenced stations, scan stitching with gated scan ports and a checked chain plan, `scan_en` timed in shift, repair at SS and FF in func and shift, global and detailed routing on M2 to M7 with 0 router violations, fill, GDS (`doc/flow.rst`, `doc/route.rst`).
-- The project's own checks on the routed design (table above).
-- The bus plan of every long bus, hop by hop (`doc/bus_plan.rst`).
-- The hand-off views, committed under `handoff/` and held to the rebuilt ones by the sign-off command (`doc/handoff.rst`).
-- Run s2: the whole sign-off command on the layout at the locked outline, SIGNOFF PASS, recorded in `runs/signoff.csv`.
-- Release 1.0, commit 91480f0: the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS, both latency faults caught (`runs/release-1.0.rst`).
-- Model checking of the semaphore wake protocol (`make model`, outside CI; Specification, Model checking).
+- Full RTL of every unit at `SLOTS` = 6, 15 macros; frozen at ec98bc4, with the M-1 fix for release 1.1 since 7ad9a87.
+- The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies, the dispatch rate, the timing of WATCH debug reads, and the disable, doorbell and register races measured. It builds in about 2 minutes.
+- Layout from synthesis to GDS as scripted stages, with a database after each, at the locked outline (`doc/flow.rst`, `doc/route.rst`).
+- Release 1.0, commit 91480f0: the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS, both latency faults caught (`runs/release-1.0.rst`). Its database rebuilds byte for byte from this repository.
+- M-1: fixed in `rtl/`, and added to release 1.0's routed database by the ECO stage, with the sign-off command's `frozen` check holding the rest to release 1.0 (@M1@).
+- The disable that meets a failing acquire, and the parked flag after a disable: stated in the interface note and checked by `dr10_park_race`.
+- The three cases that the review had left without a run (round robin within one priority, a doorbell against a `CH_PUT` write, a register write to a channel being picked): `dr6_dr10` and `regs_race`.
+- Model checking of the semaphore wake protocol, with the release 1.1 rule checked with the disable race let in (`make model`, outside CI; Specification, Model checking).
+- The project's own checks on the routed design (table above), the bus plan of every long bus (`doc/bus_plan.rst`), and the hand-off views with the model-against-layout check (`doc/handoff.rst`).
 
 Open:
 
-- M-1, found by model checking: a disable of a blocked channel that meets a wake of that channel in flight leaves it disabled with `satisfied` set, so it passes its acquire without a read when enabled again (`doc/design_review.rst`). Release 1.0 carries it. The RTL of release 1.1 holds the fix, and the bench run `dr10_race`, in the sign-off list, passes on it; on release 1.0's RTL it fails for a release in cycles s + 1 to s + 3 of the write (`make bench-m1`). `make model` checks the fixed rule with the race let in, and `make model-fault` finds release 1.0's rule in both models. Release 1.0's layout takes the fix by an ECO with its own sign-off configuration, which this record does not cover.
-- The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their sizes and checksums.
+@OPEN@
+- The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
+- A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
+- The exact cycle boundaries of the disable, doorbell and register races are measured with the block otherwise idle; under load they are not swept. The rule that no channel of a group is picked while a register write holds a channel of that group is read from the RTL, and no run checks it.
 - Between `ft_in` and station 1 each bit carries one to three hold cells (1,667 in all), for the input budget's minimum of 0 ps at the mean clock arrival against the station flops' late derated clock.
-- Hold at FF closes with +8.5 ps at sign-off, against a repair margin of 10 ps at global route.
+- Hold at FF closes with a few ps at sign-off, against a repair margin of 10 ps at global route.
 - The 1,152 inverters that synthesis puts behind the feedthrough flops. The scan flops give QN only, and the synthesis tool keeps register polarity for the whole design, with no option per module.
 - The IR drop is judged with the supplies ideal at the block's own M7 pins; the top's bumps are not known here.
 - The macro figures rest on the kit's abstract fakeram views with a typical corner only, so paths through them are estimates.
-- DRC: 175 of the die's 468 windows have not been checked by the deck in any of the 12 draws on this layout.
-- The stand-alone hand-off SDCs lose the clock reconvergence credit on outputs; that loss was measured on run s1 only (up to 31.3 ps at SS).
-- A disable that meets a channel whose acquire is failing leaves it disabled and still blocked with its entry, or parked, when the write is seen in `clk` no later than 2 cycles after the read's return, and cleared after that, with the block otherwise idle. The interface note states it (Register port, Disable against a failing acquire), with the second disable that clears a kept channel, and that a disable leaves the set's parked flag; `dr10_park_race` checks both in the sign-off list. The boundary under load is not swept.
+- The TT Liberty model is not held to the layout by the model check, which runs at SS and FF.
 - The plan's skip of the way read for a release to an empty set: every release reads the ways, for timing (`doc/spec.rst`).
-- CI took 75 minutes at commit 0878b95 and up to three hours on a loaded machine, against an aim of 20 minutes, mostly in three builds of the bench.
