@@ -117,3 +117,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router)
      - 94,683 routed
      - die 44,790
+   * - :doc:`signoff-s3`
+     - 7cd1e12
+     - ECO layout of release 1.1, own checks, hand-off views, whole sign-off with the record
+     - +48.3 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,683 routed
+     - die 44,790

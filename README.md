@@ -129,7 +129,7 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 - `make equiv`, the equivalence check of that placed netlist with release 1.0's RTL (`build/base-rtl/`);
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
-@CI@
+A clean clone of commit 7cd1e12 ran `.ci/run` in 26 minutes on this machine with an empty `HOME`, at low priority beside a whole sign-off run and two DRC draws; every step passed. The bench, coverage and mutants took 5, 5 and 16 minutes of it. The aim is 20 minutes.
 
 The bench builds in about 2 minutes: in the sign-off command's bench check on commit 4acddec, Verilator took 9 s and the C++ compile 93 s.
 The largest generated file is `Vbench_vh_tb__3.cpp` (3.2 MB), and its largest function, the initial block of run `dr6_dr10`, has 46,815 lines.
