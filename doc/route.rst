@@ -260,7 +260,7 @@ These figures come from run e1, ``make gds`` on commit acaf988 at 6 threads (``1
      - 0
    * - existing nets rerouted
      - 
-     - 3,205, with 1,561 new nets
+     - 3,205 whose wires the stage destroyed, with 1,561 new nets; the sign-off command's frozen check counts 3,863 rerouted nets (run s3), since the router also moved neighbouring wires
    * - router violations
      - 0
      - 0
@@ -277,7 +277,8 @@ These figures come from run e1, ``make gds`` on commit acaf988 at 6 threads (``1
      - 9.1
      - 9.1
 
-The slack figures are the flow's own, on its extraction (``rcx_patterns.rules``), before any derate.
+The sign-off command (run s3) found the design's worst slack unchanged from release 1.0: +48.3 ps setup at SS and +8.5 ps hold at FF, on its own extraction with derates.
+The slack figures in the table are the flow's own, on its extraction (``rcx_patterns.rules``), before any derate.
 Each new gate lies within 1.19 um of its flop (median 0.43 um).
 The 512 ``satisfied`` flops, and so the new cells, spread over x = 182 to 249 um and y = 12 to 125 um, inside the scheduler's mass (5% to 95% of ``u_sched``'s 30,396 cells lie in x = 176 to 250 um and y = 17 to 124 um).
 

@@ -3,7 +3,7 @@ Run s3: sign-off of release 1.1 with the record
 
 Run s3 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=8`` on commit 7cd1e12, in the working checkout that had built run e1.
 Make found every layout stage up to date, ran the project's own checks, the equivalence of the ECO's routed netlist (EQUIVALENT, 29 s) and the hand-off views with the timing model check, and then the whole sign-off command on ``14_fill.def`` with ``files.synth`` from ``make eco-synth``.
-It took 101 minutes, 86 of them in the sign-off command, beside two to four DRC draws and a CI run on the same machine.
+It took 87 minutes, 86 of them in the sign-off command, beside two to four DRC draws and a CI run on the same machine.
 
 The sign-off command gave **SIGNOFF PASS**: 30 checks passed; antenna and levels had nothing to judge, faults run only at a release, and record wrote the figures (``runs/signoff-s3-excerpts.txt``).
 ``frozen`` passed 6 of 6 items against release 1.0's routed database: ports, pins, pin order, outline, placement and clock tree.
