@@ -3,7 +3,7 @@ Routing notes
 
 These notes cover the stages after timing-driven placement: scan stitching, the clock trees with setup and hold repair, global and detailed routing, fill and GDS.
 Each stage is one Tcl file in ``flow/`` that reads the database of the stage before it, except the GDS, which ``scripts/stream_gds.py`` streams from the filled DEF.
-``flow_route.mk`` holds the targets ``stitch cts groute droute fill gds``, and like the Makefile it redoes a stage when the content of its inputs changes.
+``flow_route.mk`` holds the targets ``stitch cts groute droute fill base`` (release 1.0's database and ``base.gds``), and ``eco.mk`` the targets ``eco gds eco-synth`` of release 1.1; like the Makefile they redo a stage when the content of its inputs changes.
 
 Stages
 ------
