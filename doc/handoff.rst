@@ -859,6 +859,8 @@ Taps and fillers may stand in one netlist only (``HANDOFF_PHYSICAL_ONLY``); any 
      - 608,470 fillers and 6,844 taps in ``violet_host_pg.v``
      - equal
 
+On release 1.1's layout, the netlists of ``make handoff`` against the export of run s3's sign-off command (``make handoff-netlist-check HANDOFF_SIGNOFF_LAYOUT=build/signoff/violet_host/layout``) are equal: 94,698 instances and 391,112 pin connections, and with supplies 580,508 connections, with 604,512 fillers and 6,844 taps in ``violet_host_pg.v`` only.
+
 The two files of each pair differ as text: the sign-off command's export, read from the DEF, declares its wires in another order (``final.v`` is 16,464,683 bytes, as ``violet_host.v``, with another sha256).
 
 Liberty changes
