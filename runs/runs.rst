@@ -127,3 +127,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 94,683 routed
      - die 44,790
+   * - :doc:`release-1.1`
+     - fd74b24
+     - release 1.0 rebuilt, ECO, fill, GDS, whole sign-off at the release bars (release 1.1)
+     - +48.3 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,683 routed
+     - die 44,790

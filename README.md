@@ -14,7 +14,12 @@ Release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO; 
 
 ## Sign-off
 
-@SIGNOFF@
+Release 1.1 is commit fd74b24.
+Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit: release 1.0's database rebuilt from committed files, the ECO, fill and GDS, the project's own checks, the hand-off views with the timing model check, and the whole sign-off command at the release bars (`runs/release-1.1.rst`).
+The sign-off command gave **SIGNOFF PASS** at the release bars: 31 checks passed, `frozen` among them against release 1.0's routed database; antenna and levels had nothing to judge, and lock had no locked limits beside the clone to compare (`runs/release-1.1-excerpts.txt`; `signoff lock` passes in the working checkout).
+Both latency faults were planted and caught, and the record check held the run's figures to those of run s3 (`runs/signoff-s3.rst`), which wrote `runs/signoff.csv` from the same layout.
+The clean clone rebuilt the GDS of run e1 byte for byte (sha256 `abaccf99`).
+Later commits change documents and run records only.
 
 Release 1.0 is commit 91480f0.
 Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit (`runs/release-1.0.rst`): **SIGNOFF PASS** at the release bars, 31 checks passed, both latency faults caught, and its 19 figures equal to the record of run s2.
@@ -37,37 +42,37 @@ What changed for a user of the block:
 
 ## Targets and results
 
-Each figure comes from @SRC@ unless the row names another source.
+Each figure comes from the release 1.1 run (commit fd74b24) unless the row names another source.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +48.3 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | @S@ |
-| Hold at FF | closed | +8.5 ps (func and shift) worst hold slack at FF, from the sign-off command | @S@ |
-| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | @S@ |
-| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; worst scan path in shift: scan_in to SI +6,683.6 ps setup at SS, +16.6 ps hold at FF; SI to SI +4,674.2 ps and +9.1 ps; last flop to scan_out +6,431.0 ps and +63.9 ps; scan_en to SE +4,765.2 ps and +27.8 ps (`make scan-paths`); flush through every chain with 0 mismatches | @S@ |
-| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -7.2 to +6.8 ps of that mean (`make figures`); port skew 11.3 ps from the sign-off command | @S@ |
-| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um (44,790 um2, the locked bound 44,800 um2), core 254.88 x 168.48 um, 52.2% with scan flops counted at the floorplan; release 1.0's, held by the frozen check | @S@ |
-| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI and by the frozen check (pins, pin order); the first and last registers of every budgeted port lie in a region at their pins, at most 45.5 um from the pin | @S@ |
-| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; the feedthrough on M6 and M7; 0 router violations, no gcell edge short of tracks | @S@ |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +48.3 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | release 1.1 |
+| Hold at FF | closed | +8.5 ps (func and shift) worst hold slack at FF, from the sign-off command | release 1.1 |
+| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | release 1.1 |
+| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; worst scan path in shift: scan_in to SI +6,683.6 ps setup at SS, +16.6 ps hold at FF; SI to SI +4,674.2 ps and +9.1 ps; last flop to scan_out +6,431.0 ps and +63.9 ps; scan_en to SE +4,765.2 ps and +27.8 ps (`make scan-paths`); flush through every chain with 0 mismatches | release 1.1 |
+| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -7.2 to +6.8 ps of that mean (`make figures`); port skew 11.3 ps from the sign-off command | release 1.1 |
+| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um (44,790 um2, the locked bound 44,800 um2), core 254.88 x 168.48 um, 52.2% with scan flops counted at the floorplan; release 1.0's, held by the frozen check | release 1.1 |
+| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI and by the frozen check (pins, pin order); the first and last registers of every budgeted port lie in a region at their pins, at most 45.5 um from the pin | release 1.1 |
+| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; the feedthrough on M6 and M7; 0 router violations, no gcell edge short of tracks | release 1.1 |
 | SLVT share | at most 32% of cells | 7.6% of the routed cells (7,156 of 94,683) | run e1 |
-| Static IR drop | 2% per rail | 0.48% on VDD and on VSS (3.3 mV of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins), from the sign-off command | @S@ |
-| Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | @S@ |
-| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | @S@ |
-| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | @S@ |
-| Bench | every run passes | 12 of 12 runs of the sign-off list pass on `rtl/`, with `dr10_race`, `dr10_park_race` and `regs_race`; 64 s of simulation together | @S@ |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | @S@ |
-| Mutants | 85% of 30, 70% of 20 in control | 100% of 30, 100% of 20 in control | @S@ |
-| Latency faults | each latency can fail | @FAULTS@ | @FS@ |
-| ECO | release 1.0's layout kept | `frozen` 6 of 6 items against release 1.0's routed database; 1,561 cells added, none moved, resized or removed; 3,863 nets rerouted | @S@ |
-| Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones; the timing model optimistic by +0.77 ps at most against the layout, limit 2 ps | @S@ |
+| Static IR drop | 2% per rail | 0.48% on VDD and on VSS (3.3 mV of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins), from the sign-off command | release 1.1 |
+| Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | release 1.1 |
+| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | release 1.1 |
+| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | release 1.1 |
+| Bench | every run passes | 12 of 12 runs of the sign-off list pass on `rtl/`, with `dr10_race`, `dr10_park_race` and `regs_race`; 64 s of simulation together | release 1.1 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release 1.1 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% of 30, 100% of 20 in control | release 1.1 |
+| Latency faults | each latency can fail | 2 of 2 caught by the sign-off command: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run | release 1.1 |
+| ECO | release 1.0's layout kept | `frozen` 6 of 6 items against release 1.0's routed database; 1,561 cells added, none moved, resized or removed; 3,863 nets rerouted | release 1.1 |
+| Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones; the timing model optimistic by +0.77 ps at most against the layout, limit 2 ps | release 1.1 |
 
 ## Both fixed latencies
 
 The bench measures both latencies in its `latency` run, on the RTL and, through the sign-off command's gate simulation, on the synthesised and the final netlist.
-In @S@, as in release 1.0, the bench printed `FIGURE release_to_fetch_cycles 10` (10 cycles in each of its 6 uncontended trials, against at most 12) and `FIGURE feedthrough_cycles 2` (`ft_out` equal to `ft_in` two edges before, in every cycle of every run).
+In release 1.1, as in release 1.0, the bench printed `FIGURE release_to_fetch_cycles 10` (10 cycles in each of its 6 uncontended trials, against at most 12) and `FIGURE feedthrough_cycles 2` (`ft_out` equal to `ft_in` two edges before, in every cycle of every run).
 The sign-off command's gate simulation ran the same latency run on the synthesised and the routed netlist, each from three random starts and from all ones (gatesim 24 of 24 items).
 The latency run also times WATCH debug reads against releases (interface note, Watch debug reads): a debug read takes way cycle s + 3, delays the release due then by exactly 1 cycle, and the bench measures 10, 10, 11 and 10 cycles for releases around it.
-Two faults of the sign-off configuration show that these checks can fail: a third feedthrough station and three more stages on the wake path each fail the latency run (`tests/faults/`). @FAULTLINE@
+Two faults of the sign-off configuration show that these checks can fail: a third feedthrough station and three more stages on the wake path each fail the latency run (`tests/faults/`). The release 1.1 run planted both and caught both (`runs/release-1.1.rst`).
 
 ## Areas
 
@@ -159,17 +164,17 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 
 | Check | Target | Result | Source |
 |---|---|---|---|
-| Four-state reset (`make xreset`) | no control output unknown after reset, none 1 in reset | 5 control outputs, 0 faults; the bad wrapper and a zero start fail it | @S@ |
-| Scan flush (`make flush`) | a pattern through every chain | 16 chains, 2,092 to 2,094 bits each, 0 mismatches on the ECO's routed netlist; a skipped SI, a crossed SI and a chain list short of one flop fail it | @S@ |
-| Chain plan (stitch stage) | no chain link from regclk to clk, clk to regclk only through the lockup latch | 16 chains pass; six bad netlists fail it (`tests/cases/stitch_chains.toml`) | @S@ |
-| Routed equivalence (`make equiv`) | the ECO's routed netlist equal to `rtl/` | equivalent with `scan_en` = 0, 29 s | @S@ |
+| Four-state reset (`make xreset`) | no control output unknown after reset, none 1 in reset | 5 control outputs, 0 faults; the bad wrapper and a zero start fail it | release 1.1 |
+| Scan flush (`make flush`) | a pattern through every chain | 16 chains, 2,092 to 2,094 bits each, 0 mismatches on the ECO's routed netlist; a skipped SI, a crossed SI and a chain list short of one flop fail it | release 1.1 |
+| Chain plan (stitch stage) | no chain link from regclk to clk, clk to regclk only through the lockup latch | 16 chains pass; six bad netlists fail it (`tests/cases/stitch_chains.toml`) | release 1.1 |
+| Routed equivalence (`make equiv`) | the ECO's routed netlist equal to `rtl/` | equivalent with `scan_en` = 0, 29 s | release 1.1 |
 | ECO plan (`scripts/eco_plan.py`) | new gates give the fixed D input | 512 of 512 flops simulated against the formula; stops on a difference or a net it cannot find | run e1 |
-| Clock insertion and skew (`make figures`) | reported | clk 248.8 to 270.4 ps at SS (skew 21.6 ps), 146.9 to 164.5 ps at FF; regclk 86.2 to 88.7 ps at SS | @S@ |
-| Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25) | @S@ |
-| Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst` (run s2); the ECO layout gives the same slack on every bus within 0.1 ps; feedthrough 2 stations on every bit, no wire above M7 on any bus | @S@ |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; clocks USE CLOCK; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | @S@ |
-| Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS and FF | largest optimism +0.77 ps (FF hold, `hub_rsp_data[252]`), largest pessimism 4.89 ps; 1,733 ports timed in both views; a model made 10 ps faster on `db_ready` fails it | @S@ |
-| DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | @DRC@ | @S@ |
+| Clock insertion and skew (`make figures`) | reported | clk 248.8 to 270.4 ps at SS (skew 21.6 ps), 146.9 to 164.5 ps at FF; regclk 86.2 to 88.7 ps at SS | release 1.1 |
+| Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25) | release 1.1 |
+| Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst` (run s2); the ECO layout gives the same slack on every bus within 0.1 ps; feedthrough 2 stations on every bit, no wire above M7 on any bus | release 1.1 |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; clocks USE CLOCK; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | release 1.1 |
+| Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS and FF | largest optimism +0.77 ps (FF hold, `hub_rsp_data[252]`), largest pessimism 4.89 ps; 1,733 ports timed in both views; a model made 10 ps faster on `db_ready` fails it | release 1.1 |
+| DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | the deck runs on 94 of the 468 windows of 10 um in each draw; 9 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 8) cover 282 windows, 0 judged violations in every draw (`runs/drc-windows-release-1.1.txt`) | release 1.1 |
 
 ## Long buses
 
@@ -206,7 +211,7 @@ Closed:
 - The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies, the dispatch rate, the timing of WATCH debug reads, and the disable, doorbell and register races measured. It builds in about 2 minutes.
 - Layout from synthesis to GDS as scripted stages, with a database after each, at the locked outline (`doc/flow.rst`, `doc/route.rst`).
 - Release 1.0, commit 91480f0: the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS, both latency faults caught (`runs/release-1.0.rst`). Its database rebuilds byte for byte from this repository.
-- M-1: fixed in `rtl/`, and added to release 1.0's routed database by the ECO stage, with the sign-off command's `frozen` check holding the rest to release 1.0 (@M1@).
+- M-1: fixed in `rtl/`, and added to release 1.0's routed database by the ECO stage, with the sign-off command's `frozen` check holding the rest to release 1.0 (`runs/release-1.1.rst`).
 - The disable that meets a failing acquire, and the parked flag after a disable: stated in the interface note and checked by `dr10_park_race`.
 - The three cases that the review had left without a run (round robin within one priority, a doorbell against a `CH_PUT` write, a register write to a channel being picked): `dr6_dr10` and `regs_race`.
 - Model checking of the semaphore wake protocol, with the release 1.1 rule checked with the disable race let in (`make model`, outside CI; Specification, Model checking).
@@ -214,7 +219,9 @@ Closed:
 
 Open:
 
-@OPEN@
+- DRC: 186 of the die's 468 windows of 10 um have not been checked by the deck on the release 1.1 layout, after 9 distinct draws. The command's draw favours windows that hold more wires, so further draws return mostly to the same ones: the 12 draws on release 1.0's layout and the 9 on release 1.1's cover 299 windows together.
+- The 12 runs of the sign-off list take 64 s of processor time together, over the sign-off command's aim of 40 s, which slows gate simulation and mutants.
+- CI took 26 minutes on commit 7cd1e12, against an aim of 20 minutes.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
