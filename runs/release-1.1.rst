@@ -17,7 +17,6 @@ Its synthesis of release 1.0's RTL gave release 1.0's netlist (``42a02546``).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      11 of 11 items passed, 7 s
    PASS  size         2 of 2 items passed, 106 s
    N/A   antenna      the kit has no antenna rules
