@@ -64,5 +64,5 @@ Unchanged: setup +48.3 ps at SS and hold +8.5 ps at FF, power 113.9 mW, die, cor
 Not checked
 -----------
 
-186 of the die's 468 DRC windows were not drawn in any of the 9 distinct draws on this layout (``runs/drc-windows-release-1.1.txt``).
+174 of the die's 468 DRC windows were not drawn in any of the 11 distinct draws on this layout (``runs/drc-windows-release-1.1.txt``).
 ``make base``, which fills release 1.0's routed base and streams it to ``base.gds``, is not part of ``make signoff``. Run after the release run in the same clone, it gave release 1.0's filled DEF (``14913c6a``) and GDS (``a9aa3737``).

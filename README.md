@@ -135,7 +135,7 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 - `make equiv`, the equivalence check of that placed netlist with release 1.0's RTL (`build/base-rtl/`);
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
-A clean clone of commit 7cd1e12 ran `.ci/run` in 26 minutes on this machine with an empty `HOME`, at low priority beside a whole sign-off run and two DRC draws; every step passed. The bench, coverage and mutants took 5, 5 and 16 minutes of it. The aim is 20 minutes.
+A clean clone of commit 7cd1e12 ran `.ci/run` in 26 minutes on this machine with an empty `HOME`, at low priority beside a whole sign-off run and two DRC draws; every step passed. A clean clone of commit bf75c73 passed it in 28 minutes, beside two DRC draws. The bench, coverage and mutants took 5, 5 and 16 minutes of it. The aim is 20 minutes.
 
 The bench builds in about 2 minutes: in the sign-off command's bench check on commit 4acddec, Verilator took 9 s and the C++ compile 93 s.
 The largest generated file is `Vbench_vh_tb__3.cpp` (3.2 MB), and its largest function, the initial block of run `dr6_dr10`, has 46,815 lines.
@@ -174,7 +174,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst` (run s2); the ECO layout gives the same slack on every bus within 0.1 ps; feedthrough 2 stations on every bit, no wire above M7 on any bus | release 1.1 |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; clocks USE CLOCK; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | release 1.1 |
 | Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS and FF | largest optimism +0.77 ps (FF hold, `hub_rsp_data[252]`), largest pessimism 4.89 ps; 1,733 ports timed in both views; a model made 10 ps faster on `db_ready` fails it | release 1.1 |
-| DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | the deck runs on 94 of the 468 windows of 10 um in each draw; 9 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 8) cover 282 windows, 0 judged violations in every draw (`runs/drc-windows-release-1.1.txt`) | release 1.1 |
+| DRC windows (`scripts/drc_windows.py`) | record which windows the deck ran on | the deck runs on 94 of the 468 windows of 10 um in each draw; 11 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 10) cover 294 windows, 0 judged violations in every draw (`runs/drc-windows-release-1.1.txt`) | release 1.1 |
 
 ## Long buses
 
@@ -219,9 +219,9 @@ Closed:
 
 Open:
 
-- DRC: 186 of the die's 468 windows of 10 um have not been checked by the deck on the release 1.1 layout, after 9 distinct draws. The command's draw favours windows that hold more wires, so further draws return mostly to the same ones: the 12 draws on release 1.0's layout and the 9 on release 1.1's cover 299 windows together.
+- DRC: 174 of the die's 468 windows of 10 um have not been checked by the deck on the release 1.1 layout, after 11 distinct draws. The command's draw favours windows that hold more wires, so further draws return mostly to the same ones: the 12 draws on release 1.0's layout and the 11 on release 1.1's cover 299 windows together.
 - The 12 runs of the sign-off list take 64 s of processor time together, over the sign-off command's aim of 40 s, which slows gate simulation and mutants.
-- CI took 26 minutes on commit 7cd1e12, against an aim of 20 minutes.
+- CI took 26 to 28 minutes (commits 7cd1e12 and bf75c73), against an aim of 20 minutes.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
