@@ -1,5 +1,11 @@
-"""Lists the 10 um windows that a sign-off DRC run checked, from the window layouts it kept."""
+"""Lists the windows that sign-off DRC draws checked, from the window layouts that each draw keeps.
+
+The command cuts the die into a grid of columns = ceil(width / 10 um) and rows = ceil(height / 10 um)
+windows. Each window layout holds every shape that touches the window enlarged by a margin. The
+script places a window by the box of its via cuts and names it column,row on the die's grid.
+"""
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -7,55 +13,92 @@ from pathlib import Path
 import klayout.db as kdb
 
 WINDOW_UM = 10.0
+# GDS layers of the via cuts V1 to V9 in the platform's layer map.
+VIA_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85, 95}
+# A window's vias reach past it by the cut's margin (0.6 um) and a via's size; 2 um bounds both sides.
+SPAN_UM = 2.0
 
 
-def window_boxes(folder):
-    boxes = {}
-    for path in sorted(Path(folder).glob("window*.gds")):
-        number = int(re.fullmatch(r"window(\d+)\.gds", path.name).group(1))
-        layout = kdb.Layout()
-        layout.read(str(path))
-        top = layout.top_cell()
-        # Rails, straps and the die outline run past the window. The window is placed by the
-        # median centre of the layers whose shapes stay near it.
-        xs = []
-        ys = []
-        for index in layout.layer_indexes():
-            region = kdb.Region(top.begin_shapes_rec(index))
-            layer_box = region.bbox().to_dtype(layout.dbu)
-            if region.count() < 10 or layer_box.width() > 3 * WINDOW_UM or layer_box.height() > 3 * WINDOW_UM:
-                continue
-            xs.append(layer_box.center().x)
-            ys.append(layer_box.center().y)
-        if not xs:
-            sys.exit(f"FAIL drc_windows: {path} has no window")
-        box = kdb.DPoint(sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
-        boxes[number] = box
-    return boxes
+def die_area(def_path):
+    """(width, height) in um from the DEF's DIEAREA, with the origin at 0 0."""
+    units = None
+    for line in open(def_path):
+        if found := re.match(r"UNITS DISTANCE MICRONS (\d+)", line):
+            units = int(found.group(1))
+        if found := re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line):
+            if units is None:
+                sys.exit(f"FAIL drc_windows: {def_path} gives DIEAREA before UNITS")
+            left, bottom, right, top = (int(value) / units for value in found.groups())
+            if left != 0 or bottom != 0:
+                sys.exit(f"FAIL drc_windows: {def_path} has its die origin at {left} {bottom}, not 0 0")
+            return right, top
+    sys.exit(f"FAIL drc_windows: {def_path} has no DIEAREA")
+
+
+def window_centre(path):
+    """The centre and box of the window layout's via cuts (V1 to V9).
+
+    Vias are cut to the window with its margin, while cells, rails and the nearest tap run past it.
+    """
+    layout = kdb.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    box = kdb.DBox()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer in VIA_LAYERS:
+            box += kdb.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+    if box.empty():
+        sys.exit(f"FAIL drc_windows: {path} has no via to place its window by")
+    return box.center(), box
+
+
+def place(path, pitch_x, pitch_y):
+    """column, row of the window that a window layout holds."""
+    centre, box = window_centre(path)
+    column = int(centre.x // pitch_x)
+    row = int(centre.y // pitch_y)
+    # The vias must span most of one window, centred in it; else the place is a guess.
+    offset_x = abs(centre.x - (column + 0.5) * pitch_x)
+    offset_y = abs(centre.y - (row + 0.5) * pitch_y)
+    centred = offset_x <= pitch_x / 4 and offset_y <= pitch_y / 4
+    spans_one = pitch_x / 2 <= box.width() <= pitch_x + SPAN_UM and pitch_y / 2 <= box.height() <= pitch_y + SPAN_UM
+    if not (centred and spans_one):
+        sys.exit(f"FAIL drc_windows: {path} can't be placed (its vias span {box})")
+    return column, row
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die area")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a draw")
     arguments = parser.parse_args()
+    width, height = die_area(arguments.def_path)
+    columns = math.ceil(width / WINDOW_UM)
+    rows = math.ceil(height / WINDOW_UM)
+    pitch_x = width / columns
+    pitch_y = height / rows
+    print(f"die {width} x {height} um: {columns} columns of {pitch_x:.3f} um, {rows} rows of {pitch_y:.3f} um, {columns * rows} windows")
     seen = {}
     for folder in arguments.folders:
-        boxes = window_boxes(folder)
-        if not boxes:
+        paths = sorted(Path(folder).glob("window*.gds"), key=lambda path: int(re.fullmatch(r"window(\d+)\.gds", path.name).group(1)))
+        if not paths:
             sys.exit(f"FAIL drc_windows: no window layouts in {folder}")
         cells = set()
-        for box in boxes.values():
-            column = int(box.x // WINDOW_UM)
-            row = int(box.y // WINDOW_UM)
+        for path in paths:
+            column, row = place(path, pitch_x, pitch_y)
+            if (column, row) in cells:
+                sys.exit(f"FAIL drc_windows: {path} lands on window {column},{row} twice in one draw")
             cells.add((column, row))
         violations = Path(folder) / "violations.txt"
         judged = "no violations.txt" if not violations.exists() else f"{len(violations.read_text().splitlines())} markers in violations.txt"
-        # The centre is an estimate, so two windows next to each other can land in one cell.
-        print(f"{folder}: {len(boxes)} window layouts in {len(cells)} cells of 10 um; {judged}")
+        print(f"{folder}: {len(paths)} window layouts in {len(cells)} windows; {judged}")
         print("  " + " ".join(f"{column},{row}" for column, row in sorted(cells)))
         for cell in cells:
             seen.setdefault(cell, []).append(folder)
-    print(f"all draws: {len(seen)} distinct windows of 10 um (column,row from the die's origin)")
+    print(f"all draws: {len(seen)} of {columns * rows} windows (column,row from the die's origin)")
+    never = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in seen]
+    print(f"never drawn: {len(never)}")
+    print("  " + " ".join(f"{column},{row}" for column, row in never))
     return 0
 
 

@@ -183,9 +183,6 @@ class CongestionMap(unittest.TestCase):
         self.assertFalse(drawn)
 
 
-if __name__ == "__main__":
-    unittest.main()
-
 
 class LefSizes(unittest.TestCase):
     def test_class_after_size(self):
@@ -194,3 +191,45 @@ class LefSizes(unittest.TestCase):
         sizes = read_lef_sizes([CASES / "size_before_class.lef"])
         self.assertEqual(sizes["ram_a"], (8.36, 42.0, "BLOCK"))
         self.assertEqual(sizes["inv_a"], (0.162, 0.27, "CORE"))
+
+
+class DrcWindows(unittest.TestCase):
+    """A die of 40 x 20 um: 4 columns and 2 rows of 10 um windows."""
+
+    def draw(self, folder, vias):
+        import klayout.db as kdb
+        Path(folder, "die.def").write_text("UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 40000 20000 ) ;\n")
+        draw = Path(folder, "drc")
+        draw.mkdir()
+        for number, boxes in enumerate(vias):
+            layout = kdb.Layout()
+            layout.dbu = 0.001
+            cell = layout.create_cell("top")
+            for box in boxes:
+                cell.shapes(layout.layer(21, 0)).insert(kdb.DBox(*box))
+            layout.write(str(draw / f"window{number}.gds"))
+        return run("drc_windows.py", "--def", Path(folder, "die.def"), draw)
+
+    def test_windows_are_named_on_the_die_grid(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = self.draw(folder, [[(9.5, 9.5, 9.6, 9.6), (20.5, 20.5, 20.6, 20.6)]])
+        self.assertEqual(code, 0, text)
+        self.assertIn("in 1 windows", text)
+        self.assertIn("  1,1\n", text)
+        self.assertIn("never drawn: 7", text)
+
+    def test_vias_across_two_windows_fail(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = self.draw(folder, [[(1.0, 1.0, 1.1, 1.1), (28.0, 8.0, 28.1, 8.1)]])
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("can't be placed", text)
+
+    def test_folder_without_windows_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = self.draw(folder, [])
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("no window layouts", text)
+
+
+if __name__ == "__main__":
+    unittest.main()
