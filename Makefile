@@ -162,6 +162,7 @@ include flow_route.mk
 include eco.mk
 include handoff.mk
 include figures.mk
+include drc.mk
 include tools/flush.mk
 
 FORCE:
