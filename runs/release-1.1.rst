@@ -65,4 +65,5 @@ Not checked
 -----------
 
 174 of the die's 468 DRC windows were not drawn in any of the 11 distinct draws on this layout (``runs/drc-windows-release-1.1.txt``).
+Correction (commit 81fdfd1): that count came from ``scripts/drc_windows.py`` with a row pitch of 10 um in place of 9.6 um. On the die's grid the 11 draws cover 311 windows and leave 157. Two more draws and the stand-in on the 146 windows left are in :doc:`drc-windows`.
 ``make base``, which fills release 1.0's routed base and streams it to ``base.gds``, is not part of ``make signoff``. Run after the release run in the same clone, it gave release 1.0's filled DEF (``14913c6a``) and GDS (``a9aa3737``).

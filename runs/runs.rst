@@ -137,3 +137,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 94,683 routed
      - die 44,790
+   * - :doc:`drc-windows`
+     - 73f7d16
+     - DRC deck on the release 1.1 layout: 13 draws of the sign-off command, and the stand-in on the 146 windows that they left
+     - -
+     - -
+     - -
+     - -
+     - 0 (deck: 322 windows in the draws, 146 in the stand-in, of 468)
+     - 94,683 routed
+     - die 44,790
