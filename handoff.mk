@@ -36,7 +36,7 @@ HANDOFF_CHECKS = scripts/check_handoff.py scripts/check_pin_order.py scripts/fee
 # comparison differs in model against netlist only. The first also holds the budgets' conversion:
 # func.sdc credits the clock reconvergence at its reference register, which the delays from the
 # clock ports cannot carry.
-TIMING_MODEL_CORNERS = ss ff
+TIMING_MODEL_CORNERS = ss tt ff
 TIMING_MODEL_DB = $(HANDOFF_DB)
 TIMING_MODEL_SPEF = $(HANDOFF_DIR)/violet_host.spef
 TIMING_MODEL_VIEWS = $(HANDOFF_DIR)

@@ -2,12 +2,12 @@ source flow/settings.tcl
 source flow/handoff_views.tcl
 
 # ONE CORNER, ONE VIEW
-# CORNER is ss or ff. VIEW is netlist (the routed database with its SPEF) or model (a top that
+# CORNER is ss, tt or ff. VIEW is netlist (the routed database with its SPEF) or model (a top that
 # holds the block as one cell of its Liberty model). Each session loads one corner's views only.
 set corner $::env(CORNER)
 set view $::env(VIEW)
-if {$corner ni {ss ff}} {
-    error "CORNER is $corner, not ss or ff"
+if {$corner ni {ss tt ff}} {
+    error "CORNER is $corner, not ss, tt or ff"
 }
 if {$view ni {netlist model}} {
     error "VIEW is $view, not netlist or model"
