@@ -461,7 +461,7 @@ Checks
 - ``scripts/check_handoff.py``: each port of the netlist is a pin of the LEF and of the three models, with the same direction and bits; ``clk`` and ``regclk`` are ``USE CLOCK`` in the LEF, and no other pin is; the netlist with supplies has the supplies that the LEF and the models name; the LEF's size equals the DEF's die; the LEF obstructs each of M1 to M7; each line of the pin order matches the LEF pin's x, layer, width and edge; every model has ``clk`` and ``regclk`` with arcs; each clock's least period and each clock-to-output is shorter at TT than at SS, and at FF than at TT.
 - ``scripts/check_pin_order.py``: the pin order matches the routed DEF; bit i of ``ft_in`` and of ``ft_out`` sit at the same x; x rises with the bit; ``ft_in[i]`` reaches the first-station flop of bit i (``u_ft.stage1[i]``), which reaches the second-station flop of bit i (``u_ft.stage2[i]``), which drives ``ft_out[i]``, each hop through buffers and inverters only, with an even count of inversions in all. It prints the least and the largest pitch.
 - ``scripts/check_portable.py``: no committed view names an absolute path or an environment variable, sources a file or calls a procedure of the sign-off command.
-- ``scripts/timing_model_check.py``: the SS and FF models against the routed netlist, port by port (section "Timing model check").
+- ``scripts/timing_model_check.py``: the SS, TT and FF models against the routed netlist, port by port (section "Timing model check").
 
 ``tests/test_handoff.py`` runs them on the small cases in ``tests/cases/handoff/``, each bad case once.
 
@@ -494,7 +494,7 @@ Run s2 gave these lines; the layout of release 1.0 at commit 536e6a3 gives the s
 Timing model check
 ------------------
 
-``make timing-model-check`` times each boundary arc with the Liberty model and with the routed netlist, at SS and at FF, one corner a session (``flow/timing_model_check.tcl``).
+``make timing-model-check`` times each boundary arc with the Liberty model and with the routed netlist, at SS, TT and FF, one corner a session (``flow/timing_model_check.tcl``).
 ``make handoff`` runs it as its fourth check.
 
 - Netlist: the routed database ``HANDOFF_DB`` with the hand-off SPEF, timed twice, with ``constraints/func.sdc`` and with the hand-off SDC of the corner (``violet_host_func_CORNER.sdc``).
@@ -810,6 +810,70 @@ Every figure below lies within 0.05 ps of release 1.0's: the ECO touches no net 
      - -0.32 / -0.52
      - +0.20 / -0.23
 
+TT model
+~~~~~~~~
+
+``TIMING_MODEL_CORNERS`` holds TT since commit 7719482. On that commit the check ran on run e1's layout, with the views that ``make handoff`` built on commit bf8e8f8, and passed at SS, TT and FF.
+At TT the largest optimism is +0.52 ps (hold, ``reg_rdata[28]``) and the largest pessimism 2.93 ps on hold (``rel_value[20]``) and 2.49 ps on setup (``db_valid``), against the netlist with the hand-off SDC.
+Against the netlist with func.sdc the inputs read within 0.05 ps of these figures, and the outputs 3.8 to 19.7 ps pessimistic, the clock reconvergence credit above.
+The SS and FF figures of that run equal the table above.
+
+.. list-table:: Model against netlist at TT, release 1.1 layout (run e1), hand-off SDC, ps
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - TT setup, opt. / pess.
+     - TT hold, opt. / pess.
+   * - release bus, in
+     - 79
+     - +0.18 / -0.28
+     - -1.41 / -2.93
+   * - feedthrough, in
+     - 576
+     - +0.17 / -0.08
+     - -1.74 / -2.70
+   * - feedthrough, out
+     - 576
+     - -0.43 / -0.60
+     - +0.17 / -0.02
+   * - hub request, in
+     - 1
+     - -0.39 / -0.39
+     - -1.65 / -1.65
+   * - hub request, out
+     - 52
+     - -0.21 / -0.65
+     - -0.13 / -1.56
+   * - hub return, in
+     - 265
+     - +0.01 / -2.44
+     - +0.37 / -2.58
+   * - doorbell, in
+     - 34
+     - +0.05 / -2.49
+     - -1.76 / -2.30
+   * - doorbell, out
+     - 1
+     - -0.67 / -0.67
+     - -0.22 / -0.22
+   * - register port, in
+     - 48
+     - +0.26 / -0.65
+     - -0.69 / -1.75
+   * - register port, out
+     - 34
+     - -0.81 / -0.98
+     - +0.52 / +0.44
+   * - dispatch, in
+     - 1
+     - +0.11 / +0.11
+     - -2.36 / -2.36
+   * - dispatch, out
+     - 65
+     - -0.38 / -0.58
+     - +0.18 / -0.38
+
 Against release 1.0's committed models, the release 1.1 models differ as ``runs/handoff-liberty-changes-1.1.txt`` lists (``make handoff-liberty-changes`` with ``HANDOFF_COMMIT`` holding the models of commit 91480f0):
 
 - input hold arcs move by +2.0 to +6.0 ps, the early derate of 0.93 above;
@@ -877,7 +941,7 @@ Limitations
 
 - The macros' timing views are typical only, and serve all three corners. Paths through them are estimates.
 - The IR drop of the block (0.48% at TT, run s2) was judged with the supplies ideal at the block's own M7 pins. The top's grid and bumps add to it, and the two levels share the 2% limit.
-- The sign-off command's DRC deck runs on 94 of the die's 468 windows in a draw. Run s2 and three more draws on the same layout (seeds 2 to 4) covered 219 windows with no judged violation (``runs/drc-windows-s2.txt``). The other 249 windows were not checked by the deck.
+- The sign-off command's DRC deck runs on 94 of the die's 468 windows in a draw. On the release 1.1 layout 13 draws checked 322 windows with no judged violation, and the flow's deck ran on the other 146 as the project's stand-in (``make drc-rest``), with no marker outside the rules that the draws list (``runs/drc-windows.rst``). On release 1.0's layout, run s2 and seeds 2 to 4 were counted as 219 windows (``runs/drc-windows-s2.txt``) by a script with a row pitch of 10 um in place of 9.6 um; those draws are not kept, so that count is not corrected.
 - The models hold no exception that ends at a clock, and the top must restate the crossings between ``clk`` and ``regclk``.
 - The hand-off SDCs lose the clock reconvergence credit on outputs: 11.6 to 13.8 ps at SS and 7.2 to 18.1 ps at FF on the release 1.0 layout (section "Timing model check"); up to 31.3 ps at SS in run s1.
 - The models give each input one lumped pin capacitance; the early data derate of 0.93 covers the error that it makes on input hold, 2.11 ps at most on the release 1.0 layout.
@@ -888,6 +952,5 @@ Limitations
 Open items
 ----------
 
-- The models' derates were checked on run rt; on the release 1.0 layout the timing model check covers their effect on every port's slack at SS and FF, and not at TT.
+- The models' derates were checked on run rt; the timing model check covers their effect on every port's slack at SS and FF on the release 1.0 and 1.1 layouts, and at TT on the release 1.1 layout.
 - The arrivals at the sign-off command's reference registers were measured on run s1 only.
-- The timing model check runs at SS and FF; the TT model is not checked.

@@ -174,7 +174,8 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25) | release 1.1 |
 | Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst` (run s2); the ECO layout gives the same slack on every bus within 0.1 ps; feedthrough 2 stations on every bit, no wire above M7 on any bus | release 1.1 |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; clocks USE CLOCK; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | release 1.1 |
-| Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS and FF | largest optimism +0.77 ps (FF hold, `hub_rsp_data[252]`), largest pessimism 4.89 ps; 1,733 ports timed in both views; a model made 10 ps faster on `db_ready` fails it | release 1.1 |
+| Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS, TT and FF | largest optimism +0.77 ps (FF hold, `hub_rsp_data[252]`), largest pessimism 4.89 ps; 1,733 ports timed in both views; a model made 10 ps faster on `db_ready` fails it | release 1.1 (SS, FF) |
+| Timing model at TT (`make timing-model-check`) | as above | largest optimism +0.52 ps (hold, `reg_rdata[28]`), largest pessimism 2.93 ps (hold, `rel_value[20]`) | run e1's layout, commit 7719482 |
 | DRC windows (`make drc-windows`) | record which windows the deck ran on | the deck runs on 94 of the 468 windows of 10 um (26 x 18 on the die's grid) in each draw; 13 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 12) cover 322 windows, 0 judged violations in every draw (`runs/drc-windows-release-1.1.txt`) | `runs/drc-windows.rst` |
 | DRC stand-in (`make drc-rest`, `scripts/drc_rest.py`) | the flow's deck on every window that no draw checked, no marker outside the rules that the passing draws list | 146 windows, 78,205 markers in 13 rules, each listed by the draws; 2,394 markers inside macro pins left out; a 10 nm M2 wire fails it (`make drc-rest-bad`, M2.W.1) | `runs/drc-windows.rst` |
 
@@ -233,5 +234,4 @@ Open:
 - The 1,152 inverters that synthesis puts behind the feedthrough flops. The scan flops give QN only, and the synthesis tool keeps register polarity for the whole design, with no option per module.
 - The IR drop is judged with the supplies ideal at the block's own M7 pins; the top's bumps are not known here.
 - The macro figures rest on the kit's abstract fakeram views with a typical corner only, so paths through them are estimates.
-- The TT Liberty model is not held to the layout by the model check, which runs at SS and FF.
 - The plan's skip of the way read for a release to an empty set: every release reads the ways, for timing (`doc/spec.rst`).
