@@ -1,23 +1,46 @@
 # CONTINUOUS INTEGRATION
 # The test command of the README. Every step must pass; the sign-off runs
 # stop CI on SIGNOFF FAIL and pass on PARTIAL (some checks left out) or OPEN.
-CI_THREADS = 8
+# The sign-off command's bench checks and the layout steps run side by side: the
+# first reads rtl/ and the bench, the second writes build/base-rtl and build/flow.
+# Their threads add up to the machine's 15 cores.
+CI_THREADS = 7
+CI_FLOW_THREADS = 8
+CI_LOGS = build/ci
 
-.PHONY: ci ci-signoff ci-early
+.PHONY: ci ci-signoff ci-early ci-layout ci-side-by-side
 
 ci:
 	signoff lock
 	$(MAKE) lint
 	$(MAKE) xreset xreset-bad
 	python3 -m unittest discover -s tests -v
-	$(MAKE) ci-signoff
-	$(MAKE) place check
-	$(MAKE) equiv
-	$(MAKE) ci-early
+	$(MAKE) ci-side-by-side
 	@echo "ci: every step passed"
 
+# Each side's log is printed when both have ended; either failing fails CI.
+ci-side-by-side:
+	mkdir -p $(CI_LOGS)
+	rm -f $(CI_LOGS)/signoff.status $(CI_LOGS)/layout.status
+	{ $(MAKE) ci-signoff > $(CI_LOGS)/signoff.log 2>&1; echo $$? > $(CI_LOGS)/signoff.status; } & \
+	{ $(MAKE) ci-layout > $(CI_LOGS)/layout.log 2>&1; echo $$? > $(CI_LOGS)/layout.status; } & \
+	wait
+	cat $(CI_LOGS)/signoff.log $(CI_LOGS)/layout.log
+	test "$$(cat $(CI_LOGS)/signoff.status)" = 0 || { echo "ci: the sign-off bench checks failed"; exit 1; }
+	test "$$(cat $(CI_LOGS)/layout.status)" = 0 || { echo "ci: the layout steps failed"; exit 1; }
+
 ci-signoff:
+	date -u +"ci-signoff start %T"
 	signoff run signoff/violet_host.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff-ci
+	date -u +"ci-signoff end %T"
+
+ci-layout:
+	date -u +"ci-layout start %T"
+	$(MAKE) place check FLOW_THREADS=$(CI_FLOW_THREADS)
+	date -u +"ci-layout placed %T"
+	$(MAKE) equiv
+	$(MAKE) ci-early FLOW_THREADS=$(CI_FLOW_THREADS)
+	date -u +"ci-layout end %T"
 
 ci-early:
 	signoff run signoff/violet_host.toml --early $(FLOW)/7_timing_place.def -j $(CI_THREADS) --out build/signoff-early

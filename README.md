@@ -136,6 +136,8 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 - `make equiv`, the equivalence check of that placed netlist with release 1.0's RTL (`build/base-rtl/`);
 - `signoff run signoff/violet_host.toml --early` on the placed DEF.
 
+The last four steps run as two sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks at 7 threads, and the layout side (`make place check`, `make equiv`, the early run) at 8. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
+
 A clean clone of commit 7cd1e12 ran `.ci/run` in 26 minutes on this machine with an empty `HOME`, at low priority beside a whole sign-off run and two DRC draws; every step passed. A clean clone of commit bf75c73 passed it in 28 minutes, beside two DRC draws. The bench, coverage and mutants took 5, 5 and 16 minutes of it. The aim is 20 minutes.
 
 The bench builds in about 2 minutes: in the sign-off command's bench check on commit 4acddec, Verilator took 9 s and the C++ compile 93 s.
