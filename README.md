@@ -138,7 +138,10 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 
 The last four steps run as two sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks at 7 threads, and the layout side (`make place check`, `make equiv`, the early run) at 8. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
 
-A clean clone of commit 7cd1e12 ran `.ci/run` in 26 minutes on this machine with an empty `HOME`, at low priority beside a whole sign-off run and two DRC draws; every step passed. A clean clone of commit bf75c73 passed it in 28 minutes, beside two DRC draws. The bench, coverage and mutants took 5, 5 and 16 minutes of it. The aim is 20 minutes.
+A clean clone of commit 27b1fea ran `.ci/run` in 585 s (9 min 45 s) on this machine with an empty `HOME` and nothing else running; every step passed.
+Its sign-off side took 9 min 30 s, most of it the mutants (568 s), and its layout side 4 min 55 s.
+The aim is 20 minutes.
+Before the two sides ran at once, clean clones of commits 7cd1e12 and bf75c73 took 26 and 28 minutes, each beside other runs.
 
 The bench builds in about 2 minutes: in the sign-off command's bench check on commit 4acddec, Verilator took 9 s and the C++ compile 93 s.
 The largest generated file is `Vbench_vh_tb__3.cpp` (3.2 MB), and its largest function, the initial block of run `dr6_dr10`, has 46,815 lines.
@@ -226,7 +229,6 @@ Open:
 
 - DRC, pending row `violet_host:drc:windows` (`signoff/pending`, reason `tool:`): the sign-off command's drc check draws 94 of the 468 windows a run and favours windows with more wires, so 13 draws on the release 1.1 layout reach 322 windows and each new draw adds 5 to 10. The flow's deck ran on the other 146 windows as the project's stand-in (`make drc-rest`) with no marker outside the draws' rules; the stand-in's cut and judgement are the project's, not the command's (`runs/drc-windows.rst`). The drc check passes with the row and notes that nothing fails under it.
 - The 12 runs of the sign-off list take 64 s of processor time together, over the sign-off command's aim of 40 s, which slows gate simulation and mutants.
-- CI took 26 to 28 minutes (commits 7cd1e12 and bf75c73), against an aim of 20 minutes.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
