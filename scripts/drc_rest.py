@@ -9,10 +9,10 @@ whole, and the SRAM macros, which have no layout, are drawn as the pins of their
 A marker counts where it touches its window and is not inside a macro pin on its own layer (a pin
 drawn alone breaks rules that the macro's real layout would not). The check fails on a marker of a
 rule that none of the draws lists in its violations.txt, since every listed rule passed there; on a
-deck that did not finish; and on a window, folder or file that can't be read.
+deck that did not finish; and on a window, folder or file that can't be read. Draws whose folders
+are gone are taken from drc_windows.py's list of them (--record), with the rules it lists.
 """
 import argparse
-import math
 import re
 import subprocess
 import sys
@@ -185,14 +185,11 @@ def markers(report_path, window, pins):
     return found, in_pins
 
 
-def stock_rules(folders):
-    """The rules in the violations.txt of each draw; every draw passed with them."""
+def stock_rules(draws):
+    """The rules in the violations.txt of each draw that lists them; every draw passed with them."""
     rules = set()
-    for folder in folders:
-        path = Path(folder) / "violations.txt"
-        if not path.exists():
-            fail(f"{path} is missing")
-        rules |= {line.split()[0] for line in path.read_text().splitlines() if line.strip()}
+    for cells, listed, summary in draws.values():
+        rules |= set(listed or [])
     if not rules:
         fail("the draws list no rule at all")
     return rules
@@ -208,27 +205,27 @@ def main():
     parser.add_argument("--window", action="append", help="column,row of a window to run, once for each; default: those that no draw checked")
     parser.add_argument("-j", type=int, default=4)
     parser.add_argument("--klayout", default="klayout")
-    parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs on the same layout, one a draw")
+    parser.add_argument("--record", help="drc_windows.py's list of the draws on the same layout, for draws whose folders are gone")
+    parser.add_argument("draws", nargs="*", help="drc folders of sign-off runs on the same layout, one a draw")
     arguments = parser.parse_args()
+    if not arguments.draws and not arguments.record:
+        fail("no draw folder and no record")
 
-    width, height = drc_windows.die_area(arguments.def_path)
-    columns = math.ceil(width / drc_windows.WINDOW_UM)
-    rows = math.ceil(height / drc_windows.WINDOW_UM)
-    pitch_x, pitch_y = width / columns, height / rows
-    checked = set()
     for folder in arguments.draws:
-        paths = list(Path(folder).glob("window*.gds"))
-        if not paths:
-            fail(f"no window layouts in {folder}")
-        for path in paths:
-            checked.add(drc_windows.place(path, pitch_x, pitch_y))
+        if not (Path(folder) / "violations.txt").exists():
+            fail(f"{Path(folder) / 'violations.txt'} is missing")
+    _, grid, _, draws = drc_windows.all_draws(arguments.def_path, arguments.draws, arguments.record)
+    columns, rows, pitch_x, pitch_y = grid
+    checked = set()
+    for cells, _, _ in draws.values():
+        checked |= cells
     if arguments.window:
         todo = [tuple(int(value) for value in each.split(",")) for each in arguments.window]
     else:
         todo = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in checked]
     if not todo:
         fail("no window to run")
-    accepted = stock_rules(arguments.draws)
+    accepted = stock_rules(draws)
 
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -270,7 +267,7 @@ def main():
             lines.append(f"{key[0]},{key[1]} {rule} {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}\n")
     (out / "markers.txt").write_text("".join(lines))
 
-    print(f"drc_rest: the deck ran on {len(windows)} windows of the die's {columns * rows}; {len(checked)} were checked by the {len(arguments.draws)} draws")
+    print(f"drc_rest: the deck ran on {len(windows)} windows of the die's {columns * rows}; {len(checked)} were checked by the {len(draws)} draws")
     beyond = sorted(rule for rule in counts if rule not in accepted)
     for rule in sorted(counts):
         mark = "not in any draw" if rule in beyond else "listed by the draws"

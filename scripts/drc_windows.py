@@ -3,6 +3,10 @@
 The command cuts the die into a grid of columns = ceil(width / 10 um) and rows = ceil(height / 10 um)
 windows. Each window layout holds every shape that touches the window enlarged by a margin. The
 script places a window by the box of its via cuts and names it column,row on the die's grid.
+
+A draw's folder lives in build/ and is lost with it, so an earlier output of this script can be
+given as a record: its draws are counted with the folders given, and a folder that the record also
+holds must give the same windows.
 """
 import argparse
 import math
@@ -67,34 +71,112 @@ def place(path, pitch_x, pitch_y):
     return column, row
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die area")
-    parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a draw")
-    arguments = parser.parse_args()
-    width, height = die_area(arguments.def_path)
+def draw_rules(folder):
+    """The rules named in a draw's violations.txt (every one passed as stock), or None without it."""
+    path = Path(folder) / "violations.txt"
+    if not path.exists():
+        return None
+    return sorted({line.split()[0] for line in path.read_text().splitlines() if line.strip()})
+
+
+DRAW_LINE = re.compile(r"(\S+): (\d+) window layouts in (\d+) windows; (.*)")
+CELL = re.compile(r"(\d+),(\d+)")
+
+
+def read_record(path, die_line):
+    """(title lines, {draw: (windows, rules or None, summary)}) from an earlier output of this script.
+
+    Lines before the die line are the title. The counts at the end are made again, and any other
+    line fails.
+    """
+    lines = Path(path).read_text().splitlines()
+    if die_line not in lines:
+        sys.exit(f"FAIL drc_windows: {path} is not for this die (no line '{die_line}')")
+    start = lines.index(die_line)
+    title = lines[:start]
+    draws = {}
+    index = start + 1
+    while index < len(lines) and not lines[index].startswith("all draws: "):
+        found = DRAW_LINE.fullmatch(lines[index])
+        if not found or index + 1 >= len(lines):
+            sys.exit(f"FAIL drc_windows: {path} line {index + 1} can't be read: {lines[index]!r}")
+        name, layouts, count, summary = found.groups()
+        cells = set()
+        for each in lines[index + 1].split():
+            cell = CELL.fullmatch(each)
+            if not cell:
+                sys.exit(f"FAIL drc_windows: {path} line {index + 2} has {each!r}, not column,row")
+            cells.add((int(cell.group(1)), int(cell.group(2))))
+        if len(cells) != int(count):
+            sys.exit(f"FAIL drc_windows: {path} gives {name} {count} windows but lists {len(cells)}")
+        index += 2
+        rules = None
+        if index < len(lines) and lines[index].startswith("  rules: "):
+            rules = lines[index].split()[1:]
+            index += 1
+        draws[name] = (cells, rules, f"{layouts} window layouts in {count} windows; {summary}")
+    if index >= len(lines) or not draws:
+        sys.exit(f"FAIL drc_windows: {path} has no draws or no 'all draws' line")
+    tail = lines[index:]
+    if len(tail) != 3 or not tail[1].startswith("never drawn: "):
+        sys.exit(f"FAIL drc_windows: {path} ends with lines that can't be read: {tail!r}")
+    return title, draws
+
+
+def read_folder(folder, pitch_x, pitch_y):
+    """(windows, rules or None, summary) of one draw's folder."""
+    paths = sorted(Path(folder).glob("window*.gds"), key=lambda path: int(re.fullmatch(r"window(\d+)\.gds", path.name).group(1)))
+    if not paths:
+        sys.exit(f"FAIL drc_windows: no window layouts in {folder}")
+    cells = set()
+    for path in paths:
+        column, row = place(path, pitch_x, pitch_y)
+        if (column, row) in cells:
+            sys.exit(f"FAIL drc_windows: {path} lands on window {column},{row} twice in one draw")
+        cells.add((column, row))
+    violations = Path(folder) / "violations.txt"
+    judged = "no violations.txt" if not violations.exists() else f"{len(violations.read_text().splitlines())} markers in violations.txt"
+    return cells, draw_rules(folder), f"{len(paths)} window layouts in {len(cells)} windows; {judged}"
+
+
+def all_draws(def_path, folders, record):
+    """(die line, grid, title, {draw: (windows, rules, summary)}) from the folders and the record."""
+    width, height = die_area(def_path)
     columns = math.ceil(width / WINDOW_UM)
     rows = math.ceil(height / WINDOW_UM)
     pitch_x = width / columns
     pitch_y = height / rows
-    print(f"die {width} x {height} um: {columns} columns of {pitch_x:.3f} um, {rows} rows of {pitch_y:.3f} um, {columns * rows} windows")
-    seen = {}
-    for folder in arguments.folders:
-        paths = sorted(Path(folder).glob("window*.gds"), key=lambda path: int(re.fullmatch(r"window(\d+)\.gds", path.name).group(1)))
-        if not paths:
-            sys.exit(f"FAIL drc_windows: no window layouts in {folder}")
-        cells = set()
-        for path in paths:
-            column, row = place(path, pitch_x, pitch_y)
-            if (column, row) in cells:
-                sys.exit(f"FAIL drc_windows: {path} lands on window {column},{row} twice in one draw")
-            cells.add((column, row))
-        violations = Path(folder) / "violations.txt"
-        judged = "no violations.txt" if not violations.exists() else f"{len(violations.read_text().splitlines())} markers in violations.txt"
-        print(f"{folder}: {len(paths)} window layouts in {len(cells)} windows; {judged}")
+    die_line = f"die {width} x {height} um: {columns} columns of {pitch_x:.3f} um, {rows} rows of {pitch_y:.3f} um, {columns * rows} windows"
+    title, draws = read_record(record, die_line) if record else ([], {})
+    for folder in folders:
+        cells, rules, summary = read_folder(folder, pitch_x, pitch_y)
+        if folder in draws and draws[folder][0] != cells:
+            sys.exit(f"FAIL drc_windows: {folder} checked other windows than the record gives for it")
+        draws[folder] = (cells, rules, summary)
+    return die_line, (columns, rows, pitch_x, pitch_y), title, draws
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die area")
+    parser.add_argument("--record", help="an earlier output of this script, for the same layout")
+    parser.add_argument("--title", help="first line of the output; default: the record's title")
+    parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs, one a draw")
+    arguments = parser.parse_args()
+    if not arguments.folders and not arguments.record:
+        sys.exit("FAIL drc_windows: no draw folder and no record")
+    die_line, grid, title, draws = all_draws(arguments.def_path, arguments.folders, arguments.record)
+    columns, rows = grid[0], grid[1]
+    for line in [arguments.title] if arguments.title else title:
+        print(line)
+    print(die_line)
+    seen = set()
+    for name, (cells, rules, summary) in draws.items():
+        print(f"{name}: {summary}")
         print("  " + " ".join(f"{column},{row}" for column, row in sorted(cells)))
-        for cell in cells:
-            seen.setdefault(cell, []).append(folder)
+        if rules is not None:
+            print("  rules: " + " ".join(rules))
+        seen |= cells
     print(f"all draws: {len(seen)} of {columns * rows} windows (column,row from the die's origin)")
     never = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in seen]
     print(f"never drawn: {len(never)}")

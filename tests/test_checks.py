@@ -230,6 +230,49 @@ class DrcWindows(unittest.TestCase):
         self.assertNotEqual(code, 0, text)
         self.assertIn("no window layouts", text)
 
+    def record(self, folder, text):
+        path = Path(folder, "record.txt")
+        path.write_text(text)
+        return path
+
+    DIE = "die 40.0 x 20.0 um: 4 columns of 10.000 um, 2 rows of 10.000 um, 8 windows\n"
+
+    def test_record_draws_are_counted(self):
+        with tempfile.TemporaryDirectory() as folder:
+            record = self.record(folder, "title\n" + self.DIE + "old/drc: 2 window layouts in 2 windows; 5 markers in violations.txt\n  0,0 3,1\n  rules: M1.S.2\nall draws: 2 of 8 windows\nnever drawn: 6\n  x\n")
+            self.draw(folder, [[(9.5, 9.5, 9.6, 9.6), (20.5, 20.5, 20.6, 20.6)]])
+            code, text = run("drc_windows.py", "--def", Path(folder, "die.def"), "--record", record, Path(folder, "drc"))
+        self.assertEqual(code, 0, text)
+        self.assertTrue(text.startswith("title\n"), text)
+        self.assertIn("  rules: M1.S.2\n", text)
+        self.assertIn("all draws: 3 of 8", text)
+        self.assertIn("never drawn: 5", text)
+
+    def test_record_for_another_die_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            record = self.record(folder, self.DIE.replace("40.0", "50.0") + "old/drc: 1 window layouts in 1 windows; x\n  0,0\nall draws: 1 of 8 windows\nnever drawn: 7\n  x\n")
+            self.draw(folder, [[(9.5, 9.5, 9.6, 9.6), (20.5, 20.5, 20.6, 20.6)]])
+            code, text = run("drc_windows.py", "--def", Path(folder, "die.def"), "--record", record)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("not for this die", text)
+
+    def test_record_line_that_cannot_be_read_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            record = self.record(folder, self.DIE + "old/drc: 1 window layouts in 1 windows; x\n  0,0 oops\nall draws: 1 of 8 windows\nnever drawn: 7\n  x\n")
+            self.draw(folder, [[(9.5, 9.5, 9.6, 9.6), (20.5, 20.5, 20.6, 20.6)]])
+            code, text = run("drc_windows.py", "--def", Path(folder, "die.def"), "--record", record)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("not column,row", text)
+
+    def test_folder_that_differs_from_its_record_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            self.draw(folder, [[(9.5, 9.5, 9.6, 9.6), (20.5, 20.5, 20.6, 20.6)]])
+            name = str(Path(folder, "drc"))
+            record = self.record(folder, self.DIE + f"{name}: 1 window layouts in 1 windows; x\n  2,0\nall draws: 1 of 8 windows\nnever drawn: 7\n  x\n")
+            code, text = run("drc_windows.py", "--def", Path(folder, "die.def"), "--record", record, name)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("other windows than the record", text)
+
 
 if __name__ == "__main__":
     unittest.main()
