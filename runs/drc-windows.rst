@@ -19,66 +19,93 @@ More draws
 ----------
 
 ``make drc-draw SEED=11`` and ``SEED=12`` ran side by side at 6 threads each on that layout, with ``signoff/pending`` holding the row below in an earlier wording.
-They took 1,496 s and 1,523 s; seed 11 printed:
+They took 1,496 s and 1,523 s.
+
+The layout was then rebuilt from committed files at commit a9df815 (``make gds eco-synth``, 6 min), and its GDS has the same sha256 (``abaccf99``).
+Seeds 13 to 15 and then seeds 16 to 18 ran three side by side at 5 threads each (``make drc-draw SEED=N DRC_THREADS=5``), in 897 to 955 s and 684 to 719 s.
+Each passed; seed 16 printed:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 1496 s
+   PASS  drc          3 of 3 items passed, 719 s
            note: the deck ran on 94 of the die's 468 windows; --seed draws others
-           note: 87543 markers lie in 13 rules that stock blocks break too, and are not judged
+           note: 89116 markers lie in 13 rules that stock blocks break too, and are not judged
            note: nothing fails under the pending row violet_host:drc:windows in signoff 1.6d: remove the row if its fault is mended
 
-New windows by draw, in seed order (``runs/drc-windows-release-1.1.txt``):
+The draw folders of seeds 0 to 12 were gone with the build folder.
+``make drc-windows`` now reads the committed list as a record and counts its draws with the folders present, so ``runs/drc-windows-release-1.1.txt`` carries all 19 draws, and the rules of each draw whose folder it read.
+
+New windows by draw, in seed order:
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-     - 9
-     - 10
-     - 11
-     - 12
-   * - New windows
+     - New windows
+     - Covered
+   * - 0
      - 94
+     - 94
+   * - 1
      - 61
-     - 41
-     - 38
-     - 19
-     - 15
-     - 16
-     - 6
-     - 6
-     - 10
-     - 5
-     - 6
-     - 5
-   * - Covered
-     - 94
      - 155
+   * - 2
+     - 41
      - 196
+   * - 3
+     - 38
      - 234
+   * - 4
+     - 19
      - 253
+   * - 5
+     - 15
      - 268
+   * - 6
+     - 16
      - 284
+   * - 7
+     - 6
      - 290
+   * - 8
+     - 6
      - 296
+   * - 9
+     - 10
      - 306
+   * - 10
+     - 5
      - 311
+   * - 11
+     - 6
      - 317
+   * - 12
+     - 5
      - 322
+   * - 13
+     - 4
+     - 326
+   * - 14
+     - 3
+     - 329
+   * - 15
+     - 3
+     - 332
+   * - 16
+     - 7
+     - 339
+   * - 17
+     - 3
+     - 342
+   * - 18
+     - 6
+     - 348
 
-13 draws cover 322 windows; 146 are left.
+19 draws cover 348 windows; 120 are left.
 The command's draw favours windows that hold more wires, so the windows left are the ones that few draws reach.
-At 5 to 6 new windows a draw, and fewer as the windows left grow sparser, the command cannot check the 146 in the time of a session.
+The last 12 draws added 3 to 10 windows each, 4.3 on average over the last six.
+Of the 120 windows left, 71 lie at least half over a macro, which has no layout in the GDS, and 83 lie in the west half, where the watch ways and the channel-state macros stand (counted once from the DEF's macro places and the LEF sizes; no make target repeats the count).
+At this rate the command cannot check the 120 in the time of a session.
 This is the pending row ``violet_host:drc:windows`` in ``signoff/pending``, whose reason starts with ``tool:``.
 The drc check passes with it and notes that nothing fails under it.
 
@@ -94,28 +121,30 @@ The stand-in
 - A marker counts where it touches its window and is not inside a macro pin on its own layer.
 - The check fails on a marker of a rule that none of the draws lists in its ``violations.txt``, since every listed rule passed there; on a deck that did not finish or printed an error; and on a missing folder, file or window.
 
-Run on commit 73f7d16 (``make drc-rest DRC_THREADS=12``), 8 to 10 min:
+Its first run, on commit 73f7d16 with 13 draws, covered 146 windows: 78,205 markers in 13 rules, all listed by the draws, and 2,394 left out inside macro pins.
+After the six more draws it ran again on the 120 windows left (``make drc-rest DRC_THREADS=3``, about 10 min beside a whole sign-off run; ``runs/drc-rest-release-1.1.txt``):
 
 .. code-block:: text
 
-   drc_rest: the deck ran on 146 windows of the die's 468; 322 were checked by the 13 draws
-     GATE.S.1: 11 markers in 1 windows (listed by the draws)
-     LIG.LISD.S.7: 740 markers in 7 windows (listed by the draws)
-     LIG.S.4-5: 409 markers in 18 windows (listed by the draws)
-     M1.S.2: 407 markers in 17 windows (listed by the draws)
-     M4.S.3: 15 markers in 7 windows (listed by the draws)
+   drc_rest: the deck ran on 120 windows of the die's 468; 348 were checked by the 19 draws
+     LIG.LISD.S.7: 652 markers in 6 windows (listed by the draws)
+     LIG.S.4-5: 191 markers in 11 windows (listed by the draws)
+     M1.S.2: 190 markers in 10 windows (listed by the draws)
+     M4.S.3: 9 markers in 4 windows (listed by the draws)
      M4.S.4: 5 markers in 3 windows (listed by the draws)
-     M4.S.5: 242 markers in 32 windows (listed by the draws)
-     M5.S.5: 318 markers in 46 windows (listed by the draws)
-     V0.S.1: 185 markers in 7 windows (listed by the draws)
-     V2.M3.AUX.2: 9284 markers in 74 windows (listed by the draws)
-     V4.M5.AUX.2: 36136 markers in 146 windows (listed by the draws)
-     V5.M6.AUX.2: 10847 markers in 146 windows (listed by the draws)
-     V6.M7.AUX.2: 19606 markers in 146 windows (listed by the draws)
-     left out: 2394 markers inside a macro pin on their own layer (M4.S.2 830, M4.S.3 1562, M4.S.4 2)
-   PASS drc_rest: 78205 markers, all in rules that the passing draws list
+     M4.S.5: 166 markers in 24 windows (listed by the draws)
+     M5.S.5: 236 markers in 34 windows (listed by the draws)
+     V0.S.1: 164 markers in 6 windows (listed by the draws)
+     V2.M3.AUX.2: 7602 markers in 59 windows (listed by the draws)
+     V4.M5.AUX.2: 29766 markers in 120 windows (listed by the draws)
+     V5.M6.AUX.2: 8341 markers in 120 windows (listed by the draws)
+     V6.M7.AUX.2: 16025 markers in 120 windows (listed by the draws)
+     left out: 1934 markers inside a macro pin on their own layer (M4.S.2 666, M4.S.3 1268)
+   markers in build/drc-rest/markers.txt
+   PASS drc_rest: 63347 markers, all in rules that the passing draws list
 
-Every window of the die has now had the flow's deck: 322 in the command's draws, with 0 judged violations in each, and 146 in the stand-in, with no marker of a rule that the draws do not hold as stock.
+Every window of the die has now had the flow's deck: 348 in the command's draws, with 0 judged violations in each, and 120 in the stand-in, with no marker of a rule that the draws do not hold as stock.
+The stand-in read seed 0 and seeds 13 to 18 from their folders and the other draws from the committed list, so it can run again without the draws of seeds 1 to 12.
 The left-out markers are the spacing rules between pins of 24 nm drawn alone on the macros' edges.
 
 Its first full run failed on ``LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing ...``: the deck gives that rule's name twice, run into its description, and the draws list it as ``LIG.LISD.S.7``.
@@ -137,3 +166,4 @@ What was not done
 
 - The stand-in's cut and its judgement are the project's, not the command's: a rule that the command holds as stock but that no draw happened to show would fail the stand-in, and a marker within 0.6 um of a window's edge is judged with the shapes of that margin only, as in the draws.
 - Release 1.0's layout was not checked again.
+- The list of draws carries each draw's rules only from commit b6f8f94 on, so the stand-in now takes its stock rules from seed 0 and seeds 13 to 18, whose folders it read; all seven list the same 13 rules.

@@ -274,7 +274,7 @@ def main():
         print(f"  {rule}: {counts[rule][0]} markers in {len(counts[rule][1])} windows ({mark})")
     shown = ", ".join(f"{rule} {count}" for rule, count in sorted(left_out.items()))
     print(f"  left out: {sum(left_out.values())} markers inside a macro pin on their own layer ({shown or 'none'})")
-    print(f"markers in {out / 'markers.txt'}")
+    print(f"markers in {Path(arguments.out) / 'markers.txt'}")
     if beyond:
         fail(f"{len(beyond)} rules with markers that no passing draw lists: {', '.join(beyond)}")
     print(f"PASS drc_rest: {sum(count for count, _ in counts.values())} markers, all in rules that the passing draws list")
