@@ -147,3 +147,23 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (deck: 322 windows in the draws, 146 in the stand-in, of 468)
      - 94,683 routed
      - die 44,790
+   * - :doc:`drc-windows`
+     - 3872ebd
+     - DRC deck on the release 1.1 layout rebuilt at a9df815: 19 draws of the sign-off command (seeds 13 to 18 added), and the stand-in on the 120 windows that they left
+     - -
+     - -
+     - -
+     - -
+     - 0 (deck: 348 windows in the draws, 120 in the stand-in, of 468)
+     - 94,683 routed
+     - die 44,790
+   * - :doc:`signoff-s4`
+     - c55d459
+     - whole sign-off of the release 1.1 layout with the DRC pending row, compared with the record: SIGNOFF PASS
+     - +48.3 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,683 routed
+     - die 44,790

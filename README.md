@@ -21,6 +21,7 @@ Both latency faults were planted and caught, and the record check held the run's
 The clean clone rebuilt the GDS of run e1 byte for byte (sha256 `abaccf99`).
 Later commits change documents and run records, and add the DRC stand-in with its pending row, six more DRC draws, the TT model check and CI's two sides run side by side; the RTL, the bench and the layout are those of fd74b24.
 `signoff/pending` holds one row since then, `violet_host:drc:windows`, whose reason starts with `tool:`: the drc check's draws do not reach 120 of the 468 windows, and the flow's deck runs on them as the project's stand-in (Closed and open). The row covers no item, so it changes no verdict; the drc check notes it.
+Run s4, a whole `make signoff SIGNOFF_THREADS=11` on commit c55d459 with that row, rebuilt from committed files, gave **SIGNOFF PASS**: 31 checks passed, and its 19 figures equal the record (`runs/signoff-s4.rst`).
 
 Release 1.0 is commit 91480f0.
 Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit (`runs/release-1.0.rst`): **SIGNOFF PASS** at the release bars, 31 checks passed, both latency faults caught, and its 19 figures equal to the record of run s2.
@@ -60,7 +61,7 @@ Each figure comes from the release 1.1 run (commit fd74b24) unless the row names
 | Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | release 1.1 |
 | Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | release 1.1 |
 | Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | release 1.1 |
-| Bench | every run passes | 12 of 12 runs of the sign-off list pass on `rtl/`, with `dr10_race`, `dr10_park_race` and `regs_race`; 64 s of simulation together | release 1.1 |
+| Bench | every run passes | 12 of 12 runs of the sign-off list pass on `rtl/`, with `dr10_race`, `dr10_park_race` and `regs_race`; 40 s of simulation together in run s4, 64 s in run s3 | release 1.1; runs s3 and s4 for the times |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release 1.1 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% of 30, 100% of 20 in control | release 1.1 |
 | Latency faults | each latency can fail | 2 of 2 caught by the sign-off command: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run | release 1.1 |
@@ -228,7 +229,7 @@ Closed:
 Open:
 
 - DRC, pending row `violet_host:drc:windows` (`signoff/pending`, reason `tool:`): the sign-off command's drc check draws 94 of the 468 windows a run and favours windows with more wires, so 19 draws on the release 1.1 layout reach 348 windows and each of the last six added 3 to 7. The flow's deck ran on the other 120 windows as the project's stand-in (`make drc-rest`) with no marker outside the draws' rules; the stand-in's cut and judgement are the project's, not the command's (`runs/drc-windows.rst`). The drc check passes with the row and notes that nothing fails under it.
-- The 12 runs of the sign-off list take 64 s of processor time together, over the sign-off command's aim of 40 s, which slows gate simulation and mutants.
+- The 12 runs of the sign-off list took 64 s of processor time together in run s3, 50 s in CI on commit 27b1fea and 40 s in run s4, against the sign-off command's aim of 40 s; above it, gate simulation and mutants slow down.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
