@@ -941,7 +941,7 @@ Limitations
 
 - The macros' timing views are typical only, and serve all three corners. Paths through them are estimates.
 - The IR drop of the block (0.48% at TT, run s2) was judged with the supplies ideal at the block's own M7 pins. The top's grid and bumps add to it, and the two levels share the 2% limit.
-- The sign-off command's DRC deck runs on 94 of the die's 468 windows in a draw. On the release 1.1 layout 19 draws checked 348 windows with no judged violation, and the flow's deck ran on the other 120 as the project's stand-in (``make drc-rest``), with no marker outside the rules that the draws list (``runs/drc-windows.rst``). On release 1.0's layout, run s2 and seeds 2 to 4 were counted as 219 windows (``runs/drc-windows-s2.txt``) by a script with a row pitch of 10 um in place of 9.6 um; those draws are not kept, so that count is not corrected.
+- The sign-off command's DRC deck runs on 94 of the die's 468 windows in a draw. On the release 1.1 layout 46 draws checked 398 windows with no judged violation, and the flow's deck ran on the other 70 as the project's stand-in (``make drc-rest``), with no marker outside the rules that the draws list (``runs/drc-windows.rst``). On release 1.0's layout, run s2 and seeds 2 to 4 were counted as 219 windows (``runs/drc-windows-s2.txt``) by a script with a row pitch of 10 um in place of 9.6 um; those draws are not kept, so that count is not corrected.
 - The models hold no exception that ends at a clock, and the top must restate the crossings between ``clk`` and ``regclk``.
 - The hand-off SDCs lose the clock reconvergence credit on outputs: 11.6 to 13.8 ps at SS and 7.2 to 18.1 ps at FF on the release 1.0 layout (section "Timing model check"); up to 31.3 ps at SS in run s1.
 - The models give each input one lumped pin capacitance; the early data derate of 0.93 covers the error that it makes on input hold, 2.11 ps at most on the release 1.0 layout.

@@ -32,8 +32,10 @@ Each passed; seed 16 printed:
            note: 89116 markers lie in 13 rules that stock blocks break too, and are not judged
            note: nothing fails under the pending row violet_host:drc:windows in signoff 1.6d: remove the row if its fault is mended
 
+Seeds 19 to 45 then ran the same way, three at a time, in nine rounds of 12 to 13 minutes; each passed with 0 judged violations.
+
 The draw folders of seeds 0 to 12 were gone with the build folder.
-``make drc-windows`` now reads the committed list as a record and counts its draws with the folders present, so ``runs/drc-windows-release-1.1.txt`` carries all 19 draws, and the rules of each draw whose folder it read.
+``make drc-windows`` now reads the committed list as a record and counts its draws with the folders present, so ``runs/drc-windows-release-1.1.txt`` carries all 46 draws, and the rules of each draw whose folder it read.
 
 New windows by draw, in seed order:
 
@@ -100,12 +102,93 @@ New windows by draw, in seed order:
    * - 18
      - 6
      - 348
+   * - 19
+     - 5
+     - 353
+   * - 20
+     - 1
+     - 354
+   * - 21
+     - 1
+     - 355
+   * - 22
+     - 1
+     - 356
+   * - 23
+     - 2
+     - 358
+   * - 24
+     - 2
+     - 360
+   * - 25
+     - 6
+     - 366
+   * - 26
+     - 2
+     - 368
+   * - 27
+     - 2
+     - 370
+   * - 28
+     - 2
+     - 372
+   * - 29
+     - 0
+     - 372
+   * - 30
+     - 0
+     - 372
+   * - 31
+     - 0
+     - 372
+   * - 32
+     - 5
+     - 377
+   * - 33
+     - 0
+     - 377
+   * - 34
+     - 4
+     - 381
+   * - 35
+     - 3
+     - 384
+   * - 36
+     - 3
+     - 387
+   * - 37
+     - 0
+     - 387
+   * - 38
+     - 1
+     - 388
+   * - 39
+     - 1
+     - 389
+   * - 40
+     - 4
+     - 393
+   * - 41
+     - 1
+     - 394
+   * - 42
+     - 0
+     - 394
+   * - 43
+     - 0
+     - 394
+   * - 44
+     - 1
+     - 395
+   * - 45
+     - 3
+     - 398
 
-19 draws cover 348 windows; 120 are left.
+46 draws cover 398 windows; 70 are left.
 The command's draw favours windows that hold more wires, so the windows left are the ones that few draws reach.
-The last 12 draws added 3 to 10 windows each, 4.3 on average over the last six.
-Of the 120 windows left, 71 lie at least half over a macro, which has no layout in the GDS, and 83 lie in the west half, where the watch ways and the channel-state macros stand (counted once from the DEF's macro places and the LEF sizes; no make target repeats the count).
-At this rate the command cannot check the 120 in the time of a session.
+The last 18 draws added 0 to 5 windows each, 29 in all, and six of them added none.
+After 19 draws, 71 of the 120 windows then left lay at least half over a macro, which has no layout in the GDS, and 83 lay in the west half, where the watch ways and the channel-state macros stand (counted once from the DEF's macro places and the LEF sizes; no make target repeats the count). 53 of the 70 left now lie in the west half.
+At this rate the command cannot check the 70 in the time of a session.
 This is the pending row ``violet_host:drc:windows`` in ``signoff/pending``, whose reason starts with ``tool:``.
 The drc check passes with it and notes that nothing fails under it.
 
@@ -122,29 +205,29 @@ The stand-in
 - The check fails on a marker of a rule that none of the draws lists in its ``violations.txt``, since every listed rule passed there; on a deck that did not finish or printed an error; and on a missing folder, file or window.
 
 Its first run, on commit 73f7d16 with 13 draws, covered 146 windows: 78,205 markers in 13 rules, all listed by the draws, and 2,394 left out inside macro pins.
-After the six more draws it ran again on the 120 windows left (``make drc-rest DRC_THREADS=3``, about 10 min beside a whole sign-off run; ``runs/drc-rest-release-1.1.txt``):
+After six more draws it ran on the 120 windows then left (63,347 markers in 12 rules, all listed by the draws, 1,934 left out; PASS).
+After all 46 draws it ran again on the 70 windows left (``make drc-rest DRC_THREADS=12``, about 5 min; ``runs/drc-rest-release-1.1.txt``):
 
 .. code-block:: text
 
-   drc_rest: the deck ran on 120 windows of the die's 468; 348 were checked by the 19 draws
-     LIG.LISD.S.7: 652 markers in 6 windows (listed by the draws)
-     LIG.S.4-5: 191 markers in 11 windows (listed by the draws)
-     M1.S.2: 190 markers in 10 windows (listed by the draws)
-     M4.S.3: 9 markers in 4 windows (listed by the draws)
-     M4.S.4: 5 markers in 3 windows (listed by the draws)
-     M4.S.5: 166 markers in 24 windows (listed by the draws)
-     M5.S.5: 236 markers in 34 windows (listed by the draws)
-     V0.S.1: 164 markers in 6 windows (listed by the draws)
-     V2.M3.AUX.2: 7602 markers in 59 windows (listed by the draws)
-     V4.M5.AUX.2: 29766 markers in 120 windows (listed by the draws)
-     V5.M6.AUX.2: 8341 markers in 120 windows (listed by the draws)
-     V6.M7.AUX.2: 16025 markers in 120 windows (listed by the draws)
-     left out: 1934 markers inside a macro pin on their own layer (M4.S.2 666, M4.S.3 1268)
+   drc_rest: the deck ran on 70 windows of the die's 468; 398 were checked by the 46 draws
+     LIG.LISD.S.7: 372 markers in 3 windows (listed by the draws)
+     LIG.S.4-5: 4 markers in 1 windows (listed by the draws)
+     M1.S.2: 4 markers in 1 windows (listed by the draws)
+     M4.S.3: 4 markers in 1 windows (listed by the draws)
+     M4.S.5: 38 markers in 6 windows (listed by the draws)
+     M5.S.5: 56 markers in 12 windows (listed by the draws)
+     V0.S.1: 94 markers in 3 windows (listed by the draws)
+     V2.M3.AUX.2: 3836 markers in 28 windows (listed by the draws)
+     V4.M5.AUX.2: 16898 markers in 70 windows (listed by the draws)
+     V5.M6.AUX.2: 3752 markers in 70 windows (listed by the draws)
+     V6.M7.AUX.2: 9413 markers in 70 windows (listed by the draws)
+     left out: 921 markers inside a macro pin on their own layer (M4.S.2 314, M4.S.3 607)
    markers in build/drc-rest/markers.txt
-   PASS drc_rest: 63347 markers, all in rules that the passing draws list
+   PASS drc_rest: 34471 markers, all in rules that the passing draws list
 
-Every window of the die has now had the flow's deck: 348 in the command's draws, with 0 judged violations in each, and 120 in the stand-in, with no marker of a rule that the draws do not hold as stock.
-The stand-in read seed 0 and seeds 13 to 18 from their folders and the other draws from the committed list, so it can run again without the draws of seeds 1 to 12.
+Every window of the die has now had the flow's deck: 398 in the command's draws, with 0 judged violations in each, and 70 in the stand-in, with no marker of a rule that the draws do not hold as stock.
+The stand-in read seed 0 and seeds 13 to 45 from their folders and the other draws from the committed list, so it can run again without the draws of seeds 1 to 12.
 The left-out markers are the spacing rules between pins of 24 nm drawn alone on the macros' edges.
 
 Its first full run failed on ``LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing ...``: the deck gives that rule's name twice, run into its description, and the draws list it as ``LIG.LISD.S.7``.
@@ -166,4 +249,4 @@ What was not done
 
 - The stand-in's cut and its judgement are the project's, not the command's: a rule that the command holds as stock but that no draw happened to show would fail the stand-in, and a marker within 0.6 um of a window's edge is judged with the shapes of that margin only, as in the draws.
 - Release 1.0's layout was not checked again.
-- The list of draws carries each draw's rules only from commit b6f8f94 on, so the stand-in now takes its stock rules from seed 0 and seeds 13 to 18, whose folders it read; all seven list the same 13 rules.
+- The list of draws carries each draw's rules only from commit b6f8f94 on, so the stand-in now takes its stock rules from seed 0 and seeds 13 to 45, whose folders it read; all 34 list the same 13 rules.

@@ -148,13 +148,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 94,683 routed
      - die 44,790
    * - :doc:`drc-windows`
-     - 3872ebd
-     - DRC deck on the release 1.1 layout rebuilt at a9df815: 19 draws of the sign-off command (seeds 13 to 18 added), and the stand-in on the 120 windows that they left
+     - 24ff83c
+     - DRC deck on the release 1.1 layout rebuilt at a9df815: 46 draws of the sign-off command (seeds 13 to 45 added), and the stand-in on the 70 windows that they left
      - -
      - -
      - -
      - -
-     - 0 (deck: 348 windows in the draws, 120 in the stand-in, of 468)
+     - 0 (deck: 398 windows in the draws, 70 in the stand-in, of 468)
      - 94,683 routed
      - die 44,790
    * - :doc:`signoff-s4`

@@ -43,4 +43,4 @@ The drc check drew seed 0, the release run's 94 windows, passed with 0 judged vi
      - 84,885
 
 The bench ran the 12 runs of the sign-off list in 40 s of processor time, against 64 s in run s3 and 50 s in CI on commit 27b1fea; the figure follows the machine's load.
-The pending row stays, because the command's draws still leave 120 windows (``runs/drc-windows.rst``).
+The pending row stays, because the command's draws still leave 70 windows after 46 draws (``runs/drc-windows.rst``).

@@ -19,8 +19,8 @@ Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clea
 The sign-off command gave **SIGNOFF PASS** at the release bars: 31 checks passed, `frozen` among them against release 1.0's routed database; antenna and levels had nothing to judge, and lock had no locked limits beside the clone to compare (`runs/release-1.1-excerpts.txt`; `signoff lock` passes in the working checkout).
 Both latency faults were planted and caught, and the record check held the run's figures to those of run s3 (`runs/signoff-s3.rst`), which wrote `runs/signoff.csv` from the same layout.
 The clean clone rebuilt the GDS of run e1 byte for byte (sha256 `abaccf99`).
-Later commits change documents and run records, and add the DRC stand-in with its pending row, six more DRC draws, the TT model check and CI's two sides run side by side; the RTL, the bench and the layout are those of fd74b24.
-`signoff/pending` holds one row since then, `violet_host:drc:windows`, whose reason starts with `tool:`: the drc check's draws do not reach 120 of the 468 windows, and the flow's deck runs on them as the project's stand-in (Closed and open). The row covers no item, so it changes no verdict; the drc check notes it.
+Later commits change documents and run records, and add the DRC stand-in with its pending row, 33 more DRC draws, the TT model check and CI's two sides run side by side; the RTL, the bench and the layout are those of fd74b24.
+`signoff/pending` holds one row since then, `violet_host:drc:windows`, whose reason starts with `tool:`: the drc check's draws do not reach 70 of the 468 windows, and the flow's deck runs on them as the project's stand-in (Closed and open). The row covers no item, so it changes no verdict; the drc check notes it.
 Run s4, a whole `make signoff SIGNOFF_THREADS=11` on commit c55d459 with that row, rebuilt from committed files, gave **SIGNOFF PASS**: 31 checks passed, and its 19 figures equal the record (`runs/signoff-s4.rst`).
 
 Release 1.0 is commit 91480f0.
@@ -182,8 +182,8 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; clocks USE CLOCK; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | release 1.1 |
 | Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS, TT and FF | largest optimism +0.77 ps (FF hold, `hub_rsp_data[252]`), largest pessimism 4.89 ps; 1,733 ports timed in both views; a model made 10 ps faster on `db_ready` fails it | release 1.1 (SS, FF) |
 | Timing model at TT (`make timing-model-check`) | as above | largest optimism +0.52 ps (hold, `reg_rdata[28]`), largest pessimism 2.93 ps (hold, `rel_value[20]`) | run e1's layout, commit 7719482 |
-| DRC windows (`make drc-windows`) | record which windows the deck ran on | the deck runs on 94 of the 468 windows of 10 um (26 x 18 on the die's grid) in each draw; 19 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 18) cover 348 windows, 0 judged violations in every draw (`runs/drc-windows-release-1.1.txt`) | `runs/drc-windows.rst` |
-| DRC stand-in (`make drc-rest`, `scripts/drc_rest.py`) | the flow's deck on every window that no draw checked, no marker outside the rules that the passing draws list | 120 windows, 63,347 markers in 12 rules, each listed by the draws; 1,934 markers inside macro pins left out; a 10 nm M2 wire fails it (`make drc-rest-bad`, M2.W.1) | `runs/drc-windows.rst` |
+| DRC windows (`make drc-windows`) | record which windows the deck ran on | the deck runs on 94 of the 468 windows of 10 um (26 x 18 on the die's grid) in each draw; 46 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 45) cover 398 windows, 0 judged violations in every draw (`runs/drc-windows-release-1.1.txt`) | `runs/drc-windows.rst` |
+| DRC stand-in (`make drc-rest`, `scripts/drc_rest.py`) | the flow's deck on every window that no draw checked, no marker outside the rules that the passing draws list | 70 windows, 34,471 markers in 11 rules, each listed by the draws; 921 markers inside macro pins left out; a 10 nm M2 wire fails it (`make drc-rest-bad`, M2.W.1) | `runs/drc-windows.rst` |
 
 ## Long buses
 
@@ -228,7 +228,7 @@ Closed:
 
 Open:
 
-- DRC, pending row `violet_host:drc:windows` (`signoff/pending`, reason `tool:`): the sign-off command's drc check draws 94 of the 468 windows a run and favours windows with more wires, so 19 draws on the release 1.1 layout reach 348 windows and each of the last six added 3 to 7. The flow's deck ran on the other 120 windows as the project's stand-in (`make drc-rest`) with no marker outside the draws' rules; the stand-in's cut and judgement are the project's, not the command's (`runs/drc-windows.rst`). The drc check passes with the row and notes that nothing fails under it.
+- DRC, pending row `violet_host:drc:windows` (`signoff/pending`, reason `tool:`): the sign-off command's drc check draws 94 of the 468 windows a run and favours windows with more wires, so 46 draws on the release 1.1 layout reach 398 windows and each of the last 18 added 0 to 5. The flow's deck ran on the other 70 windows as the project's stand-in (`make drc-rest`) with no marker outside the draws' rules; the stand-in's cut and judgement are the project's, not the command's (`runs/drc-windows.rst`). The drc check passes with the row and notes that nothing fails under it.
 - The 12 runs of the sign-off list took 64 s of processor time together in run s3, 50 s in CI on commit 27b1fea and 40 s in run s4, against the sign-off command's aim of 40 s; above it, gate simulation and mutants slow down.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
