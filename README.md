@@ -140,6 +140,7 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 The last four steps run as two sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks at 7 threads, and the layout side (`make place check`, `make equiv`, the early run) at 8. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
 
 A clean clone of commit 27b1fea ran `.ci/run` in 585 s (9 min 45 s) on this machine with an empty `HOME` and nothing else running; every step passed.
+A clean clone of commit e24fbb3 passed it in 442 s the same way.
 Its sign-off side took 9 min 30 s, most of it the mutants (568 s), and its layout side 4 min 55 s.
 The aim is 20 minutes.
 Before the two sides ran at once, clean clones of commits 7cd1e12 and bf75c73 took 26 and 28 minutes, each beside other runs.
