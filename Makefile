@@ -10,8 +10,9 @@ include tools/tools.mk
 DESIGN_TOP = violet_host
 # RELEASE 1.0 RTL
 # rtl/ holds the RTL of release 1.1, which carries the M-1 fix. The layout flow builds release
-# 1.0's database, which the ECO of release 1.1 starts from, so it reads a copy of rtl/ with
-# eco/m1_satisfied.patch taken back out.
+# 1.0's database, which the ECO of release 1.1 starts from, so it reads release 1.0's RTL as
+# committed at BASE_COMMIT, taken from the history.
+BASE_COMMIT = 91480f0
 BASE_RTL = build/base-rtl
 ifndef DESIGN_FILES
 DESIGN_FILES := $(addprefix $(BASE_RTL)/,$(shell python3 scripts/design_list.py files))
@@ -44,13 +45,15 @@ place: $(FLOW)/7_timing_place.def report
 report: $(FLOW)/place_report.txt
 picture: $(FLOW)/place.png
 
-# Copied at every call; the stamps below follow the content.
+# Taken at every call; the stamps below follow the content. A clone without the history
+# back to BASE_COMMIT cannot build release 1.0's database.
 .PHONY: base-rtl
 base-rtl:
+	@git -c safe.directory='*' cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "base-rtl: commit $(BASE_COMMIT) (release 1.0) is not in this clone's history"; exit 1; }
 	rm -rf $(BASE_RTL)
 	mkdir -p $(BASE_RTL)
-	cp -r rtl $(BASE_RTL)/
-	patch -R -s -d $(BASE_RTL) -p1 < eco/m1_satisfied.patch
+	git -c safe.directory='*' archive $(BASE_COMMIT) rtl | tar -x -C $(BASE_RTL)
 
 # SYNTHESIS
 $(FLOW)/1_synth.stamp: $(if $(filter $(BASE_RTL)/%,$(DESIGN_FILES)),base-rtl) FORCE
@@ -150,6 +153,7 @@ SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS =
 .PHONY: signoff
 signoff: gds eco-synth
+	$(MAKE) base-check
 	$(MAKE) xreset xreset-bad flush flush-broken figures scan-paths
 	$(MAKE) equiv EQUIV=build/eq-eco EQUIV_STAGE=$(ROUTED_STAGE) EQUIV_RTL="$(RTL_FILES)" EQUIV_SYNTH=$(ECO_SYNTH)/1_synth
 	$(MAKE) handoff

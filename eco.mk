@@ -1,6 +1,6 @@
 # ECO OF RELEASE 1.1
-# Release 1.0's routed database (stages 1 to 11, from the RTL with eco/m1_satisfied.patch
-# reversed) takes the M-1 fix as new gates before the 512 satisfied flops of u_sched.
+# Release 1.0's routed database (stages 1 to 11, from release 1.0's RTL; eco/m1_satisfied.patch
+# holds the fix) takes the M-1 fix as new gates before the 512 satisfied flops of u_sched.
 # Stage 13 places and routes them; stage 14 fills; violet_host.gds is the product.
 # ROUTED_STAGE and FINAL_STAGE are set in the Makefile.
 ECO_DIR = $(FLOW)/eco

@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # The router and the repairs run on 6 threads of the 15 cores, so that other runs keep room.
 ROUTE_THREADS = 6
-ROUTE_TARGETS = stitch cts groute droute fill base
+ROUTE_TARGETS = stitch cts groute droute fill base base-check
 $(ROUTE_TARGETS): FLOW_THREADS = $(ROUTE_THREADS)
 
 .PHONY: $(ROUTE_TARGETS)
@@ -99,6 +99,15 @@ endef
 
 $(FLOW)/base.gds: $(FLOW)/12_fill.def scripts/stream_gds.py
 	$(call stream_gds,$<,$@,$(FLOW)/base_gds.log)
+
+# Release 1.0's database, rebuilt from its RTL, must give release 1.0's synthesised netlist,
+# routed DEF (as the ECO stage writes it), filled DEF and GDS; make signoff stops otherwise.
+BASE_SUMS = eco/release-1.0.sha256
+
+.PHONY: base-check
+base-check: $(FLOW)/base.gds $(FLOW)/11_route_detail.def
+	@test "$(FLOW)" = build/flow || { echo "base-check: $(BASE_SUMS) names build/flow"; exit 1; }
+	sha256sum --check --strict $(BASE_SUMS)
 
 # PICTURE OF THE ROUTED LAYOUT
 $(FLOW)/route.png: $(FLOW)/$(FINAL_STAGE).def flow/picture.tcl
