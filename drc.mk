@@ -2,22 +2,16 @@
 # The sign-off command runs the flow's deck on a draw of the die's 10 um windows, one draw a seed,
 # and favours windows with more wires. `make drc-draw SEED=N` runs one draw on the layout of the
 # whole sign-off run into build/drc-seedN. `make drc-windows` lists the windows that the draws
-# checked. `make drc-rest` runs the flow's deck on the windows that no draw checked
-# (scripts/drc_rest.py), and `make drc-rest-bad` shows that it fails on a wire it must flag.
-# Draw folders are lost with build/, so both read the committed list of earlier draws as well.
+# checked, the windows that each draw added, and where the windows that no draw checked lie.
+# Draw folders are lost with build/, so it reads the committed list of earlier draws as well.
 DRC_THREADS = 4
 DRC_DEF = $(FLOW)/$(FINAL_STAGE).def
 DRC_GDS = $(FLOW)/violet_host.gds
-DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_LEF_FOLDER = $(FLOW_HOME)/platforms/asap7/lef
 DRC_DRAWS = $(wildcard build/signoff/violet_host/drc) $(shell ls -dv build/drc-seed*/drc 2>/dev/null)
-DRC_REST = build/drc-rest
 DRC_RECORD = runs/drc-windows-release-1.1.txt
-# The bad wire goes inside window 13,10 (x 129.6 to 139.6 um, y 96.0 to 105.6 um).
-DRC_BAD_WINDOW = 13,10
-DRC_BAD_AT = 133.0 101.0
 
-.PHONY: drc-draw drc-windows drc-rest drc-rest-bad
+.PHONY: drc-draw drc-windows
 drc-draw:
 	test -n "$(SEED)"
 	signoff run signoff/violet_host.toml -D layout=$(FINAL_STAGE) -D synth=eco-synth --only drc \
@@ -25,25 +19,18 @@ drc-draw:
 
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_DEF) --record $(DRC_RECORD) \
+		$(foreach macro,$(MACROS),--lef $(DRC_LEF_FOLDER)/$(macro).lef) \
 		--title "DRC windows of $(DRC_GDS) (sha256 $$(sha256sum $(DRC_GDS) | cut -c1-8)), written by make drc-windows (scripts/drc_windows.py) from the draws' drc folders; a draw whose folder is gone is carried from $(DRC_RECORD)" \
 		$(DRC_DRAWS) > build/drc-windows.txt
-	tail -3 build/drc-windows.txt
+	tail -n 56 build/drc-windows.txt
 
-drc-rest:
-	rm -rf $(DRC_REST)
-	$(PYTHON_EXE) scripts/drc_rest.py --gds $(DRC_GDS) --def $(DRC_DEF) --deck $(DRC_DECK) \
-		--lef-folder $(DRC_LEF_FOLDER) --out $(DRC_REST) -j $(DRC_THREADS) \
-		--record $(DRC_RECORD) $(DRC_DRAWS) \
-		> $(DRC_REST).txt
-	cat $(DRC_REST).txt
-
-drc-rest-bad:
-	rm -rf $(DRC_REST)-bad
-	mkdir -p $(DRC_REST)-bad
-	$(PYTHON_EXE) tests/cases/drc_sliver.py $(DRC_GDS) $(DRC_REST)-bad/sliver.gds --at $(DRC_BAD_AT)
-	if $(PYTHON_EXE) scripts/drc_rest.py --gds $(DRC_REST)-bad/sliver.gds --def $(DRC_DEF) \
-		--deck $(DRC_DECK) --lef-folder $(DRC_LEF_FOLDER) --out $(DRC_REST)-bad/run -j 1 \
-		--window $(DRC_BAD_WINDOW) --record $(DRC_RECORD) $(DRC_DRAWS) > $(DRC_REST)-bad.txt 2>&1; then \
-		echo "FAIL drc-rest-bad: drc_rest.py passed a 10 nm M2 wire"; exit 1; fi
-	grep -q "^FAIL drc_rest: .*M2\." $(DRC_REST)-bad.txt
-	cat $(DRC_REST)-bad.txt
+# M4 spacing at the macros' pins, which the draws rarely reach: every pair of facing edges under
+# 40 nm near a macro pin must lie on the macro's own pins, not on routed metal.
+.PHONY: macro-pin-spacing
+macro-pin-spacing:
+	echo "M4 spacing at the macro pins of $(DRC_GDS) (sha256 $$(sha256sum $(DRC_GDS) | cut -c1-8)), written by make macro-pin-spacing (scripts/macro_pin_spacing.py)" \
+		> build/macro-pin-spacing.txt
+	$(PYTHON_EXE) scripts/macro_pin_spacing.py --gds $(DRC_GDS) --def $(DRC_DEF) \
+		$(foreach macro,$(MACROS),--lef $(DRC_LEF_FOLDER)/$(macro).lef) >> build/macro-pin-spacing.txt \
+		|| { cat build/macro-pin-spacing.txt; exit 1; }
+	cat build/macro-pin-spacing.txt

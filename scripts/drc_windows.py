@@ -7,6 +7,9 @@ script places a window by the box of its via cuts and names it column,row on the
 A draw's folder lives in build/ and is lost with it, so an earlier output of this script can be
 given as a record: its draws are counted with the folders given, and a folder that the record also
 holds must give the same windows.
+
+With the macros' LEF files, it also says where the windows that no draw checked lie: over a macro
+(at least half of the window) and in the west half of the die.
 """
 import argparse
 import math
@@ -15,6 +18,9 @@ import sys
 from pathlib import Path
 
 import klayout.db as kdb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_files import read_lef_sizes  # noqa: E402
 
 WINDOW_UM = 10.0
 # GDS layers of the via cuts V1 to V9 in the platform's layer map.
@@ -80,6 +86,8 @@ def draw_rules(folder):
 
 
 DRAW_LINE = re.compile(r"(\S+): (\d+) window layouts in (\d+) windows; (.*)")
+NEW_LINE = re.compile(r"  \S+: \d+ new, \d+ checked")
+SECTIONS = ("new windows by draw, in the order above:", "windows never drawn, by place:", "  over a macro ", "  in the west half ")
 CELL = re.compile(r"(\d+),(\d+)")
 
 
@@ -118,8 +126,12 @@ def read_record(path, die_line):
     if index >= len(lines) or not draws:
         sys.exit(f"FAIL drc_windows: {path} has no draws or no 'all draws' line")
     tail = lines[index:]
-    if len(tail) != 3 or not tail[1].startswith("never drawn: "):
+    if len(tail) < 3 or not tail[1].startswith("never drawn: "):
         sys.exit(f"FAIL drc_windows: {path} ends with lines that can't be read: {tail!r}")
+    # The sections after these lines are made again from the draws.
+    for number, line in enumerate(tail[3:], start=index + 4):
+        if not (line.startswith(SECTIONS) or NEW_LINE.fullmatch(line)):
+            sys.exit(f"FAIL drc_windows: {path} line {number} can't be read: {line!r}")
     return title, draws
 
 
@@ -156,11 +168,43 @@ def all_draws(def_path, folders, record):
     return die_line, (columns, rows, pitch_x, pitch_y), title, draws
 
 
+def macro_boxes(def_path, lef_paths):
+    """Boxes in um of the placed instances of the LEF files' BLOCK macros in the DEF."""
+    sizes = {name: size for name, size in read_lef_sizes(lef_paths).items() if size[2] == "BLOCK"}
+    if not sizes:
+        sys.exit("FAIL drc_windows: the LEF files hold no BLOCK macro")
+    units = None
+    boxes = []
+    placed = re.compile(r"\s*- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;")
+    for line in open(def_path):
+        if found := re.match(r"UNITS DISTANCE MICRONS (\d+)", line):
+            units = int(found.group(1))
+        found = placed.match(line)
+        if found and found.group(1) in sizes:
+            width, height, _ = sizes[found.group(1)]
+            if found.group(4) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            left, bottom = int(found.group(2)) / units, int(found.group(3)) / units
+            boxes.append(kdb.DBox(left, bottom, left + width, bottom + height))
+    if not boxes:
+        sys.exit(f"FAIL drc_windows: {def_path} places no macro of the LEF files")
+    return boxes
+
+
+def over_macro(column, row, grid, boxes):
+    """True where macros cover at least half of the window."""
+    pitch_x, pitch_y = grid[2], grid[3]
+    window = kdb.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
+    covered = sum((window & box).area() for box in boxes if window.overlaps(box))
+    return covered >= window.area() / 2
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die area")
     parser.add_argument("--record", help="an earlier output of this script, for the same layout")
     parser.add_argument("--title", help="first line of the output; default: the record's title")
+    parser.add_argument("--lef", action="append", default=[], help="a macro's LEF, for where the windows left lie")
     parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs, one a draw")
     arguments = parser.parse_args()
     if not arguments.folders and not arguments.record:
@@ -181,6 +225,18 @@ def main():
     never = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in seen]
     print(f"never drawn: {len(never)}")
     print("  " + " ".join(f"{column},{row}" for column, row in never))
+    print("new windows by draw, in the order above:")
+    checked = set()
+    for name, (cells, rules, summary) in draws.items():
+        print(f"  {name}: {len(cells - checked)} new, {len(checked | cells)} checked")
+        checked |= cells
+    if arguments.lef:
+        boxes = macro_boxes(arguments.def_path, arguments.lef)
+        print("windows never drawn, by place:")
+        covered = [cell for cell in never if over_macro(cell[0], cell[1], grid, boxes)]
+        print(f"  over a macro (at least half the window): {len(covered)}")
+        west = [cell for cell in never if (cell[0] + 0.5) * grid[2] < columns * grid[2] / 2]
+        print(f"  in the west half (window centre): {len(west)}")
     return 0
 
 

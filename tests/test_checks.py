@@ -248,6 +248,27 @@ class DrcWindows(unittest.TestCase):
         self.assertIn("all draws: 3 of 8", text)
         self.assertIn("never drawn: 5", text)
 
+    def test_windows_left_by_place(self):
+        with tempfile.TemporaryDirectory() as folder:
+            self.draw(folder, [[(9.5, 9.5, 9.6, 9.6), (20.5, 20.5, 20.6, 20.6)]])
+            die = Path(folder, "die.def")
+            die.write_text(die.read_text() + "COMPONENTS 1 ;\n    - u_ram ram_a + FIXED ( 0 0 ) N ;\nEND COMPONENTS\n")
+            lef = CASES / "size_before_class.lef"
+            code, text = run("drc_windows.py", "--def", die, "--lef", lef, Path(folder, "drc"))
+            self.assertEqual(code, 0, text)
+            self.assertIn("  over a macro (at least half the window): 2\n", text)
+            self.assertIn("  in the west half (window centre): 3\n", text)
+            self.assertIn(": 1 new, 1 checked\n", text)
+            # The output reads back as a record; a line of its own sections that can't be read fails.
+            record = self.record(folder, text)
+            code, again = run("drc_windows.py", "--def", die, "--lef", lef, "--record", record)
+            self.assertEqual(code, 0, again)
+            self.assertEqual(again, text)
+            record = self.record(folder, text + "  stray line\n")
+            code, bad = run("drc_windows.py", "--def", die, "--record", record)
+            self.assertNotEqual(code, 0, bad)
+            self.assertIn("can't be read", bad)
+
     def test_record_for_another_die_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             record = self.record(folder, self.DIE.replace("40.0", "50.0") + "old/drc: 1 window layouts in 1 windows; x\n  0,0\nall draws: 1 of 8 windows\nnever drawn: 7\n  x\n")
@@ -272,6 +293,41 @@ class DrcWindows(unittest.TestCase):
             code, text = run("drc_windows.py", "--def", Path(folder, "die.def"), "--record", record, name)
         self.assertNotEqual(code, 0, text)
         self.assertIn("other windows than the record", text)
+
+
+class MacroPinSpacing(unittest.TestCase):
+    """One macro at (1, 1) um whose signal pin lies 24 nm from its supply pin, as in the kit's SRAMs."""
+
+    def layout(self, folder, wires):
+        import klayout.db as kdb
+        Path(folder, "die.def").write_text("UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 20000 10000 ) ;\n"
+                                           "COMPONENTS 1 ;\n    - u_ram ram_t + FIXED ( 1000 1000 ) N ;\nEND COMPONENTS\n")
+        layout = kdb.Layout()
+        layout.dbu = 0.00025
+        cell = layout.create_cell("top")
+        for box in wires:
+            cell.shapes(layout.layer(40, 0)).insert(kdb.DBox(*box))
+        layout.write(str(Path(folder, "die.gds")))
+        return run("macro_pin_spacing.py", "--gds", Path(folder, "die.gds"), "--def", Path(folder, "die.def"),
+                   "--lef", CASES / "macro_pins.lef")
+
+    def test_wire_landing_on_a_pin_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = self.layout(folder, [(0.5, 1.0, 1.012, 1.024)])
+        self.assertEqual(code, 0, text)
+        self.assertIn("side by side: 2 edges within 40 nm of a macro pin, 2 on the pins, 0 on routed M4", text)
+
+    def test_wire_stopping_short_of_a_pin_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = self.layout(folder, [(0.5, 1.0, 0.972, 1.024)])
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("FAIL macro_pin_spacing: 1 routed M4 edges", text)
+
+    def test_layout_without_m4_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = self.layout(folder, [])
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("has no M4", text)
 
 
 if __name__ == "__main__":
