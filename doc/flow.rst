@@ -52,9 +52,28 @@ Release 1.0 base and the ECO
 Release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO.
 ``rtl/`` holds the fixed RTL, and ``eco/m1_satisfied.patch`` holds the fix as a patch.
 Stages 1 to 12 build release 1.0's database, which the ECO starts from.
-They read a copy of ``rtl/`` in ``build/base-rtl/`` with the patch reversed (``make base-rtl``, called by the synthesis stage).
-That copy equals the RTL of commit 91480f0, so synthesis gives the same netlist, and the routed and filled databases repeat release 1.0's.
-``make base`` streams the filled base to ``build/flow/base.gds``, which must have release 1.0's sha256 sum.
+They read release 1.0's RTL as committed at 91480f0, which ``make base-rtl`` takes from the history into ``build/base-rtl/`` (``git archive``), called by the synthesis stage.
+A clone without that commit in its history stops there.
+Before commit 11dbb86 the copy was ``rtl/`` with the patch reversed, which differed from 91480f0 in the first comment of ``rtl/vh_pkg.sv`` and gave the same netlist.
+``make base`` streams the filled base to ``build/flow/base.gds``.
+``make base-check``, the first step of ``make signoff``, stops the run unless four files have release 1.0's sha256 sums, as ``eco/release-1.0.sha256`` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/flow/``
+     - sha256
+   * - ``1_synth.v``, the synthesised netlist
+     - ``42a02546``
+   * - ``11_route_detail.def``, the routed DEF that the ECO stage writes from the routed database
+     - ``68caa687``
+   * - ``12_fill.def``, the filled DEF
+     - ``14913c6a``
+   * - ``base.gds``
+     - ``a9aa3737``
+
+The routed DEF's sum is that of the clean clone of the release 1.1 run (``runs/release-1.1.rst``), and the other three are release 1.0's own.
+A list with a wrong GDS sum (``tests/cases/release-1.0-wrong-gds.sha256``) fails it.
 
 .. list-table::
    :header-rows: 1
