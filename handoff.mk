@@ -27,9 +27,11 @@ HANDOFF_CHECKS = scripts/check_handoff.py scripts/check_pin_order.py scripts/fee
 	scripts/check_portable.py
 
 # TIMING MODEL CHECK
-# Each corner's Liberty model against the routed netlist with its SPEF, port by port: one session
+# Each corner's Liberty model against the routed netlist with its SPEF, arc by arc: one session
 # a view and corner (flow/timing_model_check.tcl), then scripts/timing_model_check.py, which fails
-# where the model's slack exceeds the netlist's by more than TIMING_MODEL_LIMIT ps.
+# where the model's slack on an arc exceeds the netlist's by more than TIMING_MODEL_LIMIT ps, and
+# where an arc or a port is in one view only. An arc is a port, its check (setup or hold), the data
+# transition at the port, and the launching and capturing clock edges.
 # The model, under a top that wires each port straight to its pin, takes the hand-off SDC of its
 # corner, whose budgets are those of func.sdc as delays from the clock ports. The netlist is timed
 # twice: with constraints/func.sdc, and with the same hand-off SDC as the model, so that the second
@@ -37,6 +39,7 @@ HANDOFF_CHECKS = scripts/check_handoff.py scripts/check_pin_order.py scripts/fee
 # func.sdc credits the clock reconvergence at its reference register, which the delays from the
 # clock ports cannot carry.
 TIMING_MODEL_CORNERS = ss tt ff
+TIMING_MODEL_MODE = func
 TIMING_MODEL_DB = $(HANDOFF_DB)
 TIMING_MODEL_SPEF = $(HANDOFF_DIR)/violet_host.spef
 TIMING_MODEL_VIEWS = $(HANDOFF_DIR)
@@ -45,13 +48,35 @@ TIMING_MODEL_LIMIT = 2
 TIMING_MODEL_TOP = violet_host_model_top
 # The models leave rst_n out (flow/handoff_liberty.tcl).
 TIMING_MODEL_LEFT_OUT = rst_n
-# Bad input: one arc of the SS model made 10 ps faster, which the check must fail on
-TIMING_MODEL_FAULT = tests/cases/timing_model/faster_arc.toml
+# Ports that neither view times in func, by bus or by bit. Any other port without an arc fails the
+# check, and so does one of these with an arc in the model's Liberty file.
+# scan_en, scan_in, scan_out: func holds scan_en at 0, and the models carry no arc of them, so
+# shift is not compared.
+# reg_addr[1:0], rel_addr[1:0]: no loads, by design.
+TIMING_MODEL_UNTIMED = scan_en scan_in scan_out reg_addr[0] reg_addr[1] rel_addr[0] rel_addr[1]
+# Outputs that func holds at 0 in the netlist (scan_en = 0), held so on the model's pins
+TIMING_MODEL_HELD_LOW = scan_out[*]
+# Bad inputs, each a case of scripts/faster_arc.py on the SS model, which the check must fail:
+# faster_arc, the late clock-to-output arc of db_ready 10 ps faster on both transitions;
+# faster_fall_arc, its fall transition alone 10 ps faster, which the least slack of the port hides.
+TIMING_MODEL_CASES = tests/cases/timing_model
+TIMING_MODEL_FAULTS = faster_arc faster_fall_arc
 TIMING_MODEL_FAULT_PORT = db_ready
 
+# SUMMARIES
+# One a corner, with the layout, its GDS sum and the commit on the first line; timing-model-record
+# copies them into runs/. A GDS sum of TIMING_MODEL_RELEASES names its release.
+TIMING_MODEL_LAYOUT = $(if $(filter $(FLOW)/$(FINAL_STAGE).odb,$(TIMING_MODEL_DB)),$(ROUTED_STAGE) with fill ($(TIMING_MODEL_DB)),$(TIMING_MODEL_DB))
+TIMING_MODEL_GDS = $(TIMING_MODEL_VIEWS)/violet_host.gds
+TIMING_MODEL_RELEASES = --release abaccf99 "release 1.1" --release a9aa3737 "release 1.0"
+TIMING_MODEL_SOURCES = flow/timing_model_check.tcl flow/handoff_views.tcl tools/model_check_hook.tcl handoff.mk \
+	scripts/timing_model_check.py scripts/timing_model_summary.py scripts/model_wrapper.py $(SETTINGS)
+TIMING_MODEL_RECORDS = runs
+
 TIMING_MODEL_REPORTS = $(foreach corner,$(TIMING_MODEL_CORNERS),$(TIMING_MODEL_DIR)/check_$(corner).txt)
+TIMING_MODEL_SUMMARIES = $(foreach corner,$(TIMING_MODEL_CORNERS),$(TIMING_MODEL_DIR)/timing-model-$(corner).txt)
 TIMING_MODEL_SESSIONS = $(foreach view,netlist_func netlist_handoff model,$(foreach corner,$(TIMING_MODEL_CORNERS),\
-	$(TIMING_MODEL_DIR)/$(view)_$(corner).txt)) $(TIMING_MODEL_DIR)/fault_model_ss.txt
+	$(TIMING_MODEL_DIR)/$(view)_$(corner).txt)) $(foreach fault,$(TIMING_MODEL_FAULTS),$(TIMING_MODEL_DIR)/$(fault)/model_ss.txt)
 
 # The route stages that make may run on the way keep their thread count; the view sessions
 # take fewer, since each is short.
@@ -175,10 +200,10 @@ $(HANDOFF_DIR)/violet_host.gds: $(HANDOFF_GDS)
 # TIMING MODEL CHECK
 $(TIMING_MODEL_SESSIONS): private FLOW_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: timing-model-check timing-model-check-bad
-.SECONDARY: $(TIMING_MODEL_SESSIONS)
+.PHONY: timing-model-check timing-model-check-bad timing-model-record
+.SECONDARY: $(TIMING_MODEL_SESSIONS) $(foreach fault,$(TIMING_MODEL_FAULTS),$(TIMING_MODEL_DIR)/$(fault)/violet_host_ss.lib)
 
-timing-model-check: $(TIMING_MODEL_REPORTS)
+timing-model-check: $(TIMING_MODEL_REPORTS) $(TIMING_MODEL_SUMMARIES)
 	cat $^
 
 # The top that holds the model, with the ports of the hand-off netlist
@@ -186,9 +211,10 @@ $(TIMING_MODEL_DIR)/wrapper.v: $(TIMING_MODEL_VIEWS)/violet_host.v scripts/model
 	mkdir -p $(TIMING_MODEL_DIR)
 	python3 scripts/model_wrapper.py --netlist $< --top $(TIMING_MODEL_TOP) --out $@
 
-# Slack at each port with the netlist at one corner, under func.sdc and under the hand-off SDC
-timing_model_netlist = VIEW=netlist CORNER=$(1) INPUT_DB=$(TIMING_MODEL_DB) INPUT_SPEF=$(TIMING_MODEL_SPEF) \
-	SDC_FILE=$(2) REPORT=$(3) $(call run_logged,$(LAYOUT) flow/timing_model_check.tcl,$(3:.txt=.log))
+# Slack of each arc with the netlist at one corner, under func.sdc and under the hand-off SDC
+timing_model_netlist = VIEW=netlist CORNER=$(1) MODE=$(TIMING_MODEL_MODE) INPUT_DB=$(TIMING_MODEL_DB) \
+	INPUT_SPEF=$(TIMING_MODEL_SPEF) SDC_FILE=$(2) REPORT=$(3) \
+	$(call run_logged,$(LAYOUT) flow/timing_model_check.tcl,$(3:.txt=.log))
 
 $(TIMING_MODEL_DIR)/netlist_func_%.txt: $(TIMING_MODEL_DB) $(TIMING_MODEL_SPEF) $(FUNC_SDC) \
 		flow/timing_model_check.tcl flow/handoff_views.tcl $(SETTINGS)
@@ -202,9 +228,10 @@ $(TIMING_MODEL_DIR)/netlist_handoff_%.txt: $(TIMING_MODEL_DB) $(TIMING_MODEL_SPE
 	$(call timing_model_netlist,$*,$(TIMING_MODEL_VIEWS)/violet_host_func_$*.sdc,$@)
 	$(call nonempty,$@)
 
-# Slack at each port with a model (Liberty file $(2)) at one corner
-timing_model_model = VIEW=model CORNER=$(1) MODEL_LIBERTY=$(2) MODEL_LEF=$(TIMING_MODEL_VIEWS)/violet_host.lef \
-	MODEL_CELL=violet_host WRAPPER_NETLIST=$(TIMING_MODEL_DIR)/wrapper.v WRAPPER_TOP=$(TIMING_MODEL_TOP) \
+# Slack of each arc with a model (Liberty file $(2)) at one corner
+timing_model_model = VIEW=model CORNER=$(1) MODE=$(TIMING_MODEL_MODE) MODEL_LIBERTY=$(2) \
+	MODEL_LEF=$(TIMING_MODEL_VIEWS)/violet_host.lef MODEL_CELL=violet_host MODEL_HELD_LOW="$(TIMING_MODEL_HELD_LOW)" \
+	WRAPPER_NETLIST=$(TIMING_MODEL_DIR)/wrapper.v WRAPPER_TOP=$(TIMING_MODEL_TOP) \
 	SDC_FILE=$(TIMING_MODEL_VIEWS)/violet_host_func_$(1).sdc REPORT=$(3) \
 	$(call run_logged,$(LAYOUT) flow/timing_model_check.tcl,$(3:.txt=.log))
 
@@ -216,8 +243,10 @@ $(TIMING_MODEL_DIR)/model_%.txt: $(TIMING_MODEL_VIEWS)/violet_host_%.lib $(TIMIN
 
 # Both comparisons of one corner. A failed check moves its report to check_CORNER_failed.txt,
 # so that make runs it again.
+timing_model_listed = --limit $(TIMING_MODEL_LIMIT) --left-out $(TIMING_MODEL_LEFT_OUT) \
+	--untimed $(foreach port,$(TIMING_MODEL_UNTIMED),'$(port)')
 timing_model_compare = python3 scripts/timing_model_check.py --netlist $(1) --model $(2) --corner $(3) \
-	--reference $(4) --limit $(TIMING_MODEL_LIMIT) --left-out $(TIMING_MODEL_LEFT_OUT) --liberty $(5)
+	--reference $(4) --liberty $(5) $(timing_model_listed)
 
 $(TIMING_MODEL_DIR)/check_%.txt: $(TIMING_MODEL_DIR)/netlist_func_%.txt $(TIMING_MODEL_DIR)/netlist_handoff_%.txt \
 		$(TIMING_MODEL_DIR)/model_%.txt $(TIMING_MODEL_VIEWS)/violet_host_%.lib scripts/timing_model_check.py
@@ -228,27 +257,51 @@ $(TIMING_MODEL_DIR)/check_%.txt: $(TIMING_MODEL_DIR)/netlist_func_%.txt $(TIMING
 		|| { cat $@; mv $@ $(TIMING_MODEL_DIR)/check_$*_failed.txt; exit 1; }
 	rm -f $(TIMING_MODEL_DIR)/check_$*_failed.txt
 
-# BAD INPUT
-# The SS model with the late clock-to-output arc of TIMING_MODEL_FAULT_PORT made 10 ps faster.
-$(TIMING_MODEL_DIR)/fault/violet_host_ss.lib: $(TIMING_MODEL_VIEWS)/violet_host_ss.lib $(TIMING_MODEL_FAULT) \
+# Summary of one corner, written anew at each call, since its first line names the commit.
+# The comparison under the hand-off SDC gives its headline figures.
+$(TIMING_MODEL_DIR)/timing-model-%.txt: $(TIMING_MODEL_DIR)/check_%.txt $(TIMING_MODEL_GDS) \
+		scripts/timing_model_summary.py FORCE
+	python3 scripts/timing_model_summary.py --model $(TIMING_MODEL_DIR)/model_$*.txt \
+		--netlist $(TIMING_MODEL_DIR)/netlist_handoff_$*.txt "the netlist with the hand-off SDC" \
+		--netlist $(TIMING_MODEL_DIR)/netlist_func_$*.txt "the netlist with func.sdc" \
+		--liberty $(TIMING_MODEL_VIEWS)/violet_host_$*.lib $(timing_model_listed) \
+		--target timing-model-check --record-target timing-model-record --layout "$(TIMING_MODEL_LAYOUT)" \
+		--gds $(TIMING_MODEL_GDS) $(TIMING_MODEL_RELEASES) --files $(TIMING_MODEL_SOURCES) --out $@ > /dev/null
+
+# COPIES FOR THE RUN RECORD
+timing-model-record: timing-model-check
+	cp $(TIMING_MODEL_SUMMARIES) $(TIMING_MODEL_RECORDS)/
+
+# BAD INPUTS
+# The SS model with one arc changed as the case names
+$(TIMING_MODEL_DIR)/%/violet_host_ss.lib: $(TIMING_MODEL_VIEWS)/violet_host_ss.lib $(TIMING_MODEL_CASES)/%.toml \
 		scripts/faster_arc.py
 	mkdir -p $(dir $@)
-	python3 scripts/faster_arc.py --case $(TIMING_MODEL_FAULT) --liberty $< --out $@
+	python3 scripts/faster_arc.py --case $(TIMING_MODEL_CASES)/$*.toml --liberty $< --out $@
 
-$(TIMING_MODEL_DIR)/fault_model_ss.txt: $(TIMING_MODEL_DIR)/fault/violet_host_ss.lib \
+$(TIMING_MODEL_DIR)/%/model_ss.txt: $(TIMING_MODEL_DIR)/%/violet_host_ss.lib \
 		$(TIMING_MODEL_VIEWS)/violet_host.lef $(TIMING_MODEL_VIEWS)/violet_host_func_ss.sdc $(TIMING_MODEL_DIR)/wrapper.v \
 		flow/timing_model_check.tcl flow/handoff_views.tcl tools/model_check_hook.tcl $(SETTINGS)
 	$(call timing_model_model,ss,$<,$@)
 	$(call nonempty,$@)
 
-# Passes only when the comparison with the netlist under the hand-off SDC fails, on the faster port
-timing-model-check-bad: $(TIMING_MODEL_DIR)/netlist_handoff_ss.txt $(TIMING_MODEL_DIR)/fault_model_ss.txt \
-		$(TIMING_MODEL_DIR)/fault/violet_host_ss.lib scripts/timing_model_check.py
-	! $(call timing_model_compare,$<,$(TIMING_MODEL_DIR)/fault_model_ss.txt,ss,"the netlist with the hand-off SDC",\
-		$(TIMING_MODEL_DIR)/fault/violet_host_ss.lib) > $(TIMING_MODEL_DIR)/check_fault_ss.txt
-	grep 'FAIL timing model SS: $(TIMING_MODEL_FAULT_PORT) setup' $(TIMING_MODEL_DIR)/check_fault_ss.txt \
-		|| { cat $(TIMING_MODEL_DIR)/check_fault_ss.txt; echo "timing-model-check-bad: the faster arc was not caught"; exit 1; }
-	@echo "timing-model-check-bad: the check failed the model with the faster arc, as it must"
+# The comparison of a bad model with the netlist under the hand-off SDC, which must fail
+timing_model_fault = ! $(call timing_model_compare,$(TIMING_MODEL_DIR)/netlist_handoff_ss.txt,\
+	$(TIMING_MODEL_DIR)/$(1)/model_ss.txt,ss,"the netlist with the hand-off SDC",$(TIMING_MODEL_DIR)/$(1)/violet_host_ss.lib) \
+	> $(TIMING_MODEL_DIR)/$(1)/check_ss.txt
+
+# Passes only when each bad model fails on the arcs that it changed: faster_arc on both setup
+# arcs of the port, faster_fall_arc on the fall arc and not the rise arc.
+timing-model-check-bad: $(TIMING_MODEL_DIR)/netlist_handoff_ss.txt \
+		$(foreach fault,$(TIMING_MODEL_FAULTS),$(TIMING_MODEL_DIR)/$(fault)/model_ss.txt) scripts/timing_model_check.py
+	$(call timing_model_fault,faster_arc)
+	grep 'FAIL timing model SS: $(TIMING_MODEL_FAULT_PORT) setup rise' $(TIMING_MODEL_DIR)/faster_arc/check_ss.txt
+	grep 'FAIL timing model SS: $(TIMING_MODEL_FAULT_PORT) setup fall' $(TIMING_MODEL_DIR)/faster_arc/check_ss.txt
+	$(call timing_model_fault,faster_fall_arc)
+	grep 'FAIL timing model SS: $(TIMING_MODEL_FAULT_PORT) setup fall' $(TIMING_MODEL_DIR)/faster_fall_arc/check_ss.txt
+	! grep 'FAIL timing model SS: $(TIMING_MODEL_FAULT_PORT) setup rise' $(TIMING_MODEL_DIR)/faster_fall_arc/check_ss.txt
+	grep -h 'by port' $(TIMING_MODEL_DIR)/faster_arc/check_ss.txt $(TIMING_MODEL_DIR)/faster_fall_arc/check_ss.txt
+	@echo "timing-model-check-bad: the check failed both models on the arcs that they changed, as it must"
 
 # HAND-OFF NETLIST AGAINST THE SIGN-OFF COMMAND'S
 # The sign-off command exports the layout into its own folder when it runs a check that reads

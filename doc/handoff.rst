@@ -461,7 +461,7 @@ Checks
 - ``scripts/check_handoff.py``: each port of the netlist is a pin of the LEF and of the three models, with the same direction and bits; ``clk`` and ``regclk`` are ``USE CLOCK`` in the LEF, and no other pin is; the netlist with supplies has the supplies that the LEF and the models name; the LEF's size equals the DEF's die; the LEF obstructs each of M1 to M7; each line of the pin order matches the LEF pin's x, layer, width and edge; every model has ``clk`` and ``regclk`` with arcs; each clock's least period and each clock-to-output is shorter at TT than at SS, and at FF than at TT.
 - ``scripts/check_pin_order.py``: the pin order matches the routed DEF; bit i of ``ft_in`` and of ``ft_out`` sit at the same x; x rises with the bit; ``ft_in[i]`` reaches the first-station flop of bit i (``u_ft.stage1[i]``), which reaches the second-station flop of bit i (``u_ft.stage2[i]``), which drives ``ft_out[i]``, each hop through buffers and inverters only, with an even count of inversions in all. It prints the least and the largest pitch.
 - ``scripts/check_portable.py``: no committed view names an absolute path or an environment variable, sources a file or calls a procedure of the sign-off command.
-- ``scripts/timing_model_check.py``: the SS, TT and FF models against the routed netlist, port by port (section "Timing model check").
+- ``scripts/timing_model_check.py``: the SS, TT and FF models against the routed netlist, arc by arc, by transition and clock edge (section "Timing model check").
 
 ``tests/test_handoff.py`` runs them on the small cases in ``tests/cases/handoff/``, each bad case once.
 
@@ -494,25 +494,107 @@ Run s2 gave these lines; the layout of release 1.0 at commit 536e6a3 gives the s
 Timing model check
 ------------------
 
-``make timing-model-check`` times each boundary arc with the Liberty model and with the routed netlist, at SS, TT and FF, one corner a session (``flow/timing_model_check.tcl``).
+``make timing-model-check`` compares each boundary arc of the Liberty model with the routed netlist, at SS, TT and FF, one view and corner a session (``flow/timing_model_check.tcl``).
 ``make handoff`` runs it as its fourth check.
 
 - Netlist: the routed database ``HANDOFF_DB`` with the hand-off SPEF, timed twice, with ``constraints/func.sdc`` and with the hand-off SDC of the corner (``violet_host_func_CORNER.sdc``).
 - Model: a top, ``violet_host_model_top``, that holds the block as one cell of its LEF and Liberty model, each port wired straight to its pin (``scripts/model_wrapper.py``, ports from the hand-off netlist), timed with the hand-off SDC of the corner.
-- Both: the same clocks, port budgets, uncertainty, derates, driving cells and loads; clocks propagated.
+- Both: mode ``func``; the same clocks, port budgets, uncertainty, derates, driving cells and loads; clocks propagated.
 
-Each session writes the setup and the hold slack at every port: for an input, of its paths to the first registers; for an output, of the clock-to-output paths from the last registers.
-``scripts/timing_model_check.py`` compares the model's slack with the netlist's, port by port, against each netlist run.
-It fails where the model's slack exceeds the netlist's by more than 2 ps (``TIMING_MODEL_LIMIT``), where the netlist times a port that the model does not, where a report lacks a port or its closing count, and on a slack it cannot read.
-A port that the models leave out on purpose (``TIMING_MODEL_LEFT_OUT``, ``rst_n``) must have no arc in the Liberty file and must be timed with the netlist.
+What is compared
+~~~~~~~~~~~~~~~~
+
+An arc is a port, its check, the data transition at the port, the launching clock edge and the capturing clock edge.
+Each session writes the slack of every arc of every port, in ps:
+
+- Input: setup on the late paths and hold on the early paths to the first registers, for a rising and a falling transition at the port apart, against each capturing clock edge. Each endpoint gives its worst path.
+- Output: the clock-to-output paths from the last registers, setup on the late paths and hold on the early paths against the output budget, for a rising and a falling output apart, from each launching clock edge.
+- An arc takes the least slack of its paths. A port without an arc is written with its logic value.
+
+``scripts/timing_model_check.py`` compares the model with the netlist arc by arc, against each of the two netlist runs.
+It fails:
+
+- where the model's slack on an arc exceeds the netlist's by more than 2 ps (``TIMING_MODEL_LIMIT``);
+- where an arc or a port is in one report only;
+- where a port has no arc in either view and is not listed in ``TIMING_MODEL_UNTIMED``; where a listed port has an arc in either view or in the model's Liberty file; where a listed port has another logic value in the model than in the netlist;
+- on a line of a report that it cannot read, on a report without its closing counts or with other counts, and on reports of another corner or mode.
+
+A port that the models leave out on purpose (``TIMING_MODEL_LEFT_OUT``, ``rst_n``) must have no arc in the Liberty file and must be timed with the netlist; its arcs are not compared.
+``TIMING_MODEL_UNTIMED`` lists 37 ports, with their reasons in ``handoff.mk``:
+
+- ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``: func holds ``scan_en`` at 0, and the Liberty models carry no arc of them.
+- ``reg_addr[1:0]`` and ``rel_addr[1:0]``: no loads, by design.
+
+The scan ports are not compared in mode ``shift`` with ``constraints/shift.sdc``: the models carry no arc of ``scan_en``, ``scan_in`` or ``scan_out``, so no shift arc of the block can be compared.
+The check fails if one of them gains an arc in a model's Liberty file.
+The top times shift with the netlist, its SPEF and ``violet_host_shift_*.sdc`` (section "Timing models").
+
+Once paths are searched, the layout tool stops a session at an end of a path that no check times.
+Two steps keep such ends out, and the report of each view gives the ports concerned no arc:
+
+- Netlist: an input that drives nothing, ``reg_addr[1:0]`` and ``rel_addr[1:0]``, is such an end under func.sdc, whose input delays count from a reference register. The session drops the input delay of an input with no load.
+- Model: the model has no logic, so ``scan_out[15:0]``, which func holds at 0 in the netlist, are ends without a path. The session holds them at 0 on the model's pins (``TIMING_MODEL_HELD_LOW``). Both reports give them the value 0, and the check holds the values equal.
 
 The hand-off SDC states func.sdc's budgets as delays from the clock ports (section "Constraints for the top").
 func.sdc counts them from a reference register and credits the clock reconvergence on the tree that the register shares with each output's launching flop; a delay from the clock port cannot carry that credit.
-Against the netlist with func.sdc the model therefore reads 2.9 to 18.7 ps pessimistic on every output, and that offset would hide an optimistic output arc: the SS model with ``db_ready`` 10 ps faster passed that comparison (-1.91 ps).
-Against the netlist with the same hand-off SDC the two runs differ in model against netlist only; that comparison fails the same model (+9.73 ps, ``make timing-model-check-bad``, case ``tests/cases/timing_model/faster_arc.toml``).
+Against the netlist with func.sdc the model therefore reads pessimistic on every output, 2.9 to 18.7 ps by port at commit 536e6a3, and that offset would hide an optimistic output arc: the SS model with ``db_ready`` 10 ps faster passed that comparison at commit 536e6a3 (-1.91 ps).
+Against the netlist with the same hand-off SDC the two runs differ in model against netlist only.
 Both comparisons must pass.
 
-``tests/test_timing_model.py`` runs the comparison on the small reports in ``tests/cases/timing_model/``: an optimistic port, a port untimed with the model, a missing port, an unfinished report, a wrong count, an unreadable slack and a missing report each fail it.
+``make timing-model-check-bad`` gives two bad SS models to the comparison with the hand-off SDC, each made by ``scripts/faster_arc.py`` from a case in ``tests/cases/timing_model/``, and passes only if the check fails each on the arcs that it changed:
+
+- ``faster_arc.toml``: the late clock-to-output arc of ``db_ready`` 10 ps faster on both output transitions. It must fail on ``db_ready`` setup rise and setup fall.
+- ``faster_fall_arc.toml``: the same arc 10 ps faster on the falling output alone. It must fail on ``db_ready`` setup fall and not on setup rise. The rise arc keeps the least setup slack of the port, so a comparison of the least slack of each port passes this model.
+
+``tests/test_timing_model.py`` runs the comparison on the small reports in ``tests/cases/timing_model/``. Each of these fails it: an optimistic arc, a fall arc alone optimistic, an arc missing from the model, an arc of another clock edge, a port untimed with the model, a missing port, an unfinished report, a wrong count, an unreadable slack, a line that is no arc, an unknown comment line, another logic value, another corner, a missing report, an untimed port that is not listed, a listed port with arcs, a listed port that the reports lack, a scan arc in the Liberty file, and a left-out port with arcs in the Liberty file.
+The same tests run ``scripts/timing_model_summary.py`` on the small reports, and a failing comparison writes no summary.
+
+Summaries
+~~~~~~~~~
+
+``make timing-model-check`` writes one summary a corner, ``timing-model-CORNER.txt`` in ``TIMING_MODEL_DIR`` (``scripts/timing_model_summary.py``), anew at each call.
+Its first line names the make target, the layout with the first 8 digits of its GDS sha256 and the release whose GDS has that sum (``TIMING_MODEL_RELEASES``), and the commit, with the check's files that differ from it.
+It then gives the arcs compared, the largest optimism and the largest pessimism with their arcs, the same against the netlist with func.sdc, the counts by mode, the left-out and the untimed ports, and the result.
+``make timing-model-record`` copies the summaries into ``runs/``; the copies are generated files.
+
+Figures by arc, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make timing-model-check`` on commit e8a7e40, with this check's files changed in the working tree, on release 1.1's layout (``13_eco`` with fill, GDS sha256 ``abaccf99``) and the views that ``make handoff`` built from it (``runs/timing-model-ss.txt``, ``runs/timing-model-tt.txt``, ``runs/timing-model-ff.txt``).
+The check passes at all three corners.
+Each corner compares 6,928 arcs on 1,732 ports in func: setup and hold, rise and fall, on every timed port but ``rst_n``; each arc has one launching and one capturing clock edge, the rising edge of ``clk`` or of ``regclk``.
+Shift: 0 arcs compared, since the models carry no arc of the scan ports.
+
+.. list-table:: Model against netlist by arc, release 1.1 layout, hand-off SDC, func (runs/timing-model-ss.txt, -tt.txt, -ff.txt)
+   :header-rows: 1
+
+   * - Corner
+     - Largest optimism (ps)
+     - Largest pessimism (ps)
+     - Largest optimism against func.sdc (ps)
+   * - SS
+     - +0.54, ``reg_rdata[28]`` hold, rise
+     - -20.18, ``hub_req_ready`` setup, rise
+     - +0.24, ``rel_addr[26]`` setup, fall
+   * - TT
+     - +0.52, ``reg_rdata[28]`` hold, fall
+     - -12.98, ``hub_req_ready`` setup, rise
+     - +0.34, ``hub_rsp_data[252]`` hold, rise
+   * - FF
+     - +0.77, ``hub_rsp_data[252]`` hold, fall
+     - -8.77, ``hub_req_ready`` setup, rise
+     - +0.78, ``hub_rsp_data[252]`` hold, fall
+
+The least slack of each port and check, as the check by port compared it, gives +0.53 ps at SS, +0.52 ps at TT and +0.77 ps at FF in the same run.
+So the +0.53 ps of commit bf8e8f8 is the SS figure by port, and the +0.77 ps of release 1.1 the FF one.
+By arc, ``hub_req_ready`` shows what the port hid: its setup fall arc is 0.41 ps pessimistic at SS and its setup rise arc 20.18 ps.
+
+``make timing-model-check-bad`` on the same commit:
+
+- ``faster_arc.toml``: fails on ``db_ready`` setup rise (+9.73 ps) and setup fall (+10.08 ps).
+- ``faster_fall_arc.toml``: fails on ``db_ready`` setup fall (+10.08 ps) alone. By port, its largest optimism is +0.53 ps (``reg_rdata[28]`` hold), and the check as commit 7719482 left it, which compares by port, passes this model (``db_ready`` setup -0.77 ps).
+
+The nine sessions of the three corners, the comparisons and the summaries took 55.6 s on 4 threads, with the views as built (the make call in section "Running on another layout"); ``make timing-model-check-bad`` took 7.6 s.
 
 Model fixes
 ~~~~~~~~~~~
@@ -724,6 +806,7 @@ Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Run e1 is the ECO layout of release 1.1 (``make gds`` on commit acaf988; ``make handoff`` on commit bf8e8f8).
+These figures come from the check by port, with the least setup and hold slack of each port, before it compared arcs; no output of that run is committed (section "Figures by arc, release 1.1" gives the check by arc on the same layout).
 The check passes at both corners.
 The largest optimism is +0.77 ps (FF, hold, ``hub_rsp_data[252]``) and the largest pessimism 4.89 ps (FF, setup, ``hub_req_ready``), as on release 1.0's layout.
 Every figure below lies within 0.05 ps of release 1.0's: the ECO touches no net between a port and its first or last register.
@@ -813,7 +896,7 @@ Every figure below lies within 0.05 ps of release 1.0's: the ECO touches no net 
 TT model
 ~~~~~~~~
 
-``TIMING_MODEL_CORNERS`` holds TT since commit 7719482. On that commit the check ran on run e1's layout, with the views that ``make handoff`` built on commit bf8e8f8, and passed at SS, TT and FF.
+``TIMING_MODEL_CORNERS`` holds TT since commit 7719482. On that commit the check, then by port, ran on run e1's layout, with the views that ``make handoff`` built on commit bf8e8f8, and passed at SS, TT and FF.
 At TT the largest optimism is +0.52 ps (hold, ``reg_rdata[28]``) and the largest pessimism 2.93 ps on hold (``rel_value[20]``) and 2.49 ps on setup (``db_valid``), against the netlist with the hand-off SDC.
 Against the netlist with func.sdc the inputs read within 0.05 ps of these figures, and the outputs 3.8 to 19.7 ps pessimistic, the clock reconvergence credit above.
 The SS and FF figures of that run equal the table above.
@@ -893,8 +976,15 @@ The check reads ``HANDOFF_DB`` and the views that ``make handoff`` builds from i
    make timing-model-check HANDOFF_DB=build/flow/NEW.odb HANDOFF_GDS=build/flow/NEW.gds
    make timing-model-check-bad HANDOFF_DB=build/flow/NEW.odb HANDOFF_GDS=build/flow/NEW.gds
 
-``TIMING_MODEL_DB``, ``TIMING_MODEL_SPEF`` and ``TIMING_MODEL_VIEWS`` name the database, the SPEF and the folder of the views apart, and ``TIMING_MODEL_DIR`` the folder of the reports (``build/handoff/timing_model``).
-The six sessions of both corners, with the SS and FF models written anew, took 1 min 15 s on 4 threads.
+``TIMING_MODEL_DB``, ``TIMING_MODEL_SPEF`` and ``TIMING_MODEL_VIEWS`` name the database, the SPEF and the folder of the views apart, and ``TIMING_MODEL_DIR`` the folder of the reports and summaries (``build/handoff/timing_model``).
+The six sessions of both corners, with the SS and FF models written anew, took 1 min 15 s on 4 threads (check by port).
+
+To check views already built without building them again, we name the database, the GDS and the views as old files, as the run of section "Figures by arc, release 1.1" did:
+
+.. code-block:: text
+
+   make timing-model-check timing-model-check-bad timing-model-record \
+       -o build/flow/14_fill.odb -o build/flow/violet_host.gds $(for f in build/handoff/views/*; do echo -o $f; done)
 
 Netlist against the sign-off command's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -952,5 +1042,5 @@ Limitations
 Open items
 ----------
 
-- The models' derates were checked on run rt; the timing model check covers their effect on every port's slack at SS and FF on the release 1.0 and 1.1 layouts, and at TT on the release 1.1 layout.
+- The models' derates were checked on run rt; the timing model check covers their effect on every port's slack at SS and FF on the release 1.0 and 1.1 layouts, and at TT on the release 1.1 layout, and every arc's slack at SS, TT and FF on the release 1.1 layout (`runs/timing-model-ss.txt`, `-tt.txt`, `-ff.txt`).
 - The arrivals at the sign-off command's reference registers were measured on run s1 only.

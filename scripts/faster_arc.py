@@ -3,8 +3,9 @@
 
 The case file names the pin, the related pin, the kind of arc and the change in ps:
 a late clock-to-output arc (rising_edge without sdf_cond) takes the change on its cell_rise and
-cell_fall tables, a setup arc (setup_rising) on its rise and fall constraints. A negative change
-makes the arc faster, so that the model promises more slack than the netlist has.
+cell_fall tables, or on cell_fall alone for the falling output; a setup arc (setup_rising) takes it
+on its rise and fall constraints. A negative change makes the arc faster, so that the model
+promises more slack than the netlist has.
 """
 import argparse
 import re
@@ -15,6 +16,7 @@ from pathlib import Path
 # Kind of arc: its timing_type, whether it is the early arc, and the tables that change
 KINDS = {
     "clock to output late": ("rising_edge", False, ("cell_rise", "cell_fall")),
+    "clock to output late, fall": ("rising_edge", False, ("cell_fall",)),
     "setup": ("setup_rising", False, ("rise_constraint", "fall_constraint")),
 }
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
