@@ -1042,5 +1042,5 @@ Limitations
 Open items
 ----------
 
-- The models' derates were checked on run rt; the timing model check covers their effect on every port's slack at SS and FF on the release 1.0 and 1.1 layouts, and at TT on the release 1.1 layout, and every arc's slack at SS, TT and FF on the release 1.1 layout (`runs/timing-model-ss.txt`, `-tt.txt`, `-ff.txt`).
+- The models' derates were checked on run rt; the timing model check covers their effect on every port's slack at SS and FF on the release 1.0 and 1.1 layouts, and at TT on the release 1.1 layout, and every arc's slack at SS, TT and FF on the release 1.1 layout (``runs/timing-model-ss.txt``, ``-tt.txt``, ``-ff.txt``).
 - The arrivals at the sign-off command's reference registers were measured on run s1 only.
