@@ -260,7 +260,7 @@ These figures come from run e1, ``make gds`` on commit acaf988 at 6 threads (``1
      - 0
    * - existing nets rerouted
      - 
-     - 3,205 whose wires the stage destroyed, with 1,561 new nets; the sign-off command's frozen check counts 3,863 rerouted nets (run s3), since the router also moved neighbouring wires
+     - 2,156 whose pins changed and whose wires the stage destroyed, and 146 that the router moved; with the 1,561 new nets the sign-off command's frozen check counts 3,863 rerouted nets (run s3; Nets that the ECO rerouted)
    * - router violations
      - 0
      - 0
@@ -281,6 +281,223 @@ The sign-off command (run s3) found the design's worst slack unchanged from rele
 The slack figures in the table are the flow's own, on its extraction (``rcx_patterns.rules``), before any derate.
 Each new gate lies within 1.19 um of its flop (median 0.43 um).
 The 512 ``satisfied`` flops, and so the new cells, spread over x = 182 to 249 um and y = 12 to 125 um, inside the scheduler's mass (5% to 95% of ``u_sched``'s 30,396 cells lie in x = 176 to 250 um and y = 17 to 124 um).
+
+Nets that the ECO rerouted
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_reroutes.py`` reads the routed DEF before the ECO (``11_route_detail.def``), the routed DEF after it and the plan.
+It counts a net as rerouted when its wires, vias or patches differ on any layer, with touching wires on one track joined; on this layout its count equals the sign-off command's ``nets_rerouted``.
+It sorts the nets that are neither new nor given or freed of a pin into clock (``USE CLOCK``), feedthrough (the nets from ``ft_in`` through repeaters to station 1, between the stations and from station 2 to ``ft_out``), scan (nets whose every load is a scan pin, here the ``scan_en`` tree), supply and other signal.
+It stops on a line that it cannot read and on a net that only one DEF holds and the plan does not make.
+The figures below are its output on run e1's layout, the DEFs of release 1.1 (sha256 ``68caa687`` before, ``f8410a43`` filled); the DEF written from ``13_eco.odb`` (``dedfddae``) gives the same output as the filled DEF.
+
+The stage's figure of 3,205 touched nets holds 1,049 new nets.
+The stage looks each net up when a gate connects to it, and a new net that a later gate of the same flop reads is found then.
+The existing nets whose pins changed are 2,156: the nets that the new gates read and the 512 nets that the flops' D pins left.
+Only these lost their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rerouted nets (run e1's layout)
+     - Nets
+   * - new nets
+     - 1,561 (1,049 read by a later gate, 512 ``eco_m1_N_d`` at the D pins)
+   * - existing nets given or freed of a pin
+     - 2,156
+   * - other existing nets
+     - 146
+   * - total, the sign-off command's ``nets_rerouted`` (run s4)
+     - 3,863
+
+So the 658 nets between 3,205 and 3,863 are the 512 ``eco_m1_N_d`` nets, which the stage's figure leaves out, and the 146 other nets.
+A rerun of the stage's Tcl at 4 threads, with the routes and guides also written after the incremental global route, shows where the 146 come from; its routed DEF equals run e1's byte for byte (``dedfddae``).
+
+- After the incremental global route, only the 2,156 nets had lost wires, and no other net had new guides. The global route logged 3,717 nets, the 2,156 and the 1,561 new ones.
+- So the detailed router moved all 146. It loads the wires already in the design and may move them to make way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Off their layer range in release 1.0
+     - Around ``u_ft._1453_``
+     - Made way near the new cells
+     - One patch
+   * - clock
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+   * - feedthrough
+     - 16
+     - 7
+     - 9
+     - 0
+     - 0
+   * - scan (``scan_en`` tree)
+     - 8
+     - 0
+     - 0
+     - 7
+     - 1
+   * - other signal
+     - 121
+     - 1
+     - 0
+     - 117
+     - 3
+   * - supply
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - all
+     - 146
+     - 8
+     - 9
+     - 125
+     - 4
+
+- Off their layer range: the station nets route on M6 and M7 (``set_net_routing``). In release 1.0, 48 of the 2,268 missed that range by 0.011 to 0.345 um of wire; after the ECO 42 miss it (``report_net_routing``). ``u_ft._1152_``, ``u_ft._1230_``, ``u_ft._1255_``, ``u_ft._1413_``, ``u_ft._1430_`` and ``u_ft._1444_`` were routed anew onto M6 and M7, and ``u_ft._1444_`` pushed ``net12460`` (feedthrough) and ``u_sched._12868_`` aside. The same detailed route on release 1.0's database without the new gates changes exactly these 8 nets, to the same wires. They do not follow from the new gates: any detailed route on release 1.0's database moves them.
+- Around ``u_ft._1453_``: this station net also missed its range, and in the ECO's route it came onto M6 and M7. Eight feedthrough nets beside it moved. The changes of the nine lie at x = 230.2 to 231.5 um and y = 89.9 to 164.9 um, 0.01 to 39.6 um from the nearest new cell, most of them at y = 134.4 to 134.9 um, 15 um from it. The eight: ``u_ft._1022_``, ``u_ft._1389_``, ``u_ft._1405_``, ``u_ft._1421_``, ``net3839``, ``net3845``, ``net3847`` and ``net3849``. The only net of the ECO that added a shape within 0.1 um of their removed ones is ``u_sched._14343_``, beside ``net3845``. ``net3847`` now misses its range by 0.057 um.
+- Made way: for each of the 125 nets, a new net or a net given a pin added a shape within 0.1 um of a removed one. Every changed shape lies within 4.0 um of a new cell (the farthest shape of a net at a median of 0.43 um), each net kept a median of 92% of its shapes, and the changes lie on M1 to M6, none on M7.
+- One patch: ``net12024`` (scan), ``net8334``, ``u_sched._01679_`` and ``u_sched._16082_`` gained or lost one 18 x 18 nm metal patch on M2 or M3, within 2.0 um of a new cell.
+
+Old and new wires of five of them (run e1's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Release 1.0
+     - Release 1.1
+     - Nearest new cell
+   * - ``u_ft._1430_`` (feedthrough, layer range)
+     - M7 at x = 193.488 um, y = 122.77 to 163.92 um; 0.025 um of wire off M6 and M7
+     - M7 at x = 192.720 um, y = 122.77 to 164.88 um, new M5 and M6 ends; on M6 and M7; 4% of its shapes kept
+     - 9.0 um
+   * - ``u_ft._1444_`` (feedthrough, layer range)
+     - M7 at x = 183.312 and 183.184 um; 0.043 um off M6 and M7
+     - M7 at x = 184.080 and 182.992 um; on M6 and M7; 7% kept
+     - 0.09 um
+   * - ``clknet_leaf_264_clk`` (clock, made way)
+     - via into a flop's clock pin at (245.511, 92.763) um, M2 on y = 92.763 um
+     - via at (245.538, 92.799) um, M2 on the next track, y = 92.799 um; M1 to M3 changed, 98% kept
+     - 0.10 um, ``eco_m1_212_d_cell``
+   * - ``net12021`` (scan, made way)
+     - vias into two ``SE`` pins at (209.583, 45.783) and (210.249, 43.929) um
+     - one pin entered 108 nm lower, at (210.249, 43.821) um, the other through a new M3 jog from y = 45.783 to 45.855 um; M1 to M3 changed, 92% kept
+     - 0.08 um
+   * - ``u_sched._08621_`` (signal, made way)
+     - M2 from x = 203.823 to 204.363 um on y = 118.449 um into its pin
+     - M2 to x = 204.345 um, an M3 jog to y = 118.413 um and a new via into the pin; 33% kept
+     - 0.62 um
+
+Layers that the ECO left unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill stage adds filler cells and no metal fill, and leaves every wire as the ECO routed it, so ``14_fill.def`` against ``11_route_detail.def`` gives the same figures as the ECO's routed DEF.
+Nets changed counts the nets whose shapes on the layer differ (``scripts/eco_reroutes.py``, run e1's layout); a via counts on its cut layer and on both metals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets with wires in release 1.0
+     - Nets changed
+     - Of them the 146 others
+     - In ``[frozen]``
+   * - M1, V1
+     - 95,382
+     - 3,762
+     - 45
+     - no
+   * - M2
+     - 95,400
+     - 3,848
+     - 131
+     - no
+   * - V2, M3
+     - 87,335
+     - 3,493, 3,508
+     - 123, 135
+     - no
+   * - V3, M4
+     - 35,860
+     - 1,428, 1,431
+     - 82, 85
+     - no
+   * - V4, M5
+     - 17,341
+     - 348
+     - 31
+     - no
+   * - V5, M6
+     - 11,705
+     - 99, 100
+     - 17, 18
+     - no
+   * - V6
+     - 6,929
+     - 21
+     - 13
+     - yes, with ``except``
+   * - M7
+     - 6,929
+     - 23
+     - 15
+     - yes, with ``except``
+   * - V7, M8, V8, M9, V9
+     - 0
+     - 0
+     - 0
+     - yes
+
+The supply nets carry the same wires in both.
+V0 and Pad hold no wire either; they are left out of the list.
+
+``[frozen]`` in ``signoff/violet_host.toml`` now lists ``layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]``.
+On V6 and M7 the router moved 23 nets, which ``except`` names: the 8 nets given a pin that reach M7 and the 15 feedthrough nets above.
+Any other change of a wire or via on those layers, or any wire above M7, fails the check.
+
+- ``signoff run signoff/violet_host.toml -D layout=14_fill -D synth=eco-synth --only frozen -j 4 -v`` with the sign-off configuration of commit 554de00 and this table: frozen PASS, 14 of 14 items, 172 s, ``figures: cells_added=1561 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3863``; the notes say that ``except`` allows 21 changes on V6 and 23 on M7.
+- The same with M6 added to the list: frozen FAIL, ``layer/M6: 78 changes``, first ``net12997 (VIA56 new at 239.916 102.608)``.
+
+The worst setup path
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's setup figure at SS fell from +39.6 ps (stage 11) to +34.1 ps (stage 13), both in run e1, on one endpoint, ``u_sched.group_index[60]$_DFF_P_/D``.
+
+- Stage 11: the path starts at ``u_sched.runnable[408]``, passes ``u_sched._27559_`` (AND5), 17 gates of ``u_sched.g_group[12].u_pick`` and ``remap15678``, and ends at ``group_index[60]``.
+- Stage 13: the worst path to that endpoint starts at ``u_sched.blocked[408]`` and joins the same gates at ``u_sched._27559_``.
+- The ECO touched it: ``blocked[408]``'s output net ``u_sched._01433_`` took the B input of the new gate ``eco_m1_408_keep_cell`` (OAI21) and was rerouted. No new gate lies on the path.
+- On that net the flop's output now drives 7 pins and 5.79 fF in 95.4 ps, and the path reaches ``u_sched._27559_/Y`` at 437.6 ps against 432.0 ps through ``runnable[408]`` before. The gates after it keep their delays within 0.1 ps.
+
+The sign-off command's timing reports list the worst 5 paths of each group, and this endpoint is not among them.
+Its table of endpoint slacks (func at SS, the worst path to each endpoint) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint ``u_sched.group_index[60]$_DFF_P_/D``, setup at SS
+     - Release 1.0's layout
+     - Release 1.1's layout
+   * - flow, own extraction, no derate (ps)
+     - +39.6 from ``runnable[408]`` (stage 11 of run e1)
+     - +34.1 from ``blocked[408]`` (run e1)
+   * - sign-off command, worst slack of the endpoint (ps)
+     - +63.4 from ``runnable[408]``
+     - +58.2 from ``blocked[408]`` (run s4)
+   * - sign-off command, design's worst setup (ps)
+     - +48.3
+     - +48.3 (run s4)
+
+The release 1.0 column of the sign-off command comes from ``signoff run signoff/violet_host.toml -D layout=12_fill --only slack -j 4`` with the configuration of commit 554de00, on release 1.0's filled DEF (sha256 ``14913c6a``): slack PASS, 36 of 36 items, 477 s, worst hold +8.5 ps at FF as in run s4.
+The design's worst setup path is ``g_slot[3].u_slot.put[1]`` to ``g_slot[3].u_slot.available[23]`` in both.
 
 Open points
 -----------

@@ -32,6 +32,17 @@ The script now takes a net for ``satisfied & ~load_hit`` where one exists (406 f
 The legaliser moved the new cells 1.2 um at most from their flops.
 The stage took 66 s, 18 s of it in the detailed router.
 
+Rerouted nets, layers and the setup path
+----------------------------------------
+
+Run e1's layout was read again after commit 554de00 (Routing notes, ECO of release 1.1).
+
+- The line ``Existing nets given or freed of a pin: 3205`` counts 1,049 new nets that a later gate reads. The existing nets whose pins changed, and whose wires the stage destroyed, are 2,156.
+- The sign-off command's 3,863 rerouted nets (run s4) are those 2,156, the 1,561 new nets and 146 others: 1 clock, 16 feedthrough, 8 of the ``scan_en`` tree and 121 other signal nets (``scripts/eco_reroutes.py``).
+- The detailed router moved all 146; after the incremental global route no other net had lost a wire or changed its guides. 8 were station nets off their M6 and M7 range and the nets that they pushed aside, which the same detailed route on release 1.0's database moves alike; 9 feedthrough nets moved around ``u_ft._1453_``; 125 made way within 4.0 um of a new cell; 4 gained or lost one metal patch.
+- V7, M8, V8, M9 and V9 hold no wire before or after the ECO, and V6 and M7 changed in 21 and 23 named nets. ``[frozen]`` now lists these seven layers, with the 23 nets in ``except``: frozen PASS, 14 of 14 items, ``nets_rerouted=3863``. With M6 listed too it fails on 78 changes.
+- The flow's setup figure fell from +39.6 ps to +34.1 ps on ``u_sched.group_index[60]$_DFF_P_/D``. The worst path to it now starts at ``u_sched.blocked[408]``, whose output net took a pin of ``eco_m1_408_keep_cell`` and was rerouted; before it started at ``u_sched.runnable[408]``. Its reports list the worst 5 paths of a group only, so the endpoint's worst slack stands for the path: +63.4 ps on release 1.0's layout (the sign-off command's slack check alone, configuration of commit 554de00) and +58.2 ps in run s4. The design's worst setup is +48.3 ps in both.
+
 Equivalence
 -----------
 

@@ -20,7 +20,16 @@ gds = "build/$flow/violet_host.gds"
 [frozen]
 start = "build/$flow/11_route_detail.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO"
+# The ECO routes on M2 to M7; M8, M9 and the vias above M7 hold no wire before or after it.
+# On V6 and M7 its router moved 23 nets, listed in except: 8 whose pins changed, 15 between the
+# feedthrough stations (scripts/eco_reroutes.py; Routing notes, ECO of release 1.1).
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["u_sched._01162_", "u_sched._12113_", "u_sched._14343_", "u_sched._14467_", "u_sched._15391_",
+          "u_sched._15664_", "u_sched._18270_", "u_sched._25265_",
+          "u_ft._1152_", "u_ft._1230_", "u_ft._1255_", "u_ft._1389_", "u_ft._1405_", "u_ft._1413_",
+          "u_ft._1421_", "u_ft._1430_", "u_ft._1444_", "u_ft._1453_",
+          "net3839", "net3845", "net3847", "net3849", "net12460"]
+reason = "release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO; except names the nets that its router moved on V6 and M7"
 
 [[mode]]
 name = "func"
