@@ -107,6 +107,7 @@ estimate_parasitics -placement
 # Each gate starts on its flop's place; the legaliser then moves only the new cells.
 set old_instances [$block getInsts]
 set touched [dict create]
+set created [dict create]
 foreach entry $flops {
     lassign $entry flop_name d_net_name
     set flop [$block findInst $flop_name]
@@ -120,9 +121,11 @@ foreach gate $gates {
     foreach connection [lrange $gate 2 end] {
         lassign [split $connection =] pin net_name
         set net [$block findNet $net_name]
+        # A net that an earlier gate of the plan created is new, not touched.
         if {$net eq "NULL" || $net eq ""} {
             set net [odb::dbNet_create $block $net_name]
-        } else {
+            dict set created $net_name 1
+        } elseif {![dict exists $created $net_name]} {
             dict set touched $net_name 1
         }
         [$instance findITerm $pin] connect $net
