@@ -55,3 +55,94 @@ bench-m1: $(BENCH_KIT_CELLS) base-rtl
 	grep 'BENCH FAIL' $(BENCH_M1)/run.log | head -n 4
 	grep -q '^BENCH FAIL$$' $(BENCH_M1)/run.log
 	@echo "bench-m1: dr10_race fails on release 1.0's RTL, as it must"
+
+# FULL RACE SWEEPS
+# The sign-off list's dr10_race and dr10_park_race sweep part of the offsets, to keep the list in
+# its time. Runs dr10_race_full and dr10_park_race_full sweep offsets 0 to 47. Each target builds
+# the bench in its own folder, runs both full sweeps and both sign-off runs, and writes
+# summary.txt: every trial's outcome with that of the same trial in the sign-off run, and the
+# counts that the runs print.
+# race-sweeps reads rtl/ and fails when a run fails. race-sweeps-base reads release 1.0's RTL as
+# committed, where M-1 fails dr10_race; it fails when no trial of dr10_race_full fails.
+RACE_SWEEPS = build/race-sweeps
+RACE_SWEEPS_BASE = build/race-sweeps-base
+RACE_BASE_RTL = $(RACE_SWEEPS_BASE)/release-1.0
+RACE_RUNS = dr10_race_full dr10_park_race_full dr10_race dr10_park_race
+GIT = git -c safe.directory='*'
+RACE_TITLE = make race-sweeps: RTL of rtl/
+RACE_BASE_COMMIT = 91480f0
+RACE_TITLE_BASE = make race-sweeps-base: RTL of release 1.0, rtl/ of commit $(RACE_BASE_COMMIT) by git archive
+
+.PHONY: race-sweeps race-sweeps-base
+
+# Builds the bench in folder $(1) from the RTL files $(2)
+define race_sweeps_build
+	mkdir -p $(1)
+	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(1)/obj $(BENCH_KIT_CELLS) $(2) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb \
+		> $(1)/build.log 2>&1 || { tail -n 40 $(1)/build.log; exit 1; }
+endef
+
+# The four runs at once, each with its log and its time in seconds
+define race_sweeps_run
+	for run in $(RACE_RUNS); do \
+		{ start=$$(date +%s); \
+		  $(1)/obj/vh_tb +test=$$run +period_ns=1.111 > $(1)/$$run.log 2>&1; \
+		  echo $$(( $$(date +%s) - start )) > $(1)/$$run.seconds; } & \
+	done; \
+	wait
+endef
+
+# A trial prints "SWEEP <trial>: <pass or fail>, <outcome>, <cycle>, <N> failures". RACE_TABLE reads
+# the sign-off run's log, then the full sweep's, and prints each trial of the full sweep with the
+# sign-off run's outcome of that trial, then the number of trials whose outcomes differ.
+RACE_TABLE = awk -F ': ' ' \
+	FILENAME == ARGV[1] && /^SWEEP / { split($$2, f, ", "); signoff[$$1] = f[1] ", " f[2]; next } \
+	FILENAME == ARGV[1] { next } \
+	/^SWEEP / { \
+		split($$2, f, ", "); \
+		other = ($$1 in signoff) ? signoff[$$1] : "not in the sign-off run"; \
+		if (($$1 in signoff) && signoff[$$1] != f[1] ", " f[2]) { differ++; other = other " (differs)" } \
+		print substr($$1, 7) ": " $$2 "; sign-off run: " other \
+	} \
+	END { print differ + 0 " trials of the sign-off run with another outcome in the full sweep" }'
+
+# Writes $(1)/summary.txt, whose first line is $(2)
+define race_sweeps_summary
+	{ echo "$(2)"; \
+	  echo "Bench of commit $$($(GIT) rev-parse --short HEAD), $$($(GIT) status --porcelain -- tb rtl design.json | wc -l) files of tb/, rtl/ and design.json changed since; $$(verilator --version)"; \
+	  for run in $(RACE_RUNS); do \
+	    echo; \
+	    echo "Run $$run: $$(grep -x -E 'BENCH (PASS|FAIL)' $(1)/$$run.log | tail -n 1), $$(grep -c '^SWEEP ' $(1)/$$run.log) trials, $$(cat $(1)/$$run.seconds) s of wall time (four runs at once)"; \
+	    grep -E '^(vh_tb: |FIGURE )' $(1)/$$run.log; \
+	  done; \
+	  for pair in dr10_race dr10_park_race; do \
+	    echo; \
+	    echo "Trials of $${pair}_full (trial: result, outcome, cycle, failures; sign-off run $$pair: result, outcome)"; \
+	    $(RACE_TABLE) $(1)/$$pair.log $(1)/$${pair}_full.log; \
+	  done; } > $(1)/summary.txt
+endef
+
+race-sweeps: $(BENCH_KIT_CELLS)
+	rm -rf $(RACE_SWEEPS)
+	$(call race_sweeps_build,$(RACE_SWEEPS),$(RTL_FILES))
+	$(call race_sweeps_run,$(RACE_SWEEPS))
+	$(call race_sweeps_summary,$(RACE_SWEEPS),$(RACE_TITLE))
+	@echo "race-sweeps: $(RACE_SWEEPS)/summary.txt"
+	@for run in $(RACE_RUNS); do \
+		grep -qx 'BENCH PASS' $(RACE_SWEEPS)/$$run.log && ! grep -q '^BENCH FAIL' $(RACE_SWEEPS)/$$run.log || \
+			{ echo "race-sweeps: run $$run failed"; exit 1; }; \
+	done
+	@echo "race-sweeps: all four runs pass on rtl/"
+
+# Release 1.0's RTL as committed, not rtl/ with the fix taken out
+race-sweeps-base: $(BENCH_KIT_CELLS)
+	rm -rf $(RACE_SWEEPS_BASE)
+	mkdir -p $(RACE_BASE_RTL)
+	$(GIT) archive $(RACE_BASE_COMMIT) rtl | tar -x -C $(RACE_BASE_RTL)
+	$(call race_sweeps_build,$(RACE_SWEEPS_BASE),$(addprefix $(RACE_BASE_RTL)/,$(RTL_FILES)))
+	$(call race_sweeps_run,$(RACE_SWEEPS_BASE))
+	$(call race_sweeps_summary,$(RACE_SWEEPS_BASE),$(RACE_TITLE_BASE))
+	@echo "race-sweeps-base: $(RACE_SWEEPS_BASE)/summary.txt"
+	@grep -q '^dr10 race, offset [0-9]*: fail' $(RACE_SWEEPS_BASE)/summary.txt || \
+		{ echo "race-sweeps-base: no trial of dr10_race_full fails on release 1.0's RTL, where M-1 must fail it"; exit 1; }
+	@echo "race-sweeps-base: dr10_race_full fails on release 1.0's RTL at $$(grep -c '^dr10 race, offset [0-9]*: fail' $(RACE_SWEEPS_BASE)/summary.txt) offsets, as M-1 makes it"

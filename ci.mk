@@ -3,7 +3,9 @@
 # stop CI on SIGNOFF FAIL and pass on PARTIAL (some checks left out) or OPEN.
 # The sign-off command's bench checks and the layout steps run side by side: the
 # first reads rtl/ and the bench, the second writes build/base-rtl and build/flow.
-# Their threads add up to the machine's 15 cores.
+# Their threads add up to the machine's 15 cores. The layout side, the shorter (4 min 55 s
+# against 9 min 30 s in CI on commit 27b1fea), then runs the full race sweeps on rtl/
+# (make race-sweeps: 4 threads, build/race-sweeps).
 CI_THREADS = 7
 CI_FLOW_THREADS = 8
 CI_LOGS = build/ci
@@ -40,6 +42,8 @@ ci-layout:
 	date -u +"ci-layout placed %T"
 	$(MAKE) equiv
 	$(MAKE) ci-early FLOW_THREADS=$(CI_FLOW_THREADS)
+	date -u +"ci-layout early run ended %T"
+	$(MAKE) race-sweeps
 	date -u +"ci-layout end %T"
 
 ci-early:

@@ -193,3 +193,8 @@ release = true
 patch = "tests/faults/wake_three_stages.patch"
 fails = "bench:run/test=latency"                # prints FIGURE release_to_fetch_cycles 13
 release = true
+
+[[fault]]
+patch = "tests/faults/dr1_last_trial_unwaited.patch"
+fails = "bench:run/test=dr1_dr2"                # prints reset in cycle 18575 with 3 expected methods not dispatched
+release = true

@@ -3,8 +3,10 @@
   // Inputs change at the falling edge of their clock, so every rising edge samples settled values.
 
   // RESET
+  // The checks of a run's end come first, since the reset empties the model's queues
   task automatic reset_dut(real low_ns);
     @(negedge clk);
+    reset_checks();
     rst_n = 0;
     #(low_ns);
     @(negedge clk);

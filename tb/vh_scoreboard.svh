@@ -26,14 +26,24 @@
     dispatch_window_open = 0;
   endfunction
 
-  // End of run: every expected method was dispatched
-  function automatic void finish_checks();
+  // Every expected method dispatched and every doorbell accepted. It runs at the end of a run and
+  // before each reset that follows traffic, since a reset empties the model's queues.
+  function automatic void stream_checks(string when);
     if (model.outstanding() > 0) begin
-      fail($sformatf("run ends with %0d expected methods not dispatched", model.outstanding()));
+      fail($sformatf("%s with %0d expected methods not dispatched", when, model.outstanding()));
       report_outstanding();
     end
     if (doorbell_queue.size() > 0 || doorbell_pending)
-      fail($sformatf("run ends with %0d doorbells not accepted", doorbell_queue.size() + int'(doorbell_pending)));
+      fail($sformatf("%s with %0d doorbells not accepted", when, doorbell_queue.size() + int'(doorbell_pending)));
+  endfunction
+
+  function automatic void reset_checks();
+    stream_checks($sformatf("reset in cycle %0d", cycle));
+  endfunction
+
+  // End of run
+  function automatic void finish_checks();
+    stream_checks("run ends");
     $display("vh_tb: %0d methods dispatched, %0d hub requests, %0d releases, %0d doorbells, round trip %0d to %0d cycles, %0d returns reordered",
              dispatch_total, hub_requests, releases_sent, doorbells_accepted, hub_round_trip_min, hub_round_trip_max, hub_reordered);
   endfunction

@@ -155,7 +155,8 @@ module vh_tb;
     void'($value$plusargs("seed=%d", seed));
     // The latency run goes on after a failure, so that it still prints its FIGURE lines, and
     // the disable sweeps, so that they name every offset that fails
-    stop_at_failure = test_name != "latency" && test_name != "dr10_race" && test_name != "dr10_park_race";
+    stop_at_failure = test_name != "latency" && test_name != "dr10_race" && test_name != "dr10_park_race" &&
+                      test_name != "dr10_race_full" && test_name != "dr10_park_race_full";
     random = new(seed);
     model = new();
     bench_defaults();

@@ -18,6 +18,8 @@
       "regs_race": return 60000;
       "dr10_race": return 80000;
       "dr10_park_race": return 250000;
+      "dr10_race_full": return 250000;
+      "dr10_park_race_full": return 550000;
       default: return 30000;
     endcase
   endfunction
@@ -33,6 +35,7 @@
     case (name)
       "workload", "latency", "dr1_dr2", "dr3_dr4", "dr5", "dr6_dr10", "dr7_dr8": return 1;
       "review", "regs_reset", "regs_race", "dr10_race", "dr10_park_race": return 1;
+      "dr10_race_full", "dr10_park_race_full": return 1;
       default: return 0;
     endcase
   endfunction
@@ -125,16 +128,16 @@
 
   initial begin
     wait (run_start);
-    if (test_name == "dr10_race") begin
-      test_dr10_race();
+    if (test_name == "dr10_race" || test_name == "dr10_race_full") begin
+      test_dr10_race(test_name == "dr10_race_full");
       run_done = 1;
     end
   end
 
   initial begin
     wait (run_start);
-    if (test_name == "dr10_park_race") begin
-      test_dr10_park_race();
+    if (test_name == "dr10_park_race" || test_name == "dr10_park_race_full") begin
+      test_dr10_park_race(test_name == "dr10_park_race_full");
       run_done = 1;
     end
   end
@@ -1712,11 +1715,27 @@
   int dr10_race_passed_first;            // offsets at which the acquire passed before the disable
   bit dr10_race_lead[int];               // release cycle c - s of the write, over the trials
 
+  // A cycle as "s + 3" or "s - 2" against a cycle named base
+  function automatic string cycle_from(string base, longint difference);
+    if (difference < 0)
+      return $sformatf("%s - %0d", base, -difference);
+    return $sformatf("%s + %0d", base, difference);
+  endfunction
+
+  // One line for each trial of a sweep, with its outcome and the failures that it added
+  function automatic void sweep_line(string what, int errors_before, string outcome, string lead);
+    $display("SWEEP %s: %0s, %0s, %0s, %0d failures", what, errors == errors_before ? "pass" : "fail",
+             outcome, lead, errors - errors_before);
+  endfunction
+
   task automatic dr10_race_trial(int offset);
     int chid;
     bit [47:0] addr;
     bit [7:0] status;
     bit [31:0] get;
+    int errors_before;
+    longint lead;
+    errors_before = errors;
     chid = 300 + offset;
     addr = semaphore_address(120 + offset, 8'(8'h20 + offset));
     semaphore_write(addr, 5);
@@ -1741,7 +1760,8 @@
     $display("TRIAL dr10 race, offset %0d: release in cycle s %0s %0d of the CH_CTRL write",
              offset, release_cycle >= reg_seen_cycle ? "+" : "-",
              release_cycle >= reg_seen_cycle ? release_cycle - reg_seen_cycle : reg_seen_cycle - release_cycle);
-    dr10_race_lead[int'(release_cycle - reg_seen_cycle)] = 1;
+    lead = release_cycle - reg_seen_cycle;
+    dr10_race_lead[int'(lead)] = 1;
     wait_status(chid, ST_RESIDENT, 0, 2000, "dr10 race: left its slot after the disable");
     wait_cycles(50);
 
@@ -1754,33 +1774,40 @@
       dr10_race_passed_first++;
       channel_enable(chid, 1);
       wait_dispatched(3000, "dr10 race: methods after the acquire");
-      return;
     end
-
-    semaphore_write(addr, 5);
-    channel_enable(chid, 1);
-    wait_status(chid, ST_BLOCKED, 1, 3000, "dr10 race: blocked again after the enable");
-    wait_cycles(200);
-    if (model.channels[chid].dispatched != 0)
-      fail($sformatf("dr10 race, release %0d cycles after the request: %0d methods dispatched past a failing acquire",
-                     offset, model.channels[chid].dispatched));
-    release_now(addr, 6);
-    wait_dispatched(3000, "dr10 race: methods after the second release");
+    else begin
+      semaphore_write(addr, 5);
+      channel_enable(chid, 1);
+      wait_status(chid, ST_BLOCKED, 1, 3000, "dr10 race: blocked again after the enable");
+      wait_cycles(200);
+      if (model.channels[chid].dispatched != 0)
+        fail($sformatf("dr10 race, release %0d cycles after the request: %0d methods dispatched past a failing acquire",
+                       offset, model.channels[chid].dispatched));
+      release_now(addr, 6);
+      wait_dispatched(3000, "dr10 race: methods after the second release");
+    end
+    sweep_line($sformatf("dr10 race, offset %0d", offset), errors_before,
+               get != 0 ? "acquire passed first" : "acquire read again",
+               {"release in cycle ", cycle_from("s", lead)});
   endtask
 
   // The write is seen in clk in cycle s about 6 cycles after it is asked for, and its runlist
   // write is in cycle s + 4.
   // Offset 0 puts the release in cycle s - 6 and offset 15 in cycle s + 9. A release in cycle
   // s + 4 or later reads the ways after the disable has cleared the entry, so offsets past 15
-  // repeat offset 15; the 48 offsets 0 to 47 gave the same outcome at each.
+  // repeat offset 15. Run dr10_race_full, outside the sign-off list, sweeps offsets 0 to 47
+  // (make race-sweeps): offsets 16 to 47 pass and read the semaphore again, as offset 15 does.
   localparam int DR10_RACE_FIRST = 0;
   localparam int DR10_RACE_LAST = 15;
+  localparam int DR10_RACE_FULL_LAST = 47;
 
-  task automatic test_dr10_race();
+  task automatic test_dr10_race(bit full);
+    int last;
+    last = full ? DR10_RACE_FULL_LAST : DR10_RACE_LAST;
     quiet_ports(64);
     dr10_race_passed_first = 0;
     dr10_race_lead.delete();
-    for (int offset = DR10_RACE_FIRST; offset <= DR10_RACE_LAST; offset++)
+    for (int offset = DR10_RACE_FIRST; offset <= last; offset++)
       dr10_race_trial(offset);
     // Release 1.0 fails for c = s + 1 to s + 3, so the sweep must reach s - 1 to s + 5
     for (int lead = -1; lead <= 5; lead++)
@@ -1788,7 +1815,7 @@
         fail($sformatf("dr10 race: no trial put the release in cycle s %0s %0d", lead < 0 ? "-" : "+", lead < 0 ? -lead : lead));
     // Counts print as plain lines: the sign-off record holds the figures of workload and latency only
     $display("vh_tb: dr10_race_acquire_passed_first %0d", dr10_race_passed_first);
-    $display("vh_tb: dr10_race_acquire_read_again %0d", DR10_RACE_LAST - DR10_RACE_FIRST + 1 - dr10_race_passed_first);
+    $display("vh_tb: dr10_race_acquire_read_again %0d", last - DR10_RACE_FIRST + 1 - dr10_race_passed_first);
   endtask
 
   // DISABLE AGAINST A BLOCK IN FLIGHT
@@ -1808,19 +1835,26 @@
   // failing acquire or a lost wake fails.
   // The write's request is driven offset - 24 cycles from the return. Offsets 12 to 31 run from a
   // disable that completes before the read returns (s = r - 4) to one that finds the channel out
-  // of its slot (s = r + 15). Offsets 0 to 47 gave the same outcome and path beyond these.
+  // of its slot (s = r + 15).
   // The regclk edges drift against clk from trial to trial, so s - r skips some values. Offset 19
   // runs again 0 to 8 cycles later, a phase in each cycle of two regclk periods, until the
   // variant has seen s = r + 2 and s = r + 3.
+  // Run dr10_park_race_full, outside the sign-off list, sweeps offsets 0 to 47 (make race-sweeps):
+  // offsets 0 to 11 keep, as offset 12 does, and 32 to 47 clear, as offset 31 does. Its trials
+  // take other channels and semaphores, since 57 trials of a variant do not fit above channel 400.
   localparam int DR10_PARK_RACE_ROUND_TRIP = 64;
   localparam int DR10_PARK_RACE_LEAD = 24;
   localparam int DR10_PARK_RACE_FIRST = 12;
   localparam int DR10_PARK_RACE_LAST = 31;
+  localparam int DR10_PARK_RACE_FULL_LAST = 47;
   localparam int DR10_PARK_RACE_EDGE = 19;  // offset repeated at the edge
   localparam bit [7:0] DR10_PARK_RACE_FULL_SET = 8'hC3;
   int dr10_park_race_cleared[2];         // per variant: 0 free way, 1 full set
   int dr10_park_race_kept[2];
   bit dr10_park_race_lead[int];          // 100 * variant + s - r, over the trials
+  int dr10_park_race_last;               // last offset of the sweep
+  int dr10_park_race_chid[2];            // per variant: channel of trial 0
+  int dr10_park_race_semaphore[2];       // per variant: semaphore index of trial 0
 
   // Valid bit, parked flag and chid of way 0 of a set
   task automatic watch_way0(bit [7:0] set, output bit valid, output bit parked, output int chid);
@@ -1865,18 +1899,20 @@
     longint planned;
     longint returned;
     longint seen;
+    int errors_before;
+    errors_before = errors;
     what = $sformatf("dr10 park race, %0s, offset %0d", full ? "full set" : "free way", offset);
     if (extra >= 0)
       what = $sformatf("%s, %0d cycles later", what, extra);
     // Trials of the edge take the numbers after those of the sweep
     if (extra >= 0)
-      index = DR10_PARK_RACE_LAST + 1 + extra;
+      index = dr10_park_race_last + 1 + extra;
     else
       index = offset;
-    chid = (full ? 464 : 400) + index;
+    chid = dr10_park_race_chid[full] + index;
     chids = '{chid, chid, chid, chid};
     set = full ? DR10_PARK_RACE_FULL_SET : 8'(8'h60 + index);
-    addr = semaphore_address(full ? 260 + index : 210 + index, set);
+    addr = semaphore_address(dr10_park_race_semaphore[full] + index, set);
     waiting_bit = full ? ST_PARKED : ST_BLOCKED;
     semaphore_write(addr, 5);
     channel_setup(chid, 256, 0, 1);
@@ -1979,6 +2015,7 @@
     if (semaphore_read_count(addr) != (full ? 1 : 0))
       fail($sformatf("%s: %0d semaphore reads after the wake, expected %0d",
                      what, semaphore_read_count(addr), full ? 1 : 0));
+    sweep_line(what, errors_before, kept ? "kept" : "cleared", {"write seen in cycle ", cycle_from("r", seen - returned)});
   endtask
 
   // Offset 19 again, later by 0 to 8 cycles, until both sides of the edge were seen
@@ -2035,14 +2072,27 @@
     wait_channels(chids, 3000, {what, ": methods after the release"});
   endtask
 
-  task automatic test_dr10_park_race();
+  task automatic test_dr10_park_race(bit sweep_all);
     int fillers[4] = '{460, 461, 462, 463};
     bit [47:0] filler_addr[4];
+    int first;
     quiet_ports(DR10_PARK_RACE_ROUND_TRIP);
     dr10_park_race_cleared = '{0, 0};
     dr10_park_race_kept = '{0, 0};
     dr10_park_race_lead.delete();
-    for (int offset = DR10_PARK_RACE_FIRST; offset <= DR10_PARK_RACE_LAST; offset++)
+    if (sweep_all) begin
+      first = 0;
+      dr10_park_race_last = DR10_PARK_RACE_FULL_LAST;
+      dr10_park_race_chid = '{336, 400};
+      dr10_park_race_semaphore = '{210, 340};
+    end
+    else begin
+      first = DR10_PARK_RACE_FIRST;
+      dr10_park_race_last = DR10_PARK_RACE_LAST;
+      dr10_park_race_chid = '{400, 464};
+      dr10_park_race_semaphore = '{210, 260};
+    end
+    for (int offset = first; offset <= dr10_park_race_last; offset++)
       dr10_park_race_trial(0, offset, -1);
     dr10_park_race_edge(0);
 
@@ -2052,7 +2102,7 @@
       semaphore_write(filler_addr[i], 0);
       block_on(fillers[i], filler_addr[i], 1, ST_BLOCKED, "dr10 park race: blocked in the full set");
     end
-    for (int offset = DR10_PARK_RACE_FIRST; offset <= DR10_PARK_RACE_LAST; offset++)
+    for (int offset = first; offset <= dr10_park_race_last; offset++)
       dr10_park_race_trial(1, offset, -1);
     dr10_park_race_edge(1);
     dr10_park_flag_after_disable(filler_addr[0]);
@@ -2460,7 +2510,9 @@
     disp_ready_percent = 90;
     registers_behaviour();
 
-    // Reset in mid-traffic, with every input port driven while rst_n is low
+    // Reset in mid-traffic, with every input port driven while rst_n is low. The reset cuts the
+    // traffic below, so the checks of a reset run before that traffic starts.
+    stream_checks($sformatf("traffic to be cut by a reset starts in cycle %0d", cycle));
     reset_traffic();
     wait_cycles(random.range(300, 500));
     release_now(semaphore_address(90, 8'h0), 1);
@@ -2518,6 +2570,7 @@
 
     // A second reset; every port is used in the first cycle after it
     @(negedge clk);
+    reset_checks();
     rst_n = 0;
     model.reset();
     semaphore_blocks.delete();
@@ -2591,6 +2644,7 @@
       #(regclk_period_ns - 1.5);
     end
     @(negedge clk);
+    reset_checks();
     rst_n = 0;
     model.reset();
     semaphore_blocks.delete();
