@@ -138,7 +138,7 @@ Release 1.0 carries it. The RTL of release 1.1 holds the fix, and the bench run 
      - A ``CH_CTRL`` write that disables a blocked channel meets a wake of that channel in flight (``rel_valid`` 1 to 3 cycles before the runlist write completes). The channel ends disabled and not blocked, with ``satisfied`` set, since the wake's set wins over the disable's clear. Enabled again, it passes its acquire without a semaphore read, the DR-10 failure.
      - high
      - Fixed in ``rtl/`` for release 1.1 (``eco/m1_satisfied.patch``): a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled in ``u_sched``. Release 1.1 adds it to release 1.0's routed database by the ECO stage (``flow/eco.tcl``, run e1), and the sign-off command's ``frozen`` check holds the rest of the layout to release 1.0.
-     - Bench ``dr10_race``, in the sign-off list: the release in cycle s - 6 to s + 9 of the write (s: the write seen in ``clk``). Release 1.0's RTL fails for the release in cycles s + 1 to s + 3 (``make bench-m1``: ``CH_STATUS`` 01010001, then 4 methods past a failing acquire). ``make model`` checks the fixed rule with the race let in; ``make model-fault`` finds the release 1.0 rule in both models.
+     - Bench ``dr10_race``, in the sign-off list: the release in cycle s - 6 to s + 9 of the write (s: the write seen in ``clk``). Release 1.0's RTL fails for the release in cycles s + 1 to s + 3 (``make bench-m1``: ``CH_STATUS`` 01010001, then 4 methods past a failing acquire). Run ``dr10_race_full`` (``make race-sweeps``, in CI) sweeps offsets 0 to 47, releases in cycles s - 6 to s + 41: all pass on ``rtl/``, and on release 1.0's RTL (``make race-sweeps-base``) only s + 1 to s + 3 fail. ``make model`` checks the fixed rule with the race let in; ``make model-fault`` finds the release 1.0 rule in both models.
      - fixed in RTL; pass under the sign-off command at b98d71e
 
 Release 1.1 adds cases that no run covered before: the three that the list below named, and two outcomes of ``CH_CTRL`` that the interface note now states (Violet-HOST interface, Register port).
@@ -175,7 +175,7 @@ Release 1.1 adds cases that no run covered before: the three that the list below
      - A ``CH_CTRL`` disable meets an acquire that fails and is being entered into the watch list or parked.
      - medium
      - Kept (blocked with the entry, or parked) for s <= r + 2, cleared for s >= r + 3, r being the read's return; a second disable clears a kept channel (Disable against a failing acquire).
-     - bench ``dr10_park_race``: s from r - 4 to r + 15, with a free way and with a full set; every kept channel taken through the enable, a second disable, or a wake while disabled.
+     - bench ``dr10_park_race``: s from r - 4 to r + 15, with a free way and with a full set; every kept channel taken through the enable, a second disable, or a wake while disabled. Run ``dr10_park_race_full`` (``make race-sweeps``, in CI): s from r - 17 to r + 31, 100 trials, kept for s <= r + 2 and cleared after, on ``rtl/`` and on release 1.0's RTL.
      - pass under the sign-off command at b98d71e
    * - C-5
      - A disable of a parked channel, and the set's parked flag.

@@ -531,7 +531,7 @@ It then reads ``CH_STATUS``, sets the semaphore back to a failing value and enab
 The run fails unless its releases cover cycles s - 1 to s + 5.
 On release 1.0's RTL (``make bench-m1``) the releases in cycles s + 1, s + 2 and s + 3 fail: ``CH_STATUS`` reads 01010001 (enable 0, satisfied 1), and the enabled channel dispatches its 4 methods without a semaphore read.
 On the RTL of release 1.1 every offset passes: the channel reads its semaphore again and blocks.
-Offsets 0 to 47 gave the same at the offsets beyond 15, where the release reads the ways after the disable has cleared the entry.
+Run ``dr10_race_full`` (``make race-sweeps``, in CI) sweeps offsets 0 to 47 (releases in cycles s - 6 to s + 41). On the RTL of release 1.1 all 48 read the semaphore again and pass; on release 1.0's RTL only offsets 7 to 9 (s + 1 to s + 3) fail.
 
 Findings on the rules
 ~~~~~~~~~~~~~~~~~~~~~
