@@ -31,9 +31,10 @@ Release 1.0 carries M-1 (`doc/design_review.rst`): a `CH_CTRL` disable that meet
 
 Release 1.1 fixes M-1 by a functional ECO on release 1.0's routed database.
 `rtl/vh_sched.sv` holds the fix, and `eco/m1_satisfied.patch` holds it as a patch.
-The layout flow builds release 1.0's database from a copy of `rtl/` with the patch reversed (`build/base-rtl/`); stages 1 to 12 give release 1.0's netlist, filled DEF and GDS byte for byte (`base.gds`, sha256 `a9aa3737`).
-Stage 13 (`flow/eco.tcl`) adds 1,561 gates before the 512 `satisfied` flops with every start cell locked, and routes the 3,205 existing nets whose pins changed and the 1,561 new ones; stage 14 fills (`doc/route.rst`, ECO of release 1.1; `runs/eco-e1.rst`).
-The sign-off configuration holds ports, pins, pin order, outline, placement and clock tree to release 1.0's routed database (`[frozen]`).
+The layout flow builds release 1.0's database from release 1.0's RTL as committed at 91480f0 (`build/base-rtl/`, taken from the history); stages 1 to 12 give release 1.0's netlist, routed DEF, filled DEF and GDS byte for byte, and `make signoff` stops unless all four have release 1.0's sha256 (`eco/release-1.0.sha256`; `base.gds` `a9aa3737`).
+Stage 13 (`flow/eco.tcl`) adds 1,561 gates before the 512 `satisfied` flops with every start cell locked, and routes the 2,156 existing nets whose pins changed and the 1,561 new ones; stage 14 fills (`doc/route.rst`, ECO of release 1.1; `runs/eco-e1.rst`).
+The detailed router moved 146 more existing nets, each listed with its cause by `scripts/eco_reroutes.py`.
+The sign-off configuration holds ports, pins, pin order, outline, placement and clock tree to release 1.0's routed database, and the layers V6 to V9 and M7 to M9 with 23 named nets of the ECO excepted (`[frozen]`).
 
 What changed for a user of the block:
 
@@ -181,10 +182,9 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Port registers at their pins (`make figures`) | within the reach of their region | farthest 45.5 um (release, bound 50), 27.3, 29.9, 24.8 and 32.4 um (west, bound 52), 17.7 um (dispatch, bound 25) | release 1.1 |
 | Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst` (run s2); the ECO layout gives the same slack on every bus within 0.1 ps; feedthrough 2 stations on every bit, no wire above M7 on any bus | release 1.1 |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; clocks USE CLOCK; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order | release 1.1 |
-| Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS, TT and FF | largest optimism +0.77 ps (FF hold, `hub_rsp_data[252]`), largest pessimism 4.89 ps; 1,733 ports timed in both views; a model made 10 ps faster on `db_ready` fails it | release 1.1 (SS, FF) |
-| Timing model at TT (`make timing-model-check`) | as above | largest optimism +0.52 ps (hold, `reg_rdata[28]`), largest pessimism 2.93 ps (hold, `rel_value[20]`) | run e1's layout, commit 7719482 |
-| DRC windows (`make drc-windows`) | record which windows the deck ran on | the deck runs on 94 of the 468 windows of 10 um (26 x 18 on the die's grid) in each draw; 46 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 45) cover 398 windows, 0 judged violations in every draw (`runs/drc-windows-release-1.1.txt`) | `runs/drc-windows.rst` |
-| DRC stand-in (`make drc-rest`, `scripts/drc_rest.py`) | the flow's deck on every window that no draw checked, no marker outside the rules that the passing draws list | 70 windows, 34,471 markers in 11 rules, each listed by the draws; 921 markers inside macro pins left out; a 10 nm M2 wire fails it (`make drc-rest-bad`, M2.W.1) | `runs/drc-windows.rst` |
+| Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS, TT and FF | 6,928 arcs on 1,732 ports at each corner in func (setup and hold, rise and fall, each with its launching and capturing clock edge); largest optimism +0.54 ps at SS, +0.52 ps at TT and +0.77 ps at FF (hold, falling `hub_rsp_data[252]`); the models carry no scan arc, so shift is not compared; a model with `db_ready` 10 ps faster, and one with only its fall arc 10 ps faster, fail it | `runs/timing-model-ss.txt`, `-tt.txt`, `-ff.txt` (release 1.1's layout, commit d2fd8f1) |
+| DRC windows (`make drc-windows`) | record which windows the sign-off command's deck ran on | 94 of the 468 windows of 10 um (26 x 18 on the die's grid) in each draw; 46 distinct draws on the release 1.1 layout (the release run's, which equals run s3's, and seeds 1 to 45) cover 398 windows with 0 judged violations in every draw; 70 never drawn, 45 of them at least half over a macro and 53 in the west half (`runs/drc-windows-release-1.1.txt`) | `runs/drc-windows.rst`, commit 8d37f6f |
+| M4 at the macro pins (`make macro-pin-spacing`) | no routed M4 closer to a macro pin than 40 nm | 1,478 side-by-side and 2,733 tip-to-tip edges under 40 nm at the 15 macros, in 86 windows, all between pins of the kit's macro abstracts, 0 on routed M4; a wire 28 nm short of a pin fails it | `runs/macro-pin-spacing-release-1.1.txt`, commit 8d37f6f |
 
 ## Long buses
 
