@@ -2,7 +2,13 @@
 package vh_pkg;
 
   // SIZES
+  // A derivative's design file sets SLOTS by the define VH_SLOTS; the floorplan check reads
+  // the literal default.
+`ifdef VH_SLOTS
+  parameter int SLOTS = `VH_SLOTS;
+`else
   parameter int SLOTS = 6;              // resident channels, one method FIFO each
+`endif
   parameter int SLOT_W = 4;             // slot field of the hub tag
   parameter int BEATS = 2;              // staging beats per slot
   parameter int CHANNELS = 512;

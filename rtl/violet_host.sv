@@ -1,5 +1,9 @@
 // Violet-HOST top: semaphore and channel-switch host engine, one flat level.
-module violet_host
+// A derivative's design file names the top by the define VH_TOP.
+`ifndef VH_TOP
+`define VH_TOP violet_host
+`endif
+module `VH_TOP
   import vh_pkg::*;
 (
   input  logic         clk,

@@ -1,0 +1,104 @@
+include = "signoff/violet_host8.limits.toml"
+design = "designs/violet_host8.json"
+
+# The derivative at SLOTS = 8, synthesised by make v8-synth. It has no layout yet, so this file
+# names only what can be judged from the RTL and the synthesised netlist.
+[vars]
+flow = "v8/flow"
+
+[files]
+synth = "build/$flow/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "rel_addr[0]", "rel_addr[1]"]
+reason = "byte address bits of 32-bit words; the interface note requires them to be 0 and the block does not read them"
+
+# CROSSINGS
+# The register port (regclk) and the core (clk) meet in u_regs by a four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done", "u_regs.port_req"]
+reason = "request level into clk and completion level into regclk, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage1", "u_reset_reg.stage1"]
+reason = "rst_n is asynchronous at the port and meets a two-flop reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_wr", "u_regs.port_addr", "u_regs.port_wdata"]
+to = ["u_regs.access_wr", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held on regclk while the request is high; clk takes them when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.result_data", "u_regs.result_err"]
+to = ["u_regs.rdata_flop", "u_regs.err_flop"]
+reason = "held on clk while done is high; regclk takes them when the synchronised done rises"
+
+# The clocks and the reset come from the same drivers as the budgeted ports.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "regclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# rst_n is bounded by set_max_delay; its zero input delay only starts the timer.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+# In func each scan port meets an AND with scan_en, which is 0, so the ports carry no path.
+# They keep the shift budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In shift the neighbours shift too; every other port takes the scan ports' budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
