@@ -8,6 +8,8 @@ SHELL = /bin/bash
 include tools/tools.mk
 
 DESIGN_TOP = violet_host
+# NAME=VALUE words of a derivative's design file (derivative.mk); release 1.x has none.
+DESIGN_DEFINES =
 # RELEASE 1.0 RTL
 # rtl/ holds the RTL of release 1.1, which carries the M-1 fix. The layout flow builds release
 # 1.0's database, which the ECO of release 1.1 starts from, so it reads release 1.0's RTL as
@@ -59,10 +61,10 @@ base-rtl:
 $(FLOW)/1_synth.stamp: $(if $(filter $(BASE_RTL)/%,$(DESIGN_FILES)),base-rtl) FORCE
 	@test -n "$(DESIGN_FILES)" || { echo "no RTL: design.json names a missing file"; exit 1; }
 	@$(STAMP) $@ tools/synth.tcl $(FUNC_SDC) $(DESIGN_FILES) \
-		--value "$(DESIGN_TOP) $(UNIT_MODULES) $(MACROS) $(LIB_DIR)"
+		--value "$(DESIGN_TOP) $(DESIGN_DEFINES) $(UNIT_MODULES) $(MACROS) $(LIB_DIR)"
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp
-	LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" \
+	LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" DESIGN_TOP=$(DESIGN_TOP) DESIGN_DEFINES="$(DESIGN_DEFINES)" DESIGN_FILES="$(DESIGN_FILES)" \
 	UNIT_MODULES="$(UNIT_MODULES)" SDC_FILE=$(FUNC_SDC) SYNTH_NETLIST=$@ SYNTH_CELLS=$(FLOW)/1_synth_cells.txt \
 	$(call run_logged,$(SYNTHESIS) tools/synth.tcl,$(FLOW)/1_synth.log)
 
@@ -168,6 +170,7 @@ include handoff.mk
 include figures.mk
 include drc.mk
 include tools/flush.mk
+include derivative.mk
 
 FORCE:
 

@@ -9,12 +9,16 @@ BENCH_BUILD = build/bench
 # The clock gate is a kit cell: lint sees its ports only, from a stub written here
 KIT_SEQ_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
+# A derivative lints with its own top and defines (derivative.mk).
+LINT_TOP = violet_host
+LINT_DEFINES =
+
 lint:
 	mkdir -p build/lint
 	echo 'module ICGx1_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE); assign GCLK = CLK & (ENA | SE); endmodule' > build/lint/kit_cells.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module violet_host \
-		build/lint/kit_cells.sv $(RTL_FILES) $(MODEL_FILES)
-	yosys -q -l build/lint/read.log -p "read_liberty -lib $(KIT_SEQ_LIB); read_slang $(RTL_FILES) $(MODEL_FILES) --top violet_host; hierarchy -check -top violet_host"
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module $(LINT_TOP) \
+		$(addprefix -D,$(LINT_DEFINES)) build/lint/kit_cells.sv $(RTL_FILES) $(MODEL_FILES)
+	yosys -q -l build/lint/read.log -p "read_liberty -lib $(KIT_SEQ_LIB); read_slang $(addprefix -D,$(LINT_DEFINES)) $(RTL_FILES) $(MODEL_FILES) --top $(LINT_TOP); hierarchy -check -top $(LINT_TOP)"
 
 # The sign-off command runs every bench run from design.json
 bench:

@@ -1,21 +1,36 @@
 #!/usr/bin/env python3
-"""Print a list from design.json: the RTL files, or the bench files."""
+"""Print a list from design.json or another design file: the RTL files, the bench files, the top or the defines."""
+import argparse
 import json
 import sys
 from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
-design = json.loads((root / "design.json").read_text())
 
-kind = sys.argv[1] if len(sys.argv) > 1 else "files"
+parser = argparse.ArgumentParser()
+parser.add_argument("kind", nargs="?", default="files", choices=["files", "bench", "models", "top", "defines"])
+parser.add_argument("--design", default="design.json", help="the design file, from the project's root")
+arguments = parser.parse_args()
+design = json.loads((root / arguments.design).read_text())
+
+kind = arguments.kind
+if kind == "top":
+    print(design["top"])
+    sys.exit()
+if kind == "defines":
+    # NAME=VALUE words, as the sign-off command gives them to its tools
+    defines = design.get("defines") or {}
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
+    print(" ".join(defines))
+    sys.exit()
+
 if kind == "files":
     items = design["files"]
 elif kind == "bench":
     items = design["bench"]["files"]
-elif kind == "models":
-    items = sorted(str(p.relative_to(root)) for p in (root / "models").glob("*.sv"))
 else:
-    sys.exit(f"unknown list: {kind}")
+    items = sorted(str(p.relative_to(root)) for p in (root / "models").glob("*.sv"))
 
 for item in items:
     if not (root / item).is_file():

@@ -28,7 +28,12 @@ set_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set_dont_use {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 
 # DESIGN
-read_rtl -top $::env(DESIGN_TOP) {*}$::env(DESIGN_FILES)
+# Defines as NAME=VALUE words from a derivative's design file; release 1.x has none.
+set defines {}
+foreach define $::env(DESIGN_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$defines {*}$::env(DESIGN_FILES)
 # Units keep their borders, so that cells carry their unit's path and can be counted by unit.
 set_keep_hierarchy -in_place $::env(UNIT_MODULES)
 set_design_rules -same_polarity
