@@ -24,7 +24,7 @@
   ],
   "defines": {
     "VH_SLOTS": 8,
-    "VH_TOP": "violet_host8"
+    "VH_TOP_VIOLET_HOST8": 1
   },
   "inc": [],
   "clocks": [

@@ -1,9 +1,11 @@
 // Violet-HOST top: semaphore and channel-switch host engine, one flat level.
-// A derivative's design file names the top by the define VH_TOP.
-`ifndef VH_TOP
-`define VH_TOP violet_host
+// The derivative's design file names the top violet_host8 by the define VH_TOP_VIOLET_HOST8.
+// Both names are written out: the sign-off command finds the top module by its name in the text.
+`ifdef VH_TOP_VIOLET_HOST8
+module violet_host8
+`else
+module violet_host
 `endif
-module `VH_TOP
   import vh_pkg::*;
 (
   input  logic         clk,
