@@ -316,3 +316,139 @@ Global placement runs at a target density of 0.60, first by wire length alone an
 
 The placed design has no cell in a macro keep-out.
 Before the timing-driven stage legalised, the check of the placed DEF read cells at their global positions, and 443 of them lay in keep-outs.
+
+Derivative violet_host8: outline
+--------------------------------
+
+``violet_host8`` is the block at ``SLOTS`` = 8 with 17 macros.
+Its design file gives two defines to the RTL in ``rtl/``:
+
+- ``VH_SLOTS=8``, which ``vh_pkg`` takes for ``SLOTS``; without it ``SLOTS`` is 6.
+- ``VH_TOP_VIOLET_HOST8=1``, which declares the top module as ``violet_host8``; without it the top is ``violet_host``.
+  Both names are written out in ``rtl/violet_host.sv``, since the sign-off command finds the top module by its name in the text.
+
+The top keeps its body, so the instance names are those of release 1.x (``u_sched``, ``u_watch``, ``g_slot[N].u_fifo.u_macro``), with ``g_slot[6]`` and ``g_slot[7]`` added.
+No parameter passes down to the units, so synthesis builds the same modules under the same names.
+``make v8-synth`` synthesises the derivative with ``tools/synth.tcl`` and release 1.x's settings into ``build/v8/flow/``, and counts its cells by unit.
+``make v8-outline`` computes the outline from that netlist.
+
+We compute the outline as the floorplan stage computed release 1.0's (Outline, above):
+
+- each flop counts at the size of its scan twin;
+- the cells and the macros fill 52% of the core;
+- the core lies 2.16 um inside the die, and its height is a whole number of 8-row blocks (2.16 um);
+- the die is 1.5 times as wide as tall, in whole sites (0.054 um).
+
+``scripts/outline.py`` repeats the floorplan stage's computation on a netlist, without a layout run.
+On release 1.0's netlist (``build/flow/1_synth.v``) it gives release 1.0's figures: 11,938 um2 of cells, 10,463 um2 of macros, core 254.880 x 168.480 um, die 259.200 x 172.800 um.
+
+For ``violet_host8``:
+
+- core area: (13,459 + 11,025) um2 / 0.52 = 47,084 um2;
+- core height h, from w x h = 47,084 um2 and w + 4.32 um = 1.5 (h + 4.32 um): h = 176.45 um, rounded to 82 blocks of 2.16 um, 177.12 um;
+- die height: 177.12 + 2 x 2.16 = 181.44 um;
+- die width: 1.5 x 181.44 = 272.16 um (5,040 sites); core width 272.16 - 2 x 2.16 = 267.84 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``SLOTS`` = 6)
+     - ``violet_host8`` (``SLOTS`` = 8)
+     - Plan of the derivative
+   * - standard cells after synthesis
+     - 76,363 (16,195 flops)
+     - 84,293 (18,650 flops)
+     - about 88,000
+   * - cell area with scan
+     - 11,938 um2 (10,757 um2 before the scan swap)
+     - 13,459 um2 (12,099 um2 before the scan swap)
+     - about 13,100 um2
+   * - macro area
+     - 10,463 um2 (15 macros)
+     - 11,025 um2 (17 macros)
+     - 11,025 um2
+   * - core area at 52%
+     - 43,080 um2
+     - 47,084 um2
+     - about 46,400 um2
+   * - core
+     - 254.880 x 168.480 um (42,942 um2)
+     - 267.840 x 177.120 um (47,440 um2)
+     -
+   * - die
+     - 259.200 x 172.800 um (44,790 um2)
+     - 272.160 x 181.440 um (49,381 um2)
+     - about 270 x 180 um
+   * - filled at the floorplan
+     - 52.2%
+     - 51.6%
+     -
+
+The figures of ``violet_host8`` come from ``make v8-outline`` at commit c65132b.
+Those of release 1.0 come from its floorplan stage (commit 8f30bd6), and ``scripts/outline.py`` gives the same at commit c65132b.
+The plan's figures are its expectations (Derivative violet_host8: eight slots, 17 macros; Size and Outline).
+
+- The derivative has 4.2% fewer cells than the plan expected, and 2.7% more cell area.
+- Its die is 2.16 um wider and 1.44 um taller than the plan's, and 4,591 um2 (10.3%) larger than release 1.x's.
+- The 17 macros are 4 ``fakeram_256x128``, 4 ``fakeram_256x64``, 8 ``fakeregfile_128x64`` and 1 ``fakeram7_256x32``.
+
+Cells by unit, from ``cells_by_unit.txt`` of each synthesis at commit c65132b; both read the RTL of release 1.1 in ``rtl/``, and ``other`` holds the top level, the reset synchronisers and the FIFO wrappers with their macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``SLOTS`` = 6 (``make eco-synth``)
+     - ``SLOTS`` = 8 (``make v8-synth``)
+     - Change
+   * - ``u_sched``
+     - 31,686
+     - 30,503
+     - -1,183
+   * - ``u_slot`` (6 and 8)
+     - 22,672
+     - 29,693
+     - +7,021
+   * - ``u_watch``
+     - 11,316
+     - 11,484
+     - +168
+   * - ``u_disp``
+     - 3,674
+     - 4,775
+     - +1,101
+   * - ``u_ft``
+     - 2,304
+     - 2,304
+     - 0
+   * - ``u_chst``
+     - 1,966
+     - 2,336
+     - +370
+   * - ``u_hub``
+     - 1,580
+     - 1,650
+     - +70
+   * - ``u_regs``
+     - 1,065
+     - 1,058
+     - -7
+   * - ``u_db``
+     - 460
+     - 463
+     - +3
+   * - other
+     - 42
+     - 44
+     - +2
+   * - total, macros included
+     - 76,765
+     - 84,310
+     - +7,545
+
+- Each added slot takes 4,281 cells with its share of dispatch, channel state and hub (8,562 for two).
+- The scheduler has 26 flops more at eight slots (4,494 against 4,468), but 1,183 cells fewer: synthesis maps its logic to other cells (1,493 ``OA332`` against 154, 146 ``OA22`` against 1,171).
+  Its cell area with scan is 4,587 um2 at eight slots and 4,670 um2 at six.
+- The plan expected 33,536 scheduler cells at eight slots, from the first synthesis of the RTL.
+- The locked limits of ``violet_host8`` have no die area bound yet.
