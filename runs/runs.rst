@@ -167,3 +167,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 94,683 routed
      - die 44,790
+   * - :doc:`release-1.2`
+     - f9cb0ea
+     - release 1.0 rebuilt from 91480f0 with its sums asserted, ECO, fill, GDS, whole sign-off at the release bars (release 1.2)
+     - +48.3 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,683 routed
+     - die 44,790

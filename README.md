@@ -14,18 +14,33 @@ Release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO; 
 
 ## Sign-off
 
-Release 1.1 is commit fd74b24.
-Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit: release 1.0's database rebuilt from committed files, the ECO, fill and GDS, the project's own checks, the hand-off views with the timing model check, and the whole sign-off command at the release bars (`runs/release-1.1.rst`).
-The sign-off command gave **SIGNOFF PASS** at the release bars: 31 checks passed, `frozen` among them against release 1.0's routed database; antenna and levels had nothing to judge, and lock had no locked limits beside the clone to compare (`runs/release-1.1-excerpts.txt`; `signoff lock` passes in the working checkout).
-Both latency faults were planted and caught, and the record check held the run's figures to those of run s3 (`runs/signoff-s3.rst`), which wrote `runs/signoff.csv` from the same layout.
-The clean clone rebuilt the GDS of run e1 byte for byte (sha256 `abaccf99`).
-Later commits change documents and run records, and add the DRC stand-in with its pending row, 33 more DRC draws, the TT model check and CI's two sides run side by side; the RTL, the bench and the layout are those of fd74b24.
-`signoff/pending` holds one row since then, `violet_host:drc:windows`, whose reason starts with `tool:`: the drc check's draws do not reach 70 of the 468 windows, and the flow's deck runs on them as the project's stand-in (Closed and open). The row covers no item, so it changes no verdict; the drc check notes it.
-Run s4, a whole `make signoff SIGNOFF_THREADS=11` on commit c55d459 with that row, rebuilt from committed files, gave **SIGNOFF PASS**: 31 checks passed, and its 19 figures equal the record (`runs/signoff-s4.rst`).
+Release 1.2 is commit f9cb0ea.
+Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit: release 1.0's database rebuilt from its RTL at 91480f0 with the sums of its netlist, routed DEF, filled DEF and GDS asserted (`make base-check`), the ECO, fill and GDS, the project's own checks, the hand-off views with the timing model check, and the whole sign-off command at the release bars (`runs/release-1.2.rst`).
+The sign-off command gave **SIGNOFF PASS** at the release bars: 31 checks passed, and lock, antenna and levels had nothing to judge (`runs/release-1.2-excerpts.txt`; `signoff lock` passes in the working checkout).
+`signoff/pending` holds no row.
+`frozen` passed 14 of 14 items against release 1.0's routed database, the layers V6 to V9 and M7 to M9 among them.
+Both latency faults and the bench fault of the merged runs were planted and caught, and the record check held the run's 19 figures to those of run s3 (`runs/signoff-s3.rst`), which wrote `runs/signoff.csv` from the same layout.
+The clean clone rebuilt release 1.1's GDS byte for byte (sha256 `abaccf99`).
+Release 1.2 is release 1.1's layout; it corrects the bench, the DRC records, the base, the ECO's accounts and the timing model check (Release 1.2, below).
+
+Release 1.1 is commit fd74b24, the same layout: **SIGNOFF PASS** at the release bars from a clean clone (`runs/release-1.1.rst`).
 
 Release 1.0 is commit 91480f0.
 Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit (`runs/release-1.0.rst`): **SIGNOFF PASS** at the release bars, 31 checks passed, both latency faults caught, and its 19 figures equal to the record of run s2.
 Release 1.0 carries M-1 (`doc/design_review.rst`): a `CH_CTRL` disable that meets a wake of its channel in flight leaves the channel disabled with `satisfied` set.
+
+## Release 1.2
+
+What changed from release 1.1:
+
+- The bench checks, before each reset that follows traffic, that every expected method was dispatched and every doorbell accepted, so the merged runs `dr1_dr2`, `dr3_dr4` and `dr7_dr8` fail on a miss in their first half (`tests/faults/dr1_last_trial_unwaited.patch` shows it).
+- The full 48-offset race sweeps run in CI outside the sign-off list (`make race-sweeps`), with their summaries on `rtl/` and release 1.0's RTL.
+- The DRC pending row and its stand-in are gone. The DRC coverage is stated as a limitation, and the M4 spacings at the macro pins are read on the whole die (`runs/drc-windows.rst`).
+- Release 1.0's base comes from its RTL at 91480f0, and `make signoff` stops unless its four sums match.
+- `[frozen]` holds seven unchanged layers, and the ECO's 3,863 rerouted nets are accounted by class and cause (`runs/eco-e1.rst`).
+- The timing model check compares each arc by transition and clock edge, with a committed summary a corner.
+
+Nothing changed at the ports, in the layout or in the views.
 
 ## Release 1.1
 
@@ -45,29 +60,29 @@ What changed for a user of the block:
 
 ## Targets and results
 
-Each figure comes from the release 1.1 run (commit fd74b24) unless the row names another source.
+Each figure comes from the release 1.2 run (commit f9cb0ea) unless the row names another source; release 1.1's run (commit fd74b24) gave the same figures on the same layout.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +48.3 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | release 1.1 |
-| Hold at FF | closed | +8.5 ps (func and shift) worst hold slack at FF, from the sign-off command | release 1.1 |
-| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | release 1.1 |
-| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; worst scan path in shift: scan_in to SI +6,683.6 ps setup at SS, +16.6 ps hold at FF; SI to SI +4,674.2 ps and +9.1 ps; last flop to scan_out +6,431.0 ps and +63.9 ps; scan_en to SE +4,765.2 ps and +27.8 ps (`make scan-paths`); flush through every chain with 0 mismatches | release 1.1 |
-| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -7.2 to +6.8 ps of that mean (`make figures`); port skew 11.3 ps from the sign-off command | release 1.1 |
-| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um (44,790 um2, the locked bound 44,800 um2), core 254.88 x 168.48 um, 52.2% with scan flops counted at the floorplan; release 1.0's, held by the frozen check | release 1.1 |
-| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI and by the frozen check (pins, pin order); the first and last registers of every budgeted port lie in a region at their pins, at most 45.5 um from the pin | release 1.1 |
-| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; the feedthrough on M6 and M7; 0 router violations, no gcell edge short of tracks | release 1.1 |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | +48.3 ps worst setup slack at SS on extracted parasitics with 5% derates (10% on the macros), from the sign-off command | release 1.2 |
+| Hold at FF | closed | +8.5 ps (func and shift) worst hold slack at FF, from the sign-off command | release 1.2 |
+| Register-port clock | 200 MHz, asynchronous | timed with the core clock; crossings bounded by set_max_delay and listed by scheme | release 1.2 |
+| Scan shift | 16 chains at 100 MHz | 16 chains of 1,011 to 1,014 flops, one lockup latch; worst scan path in shift: scan_in to SI +6,683.6 ps setup at SS, +16.6 ps hold at FF; SI to SI +4,674.2 ps and +9.1 ps; last flop to scan_out +6,431.0 ps and +63.9 ps; scan_en to SE +4,765.2 ps and +27.8 ps (`make scan-paths`); flush through every chain with 0 mismatches | release 1.2 |
+| Port budgets | 600, 550, 500, 400 ps and 2.0 ns by interface | in `constraints/func.sdc`, counted from the mean register clock arrival; port registers within -7.2 to +6.8 ps of that mean (`make figures`); port skew 11.3 ps from the sign-off command | release 1.2 |
+| Outline | 1.5 : 1 at 52% starting utilisation | die 259.20 x 172.80 um (44,790 um2, the locked bound 44,800 um2), core 254.88 x 168.48 um, 52.2% with scan flops counted at the floorplan; release 1.0's, held by the frozen check | release 1.2 |
+| Edges | as the requirements place them | held by `scripts/check_floorplan.py` in CI and by the frozen check (pins, pin order); the first and last registers of every budgeted port lie in a region at their pins, at most 45.5 um from the pin | release 1.2 |
+| Routing | M1 to M7 | signals on M2 to M7, M1 for pins and rails; the feedthrough on M6 and M7; 0 router violations, no gcell edge short of tracks | release 1.2 |
 | SLVT share | at most 32% of cells | 7.6% of the routed cells (7,156 of 94,683) | run e1 |
-| Static IR drop | 2% per rail | 0.48% on VDD and on VSS (3.3 mV of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins), from the sign-off command | release 1.1 |
-| Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | release 1.1 |
-| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | release 1.1 |
-| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | release 1.1 |
-| Bench | every run passes | 12 of 12 runs of the sign-off list pass on `rtl/`, with `dr10_race`, `dr10_park_race` and `regs_race`; 40 s of simulation together in run s4, 64 s in run s3 | release 1.1; runs s3 and s4 for the times |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release 1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% of 30, 100% of 20 in control | release 1.1 |
-| Latency faults | each latency can fail | 2 of 2 caught by the sign-off command: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run | release 1.1 |
-| ECO | release 1.0's layout kept | `frozen` 6 of 6 items against release 1.0's routed database; 1,561 cells added, none moved, resized or removed; 3,863 nets rerouted | release 1.1 |
-| Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones; the timing model optimistic by +0.77 ps at most against the layout, limit 2 ps | release 1.1 |
+| Static IR drop | 2% per rail | 0.44% on VDD (3.1 mV) and 0.48% on VSS (3.3 mV) of 0.70 V, static, at TT, with the supplies ideal at the block's M7 pins, from the sign-off command | release 1.2 |
+| Release to fetch | at most 12 cycles | 10 cycles in each of 6 trials, on the RTL and on both netlists | release 1.2 |
+| Feedthrough | exactly 2 cycles | 2 cycles, measured every cycle of every run; 2 stations on each of the 576 bits in the layout | release 1.2 |
+| Dispatch rate | at least 98 per 100 cycles | 100 per 100 cycles at a 64-cycle hub round trip | release 1.2 |
+| Bench | every run passes | 12 of 12 runs of the sign-off list pass on `rtl/`, with `dr10_race`, `dr10_park_race` and `regs_race`; 35.6 s of simulation together (`rtl_simulation_s`), against the aim of 40 s; 40 s in run s4 and 64 s in run s3 | release 1.2; runs s3 and s4 for their times |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release 1.2 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% of 30, 100% of 20 in control | release 1.2 |
+| Latency faults | each latency can fail | 2 of 2 caught by the sign-off command: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run. The bench fault of the merged runs fails `dr1_dr2` too (3 of 3 faults) | release 1.2 |
+| ECO | release 1.0's layout kept | `frozen` 14 of 14 items against release 1.0's routed database, with the layers V6 to V9 and M7 to M9 (23 named nets excepted on V6 and M7); 1,561 cells added, none moved, resized or removed; 3,863 nets rerouted: 1,561 new, 2,156 whose pins changed, 146 moved by the router (`scripts/eco_reroutes.py`) | release 1.2 |
+| Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones; the timing model optimistic by +0.77 ps at most against the layout, limit 2 ps | release 1.2 |
 
 ## Both fixed latencies
 
@@ -136,15 +151,20 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 - `signoff run signoff/violet_host.toml --only lock,design,bench,coverage,mutants`, on `rtl/`;
 - `make place check`: release 1.0's flow from synthesis to timing-driven placement, and the floorplan, utilisation and SLVT checks on the placed design;
 - `make equiv`, the equivalence check of that placed netlist with release 1.0's RTL (`build/base-rtl/`);
-- `signoff run signoff/violet_host.toml --early` on the placed DEF.
+- `signoff run signoff/violet_host.toml --early` on the placed DEF;
+- `make race-sweeps`: the full 48-offset sweeps `dr10_race_full` and `dr10_park_race_full`, outside the sign-off list, with the two sign-off sweeps on the same build.
 
-The last four steps run as two sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks at 7 threads, and the layout side (`make place check`, `make equiv`, the early run) at 8. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
+The last five steps run as two sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks at 7 threads, and the layout side (`make place check`, `make equiv`, the early run, the race sweeps) at 8. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
 
 A clean clone of commit 27b1fea ran `.ci/run` in 585 s (9 min 45 s) on this machine with an empty `HOME` and nothing else running; every step passed.
 A clean clone of commit e24fbb3 passed it in 442 s the same way.
 Its sign-off side took 9 min 30 s, most of it the mutants (568 s), and its layout side 4 min 55 s.
 The aim is 20 minutes.
 Before the two sides ran at once, clean clones of commits 7cd1e12 and bf75c73 took 26 and 28 minutes, each beside other runs.
+
+`make race-sweeps` took 2 min 15 s alone at 4 threads, most of it the bench's build. `make race-sweeps-base` runs the same sweeps on release 1.0's RTL, taken from commit 91480f0. On `rtl/` all 48 `dr10_race` offsets and all 100 `dr10_park_race` trials pass. On release 1.0 only the releases in cycles s + 1 to s + 3 fail. No trial of the shorter sign-off runs has another outcome in the full sweeps (`runs/race-sweeps-rtl.txt`, `runs/race-sweeps-release-1.0.txt`, commit 672a0c2).
+
+Every run checks, before each reset that follows traffic, that every expected method was dispatched and every doorbell accepted, as at its end. The bench fault `tests/faults/dr1_last_trial_unwaited.patch` leaves 3 methods behind at the reset inside `dr1_dr2` and fails that run there; the release run plants it.
 
 The bench builds in about 2 minutes: in the sign-off command's bench check on commit 4acddec, Verilator took 9 s and the C++ compile 93 s.
 The largest generated file is `Vbench_vh_tb__3.cpp` (3.2 MB), and its largest function, the initial block of run `dr6_dr10`, has 46,815 lines.
@@ -221,6 +241,7 @@ Closed:
 - The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies, the dispatch rate, the timing of WATCH debug reads, and the disable, doorbell and register races measured. It builds in about 2 minutes.
 - Layout from synthesis to GDS as scripted stages, with a database after each, at the locked outline (`doc/flow.rst`, `doc/route.rst`).
 - Release 1.0, commit 91480f0: the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS, both latency faults caught (`runs/release-1.0.rst`). Its database rebuilds byte for byte from this repository.
+- Release 1.2, commit f9cb0ea: release 1.1's layout with the bench, DRC records, base, ECO accounts and timing model check corrected; the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS with nothing pending, three faults caught, release 1.0's base sums asserted (`runs/release-1.2.rst`).
 - M-1: fixed in `rtl/`, and added to release 1.0's routed database by the ECO stage, with the sign-off command's `frozen` check holding the rest to release 1.0 (`runs/release-1.1.rst`).
 - The disable that meets a failing acquire, and the parked flag after a disable: stated in the interface note and checked by `dr10_park_race`.
 - The three cases that the review had left without a run (round robin within one priority, a doorbell against a `CH_PUT` write, a register write to a channel being picked): `dr6_dr10` and `regs_race`.
@@ -229,8 +250,9 @@ Closed:
 
 Open:
 
-- DRC, pending row `violet_host:drc:windows` (`signoff/pending`, reason `tool:`): the sign-off command's drc check draws 94 of the 468 windows a run and favours windows with more wires, so 46 draws on the release 1.1 layout reach 398 windows and each of the last 18 added 0 to 5. The flow's deck ran on the other 70 windows as the project's stand-in (`make drc-rest`) with no marker outside the draws' rules; the stand-in's cut and judgement are the project's, not the command's (`runs/drc-windows.rst`). The drc check passes with the row and notes that nothing fails under it.
-- The 12 runs of the sign-off list took 64 s of processor time together in run s3, 50 s in CI on commit 27b1fea and 40 s in run s4, against the sign-off command's aim of 40 s; above it, gate simulation and mutants slow down.
+- DRC coverage, a limitation: the sign-off command's drc check runs the flow's deck on 94 of the 468 windows a run, a fifth by design, and favours windows with more wires. 46 draws on the release 1.1 layout checked 398 windows, all passing, and 70 were never drawn: 45 of them lie at least half over a macro and 53 in the west half, over and between the watch ways and the channel-state macros (`runs/drc-windows.rst`). No check of the project stands in for the command there; the stand-in and its pending row were removed at commit 8d37f6f.
+- The kit's macro abstracts place each M4 signal pin 24 nm from the M4 supply stripe beside it, under the 40 nm of M4.S.2 and M4.S.3: 1,478 side-by-side and 2,733 tip-to-tip edges at the 15 macros, in 86 windows (columns 1, 3, 6 and 7 at rows 0 to 4 and 9 to 17, column 10 at rows 6 to 11, columns 15 to 17 at rows 5 to 12). No routed M4 lies that close to a macro pin (`make macro-pin-spacing`). The real macros' layouts are not known here.
+- The 12 runs of the sign-off list took 35.6 s of simulation together in the release 1.2 run, under the sign-off command's aim of 40 s, but 40 s in run s4, 44 s in a bench check under load on commit e8a7e40's bench, and 64 s in run s3; the figure follows the machine's load, and above 40 s gate simulation and mutants slow down.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
