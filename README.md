@@ -252,7 +252,7 @@ Open:
 
 - DRC coverage, a limitation: the sign-off command's drc check runs the flow's deck on 94 of the 468 windows a run, a fifth by design, and favours windows with more wires. 46 draws on the release 1.1 layout checked 398 windows, all passing, and 70 were never drawn: 45 of them lie at least half over a macro and 53 in the west half, over and between the watch ways and the channel-state macros (`runs/drc-windows.rst`). No check of the project stands in for the command there; the stand-in and its pending row were removed at commit 8d37f6f.
 - The kit's macro abstracts place each M4 signal pin 24 nm from the M4 supply stripe beside it, under the 40 nm of M4.S.2 and M4.S.3: 1,478 side-by-side and 2,733 tip-to-tip edges at the 15 macros, in 86 windows (columns 1, 3, 6 and 7 at rows 0 to 4 and 9 to 17, column 10 at rows 6 to 11, columns 15 to 17 at rows 5 to 12). No routed M4 lies that close to a macro pin (`make macro-pin-spacing`). The real macros' layouts are not known here.
-- The 12 runs of the sign-off list took 35.6 s of simulation together in the release 1.2 run, under the sign-off command's aim of 40 s, but 40 s in run s4, 44 s in a bench check under load on commit e8a7e40's bench, and 64 s in run s3; the figure follows the machine's load, and above 40 s gate simulation and mutants slow down.
+- The 12 runs of the sign-off list took 35.6 s of simulation together in the release 1.2 run, under the sign-off command's aim of 40 s, but 40 s in run s4, 44 s in a bench check under load before the release 1.2 run, and 64 s in run s3; the figure follows the machine's load, and above 40 s gate simulation and mutants slow down.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
