@@ -158,6 +158,7 @@ The last five steps run as two sides at once, since they share no file (`ci.mk`)
 
 A clean clone of commit 27b1fea ran `.ci/run` in 585 s (9 min 45 s) on this machine with an empty `HOME` and nothing else running; every step passed.
 A clean clone of commit e24fbb3 passed it in 442 s the same way.
+A clean clone of commit 7fc7bed, with the race sweeps on the layout side, passed it in 590 s with an empty `HOME`, beside two other runs of 4 and 6 threads; its layout side ended at 7 min 40 s and its sign-off side at 9 min 30 s.
 Its sign-off side took 9 min 30 s, most of it the mutants (568 s), and its layout side 4 min 55 s.
 The aim is 20 minutes.
 Before the two sides ran at once, clean clones of commits 7cd1e12 and bf75c73 took 26 and 28 minutes, each beside other runs.
