@@ -195,3 +195,31 @@ Some of these cases turn on internal timing that the ports do not show.
 - R2-1: a stale word used as a header shows as a stall that ends in undispatched methods, not as a direct message.
 - C-1: no run holds back a group by a register write or a disable while its channels wait; the interface note states that case from the RTL.
 - The races of C-2, C-3 and C-4 are swept with the block otherwise idle. Their boundaries under load (queued doorbells, bank traffic, queued location writes, releases that take way cycles) are not swept.
+
+Derivative violet_host8
+-----------------------
+
+DR-12 and DR-13 are the findings of the review of the derivative plan (Violet-HOST design review, Review of the derivative plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-12
+     - Setting ``SLOTS`` in ``rtl/`` would move the released design: release 1.0's base and the ECO of release 1.1 would no longer rebuild with their sha256 sums, and no module ``violet_host8`` would exist for the derivative's checks.
+     - high
+     - ``rtl/vh_pkg.sv`` takes ``SLOTS`` from the define ``VH_SLOTS`` (6 without it), and ``rtl/violet_host.sv`` declares ``violet_host8`` under the define ``VH_TOP_VIOLET_HOST8``; only ``designs/violet_host8.json`` sets them. Release 1.0's base is taken from commit 91480f0.
+     - ``make base-check`` in ``make signoff`` (four sums of release 1.0); ``make eco-synth`` gives release 1.1's fixed-RTL netlist (``d9f53e8a``); ``make v8-synth`` reports ``SLOTS`` = 8 with 17 macros (84,293 cells).
+     - pass in the release 1.2 run (f9cb0ea) for the sums; ``d9f53e8a`` and the derivative's count at c65132b
+   * - DR-13
+     - The scheduler does not fit between the west macro rows: at a die of about 270 x 180 um the gap is about 48 x 95 um, and the scheduler at eight slots was taken to need 9,000 to 12,000 um2.
+     - high
+     - Arrangement B, the scheduler in a near-square region in the centre, is judged against A, release 1.x's arrangement, at placement and global route. At eight slots ``u_sched`` synthesised to 30,503 cells, 4,587 um2 with scan flops, less than the plan assumed (Flow notes, Derivative violet_host8: outline).
+     - both arrangements placed and globally routed, with worst setup at SS, the release-loop edges, the bus wire lengths, overflow and congestion maps
+     - open
