@@ -5,6 +5,7 @@ Violet-HOST is one flat block, ``violet_host``, clocked by ``clk`` at 1.111 ns (
 What is seen at the ports and registers is in the interface note (Violet-HOST interface).
 This note gives the units, their pipelines, the rules between them, and the floorplan and clocking.
 ``SLOTS`` is 6 and ``BEATS`` (staging beats per slot) is 2. The first synthesis counted 87,123 cells at ``SLOTS`` = 8, about 4,350 of them per slot, so 6 slots come nearest the planned 50,000 cells.
+The derivative ``violet_host8`` sets ``SLOTS`` to 8 through the define ``VH_SLOTS`` of its design file. Its first synthesis of the frozen RTL counted 84,293 standard cells and 17 macros (``make v8-synth`` at commit c65132b), about 4,281 cells a slot; that count is the derivative's planned size, against the 50,000 cells of the first estimate and a locked ceiling of 100,000 (Flow notes, Derivative violet_host8: outline).
 
 Conventions
 -----------
