@@ -150,3 +150,38 @@ race-sweeps-base: $(BENCH_KIT_CELLS)
 	@grep -q '^dr10 race, offset [0-9]*: fail' $(RACE_SWEEPS_BASE)/summary.txt || \
 		{ echo "race-sweeps-base: no trial of dr10_race_full fails on release 1.0's RTL, where M-1 must fail it"; exit 1; }
 	@echo "race-sweeps-base: dr10_race_full fails on release 1.0's RTL at $$(grep -c '^dr10 race, offset [0-9]*: fail' $(RACE_SWEEPS_BASE)/summary.txt) offsets, as M-1 makes it"
+
+# DERIVATIVE violet_host8
+# The same bench at the derivative's top and defines (derivative.mk), in a folder of its own:
+# make v8-bench-local TEST=latency
+V8_BENCH = build/v8/bench
+
+.PHONY: v8-bench-local v8-bench-fault
+
+v8-bench-local: $(BENCH_KIT_CELLS)
+	mkdir -p $(V8_BENCH)
+	$(VERILATE_BENCH) $(addprefix -D,$(V8_DEFINES)) -Mdir $(V8_BENCH)/obj $(BENCH_KIT_CELLS) \
+		$(V8_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb
+	$(V8_BENCH)/obj/vh_tb +test=$(TEST) +period_ns=1.111
+
+# One fault of tests/faults/ planted in a copy of rtl/ and tb/, the bench built at the
+# derivative's defines and one run made: make v8-bench-fault FAULT=ft_third_station TEST=latency.
+# It prints the run's FIGURE lines and passes when the run fails, as the fault must make it.
+# As for the sign-off command, a run passes with BENCH PASS and no BENCH FAIL or %Error; a run
+# that fails before its end stops at the $error and prints no last BENCH FAIL.
+FAULT ?= ft_third_station
+V8_FAULT = build/v8/bench-fault/$(FAULT)
+
+v8-bench-fault: $(BENCH_KIT_CELLS)
+	rm -rf $(V8_FAULT)
+	mkdir -p $(V8_FAULT)
+	cp -r rtl tb models $(V8_FAULT)/
+	patch -s -d $(V8_FAULT) -p1 < tests/faults/$(FAULT).patch
+	cd $(V8_FAULT) && $(VERILATE_BENCH) $(addprefix -D,$(V8_DEFINES)) -Mdir obj $(CURDIR)/$(BENCH_KIT_CELLS) \
+		$(V8_FILES) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb > build.log 2>&1 || { tail -n 40 build.log; exit 1; }
+	cd $(V8_FAULT) && obj/vh_tb +test=$(TEST) +period_ns=1.111 > run.log 2>&1 || true
+	@grep '^FIGURE ' $(V8_FAULT)/run.log || true
+	@grep -m 3 '^BENCH FAIL at' $(V8_FAULT)/run.log || true
+	@if grep -qx 'BENCH PASS' $(V8_FAULT)/run.log && ! grep -q -e '^BENCH FAIL' -e '%Error' $(V8_FAULT)/run.log; then \
+		echo "v8-bench-fault: run $(TEST) passes with fault $(FAULT) planted"; exit 1; fi
+	@echo "v8-bench-fault: run $(TEST) fails with fault $(FAULT) planted, as it must"

@@ -102,3 +102,21 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# FAULTS
+# Release 1.x's faults, planted in the derivative's RTL and bench at SLOTS = 8. Each patch
+# rebuilds the bench (about 2 minutes); they run at a release.
+[[fault]]
+patch = "tests/faults/ft_third_station.patch"
+fails = "bench:run/test=latency"                # prints FIGURE feedthrough_cycles 3
+release = true
+
+[[fault]]
+patch = "tests/faults/wake_three_stages.patch"
+fails = "bench:run/test=latency"                # prints FIGURE release_to_fetch_cycles 13
+release = true
+
+[[fault]]
+patch = "tests/faults/dr1_last_trial_unwaited.patch"
+fails = "bench:run/test=dr1_dr2"                # prints reset in cycle 18575 with 3 expected methods not dispatched
+release = true

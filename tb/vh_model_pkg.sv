@@ -5,7 +5,12 @@
 package vh_model_pkg;
 
   // SIZES
+  // A derivative's design file sets SLOTS by the define VH_SLOTS, as for the RTL
+`ifdef VH_SLOTS
+  localparam int SLOTS = `VH_SLOTS;
+`else
   localparam int SLOTS = 6;
+`endif
   localparam int CHANNELS = 512;
   localparam int WAYS = 4;
   localparam int SLOT_TAGS = 16;        // outstanding requests a slot may have

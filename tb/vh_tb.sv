@@ -45,7 +45,12 @@ module vh_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // A derivative's design file names its top by a define, as the RTL does
+`ifdef VH_TOP_VIOLET_HOST8
+  violet_host8 dut (
+`else
   violet_host dut (
+`endif
     .clk           (clk),
     .regclk        (regclk),
     .rst_n         (rst_n),

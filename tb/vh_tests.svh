@@ -512,7 +512,14 @@
   endtask
 
   // WORKLOAD
-  int workload_channels[12] = '{5, 42, 79, 116, 153, 190, 227, 264, 301, 338, 375, 412};
+  // Twice as many channels as slots, a third of them blocking; chids 5, 42, 79 and on, 37 apart
+  localparam int WORKLOAD_CHANNELS = 2 * SLOTS;
+  localparam int WORKLOAD_BLOCKING = WORKLOAD_CHANNELS / 3;
+
+  function automatic int workload_channel(int index);
+    return (5 + 37 * index) % CHANNELS;
+  endfunction
+
   bit workload_producing;
   bit workload_window;
   bit [31:0] workload_target[int];
@@ -521,9 +528,9 @@
     int chid;
     bit [47:0] addr;
     bit blocking;
-    chid = workload_channels[index];
+    chid = workload_channel(index);
     addr = semaphore_address(100 + index, 8'(index * 37));
-    blocking = index < 4;
+    blocking = index < WORKLOAD_BLOCKING;
     while (workload_producing) begin
       if (ring_words(chid) + model.channels[chid].pending_words() < 320 && model.channels[chid].free_words() > 140) begin
         if (blocking && random.chance(30)) begin
@@ -558,7 +565,7 @@
       reg_read(REG_STATUS, data);
       if (data[16])
         fail("STATUS reports a lost release");
-      channel_read(workload_channels[random.range(0, 11)], REG_CH_STATUS, data);
+      channel_read(workload_channel(random.range(0, WORKLOAD_CHANNELS - 1)), REG_CH_STATUS, data);
       if (!data[ST_ENABLE])
         fail($sformatf("CH_STATUS %h of a workload channel shows it disabled", data));
       wait_cycles(random.range(50, 150));
@@ -574,17 +581,17 @@
     hub_ready_percent = 90;
     disp_ready_percent = 90;
     window_cycles = 3000;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < WORKLOAD_CHANNELS; i++) begin
       bit [47:0] addr;
       addr = semaphore_address(100 + i, 8'(i * 37));
-      workload_target[workload_channels[i]] = 0;
+      workload_target[workload_channel(i)] = 0;
       semaphore_write(addr, 0);
-      channel_setup(workload_channels[i], 1024, 700, i % 2);
+      channel_setup(workload_channel(i), 1024, 700, i % 2);
     end
 
     workload_producing = 1;
     workload_window = 0;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < WORKLOAD_CHANNELS; i++)
       fork
         automatic int index = i;
         workload_producer(index);
@@ -1214,17 +1221,20 @@
 
   // A watched channel, once woken, reloads without a semaphore read
   task automatic watch_wake_without_read();
+    int holder;
     int first;
     int second;
     bit [47:0] first_addr;
     bit [47:0] second_addr;
+    // Past the holders of dr6_round_robin(170, ...), 170 to 169 + SLOTS
+    holder = 170 + SLOTS;
     first = 180;
     second = 181;
     first_addr = semaphore_address(44, 8'h3B);
     second_addr = semaphore_address(45, 8'h3B);
     semaphore_write(first_addr, 0);
     semaphore_write(second_addr, 0);
-    hold_low_slots(176);
+    hold_low_slots(holder);
     block_on(first, first_addr, 1, ST_BLOCKED, "blocked on the first address of set 3B");
     expect_one_entry(first, watch_set(first_addr));
     block_on(second, second_addr, 1, ST_BLOCKED, "blocked on the second address of set 3B");
@@ -1238,8 +1248,8 @@
     if (semaphore_read_count(first_addr) != 0)
       fail($sformatf("channel %0d woken from the watch list read its semaphore again (%0d reads)",
                      first, semaphore_read_count(first_addr)));
-    doorbell(176);
-    doorbell(177);
+    doorbell(holder);
+    doorbell(holder + 1);
     wait_dispatched(2000, "watched wake holders");
   endtask
 
@@ -1471,7 +1481,7 @@
 
   // Slice 32 with twice as many channels as slots: every channel leaves after its slice
   task automatic dr7_fairness();
-    int chids[12];
+    int chids[2 * SLOTS];
     int longest;
     quiet_ports(64);
     foreach (chids[i]) begin
@@ -2482,9 +2492,9 @@
     reg_expect(0, REG_STATUS, 0, 0, 0, 32'h0001_0000);
   endtask
 
-  // Traffic on six channels to be cut by a reset
+  // Traffic on one channel a slot, to be cut by a reset
   task automatic reset_traffic();
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       bit [47:0] addr;
       addr = semaphore_address(90 + i, 8'(i * 5));
       semaphore_write(addr, 0);
@@ -2551,7 +2561,7 @@
       if (status[5:0] != 0)
         fail($sformatf("channel %0d shows CH_STATUS %b after reset", chid, status));
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       bit valid;
       bit parked;
       bit [127:0] entry;
@@ -2564,7 +2574,7 @@
 
     // Traffic again after the reset
     reset_traffic();
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < SLOTS; i++)
       release_now(semaphore_address(90 + i, 8'(i * 5)), 1);
     wait_dispatched(8000, "traffic after reset");
 
