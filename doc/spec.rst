@@ -538,3 +538,129 @@ Findings on the rules
 
 - The insertion hold and the insertion decision on ``ins_seen`` in the cycle before W cover the same release: the one whose way read comes just before W. The cycle model passes with the hold removed (93,000 states) and with the decision moved to the grant (92,598 states), both at ``DEBUG=false``, and fails with both changes (``model_watch_decide_at_grant_no_hold``).
 - Sampling the valid bits at the way read is not needed against DR-2 in this pipeline. A way write needs a steal cycle, in which no release is served, so no write lands between a release's way read and its compare. The cycle model passes with the plan's first design (valid bits at the compare, no hold, stale data kept) in 333,764 states at ``DEBUG=false``. The message model, which has no cycles, fails with it (``model_wake_first_design``). The message model also passes without the hold alone (2,164,346 states).
+
+Derivative violet_host8: bench
+------------------------------
+
+The bench in ``tb/`` serves both blocks.
+The sign-off command builds the bench with the design file's defines, so the derivative's two defines reach the bench as they reach the RTL:
+
+- ``VH_SLOTS=8``: ``vh_model_pkg`` takes it for ``SLOTS``, as ``vh_pkg`` does; without it ``SLOTS`` is 6.
+- ``VH_TOP_VIOLET_HOST8=1``: ``vh_tb`` instantiates ``violet_host8`` as ``dut``; without it ``violet_host``.
+
+``make v8-bench-local TEST=NAME`` builds the bench at the derivative's defines into ``build/v8/bench/`` and makes one run.
+``make v8-bench-fault FAULT=NAME TEST=NAME`` plants a patch of ``tests/faults/`` in a copy of ``rtl/`` and ``tb/``, builds the bench at the same defines and passes when the run fails.
+
+What follows ``SLOTS`` in the bench:
+
+- the ``ID`` value, ``0x5648_0100`` plus ``SLOTS`` (``0x5648_0108`` at eight slots), as the RTL gives it;
+- the hub model's checks of the tag's slot field and its fetch runs per slot;
+- in ``dr6_dr10``, the holders of the priority and round-robin cases, one a slot, and ``STATUS`` with every slot busy;
+- in ``dr6_dr10``, the two holders of the watched-wake case take chids 170 + ``SLOTS`` and 171 + ``SLOTS``, past the round-robin holders 170 to 169 + ``SLOTS`` (176 and 177 at six slots, as before; 178 and 179 at eight);
+- in ``workload``, twice as many channels as slots, a third of them blocking, chids 5 + 37 k modulo 512: 12 channels and 4 blocking at six slots, as before, 16 and 5 at eight;
+- in ``dr7_dr8``, the fairness case with slice 32, twice as many channels as slots (16 at eight);
+- in ``regs_reset``, one channel a slot in the traffic that the reset cuts (chids 400 to 407 at eight).
+
+What does not follow ``SLOTS``:
+
+- ``latency``: six trials of one channel each, which the lowest free slot takes;
+- ``dr3_dr4``: 12 channels, five of them in one watch set of four ways; ``dr4`` measures slot 4 behind four holders;
+- ``dr7_dr8``: the 10 channels of dr7's producers and of dr8; at eight slots 2 of them still wait, so slices end with work waiting;
+- the feedthrough check's delays, 0 to 5 edges.
+
+At ``SLOTS`` = 6 the bench prints what it printed before, line for line, in all 12 runs: we built the bench of commit 7b00216 and that of commit a42caa6 with Verilator, as ``make bench-local`` does, and compared the logs; only the line number of ``$finish`` differs.
+
+Staging: ``BEATS`` is 2 in ``vh_pkg`` at any ``SLOTS``, so ``violet_host8`` has B = 2 staging beats a slot, as the derivative's plan sets (Derivative violet_host8: eight slots, 17 macros; Staging).
+
+Results of the sign-off command with ``--only lock,design,bench,coverage,mutants -j 6`` on the tree of commit a42caa6, one run for each configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - ``violet_host8`` (``SLOTS`` = 8)
+     - ``violet_host`` (``SLOTS`` = 6)
+   * - runs that pass
+     - all
+     - 12 of 12
+     - 12 of 12
+   * - ``FIGURE dispatch_pct`` (64-cycle round trip)
+     - at least 98
+     - 100
+     - 100
+   * - ``FIGURE release_to_fetch_cycles``
+     - at most 12
+     - 10
+     - 10
+   * - ``FIGURE feedthrough_cycles``
+     - exactly 2
+     - 2
+     - 2
+   * - ``FIGURE cycles`` (``workload``)
+     -
+     - 18,529
+     - 15,226
+   * - lines covered
+     - at least 90%
+     - 99.5% (1,052 of 1,057)
+     - 99.5% (1,052 of 1,057)
+   * - branches covered
+     - at least 90%
+     - 99.6% (461 of 463)
+     - 99.6% (461 of 463)
+   * - mutants caught
+     - 85% of 30
+     - 30 of 30 (1 proved equivalent and 2 set aside, each redrawn)
+     - 30 of 30 (2 set aside, each redrawn)
+   * - control mutants caught
+     - 70% of 20
+     - 20 of 20
+     - 20 of 20
+   * - simulation of the 12 runs
+     - aim 40 s
+     - 42.7 s
+     - 40.6 s
+   * - simulated cycles of the 12 runs
+     -
+     - 433,005
+     - 422,313
+   * - time of the command
+     -
+     - 10 min 48 s
+     - 9 min 22 s
+
+Release 1.x's figures are those of the record (run s4): ``bench_cycles`` 15,226, ``dispatch_pct`` 100, ``release_to_fetch_cycles`` 10, ``feedthrough_cycles`` 2.
+At eight slots ``workload`` runs 3,303 more cycles, ``dr6_dr10`` 5,153 more and ``regs_reset`` 2,662 more, for the added channels and holders; ``dr3_dr4`` and ``dr7_dr8`` run 306 and 120 fewer.
+Simulation time follows the machine's load; the two runs were made one after the other on the same machine.
+The 12 runs of ``violet_host8`` take 42.7 s together, 2.7 s over the command's aim of 40 s.
+
+Faults planted at ``SLOTS`` = 8 with ``make v8-bench-fault`` on commit a42caa6; ``signoff/violet_host8.toml`` lists all three at a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Printed
+     - Result
+   * - ``ft_third_station``
+     - ``latency``
+     - ``FIGURE feedthrough_cycles 3``, ``FIGURE release_to_fetch_cycles 10``; ``ft_out`` in cycle 8 differs from ``ft_in`` of cycle 6
+     - fails
+   * - ``wake_three_stages``
+     - ``latency``
+     - ``FIGURE release_to_fetch_cycles 13``, ``FIGURE feedthrough_cycles 2``; release to fetch 13 cycles in each of the 6 trials
+     - fails
+   * - ``dr1_last_trial_unwaited``
+     - ``dr1_dr2``
+     - reset in cycle 18575 with 3 expected methods not dispatched
+     - fails
+   * - ``dr1_last_trial_unwaited``
+     - ``latency``
+     - ``FIGURE release_to_fetch_cycles 10``, ``FIGURE feedthrough_cycles 2``
+     - passes; the target fails, as it must for a fault outside the run
+
+The three patches apply unchanged to ``rtl/`` and ``tb/`` of commit a42caa6, ``wake_three_stages`` at an offset of 6 lines and ``dr1_last_trial_unwaited`` at an offset of 7.
+
+The wake-protocol models need no run at eight slots: their state bound is two channels in two slots (the constant ``SLOTS`` = 2 of ``model/wake.m`` and ``model/watch.m``), a cut that none of their constants takes from the RTL's ``SLOTS``, so their state spaces and results are the same for ``violet_host8``.
