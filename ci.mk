@@ -10,11 +10,12 @@ CI_THREADS = 7
 CI_FLOW_THREADS = 8
 CI_LOGS = build/ci
 
-.PHONY: ci ci-signoff ci-early ci-layout ci-side-by-side
+.PHONY: ci ci-signoff ci-signoff-v8 ci-early ci-layout ci-side-by-side
 
 ci:
 	signoff lock
 	$(MAKE) lint
+	$(MAKE) v8-lint
 	$(MAKE) xreset xreset-bad
 	python3 -m unittest discover -s tests -v
 	$(MAKE) ci-side-by-side
@@ -23,18 +24,25 @@ ci:
 # Each side's log is printed when both have ended; either failing fails CI.
 ci-side-by-side:
 	mkdir -p $(CI_LOGS)
-	rm -f $(CI_LOGS)/signoff.status $(CI_LOGS)/layout.status
+	rm -f $(CI_LOGS)/signoff.status $(CI_LOGS)/signoff-v8.status $(CI_LOGS)/layout.status
 	{ $(MAKE) ci-signoff > $(CI_LOGS)/signoff.log 2>&1; echo $$? > $(CI_LOGS)/signoff.status; } & \
+	{ $(MAKE) ci-signoff-v8 > $(CI_LOGS)/signoff-v8.log 2>&1; echo $$? > $(CI_LOGS)/signoff-v8.status; } & \
 	{ $(MAKE) ci-layout > $(CI_LOGS)/layout.log 2>&1; echo $$? > $(CI_LOGS)/layout.status; } & \
 	wait
-	cat $(CI_LOGS)/signoff.log $(CI_LOGS)/layout.log
+	cat $(CI_LOGS)/signoff.log $(CI_LOGS)/signoff-v8.log $(CI_LOGS)/layout.log
 	test "$$(cat $(CI_LOGS)/signoff.status)" = 0 || { echo "ci: the sign-off bench checks failed"; exit 1; }
+	test "$$(cat $(CI_LOGS)/signoff-v8.status)" = 0 || { echo "ci: the sign-off bench checks of violet_host8 failed"; exit 1; }
 	test "$$(cat $(CI_LOGS)/layout.status)" = 0 || { echo "ci: the layout steps failed"; exit 1; }
 
 ci-signoff:
 	date -u +"ci-signoff start %T"
 	signoff run signoff/violet_host.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff-ci
 	date -u +"ci-signoff end %T"
+
+ci-signoff-v8:
+	date -u +"ci-signoff-v8 start %T"
+	signoff run signoff/violet_host8.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff-ci-v8
+	date -u +"ci-signoff-v8 end %T"
 
 ci-layout:
 	date -u +"ci-layout start %T"
