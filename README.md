@@ -234,6 +234,28 @@ Between `ft_in` and station 1 each bit carries one to three hold cells beside it
 - `doc/handoff.rst`: the hand-off views and how the top applies them.
 - `runs/runs.rst`: the table of runs and a record of each.
 
+## Derivative violet_host8
+
+`violet_host8` is the same block at `SLOTS` = 8 with all 17 macros of the requirements: four watch ways, four channel-state macros, eight method FIFOs and the runlist.
+It is a second level with its own top cell, design file (`designs/violet_host8.json`), configuration (`signoff/violet_host8.toml`) and locked limits (`signoff/violet_host8.limits.toml`).
+Its design file sets the defines `VH_SLOTS` = 8 and `VH_TOP_VIOLET_HOST8`, which `rtl/vh_pkg.sv` and `rtl/violet_host.sv` read; without them the RTL is release 1.x's, and release 1.1's fixed-RTL synthesis keeps its sha256 (`d9f53e8a`).
+Release 1.x stays as released.
+
+Closed for the derivative:
+
+- First synthesis (`make v8-synth`, commit c65132b): 84,293 standard cells (18,650 flops) and 17 macros; cells by unit in the flow notes (Derivative violet_host8: outline).
+- Outline from that count, computed as release 1.0's (`make v8-outline`): 13,459 um2 of cells with scan flops and 11,025 um2 of macros at 52% of the core; core 267.840 x 177.120 um, die 272.160 x 181.440 um (49,381 um2).
+- The bench at eight slots (`signoff run signoff/violet_host8.toml --only lock,design,bench,coverage,mutants`, commit a42caa6): 12 of 12 runs pass, `dispatch_pct` 100 at the 64-cycle round trip with 2 staging beats a slot, `release_to_fetch_cycles` 10, `feedthrough_cycles` 2; 99.5% of lines and 99.6% of branches; mutants 30 of 30 and 20 of 20. The three faults, planted at eight slots, each fail their run (`make v8-bench-fault`).
+- CI runs the derivative's lint and its bench, coverage and mutant checks as a side of its own.
+
+Open for the derivative:
+
+- The 12 runs took 42.7 s together at eight slots, against the command's aim of 40 s.
+- The floorplan: arrangements A and B placed at the outline; their comparison and the choice are in the flow notes as far as they go (Derivative violet_host8: floorplan).
+- Clock trees, detailed routing, fill, GDS and a whole sign-off run of the derivative have not been run, and the derivative's layout is not yet in CI.
+- The die area is not yet among the locked limits of `violet_host8`.
+- The four-state reset and scan flush benches name release 1.x's top only.
+
 ## Closed and open
 
 Closed:
@@ -257,6 +279,7 @@ Open:
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
+- Run `dr3_dr4` reports 0 watch-list reads done during its release flood at six and eight slots, so the register reads during the flood of DR-3 are not exercised.
 - The exact cycle boundaries of the disable, doorbell and register races are measured with the block otherwise idle; under load they are not swept. The rule that no channel of a group is picked while a register write holds a channel of that group is read from the RTL, and no run checks it.
 - Between `ft_in` and station 1 each bit carries one to three hold cells (1,667 in all), for the input budget's minimum of 0 ps at the mean clock arrival against the station flops' late derated clock.
 - Hold at FF closes with a few ps at sign-off, against a repair margin of 10 ps at global route.
