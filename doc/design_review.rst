@@ -190,6 +190,7 @@ What the bench does not see
 Some of these cases turn on internal timing that the ports do not show.
 
 - DR-2: the insertion edge is not visible, so the run sweeps the release from 2 cycles before to 12 cycles after the semaphore return.
+- DR-3: run ``dr3_dr4`` prints 0 watch-list reads done during its release flood, at six and at eight slots, so the register reads that the case names do not meet the flood.
 - DR-4: a write into a full staging beat is seen only through the method stream.
 - DR-7: the switch time is not measured.
 - R2-1: a stale word used as a header shows as a stall that ends in undispatched methods, not as a direct message.
