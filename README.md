@@ -154,10 +154,11 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 - `signoff run signoff/violet_host.toml --early` on the placed DEF;
 - `make race-sweeps`: the full 48-offset sweeps `dr10_race_full` and `dr10_park_race_full`, outside the sign-off list, with the two sign-off sweeps on the same build.
 
-The last five steps run as two sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks at 7 threads, and the layout side (`make place check`, `make equiv`, the early run, the race sweeps) at 8. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
+The last five steps run as three sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks of `violet_host` and of `violet_host8`, and the layout side (`make place check`, `make equiv`, the early run, the race sweeps), at 5 threads each. `make v8-lint` follows `make lint`. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
 
 A clean clone of commit 27b1fea ran `.ci/run` in 585 s (9 min 45 s) on this machine with an empty `HOME` and nothing else running; every step passed.
 A clean clone of commit e24fbb3 passed it in 442 s the same way.
+A clean clone of commit 02cdf56, with the derivative's side, passed it in 650 s (10 min 50 s) with an empty `HOME`, beside one run of up to 8 threads; each of its three sides took 10 min 0 s to 10 min 27 s.
 A clean clone of commit 7fc7bed, with the race sweeps on the layout side, passed it in 590 s with an empty `HOME`, beside two other runs of 4 and 6 threads; its layout side ended at 7 min 40 s and its sign-off side at 9 min 30 s.
 Its sign-off side took 9 min 30 s, most of it the mutants (568 s), and its layout side 4 min 55 s.
 The aim is 20 minutes.
@@ -246,7 +247,7 @@ Closed for the derivative:
 - First synthesis (`make v8-synth`, commit c65132b): 84,293 standard cells (18,650 flops) and 17 macros; cells by unit in the flow notes (Derivative violet_host8: outline).
 - Outline from that count, computed as release 1.0's (`make v8-outline`): 13,459 um2 of cells with scan flops and 11,025 um2 of macros at 52% of the core; core 267.840 x 177.120 um, die 272.160 x 181.440 um (49,381 um2).
 - The bench at eight slots (`signoff run signoff/violet_host8.toml --only lock,design,bench,coverage,mutants`, commit a42caa6): 12 of 12 runs pass, `dispatch_pct` 100 at the 64-cycle round trip with 2 staging beats a slot, `release_to_fetch_cycles` 10, `feedthrough_cycles` 2; 99.5% of lines and 99.6% of branches; mutants 30 of 30 and 20 of 20. The three faults, planted at eight slots, each fail their run (`make v8-bench-fault`).
-- CI runs the derivative's lint and its bench, coverage and mutant checks as a side of its own.
+- CI runs the derivative's lint and its bench, coverage and mutant checks as a side of its own (clean clone of 02cdf56, 650 s in all).
 
 Open for the derivative:
 
