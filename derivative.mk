@@ -20,3 +20,5 @@ v8-synth:
 v8-outline: v8-synth
 	python3 scripts/outline.py $(V8_FLOW)/1_synth.v > $(V8_FLOW)/outline.txt
 	cat $(V8_FLOW)/outline.txt
+
+include v8_flow.mk

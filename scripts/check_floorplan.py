@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import re
 import sys
 from pathlib import Path
@@ -180,15 +181,22 @@ def check_pair_row(found, design, sizes, settings, master, edge):
 
 
 def west_channel_free(found, design, sizes, settings, component, rule):
+    pin_channel_free(found, design, sizes, settings, component, rule, "west")
+
+
+def pin_channel_free(found, design, sizes, settings, component, rule, side):
     box = box_of(component, sizes)
-    channel = (box[0] - float(settings["least_channel"]), box[1], box[0], box[3])
+    if side == "west":
+        channel = (box[0] - float(settings["least_channel"]), box[1], box[0], box[3])
+    else:
+        channel = (box[2], box[1], box[2] + float(settings["least_channel"]), box[3])
     for other in design.components.values():
         if other is component or sizes.get(other.master, (0, 0, ""))[2] != "BLOCK":
             continue
         found.expect(not overlaps(channel, box_of(other, sizes)), rule, f"{other.name} stands in the pin channel of {component.name}")
 
 
-def check_macros(found, design, sizes, settings):
+def check_macros(found, design, sizes, settings, runlist_pins="west"):
     x1, y1, x2, y2 = design.core
     check_pair_row(found, design, sizes, settings, WATCH, "north")
     check_pair_row(found, design, sizes, settings, STATE, "south")
@@ -207,14 +215,26 @@ def check_macros(found, design, sizes, settings):
         west_channel_free(found, design, sizes, settings, component, rule)
 
     rule = f"macros {RUNLIST}"
+    orient = {"west": "N", "east": "FN"}[runlist_pins]
     for component in macros_of(design, RUNLIST):
         box = box_of(component, sizes)
-        found.expect(component.orient == "N", rule, f"{component.name} is {component.orient}; its pins must face west")
+        found.expect(component.orient == orient, rule,
+                     f"{component.name} is {component.orient}; its pins must face {runlist_pins}")
         centre_x = (box[0] + box[2]) / 2
         centre_y = (box[1] + box[3]) / 2
         found.expect(x1 + 0.25 * (x2 - x1) <= centre_x <= x1 + 0.6 * (x2 - x1), rule, f"{component.name} is not centre-west")
         found.expect(abs(centre_y - (y1 + y2) / 2) <= (y2 - y1) / 6, rule, f"{component.name} is not midway between the macro rows")
-        west_channel_free(found, design, sizes, settings, component, rule)
+        pin_channel_free(found, design, sizes, settings, component, rule, runlist_pins)
+
+
+def design_slots(path):
+    """SLOTS from a design file's define VH_SLOTS, which the RTL package reads; None without it."""
+    defines = json.loads(Path(path).read_text()).get("defines") or {}
+    if isinstance(defines, list):
+        defines = dict(item.partition("=")[::2] for item in defines)
+    if "VH_SLOTS" not in defines:
+        return None
+    return int(defines["VH_SLOTS"])
 
 
 def read_slots(package):
@@ -474,15 +494,20 @@ def main():
     parser.add_argument("--floorplan", help="DEF written by the floorplan stage")
     parser.add_argument("--placed", help="DEF of the placed design")
     parser.add_argument("--stitched", help="DEF with the scan chains stitched; its chains are checked")
-    parser.add_argument("--settings", default=None, help="the flow's settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings; a later file overrides an earlier one (default flow/settings.tcl)")
     parser.add_argument("--pin-order", default=None, help="the feedthrough pin order file")
     parser.add_argument("--package", default=PACKAGE, help="the RTL package that sets SLOTS")
+    parser.add_argument("--design", help="a design file whose define VH_SLOTS sets SLOTS, in place of the package's default")
+    parser.add_argument("--runlist-pins", choices=("west", "east"), default="west", help="the side that the runlist's pins face")
     parser.add_argument("--lef", action="append", help="LEF files; default the platform's")
     arguments = parser.parse_args()
     if bool(arguments.floorplan) != bool(arguments.placed) or not (arguments.placed or arguments.stitched):
         parser.error("give --floorplan with --placed, --stitched, or all three")
 
-    settings = read_settings(arguments.settings) if arguments.settings else read_settings()
+    settings = {}
+    for path in arguments.settings or [None]:
+        settings.update(read_settings(path) if path else read_settings())
     lefs = arguments.lef or default_lefs(settings)
     found = Findings()
     if arguments.placed:
@@ -495,8 +520,9 @@ def main():
         check_outline(found, floorplan, settings, sizes)
         check_layers(found, placed, settings)
         check_pins(found, placed, settings, sizes, arguments.pin_order)
-        check_macro_count(found, placed, sizes, read_slots(arguments.package))
-        check_macros(found, placed, sizes, settings)
+        slots = design_slots(arguments.design) if arguments.design else None
+        check_macro_count(found, placed, sizes, slots if slots is not None else read_slots(arguments.package))
+        check_macros(found, placed, sizes, settings, arguments.runlist_pins)
         check_keepouts(found, placed, sizes, settings, placed)
         check_stations(found, placed, settings)
         check_scan(found, placed)

@@ -92,6 +92,21 @@ class Floorplan(unittest.TestCase):
         self.assertNotEqual(code, 0, text)
         self.assertIn("no SLOTS in", text)
 
+    def test_design_file_sets_slots(self):
+        code, text = run("check_floorplan.py", "--floorplan", LAYOUT_CASES / "floorplan_good.def",
+                         "--placed", LAYOUT_CASES / "floorplan_good.def", "--design", CASES / "eight_slots.json", *LEF)
+        self.assertIn("17 planned at SLOTS = 8", text)
+        code, text = run("check_floorplan.py", "--floorplan", LAYOUT_CASES / "six_slots_good.def",
+                         "--placed", LAYOUT_CASES / "six_slots_good.def", "--design", CASES / "eight_slots.json", *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("macros: 6 fakeregfile_128x64, not 8 at SLOTS = 8", text)
+
+    def test_runlist_facing_the_other_side_fails(self):
+        code, text = run("check_floorplan.py", "--floorplan", LAYOUT_CASES / "six_slots_good.def",
+                         "--placed", LAYOUT_CASES / "six_slots_good.def", "--runlist-pins", "east", *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("u_sched.u_runlist.u_macro is N; its pins must face east", text)
+
     def test_pin_on_wrong_edge(self):
         self.assertFinding("bad_pin_edge.def", "rel_valid is on the south edge, not the north")
 

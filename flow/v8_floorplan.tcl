@@ -1,0 +1,547 @@
+# Floorplan of the derivative violet_host8 in arrangement A or B (ARRANGEMENT); the rest is
+# release 1.x's floorplan stage.
+source flow/settings.tcl
+source flow/v8_settings.tcl
+set arrangement $::env(ARRANGEMENT)
+if {$arrangement ni {A B}} {
+    error "ARRANGEMENT is $arrangement, not A or B"
+}
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FILE)
+
+# Every endpoint constrained, every register clocked
+check_setup -verbose
+source tools/check_hook.tcl
+stage_checks {clocked timed}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Instances of one macro master, by name.
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc master_um {inst what} {
+    set master [$inst getMaster]
+    expr {[$master get$what] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# OUTLINE
+# Cells and macros of the synthesised netlist fill the share $utilisation of the core. Each
+# flop counts at the size of its scan twin, which replaces it after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+
+foreach library [[ord::get_db] getLibs] {
+    if {[$library findSite $site] ne "NULL"} {
+        set site_object [$library findSite $site]
+    }
+}
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+
+# The die is $aspect_ratio times as wide as tall, and the core lies $core_margin inside it, so that
+# only the M7 straps reach the die's edge. Core width w and height h solve w * h = core_area with
+# w + 2m = ratio * (h + 2m).
+# The M4 tracks, like the macro pins above their macro's origin, lie 12 nm above a multiple of
+# 48 nm. The core's edges lie on multiples of 2.16 um, the least length of whole rows (0.27 um)
+# and whole M4 pitches, so that the macro rows along them stand flush and on the tracks: the
+# margin is rounded up to 2.16 um, and the core height to 8 rows.
+set row_block [expr {8 * $row_height}]
+set m [expr {ceil($core_margin / $row_block - 1e-9) * $row_block}]
+set a $aspect_ratio
+set core_height [expr {((1 - $a) * $m + sqrt(pow((1 - $a) * $m, 2) + $a * $core_area)) / $a}]
+set core_height [expr {round($core_height / $row_block) * $row_block}]
+set die_height [expr {$core_height + 2 * $m}]
+set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $m}]
+puts [format "outline: cells with scan %.0f um2, macros %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]] -site $site
+source $platform/openRoad/make_tracks.tcl
+set_wires
+
+# Core edges
+set west $m
+set south $m
+set east [expr {$die_width - $m}]
+set north [expr {$die_height - $m}]
+
+# MACRO CHANNELS
+# A pin channel holds about five hold buffers for each input pin of the macros beside it, at half density.
+set buffer_master [[ord::get_db] findMaster $hold_buffer]
+set buffer_area [expr {[$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu * $dbu)}]
+proc channel_width {master_name} {
+    global buffer_area hold_buffers_per_pin channel_density least_channel
+    set master [[ord::get_db] findMaster $master_name]
+    set inputs 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+    set height [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set needed [expr {$inputs * $hold_buffers_per_pin * $buffer_area / ($height * $channel_density)}]
+    expr {max($needed, $least_channel)}
+}
+
+# Places macros in mirrored pairs from the west edge: the first of a pair turns its pins east,
+# the second keeps them west, so both face the channel between them. Returns the row's east end.
+proc place_pair_row {instances y} {
+    global macro_keepout west
+    set x $west
+    foreach {first second} $instances {
+        set macro_width [master_um $first Width]
+        set channel [expr {2 * [channel_width [[$first getMaster] getName]]}]
+        place_macro -macro_name [$first getName] -location [list $x $y] -orientation MY -exact
+        set x [expr {$x + $macro_width + $channel}]
+        place_macro -macro_name [$second getName] -location [list $x $y] -orientation R0 -exact
+        set x [expr {$x + $macro_width + 2 * $macro_keepout}]
+    }
+    expr {$x - 2 * $macro_keepout}
+}
+
+# WATCH WAYS AND CHANNEL STATE
+# One row along the north edge and one along the south edge, both from the west edge.
+set watch_ways [macros_of fakeram_256x128]
+set watch_height [master_um [lindex $watch_ways 0] Height]
+set watch_end [place_pair_row $watch_ways [expr {$north - $watch_height}]]
+
+set channel_state [macros_of fakeram_256x64]
+set state_height [master_um [lindex $channel_state 0] Height]
+set state_end [place_pair_row $channel_state $south]
+set rows_end [expr {max($watch_end, $state_end)}]
+
+# M5 TRACKS
+# A macro's pin edge stands 3 nm off an M5 track, so that no M5 track crosses the 24 nm pins.
+# At 7 nm, 615 router violations were left at the pins of release 1.x's FIFOs.
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
+# The least x at or east of x that lies 3 nm east of an M5 track
+proc clear_of_m5 {x} {
+    global dbu m5_origin m5_step
+    set x_dbu [expr {round($x * $dbu)}]
+    set off [expr {($x_dbu - $m5_origin - 3 * $dbu / 1000) % $m5_step}]
+    expr {($x_dbu + ($m5_step - $off) % $m5_step) / double($dbu)}
+}
+# The greatest x at or west of x that lies 3 nm west of an M5 track
+proc clear_of_m5_west {x} {
+    global dbu m5_origin m5_step
+    set x_dbu [expr {round($x * $dbu)}]
+    set off [expr {($x_dbu - $m5_origin + 3 * $dbu / 1000) % $m5_step}]
+    expr {($x_dbu - $off) / double($dbu)}
+}
+
+# RUNLIST
+# Between the two rows at their east end, midway between them. In A its pins face west, as in
+# release 1.x; in B they face east, to the scheduler, across its pin channel.
+set runlist [lindex [macros_of fakeram7_256x32] 0]
+set runlist_width [master_um $runlist Width]
+set runlist_height [master_um $runlist Height]
+set runlist_orient [dict get $runlist_orientation $arrangement]
+set gap_low [expr {$south + $state_height + $macro_keepout}]
+set gap_high [expr {$north - $watch_height - $macro_keepout}]
+if {$runlist_height + 2 * $macro_keepout > $gap_high - $gap_low} {
+    error [format "the gap between the macro rows (%.2f um) is less than the runlist's height and keep-outs" \
+        [expr {$gap_high - $gap_low}]]
+}
+set runlist_y [expr {($gap_low + $gap_high - $runlist_height) / 2}]
+if {$runlist_orient eq "MY"} {
+    set runlist_east [clear_of_m5_west [expr {$rows_end - [channel_width fakeram7_256x32]}]]
+    set runlist_x [expr {$runlist_east - $runlist_width}]
+} else {
+    # Its pins lie on its west edge, which stands 3 nm east of an M5 track.
+    set runlist_x [clear_of_m5 [expr {$rows_end - $runlist_width}]]
+    if {$runlist_x + $runlist_width > $rows_end} {
+        set runlist_x [expr {$runlist_x - $m5_step / double($dbu)}]
+    }
+}
+place_macro -macro_name [$runlist getName] -location [list $runlist_x $runlist_y] -orientation $runlist_orient -exact
+puts [format "runlist: %s at x %.3f, y %.3f um, pins %s" $runlist_orient $runlist_x $runlist_y \
+    [expr {$runlist_orient eq "MY" ? "east" : "west"}]]
+
+set middle [expr {($south + $north) / 2}]
+
+# SCHEDULER REGION OF B
+# A near-square region east of the macro rows, about the middle of the die in y, sized so that
+# u_sched's cells with their scan twins fill $scheduler_density of it. Other cells may share it.
+if {$arrangement eq "B"} {
+    set scheduler_cells {}
+    set scheduler_area 0.0
+    foreach inst [$block getInsts] {
+        if {![string match u_sched.* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set master [$inst getMaster]
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        }
+        set scheduler_area [expr {$scheduler_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        lappend scheduler_cells $inst
+    }
+    set side [expr {sqrt($scheduler_area / $scheduler_density)}]
+    set region_rows [expr {int(ceil($side / $row_height))}]
+    set region_x1 [expr {$rows_end + $macro_keepout}]
+    set region_x2 [expr {$region_x1 + ceil($side / $site_width) * $site_width}]
+    set region_y1 [expr {$south + round(($middle - $region_rows * $row_height / 2 - $south) / $row_height) * $row_height}]
+    set region_y2 [expr {$region_y1 + $region_rows * $row_height}]
+    puts [format "scheduler region: %d cells, %.0f um2 with scan, region %.2f %.2f %.2f %.2f um (%.0f um2)" \
+        [llength $scheduler_cells] $scheduler_area $region_x1 $region_y1 $region_x2 $region_y2 \
+        [expr {($region_x2 - $region_x1) * ($region_y2 - $region_y1)}]]
+}
+
+# METHOD FIFOS
+# Two rows of SLOTS/2, each macro with its pin channel on its west side. In A the field is
+# centred on the west edge of the feedthrough span, as in release 1.x; in B it starts at the
+# scheduler region's east edge, under the feedthrough.
+set fifos [macros_of fakeregfile_128x64]
+set fifo_width [master_um [lindex $fifos 0] Width]
+set fifo_height [master_um [lindex $fifos 0] Height]
+set fifo_channel [channel_width fakeregfile_128x64]
+set per_row [expr {([llength $fifos] + 1) / 2}]
+set field_width [expr {$per_row * ($fifo_channel + $fifo_width)}]
+if {$arrangement eq "A"} {
+    set field_x [expr {$west + $core_width * (1 - $feedthrough_share) - $field_width / 2}]
+} else {
+    set field_x $region_x2
+}
+if {$field_x + $field_width > $east} {
+    error [format "the FIFO field ends at x %.2f um, east of the core" [expr {$field_x + $field_width}]]
+}
+set rows_y [list [expr {$middle + $macro_keepout}] [expr {$middle - $macro_keepout - $fifo_height}]]
+set index 0
+foreach fifo $fifos {
+    set column [expr {$index % $per_row}]
+    set y [lindex $rows_y [expr {$index / $per_row}]]
+    set x [clear_of_m5 [expr {$field_x + $column * ($fifo_channel + $fifo_width) + $fifo_channel}]]
+    place_macro -macro_name [$fifo getName] -location [list $x $y] -orientation R0 -exact
+    incr index
+}
+puts [format "FIFO field: %d macros in 2 rows from x %.2f to %.2f um" [llength $fifos] $field_x \
+    [expr {$field_x + $field_width}]]
+
+# MACROS ON THE M4 TRACKS
+# The macro pins are 24 nm squares on M4, and the router reaches them only on an M4 track.
+# Each macro moves in y, towards the middle of the die, until its first M4 signal pin is
+# centred on a track; all its pins then are, since they lie on the macro's 48 nm grid.
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_step
+set middle_dbu [expr {round(($south + $north) / 2 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                set box [$iterm getBBox]
+                set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                break
+            }
+            if {$pin_y ne ""} break
+        }
+        if {$pin_y ne ""} break
+    }
+    if {$pin_y eq ""} {
+        error "[$inst getName] has no signal pin on M4"
+    }
+    set off [expr {($pin_y - $m4_origin) % $m4_step}]
+    if {$off == 0} continue
+    lassign [$inst getLocation] x y
+    if {$y + [[$inst getMaster] getHeight] / 2 > $middle_dbu} {
+        set shift [expr {-$off}]
+    } else {
+        set shift [expr {$m4_step - $off}]
+    }
+    # place_macro locks the macro; it moves, then locks again.
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus $status
+    puts [format "%s: y moved %d nm onto the M4 tracks" [$inst getName] \
+        [expr {round($shift * 1000.0 / $dbu)}]]
+}
+
+# KEEP-OUTS
+# A hard keep-out of $macro_keepout around every macro; the pin channel is held at
+# $channel_density during placement so that the hold buffers find room later.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    set k $macro_keepout
+    create_blockage -region [list [expr {max($west, $x1 - $k)}] [expr {max($south, $y1 - $k)}] \
+        [expr {min($east, $x2 + $k)}] [expr {min($north, $y2 + $k)}]] -inst [$inst getName]
+    set channel [channel_width [[$inst getMaster] getName]]
+    if {[$inst getOrient] eq "MY"} {
+        set channel_box [list [expr {$x2 + $k}] $y1 [expr {min($east, $x2 + $channel)}] $y2]
+    } else {
+        set channel_box [list [expr {max($west, $x1 - $channel)}] $y1 [expr {$x1 - $k}] $y2]
+    }
+    create_blockage -region $channel_box -max_density [expr {round(100 * $channel_density)}]
+}
+
+# FEEDTHROUGH PINS
+# ft_in[i] lies straight above ft_out[i] on one track, in order from the west, over the east
+# third. The wires run on M7 between the stations, so the pins take every
+# $feedthrough_pin_tracks-th M7 track that is clear of the M7 straps of the power grid.
+set bits [llength [get_ports {ft_in[*]}]]
+set span_start [expr {$west + $core_width * (1 - $feedthrough_share)}]
+set span [expr {$east - $span_start}]
+set layer [[ord::get_db_tech] findLayer $feedthrough_pin_layer]
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {$track_origin / double($dbu)}]
+set track [expr {$track_step / double($dbu)}]
+set clearance [expr {[$layer getWidth] / 2.0 / $dbu + [$layer getSpacing] / double($dbu)}]
+
+# A track is clear when a wire on it keeps its spacing from both straps of every pair.
+proc clear_of_straps {x} {
+    global west strap_offset strap_width strap_spacing strap_pitch clearance
+    set start [expr {$west + $strap_offset - $strap_width / 2}]
+    set end [expr {$start + 2 * $strap_width + $strap_spacing}]
+    set phase [expr {fmod($x - $start + $clearance, $strap_pitch)}]
+    expr {$phase >= $end - $start + 2 * $clearance}
+}
+set pin_xs {}
+set x [expr {$track_origin + ceil(($span_start - $track_origin) / $track) * $track}]
+set free 0
+while {$x < $east && [llength $pin_xs] < $bits} {
+    if {[clear_of_straps $x]} {
+        if {$free % $feedthrough_pin_tracks == 0} {
+            lappend pin_xs $x
+        }
+        incr free
+    } else {
+        set free 0
+    }
+    set x [expr {$x + $track}]
+}
+if {[llength $pin_xs] < $bits} {
+    error "the east [format %.2f $span] um hold [llength $pin_xs] clear $feedthrough_pin_layer tracks for $bits feedthrough bits"
+}
+# The group is centred in the span by whole strap periods, so the gaps keep their phase.
+set spare [expr {$east - [lindex $pin_xs end] - ([lindex $pin_xs 0] - $span_start)}]
+set shift [expr {floor($spare / 2 / $strap_pitch) * $strap_pitch}]
+set order_file [open $::env(PIN_ORDER) w]
+puts $order_file "# bit x_um north_port south_port layer"
+for {set bit 0} {$bit < $bits} {incr bit} {
+    set x [expr {[lindex $pin_xs $bit] + $shift}]
+    place_pin -pin_name "ft_in\[$bit\]" -layer $feedthrough_pin_layer -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name "ft_out\[$bit\]" -layer $feedthrough_pin_layer -location [list $x 0] -force_to_die_boundary
+    puts $order_file [format "%d %.3f ft_in\[%d\] ft_out\[%d\] %s" $bit $x $bit $bit $feedthrough_pin_layer]
+}
+close $order_file
+puts [format "feedthrough pins: %d bits on %s from x %.3f to %.3f um" $bits $feedthrough_pin_layer \
+    [expr {[lindex $pin_xs 0] + $shift}] [expr {[lindex $pin_xs end] + $shift}]]
+
+# OTHER PINS
+set west_low [expr {$south + $state_height + $macro_keepout}]
+set west_high [expr {$north - $watch_height - $macro_keepout}]
+set west_middle [expr {($west_low + $west_high) / 2}]
+set west_half [expr {min($west_pin_height, $west_high - $west_low) / 2}]
+set west_region "left:[expr {$west_middle - $west_half}]-[expr {$west_middle + $west_half}]"
+set west_ports [get_ports {clk regclk rst_n hub_* db_* reg_*}]
+set_io_pin_constraint -pin_names $west_ports -region $west_region
+
+set release_end [expr {min($span_start - 1, $watch_end + $span / 2)}]
+set_io_pin_constraint -pin_names [get_ports {rel_*}] -region "top:[expr {$watch_end + 1}]-$release_end"
+set east_half [expr {$east_pin_height / 2}]
+set_io_pin_constraint -pin_names [get_ports {disp_*}] -region "right:[expr {$middle - $east_half}]-[expr {$middle + $east_half}]"
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region "bottom:[expr {$state_end + 1}]-[expr {$span_start - 1}]"
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+
+# FEEDTHROUGH STATIONS
+# Station 1 in a band under the north pins, station 2 in a band above the south pins.
+# The bands are fences: their flops stay inside and other cells stay out. A band holds
+# one scan flop a bit at $feedthrough_density.
+proc station_cells {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc fence {name cells box {type EXCLUSIVE}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $region setRegionType $type
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+}
+set scan_flop [[ord::get_db] findMaster [lindex $scan_twins 1]]
+set flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu * $dbu)}]
+set band_rows [expr {int(ceil($bits * $flop_area / ($span * $feedthrough_density) / $row_height))}]
+set band [expr {$band_rows * $row_height}]
+set station_1 [station_cells u_ft.stage1*]
+set station_2 [station_cells u_ft.stage2*]
+if {[llength $station_1] != $bits || [llength $station_2] != $bits} {
+    error "feedthrough stations have [llength $station_1] and [llength $station_2] flops, not $bits each"
+}
+fence station_1 $station_1 [list $span_start [expr {$north - $band}] $east $north]
+fence station_2 $station_2 [list $span_start $south $east [expr {$south + $band}]]
+
+# PORT REGISTERS
+# The first register of each budgeted input and the last register of each output stand in a
+# region at their pins, so that no port path crosses the die. The registers are found by
+# walking from the ports to the nearest register pins. A region is inclusive: its registers
+# stay inside and other cells may share it. It runs along its pins' edge and is as deep as
+# its registers need at $port_register_density.
+proc port_registers {inputs outputs} {
+    set cells {}
+    if {$inputs ne ""} {
+        foreach cell [get_fanout -from [get_ports $inputs] -endpoints_only -flat -only_cells] {
+            lappend cells $cell
+        }
+    }
+    if {$outputs ne ""} {
+        foreach cell [get_fanin -to [get_ports $outputs] -startpoints_only -flat -only_cells] {
+            lappend cells $cell
+        }
+    }
+    set registers {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name eq "" || ![get_property $cell is_sequential]} continue
+        lappend registers $name
+    }
+    return [lsort -unique $registers]
+}
+
+proc pins_extent {patterns} {
+    set xs {}
+    set ys {}
+    foreach port [get_ports $patterns] {
+        lassign [pin_centre [[ord::get_db_block] findBTerm [get_full_name $port]]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc registers_area {names} {
+    global scan_twins
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach name $names {
+        set master [[$block findInst $name] getMaster]
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+
+proc port_region {name edge inputs outputs low high} {
+    global west east north row_height port_register_density
+    set registers [port_registers $inputs $outputs]
+    set area [registers_area $registers]
+    set depth [expr {$area / (($high - $low) * $port_register_density)}]
+    set depth [expr {ceil($depth / $row_height) * $row_height}]
+    switch $edge {
+        north {set box [list $low [expr {$north - $depth}] $high $north]}
+        west {set box [list $west $low [expr {$west + $depth}] $high]}
+        east {set box [list [expr {$east - $depth}] $low $east $high]}
+    }
+    set block [ord::get_db_block]
+    set instances {}
+    foreach register $registers {
+        lappend instances [$block findInst $register]
+    }
+    fence $name $instances $box INCLUSIVE
+    puts [format "%s: %d registers, %.1f um2, region %s um, %.2f um deep" $name [llength $registers] $area \
+        [join [lmap value $box {format %.2f $value}] " "] $depth]
+}
+
+# The west region spans the whole gap between the macro rows; the others span their pins.
+set release_pins [pins_extent {rel_*}]
+set dispatch_pins [pins_extent {disp_*}]
+port_region release_port north {rel_*} {} \
+    [expr {max([lindex $release_pins 0] - $port_region_margin, $watch_end + 2 * $macro_keepout)}] \
+    [expr {min([lindex $release_pins 2] + $port_region_margin, $span_start)}]
+port_region west_ports west {hub_req_ready hub_rsp_* db_valid db_chid* db_put* reg_req reg_wr reg_addr* reg_wdata*} \
+    {hub_req_valid hub_req_addr* hub_req_tag* db_ready reg_ack reg_rdata* reg_err} $west_low $west_high
+port_region dispatch_port east {disp_ready} {disp_valid disp_data*} \
+    [expr {[lindex $dispatch_pins 1] - $port_region_margin}] [expr {[lindex $dispatch_pins 3] + $port_region_margin}]
+
+# REGIONS OF B
+# The scheduler in its region. East of it, between the station bands, one region holds the
+# slots and the dispatch logic beside the FIFOs. The placer keeps the cells of other units out
+# of a region, so the dispatch logic shares the slots' region; regions may not overlap, so that
+# region leaves out the dispatch port region. Both regions are inclusive.
+if {$arrangement eq "B"} {
+    fence scheduler $scheduler_cells [list $region_x1 $region_y1 $region_x2 $region_y2] INCLUSIVE
+    set port_box [lindex [[$block findRegion dispatch_port] getBoundaries] 0]
+    set port_x1 [expr {[$port_box xMin] / double($dbu)}]
+    set port_y1 [expr {[$port_box yMin] / double($dbu)}]
+    set port_y2 [expr {[$port_box yMax] / double($dbu)}]
+    set east_low [expr {$south + $band}]
+    set east_high [expr {$north - $band}]
+    set east_boxes [list \
+        [list $region_x2 $east_low $east $port_y1] \
+        [list $region_x2 $port_y1 $port_x1 $port_y2] \
+        [list $region_x2 $port_y2 $east $east_high]]
+    set east_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        if {[string match g_slot*.u_slot.* [$inst getName]] || [string match u_disp.* [$inst getName]]} {
+            lappend east_cells $inst
+        }
+    }
+    set region [odb::dbRegion_create $block slots_dispatch]
+    foreach box $east_boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region slots_dispatch]
+    foreach inst $east_cells {
+        $group addInst $inst
+    }
+    puts [format "slots and dispatch region: %d cells, x %.2f to %.2f um, y %.2f to %.2f um, less the dispatch port region" \
+        [llength $east_cells] $region_x2 $east $east_low $east_high]
+}
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
