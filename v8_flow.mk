@@ -69,7 +69,7 @@ $$(V8$(2)_FLOW)/6_place.odb: $$(V8$(2)_FLOW)/6_place.stamp
 	$$(call run_logged,$$(V8_LAYOUT) flow/place.tcl,$$(V8$(2)_FLOW)/6_place.log)
 
 $$(V8$(2)_FLOW)/7_timing_place.stamp: $$(V8$(2)_FLOW)/6_place.odb FORCE
-	@$$(STAMP) $$@ $$(V8$(2)_FLOW)/6_place.odb flow/v8_timing_place.tcl flow/port_buffers.tcl $$(SETTINGS) $$(FUNC_SDC)
+	@$$(STAMP) $$@ $$(V8$(2)_FLOW)/6_place.odb flow/v8_timing_place.tcl flow/port_buffers.tcl $$(SETTINGS) $$(V8_SETTINGS) $$(FUNC_SDC)
 
 $$(V8$(2)_FLOW)/7_timing_place.odb $$(V8$(2)_FLOW)/7_timing_place.def &: $$(V8$(2)_FLOW)/7_timing_place.stamp
 	INPUT_DB=$$(V8$(2)_FLOW)/6_place.odb OUTPUT_DB=$$(V8$(2)_FLOW)/7_timing_place.odb \
@@ -126,8 +126,10 @@ $$(V8$(2)_FLOW)/10_route_global.odb: $$(V8$(2)_FLOW)/10_route_global.stamp $$(MA
 
 # FIGURES AT GLOBAL ROUTE
 # One corner a session (flow/v8_groute_figures.tcl); the script prints the figures of both.
-$$(V8$(2)_FLOW)/groute_figures/plan_%.txt: $$(V8$(2)_FLOW)/10_route_global.odb flow/v8_groute_figures.tcl $$(SETTINGS) \
-		$$(FUNC_SDC)
+# V8A_FIGURES_DB or V8B_FIGURES_DB names another database, such as that of a failed stage.
+V8$(2)_FIGURES_DB ?= $$(V8$(2)_FLOW)/10_route_global.odb
+$$(V8$(2)_FLOW)/groute_figures/plan_%.txt: $$(V8$(2)_FIGURES_DB) flow/v8_groute_figures.tcl tools/figures_hook.tcl \
+		$$(SETTINGS) $$(FUNC_SDC)
 	@mkdir -p $$(@D)
 	CORNER=$$* INPUT_DB=$$< SDC_FILE=$$(FUNC_SDC) FIGURES_DIR=$$(@D) \
 	$$(call run_logged,$$(V8_LAYOUT) flow/v8_groute_figures.tcl,$$(@D)/figures_$$*.log)
@@ -143,8 +145,9 @@ v8$(1)-figures: $$(V8$(2)_FLOW)/groute_figures.txt
 doc/v8$(1)_placement.png: $$(V8$(2)_FLOW)/place.png
 	convert $$< -resize 640x -colors 32 $$@
 
-doc/v8$(1)_congestion.png: $$(V8$(2)_FLOW)/10_route_global.odb $$(V8$(2)_FLOW)/8_scan_stitch.def scripts/congestion_map.py
-	python3 scripts/congestion_map.py $$(V8$(2)_FLOW)/10_congestion.rpt --def $$(V8$(2)_FLOW)/8_scan_stitch.def --out $$@
+# The congestion report that the global-route stage wrote beside the figures' database
+doc/v8$(1)_congestion.png: $$(V8$(2)_FIGURES_DB) $$(V8$(2)_FLOW)/8_scan_stitch.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $$(dir $$(V8$(2)_FIGURES_DB))10_congestion.rpt --def $$(V8$(2)_FLOW)/8_scan_stitch.def --out $$@
 endef
 
 $(eval $(call v8_stages,a,A,west))

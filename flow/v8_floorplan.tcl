@@ -157,28 +157,26 @@ proc clear_of_m5_west {x} {
 }
 
 # RUNLIST
-# Between the two rows at their east end, midway between them. In A its pins face west, as in
-# release 1.x; in B they face east, to the scheduler, across its pin channel.
+# In A as in release 1.x: east of the two rows and midway between them, pins west. In B between
+# the rows at their east end, midway between them, pins east to the scheduler, with its pin
+# channel between it and the rows' end.
 set runlist [lindex [macros_of fakeram7_256x32] 0]
 set runlist_width [master_um $runlist Width]
 set runlist_height [master_um $runlist Height]
 set runlist_orient [dict get $runlist_orientation $arrangement]
-set gap_low [expr {$south + $state_height + $macro_keepout}]
-set gap_high [expr {$north - $watch_height - $macro_keepout}]
-if {$runlist_height + 2 * $macro_keepout > $gap_high - $gap_low} {
-    error [format "the gap between the macro rows (%.2f um) is less than the runlist's height and keep-outs" \
-        [expr {$gap_high - $gap_low}]]
-}
-set runlist_y [expr {($gap_low + $gap_high - $runlist_height) / 2}]
-if {$runlist_orient eq "MY"} {
+if {$arrangement eq "A"} {
+    set runlist_x [expr {$rows_end + [channel_width fakeram7_256x32] + $macro_keepout}]
+    set runlist_y [expr {($south + $north - $runlist_height) / 2}]
+} else {
+    set gap_low [expr {$south + $state_height + $macro_keepout}]
+    set gap_high [expr {$north - $watch_height - $macro_keepout}]
+    if {$runlist_height + 2 * $macro_keepout > $gap_high - $gap_low} {
+        error [format "the gap between the macro rows (%.2f um) is less than the runlist's height and keep-outs" \
+            [expr {$gap_high - $gap_low}]]
+    }
+    set runlist_y [expr {($gap_low + $gap_high - $runlist_height) / 2}]
     set runlist_east [clear_of_m5_west [expr {$rows_end - [channel_width fakeram7_256x32]}]]
     set runlist_x [expr {$runlist_east - $runlist_width}]
-} else {
-    # Its pins lie on its west edge, which stands 3 nm east of an M5 track.
-    set runlist_x [clear_of_m5 [expr {$rows_end - $runlist_width}]]
-    if {$runlist_x + $runlist_width > $rows_end} {
-        set runlist_x [expr {$runlist_x - $m5_step / double($dbu)}]
-    }
 }
 place_macro -macro_name [$runlist getName] -location [list $runlist_x $runlist_y] -orientation $runlist_orient -exact
 puts [format "runlist: %s at x %.3f, y %.3f um, pins %s" $runlist_orient $runlist_x $runlist_y \
@@ -186,30 +184,62 @@ puts [format "runlist: %s at x %.3f, y %.3f um, pins %s" $runlist_orient $runlis
 
 set middle [expr {($south + $north) / 2}]
 
-# SCHEDULER REGION OF B
-# A near-square region east of the macro rows, about the middle of the die in y, sized so that
-# u_sched's cells with their scan twins fill $scheduler_density of it. Other cells may share it.
+# REGIONS OF B
+# The scheduler in a near-square region east of the macro rows, about the middle of the die in
+# y, that u_sched's cells with their scan twins fill to $scheduler_density. East of it, between
+# the station bands and short of a strip at the east edge, the slots' region with the FIFO
+# field, whose free area the slots' cells fill to $slots_density. The slots' region sets the
+# scheduler region's east edge; the strip keeps room outside both regions, since the placer
+# keeps other cells, the port buffers among them, out of a region.
 if {$arrangement eq "B"} {
-    set scheduler_cells {}
-    set scheduler_area 0.0
-    foreach inst [$block getInsts] {
-        if {![string match u_sched.* [$inst getName]] || [[$inst getMaster] isBlock]} continue
-        set master [$inst getMaster]
-        if {[dict exists $scan_twins [$master getName]]} {
-            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    proc cells_area {pattern} {
+        global scan_twins dbu
+        set cells {}
+        set area 0.0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match $pattern [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            set master [$inst getMaster]
+            if {[dict exists $scan_twins [$master getName]]} {
+                set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+            }
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            lappend cells $inst
         }
-        set scheduler_area [expr {$scheduler_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        lappend scheduler_cells $inst
+        return [list $cells $area]
     }
-    set side [expr {sqrt($scheduler_area / $scheduler_density)}]
-    set region_rows [expr {int(ceil($side / $row_height))}]
+    lassign [cells_area u_sched.*] scheduler_cells scheduler_area
+    lassign [cells_area g_slot*.u_slot.*] slot_cells slot_area
+
+    # The station bands as the FEEDTHROUGH STATIONS section below sizes them
+    set span_start [expr {$west + $core_width * (1 - $feedthrough_share)}]
+    set scan_flop [[ord::get_db] findMaster [lindex $scan_twins 1]]
+    set flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu * $dbu)}]
+    set bits [llength [get_ports {ft_in[*]}]]
+    set band [expr {ceil($bits * $flop_area / (($east - $span_start) * $feedthrough_density) / $row_height) * $row_height}]
+
+    # The FIFOs with their keep-outs, and their pin channels at half density
+    set fifos [macros_of fakeregfile_128x64]
+    set fifo_width [master_um [lindex $fifos 0] Width]
+    set fifo_height [master_um [lindex $fifos 0] Height]
+    set fifo_channel [channel_width fakeregfile_128x64]
+    set fifo_blocked [expr {[llength $fifos] * (($fifo_width + 2 * $macro_keepout) * ($fifo_height + 2 * $macro_keepout) \
+        + $channel_density * ($fifo_channel - $macro_keepout) * $fifo_height)}]
+    set east_low [expr {$south + $band}]
+    set east_high [expr {$north - $band}]
+    set slots_width [expr {($slot_area / $slots_density + $fifo_blocked) / ($east_high - $east_low)}]
+    set slots_x2 [expr {$east - $east_strip}]
+    set region_x2 [expr {round(($slots_x2 - $slots_width) / $site_width) * $site_width}]
+
     set region_x1 [expr {$rows_end + $macro_keepout}]
-    set region_x2 [expr {$region_x1 + ceil($side / $site_width) * $site_width}]
+    set region_width [expr {$region_x2 - $region_x1}]
+    set region_rows [expr {int(ceil($scheduler_area / $scheduler_density / $region_width / $row_height))}]
     set region_y1 [expr {$south + round(($middle - $region_rows * $row_height / 2 - $south) / $row_height) * $row_height}]
     set region_y2 [expr {$region_y1 + $region_rows * $row_height}]
-    puts [format "scheduler region: %d cells, %.0f um2 with scan, region %.2f %.2f %.2f %.2f um (%.0f um2)" \
+    puts [format "scheduler region: %d cells, %.0f um2 with scan, region %.2f %.2f %.2f %.2f um (%.0f um2, %.2f times as tall as wide)" \
         [llength $scheduler_cells] $scheduler_area $region_x1 $region_y1 $region_x2 $region_y2 \
-        [expr {($region_x2 - $region_x1) * ($region_y2 - $region_y1)}]]
+        [expr {$region_width * ($region_y2 - $region_y1)}] [expr {($region_y2 - $region_y1) / $region_width}]]
+    puts [format "slots region: %d cells, %.0f um2 with scan, region %.2f %.2f %.2f %.2f um, FIFOs blocking %.0f um2" \
+        [llength $slot_cells] $slot_area $region_x2 $east_low $slots_x2 $east_high $fifo_blocked]
 }
 
 # METHOD FIFOS
@@ -504,43 +534,15 @@ port_region west_ports west {hub_req_ready hub_rsp_* db_valid db_chid* db_put* r
 port_region dispatch_port east {disp_ready} {disp_valid disp_data*} \
     [expr {[lindex $dispatch_pins 1] - $port_region_margin}] [expr {[lindex $dispatch_pins 3] + $port_region_margin}]
 
-# REGIONS OF B
-# The scheduler in its region. East of it, between the station bands, one region holds the
-# slots and the dispatch logic beside the FIFOs. The placer keeps the cells of other units out
-# of a region, so the dispatch logic shares the slots' region; regions may not overlap, so that
-# region leaves out the dispatch port region. Both regions are inclusive.
+# The regions of B, once the dispatch port region is known
 if {$arrangement eq "B"} {
-    fence scheduler $scheduler_cells [list $region_x1 $region_y1 $region_x2 $region_y2] INCLUSIVE
     set port_box [lindex [[$block findRegion dispatch_port] getBoundaries] 0]
-    set port_x1 [expr {[$port_box xMin] / double($dbu)}]
-    set port_y1 [expr {[$port_box yMin] / double($dbu)}]
-    set port_y2 [expr {[$port_box yMax] / double($dbu)}]
-    set east_low [expr {$south + $band}]
-    set east_high [expr {$north - $band}]
-    set east_boxes [list \
-        [list $region_x2 $east_low $east $port_y1] \
-        [list $region_x2 $port_y1 $port_x1 $port_y2] \
-        [list $region_x2 $port_y2 $east $east_high]]
-    set east_cells {}
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL"} continue
-        if {[string match g_slot*.u_slot.* [$inst getName]] || [string match u_disp.* [$inst getName]]} {
-            lappend east_cells $inst
-        }
+    if {[$port_box xMin] / double($dbu) < $slots_x2} {
+        error [format "the dispatch port region starts at x %.2f um, west of the slots' region's east edge" \
+            [expr {[$port_box xMin] / double($dbu)}]]
     }
-    set region [odb::dbRegion_create $block slots_dispatch]
-    foreach box $east_boxes {
-        lassign $box x1 y1 x2 y2
-        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    }
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region slots_dispatch]
-    foreach inst $east_cells {
-        $group addInst $inst
-    }
-    puts [format "slots and dispatch region: %d cells, x %.2f to %.2f um, y %.2f to %.2f um, less the dispatch port region" \
-        [llength $east_cells] $region_x2 $east $east_low $east_high]
+    fence scheduler $scheduler_cells [list $region_x1 $region_y1 $region_x2 $region_y2] INCLUSIVE
+    fence slots $slot_cells [list $region_x2 $east_low $slots_x2 $east_high] INCLUSIVE
 }
 
 write_db $::env(OUTPUT_DB)

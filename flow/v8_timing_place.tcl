@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/v8_settings.tcl
 read_views
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
@@ -20,11 +21,28 @@ source flow/port_buffers.tcl
 buffer_bare_ports $port_buffer
 
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# UNIT REGIONS
+# B's regions of the scheduler and the slots have guided global placement. They go before the
+# repairs, so that repair, clock and hold buffers may stand among their cells; the port
+# regions and the station fences stay.
+set block [ord::get_db_block]
+foreach name $unit_regions {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} continue
+    foreach group [$region getGroups] {
+        puts "region $name removed: [llength [$group getInsts]] cells"
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 detailed_placement
 estimate_parasitics -placement
 puts "before the setup repair"
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -format full
 
 # SETUP REPAIR
 # As the tree stage repairs, on the placed wires with ideal clocks; repairs may leave a port on

@@ -9,6 +9,7 @@ from make_cases import write_cases
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "figures"
+V8_CASES = ROOT / "tests" / "cases" / "v8_groute"
 RTL = CASES / "host.sv"
 INTERFACES = ("release", "hub_request", "hub_return", "doorbell", "register", "dispatch")
 BOUNDS = [f"--port-bound={name}=25" for name in INTERFACES]
@@ -192,3 +193,47 @@ class RoutedLayout(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class GlobalRouteFigures(unittest.TestCase):
+    """The derivative's figures at global route: the good plan dumps of the routed figures, with
+    the feedthrough and worst-path dumps of tests/cases/v8_groute/good; each bad case replaces one."""
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp())
+        for name in ("plan_ss.txt", "plan_ff.txt"):
+            shutil.copy(CASES / "good" / name, self.folder)
+        for dump in (V8_CASES / "good").iterdir():
+            shutil.copy(dump, self.folder)
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def run_case(self, name=None):
+        if name:
+            for dump in (V8_CASES / name).iterdir():
+                shutil.copy(dump, self.folder)
+        result = subprocess.run([sys.executable, str(ROOT / "scripts" / "v8_groute_figures.py"), str(self.folder),
+                                 "--name", "A", "--bits", "2"], capture_output=True, text=True)
+        return result.returncode, result.stdout + result.stderr
+
+    def test_good_dumps_pass(self):
+        code, text = self.run_case()
+        self.assertEqual(code, 0, text)
+        self.assertIn("worst setup at ss +12.5 ps, u_sched.runnable[3] to u_sched.group_index[7]", text)
+        self.assertIn("in_to_s1: 3 hold cells; bits with 0 / 1 / 2 / 3 / 4 or more: 0 / 1 / 1 / 0 / 0", text)
+
+    def test_cut_feedthrough_dump_fails(self):
+        code, text = self.run_case("cut_feedthrough")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("not a whole dump of corner ff", text)
+
+    def test_worst_path_without_ends_fails(self):
+        code, text = self.run_case("no_worst_path")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("no worst slack with its start and end", text)
+
+    def test_worst_slack_without_its_path_fails(self):
+        code, text = self.run_case("worst_not_reported")
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("is not the worst slack -52.10", text)
