@@ -471,3 +471,275 @@ Cells by unit, from ``cells_by_unit.txt`` of each synthesis at commit c65132b; b
   Its cell area with scan is 4,587 um2 at eight slots and 4,670 um2 at six.
 - The plan expected 33,536 scheduler cells at eight slots, from the first synthesis of the RTL.
 - The locked limits of ``violet_host8`` have no die area bound yet.
+
+Derivative violet_host8: floorplan
+----------------------------------
+
+We placed and globally routed ``violet_host8`` in the two arrangements of the derivative's plan (DR-13), at the outline above (die 272.160 x 181.440 um, core 267.840 x 177.120 um), at 900 MHz with ``constraints/func.sdc`` as it is, with scan flops, clock gates, derates and uncertainty.
+Each arrangement has a build folder of its own and runs release 1.x's stages from taps to global route, with two stages of the derivative's own:
+
+- ``flow/v8_floorplan.tcl``: release 1.x's floorplan stage with the top from the design file, the runlist and FIFO field by arrangement, and B's regions. ``flow/v8_settings.tcl`` holds its settings.
+- ``flow/v8_timing_place.tcl``: release 1.x's timing-driven placement, then a setup repair (below), and the removal of B's unit regions before the repair.
+
+``v8_flow.mk`` holds the targets: ``make v8a-groute v8a-figures`` for A in ``build/v8a/flow``, ``make v8b-groute v8b-figures`` for B in ``build/v8b/flow``, ``make v8a-check v8b-check`` for the floorplan check, and ``doc/v8a_placement.png`` to ``doc/v8b_congestion.png`` for the pictures.
+Every stage runs at 4 threads (``V8_THREADS``).
+The figures at global route come from ``flow/v8_groute_figures.tcl``, which times one corner a session with wires estimated from the routes and takes each net's wire from its route guides, and ``scripts/v8_groute_figures.py``, which reads the hops of the bus plan (Bus plan, Release loop) from its dumps.
+
+Unless a figure names another run, it comes from run v8a (``make v8a-groute v8a-figures`` at commit c3f5e01, 2 min 45 s from floorplan to global route) or run v8b (``make v8b-groute`` at commit c3f5e01).
+B's global-route stage fails its end checks, and make removes a failed stage's database.
+We ran the stage's command again by hand into ``build/v8b/flow/kept/``; its report and congestion report equal those of the make run byte for byte, and B's figures read that database (``make v8b-figures V8B_FIGURES_DB=build/v8b/flow/kept/10_route_global.odb``).
+Release 1.x's ``make place``, rebuilt from synthesis after these changes, gives ``1_synth.v`` with sha256 ``42a02546`` and ``7_timing_place.def`` with ``2c64152a``, the sums it gave before them.
+
+Arrangements
+~~~~~~~~~~~~
+
+Both keep release 1.x's macro rows, pins, feedthrough, stations and port regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - A, release 1.x's
+     - B, scheduler-centred
+   * - watch ways, channel state
+     - pairs from the west edge; the rows end at x = 95.04 um, the gap between them is y = 45.16 to 94.28 um
+     - the same
+   * - runlist
+     - east of the rows, midway, pins west: x = 102.04 um, y = 69.72 um (R0)
+     - in the gap at its east end, pins east to the scheduler: x = 80.64 um, y = 48.72 um (MY)
+   * - hub, doorbell, register port
+     - unfenced; the placer keeps them in the gap (median x 18 to 27 um)
+     - unfenced; ``u_hub`` and ``u_regs`` in the gap (median x 21 and 50 um), ``u_db`` south of the scheduler region (median x 98 um)
+   * - scheduler
+     - unfenced; the placer puts it in the east third (median x 225 um, y 115 um)
+     - region x = 96.04 to 179.50 um, y = 41.85 to 139.59 um (8,157 um2, 83.46 x 97.74 um)
+   * - FIFOs
+     - two rows of four centred on the feedthrough span's west edge, x = 144.86 to 202.30 um
+     - two rows of four from the scheduler region's east edge, x = 179.50 to 236.94 um
+   * - slots, dispatch
+     - unfenced; slots in the centre (median x 103 to 120 um), dispatch at the east pins
+     - slots in a region x = 179.50 to 258.00 um, between the station bands; dispatch unfenced, east of it
+
+The scheduler region is sized from the synthesised netlist, not from the plan.
+At eight slots ``u_sched`` has 30,502 standard cells, 4,236 um2 with their scan twins (4,587 um2 with the runlist macro, the figure of the outline section), against the 33,536 cells that the plan assumed.
+In release 1.x's placement ``u_sched``'s own cells filled 0.52 of the 70 bins of 10 um inside the core whose cell area is 80% or more ``u_sched``'s, so the region is 4,236 / 0.52 = 8,157 um2, below the plan's 9,000 to 12,000 um2.
+The slots' region east of it must hold the slots' 5,259 um2 at 0.55 of its free area beside the FIFOs (3,623 um2 with keep-outs and half the pin channels); that sets the scheduler region's east edge, and so its width, and the region is 1.17 times as tall as wide.
+A strip of 12 um at the east edge stays outside both regions.
+
+What the runs showed on the way:
+
+- The placer keeps every cell that is not a member of a region out of it, inclusive regions too; release 1.x's port regions also hold only their members. At commit b7dc485 B's slots and dispatch shared one region round the dispatch port region, and the port buffer of ``disp_ready`` stood at x = 185.9 um, 86 um west of its pin (-38.7 ps after the placement repair). B's regions therefore leave the east strip free, and the placement stage removes the scheduler and slot regions after global placement, so that repair, clock and hold buffers may stand among their cells; the port regions and station fences stay.
+- Without the slots' region (a trial on b7dc485), B's slots spread from x = 22 to 245 um round the scheduler region, and placement ended at -328.5 ps before any repair.
+- A slots' region 0.62 full stopped global placement (the placer's target density is 0.60).
+- In A the runlist first stood in the gap at its east end, as the plan put it (commit b7dc485, pins west). It closed the gap's mouth to M2 and M4 but for 2.6 um above and below it. Global route took 2,211 gcell edges (2,488 tracks) into the reserve there, and its last repair left ``net13007`` at 146 um of route for two cells 37 um apart, 5.8 ps over its slew limit, so the stage failed. With the pins east (a trial), 1,739 edges (1,884 tracks) and 5 pins over the limit. A therefore keeps release 1.x's runlist east of the rows.
+
+Placement
+~~~~~~~~~
+
+The stitch stage stops at any setup miss with ideal clocks, and release 1.x's flow repairs setup only from the tree stage on.
+At commit b7dc485 A's timing-driven placement ended at -94.9 ps: ``g_slot[2].u_slot.available[23]``, a path through 8 RVT full adders (``FAx1_ASAP7_75t_R``), all its cells within 15 um.
+Synthesis maps the slots' 24-bit ``available`` difference and their 16-bit ``method`` field onto such chains of RVT gates; the netlist at eight slots has 315 ``FAx1`` cells, against 199 in release 1.0's. The layout cannot shorten these paths.
+So the derivative's placement stage ends with ``repair_timing -setup`` on the placed wires, as the tree stage repairs, and puts back the port buffers.
+
+.. list-table:: Placement, SS, ideal clocks, estimated wires (ps)
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - worst setup before the repair
+     - -194.3, ``g_slot[3].u_slot.method[2]`` to ``method[15]``, a chain of 16 gates, 15 of them RVT
+     - -427.0, ``u_watch.port_addr`` to ``u_watch.read_valid`` (E1)
+   * - total negative slack before the repair
+     - -1,203.2
+     - -3,125.6
+   * - worst setup after the repair
+     - +30.3, ``g_slot[6].u_slot.available[22]``
+     - +47.3, ``u_sched.group_index[67]``
+   * - after stitching (16 chains of 1,165 to 1,167)
+     - setup +21.1, hold +30.1
+     - setup +46.1, hold +30.1
+   * - utilisation, SLVT share
+     - 53.8%, 8.8%
+     - 54.2%, 9.3%
+
+A's worst paths before the repair lie inside one slot each, with their cells together; B's lie across the scheduler region.
+In B ``u_watch`` is split between the gap and the band north of the scheduler region (5% to 95% of its cells at x = 34 to 166 um, y = 38 to 174 um).
+
+.. image:: v8a_placement.png
+
+.. image:: v8b_placement.png
+
+The pictures are the placed designs of runs v8a (A, above) and v8b (B, below), reduced by ``make doc/v8a_placement.png doc/v8b_placement.png``. B's picture has no unit regions, since the stage removes them.
+
+Global route
+~~~~~~~~~~~~
+
+.. list-table:: Clock tree and global route (ps; SS setup, FF hold)
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - after the tree and repair, estimated wires
+     - setup +25.8, hold +6.5
+     - setup +22.3, hold +6.9
+   * - global route, wires from the routes
+     - setup -43.3, hold -20.1
+     - setup -227.0, hold -17.7
+   * - after repair and the incremental route
+     - setup +25.1, hold +10.0
+     - setup +27.3, hold +8.9
+   * - after the shift hold repair, end of the stage
+     - setup +25.0, hold +9.4 (func and shift)
+     - setup -26.7, hold +10.0
+   * - end checks of the stage
+     - pass
+     - fail: 1 end misses setup, 68 pins over their slew limit
+   * - gcell edges into the reserved quarter, tracks used
+     - 255 edges, 279 tracks, 3 tracks over at most
+     - 4,915 edges, 12,367 tracks, 10 tracks over at most
+   * - gcell edges short of tracks (overflow)
+     - 0
+     - 0
+   * - worst setup at SS in a session of SS alone
+     - +24.9, E4, ``u_sched.runnable[51]`` to ``u_sched.group_index[5]``
+     - -52.1, ``u_ft.stage2[128]`` to ``ft_out[128]``, behind an ``INVx1`` of 309 ps
+
+Release 1.x's run s2 used the reserve in 546 gcell edges (818 tracks) after the repairs at global route.
+In the stage, which times SS and FF together, B's worst setup is -26.7 ps; the session of SS alone reads -52.1 ps on an output port path, whose budget counts from the mean clock arrival at the corners that the session loads (Bus plan, Slack). A reads +25.0 and +24.9 ps.
+
+.. image:: v8a_congestion.png
+
+.. image:: v8b_congestion.png
+
+The congestion maps show the gcell edges that use the reserved quarter after the repairs at global route (``10_congestion.rpt``), in orange for one track and red for two or more, over the macros in grey: A (run v8a) above, B (run v8b, the stage's report) below, drawn by ``make doc/v8a_congestion.png doc/v8b_congestion.png``.
+A's lie at the west port region, along the top of the channel-state row, at the runlist's pin edge and at the east side of the FIFO field, as release 1.x's did.
+B's lie in a column from x = 175 to 205 um over most of the height, where the buses between the slots and the west units (hub return, channel-state fill, requests, acquire monitors) enter the slots' region beside the first FIFO column, under the west end of the feedthrough span; 4,725 of the 5,049 entries are horizontal, and ``u_ft``'s nets appear 9,928 times in their lists of nets.
+
+Release loop
+~~~~~~~~~~~~
+
+Distance is the largest Manhattan distance from start to end of a hop's worst paths, wire the largest route length of one path, both in um; setup at SS in ps, sessions of SS alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - A distance, wire
+     - A setup
+     - B distance, wire
+     - B setup
+   * - E0 release port flops
+     - 40.1, 44.6
+     - +166.8
+     - 36.8, 37.7
+     - +218.8
+   * - E1 way read
+     - 125.7, 401.3
+     - +65.2
+     - 181.3, 512.4
+     - +34.4
+   * - E1 acquire monitors
+     - 152.4, 409.8
+     - +37.2
+     - 207.7, 470.2
+     - +38.6
+   * - E2 compare
+     - 133.9, 232.1
+     - +262.4
+     - 110.7, 344.3
+     - +152.2
+   * - E3 bitmaps
+     - 214.4, 335.8
+     - +138.5
+     - 127.9, 289.6
+     - +140.9
+   * - E4 group pick
+     - 61.5, 185.7
+     - +24.9
+     - 43.6, 120.2
+     - +13.8
+   * - E5 final pick
+     - 53.6, 286.7
+     - +77.3
+     - 53.6, 215.6
+     - +37.0
+   * - E6 bank address
+     - 248.8, 438.3
+     - +90.2
+     - 134.6, 299.3
+     - +137.5
+   * - E7 slot load
+     - 153.7, 362.0
+     - +166.3
+     - 271.0, 661.9
+     - +108.9
+   * - E8 fetch request
+     - 109.0, 341.3
+     - +56.0
+     - 94.4, 359.8
+     - +56.3
+   * - E9 request flops
+     - 109.5, 246.8
+     - +171.5
+     - 210.7, 509.0
+     - +64.9
+
+- B shortens the scheduler's own edges: E3 by 86.5 um and E6 by 114.2 um, from the watch logic and to the channel-state rows.
+- B lengthens the edges to and from the slots: E7 by 117.3 um, E9 by 101.2 um, the acquire monitors by 55.3 um, and E1 by 55.6 um, since the watch logic is split.
+- E4 is the tightest edge in both, +24.9 ps in A and +13.8 ps in B; it is A's worst path.
+
+Buses and the feedthrough
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Wire is the route length of the nets on each hop's worst paths, each net once, summed over the hops of the bus (Bus plan, Hub return and Dispatch gather).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - hub return, all hops (um)
+     - 120,354
+     - 199,747
+   * - hub return, staging hop: distance, wire a path, wire (um)
+     - 201.3, 282.1, 49,919
+     - 338.0, 653.8, 128,858
+   * - dispatch gather, all hops (um)
+     - 64,587
+     - 81,643
+   * - dispatch, pick hop: distance, wire a path (um); setup (ps)
+     - 28.0, 240.6; +116.0
+     - 161.6, 503.4; +47.6
+   * - hold cells from ``ft_in`` to station 1 (bits with 0 / 1 / 2 / 3 / 4 or more)
+     - 1,829 (0 / 2 / 56 / 400 / 118)
+     - 1,275 (1 / 85 / 312 / 147 / 31)
+   * - hold cells between the stations, and from station 2 to ``ft_out``
+     - 0 and 0
+     - 0 and 1
+   * - hold cells in the design
+     - 8,706
+     - 7,803
+
+Release 1.x had 1,667 hold cells between ``ft_in`` and station 1 (run s2, routed).
+
+Choice
+~~~~~~
+
+We take A.
+
+- A passes global route with the stage's end checks; B fails them (-26.7 ps setup, 68 pins over the slew limit).
+- B takes 19.3 times A's gcell edges into the reserve (4,915 against 255) and 44 times its tracks (12,367 against 279).
+- B's hub return has 1.66 times A's wire (199,747 against 120,354 um), its dispatch gather 1.26 times (81,643 against 64,587 um).
+- B shortens E3 and E6 and gains 47 ps on E6, but lengthens E1, E7, E9 and the acquire monitors, and its E4 is 11.1 ps tighter.
+- B has 554 fewer hold cells from ``ft_in`` to station 1, the only figure in which it is better.
+
+The scheduler's region does not place it nearer to what it talks to in sum: at eight slots it exchanges channel numbers only, while the slots exchange the 256-bit hub return, the channel-state fill and the requests with the west units, and B puts those buses across its region.
+
+Open points of A:
+
+- Hold at FF ends at +9.4 ps at global route, short of the plan's +10 ps.
+- E4, ``u_sched.runnable`` to ``u_sched.group_index``, is the worst path at +24.9 ps at SS on routed estimates, and the plan asks it the margin of the other paths.
+- The figures are estimates from global routes; detailed routing was not run.
