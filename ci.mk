@@ -42,6 +42,9 @@ ci-signoff:
 ci-signoff-v8:
 	date -u +"ci-signoff-v8 start %T"
 	signoff run signoff/violet_host8.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff-ci-v8
+	date -u +"ci-signoff-v8 bench end %T"
+	$(MAKE) v8a-place v8a-check FLOW_THREADS=$(CI_FLOW_THREADS)
+	signoff run signoff/violet_host8.toml --early build/v8a/flow/7_timing_place.def -j $(CI_THREADS) --out build/signoff-early-v8
 	date -u +"ci-signoff-v8 end %T"
 
 ci-layout:
