@@ -222,5 +222,5 @@ DR-12 and DR-13 are the findings of the review of the derivative plan (Violet-HO
      - The scheduler does not fit between the west macro rows: at a die of about 270 x 180 um the gap is about 48 x 95 um, and the scheduler at eight slots was taken to need 9,000 to 12,000 um2.
      - high
      - Arrangement B, the scheduler in a near-square region in the centre, is judged against A, release 1.x's arrangement, at placement and global route. At eight slots ``u_sched`` synthesised to 30,503 cells, 4,587 um2 with scan flops, less than the plan assumed (Flow notes, Derivative violet_host8: outline).
-     - both arrangements placed and globally routed, with worst setup at SS, the release-loop edges, the bus wire lengths, overflow and congestion maps
-     - open
+     - both arrangements placed and globally routed, with worst setup at SS, the release-loop edges, the bus wire lengths, overflow and congestion maps (Flow notes, Derivative violet_host8: floorplan)
+     - A chosen at global route in runs v8a and v8b (c3f5e01); routing not yet run

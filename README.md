@@ -247,13 +247,16 @@ Closed for the derivative:
 - First synthesis (`make v8-synth`, commit c65132b): 84,293 standard cells (18,650 flops) and 17 macros; cells by unit in the flow notes (Derivative violet_host8: outline).
 - Outline from that count, computed as release 1.0's (`make v8-outline`): 13,459 um2 of cells with scan flops and 11,025 um2 of macros at 52% of the core; core 267.840 x 177.120 um, die 272.160 x 181.440 um (49,381 um2).
 - The bench at eight slots (`signoff run signoff/violet_host8.toml --only lock,design,bench,coverage,mutants`, commit a42caa6): 12 of 12 runs pass, `dispatch_pct` 100 at the 64-cycle round trip with 2 staging beats a slot, `release_to_fetch_cycles` 10, `feedthrough_cycles` 2; 99.5% of lines and 99.6% of branches; mutants 30 of 30 and 20 of 20. The three faults, planted at eight slots, each fail their run (`make v8-bench-fault`).
-- CI runs the derivative's lint and its bench, coverage and mutant checks as a side of its own (clean clone of 02cdf56, 650 s in all).
+- Floorplan (DR-13): arrangements A (release 1.x's) and B (scheduler-centred) placed and globally routed at the outline, at 900 MHz with scan flops, clock gates, OCV and uncertainty (runs v8a and v8b, commit c3f5e01). A was chosen: at global route it ends with setup +25.0 ps at SS and hold +9.4 ps at FF, no overflow and 255 gcell edges into the reserved quarter; B's global-route stage fails its own end checks (setup -26.7 ps, 68 pins over the slew limit, 4,915 edges into the reserve), and its hub return and dispatch gather wires are 199,747 and 81,643 um against A's 120,354 and 64,587 um. The edges E0 to E9, the bus figures, both placement pictures and both congestion maps are in the flow notes (Derivative violet_host8: floorplan; `doc/v8a_placement.png`, `doc/v8a_congestion.png`, and B's).
+- CI runs the derivative's lint, its bench, coverage and mutant checks, arrangement A through timing-driven placement with its floorplan check, and the sign-off command's early run on that placed DEF, as a side of its own.
 
 Open for the derivative:
 
 - The 12 runs took 42.7 s together at eight slots, against the command's aim of 40 s.
-- The floorplan: arrangements A and B placed at the outline; their comparison and the choice are in the flow notes as far as they go (Derivative violet_host8: floorplan).
-- Clock trees, detailed routing, fill, GDS and a whole sign-off run of the derivative have not been run, and the derivative's layout is not yet in CI.
+- Arrangement A ends global route with hold +9.4 ps at FF, short of the plan's +10 ps, and its worst path, E4 (`u_sched.runnable[51]` to `group_index[5]`, +24.9 ps at SS), has not yet the margin that the plan asks for.
+- The scheduler region of B is 8,157 um2, below the plan's 9,000 to 12,000 um2, since the scheduler synthesised smaller at eight slots; B was not iterated after its global-route failure.
+- The derivative's timing-driven placement ends with a setup repair, which release 1.x's does not have: before it, A misses by 194.3 ps on a chain of 16 gates inside `g_slot[3]`, which comes from synthesis.
+- Detailed routing, fill, GDS and a whole sign-off run of the derivative have not been run.
 - The die area is not yet among the locked limits of `violet_host8`.
 - The four-state reset and scan flush benches name release 1.x's top only.
 
