@@ -6,6 +6,7 @@ It fetches pushbuffers over the memory hub's read port, unpacks 32-bit method he
 A failed semaphore acquire blocks its channel in a four-way hashed watch list, and releases on the 80-bit release bus wake the satisfied waiters.
 A 576-bit bus of the memory hub crosses the block through two pipeline stations.
 The block is one flat level, `violet_host`, in ASAP7 at 900 MHz.
+Its derivative `violet_host8`, the same block at 8 slots with 17 macros, is placed and globally routed but not yet routed (Derivative violet_host8).
 
 ![Routed layout](doc/route.png)
 
