@@ -159,6 +159,7 @@ The last five steps run as three sides at once, since they share no file (`ci.mk
 
 A clean clone of commit 27b1fea ran `.ci/run` in 585 s (9 min 45 s) on this machine with an empty `HOME` and nothing else running; every step passed.
 A clean clone of commit e24fbb3 passed it in 442 s the same way.
+A clean clone of commit 2a198f7, whose derivative side also places arrangement A and runs the early check on it, passed it in 906 s (15 min 6 s) with an empty `HOME` and nothing else running: the layout side took 8 min 51 s, release 1.x's sign-off side 9 min 10 s, and the derivative's side 14 min 37 s (9 min 40 s of bench checks, then placement and the early run).
 A clean clone of commit 02cdf56, with the derivative's side, passed it in 650 s (10 min 50 s) with an empty `HOME`, beside one run of up to 8 threads; each of its three sides took 10 min 0 s to 10 min 27 s.
 A clean clone of commit 7fc7bed, with the race sweeps on the layout side, passed it in 590 s with an empty `HOME`, beside two other runs of 4 and 6 threads; its layout side ended at 7 min 40 s and its sign-off side at 9 min 30 s.
 Its sign-off side took 9 min 30 s, most of it the mutants (568 s), and its layout side 4 min 55 s.
