@@ -7,7 +7,7 @@
 # Every stage runs at V8_THREADS, pinned, so that two arrangements can run side by side.
 V8_THREADS = 4
 V8_SETTINGS = flow/v8_settings.tcl
-V8_LAYOUT = laypnr --no-guess -exit -no_splash -threads $(V8_THREADS)
+V8_LAYOUT = $(LAYOUT_COMMAND) $(V8_THREADS)
 V8_PICTURE = openroad -exit -no_splash -threads $(V8_THREADS)
 V8_HOOKS = $(ROUTE_HOOKS)
 
