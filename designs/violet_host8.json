@@ -11,6 +11,7 @@
     "rtl/vh_fifo_ram.sv",
     "rtl/vh_ft.sv",
     "rtl/vh_watch.sv",
+    "rtl/vh_park.sv",
     "rtl/vh_sched_pick.sv",
     "rtl/vh_sched_final.sv",
     "rtl/vh_sched.sv",

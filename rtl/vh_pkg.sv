@@ -17,6 +17,7 @@ package vh_pkg;
   parameter int FIFO_AW = 7;
   parameter int WAYS = 4;
   parameter int SETS = 256;
+  parameter int PARK_ENTRIES = 8;       // parked channels with their acquire held
 
   // OPCODES
   localparam logic [2:0] OP_NOP = 3'd0;

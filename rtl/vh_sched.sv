@@ -20,6 +20,8 @@ module vh_sched
   output logic                   clear_valid,
   output logic [7:0]             clear_set,
   output logic [1:0]             clear_way,
+  output logic                   disable_valid,
+  output logic [8:0]             disable_chid,
 
   // DOORBELL BROADCAST
   input  logic                   bcast_valid,
@@ -446,6 +448,10 @@ module vh_sched
   assign clear_valid = ctrl_finish & ~ctrl_write_enable & ctrl_blocked & ~ctrl_woken & record_old[3];
   assign clear_set = record_old[11:4];
   assign clear_way = record_old[13:12];
+
+  // A disable frees the channel's parked entry at the edge that clears its parked bit
+  assign disable_valid = ctrl_finish & ~ctrl_write_enable;
+  assign disable_chid = ctrl_write_chid;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -18,6 +18,11 @@ module vh_slot
   input  logic [23:0]        fill_limit,
   input  logic [15:0]        fill_slice,
   input  logic               fill_satisfied,
+  input  logic               fill_parked,
+  input  logic [47:2]        fill_parked_addr,
+  input  logic [31:0]        fill_parked_target,
+  input  logic               fill_parked_geq,
+  input  logic               park_seen,
 
   // DOORBELL BROADCAST
   input  logic               bcast_valid,
@@ -327,20 +332,45 @@ module vh_slot
     end
   end
 
+  // A parked channel's slot arms the monitor at the load with the parked entry's acquire, and
+  // takes the entry's seen bit a cycle later. The monitor stays armed through the new read if
+  // the acquire at GET is the same one; any other packet or field drops it.
+  logic parked_differs;
+
+  always_comb begin
+    parked_differs = 1'b0;
+    if (state == CHECK) begin
+      parked_differs = !acquire || ((opcode == OP_ACQ_GEQ) != ins_geq);
+    end else if (state == ACQ_WORDS && consume) begin
+      case (acquire_word)
+        2'd0: parked_differs = word[31:2] != ins_addr[31:2];
+        2'd1: parked_differs = word[15:0] != ins_addr[47:32];
+        default: parked_differs = (word != ins_target) || satisfied;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
       seen <= 1'b0;
       semaphore_pending <= 1'b0;
     end else begin
-      if (semaphore_issue) begin
-        armed <= 1'b1;
+      if (loading) begin
+        armed <= fill_parked;
         seen <= 1'b0;
-        semaphore_pending <= 1'b1;
-      end else if (release_match) begin
+      end else if (semaphore_issue) begin
+        armed <= 1'b1;
+        seen <= armed && (seen || release_match || park_seen);
+      end else if (armed && parked_differs) begin
+        armed <= 1'b0;
+        seen <= 1'b0;
+      end else if (release_match || park_seen) begin
         seen <= 1'b1;
       end
-      if (semaphore_return) begin
+      if (semaphore_issue) begin
+        semaphore_pending <= 1'b1;
+      end else if (semaphore_return) begin
         semaphore_pending <= 1'b0;
       end
       if ((state == ACQ_COMPARE && acquire_pass) || ins_done || ins_park || ins_cancel) begin
@@ -508,7 +538,11 @@ module vh_slot
 
   // HEADER AND ACQUIRE FIELDS
   always_ff @(posedge clk) begin
-    if (state == HEADER && consume) begin
+    if (loading) begin
+      ins_addr <= fill_parked_addr;
+      ins_target <= fill_parked_target;
+      ins_geq <= fill_parked_geq;
+    end else if (state == HEADER && consume) begin
       opcode <= word[31:29];
       remaining <= word[27:16];
       method <= word[15:0];

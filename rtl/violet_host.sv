@@ -95,6 +95,17 @@ module violet_host
   logic [8:0]                    block_chid;
   logic                          park_valid;
   logic [8:0]                    park_chid;
+  logic [47:2]                   park_addr;
+  logic [31:0]                   park_target;
+  logic                          park_geq;
+  logic                          park_room;
+  logic                          disable_valid;
+  logic [8:0]                    disable_chid;
+  logic                          take_valid;
+  logic [47:2]                   take_addr;
+  logic [31:0]                   take_target;
+  logic                          take_geq;
+  logic [SLOTS-1:0]              take_seen;
   logic                          loc_valid;
   logic [8:0]                    loc_chid;
   logic [7:0]                    loc_set;
@@ -217,6 +228,10 @@ module violet_host
     .block_chid    (block_chid),
     .park_valid    (park_valid),
     .park_chid     (park_chid),
+    .park_addr     (park_addr),
+    .park_target   (park_target),
+    .park_geq      (park_geq),
+    .park_room     (park_room),
     .loc_valid     (loc_valid),
     .loc_chid      (loc_chid),
     .loc_set       (loc_set),
@@ -251,6 +266,8 @@ module violet_host
     .clear_valid          (clear_valid),
     .clear_set            (clear_set),
     .clear_way            (clear_way),
+    .disable_valid        (disable_valid),
+    .disable_chid         (disable_chid),
     .bcast_valid          (bcast_valid),
     .bcast_chid           (bcast_chid),
     .leave_valid          (leave_valid),
@@ -275,6 +292,31 @@ module violet_host
     .kick_chid            (kick_chid),
     .status_chid          (status_chid),
     .status_bits          (status_bits)
+  );
+
+  // PARKED ENTRIES
+  vh_park u_park (
+    .clk           (clk),
+    .reset         (reset),
+    .release_valid (release_valid),
+    .release_addr  (release_addr),
+    .release_value (release_value),
+    .park_valid    (park_valid),
+    .park_chid     (park_chid),
+    .park_addr     (park_addr),
+    .park_target   (park_target),
+    .park_geq      (park_geq),
+    .park_room     (park_room),
+    .disable_valid (disable_valid),
+    .disable_chid  (disable_chid),
+    .fill_valid    (fill_valid),
+    .fill_slot     (fill_slot),
+    .fill_chid     (fill_chid),
+    .take_valid    (take_valid),
+    .take_addr     (take_addr),
+    .take_target   (take_target),
+    .take_geq      (take_geq),
+    .take_seen     (take_seen)
   );
 
   // CHANNEL STATE
@@ -412,6 +454,11 @@ module violet_host
       .fill_limit           (fill_limit),
       .fill_slice           (fill_slice),
       .fill_satisfied       (fill_satisfied),
+      .fill_parked          (take_valid),
+      .fill_parked_addr     (take_addr),
+      .fill_parked_target   (take_target),
+      .fill_parked_geq      (take_geq),
+      .park_seen            (take_seen[s]),
       .bcast_valid          (bcast_valid),
       .bcast_chid           (bcast_chid),
       .bcast_put            (bcast_put),
