@@ -1,7 +1,7 @@
 # EQUIVALENCE
 # eqcheck proves a layout netlist equal to the RTL in functional mode (scan_en held at 0).
-# CI takes release 1.0's placed netlist against release 1.0's RTL (build/base-rtl). make signoff
-# takes the ECO's routed netlist against rtl/ (the Makefile's signoff target).
+# CI takes the placed netlist against rtl/. make signoff takes the routed netlist (the Makefile's
+# signoff target).
 # It refuses a path through a symbolic link and inputs in its working folder, so it runs in
 # the real folder of EQUIV and reads everything from EQUIV/in.
 EQUIV = build/eq
@@ -29,8 +29,7 @@ $(FLOW)/$(EQUIV_STAGE).v $(EQUIV_INPUTS)/netlist.v &: $(FLOW)/$(EQUIV_STAGE).odb
 	INPUT_DB=$< OUTPUT_NETLIST=$(FLOW)/$(EQUIV_STAGE).v OUTPUT_FUNCTIONAL_NETLIST=$(EQUIV_INPUTS)/netlist.v \
 	REMOVE_PORTS="$(SCAN_OUTPUTS)*" $(call run_logged,$(LAYOUT) flow/write_netlist.tcl,$(EQUIV)/write_netlist.log)
 
-# Reference from the RTL that synthesis read, unless EQUIV_RTL names other files: the ECO's
-# netlist is compared with rtl/, which carries the fix.
+# Reference from the RTL that synthesis read, unless EQUIV_RTL names other files
 EQUIV_RTL = $(DESIGN_FILES)
 
 $(EQUIV_INPUTS)/reference.v: $(FLOW)/1_synth.stamp
@@ -38,8 +37,7 @@ $(EQUIV_INPUTS)/reference.v: $(FLOW)/1_synth.stamp
 	$(call run_logged,$(REFERENCE) --top $(DESIGN_TOP) $(addprefix --lib ,$(REFERENCE_LIBERTY)) \
 		--remove-port $(SCAN_OUTPUTS) --findings $(EQUIV)/findings.txt -o $@ $(EQUIV_RTL),$(EQUIV)/reference.log)
 
-# Stages of synthesis, which guide the search. The ECO's check takes those of the fixed RTL
-# (EQUIV_SYNTH=build/eco-synth/1_synth): with release 1.0's, the search ran out of time.
+# Stages of synthesis, which guide the search
 EQUIV_SYNTH = $(FLOW)/1_synth
 
 $(EQUIV_INPUTS)/stages/ladder.txt: $(EQUIV_SYNTH).v
