@@ -10,15 +10,13 @@ include tools/tools.mk
 DESIGN_TOP = violet_host
 # NAME=VALUE words of a derivative's design file (derivative.mk); release 1.x has none.
 DESIGN_DEFINES =
-# RELEASE 1.0 RTL
-# rtl/ holds the RTL of release 1.1, which carries the M-1 fix. The layout flow builds release
-# 1.0's database, which the ECO of release 1.1 starts from, so it reads release 1.0's RTL as
-# committed at BASE_COMMIT, taken from the history.
+# The layout flow reads rtl/ as design.json lists it
+ifndef DESIGN_FILES
+DESIGN_FILES := $(shell python3 scripts/design_list.py files)
+endif
+# Release 1.0's RTL as committed, for the bench runs that show its known fault (bench.mk)
 BASE_COMMIT = 91480f0
 BASE_RTL = build/base-rtl
-ifndef DESIGN_FILES
-DESIGN_FILES := $(addprefix $(BASE_RTL)/,$(shell python3 scripts/design_list.py files))
-endif
 UNIT_MODULES = vh_*
 MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -26,10 +24,9 @@ FUNC_SDC = constraints/func.sdc
 
 FLOW = build/flow
 FLOW_THREADS = 8
-# The routed and filled layouts that the checks and views read: release 1.0's database after
-# the ECO of release 1.1 (eco.mk)
-ROUTED_STAGE = 13_eco
-FINAL_STAGE = 14_fill
+# The routed and filled layouts that the checks and views read
+ROUTED_STAGE = 11_route_detail
+FINAL_STAGE = 12_fill
 STAMP = python3 scripts/content_stamp.py
 SETTINGS = flow/settings.tcl
 export FLOW_THREADS
@@ -154,18 +151,16 @@ early: $(FLOW)/7_timing_place.def
 SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS =
 .PHONY: signoff
-signoff: gds eco-synth
-	$(MAKE) base-check
+signoff: gds
 	$(MAKE) xreset xreset-bad flush flush-broken figures scan-paths
-	$(MAKE) equiv EQUIV=build/eq-eco EQUIV_STAGE=$(ROUTED_STAGE) EQUIV_RTL="$(RTL_FILES)" EQUIV_SYNTH=$(ECO_SYNTH)/1_synth
+	$(MAKE) equiv EQUIV=build/eq-routed EQUIV_STAGE=$(ROUTED_STAGE)
 	$(MAKE) handoff
-	signoff run signoff/violet_host.toml -D layout=$(FINAL_STAGE) -D synth=eco-synth $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) \
+	signoff run signoff/violet_host.toml -D layout=$(FINAL_STAGE) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) \
 		--out build/signoff/violet_host
 
 include tools/equiv.mk
 include tools/xreset.mk
 include flow_route.mk
-include eco.mk
 include handoff.mk
 include figures.mk
 include drc.mk

@@ -2,7 +2,7 @@
 # The test command of the README. Every step must pass; the sign-off runs
 # stop CI on SIGNOFF FAIL and pass on PARTIAL (some checks left out) or OPEN.
 # The sign-off command's bench checks and the layout steps run side by side: the
-# first reads rtl/ and the bench, the second writes build/base-rtl and build/flow.
+# first reads rtl/ and the bench, the second writes build/flow.
 # Their threads add up to the machine's 15 cores. The layout side, the shorter (4 min 55 s
 # against 9 min 30 s in CI on commit 27b1fea), then runs the full race sweeps on rtl/
 # (make race-sweeps: 4 threads, build/race-sweeps).

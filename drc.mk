@@ -14,7 +14,7 @@ DRC_RECORD = runs/drc-windows-release-1.1.txt
 .PHONY: drc-draw drc-windows
 drc-draw:
 	test -n "$(SEED)"
-	signoff run signoff/violet_host.toml -D layout=$(FINAL_STAGE) -D synth=eco-synth --only drc \
+	signoff run signoff/violet_host.toml -D layout=$(FINAL_STAGE) --only drc \
 		--seed $(SEED) -j $(DRC_THREADS) --out build/drc-seed$(SEED)
 
 drc-windows:

@@ -1,4 +1,7 @@
 # ECO OF RELEASE 1.1
+# Not included by the Makefile since release 1.3, which is laid out from rtl/. These rules, with
+# base-rtl, base.gds and base-check of flow_route.mk, run as committed at f9cb0ea (release 1.2).
+# Their unit test, eco/test_eco_reroutes.py, runs outside CI: python3 -m unittest discover -s eco
 # Release 1.0's routed database (stages 1 to 11, from release 1.0's RTL; eco/m1_satisfied.patch
 # holds the fix) takes the M-1 fix as new gates before the 512 satisfied flops of u_sched.
 # Stage 13 places and routes them; stage 14 fills; violet_host.gds is the product.

@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # The router and the repairs run on 6 threads of the 15 cores, so that other runs keep room.
 ROUTE_THREADS = 6
-ROUTE_TARGETS = stitch cts groute droute fill base base-check
+ROUTE_TARGETS = stitch cts groute droute fill gds
 $(ROUTE_TARGETS): FLOW_THREADS = $(ROUTE_THREADS)
 
 .PHONY: $(ROUTE_TARGETS)
@@ -21,7 +21,7 @@ cts: $(FLOW)/9_cts.odb
 groute: $(FLOW)/10_route_global.odb
 droute: $(FLOW)/11_route_detail.odb
 fill: $(FLOW)/12_fill.odb
-base: $(FLOW)/base.gds
+gds: $(FLOW)/violet_host.gds route_picture
 route_picture: $(FLOW)/route.png
 
 # SCAN STITCHING
@@ -86,7 +86,6 @@ $(FLOW)/12_fill.odb $(FLOW)/12_fill.def &: $(FLOW)/12_fill.stamp
 
 # GDS
 # Streamed from the DEF, with the cells' layouts as instances; the macros have no layout.
-# base.gds is release 1.0's layout; violet_host.gds is the layout after the ECO (eco.mk).
 define stream_gds
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -97,17 +96,8 @@ define stream_gds
 	tail -n 5 $(3)
 endef
 
-$(FLOW)/base.gds: $(FLOW)/12_fill.def scripts/stream_gds.py
-	$(call stream_gds,$<,$@,$(FLOW)/base_gds.log)
-
-# Release 1.0's database, rebuilt from its RTL, must give release 1.0's synthesised netlist,
-# routed DEF (as the ECO stage writes it), filled DEF and GDS; make signoff stops otherwise.
-BASE_SUMS = eco/release-1.0.sha256
-
-.PHONY: base-check
-base-check: $(FLOW)/base.gds $(FLOW)/11_route_detail.def
-	@test "$(FLOW)" = build/flow || { echo "base-check: $(BASE_SUMS) names build/flow"; exit 1; }
-	sha256sum --check --strict $(BASE_SUMS)
+$(FLOW)/violet_host.gds: $(FLOW)/$(FINAL_STAGE).def scripts/stream_gds.py
+	$(call stream_gds,$<,$@,$(FLOW)/gds.log)
 
 # PICTURE OF THE ROUTED LAYOUT
 $(FLOW)/route.png: $(FLOW)/$(FINAL_STAGE).def flow/picture.tcl

@@ -19,6 +19,21 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ran
 # later stages see them.
 detailed_placement
 estimate_parasitics -placement
+puts "before the setup repair"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+
+# SETUP REPAIR
+# The watch compare (u_watch.read_value through the four way matches to the valid bits) came out
+# of synthesis with INVx1 drivers at 200 ps of slew and missed setup by 78 ps once placed; the
+# stitch stage stops on any setup miss. Repairs may leave a port on logic, so the port buffers
+# are put back last.
+repair_timing -setup
+buffer_bare_ports $port_buffer
+detailed_placement
+estimate_parasitics -placement
+puts "after the setup repair"
 report_worst_slack -max
 report_tns
 

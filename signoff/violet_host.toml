@@ -1,8 +1,7 @@
 include = "signoff/violet_host.limits.toml"
 design = "design.json"
 
-# The placed DEF of release 1.0's flow serves CI. A whole run takes the layout after the ECO
-# and the fixed RTL's own synthesis: -D layout=14_fill -D synth=eco-synth.
+# The placed DEF serves CI. A whole run takes the filled layout: -D layout=12_fill.
 # -D flow=NAME reads another flow folder under build/.
 [vars]
 layout = "7_timing_place"
@@ -13,23 +12,6 @@ synth = "flow"
 synth = "build/$synth/1_synth.v"
 def = "build/$flow/$layout.def"
 gds = "build/$flow/violet_host.gds"
-
-# RELEASE 1.1
-# The M-1 fix enters release 1.0's routed database as new gates (flow/eco.tcl), which writes
-# that database as the start DEF before its first edit.
-[frozen]
-start = "build/$flow/11_route_detail.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The ECO routes on M2 to M7; M8, M9 and the vias above M7 hold no wire before or after it.
-# On V6 and M7 its router moved 23 nets, listed in except: 8 whose pins changed, 15 between the
-# feedthrough stations (scripts/eco_reroutes.py; Routing notes, ECO of release 1.1).
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-except = ["u_sched._01162_", "u_sched._12113_", "u_sched._14343_", "u_sched._14467_", "u_sched._15391_",
-          "u_sched._15664_", "u_sched._18270_", "u_sched._25265_",
-          "u_ft._1152_", "u_ft._1230_", "u_ft._1255_", "u_ft._1389_", "u_ft._1405_", "u_ft._1413_",
-          "u_ft._1421_", "u_ft._1430_", "u_ft._1444_", "u_ft._1453_",
-          "net3839", "net3845", "net3847", "net3849", "net12460"]
-reason = "release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO; except names the nets that its router moved on V6 and M7"
 
 [[mode]]
 name = "func"
