@@ -33,6 +33,8 @@ Clocks and reset
 ``rst_n`` resets both clock domains.
 Each domain takes the reset through its own two-flop synchronizer, so each domain leaves reset two of its own clock edges after ``rst_n`` rises.
 ``rst_n`` must be held low for at least 4 cycles of ``regclk`` (20 ns), with both clocks running.
+Each domain enters reset at the second of its own clock edges after ``rst_n`` falls.
+``db_ready``, ``reg_ack`` and ``reg_err`` are 0 from that edge, ``hub_req_valid`` and ``disp_valid`` from the next.
 
 While a domain is in reset:
 
@@ -40,15 +42,17 @@ While a domain is in reset:
 - ``reg_ack`` and ``reg_err`` are 0 (``regclk`` domain).
 - Every input transfer is ignored. A doorbell, release or hub return presented during reset is lost.
 
-After reset every channel is disabled, not runnable, not blocked and not parked.
+After reset every channel is disabled, not runnable, not blocked, not parked, not resident and not satisfied.
 Channel state and the runlist memory hold no defined value.
 Software must write a channel's state and then enable it.
 The watch list is empty.
 The memory hub is reset with this block, so no hub return from before the reset arrives after it.
-The first transfer on any port may take place in the first cycle after its domain leaves reset.
+The first transfer on any port but the doorbell may take place in the first cycle after its domain leaves reset.
+A doorbell is accepted from the second cycle, since ``db_ready`` is 0 in the first.
 
 A reset of one domain alone does not occur: ``rst_n`` is the only reset and it resets both.
 The register port does not acknowledge a request that was raised while its domain was in reset until the request is seen again after reset (see Register port).
+A request still held when the domain leaves reset, whenever it was raised, is then performed and acknowledged.
 
 Ports
 -----
@@ -123,7 +127,7 @@ The release bus and the hub return have no ready. Each cycle with valid 1 is one
 Feedthrough
 -----------
 
-``ft_out`` in the cycle after rising edge N+2 equals ``ft_in`` sampled at edge N, every cycle, in the functional mode.
+``ft_out`` sampled at rising edge N+2 equals ``ft_in`` sampled at edge N, every cycle, in the functional mode.
 The feedthrough has exactly two register stages, no enable, no reset and no logic.
 Its value is undefined for the first two cycles after power-up.
 It is not reset, so it keeps its two-cycle latency through a reset.
@@ -228,7 +232,9 @@ A blocked channel's saved ``GET`` points at the acquire's header.
 
 A release is one cycle of ``rel_valid`` with ``rel_addr`` (byte address; bits 1:0 ignored) and ``rel_value``.
 A release satisfies a waiter whose address bits 47:2 equal the release's and whose compare passes with ``v = rel_value``.
-Every satisfied waiter is woken. A woken channel becomes runnable. When it is loaded again its acquire passes without another read.
+Every satisfied waiter is woken.
+A blocked or parked channel stays runnable. A wake clears ``blocked`` (a parked wake, ``parked``), so the channel can be picked again.
+A blocked channel that is woken passes its acquire without another read when it is loaded again.
 A release that satisfies no waiter has no effect.
 
 Ordering rule (outside requirement on the memory system): a release appears on the release bus only when every hub read accepted at the port in a later cycle returns the released value or a newer one.
@@ -240,6 +246,7 @@ A channel that blocks on a full set is parked. A later release whose address map
 A parked channel that is woken executes its acquire again, with a new read.
 
 Latency: with a slot free, ``hub_req_ready`` at 1, and no other activity, a release that wakes a blocked channel gives the woken channel's first pushbuffer fetch on ``hub_req_valid`` at most 12 cycles after the cycle in which ``rel_valid`` is 1.
+A channel-state access in the woken channel's bank (a register access, a doorbell, a load or a save) can delay its load, and so its fetch.
 Parked wakes are outside this bound.
 
 Hub read port
@@ -291,6 +298,7 @@ It leaves its slot (its state is saved) when:
 - it is disabled; it leaves at the next packet boundary or at once while waiting at a header.
 
 A slot is free again only when every method of its channel has left the FIFO and every hub request of the slot has returned.
+``CH_STATUS.resident`` falls when the slot is free. Up to two of the channel's methods can then still wait at the dispatch port; they leave before any later method of the channel.
 A channel is resident in at most one slot at a time.
 
 ``slice`` counts cycles of ``clk``. The count starts when the channel is loaded. 0 means no limit.
@@ -377,12 +385,15 @@ A refused or erroneous write changes nothing. ``reg_rdata`` is 0 on a write or a
      - RO
      - 0 entry valid; 1 the set has parked channels
 
+Bits that the map does not list read as 0 and are ignored on writes.
+
 Writes to ``CH_GET``, ``CH_PUT``, ``CH_BASE_LO``, ``CH_BASE_HI``, ``CH_LIMIT`` and ``CH_SLICE`` are refused with ``reg_err`` while the selected channel is resident.
 Software disables a channel and waits until ``CH_STATUS.resident`` is 0 before it writes the channel's state.
 A write to ``CH_CTRL`` that clears ``enable``:
 
 - makes a resident channel leave its slot (see Channel scheduling);
-- removes a blocked channel's watch entry and clears blocked, parked and satisfied, so the acquire is executed again when the channel is enabled and picked.
+- removes a blocked channel's watch entry and clears blocked, parked and satisfied, so the acquire is executed again when the channel is enabled and picked;
+- leaves ``runnable`` as it is, so a channel with work left runs when it is enabled again.
 
 A disable clears a parked channel's parked bit (``CH_STATUS.parked``) but not the parked flag of its watch set.
 ``WATCH_STATUS`` bit 1 of the set still reads 1, also when no channel is parked on the set any more.

@@ -37,7 +37,7 @@ model = ["models/fakeram7_256x32.sv"]
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "rel_addr[0]", "rel_addr[1]"]
-reason = "byte address bits of 32-bit words; the interface note requires them to be 0 and the block does not read them"
+reason = "byte address bits of 32-bit words; the interface note says they are ignored and the block does not read them"
 
 # CROSSINGS
 # The register port (regclk) and the core (clk) meet in u_regs by a four-phase handshake.
