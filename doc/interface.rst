@@ -228,6 +228,8 @@ An acquire compares a 32-bit semaphore value ``v`` with the packet's ``target``:
 The acquire reads the word at the semaphore address through the hub read port (one 32-byte read, tag kind 1).
 If the compare passes, or a release satisfying the acquire was seen on the release bus since the read was requested, the channel goes on with the next packet.
 Otherwise the channel blocks: it is entered into the watch list, or parked when its watch set is full, and leaves its slot.
+When its watch set is full and all 8 parked entries (Watch sets, below) are in use, the channel stays in its slot: ``CH_STATUS`` reads resident 1, blocked 0 and parked 0.
+It is then entered or parked when a way of its set or a parked entry is free, and goes on with the next packet if a satisfying release comes first.
 A blocked channel's saved ``GET`` points at the acquire's header.
 
 A release is one cycle of ``rel_valid`` with ``rel_addr`` (byte address; bits 1:0 ignored) and ``rel_value``.
@@ -235,15 +237,19 @@ A release satisfies a waiter whose address bits 47:2 equal the release's and who
 Every satisfied waiter is woken.
 A blocked or parked channel stays runnable. A wake clears ``blocked`` (a parked wake, ``parked``), so the channel can be picked again.
 A blocked channel that is woken passes its acquire without another read when it is loaded again.
-A release that satisfies no waiter has no effect.
+A release that satisfies no waiter and no parked entry, and maps to no set with its parked flag at 1, has no effect.
 
 Ordering rule (outside requirement on the memory system): a release appears on the release bus only when every hub read accepted at the port in a later cycle returns the released value or a newer one.
 The testbench's memory model updates the semaphore word no later than the cycle in which the release is on the bus, and the bench checks this rule.
 
 Watch sets: the set of an address is the XOR of ``addr[9:2]``, ``addr[17:10]``, ``addr[25:18]``, ``addr[33:26]``, ``addr[41:34]`` and ``{2'b00, addr[47:42]}``.
 Each set holds 4 waiters.
-A channel that blocks on a full set is parked. A later release whose address maps to a set on which a channel was parked wakes every parked channel.
-A parked channel that is woken executes its acquire again, with a new read.
+A channel that blocks on a full set is parked.
+A parked channel's acquire (address, target and operation) is held in one of 8 parked entries from the park to the channel's next load or disable, and every release in that time is compared with it.
+A later release whose address maps to a set on which a channel was parked wakes every parked channel.
+A parked channel that is woken executes its acquire again when it is loaded, with a new read.
+If the packet at ``GET`` is still the same acquire, it passes when the new read passes or a release since its first read, the one before the park, satisfied it.
+Any other packet at ``GET`` drops the parked entry's record; an acquire there counts its own read and the releases from that read on.
 
 Latency: with a slot free, ``hub_req_ready`` at 1, and no other activity, a release that wakes a blocked channel gives the woken channel's first pushbuffer fetch on ``hub_req_valid`` at most 12 cycles after the cycle in which ``rel_valid`` is 1.
 A channel-state access in the woken channel's bank (a register access, a doorbell, a load or a save) can delay its load, and so its fetch.
@@ -392,7 +398,7 @@ Software disables a channel and waits until ``CH_STATUS.resident`` is 0 before i
 A write to ``CH_CTRL`` that clears ``enable``:
 
 - makes a resident channel leave its slot (see Channel scheduling);
-- removes a blocked channel's watch entry and clears blocked, parked and satisfied, so the acquire is executed again when the channel is enabled and picked;
+- removes the channel's watch entry or parked entry and clears blocked, parked and satisfied, so the acquire is executed again with a read when the channel is enabled and picked;
 - leaves ``runnable`` as it is, so a channel with work left runs when it is enabled again.
 
 A disable clears a parked channel's parked bit (``CH_STATUS.parked``) but not the parked flag of its watch set.
@@ -415,24 +421,28 @@ The slot takes this insertion decision before it leaves, so there are two outcom
      - State after the write
    * - kept
      - the disable reaches the scheduler no later than the insertion
-     - disabled and blocked with its watch entry, or disabled and parked with its set's parked flag
+     - disabled and blocked with its watch entry, or disabled and parked with its set's parked flag and its parked entry
    * - cleared
      - the insertion reaches the scheduler first
-     - disabled; blocked, parked and satisfied 0; no watch entry
+     - disabled; blocked, parked and satisfied 0; no watch entry or parked entry
 
 We count cycle r as the cycle in which ``hub_rsp_valid`` carries the failing read's return, and cycle s as under Watch debug reads: the first cycle in which the ``CH_CTRL`` write is seen in ``clk``.
 With no other register access, insertion, watch access or release in flight, the disable reaches the scheduler in cycle s + 4 and the insertion in cycle r + 6.
 The outcome is kept for s <= r + 2 and cleared for s >= r + 3.
+A slot that keeps its channel because its set and all parked entries are full (Semaphores) takes the decision only when a way or an entry is free or a satisfying release comes.
+A disable in that time leaves ``CH_STATUS.resident`` at 1 until then, and the decision gives the kept outcome unless the acquire passes.
 A location write queued in the runlist delays the disable, and a way cycle taken by a release queue or a watch access delays the insertion, so under load software sees either outcome and cannot choose.
 
 A kept channel stays a waiter while it is disabled:
 
 - enabled again, it waits on without a new semaphore read;
-- a satisfying release wakes it, enabled or not: a blocked channel then has satisfied 1 and passes its acquire without a read when loaded, a parked one has parked 0 and reads again when loaded.
+- a satisfying release wakes a kept blocked channel, enabled or not; it then has satisfied 1 and passes its acquire without a read when loaded;
+- any parked wake wakes a kept parked channel, enabled or not; it then has parked 0 and keeps its parked entry, so its new read when loaded passes if a release since its first read satisfied it.
 
 Software that disables a channel to change its state waits until ``CH_STATUS.resident`` is 0.
 If blocked, parked or satisfied then reads 1, it writes ``CH_CTRL`` with enable 0 once more.
-That second disable clears blocked, parked, satisfied and the watch entry, so the acquire at the saved ``GET``, or at a ``GET`` that software writes, is executed again with a read.
+A kept parked channel that a parked wake has reached reads blocked, parked and satisfied 0 and still holds its parked entry.
+A second disable clears blocked, parked, satisfied, the watch entry and the parked entry, so the acquire at the saved ``GET``, or at a ``GET`` that software writes, is executed again with a read, and releases before that read no longer count.
 
 Reads of the channel-state registers return the saved state. While the channel is resident the saved ``GET`` may be older than the slot's.
 Writes to read-only registers and reads of ``CH_KICK`` give ``reg_err``.
