@@ -12,6 +12,11 @@ set site asap7sc7p5t
 # FLOORPLAN
 set utilisation 0.52
 set aspect_ratio 1.5
+# The outline was fixed at the RTL freeze (commit ec98bc4) from 11,938 um2 of cells with their
+# scan twins and 10,463 um2 of macros at $utilisation, and the locked limits hold the die to it.
+# Later RTL changes fill the same core further.
+set frozen_die {259.200 172.800}    ;# um, width and height
+set frozen_cell_area 11938           ;# um2, cells with scan twins at the freeze
 set hold_buffers_per_pin 5
 set hold_buffer BUFx2_ASAP7_75t_R
 set channel_density 0.5

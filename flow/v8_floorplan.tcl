@@ -76,9 +76,16 @@ set core_height [expr {((1 - $a) * $m + sqrt(pow((1 - $a) * $m, 2) + $a * $core_
 set core_height [expr {round($core_height / $row_block) * $row_block}]
 set die_height [expr {$core_height + 2 * $m}]
 set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
+puts [format "outline at %.0f%%: cells with scan %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
+    [expr {100 * $utilisation}] $cell_area $macro_area $die_width $die_height]
+
+# The outline of the first synthesis replaces it
+lassign $frozen_die die_width die_height
 set core_width [expr {$die_width - 2 * $m}]
-puts [format "outline: cells with scan %.0f um2, macros %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+set core_height [expr {$die_height - 2 * $m}]
+puts [format "frozen outline: die %.3f x %.3f um, core %.3f x %.3f um, starting utilisation %.1f%%" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]] -site $site

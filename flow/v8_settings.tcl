@@ -1,6 +1,12 @@
 # Floorplan settings of the derivative violet_host8, read after flow/settings.tcl. The
 # arrangement (A or B) comes from the environment, ARRANGEMENT.
 
+# OUTLINE
+# Fixed from the first synthesis at eight slots (commit c65132b): 13,459 um2 of cells with their
+# scan twins and 11,025 um2 of macros at 52%. Later RTL changes fill the same core further.
+set frozen_die {272.160 181.440}    ;# um, width and height
+set frozen_cell_area 13459           ;# um2, cells with scan twins at the first synthesis
+
 # RUNLIST
 # A keeps release 1.x's runlist, east of the rows and midway between them, pins west. Between
 # the rows at their east end, in A, it closed the gap's mouth to M2 and M4 but for 2.6 um above

@@ -1,4 +1,4 @@
-// Parked entries: the acquire of each parked channel, compared with every release until its reload.
+// Parked entries: the acquire of each parked channel, compared with every release until its next load or disable.
 module vh_park
   import vh_pkg::*;
 (
@@ -148,7 +148,7 @@ module vh_park
     end
   end
 
-  // One entry per channel: a channel parks only from a slot, and its entry goes at its load
+  // One entry per channel: a channel parks only from a slot, and its entry goes at its load or disable
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(park_valid && !park_room));

@@ -334,7 +334,8 @@ module vh_slot
 
   // A parked channel's slot arms the monitor at the load with the parked entry's acquire, and
   // takes the entry's seen bit a cycle later. The monitor stays armed through the new read if
-  // the acquire at GET is the same one; any other packet or field drops it.
+  // the acquire at GET is the same one. Any other packet or field, or satisfied at the target
+  // word, drops it.
   logic parked_differs;
 
   always_comb begin

@@ -306,9 +306,10 @@ module vh_watch
   logic grant_ins;
   logic grant_debug;
 
-  // With its set full and every parked entry in use, the insertion gives the register up and
-  // the slot keeps its channel and its monitor until it is loaded again. Entries are taken
-  // only by a park, so room at the grant holds until the decision.
+  // With its set full and every parked entry in use, the insertion register is given up. The
+  // slot keeps its channel, its request and its monitor, and round robin loads the request
+  // again. Only an insertion takes a way and only a park an entry, so room found at the grant
+  // holds until the decision.
   assign ins_room = side_has_free | park_room;
   assign ins_drop = ins_busy & ~steal & ~ins_seen_now & ~ins_room;
   assign ins_eligible = ins_busy & ~ins_seen_now & ins_room & ~(candidate_valid & (candidate_set == ins_set));

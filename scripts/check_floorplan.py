@@ -81,8 +81,24 @@ def check_outline(found, floorplan, settings, sizes):
             scan_sizes[plain] = sizes[scan]
     start = utilisation(floorplan, scan_sizes)
     found.expect(float(settings["utilisation"]) == STARTING_UTILISATION, "utilisation", f"settings give {settings['utilisation']}")
-    found.expect(abs(start - STARTING_UTILISATION) < 0.005, "utilisation", f"starting utilisation is {100 * start:.1f}%")
-    print(f"outline: {x2 - x1:.2f} x {y2 - y1:.2f} um, ratio {ratio:.3f}, starting utilisation {100 * start:.1f}%")
+    if "frozen_die" not in settings:
+        found.expect(abs(start - STARTING_UTILISATION) < 0.005, "utilisation", f"starting utilisation is {100 * start:.1f}%")
+        print(f"outline: {x2 - x1:.2f} x {y2 - y1:.2f} um, ratio {ratio:.3f}, starting utilisation {100 * start:.1f}%")
+        return
+    # The die is the outline frozen at the RTL freeze, sized then from the freeze's cell area
+    width, height = (float(value) for value in settings["frozen_die"])
+    found.expect(abs(x2 - x1 - width) < TOLERANCE and abs(y2 - y1 - height) < TOLERANCE, "outline",
+                 f"die is {x2 - x1:.3f} x {y2 - y1:.3f} um, not the frozen {width:.3f} x {height:.3f} um")
+    cx1, cy1, cx2, cy2 = floorplan.core
+    macro_area = 0.0
+    for component in floorplan.components.values():
+        if component.master in settings["macro_masters"]:
+            macro_width, macro_height, _ = sizes[component.master]
+            macro_area += macro_width * macro_height
+    frozen = (float(settings["frozen_cell_area"]) + macro_area) / ((cx2 - cx1) * (cy2 - cy1))
+    found.expect(abs(frozen - STARTING_UTILISATION) < 0.005, "utilisation", f"the freeze's starting utilisation is {100 * frozen:.1f}%")
+    print(f"outline: {x2 - x1:.2f} x {y2 - y1:.2f} um, ratio {ratio:.3f}, starting utilisation {100 * frozen:.1f}% "
+          f"with the freeze's cells, {100 * start:.1f}% with the present cells")
 
 
 def check_layers(found, design, settings):

@@ -64,9 +64,13 @@ class VtMix(unittest.TestCase):
         self.assertIn("1272 cells (LVT 1152, RVT 120, SLVT 0)", text)
 
 
+# The flow's settings with the outline of the layout cases in place of the frozen one
+OUTLINE = ["--settings", ROOT / "flow" / "settings.tcl", "--settings", CASES / "frozen_outline.tcl"]
+
+
 class Floorplan(unittest.TestCase):
     def check(self, placed, floorplan="floorplan_good.def", order=None):
-        arguments = ["--floorplan", LAYOUT_CASES / floorplan, "--placed", LAYOUT_CASES / placed, *LEF]
+        arguments = ["--floorplan", LAYOUT_CASES / floorplan, "--placed", LAYOUT_CASES / placed, *OUTLINE, *LEF]
         if order:
             arguments += ["--pin-order", LAYOUT_CASES / order]
         return run("check_floorplan.py", *arguments)
@@ -81,6 +85,21 @@ class Floorplan(unittest.TestCase):
         self.assertEqual(code, 0, text)
         self.assertIn("15 planned at SLOTS = 6", text)
         self.assertIn("PASS floorplan", text)
+
+    def test_die_other_than_the_frozen_outline_fails(self):
+        code, text = run("check_floorplan.py", "--floorplan", LAYOUT_CASES / "six_slots_good.def",
+                         "--placed", LAYOUT_CASES / "six_slots_good.def", *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("outline: die is 261.252 x 174.150 um, not the frozen 259.200 x 172.800 um", text)
+
+    def test_frozen_outline_from_other_cell_area_fails(self):
+        settings = Path(LAYOUTS.name) / "frozen_small.tcl"
+        settings.write_text("set frozen_die {261.252 174.150}\nset frozen_cell_area 11938\n")
+        code, text = run("check_floorplan.py", "--floorplan", LAYOUT_CASES / "six_slots_good.def",
+                         "--placed", LAYOUT_CASES / "six_slots_good.def", "--settings", ROOT / "flow" / "settings.tcl",
+                         "--settings", settings, *LEF)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("utilisation: the freeze's starting utilisation is 49.7%", text)
 
     def test_macro_count_follows_slots(self):
         self.assertFinding("bad_macro_count.def", "macros: 8 fakeregfile_128x64, not 6 at SLOTS = 6",
