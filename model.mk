@@ -63,10 +63,12 @@ endef
 # The cycle model at full size (both channels, debug reads and releases of another set)
 # runs past five minutes. Each cut below leaves one of these out. The last two let a disable
 # meet a wake in flight, with the wake's rule of release 1.1 (M1_FIX true); with releases of
-# another set the cycle model's race runs past five minutes.
+# another set the cycle model's race runs past five minutes. Channels park only with one way;
+# wake-entries-full parks none, as with every parked entry in use.
 model: model-tools
 	$(call model_pass,wake,model/wake.m,)
 	$(call model_pass,wake-full-set,model/wake.m,WAYS=1)
+	$(call model_pass,wake-entries-full,model/wake.m,WAYS=1 ENTRIES=0)
 	$(call model_pass,watch-no-debug,model/watch.m,DEBUG=false)
 	$(call model_pass,watch-full-set,model/watch.m,WAYS=1 DEBUG=false)
 	$(call model_pass,watch-one-set,model/watch.m,OTHER_SET=false)
@@ -100,9 +102,13 @@ model-case:
 	$(call model_verify,$(MODEL_CASE))
 	$(call model_fail,$(MODEL_CASE),$(MODEL_CASE_EXPECT))
 
-# KNOWN FAULT OF RELEASE 1.0 (M-1)
-# With the wake's rule of release 1.0 (M1_FIX false), a disable that meets a wake of its channel
-# in flight leaves the channel satisfied. These runs let the race in and must find it.
+# KNOWN FAULTS
+# M-1, release 1.0: with the wake's rule of release 1.0 (M1_FIX false), a disable that meets a
+# wake of its channel in flight leaves the channel satisfied. The first two runs let the race in
+# and must find it.
+# Parked wake, release 1.2: without parked entries (PARK_FIX false), a parked channel woken by a
+# release that satisfies it reads its semaphore again, and a later release may have changed the
+# word. The third run fills the set with one way and must find it.
 model-fault: model-tools
 	$(call model_build,fault-wake,model/wake.m,DISABLE_RACE=true M1_FIX=false)
 	$(call model_verify,fault-wake)
@@ -110,3 +116,6 @@ model-fault: model-tools
 	$(call model_build,fault-watch,model/watch.m,DEBUG=false DISABLE=true DISABLE_RACE=true M1_FIX=false)
 	$(call model_verify,fault-watch)
 	$(call model_fail,fault-watch,invariant "a disabled channel is not satisfied" failed)
+	$(call model_build,fault-park,model/wake.m,WAYS=1 PARK_FIX=false)
+	$(call model_verify,fault-park)
+	$(call model_fail,fault-park,invariant "no lost wake" failed)

@@ -4,6 +4,8 @@ const
   QUEUE: 1;                    -- releases between the bus and the way read
   DISABLE_RACE: false;         -- true: a disable may meet a wake in flight, as in the RTL
   M1_FIX: true;                -- a wake sets satisfied only for a channel still blocked (release 1.1)
+  PARK_FIX: true;              -- a parked channel's entry compares releases until its load (u_park)
+  ENTRIES: 2;                  -- parked entries free for these channels; 0: every entry in use
 
 type
   channel_t: scalarset(2);
@@ -47,6 +49,9 @@ type
     owed: boolean;             -- a satisfying release passed the bus while the acquire waited
     woken: boolean;            -- woken from its entry, acquire not yet passed
     inserted: boolean;         -- an entry was written since the last disable or pass
+    park_woken: boolean;       -- woken from a park, acquire not yet started again
+    entry: boolean;            -- parked entry valid, with the acquire above (PARK_FIX)
+    entry_seen: boolean;       -- a satisfying release passed the bus since the park
   end;
 
 var
@@ -96,7 +101,7 @@ end;
 
 function waiting(c: channel_t): boolean;
 begin
-  if channel[c].blocked | channel[c].parked then
+  if channel[c].blocked | channel[c].parked | channel[c].park_woken then
     return true;
   end;
   for s: slot_t do
@@ -125,6 +130,18 @@ begin
     end;
   end;
   return false;
+end;
+
+function entries_used(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  for c: channel_t do
+    if channel[c].entry then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function quiet(): boolean;
@@ -212,6 +229,9 @@ begin
     channel[c].owed := false;
     channel[c].woken := false;
     channel[c].inserted := false;
+    channel[c].park_woken := false;
+    channel[c].entry := false;
+    channel[c].entry_seen := false;
   end;
 end;
 
@@ -246,6 +266,11 @@ begin
   for s: slot_t do
     if slot[s].armed & passes(channel[slot[s].chid].acquire, release_value) then
       slot[s].seen := true;
+    end;
+  end;
+  for c: channel_t do
+    if channel[c].entry & passes(channel[c].acquire, release_value) then
+      channel[c].entry_seen := true;
     end;
   end;
   for c: channel_t do
@@ -351,9 +376,13 @@ ruleset s: slot_t do
     slot[s].state := LEAVE;
   end;
 
+  -- With PARK_FIX and every entry in use the insertion is not decided: the slot keeps the
+  -- channel and its monitor until a way is free or a release satisfies it.
+  -- The slot's monitor has counted every release before the park, the entry those after it.
   rule "insertion parked"
     slot[s].state = INSERT & !slot[s].seen & !read_valid
     & forall w: way_t do way_valid[w] end
+    & (!PARK_FIX | entries_used() < ENTRIES)
   ==>
   var c: channel_t;
   begin
@@ -361,6 +390,11 @@ ruleset s: slot_t do
     assert !channel[c].blocked & !channel[c].parked "park of a channel already waiting";
     set_parked := true;
     channel[c].parked := true;
+    if PARK_FIX then
+      assert !channel[c].entry "second parked entry for a channel";
+      channel[c].entry := true;
+      channel[c].entry_seen := false;
+    end;
     slot[s].armed := false;
     slot[s].seen := false;
     slot[s].state := LEAVE;
@@ -385,11 +419,13 @@ begin
       end;
     end;
   end;
+  -- A parked wake wakes every parked channel, satisfied or not. Each one still waits on its
+  -- acquire and keeps what it is owed.
   if wake_parked then
     for c: channel_t do
       if channel[c].parked then
         channel[c].parked := false;
-        channel[c].owed := false;
+        channel[c].park_woken := true;
       end;
     end;
   end;
@@ -435,13 +471,21 @@ begin
   slot[free].state := HEADER;
   slot[free].chid := c;
   slot[free].satisfied := channel[c].satisfied;
+  -- The slot takes the parked entry: its monitor is armed with the entry's acquire and seen bit
+  if channel[c].entry then
+    slot[free].armed := true;
+    slot[free].seen := channel[c].entry_seen;
+    channel[c].entry := false;
+    channel[c].entry_seen := false;
+  end;
   channel[c].satisfied := false;
   channel[c].resident := true;
   just_loaded := true;
 end;
 
 -- DISABLE AND ENABLE
--- A blocked channel's entry is cleared unless its wake is in the wake register.
+-- A blocked channel's entry is cleared unless its wake is in the wake register. A disable frees
+-- the channel's parked entry.
 -- The RTL lets a disable meet a wake of its channel between way read and scheduler. Release 1.0
 -- then leaves the channel satisfied (M1_FIX false); release 1.1 sets satisfied only for a
 -- channel still blocked. Without DISABLE_RACE no disable meets a wake in flight.
@@ -468,6 +512,17 @@ ruleset c: channel_t do
     channel[c].owed := false;
     channel[c].woken := false;
     channel[c].inserted := false;
+    channel[c].park_woken := false;
+    channel[c].entry := false;
+    channel[c].entry_seen := false;
+    -- A slot at a header is evicted at once, so a monitor taken from the parked entry never
+    -- serves the acquire
+    for s: slot_t do
+      if slot[s].state = HEADER & slot[s].chid = c then
+        slot[s].armed := false;
+        slot[s].seen := false;
+      end;
+    end;
   end;
 
   rule "enable"
@@ -491,13 +546,15 @@ ruleset s: slot_t; op: op_t; target: target_t do
     c := slot[s].chid;
     channel[c].acquire.op := op;
     channel[c].acquire.target := target;
+    channel[c].park_woken := false;
     if slot[s].satisfied then
       slot[s].satisfied := false;
       acquire_passed(s);
     else
       assert !channel[c].woken "a woken channel reads its semaphore again";
+      -- A monitor taken from a parked entry stays armed through the new read
+      slot[s].seen := slot[s].armed & slot[s].seen;
       slot[s].armed := true;
-      slot[s].seen := false;
       slot[s].read := REQUESTED;
       slot[s].state := READ;
     end;
@@ -528,9 +585,11 @@ ruleset s: slot_t do
   end;
 
   -- Evicted at once at a header. A time slice may end at any header but the first one
-  -- of a woken channel, whose acquire passes first.
+  -- of a woken channel, whose acquire passes first, and the first one of a channel loaded
+  -- with its parked entry: its acquire is at GET, and the slice waits for a packet.
   rule "slot leaves at a header"
-    slot[s].state = HEADER & (!channel[slot[s].chid].enable | !slot[s].satisfied)
+    slot[s].state = HEADER
+    & (!channel[slot[s].chid].enable | (!slot[s].satisfied & !slot[s].armed))
   ==>
   begin
     slot[s].satisfied := false;
@@ -572,6 +631,11 @@ invariant "a valid entry belongs to a blocked channel"
 invariant "a satisfied channel was woken from an entry written since its disable"
   forall c: channel_t do
     channel[c].satisfied -> channel[c].inserted
+  end;
+
+invariant "a parked channel has its parked entry"
+  forall c: channel_t do
+    (PARK_FIX & channel[c].parked) -> channel[c].entry
   end;
 
 invariant "no lost wake"
