@@ -262,7 +262,7 @@ An event that a state does not expect stops either model with an error.
      - a channel is resident in one slot at most
      - not modelled (one slot per channel)
    * - Other checks
-     - a woken channel passes its acquire without a read
+     - a woken channel passes its acquire without a read; a parked channel has its parked entry (``PARK_FIX``)
      - the queue never overflows; the queue head's set matches the head; a debug read takes one way cycle and shows the way as it stood then
    * - No deadlock
      - every slot can go idle and every waiting channel can run again
@@ -270,6 +270,7 @@ An event that a state does not expect stops either model with an error.
 
 A waiting channel is one that is blocked or parked.
 A channel is owed a wake when a release that satisfies it reached the bus while its acquire waited, from the read request on.
+In the message model a parked wake does not end the wait: it ends when the acquire passes, when a wake from the channel's entry sets ``satisfied``, or when a disable clears the channel. The cycle model also ends it at a parked wake (Cycle model).
 The no-deadlock checks are Rumur liveness properties: from every reachable state, a state of the kind named can be reached.
 
 Message model
@@ -277,6 +278,7 @@ Message model
 
 The model holds two channels, two slots with their acquire monitors, and one semaphore address in one watch set of two ways.
 A second run with one way fills the set and parks the other channel.
+A third run with one way has every parked entry in use (``ENTRIES=0``), so no channel parks.
 Releases carry the value 1 or 2, and the memory starts at 0.
 Each acquire is EQ 1, EQ 2 or GEQ 1, chosen when the channel reaches it and kept until it passes. GEQ 2 equals EQ 2 at these values.
 
@@ -296,10 +298,18 @@ We had to decide the following:
 - With ``DISABLE_RACE`` true a disable may meet that wake, as in the RTL. An entry that the disable clears after the way read still gives its wake, from the data read. With ``M1_FIX`` true, the rule of release 1.1, the scheduler sets ``satisfied`` only for a channel still blocked, so the wake of a cleared channel changes nothing. With ``M1_FIX`` false, the rule of release 1.0, the wake sets ``satisfied`` (M-1, the known fault below).
 - No enable comes while a wake of a cleared channel is in flight. An enable is a register write, and a blocked channel then needs a reload and a semaphore read, while a wake takes 2 cycles from way read to scheduler.
 - A cleared entry keeps no data.
+- With ``PARK_FIX`` true, the rule of ``u_park``, a park also writes a parked entry with the channel's acquire. The entry compares every release on the bus from the park to the channel's next load, and a satisfying one sets its ``seen`` bit. The slot's monitor covers the releases before the park, since a park needs ``seen`` clear.
+- A parked wake clears every parked bit and keeps the entries. The loading slot takes the channel's entry: its monitor is armed with the entry's acquire and ``seen`` bit, and the entry is freed. The acquire at ``GET`` is the parked one, so the monitor stays armed through the new read, and the acquire passes when the read passes or ``seen`` is set.
+- A slot loaded with a parked entry leaves at its first header only when the channel is disabled: the acquire is at ``GET``, a time slice waits for a packet after the load, and only a disable evicts. A disable frees the entry, and it drops a monitor taken from the entry by a slot at a header, which is evicted at once.
+- With ``ENTRIES=0`` every entry is in use, and the insertion is not decided: the slot keeps the channel and its monitor until a way is free or a release satisfies it.
+- With ``PARK_FIX`` false, the rule of release 1.2, there is no entry, and the reloaded channel passes its acquire only on its new read.
 
 The model leaves out doorbells, ring-empty leaves and the runnable bit, and priorities and round robin (any eligible channel may be picked).
 It also leaves out fetch, the FIFOs and dispatch, the time-slice counter, and the runlist memory (the location is kept with the channel).
 The release queue has one entry, there is one set and one address, debug reads are absent, and the 32-bit wrap of GEQ is not modelled.
+The two channels use one parked entry at most, so with the default ``ENTRIES`` of 2 the entries never fill, and with ``ENTRIES=0`` none is ever free. An entry that becomes free while a slot waits for one is not modelled.
+A release is on the bus before or after a park, in one step, so the release in the port flops in the cycle of the park decision and the cycle in which ``u_park`` hands the ``seen`` bit to the loading slot are not modelled.
+``GET`` does not move while a channel waits, so an acquire at ``GET`` that differs from the parked one, which drops the monitor in the RTL, is not modelled.
 
 Cycle model
 ~~~~~~~~~~~
@@ -333,6 +343,7 @@ We had to decide the following:
 - With ``DISABLE_RACE`` true a wake may reach a channel that a disable cleared while the wake was in flight, at the edge of the disable or after it. ``M1_FIX`` chooses the rule for ``satisfied`` at that edge as in the message model; with ``M1_FIX`` true a wake sets it only for a channel blocked before the edge and not cleared at it, as ``u_sched`` does.
 
 The model leaves out the parked flags of other sets. A parked wake in the RTL clears the flag of every set.
+It has no parked entries, and it ends a channel's wait at a parked wake, so it does not check the rule of ``u_park``. With the wait kept across a parked wake, its cut with one way and no debug reads fails with "no lost wake" after 41,292 states. In that trace the satisfying release is in the port flops in the cycle of the park decision, the release that ``u_park`` counts into the new entry's ``seen`` bit.
 It also leaves out the address compare beyond one address per set, the hash, debug reads of other ways and sets, and the register-port crossing before the way cycle.
 The 12-cycle latency, wakes of more than two ways, the pick across channels, the slot's drain and save, doorbells and the disable of a resident channel are not modelled.
 
@@ -353,6 +364,23 @@ The RTL of release 1.1 holds the M-1 fix, so the models now check the fixed prot
 - Two broken variants, ``model_wake_disable_keeps_entry`` and ``model_wake_first_design``, were rewritten to the new text of the disable and compare rules, with the same breaks. They fail as before.
 
 Two race runs stay out of ``make model``, as too near or past the five-minute limit on a shared machine: the message model with one way passed in 291 s (5,022,755 states), and the cycle model with releases of another set explored 1,100,000 states in 291 s and had not finished its liveness proofs at 300 s.
+
+Parked entries
+~~~~~~~~~~~~~~
+
+The RTL after release 1.2 keeps the acquire of each parked channel in one of 8 parked entries (``u_park``), so the message model now checks them:
+
+- The message model keeps what a channel is owed across a parked wake, until its acquire passes or a disable clears the channel. A release while the channel waits to be loaded again counts too.
+- The constant ``PARK_FIX``, true by default, gives the rule of ``u_park``; false gives the rule of release 1.2. ``ENTRIES`` is the number of entries free for the model's channels, 2 by default.
+- The message model checks one more property: a parked channel has its parked entry.
+- ``make model`` adds ``wake-entries-full``, with one way and ``ENTRIES=0``: 1,637,558 states, 9,924,428 rules fired, 55 s, pass.
+- ``wake-full-set`` now explores 5,311,825 states and fires 33,211,287 rules in 176 s, against 4,640,741 states in the table below. The runs with two ways never park, and their figures are those of the table.
+- ``make model-fault`` adds ``fault-park``, with one way and ``PARK_FIX`` false. It must fail with "no lost wake" (Known faults).
+- A new broken variant, ``model_wake_park_seen_dropped``, loads the slot without the entry's ``seen`` bit, with one way. It fails with "no lost wake".
+- The nine earlier variants of the message model were rewritten to the new text with the same breaks: ``model_wake_satisfied_lost`` no longer applied, and the others applied only at an offset or with fuzz. Each fails after as many states as in release 1.1.
+
+The message model with one way and ``DISABLE_RACE`` true stays out of ``make model``. With parked entries it passed once in 208 s (5,722,093 states), near the limit on a shared machine.
+``make model`` took 10 min 35 s, ``make model-bad`` 6 min 41 s and ``make model-fault`` 68 s, at a load of about 3.
 
 Results
 ~~~~~~~
@@ -427,7 +455,7 @@ The runs of release 1.1 below ran on a shared machine with other jobs at a load 
 
 ``make model`` took 9 min 37 s in all, ``make model-bad`` 7 min 47 s. For release 1.1, with the two race runs and at the load above, ``make model`` took 13 min 35 s, of which ``wake-full-set`` took 250 s of its 300, and ``make model-bad`` 7 min 12 s.
 In release 1.1 every variant fails with the same property after the same number of states as in the table below, except ``model_wake_first_design``, which fails after 2,478,000 states.
-Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 17 variants fails with the property that its first line names:
+Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 18 variants fails with the property that its first line names:
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +500,10 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
      - no ``ins_cancel``
      - every slot can go idle (liveness)
      - 2,107,414
+   * - ``model_wake_park_seen_dropped``
+     - load takes the parked entry's acquire without its ``seen`` bit, one way
+     - no lost wake
+     - 2,042,223
    * - ``model_watch_no_monitor``
      - ``seen`` never set
      - no lost wake
@@ -505,8 +537,8 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
      - every debug access completes (liveness)
      - 53,914
 
-Known fault
-~~~~~~~~~~~
+Known faults
+~~~~~~~~~~~~
 
 In release 1.0 a disable that meets a wake of its channel in flight leaves the disabled channel satisfied (M-1).
 The RTL of release 1.1 holds the fix, ``eco/m1_satisfied.patch``: a wake sets ``satisfied`` only for a channel that is still blocked and not being disabled.
@@ -533,6 +565,14 @@ The run fails unless its releases cover cycles s - 1 to s + 5.
 On release 1.0's RTL (``make bench-m1``) the releases in cycles s + 1, s + 2 and s + 3 fail: ``CH_STATUS`` reads 01010001 (enable 0, satisfied 1), and the enabled channel dispatches its 4 methods without a semaphore read.
 On the RTL of release 1.1 every offset passes: the channel reads its semaphore again and blocks.
 Run ``dr10_race_full`` (``make race-sweeps``, in CI) sweeps offsets 0 to 47 (releases in cycles s - 6 to s + 41). On the RTL of release 1.1 all 48 read the semaphore again and pass; on release 1.0's RTL only offsets 7 to 9 (s + 1 to s + 3) fail.
+
+In release 1.2 a release that finds the parked flag wakes every parked channel, and a woken channel reads its semaphore again with a new monitor. If a later release has changed the word, the read fails and the channel waits again for a release that may not come.
+``make model-fault`` runs the message model with one way and ``PARK_FIX`` false, the rule of release 1.2, and must find the fault. It fails after 2,038,211 states with "no lost wake".
+In its trace both channels wait on EQ 1 and read 0. Channel 0 is written into the one way, and channel 1 parks.
+A release of 1 passes the bus, so both channels are owed a wake, and reads the way: it matches channel 0 and finds the parked flag.
+A release of 2 writes the memory before that compare. The compare wakes channel 0 from its entry and every parked channel.
+Channel 1 is loaded, reads 2, fails, and is written into the free way: blocked, and owed a wake that no release will give.
+With ``PARK_FIX`` true the entry of channel 1 has seen the release of 1, and the new read passes.
 
 Findings on the rules
 ~~~~~~~~~~~~~~~~~~~~~
