@@ -71,7 +71,7 @@ $(FLOW)/cells_by_unit.txt: $(FLOW)/1_synth.v
 
 # FLOORPLAN
 $(FLOW)/2_floorplan.stamp: $(FLOW)/1_synth.v FORCE
-	@$(STAMP) $@ $(FLOW)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)
+	@$(STAMP) $@ $(FLOW)/1_synth.v flow/floorplan.tcl flow/pin_plan.txt $(SETTINGS) $(FUNC_SDC)
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
 	SYNTH_NETLIST=$(FLOW)/1_synth.v SDC_FILE=$(FUNC_SDC) OUTPUT_DB=$@ OUTPUT_DEF=$(FLOW)/2_floorplan.def \

@@ -297,15 +297,36 @@ set west_high [expr {$north - $watch_height - $macro_keepout}]
 set west_middle [expr {($west_low + $west_high) / 2}]
 set west_half [expr {min($west_pin_height, $west_high - $west_low) / 2}]
 set west_region "left:[expr {$west_middle - $west_half}]-[expr {$west_middle + $west_half}]"
-set west_ports [get_ports {clk regclk rst_n hub_* db_* reg_*}]
-set_io_pin_constraint -pin_names $west_ports -region $west_region
 
-set release_end [expr {min($span_start - 1, $watch_end + $span / 2)}]
-set_io_pin_constraint -pin_names [get_ports {rel_*}] -region "top:[expr {$watch_end + 1}]-$release_end"
-set east_half [expr {$east_pin_height / 2}]
-set_io_pin_constraint -pin_names [get_ports {disp_*}] -region "right:[expr {$middle - $east_half}]-[expr {$middle + $east_half}]"
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region "bottom:[expr {$state_end + 1}]-[expr {$span_start - 1}]"
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+# Each pin stands where release 1.0's pin placer put it, so that the block's boundary stays that
+# of release 1.x. The pin placer took the regions below; flow/pin_plan.txt keeps its result.
+#   west: clk regclk rst_n hub_* db_* reg_*, over $west_region
+#   north: rel_*, from x = watch_end + 1 to min(span_start - 1, watch_end + span / 2)
+#   east: disp_*, $east_pin_height um about the middle
+#   south: scan_*, from x = state_end + 1 to span_start - 1
+# The shapes are drawn by odb, since place_pin rounds a pin's length to the layer's grid.
+set dbu [$block getDbUnitsPerMicron]
+set plan [open $pin_plan]
+set placed 0
+while {[gets $plan line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin plan $pin_plan names $name, which is no port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+}
+close $plan
+set unplaced [expr {[llength [get_ports *]] - $placed - 2 * $bits}]
+if {$unplaced != 0} {
+    error "pin plan $pin_plan places $placed pins; $unplaced ports have no place"
+}
+puts "pins from $pin_plan: $placed"
 
 # FEEDTHROUGH STATIONS
 # Station 1 in a band under the north pins, station 2 in a band above the south pins.

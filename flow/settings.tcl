@@ -31,6 +31,7 @@ set west_pin_height 40.0             ;# um between the macro rows
 set east_pin_height 40.0             ;# um, dispatch pins about the middle of the east edge
 set port_register_density 0.5
 set port_region_margin 2.0           ;# um beyond the outer pins
+set pin_plan flow/pin_plan.txt       ;# release 1.0's pins, from release 1.2's hand-off LEF
 set signal_layers M2-M7
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
