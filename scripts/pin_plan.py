@@ -16,11 +16,11 @@ def read_pins(text):
         name, body = match.groups()
         if re.search(r"USE (POWER|GROUND)", body):
             continue
-        shapes = re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
-        if len(shapes) != 1:
-            sys.exit(f"pin_plan: pin {name} has {len(shapes)} shapes, not 1")
-        layer, *corners = shapes[0]
-        pins[name] = (layer, *map(float, corners))
+        layers = re.findall(r"LAYER (\S+) ;", body)
+        shapes = re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
+        if len(layers) != 1 or len(shapes) != 1:
+            sys.exit(f"pin_plan: pin {name} has {len(shapes)} shapes on {len(layers)} layers, not 1")
+        pins[name] = (layers[0], *map(float, shapes[0]))
     return pins
 
 
