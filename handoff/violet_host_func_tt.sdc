@@ -25,56 +25,56 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At TT the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: g_slot[5].u_slot.get[10]$_DFFE_PP_/CLK, 179.0 ps early, 208.0 ps late
-# regclk: u_regs.rdata_flop[0]$_SDFFE_PP0P_/CLK, 59.6 ps early, 69.5 ps late
+# clk: u_hub.port_data[12]$_DFF_P_/CLK, 211.1 ps early, 242.3 ps late
+# regclk: u_regs.port_wdata[6]$_DFFE_PP_/CLK, 44.3 ps early, 52.5 ps late
 
 # release bus
 set release_inputs [get_ports {rel_valid rel_addr[*] rel_value[*]}]
-set_input_delay -clock clk -min 179.0 $release_inputs
-set_input_delay -clock clk -max 808.0 $release_inputs
+set_input_delay -clock clk -min 211.1 $release_inputs
+set_input_delay -clock clk -max 842.3 $release_inputs
 
 # feedthrough
-set_input_delay -clock clk -min 179.0 [get_ports {ft_in[*]}]
-set_input_delay -clock clk -max 708.0 [get_ports {ft_in[*]}]
-set_output_delay -clock clk -min -208.0 [get_ports {ft_out[*]}]
-set_output_delay -clock clk -max 321.0 [get_ports {ft_out[*]}]
+set_input_delay -clock clk -min 211.1 [get_ports {ft_in[*]}]
+set_input_delay -clock clk -max 742.3 [get_ports {ft_in[*]}]
+set_output_delay -clock clk -min -242.3 [get_ports {ft_out[*]}]
+set_output_delay -clock clk -max 288.9 [get_ports {ft_out[*]}]
 
 # hub read request and return
 set hub_inputs [get_ports {hub_req_ready hub_rsp_valid hub_rsp_tag[*] hub_rsp_data[*]}]
 set hub_outputs [get_ports {hub_req_valid hub_req_addr[*] hub_req_tag[*]}]
-set_input_delay -clock clk -min 179.0 $hub_inputs
-set_input_delay -clock clk -max 758.0 $hub_inputs
-set_output_delay -clock clk -min -208.0 $hub_outputs
-set_output_delay -clock clk -max 371.0 $hub_outputs
+set_input_delay -clock clk -min 211.1 $hub_inputs
+set_input_delay -clock clk -max 792.3 $hub_inputs
+set_output_delay -clock clk -min -242.3 $hub_outputs
+set_output_delay -clock clk -max 338.9 $hub_outputs
 
 # doorbell
 set doorbell_inputs [get_ports {db_valid db_chid[*] db_put[*]}]
-set_input_delay -clock clk -min 179.0 $doorbell_inputs
-set_input_delay -clock clk -max 758.0 $doorbell_inputs
-set_output_delay -clock clk -min -208.0 [get_ports db_ready]
-set_output_delay -clock clk -max 371.0 [get_ports db_ready]
+set_input_delay -clock clk -min 211.1 $doorbell_inputs
+set_input_delay -clock clk -max 792.3 $doorbell_inputs
+set_output_delay -clock clk -min -242.3 [get_ports db_ready]
+set_output_delay -clock clk -max 338.9 [get_ports db_ready]
 
 # dispatch
-set_input_delay -clock clk -min 179.0 [get_ports disp_ready]
-set_input_delay -clock clk -max 608.0 [get_ports disp_ready]
-set_output_delay -clock clk -min -208.0 [get_ports {disp_valid disp_data[*]}]
-set_output_delay -clock clk -max 221.0 [get_ports {disp_valid disp_data[*]}]
+set_input_delay -clock clk -min 211.1 [get_ports disp_ready]
+set_input_delay -clock clk -max 642.3 [get_ports disp_ready]
+set_output_delay -clock clk -min -242.3 [get_ports {disp_valid disp_data[*]}]
+set_output_delay -clock clk -max 188.9 [get_ports {disp_valid disp_data[*]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_input_delay -clock regclk -min 59.6 $register_inputs
-set_input_delay -clock regclk -max 2069.5 $register_inputs
-set_output_delay -clock regclk -min -69.5 $register_outputs
-set_output_delay -clock regclk -max 1940.4 $register_outputs
+set_input_delay -clock regclk -min 44.3 $register_inputs
+set_input_delay -clock regclk -max 2052.5 $register_inputs
+set_output_delay -clock regclk -min -52.5 $register_outputs
+set_output_delay -clock regclk -max 1955.7 $register_outputs
 
 # scan
 # The chains gate scan_in and scan_out with scan_en, so these ports carry no path here.
 # They take the shift budgets of 3 ns.
-set_input_delay -clock clk -min 179.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 3208.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -min -208.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -max 2821.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -min 211.1 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 3242.3 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -min -242.3 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 2788.9 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.
