@@ -61,21 +61,25 @@ endef
 
 # CHECKS
 # The cycle model at full size (both channels, debug reads and releases of another set)
-# runs past five minutes. Each cut below leaves one of these out. The last two let a disable
+# runs past five minutes. Each cut below leaves one of these out. The last three let a disable
 # meet a wake in flight, with the wake's rule of release 1.1 (M1_FIX true); with releases of
 # another set the cycle model's race runs past five minutes. Channels park only with one way;
-# wake-entries-full parks none, as with every parked entry in use.
+# the entries-full runs park none, as with every parked entry in use. watch-park-disable lets a
+# disable meet a parked channel and its parked entry; with releases of another set it runs past
+# five minutes.
 model: model-tools
 	$(call model_pass,wake,model/wake.m,)
 	$(call model_pass,wake-full-set,model/wake.m,WAYS=1)
 	$(call model_pass,wake-entries-full,model/wake.m,WAYS=1 ENTRIES=0)
 	$(call model_pass,watch-no-debug,model/watch.m,DEBUG=false)
 	$(call model_pass,watch-full-set,model/watch.m,WAYS=1 DEBUG=false)
+	$(call model_pass,watch-entries-full,model/watch.m,WAYS=1 DEBUG=false ENTRIES=0)
 	$(call model_pass,watch-one-set,model/watch.m,OTHER_SET=false)
 	$(call model_pass,watch-one-channel,model/watch.m,CHANNELS=1)
 	$(call model_pass,watch-disable,model/watch.m,DEBUG=false DISABLE=true)
 	$(call model_pass,wake-disable-race,model/wake.m,DISABLE_RACE=true)
 	$(call model_pass,watch-disable-race,model/watch.m,DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true)
+	$(call model_pass,watch-park-disable,model/watch.m,WAYS=1 DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true)
 	@echo "model: every check passed"
 
 # BROKEN VARIANTS
@@ -108,7 +112,7 @@ model-case:
 # and must find it.
 # Parked wake, release 1.2: without parked entries (PARK_FIX false), a parked channel woken by a
 # release that satisfies it reads its semaphore again, and a later release may have changed the
-# word. The third run fills the set with one way and must find it.
+# word. The last two runs fill the set with one way and must find it.
 model-fault: model-tools
 	$(call model_build,fault-wake,model/wake.m,DISABLE_RACE=true M1_FIX=false)
 	$(call model_verify,fault-wake)
@@ -119,3 +123,6 @@ model-fault: model-tools
 	$(call model_build,fault-park,model/wake.m,WAYS=1 PARK_FIX=false)
 	$(call model_verify,fault-park)
 	$(call model_fail,fault-park,invariant "no lost wake" failed)
+	$(call model_build,fault-park-watch,model/watch.m,WAYS=1 DEBUG=false PARK_FIX=false)
+	$(call model_verify,fault-park-watch)
+	$(call model_fail,fault-park-watch,invariant "no lost wake" failed)

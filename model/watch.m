@@ -10,6 +10,8 @@ const
   DISABLE_RACE: false;         -- true: a disable may meet a wake in flight, as in the RTL
   M1_FIX: true;                -- a wake sets satisfied only for a channel still blocked and not
                                -- being disabled (release 1.1); false: the wake wins (release 1.0)
+  PARK_FIX: true;              -- parked entries of u_park; false: no entries (release 1.2)
+  ENTRIES: 2;                  -- parked entries free for these channels; 0: every entry in use
 
 type
   slot_t: 0..SLOTS-1;
@@ -54,6 +56,12 @@ type
     eligible_cycles: 0..1;     -- eligible in the cycle before, for the group stage
     owed: boolean;             -- a satisfying release passed the port while the acquire waited
     cleared_in_flight: boolean; -- a disable cleared it while a wake of it was in flight
+    park_woken: boolean;       -- woken from a park, acquire not yet requested again
+
+    -- PARKED ENTRY (u_park), with the channel's acquire
+    entry: boolean;
+    entry_seen: boolean;
+    entry_hand: boolean;       -- taken at the load edge, seen bit handed to the slot this cycle
   end;
 
   state_t: record
@@ -201,7 +209,19 @@ end;
 
 function waiting(c: slot_t): boolean;
 begin
-  return st.slot[c].armed | st.channel[c].blocked | st.channel[c].parked;
+  return st.slot[c].armed | st.channel[c].blocked | st.channel[c].parked | st.channel[c].park_woken;
+end;
+
+function entries_used(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for c: slot_t do
+    if st.channel[c].entry then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function quiet(): boolean;
@@ -217,6 +237,7 @@ procedure clock(rel: release_t; dbg_start: boolean; action: array [slot_t] of 0.
 var n: state_t;
 var push, pop, ins_load, ins_seen_now, write_now, park_now, cancel_now, debug_now: boolean;
 var ins_eligible, debug_eligible, grant_ins, grant_debug, has_free, parked_clear: boolean;
+var ins_room, ins_drop, entry_hit, take, park_seen: boolean;
 var clear_valid: boolean;
 var clear_way: way_t;
 var load_slot: slot_t;
@@ -260,7 +281,11 @@ begin
     end;
   end;
 
-  ins_eligible := st.ins_busy & !ins_seen_now & !(candidate() != NONE & candidate_s());
+  -- With the set full and every parked entry in use the insertion gives the register up; the
+  -- slot keeps ins_req and its monitor, and round robin loads it again
+  ins_room := has_free | !PARK_FIX | entries_used() < ENTRIES;
+  ins_drop := st.ins_busy & !st.steal & !ins_seen_now & !ins_room;
+  ins_eligible := st.ins_busy & !ins_seen_now & ins_room & !(candidate() != NONE & candidate_s());
   debug_eligible := st.dbg_req & !st.debug_read_pending & !st.dbg_ack;
   grant_ins := !st.steal & st.queue_count != QUEUE_DEPTH & ins_eligible & !(debug_eligible & st.debug_turn);
   grant_debug := !st.steal & st.queue_count != QUEUE_DEPTH & debug_eligible & !grant_ins;
@@ -280,6 +305,9 @@ begin
   assert !(push & !pop & st.queue_count = QUEUE_DEPTH) "release queue overflow";
   if write_now then
     assert !matched[st.steal_way] & !(clear_valid & clear_way = st.steal_way) "insertion meets a clear of its way";
+  end;
+  if park_now & PARK_FIX then
+    assert entries_used() < ENTRIES & !st.channel[st.ins_slot].entry "park without a free parked entry";
   end;
   for w: way_t do
     if st.wake_valid[w] then
@@ -381,7 +409,7 @@ begin
     n.ins_busy := true;
     n.ins_pointer := load_slot;
     n.ins_slot := load_slot;
-  elsif write_now | park_now | cancel_now then
+  elsif write_now | park_now | cancel_now | ins_drop then
     n.ins_busy := false;
     undefine n.ins_slot;
   end;
@@ -505,11 +533,38 @@ begin
       end;
     end;
 
-    -- monitor
-    if request then
-      n.slot[c].armed := true;
+    clear_hit := action[c] = 1 & st.slot[c].state = OUT & st.channel[c].enable;
+
+    -- parked entry: written at the park decision edge with the compare of the release in the
+    -- port flops in that cycle, which the slot's seen bit does not yet hold; taken at the load,
+    -- its seen bit handed to the slot in the cycle after, freed at the edge after that.
+    -- Abstracted: an entry is kept with its channel, not in one of 8; its acquire is the
+    -- channel's, and the acquire at GET is always the parked one (parked_differs never set);
+    -- the free entries are ENTRIES less those in use, none freed by other channels
+    entry_hit := st.channel[c].entry & in_s(st.port) & passes(acquire[c], value_of(st.port));
+    take := PARK_FIX & load_hit & st.channel[c].entry & !st.channel[c].entry_hand;
+    park_seen := st.channel[c].entry_hand & st.channel[c].entry_seen;
+    if PARK_FIX & park_now & st.ins_slot = c then
+      n.channel[c].entry := true;
+      n.channel[c].entry_seen := in_s(st.port) & passes(acquire[c], value_of(st.port));
+      n.channel[c].entry_hand := false;
+    elsif st.channel[c].entry_hand | (PARK_FIX & clear_hit) then
+      n.channel[c].entry := false;
+      n.channel[c].entry_seen := false;
+      n.channel[c].entry_hand := false;
+    else
+      n.channel[c].entry_seen := st.channel[c].entry_seen | entry_hit;
+      n.channel[c].entry_hand := take;
+    end;
+
+    -- monitor; loaded from the parked entry, it stays armed through the new read request
+    if PARK_FIX & load_hit then
+      n.slot[c].armed := take;
       n.slot[c].seen := false;
-    elsif release_match then
+    elsif request then
+      n.slot[c].armed := true;
+      n.slot[c].seen := PARK_FIX & st.slot[c].armed & (st.slot[c].seen | release_match | park_seen);
+    elsif release_match | park_seen then
       n.slot[c].seen := true;
     end;
     if pass | st.ins_done[c] | st.ins_park[c] | st.ins_cancel[c] then
@@ -524,7 +579,6 @@ begin
     wake_hit := woken_now(c);
     block_hit := write_now & st.ins_slot = c;
     park_hit := park_now & st.ins_slot = c;
-    clear_hit := action[c] = 1 & st.slot[c].state = OUT & st.channel[c].enable;
     n.channel[c].blocked := (st.channel[c].blocked & !wake_hit & !clear_hit) | block_hit;
     n.channel[c].parked := (st.channel[c].parked & !st.wake_parked & !clear_hit) | park_hit;
     if M1_FIX then
@@ -540,8 +594,15 @@ begin
     elsif !n.channel[c].blocked then
       undefine n.channel[c].location;
     end;
-    if wake_hit | (st.wake_parked & st.channel[c].parked) | clear_hit then
+    -- a parked wake wakes every parked channel, satisfied or not; each one still waits on its
+    -- acquire and keeps what it is owed
+    if wake_hit | clear_hit then
       n.channel[c].owed := false;
+    end;
+    if st.wake_parked & st.channel[c].parked & !clear_hit then
+      n.channel[c].park_woken := true;
+    elsif request | pass | clear_hit then
+      n.channel[c].park_woken := false;
     end;
     if clear_hit then
       n.channel[c].enable := false;
@@ -621,6 +682,10 @@ begin
     st.channel[s].eligible_cycles := 0;
     st.channel[s].owed := false;
     st.channel[s].cleared_in_flight := false;
+    st.channel[s].park_woken := false;
+    st.channel[s].entry := false;
+    st.channel[s].entry_seen := false;
+    st.channel[s].entry_hand := false;
   end;
   -- a release of 1 satisfies both channels, a release of 2 only channel 1
   acquire[0].op := EQ;
@@ -683,6 +748,11 @@ invariant "a channel has at most one entry"
 invariant "a disabled channel is not satisfied"
   forall c: slot_t do
     !st.channel[c].enable -> !st.channel[c].satisfied
+  end;
+
+invariant "a parked channel has its parked entry"
+  forall c: slot_t do
+    (PARK_FIX & st.channel[c].parked) -> st.channel[c].entry
   end;
 
 invariant "no lost wake"
