@@ -272,14 +272,14 @@ An event that a state does not expect stops either model with an error.
      - not modelled (one slot per channel)
    * - Other checks
      - a woken channel passes its acquire without a read; a parked channel has its parked entry (``PARK_FIX``)
-     - the queue never overflows; the queue head's set matches the head; a debug read takes one way cycle and shows the way as it stood then
+     - the queue never overflows; the queue head's set matches the head; a debug read takes one way cycle and shows the way as it stood then; a parked channel has its parked entry, and a park finds a free entry and none of its channel's (``PARK_FIX``)
    * - No deadlock
      - every slot can go idle and every waiting channel can run again
      - every waiting channel can run again and every debug access can complete
 
 A waiting channel is one that is blocked or parked.
 A channel is owed a wake when a release that satisfies it reached the bus while its acquire waited, from the read request on.
-In the message model a parked wake does not end the wait: it ends when the acquire passes, when a wake from the channel's entry sets ``satisfied``, or when a disable clears the channel. The cycle model also ends it at a parked wake (Cycle model).
+In both models a parked wake does not end the wait: it ends when the acquire passes, when a wake from the channel's entry sets ``satisfied``, or when a disable clears the channel.
 The no-deadlock checks are Rumur liveness properties: from every reachable state, a state of the kind named can be reached.
 
 Message model
@@ -350,14 +350,21 @@ We had to decide the following:
 - A release read in the cycle after another release of the same set still sees the valid bits that the first one clears at that edge. It wakes the same channel a second time, one cycle after the first wake. The pick needs two cycles, so the channel is still satisfied and not yet loaded when the second wake arrives, and the check allows this case. At the ports the channel is woken once, as the interface note requires.
 - The register port disables only a channel out of its slot, one channel a cycle, when the constant ``DISABLE`` is true. The restriction of the message model applies unless ``DISABLE_RACE`` is true.
 - With ``DISABLE_RACE`` true a wake may reach a channel that a disable cleared while the wake was in flight, at the edge of the disable or after it. ``M1_FIX`` chooses the rule for ``satisfied`` at that edge as in the message model; with ``M1_FIX`` true a wake sets it only for a channel blocked before the edge and not cleared at it, as ``u_sched`` does.
+- With ``PARK_FIX`` true, the rule of ``u_park``, the park decision edge W also writes the channel's parked entry. Its ``seen`` bit takes the compare of the release in the port flops in cycle W - 1 (``park_hit``), since ``ins_seen_now`` in that cycle holds the releases up to cycle W - 2. From cycle W on, every release in the port flops that satisfies the entry sets ``seen``.
+- At the load (``fill_valid`` in cycle F) the slot's monitor is armed at F + 1 with the entry's acquire and ``seen`` clear. In cycle F + 1 the entry hands its ``seen`` bit to the slot (``take_seen``), and the entry is freed at F + 2. A read request sets ``seen`` to ``armed & (seen | release_match | park_seen)``, so a failed read with ``seen`` passes. The model lets the request come as early as cycle F + 1, the cycle of the hand-over; in the RTL the packet's fetch comes first, and the earliest request cycle has not been checked.
+- With ``ENTRIES=0`` every entry is in use. With the set full the insertion is not granted: ``ins_drop`` frees the insertion register, the slot keeps ``ins_req`` and its monitor, and round robin loads it again.
+- A disable frees the channel's entry at the edge that clears its parked bit.
+- With ``PARK_FIX`` false, the rule of release 1.2, there is no entry, the load does not arm the monitor, and a read request clears ``seen``.
 
 The model leaves out the parked flags of other sets. A parked wake in the RTL clears the flag of every set.
-It has no parked entries, and it ends a channel's wait at a parked wake, so it does not check the rule of ``u_park``. With the wait kept across a parked wake, its cut with one way and no debug reads fails with "no lost wake" after 41,292 states. In that trace the satisfying release is in the port flops in the cycle of the park decision, the release that ``u_park`` counts into the new entry's ``seen`` bit.
+Each parked entry is kept with its channel, not in one of 8 entries with a free-entry pick. Its acquire is the channel's, and the acquire at ``GET`` is always the parked one, so the drop of the monitor on a differing acquire (``parked_differs``) is not modelled.
+With one way and two channels one entry at most is in use. With the default ``ENTRIES`` of 2 the entries never fill, and with ``ENTRIES=0`` none is ever free, so an entry freed by another channel while a slot waits for one is not modelled.
 It also leaves out the address compare beyond one address per set, the hash, debug reads of other ways and sets, and the register-port crossing before the way cycle.
 The 12-cycle latency, wakes of more than two ways, the pick across channels, the slot's drain and save, doorbells and the disable of a resident channel are not modelled.
 
 At full size, with two channels, debug reads and releases of another set, the model ran once to the end: 1,385,146 states, no error, in 381 s.
 That is past the five-minute limit, so ``make model`` checks cuts of it: without debug reads, without releases of another set, with one channel, and with one way and no debug reads. A fifth run adds the disable.
+A sixth run has one way, no debug reads and every parked entry in use (``watch-entries-full``). A seventh lets a disable meet a parked channel and its entry, with one way and without debug reads and releases of another set (``watch-park-disable``, Parked entries).
 Two more runs let the disable meet a wake in flight with the rule of release 1.1: the message model with two ways, and the cycle model with the disable and without debug reads and releases of another set (Changes for release 1.1).
 
 Changes for release 1.1
@@ -390,6 +397,22 @@ The RTL after release 1.2 keeps the acquire of each parked channel in one of 8 p
 
 The message model with one way and ``DISABLE_RACE`` true stays out of ``make model``. With parked entries it passed once in 208 s (5,722,093 states), near the limit on a shared machine.
 ``make model`` took 10 min 35 s, ``make model-bad`` 6 min 41 s and ``make model-fault`` 68 s, at a load of about 3.
+
+The cycle model now checks them cycle by cycle, as ``u_park``, ``u_watch`` and the slot's monitor do (Cycle model):
+
+- It keeps what a channel is owed across a parked wake, until its acquire passes, a wake from its way entry sets ``satisfied``, or a disable clears it. A release while the channel waits to be loaded again counts too.
+- It has the constants ``PARK_FIX`` and ``ENTRIES``, with the meaning and defaults of the message model.
+- It checks one more property, a parked channel has its parked entry, and one more assertion, a park finds a free entry and none of its channel's.
+- ``watch-full-set`` now explores 135,872 states and fires 998,872 rules in 19 s, against 102,024 states in the table below. The runs with two ways never park, and their figures are those of the table.
+- ``make model`` adds ``watch-entries-full``, with one way, no debug reads and ``ENTRIES=0``: 81,038 states, 558,488 rules fired, 11 s, pass.
+- ``make model`` adds ``watch-park-disable``, with one way, the disable and ``DISABLE_RACE`` true, without debug reads and releases of another set: 32,517 states, 282,402 rules fired, 5 s, pass. A disable meets a parked channel and a channel woken from a park and not yet loaded, each with its entry.
+- ``make model-fault`` adds ``fault-park-watch``, with one way, no debug reads and ``PARK_FIX`` false. It must fail with "no lost wake" (Known faults).
+- A new broken variant, ``model_watch_park_cycle_missed``, writes the entry with ``seen`` clear, without the release in the port flops in cycle W - 1, with one way and no debug reads. It fails with "no lost wake".
+- The eight earlier variants of the cycle model were rewritten to the new text with the same breaks: three no longer applied, and the others applied only at an offset or with fuzz. ``model_watch_no_monitor`` drops the monitor's compare of the port flops and keeps the request's rule; ``model_watch_decide_at_grant_no_hold`` keeps ``ins_room``. Each fails after as many states as before.
+
+Each part of the mend is needed in the model. With one way and no debug reads, three changed copies of the cycle model fail with "no lost wake": without the compare of cycle W - 1 (the variant above) after 44,354 states, with the hand-over dropped (``park_seen`` never set) after 44,606 states, and with a read request that keeps ``seen`` without ``park_seen`` after 43,594 states. That copy fails only with the request in cycle F + 1, which the RTL may not reach.
+Two runs of the cycle model stay out of ``make model``. ``watch-park-disable`` with debug reads passed once in 171 s (588,123 states), near the limit on a shared machine. With one way, the disable and releases of another set, without debug reads, it had no result at 300 s.
+``make model`` took 12 min 48 s, ``make model-bad`` 7 min 35 s and ``make model-fault`` 88 s, at a load of 7 to 11.
 
 Results
 ~~~~~~~
@@ -464,7 +487,7 @@ The runs of release 1.1 below ran on a shared machine with other jobs at a load 
 
 ``make model`` took 9 min 37 s in all, ``make model-bad`` 7 min 47 s. For release 1.1, with the two race runs and at the load above, ``make model`` took 13 min 35 s, of which ``wake-full-set`` took 250 s of its 300, and ``make model-bad`` 7 min 12 s.
 In release 1.1 every variant fails with the same property after the same number of states as in the table below, except ``model_wake_first_design``, which fails after 2,478,000 states.
-Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 18 variants fails with the property that its first line names:
+Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 19 variants fails with the property that its first line names:
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +548,10 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
      - park without the parked flag, one way
      - no lost wake
      - 4,894
+   * - ``model_watch_park_cycle_missed``
+     - parked entry written without the release of the park decision cycle, one way
+     - no lost wake
+     - 44,354
    * - ``model_watch_queue_full_ignored``
      - grant with the queue full
      - release queue overflow
@@ -582,6 +609,15 @@ A release of 1 passes the bus, so both channels are owed a wake, and reads the w
 A release of 2 writes the memory before that compare. The compare wakes channel 0 from its entry and every parked channel.
 Channel 1 is loaded, reads 2, fails, and is written into the free way: blocked, and owed a wake that no release will give.
 With ``PARK_FIX`` true the entry of channel 1 has seen the release of 1, and the new read passes.
+
+``make model-fault`` also runs the cycle model with one way, no debug reads and ``PARK_FIX`` false. It fails after 41,296 states with "no lost wake".
+In its trace channel 1 (GEQ 1) reads 0 and is written into the one way at the end of cycle 8. Channel 0 (EQ 1) reads 0, and its insertion is granted a park in cycle 10.
+The park decision edge W ends cycle 11, and a release of 1 is in the port flops in cycle 12, so both channels are owed a wake.
+Its way read at the end of cycle 12 finds the parked flag and matches channel 1. At the end of cycle 14 ``u_sched`` sets channel 1 satisfied and clears the parked bit of channel 0.
+Channel 0 is loaded at the end of cycle 16 and requests its read in cycle 17. A release of 2 writes the memory in cycle 18, before the read samples it in cycle 19.
+The read returns 2 and fails, and channel 0 is written into the freed way at the end of cycle 24: blocked, and owed a wake that no release will give.
+With ``PARK_FIX`` true the entry of channel 0 compares the release of 1 in cycle 12 and hands ``seen`` to the slot in cycle 17, and the new read passes.
+In the trace of ``model_watch_park_cycle_missed`` the release of 1 is in the port flops in cycle W - 1 instead, where only ``park_hit`` counts it.
 
 Findings on the rules
 ~~~~~~~~~~~~~~~~~~~~~
