@@ -25,8 +25,8 @@ FUNC_SDC = constraints/func.sdc
 FLOW = build/flow
 FLOW_THREADS = 8
 # The routed and filled layouts that the checks and views read
-ROUTED_STAGE = 11_route_detail
-FINAL_STAGE = 12_fill
+ROUTED_STAGE = 12_route_eco
+FINAL_STAGE = 13_fill
 STAMP = python3 scripts/content_stamp.py
 SETTINGS = flow/settings.tcl
 export FLOW_THREADS

@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # The router and the repairs run on 6 threads of the 15 cores, so that other runs keep room.
 ROUTE_THREADS = 6
-ROUTE_TARGETS = stitch cts groute droute fill gds
+ROUTE_TARGETS = stitch cts groute droute route-eco fill gds
 $(ROUTE_TARGETS): FLOW_THREADS = $(ROUTE_THREADS)
 
 .PHONY: $(ROUTE_TARGETS)
@@ -20,7 +20,8 @@ stitch: $(FLOW)/8_scan_stitch.odb
 cts: $(FLOW)/9_cts.odb
 groute: $(FLOW)/10_route_global.odb
 droute: $(FLOW)/11_route_detail.odb
-fill: $(FLOW)/12_fill.odb
+route-eco: $(FLOW)/12_route_eco.odb
+fill: $(FLOW)/13_fill.odb
 gds: $(FLOW)/violet_host.gds route_picture
 route_picture: $(FLOW)/route.png
 
@@ -76,13 +77,27 @@ $(FLOW)/11_route_detail.odb: $(FLOW)/11_route_detail.stamp $(MACRO_VIEWS)
 	$(call run_logged,$(LAYOUT) flow/route_detail.tcl,$(FLOW)/11_route_detail.log)
 	cat $(FLOW)/11_route_detail_report.txt
 
-# FILL
-$(FLOW)/12_fill.stamp: $(FLOW)/11_route_detail.odb FORCE
-	@$(STAMP) $@ $(FLOW)/11_route_detail.odb flow/fill.tcl $(SETTINGS)
+# ECO ON THE ROUTED DATABASE
+# Station nets over their slew bound on the routed extraction get stronger inverters, and the
+# nets on those cells are routed again.
+$(FLOW)/12_route_eco.stamp: $(FLOW)/11_route_detail.odb FORCE
+	@$(STAMP) $@ $(FLOW)/11_route_detail.odb $(FLOW)/11_route_detail.spef flow/route_eco.tcl $(ROUTE_HOOKS) $(SETTINGS) \
+		$(FUNC_SDC) $(SHIFT_SDC) --value "$(ROUTE_THREADS)"
 
-$(FLOW)/12_fill.odb $(FLOW)/12_fill.def &: $(FLOW)/12_fill.stamp
-	INPUT_DB=$(FLOW)/11_route_detail.odb OUTPUT_DB=$(FLOW)/12_fill.odb OUTPUT_DEF=$(FLOW)/12_fill.def \
-	$(call run_logged,$(LAYOUT) flow/fill.tcl,$(FLOW)/12_fill.log)
+$(FLOW)/12_route_eco.odb: $(FLOW)/12_route_eco.stamp $(MACRO_VIEWS)
+	INPUT_DB=$(FLOW)/11_route_detail.odb INPUT_SPEF=$(FLOW)/11_route_detail.spef OUTPUT_DB=$@ SDC_FILE=$(FUNC_SDC) \
+	SHIFT_SDC=$(SHIFT_SDC) VIEW_DIR=$(VIEW_DIR) ROUTE_THREADS=$(ROUTE_THREADS) REPORT=$(FLOW)/12_route_eco_report.txt \
+	DRC_REPORT=$(FLOW)/12_route_eco_drc.rpt ANTENNA_REPORT=$(FLOW)/12_antenna.rpt \
+	$(call run_logged,$(LAYOUT) flow/route_eco.tcl,$(FLOW)/12_route_eco.log)
+	cat $(FLOW)/12_route_eco_report.txt
+
+# FILL
+$(FLOW)/13_fill.stamp: $(FLOW)/12_route_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW)/12_route_eco.odb flow/fill.tcl $(SETTINGS)
+
+$(FLOW)/13_fill.odb $(FLOW)/13_fill.def &: $(FLOW)/13_fill.stamp
+	INPUT_DB=$(FLOW)/12_route_eco.odb OUTPUT_DB=$(FLOW)/13_fill.odb OUTPUT_DEF=$(FLOW)/13_fill.def \
+	$(call run_logged,$(LAYOUT) flow/fill.tcl,$(FLOW)/13_fill.log)
 
 # GDS
 # Streamed from the DEF, with the cells' layouts as instances; the macros have no layout.

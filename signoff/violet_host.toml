@@ -1,7 +1,7 @@
 include = "signoff/violet_host.limits.toml"
 design = "design.json"
 
-# The placed DEF serves CI. A whole run takes the filled layout: -D layout=12_fill.
+# The placed DEF serves CI. A whole run takes the filled layout: -D layout=13_fill.
 # -D flow=NAME reads another flow folder under build/.
 [vars]
 layout = "7_timing_place"
