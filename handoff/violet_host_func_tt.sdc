@@ -25,40 +25,40 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At TT the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_hub.port_data[12]$_DFF_P_/CLK, 211.1 ps early, 242.3 ps late
+# clk: u_sched.parked[405]$_SDFF_PP0_/CLK, 211.3 ps early, 242.2 ps late
 # regclk: u_regs.port_wdata[6]$_DFFE_PP_/CLK, 44.3 ps early, 52.5 ps late
 
 # release bus
 set release_inputs [get_ports {rel_valid rel_addr[*] rel_value[*]}]
-set_input_delay -clock clk -min 211.1 $release_inputs
-set_input_delay -clock clk -max 842.3 $release_inputs
+set_input_delay -clock clk -min 211.3 $release_inputs
+set_input_delay -clock clk -max 842.2 $release_inputs
 
 # feedthrough
-set_input_delay -clock clk -min 211.1 [get_ports {ft_in[*]}]
-set_input_delay -clock clk -max 742.3 [get_ports {ft_in[*]}]
-set_output_delay -clock clk -min -242.3 [get_ports {ft_out[*]}]
-set_output_delay -clock clk -max 288.9 [get_ports {ft_out[*]}]
+set_input_delay -clock clk -min 211.3 [get_ports {ft_in[*]}]
+set_input_delay -clock clk -max 742.2 [get_ports {ft_in[*]}]
+set_output_delay -clock clk -min -242.2 [get_ports {ft_out[*]}]
+set_output_delay -clock clk -max 288.7 [get_ports {ft_out[*]}]
 
 # hub read request and return
 set hub_inputs [get_ports {hub_req_ready hub_rsp_valid hub_rsp_tag[*] hub_rsp_data[*]}]
 set hub_outputs [get_ports {hub_req_valid hub_req_addr[*] hub_req_tag[*]}]
-set_input_delay -clock clk -min 211.1 $hub_inputs
-set_input_delay -clock clk -max 792.3 $hub_inputs
-set_output_delay -clock clk -min -242.3 $hub_outputs
-set_output_delay -clock clk -max 338.9 $hub_outputs
+set_input_delay -clock clk -min 211.3 $hub_inputs
+set_input_delay -clock clk -max 792.2 $hub_inputs
+set_output_delay -clock clk -min -242.2 $hub_outputs
+set_output_delay -clock clk -max 338.7 $hub_outputs
 
 # doorbell
 set doorbell_inputs [get_ports {db_valid db_chid[*] db_put[*]}]
-set_input_delay -clock clk -min 211.1 $doorbell_inputs
-set_input_delay -clock clk -max 792.3 $doorbell_inputs
-set_output_delay -clock clk -min -242.3 [get_ports db_ready]
-set_output_delay -clock clk -max 338.9 [get_ports db_ready]
+set_input_delay -clock clk -min 211.3 $doorbell_inputs
+set_input_delay -clock clk -max 792.2 $doorbell_inputs
+set_output_delay -clock clk -min -242.2 [get_ports db_ready]
+set_output_delay -clock clk -max 338.7 [get_ports db_ready]
 
 # dispatch
-set_input_delay -clock clk -min 211.1 [get_ports disp_ready]
-set_input_delay -clock clk -max 642.3 [get_ports disp_ready]
-set_output_delay -clock clk -min -242.3 [get_ports {disp_valid disp_data[*]}]
-set_output_delay -clock clk -max 188.9 [get_ports {disp_valid disp_data[*]}]
+set_input_delay -clock clk -min 211.3 [get_ports disp_ready]
+set_input_delay -clock clk -max 642.2 [get_ports disp_ready]
+set_output_delay -clock clk -min -242.2 [get_ports {disp_valid disp_data[*]}]
+set_output_delay -clock clk -max 188.7 [get_ports {disp_valid disp_data[*]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
@@ -71,10 +71,10 @@ set_output_delay -clock regclk -max 1955.7 $register_outputs
 # scan
 # The chains gate scan_in and scan_out with scan_en, so these ports carry no path here.
 # They take the shift budgets of 3 ns.
-set_input_delay -clock clk -min 211.1 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 3242.3 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -min -242.3 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -max 2788.9 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -min 211.3 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 3242.2 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -min -242.2 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 2788.7 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.
