@@ -46,57 +46,19 @@ The Makefile redoes a stage when the content of its inputs changes, by a hash st
 The stages after placement (scan stitching, clock trees, routing, fill, GDS) are in the routing notes.
 ``make check`` runs the checks in ``scripts/`` and their tests.
 
-Release 1.0 base and the ECO
-----------------------------
+Release 1.3: the layout from rtl/
+---------------------------------
 
-Release 1.1 is release 1.0's layout with the M-1 fix added by a functional ECO.
-``rtl/`` holds the fixed RTL, and ``eco/m1_satisfied.patch`` holds the fix as a patch.
-Stages 1 to 12 build release 1.0's database, which the ECO starts from.
-They read release 1.0's RTL as committed at 91480f0, which ``make base-rtl`` takes from the history into ``build/base-rtl/`` (``git archive``), called by the synthesis stage.
-A clone without that commit in its history stops there.
-Before commit 11dbb86 the copy was ``rtl/`` with the patch reversed, which differed from 91480f0 in the first comment of ``rtl/vh_pkg.sv`` and gave the same netlist.
-``make base`` streams the filled base to ``build/flow/base.gds``.
-``make base-check``, the first step of ``make signoff``, stops the run unless four files have release 1.0's sha256 sums, as ``eco/release-1.0.sha256`` lists them:
+Release 1.3 is laid out from ``rtl/``, which carries the parked entries (``u_park``), by the stages above and those of the routing notes.
+The outline, the pins and the floorplan stay those of release 1.0:
 
-.. list-table::
-   :header-rows: 1
+- The die is the outline frozen at the RTL freeze, 259.20 x 172.80 um (``frozen_die`` in ``flow/settings.tcl``), which the locked limits hold. At 52% the present netlist (12,686 um2 of cells with scan, 10,463 um2 of macros) would give 262.44 x 174.96 um, so the core starts at 53.9%; the freeze's cells (11,938 um2) gave 52.2%. ``scripts/check_floorplan.py`` holds the die to the frozen outline and the freeze's cells to 52%.
+- Every pin but the feedthrough's stands where release 1.0's pin placer put it: ``flow/pin_plan.txt`` lists the 620 shapes, and the floorplan draws them by odb. ``scripts/pin_plan.py`` wrote the plan from release 1.2's hand-off LEF (commit f9cb0ea). The feedthrough pins follow their own rule as before. The rebuilt LEF and the feedthrough pin order equal release 1.2's byte for byte.
+- Timing-driven placement ends with a setup repair. Without it the watch compare (``u_watch.read_value`` to the valid bits) placed at -78.5 ps, and the stitch stage stops on any setup miss (``runs/layout-r13.rst``).
 
-   * - File in ``build/flow/``
-     - sha256
-   * - ``1_synth.v``, the synthesised netlist
-     - ``42a02546``
-   * - ``11_route_detail.def``, the routed DEF that the ECO stage writes from the routed database
-     - ``68caa687``
-   * - ``12_fill.def``, the filled DEF
-     - ``14913c6a``
-   * - ``base.gds``
-     - ``a9aa3737``
-
-The routed DEF's sum is that of the clean clone of the release 1.1 run (``runs/release-1.1.rst``), and the other three are release 1.0's own.
-A list with a wrong GDS sum (``tests/cases/release-1.0-wrong-gds.sha256``) fails it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - Output in ``build/flow/``
-   * - ECO plan from release 1.0's routed netlist
-     - ``flow/write_netlist.tcl``, ``scripts/eco_plan.py``
-     - ``eco/base_routed.v``, ``eco/plan.txt``
-   * - new gates, placed and routed
-     - ``flow/eco.tcl``
-     - ``11_route_detail.def`` (the start), ``13_eco.odb``, ``13_eco.spef``, ``13_eco_report.txt``
-   * - fill
-     - ``flow/fill.tcl``
-     - ``14_fill.odb``, ``14_fill.def``
-   * - GDS
-     - ``scripts/stream_gds.py``
-     - ``violet_host.gds``
+The ECO of release 1.1 (``eco.mk``, ``flow/eco.tcl``, ``scripts/eco_plan.py``, ``scripts/eco_reroutes.py``, ``eco/``) is outside the build and CI since release 1.3; it runs as committed at f9cb0ea, release 1.2, whose ``make signoff`` rebuilt release 1.0's database from 91480f0 with its four sha256 sums asserted.
 
 ``make gds`` runs every stage to the GDS.
-``make eco-synth`` synthesises the fixed RTL alone into ``build/eco-synth/1_synth.v``, which the sign-off command's equivalence check compares with the ECO netlist.
-The routing notes describe the ECO stage.
 ``make early`` runs the sign-off command's early checks on the placed DEF.
 
 Outline
@@ -245,7 +207,7 @@ A region runs along its pins, 2 um beyond the outer ones, and is deep enough for
      - 11.61
 
 The west region fills the whole gap between the two macro rows, because the four west interfaces share the west pin span.
-The pin placer packs the dispatch pins into 4.2 um (y = 66.4 to 70.7 um) of their 40 um range, so their region is 8.2 um long and deeper than long.
+The pin placer of release 1.0 packed the dispatch pins into 4.2 um (y = 66.4 to 70.7 um) of their 40 um range, and the pin plan keeps them there, so their region is 8.2 um long and deeper than long.
 ``make figures`` reports the largest distance from a pin to its register for each interface and fails beyond the reach of the region (50 um north, 52 um west, 25 um east).
 In run s2 the largest distances are 45.5 um (release), 27.3 um (hub request), 29.9 um (hub return), 24.8 um (doorbell), 32.4 um (register port) and 17.7 um (dispatch).
 In run s1, before the regions, they were 96.7, 142.1, 108.1, 236.1, 62.4 and 147.9 um.
@@ -418,7 +380,7 @@ Cells by unit, from ``cells_by_unit.txt`` of each synthesis at commit c65132b; b
    :header-rows: 1
 
    * - Unit
-     - ``SLOTS`` = 6 (``make eco-synth``)
+     - ``SLOTS`` = 6 (``make eco-synth`` at c65132b)
      - ``SLOTS`` = 8 (``make v8-synth``)
      - Change
    * - ``u_sched``

@@ -101,7 +101,7 @@ The release 1.0 run (commit 91480f0) rebuilt the GDS, both netlists and the SPEF
 Building
 --------
 
-The layout stages read ``HANDOFF_DB``, by default ``$(FLOW)/14_fill.odb`` (the ECO layout), and the GDS is copied from ``HANDOFF_GDS``, by default ``$(FLOW)/violet_host.gds``.
+The layout stages read ``HANDOFF_DB``, by default ``$(FLOW)/13_fill.odb`` (the filled layout), and the GDS is copied from ``HANDOFF_GDS``, by default ``$(FLOW)/violet_host.gds``.
 The views go to ``HANDOFF_DIR``, by default ``build/handoff/views``.
 Logs, the DEF of the same database, the clock arrivals and the reports of the checks go to ``HANDOFF_WORK``, by default ``build/handoff/work``.
 ``HANDOFF_COMMIT`` names the folder of the committed copies, by default ``handoff``.
@@ -114,7 +114,7 @@ To take the views from a layout that make must not rebuild, we name its database
 
 .. code-block:: text
 
-   make handoff-commit -o build/flow/12_fill.odb -o build/flow/violet_host.gds
+   make handoff-commit -o build/flow/13_fill.odb -o build/flow/violet_host.gds
 
 Outline and pins
 ----------------

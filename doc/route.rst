@@ -3,7 +3,7 @@ Routing notes
 
 These notes cover the stages after timing-driven placement: scan stitching, the clock trees with setup and hold repair, global and detailed routing, fill and GDS.
 Each stage is one Tcl file in ``flow/`` that reads the database of the stage before it, except the GDS, which ``scripts/stream_gds.py`` streams from the filled DEF.
-``flow_route.mk`` holds the targets ``stitch cts groute droute fill base`` (release 1.0's database and ``base.gds``), and ``eco.mk`` the targets ``eco gds eco-synth`` of release 1.1; like the Makefile they redo a stage when the content of its inputs changes.
+``flow_route.mk`` holds the targets ``stitch cts groute droute route-eco fill gds``; like the Makefile they redo a stage when the content of its inputs changes.
 
 Stages
 ------
@@ -26,14 +26,21 @@ Stages
    * - ``droute``
      - ``flow/route_detail.tcl``
      - ``11_route_detail.odb``, ``11_route_detail_report.txt``, ``11_route_drc.rpt``, ``11_antenna.rpt``
+   * - ``route-eco``
+     - ``flow/route_eco.tcl``
+     - ``12_route_eco.odb``, ``12_route_eco.spef``, ``12_route_eco_report.txt``, ``12_route_eco_drc.rpt``
    * - ``fill``
      - ``flow/fill.tcl``
-     - ``12_fill.odb``, ``12_fill.def``
+     - ``13_fill.odb``, ``13_fill.def``
    * - ``gds``
      - ``scripts/stream_gds.py``, ``flow/picture.tcl``
      - ``violet_host.gds``, ``route.png``
 
 The router and the repairs run on 6 threads (``ROUTE_THREADS``).
+
+The ECO stage on the routed database reads the routed extraction and gives each feedthrough station net over 290 ps the next stronger inverter; every other cell is locked while the resized cells are legalised, and the nets on them are routed again.
+In release 1.3 it made 2 of the 2,287 station nets' inverters INVx2 (314.9 and 314.8 ps, which the sign-off command's extraction had read at 321 and 320.1 ps against 320 ps), and routed 4 nets again with 0 violations (``runs/layout-r13.rst``, run p9).
+The figures below that name release 1.0's or release 1.1's runs come from their layout, whose ECO of release 1.1 runs as committed at f9cb0ea.
 
 Scan chains
 -----------
