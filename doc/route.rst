@@ -512,4 +512,4 @@ Open points
 - The FIFO pins route clean with their west edge 3 nm east of an M5 track. Other offsets have been tried only once each (7 nm: 615 violations).
 - The 1,152 inverters behind the feedthrough flops stay, because the scan flops give QN only.
 - The west port region is the most crowded place of the die after global route (6 tracks into the reserve at most). It routes clean; a deeper region would trade pin distance for room.
-- Between ``ft_in`` and station 1 each bit carries one to three hold cells beside its port buffer (1,667 in run s2). They serve the input budget's minimum of 0 ps, counted from the mean clock arrival, against the late derated clock of the station flops (Bus plan).
+- Between ``ft_in`` and station 1 each bit carries one or two hold cells beside its port buffer (1,685 in release 1.3, run p9; one to three, 1,667, in run s2). They serve the input budget's minimum of 0 ps, counted from the mean clock arrival, against the late derated clock of the station flops (Bus plan).
