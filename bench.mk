@@ -151,6 +151,33 @@ race-sweeps-base: $(BENCH_KIT_CELLS)
 		{ echo "race-sweeps-base: no trial of dr10_race_full fails on release 1.0's RTL, where M-1 must fail it"; exit 1; }
 	@echo "race-sweeps-base: dr10_race_full fails on release 1.0's RTL at $$(grep -c '^dr10 race, offset [0-9]*: fail' $(RACE_SWEEPS_BASE)/summary.txt) offsets, as M-1 makes it"
 
+# PARKED WAKES
+# Run dr10_park_race ends with the parked-wake cases (park_wake_cases in tb/vh_tests.svh): a
+# satisfying release seen by a parked channel must not be lost when the word changes before its
+# new read. park-base builds the bench on rtl/ as committed at 32136e8, before the parked
+# entries, taken by git archive with that commit's design.json for its file list, runs
+# dr10_park_race and passes only when the run fails with a lost wake.
+PARK_BASE = build/park-base
+PARK_BASE_COMMIT = 32136e8
+PARK_BASE_RTL = $(PARK_BASE)/rtl-$(PARK_BASE_COMMIT)
+PARK_BASE_FILES = python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))'
+
+.PHONY: park-base
+
+park-base: $(BENCH_KIT_CELLS)
+	rm -rf $(PARK_BASE)
+	mkdir -p $(PARK_BASE_RTL)
+	$(GIT) archive $(PARK_BASE_COMMIT) rtl design.json | tar -x -C $(PARK_BASE_RTL)
+	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(PARK_BASE)/obj $(BENCH_KIT_CELLS) $$($(PARK_BASE_FILES) $(PARK_BASE_RTL)) \
+		$(MODEL_FILES) $(BENCH_FILES) -o vh_tb > $(PARK_BASE)/build.log 2>&1 || { tail -n 40 $(PARK_BASE)/build.log; exit 1; }
+	$(PARK_BASE)/obj/vh_tb +test=dr10_park_race +period_ns=1.111 > $(PARK_BASE)/run.log 2>&1 || true
+	@echo "park-base: $$(grep -c '^SWEEP .*: fail,' $(PARK_BASE)/run.log) failing trials in the sweeps, $$(grep -c '^BENCH FAIL at' $(PARK_BASE)/run.log) failure lines (the bench prints 40 at most)"
+	@grep -m 12 '^BENCH FAIL at' $(PARK_BASE)/run.log || true
+	@grep -x -E 'BENCH (PASS|FAIL)' $(PARK_BASE)/run.log | tail -n 1
+	@grep -q '^BENCH FAIL at .*lost wake' $(PARK_BASE)/run.log || \
+		{ echo "park-base: dr10_park_race shows no lost wake on rtl/ of commit $(PARK_BASE_COMMIT)"; exit 1; }
+	@echo "park-base: dr10_park_race fails on rtl/ of commit $(PARK_BASE_COMMIT) with $$(grep -c '^BENCH FAIL at .*lost wake' $(PARK_BASE)/run.log) lost wakes, as it must"
+
 # DERIVATIVE violet_host8
 # The same bench at the derivative's top and defines (derivative.mk), in a folder of its own:
 # make v8-bench-local TEST=latency

@@ -2129,6 +2129,445 @@
     $display("vh_tb: dr10_park_race_free_kept %0d", dr10_park_race_kept[0]);
     $display("vh_tb: dr10_park_race_full_cleared %0d", dr10_park_race_cleared[1]);
     $display("vh_tb: dr10_park_race_full_kept %0d", dr10_park_race_kept[1]);
+    // The parked-wake cases follow the sign-off run's sweeps, from reset
+    if (!sweep_all) begin
+      fresh_start();
+      park_wake_cases();
+    end
+  endtask
+
+  // PARKED WAKES
+  // Interface, Semaphores: an acquire passes when its read passes or when a release that
+  // satisfies it was seen since the read was requested. A channel that fails on a full set
+  // parks; a release of the set wakes it and it reads again. Each parked channel's acquire is
+  // held in a parked entry (u_park, 8 of them) that sees every release until the channel is
+  // loaded again, so the new read passes when a release since the first read satisfied it, also
+  // when the word has changed again since. Run dr10_park_race ends with these cases, from reset,
+  // at a 20-cycle hub round trip. Four waiters for EQ 80 on word W fill set A6; W holds 89 and
+  // nothing releases 80 until the end, so they stay blocked with nothing dispatched.
+  // a. A channel parked on W for EQ 90 sees 90 in cycle c and 91 in cycle c + 1, c + 2 or c + 3.
+  //    It passes on its new read (one read) and dispatches its methods.
+  // b. Its failing read returns in cycle r, 90 is released in cycle r + k and 89 in r + k + 1,
+  //    k = 0 to 14. It passes every time: by its slot's monitor without another read for the
+  //    releases before the insertion decision, on a new read after the park for the later ones;
+  //    the sweep must reach both.
+  // c. Parked, it sees 91 and 92 only: it is woken, reads again, is parked again and dispatches
+  //    nothing, until 90 is released and it passes.
+  // e. A disable meets its failing acquire on the full set (Register port, Disable against a
+  //    failing acquire). Kept, it stays parked while disabled; a release of 6 wakes it (parked 0)
+  //    and 5 follows. Enabled, it passes on its new read. With a second disable before the enable
+  //    it reads again, is parked and dispatches nothing until 6 is released again; so it does when
+  //    software moves GET to a second acquire of the word (EQ 7) instead, which the entry of the
+  //    first must not pass. A trial whose write comes too late (cleared) must read again and park.
+  //    The outcome must be kept for s <= r + 2 alone, and each form must be kept once; trials
+  //    near the edge go on until one is kept at s = r + 2, where the disable meets the park.
+  // d. Eight channels parked on the set hold every entry. A ninth that fails on the full set stays
+  //    in its slot (CH_STATUS resident 1, parked 0, blocked 0) and passes by its monitor, without a
+  //    read, when released; the eight, woken by that release, read again and are parked again. In
+  //    its slot again, the ninth is parked once a disable frees an entry; the disabled one, enabled,
+  //    stays in its slot in turn, and is entered or parked once the waiters' release frees the
+  //    ways. Then each channel is released with its word set back in the next cycle, the first
+  //    alone, with the others waiting on, then the rest together: every one passes.
+  // A channel that does not pass after a satisfying release fails with "lost wake", and the test
+  // releases its target again so that the run goes on (make park-base runs this on the RTL before
+  // the parked entries).
+  localparam bit [7:0] PARK_WAKE_SET = 8'hA6;
+  localparam int PARK_WAKE_ROUND_TRIP = 20;
+  localparam int PARK_WAKE_SAMPLE = 10;       // hub cycles to the memory read of a request
+  localparam int PARK_WAKE_LAST_K = 14;
+  localparam int PARK_WAKE_WAITER = 20;       // chids 20 to 23
+  localparam int PARK_WAKE_CHANNEL = 24;      // cases a, b and c, and the first of the eight
+  localparam int PARK_WAKE_KEPT = 25;         // case e
+  localparam int PARK_WAKE_NINTH = 26;        // case d
+  localparam int PARK_WAKE_PARKED = 26;       // the other seven parked: chids 27 to 33
+
+  // Word W at index 0, case e's word at 1, the ninth's at 2, the seven others' at 11 to 17
+  function automatic bit [47:0] park_wake_address(int index);
+    return semaphore_address(600 + index, PARK_WAKE_SET);
+  endfunction
+
+  // An acquire with four methods behind it
+  function automatic void park_wake_push(int chid, bit [47:0] addr, bit [31:0] target, bit geq);
+    push_acquire(chid, addr, target, geq);
+    push_incr(chid, 4);
+  endfunction
+
+  // Waits for the channel's methods after a satisfying release; with reads >= 0, also the
+  // semaphore reads of addr since the caller cleared them
+  task automatic park_wake_pass(int chid, bit [47:0] addr, bit [31:0] target, int reads, string what);
+    longint start;
+    bit [7:0] status;
+    int chids[4];
+    chids = '{chid, chid, chid, chid};
+    start = cycle;
+    while (model.channels[chid].expected.size() > 0 && cycle - start < 2000)
+      @(negedge clk);
+    if (model.channels[chid].expected.size() > 0) begin
+      channel_status(chid, status);
+      fail($sformatf("lost wake: %s: channel %0d did not pass its acquire {addr %h target %0d} after a satisfying release (%0d methods left, %0d semaphore reads, CH_STATUS %b)",
+                     what, chid, addr, target, model.channels[chid].expected.size(), semaphore_read_count(addr), status));
+      release_now(addr, target);
+      wait_channels(chids, 3000, {what, ": after its target was released again"});
+    end
+    else if (reads >= 0 && semaphore_read_count(addr) != reads)
+      fail($sformatf("%s: channel %0d passed with %0d semaphore reads, expected %0d",
+                     what, chid, semaphore_read_count(addr), reads));
+  endtask
+
+  // Parked again after a new read, with nothing dispatched
+  task automatic park_wake_parked_again(int chid, bit [47:0] addr, string what);
+    longint start;
+    bit [7:0] status;
+    start = cycle;
+    while (semaphore_read_count(addr) == 0 && cycle - start < 1500)
+      @(negedge clk);
+    if (semaphore_read_count(addr) == 0)
+      fail($sformatf("%s: channel %0d made no new semaphore read", what, chid));
+    wait_status(chid, ST_PARKED, 1, 1500, {what, ": parked again after its new read"});
+    wait_cycles(100);
+    channel_status(chid, status);
+    if (!status[ST_PARKED] || status[ST_RESIDENT] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
+        semaphore_read_count(addr) != 1)
+      fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected parked with 4 left after 1 read",
+                     what, chid, status, model.channels[chid].expected.size(), semaphore_read_count(addr)));
+  endtask
+
+  // a. Parked on W, then 90 in cycle c and 91 in cycle c + gap
+  task automatic park_wake_gap(int gap);
+    string what;
+    longint first;
+    bit [47:0] addr;
+    int chid;
+    chid = PARK_WAKE_CHANNEL;
+    addr = park_wake_address(0);
+    what = $sformatf("parked wake, 90 in cycle c and 91 in cycle c + %0d", gap);
+    park_wake_push(chid, addr, 90, 0);
+    doorbell(chid);
+    wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked on the full set"});
+    semaphore_reads.delete();
+    release_now(addr, 90);
+    first = release_cycle;
+    while (cycle < first + gap - 1)
+      @(negedge clk);
+    release_now(addr, 91);
+    if (release_cycle != first + gap)
+      fail($sformatf("%s: second release in cycle c + %0d", what, release_cycle - first));
+    park_wake_pass(chid, addr, 90, 1, what);
+    semaphore_write(addr, 89);
+  endtask
+
+  // b. 90 in cycle r + k of the failing read's return, 89 in cycle r + k + 1
+  task automatic park_wake_near_return(int k, inout int by_monitor, inout int after_park);
+    string what;
+    bit [47:0] addr;
+    int chid;
+    longint planned;
+    longint returned;
+    chid = PARK_WAKE_CHANNEL;
+    addr = park_wake_address(0);
+    what = $sformatf("parked wake, 90 in cycle r + %0d and 89 in cycle r + %0d", k, k + 1);
+    park_wake_push(chid, addr, 90, 0);
+    wait_quiet(500, {what, ": set-up"});
+    semaphore_reads.delete();
+    semaphore_read_cycle = -1;
+    doorbell(chid);
+    while (semaphore_read_cycle < 0)
+      @(negedge clk);
+    planned = semaphore_read_cycle + PARK_WAKE_ROUND_TRIP + k;
+    while (cycle < planned - 1)
+      @(negedge clk);
+    release_now(addr, 90);
+    release_now(addr, 89);
+    returned = semaphore_return_cycle;
+    if (returned <= semaphore_read_cycle || release_cycle - 1 - returned != k)
+      fail($sformatf("%s: release in cycle %0d, failing read returned in cycle %0d", what, release_cycle - 1, returned));
+    park_wake_pass(chid, addr, 90, -1, what);
+    // W back at 89 also after a lost wake, whose second release of 90 left it at 90
+    semaphore_write(addr, 89);
+    if (semaphore_read_count(addr) == 1)
+      by_monitor++;
+    else
+      after_park++;
+    $display("TRIAL %s: %0s, %0d semaphore reads", what,
+             semaphore_read_count(addr) == 1 ? "passed before the insertion" : "parked, passed on its new read",
+             semaphore_read_count(addr));
+  endtask
+
+  // c. Parked on W for EQ 90, then 91 and 92 only
+  task automatic park_wake_unsatisfied();
+    string what;
+    bit [47:0] addr;
+    int chid;
+    chid = PARK_WAKE_CHANNEL;
+    addr = park_wake_address(0);
+    what = "parked wake, 91 and 92 for EQ 90";
+    park_wake_push(chid, addr, 90, 0);
+    doorbell(chid);
+    wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked on the full set"});
+    semaphore_reads.delete();
+    release_now(addr, 91);
+    release_now(addr, 92);
+    park_wake_parked_again(chid, addr, what);
+    semaphore_reads.delete();
+    release_now(addr, 90);
+    park_wake_pass(chid, addr, 90, 1, {what, ", then 90"});
+    semaphore_write(addr, 89);
+  endtask
+
+  // e. A disable that meets the failing acquire on the full set, then 6 and 5 while disabled.
+  // Form 0 enables it, form 1 disables it again first, form 2 moves GET to a second acquire of
+  // the word, for EQ 7, that the releases did not satisfy.
+  localparam int PARK_WAKE_FORMS = 3;
+
+  task automatic park_wake_kept(int offset, int extra, int form, inout int kept_count[PARK_WAKE_FORMS],
+                                inout bit edge_kept);
+    string what;
+    string form_name[PARK_WAKE_FORMS] = '{"enabled after 6 and 5", "second disable", "GET moved to a second acquire"};
+    bit [47:0] addr;
+    int chid;
+    int first_index;
+    bit [7:0] status;
+    bit [31:0] get;
+    bit kept;
+    longint planned;
+    longint returned;
+    longint seen;
+    chid = PARK_WAKE_KEPT;
+    addr = park_wake_address(1);
+    what = $sformatf("parked wake, disable at offset %0d + %0d, %0s", offset, extra, form_name[form]);
+    first_index = model.channels[chid].write_index;
+    if (form == 2)
+      push_acquire(chid, addr, 6, 0);
+    park_wake_push(chid, addr, form == 2 ? 7 : 6, 0);
+    wait_quiet(500, {what, ": set-up"});
+    // The timing of dr10_park_race_trial, with s - r growing by about 1 with the offset
+    lock_channel_registers();
+    reg_write(REG_CH_SEL, chid);
+    wait_cycles((9 - offset % 9) % 9 + extra);
+    semaphore_read_cycle = -1;
+    doorbell(chid);
+    while (semaphore_read_cycle < 0)
+      @(negedge clk);
+    planned = semaphore_read_cycle + PARK_WAKE_ROUND_TRIP - DR10_PARK_RACE_LEAD + offset;
+    while (cycle < planned)
+      @(negedge clk);
+    reg_write(REG_CH_CTRL, {29'b0, 2'(model.channels[chid].priority_level), 1'b0});
+    seen = reg_seen_cycle;
+    unlock_channel_registers();
+    wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot after the disable"});
+    returned = semaphore_return_cycle;
+    wait_cycles(20);
+    channel_status(chid, status);
+    kept = status[ST_PARKED];
+    $display("TRIAL %s: write seen in cycle %0s, %0s, CH_STATUS %b", what, cycle_from("r", seen - returned),
+             kept ? "kept" : "cleared", status);
+    if (kept != (seen <= returned + 2))
+      fail($sformatf("%s: write seen in cycle %0s: outcome %0s, expected %0s", what, cycle_from("r", seen - returned),
+                     kept ? "kept" : "cleared", seen <= returned + 2 ? "kept" : "cleared"));
+    if (status[5:0] != (kept ? 6'b000101 : 6'b000001))
+      fail($sformatf("%s: CH_STATUS %b after the disable", what, status));
+    if (kept) begin
+      kept_count[form]++;
+      if (seen == returned + 2)
+        edge_kept = 1;
+    end
+
+    // A satisfying release, then one that fails, while disabled
+    semaphore_reads.delete();
+    release_now(addr, 6);
+    release_now(addr, 5);
+    wait_cycles(60);
+    expect_status(chid, 6'b000001, {what, ": after 6 and 5 while disabled"});
+    if (form == 1) begin
+      channel_enable(chid, 0);
+      expect_status(chid, 6'b000001, {what, ": second disable"});
+    end
+    if (form == 2) begin
+      // CH_STATUS shows nothing left to clear, so software moves GET past the first acquire
+      channel_read(chid, REG_CH_GET, get);
+      if (get != 24'(first_index))
+        fail($sformatf("%s: saved GET %0d, expected %0d at the first acquire", what, get, first_index));
+      model.waive(model.latest_acquire(chid) - 1);
+      channel_write(chid, REG_CH_GET, (first_index + 4) % 256);
+    end
+    channel_enable(chid, 1);
+    if (kept && form == 0) begin
+      park_wake_pass(chid, addr, 6, 1, {what, ": enabled"});
+    end
+    else begin
+      park_wake_parked_again(chid, addr, {what, ": enabled"});
+      semaphore_reads.delete();
+      release_now(addr, form == 2 ? 7 : 6);
+      park_wake_pass(chid, addr, form == 2 ? 7 : 6, 1, {what, ": released again"});
+    end
+    semaphore_write(addr, 5);
+  endtask
+
+  // d. A channel that fails on the full set while every entry is in use stays in its slot
+  task automatic park_wake_stays(int chid, bit [47:0] addr, bit [31:0] target, string what);
+    longint start;
+    bit [7:0] status;
+    park_wake_push(chid, addr, target, 0);
+    semaphore_reads.delete();
+    doorbell(chid);
+    start = cycle;
+    while (semaphore_read_count(addr) == 0 && cycle - start < 2000)
+      @(negedge clk);
+    wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
+    channel_status(chid, status);
+    if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
+        semaphore_read_count(addr) != 1)
+      fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected resident, not parked or blocked, after 1 read",
+                     what, chid, status, model.channels[chid].expected.size(), semaphore_read_count(addr)));
+  endtask
+
+  task automatic park_wake_all_entries();
+    string what;
+    int parked[8];
+    bit [47:0] addrs[8];
+    bit [31:0] targets[8];
+    bit [47:0] ninth_addr;
+    bit [7:0] status;
+    int waiters[4];
+    longint start;
+    int ninth;
+    int freed;
+    what = "parked wake, every entry in use";
+    ninth = PARK_WAKE_NINTH;
+    ninth_addr = park_wake_address(2);
+    foreach (waiters[i])
+      waiters[i] = PARK_WAKE_WAITER + i;
+    // The first on W for EQ 90, the others on words of their own, EQ and GEQ
+    parked[0] = PARK_WAKE_CHANNEL;
+    addrs[0] = park_wake_address(0);
+    targets[0] = 90;
+    for (int i = 1; i < 8; i++) begin
+      parked[i] = PARK_WAKE_PARKED + i;
+      addrs[i] = park_wake_address(10 + i);
+      targets[i] = 10 + i;
+      semaphore_write(addrs[i], 0);
+      channel_setup(parked[i], 256, 0, 0);
+    end
+    semaphore_write(ninth_addr, 0);
+    channel_setup(ninth, 256, 0, 0);
+    foreach (parked[i]) begin
+      park_wake_push(parked[i], addrs[i], targets[i], i % 2 == 1);
+      doorbell(parked[i]);
+      wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked on the full set"});
+    end
+
+    // The ninth stays in its slot with its monitor, and passes on its release without a read
+    park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel"});
+    semaphore_reads.delete();
+    release_now(ninth_addr, 1);
+    park_wake_pass(ninth, ninth_addr, 1, 0, {what, ": ninth channel released in its slot"});
+    // The release woke the eight, which read again and are parked again
+    foreach (parked[i])
+      wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again after a release of another word"});
+
+    // Again in its slot, it is parked once a disable frees an entry
+    park_wake_stays(ninth, ninth_addr, 2, {what, ": ninth channel again"});
+    channel_enable(parked[7], 0);
+    expect_status(parked[7], 6'b000001, {what, ": parked channel disabled"});
+    wait_status(ninth, ST_PARKED, 1, 1000, {what, ": ninth channel parked once an entry was free"});
+    wait_status(ninth, ST_RESIDENT, 0, 1000, {what, ": ninth channel left its slot"});
+    // Enabled, the disabled one reads again and stays in its slot with the entries in use
+    semaphore_reads.delete();
+    channel_enable(parked[7], 1);
+    start = cycle;
+    while (semaphore_read_count(addrs[7]) == 0 && cycle - start < 2000)
+      @(negedge clk);
+    wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
+    channel_status(parked[7], status);
+    if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED])
+      fail($sformatf("%s: channel %0d enabled again shows CH_STATUS %b, expected resident, not parked or blocked",
+                     what, parked[7], status));
+
+    // The waiters stayed blocked; their release frees the ways and the one in its slot leaves it
+    foreach (waiters[i]) begin
+      channel_status(waiters[i], status);
+      if (!status[ST_BLOCKED] || model.channels[waiters[i]].expected.size() != 4)
+        fail($sformatf("%s: waiter %0d for EQ 80 shows CH_STATUS %b with %0d of 4 methods left before its release",
+                       what, waiters[i], status, model.channels[waiters[i]].expected.size()));
+    end
+    release_now(addrs[0], 80);
+    wait_channels(waiters, 3000, {what, ": waiters for EQ 80"});
+    freed = 0;
+    start = cycle;
+    while (!freed && cycle - start < 2000) begin
+      channel_status(parked[7], status);
+      freed = !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]);
+      if (!freed)
+        wait_cycles(20);
+    end
+    if (!freed)
+      fail($sformatf("%s: channel %0d still shows CH_STATUS %b after the set's ways were freed", what, parked[7], status));
+
+    // Released alone, the first passes; then every other one on its own release. Each word is
+    // set back by a release in the next cycle, so a parked channel passes by its entry alone.
+    semaphore_reads.delete();
+    release_now(addrs[0], targets[0]);
+    release_now(addrs[0], 89);
+    park_wake_pass(parked[0], addrs[0], targets[0], -1, {what, ": first channel released alone"});
+    wait_cycles(100);
+    for (int i = 1; i < 8; i++)
+      if (model.channels[parked[i]].expected.size() != 4)
+        fail($sformatf("%s: channel %0d dispatched before its release", what, parked[i]));
+    for (int i = 1; i < 8; i++) begin
+      release_now(addrs[i], targets[i]);
+      release_now(addrs[i], 0);
+    end
+    release_now(ninth_addr, 2);
+    release_now(ninth_addr, 1);
+    for (int i = 1; i < 8; i++)
+      park_wake_pass(parked[i], addrs[i], targets[i], -1, {what, ": released together"});
+    park_wake_pass(ninth, ninth_addr, 2, -1, {what, ": ninth channel released together"});
+  endtask
+
+  task automatic park_wake_cases();
+    bit [47:0] word;
+    int by_monitor;
+    int after_park;
+    int kept_count[PARK_WAKE_FORMS];
+    bit edge_kept;
+    quiet_ports(PARK_WAKE_ROUND_TRIP);
+    hub_sample_delay = PARK_WAKE_SAMPLE;
+    word = park_wake_address(0);
+    semaphore_write(word, 89);
+    semaphore_write(park_wake_address(1), 5);
+    for (int i = 0; i < 4; i++)
+      block_on(PARK_WAKE_WAITER + i, word, 80, ST_BLOCKED, "parked wake: waiter for EQ 80");
+    channel_setup(PARK_WAKE_CHANNEL, 256, 0, 0);
+    channel_setup(PARK_WAKE_KEPT, 256, 0, 1);
+
+    for (int gap = 1; gap <= 3; gap++)
+      park_wake_gap(gap);
+    park_wake_unsatisfied();
+    by_monitor = 0;
+    after_park = 0;
+    for (int k = 0; k <= PARK_WAKE_LAST_K; k++)
+      park_wake_near_return(k, by_monitor, after_park);
+    if (by_monitor == 0 || after_park == 0)
+      fail($sformatf("parked wake: releases at r + 0 to r + %0d: %0d passed before the insertion and %0d after the park; both must be reached",
+                     PARK_WAKE_LAST_K, by_monitor, after_park));
+
+    kept_count = '{0, 0, 0};
+    edge_kept = 0;
+    park_wake_kept(13, 0, 0, kept_count, edge_kept);
+    park_wake_kept(15, 0, 1, kept_count, edge_kept);
+    park_wake_kept(14, 0, 2, kept_count, edge_kept);
+    // Near the edge, where the disable and the park meet at one edge (s = r + 2)
+    for (int extra = 0; extra < 4 && !edge_kept; extra++)
+      park_wake_kept(18, extra, 0, kept_count, edge_kept);
+    if (kept_count[0] == 0 || kept_count[1] == 0 || kept_count[2] == 0)
+      fail($sformatf("parked wake: kept trials: %0d enabled after 6 and 5, %0d with a second disable, %0d with GET moved; each form must be kept once",
+                     kept_count[0], kept_count[1], kept_count[2]));
+
+    park_wake_all_entries();
+    wait_dispatched(3000, "parked wake");
+    $display("vh_tb: park_wake_passed_before_insertion %0d", by_monitor);
+    $display("vh_tb: park_wake_passed_after_park %0d", after_park);
+    $display("vh_tb: park_wake_kept %0d, at s = r + 2 %0d", kept_count[0] + kept_count[1] + kept_count[2], edge_kept);
   endtask
 
   // Priority writes while a blocking channel records its watch location
