@@ -2159,15 +2159,16 @@
   //    it reads again, is parked and dispatches nothing until 6 is released again; so it does when
   //    software moves GET to a second acquire of the word (EQ 7) instead, which the entry of the
   //    first must not pass. A trial whose write comes too late (cleared) must read again and park.
-  //    The outcome must be kept for s <= r + 2 alone, and each form must be kept once; trials
-  //    near the edge go on until one is kept at s = r + 2, where the disable meets the park.
-  // d. Eight channels parked on the set hold every entry. A ninth that fails on the full set stays
-  //    in its slot (CH_STATUS resident 1, parked 0, blocked 0) and passes by its monitor, without a
-  //    read, when released; the eight, woken by that release, read again and are parked again. In
-  //    its slot again, the ninth is parked once a disable frees an entry; the disabled one, enabled,
-  //    stays in its slot in turn, and is entered or parked once the waiters' release frees the
-  //    ways. Then each channel is released with its word set back in the next cycle, the first
-  //    alone, with the others waiting on, then the rest together: every one passes.
+  //    The outcome must be kept for s <= r + 2 alone, and each form must be kept once. Trials near
+  //    the edge go on, up to 9, until one is kept at s = r + 2, where the disable meets the park.
+  // d. Eight channels parked on the set hold every entry, the i-th in entry i. A ninth that fails
+  //    on the full set stays in its slot (CH_STATUS resident 1, parked 0, blocked 0). Then seven of
+  //    the eight and the ninth are released, each word set back by a release in the next cycle:
+  //    the seven pass by their entries, the ninth by its monitor without a read, and the eighth,
+  //    woken too, reads again, is parked again and dispatches nothing. With the seven parked
+  //    again, the ninth in its slot again is parked once a disable frees an entry; the disabled
+  //    one, enabled, stays in its slot in turn, and is entered or parked once the waiters' release
+  //    frees the ways. Last, every channel is released with its word set back: every one passes.
   // A channel that does not pass after a satisfying release fails with "lost wake", and the test
   // releases its target again so that the run goes on (make park-base runs this on the RTL before
   // the parked entries).
@@ -2175,11 +2176,11 @@
   localparam int PARK_WAKE_ROUND_TRIP = 20;
   localparam int PARK_WAKE_SAMPLE = 10;       // hub cycles to the memory read of a request
   localparam int PARK_WAKE_LAST_K = 14;
+  // Chids with high bits and low ones, so that the entries' chid bits are seen at 1 and at 0
   localparam int PARK_WAKE_WAITER = 20;       // chids 20 to 23
-  localparam int PARK_WAKE_CHANNEL = 24;      // cases a, b and c, and the first of the eight
-  localparam int PARK_WAKE_KEPT = 25;         // case e
-  localparam int PARK_WAKE_NINTH = 26;        // case d
-  localparam int PARK_WAKE_PARKED = 26;       // the other seven parked: chids 27 to 33
+  localparam int PARK_WAKE_CHANNEL = 511;     // cases a, b and c, and the first of the eight
+  localparam int PARK_WAKE_KEPT = 256;        // case e
+  localparam int PARK_WAKE_NINTH = 383;       // case d
 
   // Word W at index 0, case e's word at 1, the ninth's at 2, the seven others' at 11 to 17
   function automatic bit [47:0] park_wake_address(int index);
@@ -2421,52 +2422,77 @@
                      what, chid, status, model.channels[chid].expected.size(), semaphore_read_count(addr)));
   endtask
 
+  // The eight of case d: the first is the channel of cases a to c, the others miss one chid bit
+  // each, so that every entry holds chids with high bits
+  function automatic int park_wake_parked_chid(int i);
+    if (i == 0)
+      return PARK_WAKE_CHANNEL;
+    return 511 - (1 << (i - 1));
+  endfunction
+
   task automatic park_wake_all_entries();
     string what;
     int parked[8];
     bit [47:0] addrs[8];
     bit [31:0] targets[8];
+    bit [31:0] failing[8];
     bit [47:0] ninth_addr;
     bit [7:0] status;
     int waiters[4];
     longint start;
     int ninth;
-    int freed;
+    bit freed;
     what = "parked wake, every entry in use";
     ninth = PARK_WAKE_NINTH;
     ninth_addr = park_wake_address(2);
     foreach (waiters[i])
       waiters[i] = PARK_WAKE_WAITER + i;
     // The first on W for EQ 90, the others on words of their own, EQ and GEQ
-    parked[0] = PARK_WAKE_CHANNEL;
-    addrs[0] = park_wake_address(0);
-    targets[0] = 90;
-    for (int i = 1; i < 8; i++) begin
-      parked[i] = PARK_WAKE_PARKED + i;
-      addrs[i] = park_wake_address(10 + i);
-      targets[i] = 10 + i;
-      semaphore_write(addrs[i], 0);
-      channel_setup(parked[i], 256, 0, 0);
+    foreach (parked[i]) begin
+      parked[i] = park_wake_parked_chid(i);
+      addrs[i] = i == 0 ? park_wake_address(0) : park_wake_address(10 + i);
+      targets[i] = i == 0 ? 90 : 10 + i;
+      failing[i] = i == 0 ? 89 : 0;
+      if (i > 0) begin
+        semaphore_write(addrs[i], 0);
+        channel_setup(parked[i], 256, 0, 0);
+      end
     end
     semaphore_write(ninth_addr, 0);
     channel_setup(ninth, 256, 0, 0);
+    // From free entries, the i-th takes entry i
     foreach (parked[i]) begin
       park_wake_push(parked[i], addrs[i], targets[i], i % 2 == 1);
       doorbell(parked[i]);
       wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked on the full set"});
     end
 
-    // The ninth stays in its slot with its monitor, and passes on its release without a read
+    // The ninth stays in its slot with its monitor. Every word but the first's is released with
+    // its failing value in the next cycle: the seven pass by their entries, the ninth by its
+    // monitor without a read, and the first, woken too, reads again and is parked again.
     park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel"});
     semaphore_reads.delete();
+    for (int i = 1; i < 8; i++) begin
+      release_now(addrs[i], targets[i]);
+      release_now(addrs[i], failing[i]);
+    end
     release_now(ninth_addr, 1);
+    release_now(ninth_addr, 0);
+    for (int i = 1; i < 8; i++)
+      park_wake_pass(parked[i], addrs[i], targets[i], -1, {what, ": released with its word set back"});
     park_wake_pass(ninth, ninth_addr, 1, 0, {what, ": ninth channel released in its slot"});
-    // The release woke the eight, which read again and are parked again
-    foreach (parked[i])
-      wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again after a release of another word"});
+    wait_status(parked[0], ST_PARKED, 1, 3000, {what, ": first channel parked again after releases of other words"});
+    if (model.channels[parked[0]].expected.size() != 4)
+      fail($sformatf("%s: channel %0d dispatched before its release", what, parked[0]));
 
-    // Again in its slot, it is parked once a disable frees an entry
-    park_wake_stays(ninth, ninth_addr, 2, {what, ": ninth channel again"});
+    // The seven parked again; the ninth, in its slot again, is parked once a disable frees an entry
+    for (int i = 1; i < 8; i++) begin
+      park_wake_push(parked[i], addrs[i], targets[i], i % 2 == 1);
+      doorbell(parked[i]);
+    end
+    for (int i = 1; i < 8; i++)
+      wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again"});
+    park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel again"});
     channel_enable(parked[7], 0);
     expect_status(parked[7], 6'b000001, {what, ": parked channel disabled"});
     wait_status(ninth, ST_PARKED, 1, 1000, {what, ": ninth channel parked once an entry was free"});
@@ -2503,25 +2529,16 @@
     if (!freed)
       fail($sformatf("%s: channel %0d still shows CH_STATUS %b after the set's ways were freed", what, parked[7], status));
 
-    // Released alone, the first passes; then every other one on its own release. Each word is
-    // set back by a release in the next cycle, so a parked channel passes by its entry alone.
-    semaphore_reads.delete();
-    release_now(addrs[0], targets[0]);
-    release_now(addrs[0], 89);
-    park_wake_pass(parked[0], addrs[0], targets[0], -1, {what, ": first channel released alone"});
-    wait_cycles(100);
-    for (int i = 1; i < 8; i++)
-      if (model.channels[parked[i]].expected.size() != 4)
-        fail($sformatf("%s: channel %0d dispatched before its release", what, parked[i]));
-    for (int i = 1; i < 8; i++) begin
+    // Every one released, each word set back in the next cycle: all pass
+    foreach (parked[i]) begin
       release_now(addrs[i], targets[i]);
-      release_now(addrs[i], 0);
+      release_now(addrs[i], failing[i]);
     end
-    release_now(ninth_addr, 2);
     release_now(ninth_addr, 1);
-    for (int i = 1; i < 8; i++)
+    release_now(ninth_addr, 0);
+    foreach (parked[i])
       park_wake_pass(parked[i], addrs[i], targets[i], -1, {what, ": released together"});
-    park_wake_pass(ninth, ninth_addr, 2, -1, {what, ": ninth channel released together"});
+    park_wake_pass(ninth, ninth_addr, 1, -1, {what, ": ninth channel released together"});
   endtask
 
   task automatic park_wake_cases();
@@ -2557,8 +2574,10 @@
     park_wake_kept(15, 0, 1, kept_count, edge_kept);
     park_wake_kept(14, 0, 2, kept_count, edge_kept);
     // Near the edge, where the disable and the park meet at one edge (s = r + 2)
-    for (int extra = 0; extra < 4 && !edge_kept; extra++)
+    for (int extra = 0; extra < 9 && !edge_kept; extra++)
       park_wake_kept(18, extra, 0, kept_count, edge_kept);
+    if (!edge_kept)
+      fail("parked wake: no kept trial saw the write in cycle r + 2");
     if (kept_count[0] == 0 || kept_count[1] == 0 || kept_count[2] == 0)
       fail($sformatf("parked wake: kept trials: %0d enabled after 6 and 5, %0d with a second disable, %0d with GET moved; each form must be kept once",
                      kept_count[0], kept_count[1], kept_count[2]));
