@@ -176,7 +176,8 @@ park-base: $(BENCH_KIT_CELLS)
 	@grep -x -E 'BENCH (PASS|FAIL)' $(PARK_BASE)/run.log | tail -n 1
 	@grep -q '^BENCH FAIL at .*lost wake' $(PARK_BASE)/run.log || \
 		{ echo "park-base: dr10_park_race shows no lost wake on rtl/ of commit $(PARK_BASE_COMMIT)"; exit 1; }
-	@echo "park-base: dr10_park_race fails on rtl/ of commit $(PARK_BASE_COMMIT) with $$(grep -c '^BENCH FAIL at .*lost wake' $(PARK_BASE)/run.log) lost wakes, as it must"
+	@grep '^vh_tb: park_wake' $(PARK_BASE)/run.log || true
+	@echo "park-base: dr10_park_race fails on rtl/ of commit $(PARK_BASE_COMMIT), with $$(grep -c '^BENCH FAIL at .*lost wake' $(PARK_BASE)/run.log) lost wakes among the failure lines printed, as it must"
 
 # DERIVATIVE violet_host8
 # The same bench at the derivative's top and defines (derivative.mk), in a folder of its own:

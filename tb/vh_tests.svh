@@ -2481,6 +2481,10 @@
     for (int i = 1; i < 8; i++)
       park_wake_pass(parked[i], addrs[i], targets[i], -1, {what, ": released with its word set back"});
     park_wake_pass(ninth, ninth_addr, 1, 0, {what, ": ninth channel released in its slot"});
+    // Each word failing again, also after a lost wake, whose second release left the target
+    for (int i = 1; i < 8; i++)
+      semaphore_write(addrs[i], failing[i]);
+    semaphore_write(ninth_addr, 0);
     wait_status(parked[0], ST_PARKED, 1, 3000, {what, ": first channel parked again after releases of other words"});
     if (model.channels[parked[0]].expected.size() != 4)
       fail($sformatf("%s: channel %0d dispatched before its release", what, parked[0]));
