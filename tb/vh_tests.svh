@@ -2182,6 +2182,119 @@
   localparam int PARK_WAKE_KEPT = 256;        // case e
   localparam int PARK_WAKE_NINTH = 383;       // case d
 
+  // REGISTER ACCESSES OF THE CASES
+  // The simulator copies a task into each caller, and each copy of reg_access waits on an
+  // expression of its own, which it evaluates in every time step of every run. The cases ask this
+  // one process for their accesses, which it makes from one copy of reg_access, and wait on one
+  // event, so that they add almost no such waits.
+  localparam int PARK_REG_READ = 0;     // channel register read
+  localparam int PARK_REG_WRITE = 1;    // channel register write
+  localparam int PARK_REG_SETUP = 2;    // as channel_setup, ring of 256 words, priority in the data
+  localparam int PARK_REG_SELECT = 3;   // lock the channel registers and write CH_SEL
+  localparam int PARK_REG_UNLOCK = 4;   // write a register of the selected channel, then unlock
+  int park_reg_kind = 0;
+  int park_reg_chid = 0;
+  bit [15:0] park_reg_addr = 0;
+  bit [31:0] park_reg_data = 0;
+  event park_reg_asked;
+  event park_reg_done;
+
+  initial forever begin
+    bit writes[$];
+    bit [15:0] addrs[$];
+    bit [31:0] values[$];
+    bit [47:0] base;
+    bit [31:0] rdata;
+    bit err;
+    @(park_reg_asked);
+    writes.delete();
+    addrs.delete();
+    values.delete();
+    if (park_reg_kind != PARK_REG_UNLOCK) begin
+      lock_channel_registers();
+      writes.push_back(1);
+      addrs.push_back(REG_CH_SEL);
+      values.push_back(park_reg_chid);
+    end
+    case (park_reg_kind)
+      PARK_REG_SETUP: begin
+        base = ring_base(park_reg_chid);
+        model.configure(park_reg_chid, base, 256, 0, int'(park_reg_data));
+        writes = '{1, 1, 1, 1, 1, 1, 1, 1};
+        addrs = '{REG_CH_SEL, REG_CH_GET, REG_CH_PUT, REG_CH_BASE_LO, REG_CH_BASE_HI, REG_CH_LIMIT, REG_CH_SLICE, REG_CH_CTRL};
+        values = '{park_reg_chid, 0, 0, base[39:8], 32'(base[47:40]), 256, 0, {29'b0, 2'(park_reg_data), 1'b1}};
+      end
+      PARK_REG_SELECT: ;
+      default: begin
+        writes.push_back(park_reg_kind != PARK_REG_READ);
+        addrs.push_back(park_reg_addr);
+        values.push_back(park_reg_data);
+      end
+    endcase
+    foreach (addrs[k]) begin
+      reg_access(writes[k], addrs[k], values[k], rdata, err);
+      if (err)
+        fail($sformatf("register %s %h gave reg_err", writes[k] ? "write" : "read", addrs[k]));
+      if (writes[k] && rdata != 0)
+        fail($sformatf("register write %h gave reg_rdata %h, not 0", addrs[k], rdata));
+    end
+    park_reg_data = rdata;
+    if (park_reg_kind != PARK_REG_SELECT)
+      unlock_channel_registers();
+    // This process waits for the next request before the asking one resumes
+    ->park_reg_done;
+  end
+
+  task automatic park_reg(int kind, int chid, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    park_reg_kind = kind;
+    park_reg_chid = chid;
+    park_reg_addr = addr;
+    park_reg_data = wdata;
+    ->park_reg_asked;
+    @(park_reg_done);
+    rdata = park_reg_data;
+  endtask
+
+  task automatic park_wake_setup(int chid, int priority_level);
+    bit [31:0] unused;
+    park_reg(PARK_REG_SETUP, chid, 0, priority_level, unused);
+  endtask
+
+  task automatic park_wake_status(int chid, output bit [7:0] status);
+    bit [31:0] data;
+    park_reg(PARK_REG_READ, chid, REG_CH_STATUS, 0, data);
+    status = data[7:0];
+  endtask
+
+  task automatic park_wake_enable(int chid, bit enable);
+    bit [31:0] unused;
+    park_reg(PARK_REG_WRITE, chid, REG_CH_CTRL, {29'b0, 2'(model.channels[chid].priority_level), enable}, unused);
+  endtask
+
+  // As wait_status and expect_status
+  task automatic park_wake_wait_status(int chid, int bit_index, bit value, int limit_cycles, string what);
+    bit [7:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      park_wake_status(chid, status);
+      if (status[bit_index] == value)
+        return;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("channel %0d: %s not seen in %0d cycles (CH_STATUS %b)", chid, what, limit_cycles, status));
+        return;
+      end
+      wait_cycles(20);
+    end
+  endtask
+
+  task automatic park_wake_expect_status(int chid, bit [5:0] expected, string what);
+    bit [7:0] status;
+    park_wake_status(chid, status);
+    if (status[5:0] != expected)
+      fail($sformatf("%s: CH_STATUS %b, expected bits 5:0 %b", what, status, expected));
+  endtask
+
   // Word W at index 0, case e's word at 1, the ninth's at 2, the seven others' at 11 to 17
   function automatic bit [47:0] park_wake_address(int index);
     return semaphore_address(600 + index, PARK_WAKE_SET);
@@ -2204,7 +2317,7 @@
     while (model.channels[chid].expected.size() > 0 && cycle - start < 2000)
       @(negedge clk);
     if (model.channels[chid].expected.size() > 0) begin
-      channel_status(chid, status);
+      park_wake_status(chid, status);
       fail($sformatf("lost wake: %s: channel %0d did not pass its acquire {addr %h target %0d} after a satisfying release (%0d methods left, %0d semaphore reads, CH_STATUS %b)",
                      what, chid, addr, target, model.channels[chid].expected.size(), semaphore_read_count(addr), status));
       release_now(addr, target);
@@ -2224,9 +2337,9 @@
       @(negedge clk);
     if (semaphore_read_count(addr) == 0)
       fail($sformatf("%s: channel %0d made no new semaphore read", what, chid));
-    wait_status(chid, ST_PARKED, 1, 1500, {what, ": parked again after its new read"});
+    park_wake_wait_status(chid, ST_PARKED, 1, 1500, {what, ": parked again after its new read"});
     wait_cycles(100);
-    channel_status(chid, status);
+    park_wake_status(chid, status);
     if (!status[ST_PARKED] || status[ST_RESIDENT] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
         semaphore_read_count(addr) != 1)
       fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected parked with 4 left after 1 read",
@@ -2244,7 +2357,7 @@
     what = $sformatf("parked wake, 90 in cycle c and 91 in cycle c + %0d", gap);
     park_wake_push(chid, addr, 90, 0);
     doorbell(chid);
-    wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked on the full set"});
+    park_wake_wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked on the full set"});
     semaphore_reads.delete();
     release_now(addr, 90);
     first = release_cycle;
@@ -2304,7 +2417,7 @@
     what = "parked wake, 91 and 92 for EQ 90";
     park_wake_push(chid, addr, 90, 0);
     doorbell(chid);
-    wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked on the full set"});
+    park_wake_wait_status(chid, ST_PARKED, 1, 3000, {what, ": parked on the full set"});
     semaphore_reads.delete();
     release_now(addr, 91);
     release_now(addr, 92);
@@ -2329,6 +2442,7 @@
     int first_index;
     bit [7:0] status;
     bit [31:0] get;
+    bit [31:0] unused;
     bit kept;
     longint planned;
     longint returned;
@@ -2342,8 +2456,7 @@
     park_wake_push(chid, addr, form == 2 ? 7 : 6, 0);
     wait_quiet(500, {what, ": set-up"});
     // The timing of dr10_park_race_trial, with s - r growing by about 1 with the offset
-    lock_channel_registers();
-    reg_write(REG_CH_SEL, chid);
+    park_reg(PARK_REG_SELECT, chid, REG_CH_SEL, 0, unused);
     wait_cycles((9 - offset % 9) % 9 + extra);
     semaphore_read_cycle = -1;
     doorbell(chid);
@@ -2352,13 +2465,12 @@
     planned = semaphore_read_cycle + PARK_WAKE_ROUND_TRIP - DR10_PARK_RACE_LEAD + offset;
     while (cycle < planned)
       @(negedge clk);
-    reg_write(REG_CH_CTRL, {29'b0, 2'(model.channels[chid].priority_level), 1'b0});
+    park_reg(PARK_REG_UNLOCK, chid, REG_CH_CTRL, {29'b0, 2'(model.channels[chid].priority_level), 1'b0}, unused);
     seen = reg_seen_cycle;
-    unlock_channel_registers();
-    wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot after the disable"});
+    park_wake_wait_status(chid, ST_RESIDENT, 0, 2000, {what, ": left its slot after the disable"});
     returned = semaphore_return_cycle;
     wait_cycles(20);
-    channel_status(chid, status);
+    park_wake_status(chid, status);
     kept = status[ST_PARKED];
     $display("TRIAL %s: write seen in cycle %0s, %0s, CH_STATUS %b", what, cycle_from("r", seen - returned),
              kept ? "kept" : "cleared", status);
@@ -2378,20 +2490,20 @@
     release_now(addr, 6);
     release_now(addr, 5);
     wait_cycles(60);
-    expect_status(chid, 6'b000001, {what, ": after 6 and 5 while disabled"});
+    park_wake_expect_status(chid, 6'b000001, {what, ": after 6 and 5 while disabled"});
     if (form == 1) begin
-      channel_enable(chid, 0);
-      expect_status(chid, 6'b000001, {what, ": second disable"});
+      park_wake_enable(chid, 0);
+      park_wake_expect_status(chid, 6'b000001, {what, ": second disable"});
     end
     if (form == 2) begin
       // CH_STATUS shows nothing left to clear, so software moves GET past the first acquire
-      channel_read(chid, REG_CH_GET, get);
+      park_reg(PARK_REG_READ, chid, REG_CH_GET, 0, get);
       if (get != 24'(first_index))
         fail($sformatf("%s: saved GET %0d, expected %0d at the first acquire", what, get, first_index));
       model.waive(model.latest_acquire(chid) - 1);
-      channel_write(chid, REG_CH_GET, (first_index + 4) % 256);
+      park_reg(PARK_REG_WRITE, chid, REG_CH_GET, (first_index + 4) % 256, unused);
     end
-    channel_enable(chid, 1);
+    park_wake_enable(chid, 1);
     if (kept && form == 0) begin
       park_wake_pass(chid, addr, 6, 1, {what, ": enabled"});
     end
@@ -2415,7 +2527,7 @@
     while (semaphore_read_count(addr) == 0 && cycle - start < 2000)
       @(negedge clk);
     wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
-    channel_status(chid, status);
+    park_wake_status(chid, status);
     if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
         semaphore_read_count(addr) != 1)
       fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected resident, not parked or blocked, after 1 read",
@@ -2455,16 +2567,16 @@
       failing[i] = i == 0 ? 89 : 0;
       if (i > 0) begin
         semaphore_write(addrs[i], 0);
-        channel_setup(parked[i], 256, 0, 0);
+        park_wake_setup(parked[i], 0);
       end
     end
     semaphore_write(ninth_addr, 0);
-    channel_setup(ninth, 256, 0, 0);
+    park_wake_setup(ninth, 0);
     // From free entries, the i-th takes entry i
     foreach (parked[i]) begin
       park_wake_push(parked[i], addrs[i], targets[i], i % 2 == 1);
       doorbell(parked[i]);
-      wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked on the full set"});
+      park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked on the full set"});
     end
 
     // The ninth stays in its slot with its monitor. Every word but the first's is released with
@@ -2485,7 +2597,7 @@
     for (int i = 1; i < 8; i++)
       semaphore_write(addrs[i], failing[i]);
     semaphore_write(ninth_addr, 0);
-    wait_status(parked[0], ST_PARKED, 1, 3000, {what, ": first channel parked again after releases of other words"});
+    park_wake_wait_status(parked[0], ST_PARKED, 1, 3000, {what, ": first channel parked again after releases of other words"});
     if (model.channels[parked[0]].expected.size() != 4)
       fail($sformatf("%s: channel %0d dispatched before its release", what, parked[0]));
 
@@ -2495,27 +2607,27 @@
       doorbell(parked[i]);
     end
     for (int i = 1; i < 8; i++)
-      wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again"});
+      park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again"});
     park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel again"});
-    channel_enable(parked[7], 0);
-    expect_status(parked[7], 6'b000001, {what, ": parked channel disabled"});
-    wait_status(ninth, ST_PARKED, 1, 1000, {what, ": ninth channel parked once an entry was free"});
-    wait_status(ninth, ST_RESIDENT, 0, 1000, {what, ": ninth channel left its slot"});
+    park_wake_enable(parked[7], 0);
+    park_wake_expect_status(parked[7], 6'b000001, {what, ": parked channel disabled"});
+    park_wake_wait_status(ninth, ST_PARKED, 1, 1000, {what, ": ninth channel parked once an entry was free"});
+    park_wake_wait_status(ninth, ST_RESIDENT, 0, 1000, {what, ": ninth channel left its slot"});
     // Enabled, the disabled one reads again and stays in its slot with the entries in use
     semaphore_reads.delete();
-    channel_enable(parked[7], 1);
+    park_wake_enable(parked[7], 1);
     start = cycle;
     while (semaphore_read_count(addrs[7]) == 0 && cycle - start < 2000)
       @(negedge clk);
     wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
-    channel_status(parked[7], status);
+    park_wake_status(parked[7], status);
     if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED])
       fail($sformatf("%s: channel %0d enabled again shows CH_STATUS %b, expected resident, not parked or blocked",
                      what, parked[7], status));
 
     // The waiters stayed blocked; their release frees the ways and the one in its slot leaves it
     foreach (waiters[i]) begin
-      channel_status(waiters[i], status);
+      park_wake_status(waiters[i], status);
       if (!status[ST_BLOCKED] || model.channels[waiters[i]].expected.size() != 4)
         fail($sformatf("%s: waiter %0d for EQ 80 shows CH_STATUS %b with %0d of 4 methods left before its release",
                        what, waiters[i], status, model.channels[waiters[i]].expected.size()));
@@ -2525,7 +2637,7 @@
     freed = 0;
     start = cycle;
     while (!freed && cycle - start < 2000) begin
-      channel_status(parked[7], status);
+      park_wake_status(parked[7], status);
       freed = !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]);
       if (!freed)
         wait_cycles(20);
@@ -2556,10 +2668,14 @@
     word = park_wake_address(0);
     semaphore_write(word, 89);
     semaphore_write(park_wake_address(1), 5);
-    for (int i = 0; i < 4; i++)
-      block_on(PARK_WAKE_WAITER + i, word, 80, ST_BLOCKED, "parked wake: waiter for EQ 80");
-    channel_setup(PARK_WAKE_CHANNEL, 256, 0, 0);
-    channel_setup(PARK_WAKE_KEPT, 256, 0, 1);
+    for (int i = 0; i < 4; i++) begin
+      park_wake_setup(PARK_WAKE_WAITER + i, 0);
+      park_wake_push(PARK_WAKE_WAITER + i, word, 80, 0);
+      doorbell(PARK_WAKE_WAITER + i);
+      park_wake_wait_status(PARK_WAKE_WAITER + i, ST_BLOCKED, 1, 3000, "parked wake: waiter for EQ 80");
+    end
+    park_wake_setup(PARK_WAKE_CHANNEL, 0);
+    park_wake_setup(PARK_WAKE_KEPT, 1);
 
     for (int gap = 1; gap <= 3; gap++)
       park_wake_gap(gap);
