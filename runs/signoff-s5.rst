@@ -3,7 +3,7 @@ Run s5: the record of release 1.3's layout
 
 ``make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record`` in the working checkout at commit 72df670 (the layout of run p9, ``runs/layout-r13.rst``; the bench with the parked-wake cases).
 It rebuilt nothing of the layout, ran the project's own checks and the hand-off views, and then the whole sign-off command on ``13_fill``, which wrote ``runs/signoff.csv`` (17 figures) in place of release 1.2's record.
-It took 45 minutes, beside a CI clone and a bench run.
+The sign-off command ran for 45 minutes (its last check ended at 2,683 s), beside a CI clone and a bench run.
 
 The sign-off command gave SIGNOFF PASS: 29 checks passed; frozen (no ``[frozen]`` table), antenna, levels, faults (planted only at a release) and record (written, not compared) had nothing to judge.
 ``runs/signoff-s5-excerpts.txt`` holds the check lines and notes.
