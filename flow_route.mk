@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # The router and the repairs run on 6 threads of the 15 cores, so that other runs keep room.
 ROUTE_THREADS = 6
-ROUTE_TARGETS = stitch cts groute droute route-eco fill gds
+ROUTE_TARGETS = stitch cts groute droute route-eco fill
 $(ROUTE_TARGETS): FLOW_THREADS = $(ROUTE_THREADS)
 
 .PHONY: $(ROUTE_TARGETS)
