@@ -9,7 +9,9 @@ DRC_DEF = $(FLOW)/$(FINAL_STAGE).def
 DRC_GDS = $(FLOW)/violet_host.gds
 DRC_LEF_FOLDER = $(FLOW_HOME)/platforms/asap7/lef
 DRC_DRAWS = $(wildcard build/signoff/violet_host/drc) $(shell ls -dv build/drc-seed*/drc 2>/dev/null)
-DRC_RECORD = runs/drc-windows-release-1.1.txt
+# The committed list of the draws on release 1.3's layout; release 1.1's draws are in
+# runs/drc-windows-release-1.1.txt, of another layout.
+DRC_RECORD = runs/drc-windows-release-1.3.txt
 
 .PHONY: drc-draw drc-windows
 drc-draw:
@@ -18,7 +20,7 @@ drc-draw:
 		--seed $(SEED) -j $(DRC_THREADS) --out build/drc-seed$(SEED)
 
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_DEF) --record $(DRC_RECORD) \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_DEF) $(if $(wildcard $(DRC_RECORD)),--record $(DRC_RECORD)) \
 		$(foreach macro,$(MACROS),--lef $(DRC_LEF_FOLDER)/$(macro).lef) \
 		--title "DRC windows of $(DRC_GDS) (sha256 $$(sha256sum $(DRC_GDS) | cut -c1-8)), written by make drc-windows (scripts/drc_windows.py) from the draws' drc folders; a draw whose folder is gone is carried from $(DRC_RECORD)" \
 		$(DRC_DRAWS) > build/drc-windows.txt

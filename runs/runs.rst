@@ -177,3 +177,63 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 94,683 routed
      - die 44,790
+   * - :doc:`layout-r13` (p1)
+     - 0883160
+     - synthesis of ``rtl/`` with the parked entries to scan stitching; the stitch stage stops on setup
+     - -78.5 (placed)
+     - -1,716.3
+     - -
+     - -
+     - -
+     - 81,068 synthesised
+     - not kept
+   * - :doc:`layout-r13` (p2)
+     - d63a171
+     - detailed route, fill, GDS, with a setup repair at timing-driven placement; die sized at 52% over the locked bound
+     - +32.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (router)
+     - 81,068 synthesised
+     - die 45,917
+   * - :doc:`layout-r13` (p3)
+     - 3850423
+     - the frozen outline; the pin placer moved the pins
+     - +38.3
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (router)
+     - 81,068 synthesised
+     - die 44,790
+   * - :doc:`layout-r13` (p5)
+     - 9c22eb4
+     - release 1.0's pins from the pin plan; the sign-off command's electrical check failed on 2 station nets
+     - +23.5 (flow), +33.7 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (router)
+     - 98,977 placed
+     - die 44,790
+   * - :doc:`layout-r13` (p9)
+     - d40d0b8
+     - p5 and the ECO stage on the routed database: 2 inverters made stronger
+     - +23.5 (flow)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (router)
+     - 98,977 placed
+     - die 44,790
+   * - :doc:`signoff-s5`
+     - 72df670
+     - whole sign-off of run p9's layout, writing the record: SIGNOFF PASS
+     - +33.7 (sign-off)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 98,977 placed
+     - die 44,790
