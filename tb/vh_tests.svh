@@ -2143,8 +2143,9 @@
   // held in a parked entry (u_park, 8 of them) that sees every release until the channel is
   // loaded again, so the new read passes when a release since the first read satisfied it, also
   // when the word has changed again since. Run dr10_park_race ends with these cases, from reset,
-  // at a 20-cycle hub round trip. Four waiters for EQ 80 on word W fill set A6; W holds 89 and
-  // nothing releases 80 until the end, so they stay blocked with nothing dispatched.
+  // at a 30-cycle hub round trip. Four waiters for EQ 80 on four words of set A6 that hold 79
+  // fill its ways; nothing releases 80 until case d, so they stay blocked with nothing dispatched.
+  // A word W of the set holds 89.
   // a. A channel parked on W for EQ 90 sees 90 in cycle c and 91 in cycle c + 1, c + 2 or c + 3.
   //    It passes on its new read (one read) and dispatches its methods.
   // b. Its failing read returns in cycle r, 90 is released in cycle r + k and 89 in r + k + 1,
@@ -2167,14 +2168,14 @@
   //    the seven pass by their entries, the ninth by its monitor without a read, and the eighth,
   //    woken too, reads again, is parked again and dispatches nothing. With the seven parked
   //    again, the ninth in its slot again is parked once a disable frees an entry; the disabled
-  //    one, enabled, stays in its slot in turn, and is entered or parked once the waiters' release
-  //    frees the ways. Last, every channel is released with its word set back: every one passes.
+  //    one, enabled, stays in its slot in turn, and is entered or parked once the waiters' releases
+  //    free the ways. Last, every channel is released with its word set back: every one passes.
   // A channel that does not pass after a satisfying release fails with "lost wake", and the test
   // releases its target again so that the run goes on (make park-base runs this on the RTL before
   // the parked entries).
   localparam bit [7:0] PARK_WAKE_SET = 8'hA6;
-  localparam int PARK_WAKE_ROUND_TRIP = 20;
-  localparam int PARK_WAKE_SAMPLE = 10;       // hub cycles to the memory read of a request
+  localparam int PARK_WAKE_ROUND_TRIP = 30;
+  localparam int PARK_WAKE_SAMPLE = 15;       // hub cycles to the memory read of a request
   localparam int PARK_WAKE_LAST_K = 14;
   // Chids with high bits and low ones, so that the entries' chid bits are seen at 1 and at 0
   localparam int PARK_WAKE_WAITER = 20;       // chids 20 to 23
@@ -2295,7 +2296,8 @@
       fail($sformatf("%s: CH_STATUS %b, expected bits 5:0 %b", what, status, expected));
   endtask
 
-  // Word W at index 0, case e's word at 1, the ninth's at 2, the seven others' at 11 to 17
+  // Word W at index 0, case e's word at 1, the ninth's at 2, the seven others' at 11 to 17, the
+  // waiters' at 20 to 23
   function automatic bit [47:0] park_wake_address(int index);
     return semaphore_address(600 + index, PARK_WAKE_SET);
   endfunction
@@ -2625,14 +2627,15 @@
       fail($sformatf("%s: channel %0d enabled again shows CH_STATUS %b, expected resident, not parked or blocked",
                      what, parked[7], status));
 
-    // The waiters stayed blocked; their release frees the ways and the one in its slot leaves it
+    // The waiters stayed blocked; their releases free the ways and the one in its slot leaves it
     foreach (waiters[i]) begin
       park_wake_status(waiters[i], status);
       if (!status[ST_BLOCKED] || model.channels[waiters[i]].expected.size() != 4)
         fail($sformatf("%s: waiter %0d for EQ 80 shows CH_STATUS %b with %0d of 4 methods left before its release",
                        what, waiters[i], status, model.channels[waiters[i]].expected.size()));
     end
-    release_now(addrs[0], 80);
+    foreach (waiters[i])
+      release_now(park_wake_address(20 + i), 80);
     wait_channels(waiters, 3000, {what, ": waiters for EQ 80"});
     freed = 0;
     start = cycle;
@@ -2667,10 +2670,12 @@
     hub_sample_delay = PARK_WAKE_SAMPLE;
     word = park_wake_address(0);
     semaphore_write(word, 89);
+    for (int i = 0; i < 4; i++)
+      semaphore_write(park_wake_address(20 + i), 79);
     semaphore_write(park_wake_address(1), 5);
     for (int i = 0; i < 4; i++) begin
       park_wake_setup(PARK_WAKE_WAITER + i, 0);
-      park_wake_push(PARK_WAKE_WAITER + i, word, 80, 0);
+      park_wake_push(PARK_WAKE_WAITER + i, park_wake_address(20 + i), 80, 0);
       doorbell(PARK_WAKE_WAITER + i);
       park_wake_wait_status(PARK_WAKE_WAITER + i, ST_BLOCKED, 1, 3000, "parked wake: waiter for EQ 80");
     end
