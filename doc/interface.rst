@@ -230,6 +230,7 @@ If the compare passes, or a release satisfying the acquire was seen on the relea
 Otherwise the channel blocks: it is entered into the watch list, or parked when its watch set is full, and leaves its slot.
 When its watch set is full and all 8 parked entries (Watch sets, below) are in use, the channel stays in its slot: ``CH_STATUS`` reads resident 1, blocked 0 and parked 0.
 It is then entered or parked when a way of its set or a parked entry is free, and goes on with the next packet if a satisfying release comes first.
+Such a channel holds its slot meanwhile, so with as many such channels as slots no other channel is loaded until a release or a freed way or entry lets one go on.
 A blocked channel's saved ``GET`` points at the acquire's header.
 
 A release is one cycle of ``rel_valid`` with ``rel_addr`` (byte address; bits 1:0 ignored) and ``rel_value``.
