@@ -184,7 +184,7 @@ Release 1.1 adds cases that no run covered before: the three that the list below
      - bench ``dr10_park_race``: the flag reads 1 after the disable of the set's only parked channel and 0 after a release of the set that satisfies no waiter; the disabled channel reads nothing.
      - pass under the sign-off command at b98d71e
 
-One more case, a lost parked wake, is fixed in the RTL for release 1.3 (commit 0883160).
+One more case, a lost parked wake, is fixed in the RTL of release 1.3 (commit 0883160).
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +200,8 @@ One more case, a lost parked wake, is fixed in the RTL for release 1.3 (commit 0
      - A parked channel loses a release that satisfied it once the semaphore moves on. Four channels fill the four ways of set X, and channel A parks on ``ACQ_EQ`` 90 with the word at 89. A release of 90 wakes every parked channel, and A is loaded and reads again, but a release of 91 one cycle after the 90 makes the new read return 91: A parks again and never passes. Nothing recorded which parked waiters a release satisfied, and the new read's monitor was armed only at its own request.
      - high
      - ``u_park`` (``rtl/vh_park.sv``): 8 parked entries hold each parked channel's acquire and a ``seen`` bit that every release from the park on can set. At the load the slot arms its monitor with the entry's acquire and takes ``seen``, so the new read of the same acquire passes when a release since the first read satisfied it. With the set full and every entry in use, the slot keeps the channel with its monitor armed until a way or an entry is free. A disable frees the entry (Specification, Wake).
-     - Bench ``dr10_park_race``: a directed case of the example above. ``make park-base`` runs it on release 1.2's RTL and shows that it fails there. A fault run of the wake model with a constant that keeps release 1.2's rule must find the lost wake.
-     - fixed in RTL at 0883160; lands with release 1.3
+     - Bench ``dr10_park_race``: the example with the second release 1 to 3 cycles after the first, the satisfying release 0 to 14 cycles after the failing read's return, releases that never satisfy, all 8 entries in use, a kept disable and a second disable. ``make park-base`` runs it on release 1.2's RTL, where it fails with lost wakes. ``make model-fault`` runs both models with ``PARK_FIX`` false (``fault-park``, ``fault-park-watch``), and each finds the lost wake.
+     - pass on ``rtl/``, run s5 (``runs/park-p1.rst``); release 1.3
 
 What the bench does not see
 ---------------------------
