@@ -25,9 +25,9 @@ Runs
    * - Run
      - RTL
      - Result
-   * - ``make park-base`` (bench of commit 56808d8)
+   * - ``make park-base`` (bench of commit a0dceb3)
      - release 1.2, commit 32136e8
-     - ``dr10_park_race`` fails: 37 failure lines, 34 of them lost wakes, among them every trial of the example (c + 1 to c + 3) and of the second form for r + 5 to r + 14 (``runs/park-base-release-1.2.txt``)
+     - ``dr10_park_race`` fails: 31 failure lines, 28 of them lost wakes, among them every trial of the example (c + 1 to c + 3) and of the second form for r + 5 to r + 14 (``runs/park-base-release-1.2.txt``); the bench of commit 56808d8 gave 37 lines, 34 lost wakes
    * - ``dr10_park_race`` in the sign-off list, run s5
      - ``rtl/`` at commit 72df670
      - pass; bench 16 of 16 items, coverage 99.6% of lines and branches, mutants 30 of 30 and 20 of 20
