@@ -237,3 +237,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 98,977 placed
      - die 44,790
+   * - :doc:`release-1.3`
+     - 56808d8
+     - release 1.3 from a clean clone: layout from ``rtl/``, ECO stage, fill, GDS, whole sign-off at the release bars
+     - +33.7 (sign-off)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 98,977 placed
+     - die 44,790
