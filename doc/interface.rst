@@ -249,7 +249,7 @@ A channel that blocks on a full set is parked.
 A parked channel's acquire (address, target and operation) is held in one of 8 parked entries from the park to the channel's next load or disable, and every release in that time is compared with it.
 A later release whose address maps to a set on which a channel was parked wakes every parked channel.
 A parked channel that is woken executes its acquire again when it is loaded, with a new read.
-If the packet at ``GET`` is still the same acquire, it passes when the new read passes or a release since its first read, the one before the park, satisfied it.
+If the acquire at ``GET``, wherever ``GET`` now points, has the parked acquire's address, target and operation, it passes when the new read passes or a release since its first read, the one before the park, satisfied it.
 Any other packet at ``GET`` drops the parked entry's record; an acquire there counts its own read and the releases from that read on.
 
 Latency: with a slot free, ``hub_req_ready`` at 1, and no other activity, a release that wakes a blocked channel gives the woken channel's first pushbuffer fetch on ``hub_req_valid`` at most 12 cycles after the cycle in which ``rel_valid`` is 1.
@@ -440,9 +440,8 @@ A kept channel stays a waiter while it is disabled:
 - a satisfying release wakes a kept blocked channel, enabled or not; it then has satisfied 1 and passes its acquire without a read when loaded;
 - any parked wake wakes a kept parked channel, enabled or not; it then has parked 0 and keeps its parked entry, so its new read when loaded passes if a release since its first read satisfied it.
 
-Software that disables a channel to change its state waits until ``CH_STATUS.resident`` is 0.
-If blocked, parked or satisfied then reads 1, it writes ``CH_CTRL`` with enable 0 once more.
-A kept parked channel that a parked wake has reached reads blocked, parked and satisfied 0 and still holds its parked entry.
+Software that disables a channel to change its state waits until ``CH_STATUS.resident`` is 0 and then writes ``CH_CTRL`` with enable 0 once more.
+The second write is needed even when blocked, parked and satisfied read 0, because a kept parked channel that a parked wake has reached reads 0 in all three and still holds its parked entry.
 A second disable clears blocked, parked, satisfied, the watch entry and the parked entry, so the acquire at the saved ``GET``, or at a ``GET`` that software writes, is executed again with a read, and releases before that read no longer count.
 
 Reads of the channel-state registers return the saved state. While the channel is resident the saved ``GET`` may be older than the slot's.

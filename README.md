@@ -35,7 +35,7 @@ Four channels fill the four ways of a watch set, a fifth parks on `ACQ_EQ` 90 wi
 The release of 90 woke every parked channel, and the fifth read the word again, found 91 and parked again for ever.
 What changed:
 
-- RTL: `rtl/vh_park.sv` (`u_park`) holds each parked channel's acquire and a `seen` bit in one of 8 entries, which every release sets from the park on. At the load the slot arms its acquire monitor with the entry's acquire and takes `seen`, so the new read of the same acquire passes when a release since the first read satisfied it. With the set full and every entry in use, the slot keeps its channel and its monitor until a way or an entry is free. A disable frees the entry. The interface note (Semaphores, Register port) and the specification (Wake, Slot leaving) state the rules.
+- RTL: `rtl/vh_park.sv` (`u_park`) holds each parked channel's acquire and a `seen` bit in one of 8 entries, which every release sets from the park on. At the load the slot arms its acquire monitor with the entry's acquire and takes `seen`, so a new read of an acquire with the same address, target and operation passes when a release since the first read satisfied it. With the set full and every entry in use, the slot keeps its channel and its monitor until a way or an entry is free. A disable frees the entry. The interface note (Semaphores, Register port) and the specification (Wake, Slot leaving) state the rules.
 - Bench: run `dr10_park_race` gains the parked-wake cases (releases 90 then 91 at c + 1 to c + 3; the satisfying release 0 to 14 cycles after the failing read's return; releases that never satisfy; all 8 entries in use; a kept disable and a second disable). `make park-base` runs the run on release 1.2's RTL (commit 32136e8) and passes only when it fails there with a lost wake.
 - Models: the message model and the cycle model keep what a channel is owed across a parked wake and model the entries; `make model-fault` finds the fault with the constant `PARK_FIX` false (Specification, Model checking).
 - Layout: release 1.3 is laid out anew from `rtl/` by release 1.0's flow, with no ECO of logic (`runs/layout-r13.rst`). The outline is the frozen one, the pins come from a pin plan of release 1.0's pins, and the hand-off LEF and feedthrough pin order are release 1.2's byte for byte. Timing-driven placement ends with a setup repair, and an ECO stage on the routed database made 2 feedthrough station inverters stronger.
@@ -306,7 +306,7 @@ Open:
 - DRC coverage, a limitation: the sign-off command's drc check runs the flow's deck on 94 of the 468 windows a run, a fifth by design, and favours windows with more wires. Three draws on release 1.3's layout checked 201 windows, all passing, and 267 were never drawn: 116 of them lie at least half over a macro and 161 in the west half (`runs/drc-windows-release-1.3.txt`). No check of the project stands in for the command there. On release 1.1's layout 46 draws checked 398 windows, all passing (`runs/drc-windows.rst`).
 - The kit's macro abstracts place each M4 signal pin 24 nm from the M4 supply stripe beside it, under the 40 nm of M4.S.2 and M4.S.3. 1,478 side-by-side and 2,733 tip-to-tip edges at the 15 macros lie under that, in 86 windows; no routed M4 lies that close to a macro pin (`make macro-pin-spacing`, `runs/macro-pin-spacing-release-1.3.txt`). The real macros' layouts are not known here.
 - With the set full and all 8 parked entries in use, a failing acquire keeps its channel in its slot until a way or an entry is free or a release satisfies it. With more such waiters than slots, every slot can be held, and channels that would release them cannot run. The interface note states it; no run has more than one slot held this way.
-- A kept parked channel that a parked wake has reached reads blocked, parked and satisfied 0 while it still holds its parked entry, so `CH_STATUS` does not tell software to write the second disable. Its new read passes on an old release only for the same acquire at `GET`.
+- `CH_STATUS` does not show a parked entry: a kept parked channel that a parked wake has reached reads blocked, parked and satisfied 0 while it still holds one. The interface note therefore asks software for the second disable every time. Its new read passes on an old release only for an acquire at `GET` with the parked acquire's address, target and operation.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
 - A single disable that meets a failing acquire can leave the channel blocked with its old watch entry (the kept outcome). If software then moves GET, a release of the old semaphore wakes the channel past the acquire at the new GET. The interface note asks software to write `CH_CTRL` enable 0 a second time, which clears it; no RTL change closes it.
