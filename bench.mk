@@ -213,3 +213,35 @@ v8-bench-fault: $(BENCH_KIT_CELLS)
 	@if grep -qx 'BENCH PASS' $(V8_FAULT)/run.log && ! grep -q -e '^BENCH FAIL' -e '%Error' $(V8_FAULT)/run.log; then \
 		echo "v8-bench-fault: run $(TEST) passes with fault $(FAULT) planted"; exit 1; fi
 	@echo "v8-bench-fault: run $(TEST) fails with fault $(FAULT) planted, as it must"
+
+# WAITERS BEYOND THE PARKED ENTRIES
+# Run park_hold, outside the sign-off list: twenty waiters on one word, then a further channel
+# that must be loaded (tb/vh_tests.svh). park-hold runs it on rtl/ and fails there, since a slot
+# keeps a failing acquire when its set is full and every parked entry is in use.
+# PARK_HOLD_SLOTS sets the slot count. park-hold-base runs it on rtl/ of commit 32136e8, before
+# the parked entries, whose slots always leave, and passes when the run passes there.
+PARK_HOLD = build/park-hold
+PARK_HOLD_SLOTS = 6
+PARK_HOLD_RUN = $(PARK_HOLD)/slots-$(PARK_HOLD_SLOTS)
+PARK_HOLD_BASE = $(PARK_HOLD)/base
+PARK_HOLD_BASE_RTL = $(PARK_HOLD_BASE)/rtl-$(PARK_BASE_COMMIT)
+
+.PHONY: park-hold park-hold-base
+
+park-hold: $(BENCH_KIT_CELLS)
+	mkdir -p $(PARK_HOLD_RUN)
+	$(BENCH_NICE) $(VERILATE_BENCH) -DVH_SLOTS=$(PARK_HOLD_SLOTS) -Mdir $(PARK_HOLD_RUN)/obj $(BENCH_KIT_CELLS) $(RTL_FILES) \
+		$(MODEL_FILES) $(BENCH_FILES) -o vh_tb > $(PARK_HOLD_RUN)/build.log 2>&1 || { tail -n 40 $(PARK_HOLD_RUN)/build.log; exit 1; }
+	$(PARK_HOLD_RUN)/obj/vh_tb +test=park_hold +period_ns=1.111 > $(PARK_HOLD_RUN)/run.log 2>&1 || true
+	grep -E '^vh_tb: park hold|^BENCH' $(PARK_HOLD_RUN)/run.log
+	grep -q '^BENCH PASS$$' $(PARK_HOLD_RUN)/run.log
+
+park-hold-base: $(BENCH_KIT_CELLS)
+	rm -rf $(PARK_HOLD_BASE)
+	mkdir -p $(PARK_HOLD_BASE_RTL)
+	$(GIT) archive $(PARK_BASE_COMMIT) rtl design.json | tar -x -C $(PARK_HOLD_BASE_RTL)
+	$(BENCH_NICE) $(VERILATE_BENCH) -Mdir $(PARK_HOLD_BASE)/obj $(BENCH_KIT_CELLS) $$($(PARK_BASE_FILES) $(PARK_HOLD_BASE_RTL)) \
+		$(MODEL_FILES) $(BENCH_FILES) -o vh_tb > $(PARK_HOLD_BASE)/build.log 2>&1 || { tail -n 40 $(PARK_HOLD_BASE)/build.log; exit 1; }
+	$(PARK_HOLD_BASE)/obj/vh_tb +test=park_hold +period_ns=1.111 > $(PARK_HOLD_BASE)/run.log 2>&1 || true
+	grep -E '^vh_tb: park hold|^BENCH' $(PARK_HOLD_BASE)/run.log
+	grep -q '^BENCH PASS$$' $(PARK_HOLD_BASE)/run.log

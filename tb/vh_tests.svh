@@ -20,6 +20,7 @@
       "dr10_park_race": return 250000;
       "dr10_race_full": return 250000;
       "dr10_park_race_full": return 550000;
+      "park_hold": return 120000;
       default: return 30000;
     endcase
   endfunction
@@ -35,7 +36,7 @@
     case (name)
       "workload", "latency", "dr1_dr2", "dr3_dr4", "dr5", "dr6_dr10", "dr7_dr8": return 1;
       "review", "regs_reset", "regs_race", "dr10_race", "dr10_park_race": return 1;
-      "dr10_race_full", "dr10_park_race_full": return 1;
+      "dr10_race_full", "dr10_park_race_full", "park_hold": return 1;
       default: return 0;
     endcase
   endfunction
@@ -138,6 +139,14 @@
     wait (run_start);
     if (test_name == "dr10_park_race" || test_name == "dr10_park_race_full") begin
       test_dr10_park_race(test_name == "dr10_park_race_full");
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "park_hold") begin
+      test_park_hold();
       run_done = 1;
     end
   end
@@ -3271,3 +3280,81 @@
   function automatic void channel_setup_model_only(int chid, int limit);
     model.configure(chid, ring_base(chid), limit, 0, 0);
   endfunction
+
+  // WAITERS BEYOND THE PARKED ENTRIES
+  // Run park_hold, outside the sign-off list. Twenty channels at priority 1 with a 64-cycle slice
+  // each run ACQ_GEQ 100 on one word A that holds 1, then INCR of 2 methods, at a 30-cycle hub
+  // round trip. Once the block is quiet, every one of them must be blocked or parked and out of
+  // its slot, with STATUS 0. A further channel with INCR of 4 methods is then rung.
+  // a. Its methods must be dispatched within 150 cycles; then 100 is released.
+  // b. From reset, the same, with 100 released only once its 4 methods are dispatched, as if the
+  //    further channel produced the release; up to 20,000 cycles are allowed.
+  // Then all twenty must pass. A case that fails releases 100 anyway so that the run drains.
+  localparam bit [7:0] PARK_HOLD_SET = 8'h5C;
+  localparam int PARK_HOLD_WAITERS = 20;
+  localparam int PARK_HOLD_FIRST = 100;        // chids 100 to 119
+  localparam int PARK_HOLD_WORKER = 200;
+  localparam int PARK_HOLD_ROUND_TRIP = 30;
+
+  task automatic park_hold_case(bit producer);
+    string what;
+    bit [47:0] addr;
+    bit [31:0] data;
+    bit [7:0] status;
+    int blocked;
+    int parked;
+    int resident;
+    int limit_cycles;
+    longint start;
+    what = producer ? "park hold, release after the further channel" : "park hold";
+    quiet_ports(PARK_HOLD_ROUND_TRIP);
+    addr = semaphore_address(700, PARK_HOLD_SET);
+    semaphore_write(addr, 1);
+    for (int i = 0; i < PARK_HOLD_WAITERS; i++) begin
+      channel_setup(PARK_HOLD_FIRST + i, 256, 64, 1);
+      push_acquire(PARK_HOLD_FIRST + i, addr, 100, 1);
+      push_incr(PARK_HOLD_FIRST + i, 2);
+      doorbell(PARK_HOLD_FIRST + i);
+    end
+    wait_doorbells();
+    wait_cycles(3000);
+
+    // Every waiter out of its slot
+    blocked = 0;
+    parked = 0;
+    resident = 0;
+    for (int i = 0; i < PARK_HOLD_WAITERS; i++) begin
+      channel_status(PARK_HOLD_FIRST + i, status);
+      blocked += status[ST_BLOCKED];
+      parked += status[ST_PARKED];
+      resident += status[ST_RESIDENT];
+    end
+    reg_read(REG_STATUS, data);
+    $display("vh_tb: %s: %0d blocked, %0d parked, %0d resident, STATUS %h", what, blocked, parked, resident, data);
+    if (data[SLOTS-1:0] != 0 || resident != 0 || blocked + parked != PARK_HOLD_WAITERS)
+      fail($sformatf("%s: %0d waiters blocked, %0d parked and %0d resident with STATUS %h; each must block or park and leave its slot",
+                     what, blocked, parked, resident, data));
+
+    // The further channel
+    channel_setup(PARK_HOLD_WORKER, 256, 64, 1);
+    push_incr(PARK_HOLD_WORKER, 4);
+    doorbell(PARK_HOLD_WORKER);
+    limit_cycles = producer ? 20000 : 150;
+    start = cycle;
+    while (model.channels[PARK_HOLD_WORKER].expected.size() > 0 && cycle - start < limit_cycles)
+      @(negedge clk);
+    if (model.channels[PARK_HOLD_WORKER].expected.size() > 0)
+      fail($sformatf("%s: channel %0d has %0d of 4 methods left %0d cycles after its doorbell, with no release",
+                     what, PARK_HOLD_WORKER, model.channels[PARK_HOLD_WORKER].expected.size(), limit_cycles));
+    else
+      $display("vh_tb: %s: channel %0d dispatched its 4 methods in %0d cycles", what, PARK_HOLD_WORKER, cycle - start);
+
+    release_now(addr, 100);
+    wait_dispatched(5000, {what, ": after the release of 100"});
+  endtask
+
+  task automatic test_park_hold();
+    park_hold_case(0);
+    fresh_start();
+    park_hold_case(1);
+  endtask
