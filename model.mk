@@ -126,3 +126,29 @@ model-fault: model-tools
 	$(call model_build,fault-park-watch,model/watch.m,WAYS=1 DEBUG=false PARK_FIX=false)
 	$(call model_verify,fault-park-watch)
 	$(call model_fail,fault-park-watch,invariant "no lost wake" failed)
+
+# SLOTS HELD BY WAITERS
+# Releases and register writes may stop for good (INPUTS_STOP), and every slot must still go
+# idle: a failing acquire must leave its slot, so that a channel that does not wait can be
+# loaded. model-stop
+# runs this with parked entries free and must pass. model-hold runs it with every parked entry
+# in use, where rtl/ keeps a failing acquire on a full set in its slot, so it fails on rtl/.
+.PHONY: model-stop model-hold model-hold-wake model-hold-watch
+
+# A block left quiet after the inputs stop repeats its state, which the default deadlock check
+# reports, so these runs report only a state with no rule enabled
+model-stop model-hold-wake model-hold-watch: RUMUR += --deadlock-detection stuck
+
+model-stop: model-tools
+	$(call model_pass,wake-stop,model/wake.m,SLOTS=1 WAYS=1 INPUTS_STOP=true)
+	$(call model_pass,watch-stop,model/watch.m,WAYS=1 DEBUG=false INPUTS_STOP=true)
+
+# Both runs, each reported, whichever fails
+model-hold:
+	$(MAKE) --no-print-directory -k model-hold-wake model-hold-watch
+
+model-hold-wake: model-tools
+	$(call model_pass,wake-hold,model/wake.m,SLOTS=1 WAYS=1 ENTRIES=0 INPUTS_STOP=true)
+
+model-hold-watch: model-tools
+	$(call model_pass,watch-hold,model/watch.m,WAYS=1 DEBUG=false ENTRIES=0 INPUTS_STOP=true)

@@ -6,6 +6,8 @@ const
   M1_FIX: true;                -- a wake sets satisfied only for a channel still blocked (release 1.1)
   PARK_FIX: true;              -- a parked channel's entry compares releases until its load (u_park)
   ENTRIES: 2;                  -- parked entries free for these channels; 0: every entry in use
+  INPUTS_STOP: false;          -- true: releases and register writes may stop for good, and every
+                               -- slot must still go idle
 
 type
   channel_t: scalarset(2);
@@ -56,6 +58,7 @@ type
 
 var
   memory: value_t;
+  inputs_stopped: boolean;
 
   -- RELEASES
   release_value: value_t;      -- the release in flight to the memory and the bus
@@ -198,6 +201,7 @@ end;
 startstate "reset"
 begin
   memory := 0;
+  inputs_stopped := false;
   undefine release_value;
   memory_due := false;
   bus_due := false;
@@ -239,13 +243,27 @@ end;
 -- Ordering rule: the memory holds the value before the release is on the bus.
 ruleset v: target_t do
   rule "release sent"
-    !memory_due & !bus_due
+    !memory_due & !bus_due & !inputs_stopped
   ==>
   begin
     release_value := v;
     memory_due := true;
     bus_due := true;
   end;
+end;
+
+rule "inputs stop"
+  INPUTS_STOP & !inputs_stopped
+==>
+begin
+  inputs_stopped := true;
+end;
+
+-- A quiet block after the inputs stopped is no deadlock
+rule "cycle without inputs"
+  inputs_stopped
+==>
+begin
 end;
 
 rule "release writes the memory"
@@ -494,7 +512,7 @@ end;
 -- is in flight.
 ruleset c: channel_t do
   rule "disable"
-    channel[c].enable & (DISABLE_RACE | !wake_in_flight(c))
+    channel[c].enable & (DISABLE_RACE | !wake_in_flight(c)) & !inputs_stopped
   ==>
   begin
     channel[c].enable := false;
@@ -526,7 +544,7 @@ ruleset c: channel_t do
   end;
 
   rule "enable"
-    !channel[c].enable & !(wake_in_flight(c) & !channel[c].blocked)
+    !channel[c].enable & !(wake_in_flight(c) & !channel[c].blocked) & !inputs_stopped
   ==>
   begin
     channel[c].enable := true;
@@ -649,8 +667,11 @@ invariant "no waiter sleeps on a satisfying value"
     !((channel[c].blocked | channel[c].parked) & quiet() & passes(channel[c].acquire, memory))
   end;
 
+-- With the inputs stopped a failing acquire must still leave its slot, or a channel that does
+-- not wait could never be loaded.
 liveness "every slot can go idle"
   forall s: slot_t do slot[s].state = IDLE end;
 
+-- A waiter needs a release to run again
 liveness "every channel can run again"
-  forall c: channel_t do !channel[c].blocked & !channel[c].parked end;
+  inputs_stopped | forall c: channel_t do !channel[c].blocked & !channel[c].parked end;

@@ -12,6 +12,8 @@ const
                                -- being disabled (release 1.1); false: the wake wins (release 1.0)
   PARK_FIX: true;              -- parked entries of u_park; false: no entries (release 1.2)
   ENTRIES: 2;                  -- parked entries free for these channels; 0: every entry in use
+  INPUTS_STOP: false;          -- true: releases and register writes may stop for good, and every
+                               -- failing acquire must still leave its slot
 
 type
   slot_t: 0..SLOTS-1;
@@ -126,6 +128,7 @@ type
 
 var
   st: state_t;
+  inputs_stopped: boolean;
   acquire: array [slot_t] of acquire_t;  -- each channel repeats one acquire
 
 -- FUNCTIONS
@@ -622,6 +625,7 @@ end;
 
 startstate "reset"
 begin
+  inputs_stopped := false;
   st.memory := 0;
   st.port := NONE;
   for i: 0..QUEUE_DEPTH-1 do
@@ -716,6 +720,7 @@ ruleset rel: release_t; dbg_start: boolean; a0: 0..2; a1: 0..2 do
   rule "cycle"
     (!dbg_start | (DEBUG & !st.dbg_req)) & (OTHER_SET | rel != C)
     & action_allowed(0, a0) & action_allowed(1, a1) & !(a0 = 1 & a1 = 1)
+    & !(inputs_stopped & (rel != NONE | dbg_start | a0 = 1 | a1 = 1))
   ==>
   var action: array [slot_t] of 0..2;
   begin
@@ -723,6 +728,13 @@ ruleset rel: release_t; dbg_start: boolean; a0: 0..2; a1: 0..2 do
     action[1] := a1;
     clock(rel, dbg_start, action);
   end;
+end;
+
+rule "inputs stop"
+  INPUTS_STOP & !inputs_stopped
+==>
+begin
+  inputs_stopped := true;
 end;
 
 -- PROPERTIES
@@ -768,5 +780,11 @@ invariant "no waiter sleeps on a satisfying value"
 liveness "every debug access completes"
   !st.dbg_req;
 
+-- A waiter needs a release to run again
 liveness "every channel can run again"
-  forall c: slot_t do !st.channel[c].blocked & !st.channel[c].parked end;
+  inputs_stopped | forall c: slot_t do !st.channel[c].blocked & !st.channel[c].parked end;
+
+-- With the inputs stopped a failing acquire must still leave its slot, or a channel that does
+-- not wait could never be loaded. A channel whose acquires pass may stay in its slot.
+liveness "every failing acquire leaves its slot"
+  forall c: slot_t do st.slot[c].state != INSERT end;
