@@ -184,7 +184,7 @@ Release 1.1 adds cases that no run covered before: the three that the list below
      - bench ``dr10_park_race``: the flag reads 1 after the disable of the set's only parked channel and 0 after a release of the set that satisfies no waiter; the disabled channel reads nothing.
      - pass under the sign-off command at b98d71e
 
-One more case, a lost parked wake, is fixed in the RTL of release 1.3 (commit 0883160).
+One more case, a lost parked wake, is fixed in the RTL of release 1.3 (commit 0883160). Its fix leaves the case P-2 open.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,12 @@ One more case, a lost parked wake, is fixed in the RTL of release 1.3 (commit 08
      - ``u_park`` (``rtl/vh_park.sv``): 8 parked entries hold each parked channel's acquire and a ``seen`` bit that every release from the park on can set. At the load the slot arms its monitor with the entry's acquire and takes ``seen``, so the new read of the same acquire passes when a release since the first read satisfied it. With the set full and every entry in use, the slot keeps the channel with its monitor armed until a way or an entry is free. A disable frees the entry (Specification, Wake).
      - Bench ``dr10_park_race``: the example with the second release 1 to 3 cycles after the first, the satisfying release 0 to 14 cycles after the failing read's return, releases that never satisfy, all 8 entries in use, a kept disable and a second disable. ``make park-base`` runs it on release 1.2's RTL, where it fails with lost wakes. ``make model-fault`` runs both models with ``PARK_FIX`` false (``fault-park``, ``fault-park-watch``), and each finds the lost wake.
      - pass on ``rtl/``, run s5 (``runs/park-p1.rst``); release 1.3
+   * - P-2
+     - With its set full and all 8 parked entries in use, a failing acquire keeps its slot. Twenty channels run ``ACQ_GEQ`` 100 on one word that holds 1: 4 block, 8 park and 6 hold the 6 slots (``STATUS`` 0x003f). A further channel is never loaded, and if its work leads to the release of 100, the block deadlocks.
+     - high
+     - None in the RTL. A waiter's acquire is exact only while it is compared with every release: in a watch way (4 a set, one set read a release), in a parked entry, or in its slot's monitor. 20 waiters on one word need 16 entries, and 512 need 508. Each entry costs about 520 cells (8 entries, 4,165 cells) and about 83 um2, so 508 entries need about 264,000 cells and 42,000 um2, over the 100,000-cell ceiling and about the whole core of 42,942 um2. A waiter without one can only read again later, which loses a release that the word has passed, as P-1 did. A log of releases instead overflows at one release a cycle. So the block cannot both free every slot and keep every parked wake exact, and neither rule is given up here.
+     - Run ``park_hold`` (``make park-hold``): fails on ``rtl/`` at 6 and 8 slots and passes on release 1.2's RTL (``make park-hold-base``). ``make model-hold`` fails on both models (Specification, Model checking).
+     - open (``runs/park-hold.rst``)
 
 What the bench does not see
 ---------------------------

@@ -414,6 +414,20 @@ Each part of the mend is needed in the model. With one way and no debug reads, t
 Two runs of the cycle model stay out of ``make model``. ``watch-park-disable`` with debug reads passed once in 171 s (588,123 states), near the limit on a shared machine. With one way, the disable and releases of another set, without debug reads, it had no result at 300 s.
 ``make model`` took 12 min 48 s, ``make model-bad`` 7 min 35 s and ``make model-fault`` 88 s, at a load of 7 to 11.
 
+Slots held by waiters
+~~~~~~~~~~~~~~~~~~~~~
+
+With its set full and every parked entry in use, a failing acquire keeps its slot (Insertion). Both models now check whether it leaves:
+
+- Both models have the constant ``INPUTS_STOP``, false by default. True lets releases and register writes stop for good at any step, after which the block runs on alone.
+- The message model's liveness property "every slot can go idle" then needs every slot to go idle without a release or a disable. Its property "every channel can run again" holds trivially once the inputs stop, since a waiter needs a release.
+- The cycle model checks one more liveness property, "every failing acquire leaves its slot": no slot stays in ``INSERT``. A channel whose acquires pass may stay in its slot.
+- These runs report a deadlock only in a state with no rule enabled (Rumur's ``stuck`` mode), since a block left quiet repeats its state. The message model's runs hold one slot.
+- ``make model-stop``, with parked entries free, passes: ``wake-stop`` (one slot, one way) 1,684,930 states, 9,007,038 rules fired, 33 s; ``watch-stop`` (one way, no debug reads) 271,744 states, 1,384,462 rules fired, 21 s.
+- ``make model-hold`` runs the same with ``ENTRIES=0`` and fails on the rule of ``rtl/``: ``wake-hold`` with "every slot can go idle" violated after 458,732 states, ``watch-hold`` with "every failing acquire leaves its slot" violated after 162,076 states. In both traces a slot holds a channel whose read failed on the full set.
+
+``make model-hold`` is a listed miss. We know of no rule within the listed memories that passes it and keeps the parked wake exact (Design review, P-2).
+
 Results
 ~~~~~~~
 

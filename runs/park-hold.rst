@@ -1,0 +1,65 @@
+P-2: slots held by waiters beyond the parked entries
+====================================================
+
+With its watch set full and all 8 parked entries in use, a failing acquire on ``rtl/`` keeps its channel in its slot.
+The insertion is not decided (``ins_drop``), the slot stays in ``ACQ_INSERT``, and neither slice expiry nor eviction applies there.
+From the thirteenth waiter on full sets, each one holds a slot, so waiters can hold every slot while runnable channels wait.
+
+Case, run ``park_hold``: twenty channels at priority 1 with a 64-cycle slice run ``ACQ_GEQ`` 100 on one word that holds 1, then ``INCR`` of 2 methods, at a 30-cycle hub round trip.
+Once the block is quiet, a further channel with ``INCR`` of 4 methods is rung.
+In the first case its methods must come within 150 cycles.
+In the second, 100 is released only after its methods, as if it produced the release, and it gets 20,000 cycles.
+
+Runs
+----
+
+The bench of commit 13d2c88, RTL as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``make park-hold``
+     - ``rtl/`` at 6 slots
+     - fails: 4 blocked, 8 parked, 6 resident, ``STATUS`` 0x003f; the further channel has 4 of 4 methods left after 150 cycles, and after 20,000 in the second case
+   * - ``make park-hold PARK_HOLD_SLOTS=8``
+     - ``rtl/`` at 8 slots
+     - fails: 4 blocked, 8 parked, 8 resident, ``STATUS`` 0x00ff; as at 6 slots
+   * - ``make park-hold-base``
+     - release 1.2, commit 32136e8
+     - passes: 4 blocked, 16 parked, ``STATUS`` 0; the further channel's methods in 55 cycles in both cases
+   * - ``make model-hold``
+     - both models, one way, ``ENTRIES=0``, ``INPUTS_STOP`` true
+     - fails: ``wake-hold`` with "every slot can go idle" violated after 458,732 states, ``watch-hold`` with "every failing acquire leaves its slot" violated after 162,076 states
+   * - ``make model-stop``
+     - both models, one way, entries free, ``INPUTS_STOP`` true
+     - passes: 1,684,930 and 271,744 states
+
+.. code-block:: text
+
+   vh_tb: park hold: 4 blocked, 8 parked, 6 resident, STATUS 0000003f
+   BENCH FAIL at cycle 13245 (14729000): park hold: 4 waiters blocked, 8 parked and 6 resident
+     with STATUS 0000003f; each must block or park and leave its slot
+   BENCH FAIL at cycle 13814 (15361000): park hold: channel 200 has 4 of 4 methods left 150 cycles
+     after its doorbell, with no release
+   BENCH FAIL at cycle 47823 (53179000): park hold, release after the further channel: channel 200
+     has 4 of 4 methods left 20000 cycles after its doorbell, with no release
+
+Diagnosis
+---------
+
+A waiter's acquire stays exact only while something compares it with every release.
+Three things do: the four ways of its watch set, read once a release; a parked entry; and its slot's acquire monitor.
+Reading more than one set a release breaks one release a cycle, since the ways are single-port and releases own them.
+Twenty waiters on one word need 16 entries beyond the ways, and 512 channels on one word need 508.
+Release 1.3's 8 entries took 4,165 cells; at that rate 508 take about 264,000 cells and about 42,000 um2, against the ceiling of 100,000 cells and a core of 42,942 um2.
+A waiter that leaves without an entry can only read the word again later, and that read misses a release that the word has since passed: P-1 again, as release 1.2 shows (``make park-base``).
+Keeping the releases in a log for later compares instead needs a log that grows by one release a cycle.
+
+So no rule within the listed memories frees every slot and keeps every parked wake exact.
+The RTL is not changed, and no layout or sign-off run follows.
+The run and the two model runs stay in the tree as listed misses, outside the sign-off list and CI.
+
+Not checked: the random traffic form (96 to 512 channels, 8 semaphore words, one packet in ten an acquire) and 48 channels on three sets have no run here.

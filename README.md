@@ -20,7 +20,7 @@ The sign-off command gave **SIGNOFF PASS** at the release bars: 30 checks passed
 `signoff/pending` holds no row.
 Both latency faults and the bench fault of the merged runs were planted and caught, and the record check held the run's 19 figures to those of run s5 (`runs/signoff-s5.rst`), which wrote `runs/signoff.csv` from the same layout.
 The clean clone rebuilt run p9's layout byte for byte (GDS sha256 `dc1efc0d`).
-The figures below come from commit 56808d8 and its runs unless a row names another; the commits after it change the parked-wake cases of the bench (a0dceb3), documents and run records, and CI passed on commit 84cdcd4.
+The figures below come from commit 56808d8 and its runs unless a row names another; the commits after it change the parked-wake cases of the bench (a0dceb3), add run `park_hold` outside the sign-off list and the models' stop of inputs (P-2, open), and change documents and run records. The RTL and the flow are those of 56808d8.
 
 Release 1.2 is commit f9cb0ea: release 1.0's layout with the M-1 fix added by a functional ECO, **SIGNOFF PASS** at the release bars from a clean clone (`runs/release-1.2.rst`), GDS sha256 `abaccf99`.
 Release 1.1 is commit fd74b24, the same layout: **SIGNOFF PASS** at the release bars from a clean clone (`runs/release-1.1.rst`).
@@ -185,6 +185,8 @@ Every run checks, before each reset that follows traffic, that every expected me
 
 `make park-base` builds the bench on release 1.2's RTL (commit 32136e8) and passes only when `dr10_park_race` fails there with a lost wake (at commit a0dceb3: 31 failure lines, 28 of them lost wakes, `runs/park-base-release-1.2.txt`).
 
+`make park-hold` runs `park_hold`, outside the sign-off list: twenty waiters on one word, then a further channel that must be loaded. It fails on `rtl/` at 6 and 8 slots (`PARK_HOLD_SLOTS=8`), and `make park-hold-base` passes on release 1.2's RTL (`runs/park-hold.rst`). `make model-stop` and `make model-hold` run both models with the inputs able to stop; with every parked entry in use they fail (Specification, Model checking).
+
 The bench builds in about 2 minutes: in the sign-off command's bench check on commit 4acddec, Verilator took 9 s and the C++ compile 93 s.
 The largest generated file is `Vbench_vh_tb__3.cpp` (3.2 MB), and its largest function, the initial block of run `dr6_dr10`, has 46,815 lines.
 Each run starts from its own initial block, and one process serves every register access, so no C++ function holds the whole test programme (before commit 4acddec one function of 226,086 lines held it, and its compile took over 44 minutes).
@@ -305,7 +307,7 @@ Open:
 - The bench's 12 runs took 44.7 s of simulation in run s5 and 45 s in the release run, over the sign-off command's aim of 40 s (35.6 s in the release 1.2 run, before the parked-wake cases); above 40 s gate simulation and mutants slow down.
 - DRC coverage, a limitation: the sign-off command's drc check runs the flow's deck on 94 of the 468 windows a run, a fifth by design, and favours windows with more wires. Three draws on release 1.3's layout checked 201 windows, all passing, and 267 were never drawn: 116 of them lie at least half over a macro and 161 in the west half (`runs/drc-windows-release-1.3.txt`). No check of the project stands in for the command there. On release 1.1's layout 46 draws checked 398 windows, all passing (`runs/drc-windows.rst`).
 - The kit's macro abstracts place each M4 signal pin 24 nm from the M4 supply stripe beside it, under the 40 nm of M4.S.2 and M4.S.3. 1,478 side-by-side and 2,733 tip-to-tip edges at the 15 macros lie under that, in 86 windows; no routed M4 lies that close to a macro pin (`make macro-pin-spacing`, `runs/macro-pin-spacing-release-1.3.txt`). The real macros' layouts are not known here.
-- With the set full and all 8 parked entries in use, a failing acquire keeps its channel in its slot until a way or an entry is free or a release satisfies it. With more such waiters than slots, every slot can be held, and channels that would release them cannot run. The interface note states it; no run has more than one slot held this way.
+- P-2, slots held by waiters: with the set full and all 8 parked entries in use, a failing acquire keeps its channel in its slot until a way or an entry is free or a release satisfies it. Twenty waiters on one word hold all 6 slots (8 at eight slots), a further channel is never loaded, and if its work leads to the holders' release, the block deadlocks. Run `park_hold` (`make park-hold`) and `make model-hold` fail on `rtl/` and are listed misses, outside the sign-off list and CI; `make park-hold-base` passes on release 1.2's RTL. It is not mended: an exact parked wake needs a compare of each waiter beyond its set's 4 ways with every release, and 508 parked entries would take about 264,000 cells, over the ceiling of 100,000 and about the whole core, while a waiter without one loses a release as P-1 did (`runs/park-hold.rst`, Design review P-2). The interface note states the rule.
 - `CH_STATUS` does not show a parked entry: a kept parked channel that a parked wake has reached reads blocked, parked and satisfied 0 while it still holds one. The interface note therefore asks software for the second disable every time. Its new read passes on an old release only for an acquire at `GET` with the parked acquire's address, target and operation.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
 - The latency faults name the latency run (`bench:run/test=latency`), not the latency goals: the sign-off command accepts no goal as the check that catches a fault. The patched runs print 3 and 13 cycles.
