@@ -1,4 +1,4 @@
-// Parked entries: the acquire of each parked channel, compared with every release until its next load or disable.
+// Parked entries: the acquire of up to 8 parked channels, compared with every release until the channel's next load or disable.
 module vh_park
   import vh_pkg::*;
 (
@@ -16,7 +16,6 @@ module vh_park
   input  logic [47:2]            park_addr,
   input  logic [31:0]            park_target,
   input  logic                   park_geq,
-  output logic                   park_room,
 
   // DISABLE
   input  logic                   disable_valid,
@@ -49,8 +48,6 @@ module vh_park
       hit[e] = valid[e] & release_valid & (release_addr == addr[e]) & acquire_passes(geq[e], release_value, target[e]);
     end
   end
-
-  assign park_room = ~&valid;
 
   // FREE ENTRY
   logic [PARK_ENTRIES-1:0] free_onehot;
@@ -148,10 +145,13 @@ module vh_park
     end
   end
 
-  // One entry per channel: a channel parks only from a slot, and its entry goes at its load or disable
+  // One entry per channel: a channel parks only from a slot, and its entry goes at its load or
+  // disable. A park takes an entry whenever one is free; with all 8 in use the channel is parked
+  // without one and no entry changes.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(park_valid && !park_room));
+      assert (!(park_valid && !(&valid) && !(|free_onehot)));
+      assert (!(park_valid && (&valid) && (|free_onehot)));
       for (int e = 0; e < PARK_ENTRIES; e++) begin
         assert (!(park_valid && valid[e] && chid[e] == park_chid));
       end

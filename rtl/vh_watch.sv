@@ -35,7 +35,6 @@ module vh_watch
   output logic [47:2]            park_addr,
   output logic [31:0]            park_target,
   output logic                   park_geq,
-  input  logic                   park_room,
   output logic                   loc_valid,
   output logic [8:0]             loc_chid,
   output logic [7:0]             loc_set,
@@ -219,8 +218,6 @@ module vh_watch
   logic ins_write_now;
   logic ins_park_now;
   logic ins_cancel_now;
-  logic ins_room;              // a free way in the set, or a free parked entry
-  logic ins_drop;
   logic debug_read_now;
   logic debug_read_pending;    // debug read done, data in this cycle
 
@@ -252,7 +249,7 @@ module vh_watch
       if (ins_load) begin
         ins_busy <= 1'b1;
         ins_pointer <= ins_load_slot;
-      end else if (ins_write_now | ins_park_now | ins_cancel_now | ins_drop) begin
+      end else if (ins_write_now | ins_park_now | ins_cancel_now) begin
         ins_busy <= 1'b0;
       end
       for (int s = 0; s < SLOTS; s++) begin
@@ -306,13 +303,7 @@ module vh_watch
   logic grant_ins;
   logic grant_debug;
 
-  // With its set full and every parked entry in use, the insertion register is given up. The
-  // slot keeps its channel, its request and its monitor, and round robin loads the request
-  // again. Only an insertion takes a way and only a park an entry, so room found at the grant
-  // holds until the decision.
-  assign ins_room = side_has_free | park_room;
-  assign ins_drop = ins_busy & ~steal & ~ins_seen_now & ~ins_room;
-  assign ins_eligible = ins_busy & ~ins_seen_now & ins_room & ~(candidate_valid & (candidate_set == ins_set));
+  assign ins_eligible = ins_busy & ~ins_seen_now & ~(candidate_valid & (candidate_set == ins_set));
   assign debug_eligible = dbg_req & ~debug_read_pending & ~dbg_ack;
   assign grant_ins = ~steal & ~queue_full & ins_eligible & ~(debug_eligible & debug_turn);
   assign grant_debug = ~steal & ~queue_full & debug_eligible & ~grant_ins;

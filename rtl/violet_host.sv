@@ -98,7 +98,6 @@ module violet_host
   logic [47:2]                   park_addr;
   logic [31:0]                   park_target;
   logic                          park_geq;
-  logic                          park_room;
   logic                          disable_valid;
   logic [8:0]                    disable_chid;
   logic                          take_valid;
@@ -231,7 +230,6 @@ module violet_host
     .park_addr     (park_addr),
     .park_target   (park_target),
     .park_geq      (park_geq),
-    .park_room     (park_room),
     .loc_valid     (loc_valid),
     .loc_chid      (loc_chid),
     .loc_set       (loc_set),
@@ -306,7 +304,6 @@ module violet_host
     .park_addr     (park_addr),
     .park_target   (park_target),
     .park_geq      (park_geq),
-    .park_room     (park_room),
     .disable_valid (disable_valid),
     .disable_chid  (disable_chid),
     .fill_valid    (fill_valid),
