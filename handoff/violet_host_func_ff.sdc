@@ -25,56 +25,56 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At FF the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_sched.resident[492]$_SDFF_PP0_/CLK, 170.4 ps early, 194.0 ps late
-# regclk: u_regs.rdata_flop[23]$_SDFFE_PP0P_/CLK, 35.9 ps early, 42.2 ps late
+# clk: g_slot[4].u_slot.beat_arrived[1]$_SDFFE_PP0P_/CLK, 148.2 ps early, 173.6 ps late
+# regclk: u_regs.rdata_flop[15]$_SDFFE_PP0P_/CLK, 35.7 ps early, 41.8 ps late
 
 # release bus
 set release_inputs [get_ports {rel_valid rel_addr[*] rel_value[*]}]
-set_input_delay -clock clk -min 170.4 $release_inputs
-set_input_delay -clock clk -max 794.0 $release_inputs
+set_input_delay -clock clk -min 148.2 $release_inputs
+set_input_delay -clock clk -max 773.6 $release_inputs
 
 # feedthrough
-set_input_delay -clock clk -min 170.4 [get_ports {ft_in[*]}]
-set_input_delay -clock clk -max 694.0 [get_ports {ft_in[*]}]
-set_output_delay -clock clk -min -194.0 [get_ports {ft_out[*]}]
-set_output_delay -clock clk -max 329.6 [get_ports {ft_out[*]}]
+set_input_delay -clock clk -min 148.2 [get_ports {ft_in[*]}]
+set_input_delay -clock clk -max 673.6 [get_ports {ft_in[*]}]
+set_output_delay -clock clk -min -173.6 [get_ports {ft_out[*]}]
+set_output_delay -clock clk -max 351.8 [get_ports {ft_out[*]}]
 
 # hub read request and return
 set hub_inputs [get_ports {hub_req_ready hub_rsp_valid hub_rsp_tag[*] hub_rsp_data[*]}]
 set hub_outputs [get_ports {hub_req_valid hub_req_addr[*] hub_req_tag[*]}]
-set_input_delay -clock clk -min 170.4 $hub_inputs
-set_input_delay -clock clk -max 744.0 $hub_inputs
-set_output_delay -clock clk -min -194.0 $hub_outputs
-set_output_delay -clock clk -max 379.6 $hub_outputs
+set_input_delay -clock clk -min 148.2 $hub_inputs
+set_input_delay -clock clk -max 723.6 $hub_inputs
+set_output_delay -clock clk -min -173.6 $hub_outputs
+set_output_delay -clock clk -max 401.8 $hub_outputs
 
 # doorbell
 set doorbell_inputs [get_ports {db_valid db_chid[*] db_put[*]}]
-set_input_delay -clock clk -min 170.4 $doorbell_inputs
-set_input_delay -clock clk -max 744.0 $doorbell_inputs
-set_output_delay -clock clk -min -194.0 [get_ports db_ready]
-set_output_delay -clock clk -max 379.6 [get_ports db_ready]
+set_input_delay -clock clk -min 148.2 $doorbell_inputs
+set_input_delay -clock clk -max 723.6 $doorbell_inputs
+set_output_delay -clock clk -min -173.6 [get_ports db_ready]
+set_output_delay -clock clk -max 401.8 [get_ports db_ready]
 
 # dispatch
-set_input_delay -clock clk -min 170.4 [get_ports disp_ready]
-set_input_delay -clock clk -max 594.0 [get_ports disp_ready]
-set_output_delay -clock clk -min -194.0 [get_ports {disp_valid disp_data[*]}]
-set_output_delay -clock clk -max 229.6 [get_ports {disp_valid disp_data[*]}]
+set_input_delay -clock clk -min 148.2 [get_ports disp_ready]
+set_input_delay -clock clk -max 573.6 [get_ports disp_ready]
+set_output_delay -clock clk -min -173.6 [get_ports {disp_valid disp_data[*]}]
+set_output_delay -clock clk -max 251.8 [get_ports {disp_valid disp_data[*]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_input_delay -clock regclk -min 35.9 $register_inputs
-set_input_delay -clock regclk -max 2042.2 $register_inputs
-set_output_delay -clock regclk -min -42.2 $register_outputs
-set_output_delay -clock regclk -max 1964.1 $register_outputs
+set_input_delay -clock regclk -min 35.7 $register_inputs
+set_input_delay -clock regclk -max 2041.8 $register_inputs
+set_output_delay -clock regclk -min -41.8 $register_outputs
+set_output_delay -clock regclk -max 1964.3 $register_outputs
 
 # scan
 # The chains gate scan_in and scan_out with scan_en, so these ports carry no path here.
 # They take the shift budgets of 3 ns.
-set_input_delay -clock clk -min 170.4 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 3194.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -min -194.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -max 2829.6 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -min 148.2 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 3173.6 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -min -173.6 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 2851.8 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.

@@ -25,56 +25,56 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At SS the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_db.port_put[21]$_DFF_P_/CLK, 282.9 ps early, 326.0 ps late
-# regclk: u_regs.port_wdata[5]$_DFFE_PP_/CLK, 60.0 ps early, 71.4 ps late
+# clk: g_slot[5].u_slot.g_beat[1].stored[18]$_DFF_P_/CLK, 238.5 ps early, 284.5 ps late
+# regclk: u_regs.port_wdata[2]$_DFFE_PP_/CLK, 60.0 ps early, 71.1 ps late
 
 # release bus
 set release_inputs [get_ports {rel_valid rel_addr[*] rel_value[*]}]
-set_input_delay -clock clk -min 282.9 $release_inputs
-set_input_delay -clock clk -max 926.0 $release_inputs
+set_input_delay -clock clk -min 238.5 $release_inputs
+set_input_delay -clock clk -max 884.5 $release_inputs
 
 # feedthrough
-set_input_delay -clock clk -min 282.9 [get_ports {ft_in[*]}]
-set_input_delay -clock clk -max 826.0 [get_ports {ft_in[*]}]
-set_output_delay -clock clk -min -326.0 [get_ports {ft_out[*]}]
-set_output_delay -clock clk -max 217.1 [get_ports {ft_out[*]}]
+set_input_delay -clock clk -min 238.5 [get_ports {ft_in[*]}]
+set_input_delay -clock clk -max 784.5 [get_ports {ft_in[*]}]
+set_output_delay -clock clk -min -284.5 [get_ports {ft_out[*]}]
+set_output_delay -clock clk -max 261.5 [get_ports {ft_out[*]}]
 
 # hub read request and return
 set hub_inputs [get_ports {hub_req_ready hub_rsp_valid hub_rsp_tag[*] hub_rsp_data[*]}]
 set hub_outputs [get_ports {hub_req_valid hub_req_addr[*] hub_req_tag[*]}]
-set_input_delay -clock clk -min 282.9 $hub_inputs
-set_input_delay -clock clk -max 876.0 $hub_inputs
-set_output_delay -clock clk -min -326.0 $hub_outputs
-set_output_delay -clock clk -max 267.1 $hub_outputs
+set_input_delay -clock clk -min 238.5 $hub_inputs
+set_input_delay -clock clk -max 834.5 $hub_inputs
+set_output_delay -clock clk -min -284.5 $hub_outputs
+set_output_delay -clock clk -max 311.5 $hub_outputs
 
 # doorbell
 set doorbell_inputs [get_ports {db_valid db_chid[*] db_put[*]}]
-set_input_delay -clock clk -min 282.9 $doorbell_inputs
-set_input_delay -clock clk -max 876.0 $doorbell_inputs
-set_output_delay -clock clk -min -326.0 [get_ports db_ready]
-set_output_delay -clock clk -max 267.1 [get_ports db_ready]
+set_input_delay -clock clk -min 238.5 $doorbell_inputs
+set_input_delay -clock clk -max 834.5 $doorbell_inputs
+set_output_delay -clock clk -min -284.5 [get_ports db_ready]
+set_output_delay -clock clk -max 311.5 [get_ports db_ready]
 
 # dispatch
-set_input_delay -clock clk -min 282.9 [get_ports disp_ready]
-set_input_delay -clock clk -max 726.0 [get_ports disp_ready]
-set_output_delay -clock clk -min -326.0 [get_ports {disp_valid disp_data[*]}]
-set_output_delay -clock clk -max 117.1 [get_ports {disp_valid disp_data[*]}]
+set_input_delay -clock clk -min 238.5 [get_ports disp_ready]
+set_input_delay -clock clk -max 684.5 [get_ports disp_ready]
+set_output_delay -clock clk -min -284.5 [get_ports {disp_valid disp_data[*]}]
+set_output_delay -clock clk -max 161.5 [get_ports {disp_valid disp_data[*]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
 set_input_delay -clock regclk -min 60.0 $register_inputs
-set_input_delay -clock regclk -max 2071.4 $register_inputs
-set_output_delay -clock regclk -min -71.4 $register_outputs
+set_input_delay -clock regclk -max 2071.1 $register_inputs
+set_output_delay -clock regclk -min -71.1 $register_outputs
 set_output_delay -clock regclk -max 1940.0 $register_outputs
 
 # scan
 # The chains gate scan_in and scan_out with scan_en, so these ports carry no path here.
 # They take the shift budgets of 3 ns.
-set_input_delay -clock clk -min 282.9 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 3326.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -min -326.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -max 2717.1 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -min 238.5 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 3284.5 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -min -284.5 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 2761.5 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.

@@ -25,56 +25,56 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At TT the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_sched.parked[405]$_SDFF_PP0_/CLK, 211.3 ps early, 242.2 ps late
-# regclk: u_regs.port_wdata[6]$_DFFE_PP_/CLK, 44.3 ps early, 52.5 ps late
+# clk: g_slot[0].u_slot.g_beat[0].stored[236]$_DFF_P_/CLK, 180.9 ps early, 213.8 ps late
+# regclk: u_regs.port_addr[12]$_DFFE_PP_/CLK, 44.2 ps early, 52.2 ps late
 
 # release bus
 set release_inputs [get_ports {rel_valid rel_addr[*] rel_value[*]}]
-set_input_delay -clock clk -min 211.3 $release_inputs
-set_input_delay -clock clk -max 842.2 $release_inputs
+set_input_delay -clock clk -min 180.9 $release_inputs
+set_input_delay -clock clk -max 813.8 $release_inputs
 
 # feedthrough
-set_input_delay -clock clk -min 211.3 [get_ports {ft_in[*]}]
-set_input_delay -clock clk -max 742.2 [get_ports {ft_in[*]}]
-set_output_delay -clock clk -min -242.2 [get_ports {ft_out[*]}]
-set_output_delay -clock clk -max 288.7 [get_ports {ft_out[*]}]
+set_input_delay -clock clk -min 180.9 [get_ports {ft_in[*]}]
+set_input_delay -clock clk -max 713.8 [get_ports {ft_in[*]}]
+set_output_delay -clock clk -min -213.8 [get_ports {ft_out[*]}]
+set_output_delay -clock clk -max 319.1 [get_ports {ft_out[*]}]
 
 # hub read request and return
 set hub_inputs [get_ports {hub_req_ready hub_rsp_valid hub_rsp_tag[*] hub_rsp_data[*]}]
 set hub_outputs [get_ports {hub_req_valid hub_req_addr[*] hub_req_tag[*]}]
-set_input_delay -clock clk -min 211.3 $hub_inputs
-set_input_delay -clock clk -max 792.2 $hub_inputs
-set_output_delay -clock clk -min -242.2 $hub_outputs
-set_output_delay -clock clk -max 338.7 $hub_outputs
+set_input_delay -clock clk -min 180.9 $hub_inputs
+set_input_delay -clock clk -max 763.8 $hub_inputs
+set_output_delay -clock clk -min -213.8 $hub_outputs
+set_output_delay -clock clk -max 369.1 $hub_outputs
 
 # doorbell
 set doorbell_inputs [get_ports {db_valid db_chid[*] db_put[*]}]
-set_input_delay -clock clk -min 211.3 $doorbell_inputs
-set_input_delay -clock clk -max 792.2 $doorbell_inputs
-set_output_delay -clock clk -min -242.2 [get_ports db_ready]
-set_output_delay -clock clk -max 338.7 [get_ports db_ready]
+set_input_delay -clock clk -min 180.9 $doorbell_inputs
+set_input_delay -clock clk -max 763.8 $doorbell_inputs
+set_output_delay -clock clk -min -213.8 [get_ports db_ready]
+set_output_delay -clock clk -max 369.1 [get_ports db_ready]
 
 # dispatch
-set_input_delay -clock clk -min 211.3 [get_ports disp_ready]
-set_input_delay -clock clk -max 642.2 [get_ports disp_ready]
-set_output_delay -clock clk -min -242.2 [get_ports {disp_valid disp_data[*]}]
-set_output_delay -clock clk -max 188.7 [get_ports {disp_valid disp_data[*]}]
+set_input_delay -clock clk -min 180.9 [get_ports disp_ready]
+set_input_delay -clock clk -max 613.8 [get_ports disp_ready]
+set_output_delay -clock clk -min -213.8 [get_ports {disp_valid disp_data[*]}]
+set_output_delay -clock clk -max 219.1 [get_ports {disp_valid disp_data[*]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_input_delay -clock regclk -min 44.3 $register_inputs
-set_input_delay -clock regclk -max 2052.5 $register_inputs
-set_output_delay -clock regclk -min -52.5 $register_outputs
-set_output_delay -clock regclk -max 1955.7 $register_outputs
+set_input_delay -clock regclk -min 44.2 $register_inputs
+set_input_delay -clock regclk -max 2052.2 $register_inputs
+set_output_delay -clock regclk -min -52.2 $register_outputs
+set_output_delay -clock regclk -max 1955.8 $register_outputs
 
 # scan
 # The chains gate scan_in and scan_out with scan_en, so these ports carry no path here.
 # They take the shift budgets of 3 ns.
-set_input_delay -clock clk -min 211.3 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 3242.2 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -min -242.2 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -max 2788.7 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -min 180.9 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 3213.8 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -min -213.8 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 2819.1 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.

@@ -23,36 +23,36 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At FF the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_sched.resident[492]$_SDFF_PP0_/CLK, 170.4 ps early, 194.0 ps late
-# regclk: u_regs.rdata_flop[23]$_SDFFE_PP0P_/CLK, 35.9 ps early, 42.2 ps late
+# clk: g_slot[4].u_slot.beat_arrived[1]$_SDFFE_PP0P_/CLK, 148.2 ps early, 173.6 ps late
+# regclk: u_regs.rdata_flop[15]$_SDFFE_PP0P_/CLK, 35.7 ps early, 41.8 ps late
 
 # scan
 # scan_en is timed as the scan inputs are: the tester moves it 3.0 ns after an edge, between
 # the shift and capture cycles, and it reaches every SE pin and every clock gate's test enable.
 # Chain 0 ends on the regclk flops, so its scan_out counts from regclk and keeps its hold check.
-set_input_delay -clock clk -min 170.4 [get_ports {scan_in[*] scan_en}]
-set_input_delay -clock clk -max 3194.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -min 148.2 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -max 3173.6 [get_ports {scan_in[*] scan_en}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock regclk -min -42.2 [get_ports {scan_out[0]}]
-set_output_delay -clock regclk -max 2964.1 [get_ports {scan_out[0]}]
-set_output_delay -clock clk -min -194.0 $core_scan_outputs
-set_output_delay -clock clk -max 2829.6 $core_scan_outputs
+set_output_delay -clock regclk -min -41.8 [get_ports {scan_out[0]}]
+set_output_delay -clock regclk -max 2964.3 [get_ports {scan_out[0]}]
+set_output_delay -clock clk -min -173.6 $core_scan_outputs
+set_output_delay -clock clk -max 2851.8 $core_scan_outputs
 
 # The neighbours shift too, so the other ports take the scan ports' budget.
 set functional_inputs [get_ports {rel_* ft_in[*] hub_req_ready hub_rsp_* db_valid db_chid[*] db_put[*] disp_ready}]
 set functional_outputs [get_ports {ft_out[*] hub_req_valid hub_req_addr[*] hub_req_tag[*] db_ready disp_valid disp_data[*]}]
-set_input_delay -clock clk -min 170.4 $functional_inputs
-set_input_delay -clock clk -max 3194.0 $functional_inputs
-set_output_delay -clock clk -min -194.0 $functional_outputs
-set_output_delay -clock clk -max 2829.6 $functional_outputs
+set_input_delay -clock clk -min 148.2 $functional_inputs
+set_input_delay -clock clk -max 3173.6 $functional_inputs
+set_output_delay -clock clk -min -173.6 $functional_outputs
+set_output_delay -clock clk -max 2851.8 $functional_outputs
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_input_delay -clock regclk -min 35.9 $register_inputs
-set_input_delay -clock regclk -max 3042.2 $register_inputs
-set_output_delay -clock regclk -min -42.2 $register_outputs
-set_output_delay -clock regclk -max 2964.1 $register_outputs
+set_input_delay -clock regclk -min 35.7 $register_inputs
+set_input_delay -clock regclk -max 3041.8 $register_inputs
+set_output_delay -clock regclk -min -41.8 $register_outputs
+set_output_delay -clock regclk -max 2964.3 $register_outputs
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.

@@ -23,35 +23,35 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At SS the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_db.port_put[21]$_DFF_P_/CLK, 282.9 ps early, 326.0 ps late
-# regclk: u_regs.port_wdata[5]$_DFFE_PP_/CLK, 60.0 ps early, 71.4 ps late
+# clk: g_slot[5].u_slot.g_beat[1].stored[18]$_DFF_P_/CLK, 238.5 ps early, 284.5 ps late
+# regclk: u_regs.port_wdata[2]$_DFFE_PP_/CLK, 60.0 ps early, 71.1 ps late
 
 # scan
 # scan_en is timed as the scan inputs are: the tester moves it 3.0 ns after an edge, between
 # the shift and capture cycles, and it reaches every SE pin and every clock gate's test enable.
 # Chain 0 ends on the regclk flops, so its scan_out counts from regclk and keeps its hold check.
-set_input_delay -clock clk -min 282.9 [get_ports {scan_in[*] scan_en}]
-set_input_delay -clock clk -max 3326.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -min 238.5 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -max 3284.5 [get_ports {scan_in[*] scan_en}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock regclk -min -71.4 [get_ports {scan_out[0]}]
+set_output_delay -clock regclk -min -71.1 [get_ports {scan_out[0]}]
 set_output_delay -clock regclk -max 2940.0 [get_ports {scan_out[0]}]
-set_output_delay -clock clk -min -326.0 $core_scan_outputs
-set_output_delay -clock clk -max 2717.1 $core_scan_outputs
+set_output_delay -clock clk -min -284.5 $core_scan_outputs
+set_output_delay -clock clk -max 2761.5 $core_scan_outputs
 
 # The neighbours shift too, so the other ports take the scan ports' budget.
 set functional_inputs [get_ports {rel_* ft_in[*] hub_req_ready hub_rsp_* db_valid db_chid[*] db_put[*] disp_ready}]
 set functional_outputs [get_ports {ft_out[*] hub_req_valid hub_req_addr[*] hub_req_tag[*] db_ready disp_valid disp_data[*]}]
-set_input_delay -clock clk -min 282.9 $functional_inputs
-set_input_delay -clock clk -max 3326.0 $functional_inputs
-set_output_delay -clock clk -min -326.0 $functional_outputs
-set_output_delay -clock clk -max 2717.1 $functional_outputs
+set_input_delay -clock clk -min 238.5 $functional_inputs
+set_input_delay -clock clk -max 3284.5 $functional_inputs
+set_output_delay -clock clk -min -284.5 $functional_outputs
+set_output_delay -clock clk -max 2761.5 $functional_outputs
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
 set_input_delay -clock regclk -min 60.0 $register_inputs
-set_input_delay -clock regclk -max 3071.4 $register_inputs
-set_output_delay -clock regclk -min -71.4 $register_outputs
+set_input_delay -clock regclk -max 3071.1 $register_inputs
+set_output_delay -clock regclk -min -71.1 $register_outputs
 set_output_delay -clock regclk -max 2940.0 $register_outputs
 
 # RESET

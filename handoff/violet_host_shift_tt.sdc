@@ -23,36 +23,36 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # At TT the budgets count from the clock at these registers; each delay below includes its arrival.
-# clk: u_sched.parked[405]$_SDFF_PP0_/CLK, 211.3 ps early, 242.2 ps late
-# regclk: u_regs.port_wdata[6]$_DFFE_PP_/CLK, 44.3 ps early, 52.5 ps late
+# clk: g_slot[0].u_slot.g_beat[0].stored[236]$_DFF_P_/CLK, 180.9 ps early, 213.8 ps late
+# regclk: u_regs.port_addr[12]$_DFFE_PP_/CLK, 44.2 ps early, 52.2 ps late
 
 # scan
 # scan_en is timed as the scan inputs are: the tester moves it 3.0 ns after an edge, between
 # the shift and capture cycles, and it reaches every SE pin and every clock gate's test enable.
 # Chain 0 ends on the regclk flops, so its scan_out counts from regclk and keeps its hold check.
-set_input_delay -clock clk -min 211.3 [get_ports {scan_in[*] scan_en}]
-set_input_delay -clock clk -max 3242.2 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -min 180.9 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -max 3213.8 [get_ports {scan_in[*] scan_en}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock regclk -min -52.5 [get_ports {scan_out[0]}]
-set_output_delay -clock regclk -max 2955.7 [get_ports {scan_out[0]}]
-set_output_delay -clock clk -min -242.2 $core_scan_outputs
-set_output_delay -clock clk -max 2788.7 $core_scan_outputs
+set_output_delay -clock regclk -min -52.2 [get_ports {scan_out[0]}]
+set_output_delay -clock regclk -max 2955.8 [get_ports {scan_out[0]}]
+set_output_delay -clock clk -min -213.8 $core_scan_outputs
+set_output_delay -clock clk -max 2819.1 $core_scan_outputs
 
 # The neighbours shift too, so the other ports take the scan ports' budget.
 set functional_inputs [get_ports {rel_* ft_in[*] hub_req_ready hub_rsp_* db_valid db_chid[*] db_put[*] disp_ready}]
 set functional_outputs [get_ports {ft_out[*] hub_req_valid hub_req_addr[*] hub_req_tag[*] db_ready disp_valid disp_data[*]}]
-set_input_delay -clock clk -min 211.3 $functional_inputs
-set_input_delay -clock clk -max 3242.2 $functional_inputs
-set_output_delay -clock clk -min -242.2 $functional_outputs
-set_output_delay -clock clk -max 2788.7 $functional_outputs
+set_input_delay -clock clk -min 180.9 $functional_inputs
+set_input_delay -clock clk -max 3213.8 $functional_inputs
+set_output_delay -clock clk -min -213.8 $functional_outputs
+set_output_delay -clock clk -max 2819.1 $functional_outputs
 
 # register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_input_delay -clock regclk -min 44.3 $register_inputs
-set_input_delay -clock regclk -max 3052.5 $register_inputs
-set_output_delay -clock regclk -min -52.5 $register_outputs
-set_output_delay -clock regclk -max 2955.7 $register_outputs
+set_input_delay -clock regclk -min 44.2 $register_inputs
+set_input_delay -clock regclk -max 3052.2 $register_inputs
+set_output_delay -clock regclk -min -52.2 $register_outputs
+set_output_delay -clock regclk -max 2955.8 $register_outputs
 
 # RESET
 # rst_n is asynchronous at the port and meets a two-flop synchroniser in each domain.
