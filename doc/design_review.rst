@@ -199,7 +199,7 @@ One more case, a lost parked wake, is fixed in the RTL of release 1.3 (commit 08
    * - P-1
      - A parked channel loses a release that satisfied it once the semaphore moves on. Four channels fill the four ways of set X, and channel A parks on ``ACQ_EQ`` 90 with the word at 89. A release of 90 wakes every parked channel, and A is loaded and reads again, but a release of 91 one cycle after the 90 makes the new read return 91: A parks again and never passes. Nothing recorded which parked waiters a release satisfied, and the new read's monitor was armed only at its own request.
      - high
-     - ``u_park`` (``rtl/vh_park.sv``): 8 parked entries hold each parked channel's acquire and a ``seen`` bit that every release from the park on can set. At the load the slot arms its monitor with the entry's acquire and takes ``seen``, so the new read of the same acquire passes when a release since the first read satisfied it. With the set full and every entry in use, the slot keeps the channel with its monitor armed until a way or an entry is free. A disable frees the entry (Specification, Wake).
+     - ``u_park`` (``rtl/vh_park.sv``): 8 parked entries hold each parked channel's acquire and a ``seen`` bit that every release from the park on can set. At the load the slot arms its monitor with the entry's acquire and takes ``seen``, so the new read of the same acquire passes when a release since the first read satisfied it. A channel parked while all 8 are in use has no entry (P-2). A disable frees the entry (Specification, Wake).
      - Bench ``dr10_park_race``: the example with the second release 1 to 3 cycles after the first, the satisfying release 0 to 14 cycles after the failing read's return, releases that never satisfy, all 8 entries in use, a kept disable and a second disable. ``make park-base`` runs it on release 1.2's RTL, where it fails with lost wakes. ``make model-fault`` runs both models with ``PARK_FIX`` false (``fault-park``, ``fault-park-watch``), and each finds the lost wake.
      - pass on ``rtl/``, run s5 (``runs/park-p1.rst``); release 1.3
    * - P-2

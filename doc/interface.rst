@@ -228,9 +228,6 @@ An acquire compares a 32-bit semaphore value ``v`` with the packet's ``target``:
 The acquire reads the word at the semaphore address through the hub read port (one 32-byte read, tag kind 1).
 If the compare passes, or a release satisfying the acquire was seen on the release bus since the read was requested, the channel goes on with the next packet.
 Otherwise the channel blocks: it is entered into the watch list, or parked when its watch set is full, and leaves its slot.
-When its watch set is full and all 8 parked entries (Watch sets, below) are in use, the channel stays in its slot: ``CH_STATUS`` reads resident 1, blocked 0 and parked 0.
-It is then entered or parked when a way of its set or a parked entry is free, and goes on with the next packet if a satisfying release comes first.
-Such a channel holds its slot meanwhile, so with as many such channels as slots no other channel is loaded until a release or a freed way or entry lets one go on.
 A blocked channel's saved ``GET`` points at the acquire's header.
 
 A release is one cycle of ``rel_valid`` with ``rel_addr`` (byte address; bits 1:0 ignored) and ``rel_value``.
@@ -246,11 +243,12 @@ The testbench's memory model updates the semaphore word no later than the cycle 
 Watch sets: the set of an address is the XOR of ``addr[9:2]``, ``addr[17:10]``, ``addr[25:18]``, ``addr[33:26]``, ``addr[41:34]`` and ``{2'b00, addr[47:42]}``.
 Each set holds 4 waiters.
 A channel that blocks on a full set is parked.
-A parked channel's acquire (address, target and operation) is held in one of 8 parked entries from the park to the channel's next load or disable, and every release in that time is compared with it.
+A parked channel's acquire (address, target and operation) is held in one of 8 parked entries when one is free, from the park to the channel's next load or disable, and every release in that time is compared with it.
 A later release whose address maps to a set on which a channel was parked wakes every parked channel.
 A parked channel that is woken executes its acquire again when it is loaded, with a new read.
-If the acquire at ``GET``, wherever ``GET`` now points, has the parked acquire's address, target and operation, it passes when the new read passes or a release since its first read, the one before the park, satisfied it.
+If the channel has a parked entry and the acquire at ``GET``, wherever ``GET`` now points, has the entry's address, target and operation, it passes when the new read passes or a release since its first read, the one before the park, satisfied it.
 Any other packet at ``GET`` drops the parked entry's record; an acquire there counts its own read and the releases from that read on.
+A channel parked while all 8 entries are in use has none: when woken it executes its acquire again with a new read, and only that read and the releases from its request on count.
 
 Latency: with a slot free, ``hub_req_ready`` at 1, and no other activity, a release that wakes a blocked channel gives the woken channel's first pushbuffer fetch on ``hub_req_valid`` at most 12 cycles after the cycle in which ``rel_valid`` is 1.
 A channel-state access in the woken channel's bank (a register access, a doorbell, a load or a save) can delay its load, and so its fetch.
@@ -422,7 +420,7 @@ The slot takes this insertion decision before it leaves, so there are two outcom
      - State after the write
    * - kept
      - the disable reaches the scheduler no later than the insertion
-     - disabled and blocked with its watch entry, or disabled and parked with its set's parked flag and its parked entry
+     - disabled and blocked with its watch entry, or disabled and parked with its set's parked flag and, if it had one, its parked entry
    * - cleared
      - the insertion reaches the scheduler first
      - disabled; blocked, parked and satisfied 0; no watch entry or parked entry
@@ -430,18 +428,16 @@ The slot takes this insertion decision before it leaves, so there are two outcom
 We count cycle r as the cycle in which ``hub_rsp_valid`` carries the failing read's return, and cycle s as under Watch debug reads: the first cycle in which the ``CH_CTRL`` write is seen in ``clk``.
 With no other register access, insertion, watch access or release in flight, the disable reaches the scheduler in cycle s + 4 and the insertion in cycle r + 6.
 The outcome is kept for s <= r + 2 and cleared for s >= r + 3.
-A slot that keeps its channel because its set and all parked entries are full (Semaphores) takes the decision only when a way or an entry is free or a satisfying release comes.
-A disable in that time leaves ``CH_STATUS.resident`` at 1 until then, and the decision gives the kept outcome unless the acquire passes.
 A location write queued in the runlist delays the disable, and a way cycle taken by a release queue or a watch access delays the insertion, so under load software sees either outcome and cannot choose.
 
 A kept channel stays a waiter while it is disabled:
 
 - enabled again, it waits on without a new semaphore read;
 - a satisfying release wakes a kept blocked channel, enabled or not; it then has satisfied 1 and passes its acquire without a read when loaded;
-- any parked wake wakes a kept parked channel, enabled or not; it then has parked 0 and keeps its parked entry, so its new read when loaded passes if a release since its first read satisfied it.
+- any parked wake wakes a kept parked channel, enabled or not; it then has parked 0 and keeps its parked entry if it had one, so its new read when loaded passes if a release since its first read satisfied it; without an entry only its new read and the releases from that read's request on count.
 
 Software that disables a channel to change its state waits until ``CH_STATUS.resident`` is 0 and then writes ``CH_CTRL`` with enable 0 once more.
-The second write is needed even when blocked, parked and satisfied read 0, because a kept parked channel that a parked wake has reached reads 0 in all three and still holds its parked entry.
+The second write is needed even when blocked, parked and satisfied read 0, because a kept parked channel that a parked wake has reached reads 0 in all three and can still hold a parked entry.
 A second disable clears blocked, parked, satisfied, the watch entry and the parked entry, so the acquire at the saved ``GET``, or at a ``GET`` that software writes, is executed again with a read, and releases before that read no longer count.
 
 Reads of the channel-state registers return the saved state. While the channel is resident the saved ``GET`` may be older than the slot's.

@@ -150,13 +150,12 @@ Insertion
 ~~~~~~~~~
 
 - A slot whose acquire failed raises ``ins_req`` with ``ins_chid``, ``ins_addr``, ``ins_target``, ``ins_geq`` and holds them until one of the pulses ``ins_done``, ``ins_park`` or ``ins_cancel``. ``ins_seen`` is the registered ``seen`` bit.
-- ``u_watch`` serves one insertion at a time. It takes a way cycle at edge W only when the release queue has a free entry, the edge before W was not taken, and the set has a free way or ``u_park`` a free entry (``park_room``); a release due at W then waits in the queue. It never writes into set S while a release of set S is between its way read and its wake.
-- With the set full, ``park_room`` 0 and ``ins_seen`` 0, ``u_watch`` frees its insertion register at the next edge without a way cycle or a pulse (``ins_drop``). The slot holds ``ins_req``, and the insertion is taken again in round robin with the other slots. Only an insertion takes a way and only a park an entry, so room found at the grant holds until W.
+- ``u_watch`` serves one insertion at a time. It takes a way cycle at edge W only when the release queue has a free entry and the edge before W was not taken; a release due at W then waits in the queue. It never writes into set S while a release of set S is between its way read and its wake.
 - At edge W ``u_watch`` decides on ``ins_seen`` as it was in the cycle before W:
 
   - ``ins_seen`` is 1: nothing is written; ``ins_cancel`` pulses in cycle W and the acquire passes.
   - a way of the set is free: the entry is written at W and its valid bit set at W; ``block_valid``/``block_chid`` and ``loc_*`` are valid in the cycle before W, so ``u_sched`` sets ``blocked`` at W; ``ins_done`` pulses in cycle W.
-  - the set is full: the set's parked flag is set at W; ``park_valid``, ``park_chid``, ``park_addr``, ``park_target`` and ``park_geq`` are valid in the cycle before W, so ``u_sched`` sets ``parked`` and ``u_park`` writes an entry at W; ``ins_park`` pulses in cycle W.
+  - the set is full: the set's parked flag is set at W; ``park_valid``, ``park_chid``, ``park_addr``, ``park_target`` and ``park_geq`` are valid in the cycle before W, so ``u_sched`` sets ``parked`` and ``u_park`` writes an entry at W if one is free; ``ins_park`` pulses in cycle W. With all 8 entries in use the channel is parked without an entry.
 
 - After ``ins_done`` or ``ins_park`` the slot disarms its monitor and ignores ``seen``.
 - Reason: a release whose way read comes after W sees the new entry or flag. A release whose way read came before W reached the port flops at W - 2 or earlier, so it is in ``seen`` by the cycle before W.
@@ -168,7 +167,7 @@ Wake
 - At E2 ``u_watch`` registers up to 4 wakes (``wake_valid[w]``, ``wake_chid[w]``) and clears the matched valid bits at E2.
 - ``u_sched`` clears ``blocked`` and sets ``satisfied`` for each at E3.
 - A release that finds the parked flag of its set pulses ``wake_parked`` at E2 and clears every parked flag. ``u_sched`` clears every ``parked`` bit at E3. A park at the same edge wins over the clear.
-- A park writes the lowest free entry of ``u_park`` at W. The entry's ``seen`` takes the compare of the release in the port flops in the cycle before W, which ``ins_seen`` does not cover. From W on, a release in the port flops that satisfies a valid entry sets its ``seen`` at the next edge.
+- A park writes the lowest free entry of ``u_park`` at W, and none when all 8 are in use. The entry's ``seen`` takes the compare of the release in the port flops in the cycle before W, which ``ins_seen`` does not cover. From W on, a release in the port flops that satisfies a valid entry sets its ``seen`` at the next edge.
 - When ``fill_*`` names a chid with a valid entry in cycle E6, ``u_park`` drives ``take_valid`` with the entry's acquire, and the slot named by ``fill_slot`` arms its monitor with it at E7, ``seen`` 0. In cycle E7 the hand-over register gives that slot the entry's ``seen`` (``take_seen``), which covers the release of cycle E6; the slot's monitor covers those from cycle E7 on. The entry is freed at E8.
 - The reloaded slot executes the acquire at ``GET`` with a new read. While the header's op, the address words and the target word equal the monitor's acquire, the monitor stays armed and keeps ``seen`` through the read request, so the read passes if its compare passes or ``seen`` is 1. Another packet, the first field that differs, or ``satisfied`` 1 at the target word disarms the monitor and clears ``seen``.
 - A disable (``disable_valid`` with ``disable_chid``, from ``ctrl_finish`` with enable 0) frees the chid's entry at the edge at which ``u_sched`` clears ``parked``, ``blocked`` and ``satisfied``. A park of that chid at the same edge wins, as it does for ``parked``.
@@ -191,9 +190,8 @@ Slot leaving
 - Leave: ``leave_valid`` pulses one cycle. ``u_sched`` clears ``resident`` and the slot's busy bit at the next edge. With ``leave_clear_runnable`` it also clears ``runnable``.
 - ``leave_clear_runnable`` is 1 only for a ring-empty leave during which no doorbell broadcast for the chid was seen, from the cycle in which the slot found the ring empty to the leave pulse, both included.
 - In ``u_sched`` a set of ``runnable`` (broadcast, kick) in the same cycle as a clear wins.
-- A blocked or parked slot saves ``GET`` at the acquire's header, so the acquire runs again on reload. With ``fill_satisfied`` 1 the first acquire after the load passes without a read. A channel loaded with a parked entry reads again, with its monitor armed from the entry (Wake).
+- A blocked or parked slot saves ``GET`` at the acquire's header, so the acquire runs again on reload. With ``fill_satisfied`` 1 the first acquire after the load passes without a read. A channel loaded with a parked entry reads again, with its monitor armed from the entry (Wake). A parked channel without an entry reads again with its monitor armed at the read request, so only that read and the releases from then on count.
 - ``evict`` is 1 while the slot's channel is disabled. The slot then leaves at the next packet boundary, or at once while waiting at a header. A slot that waits for an insertion decision takes the decision first.
-- A slot whose insertion finds its set full and ``park_room`` 0 does not leave, evicted or not: it stays in ``ACQ_INSERT`` with ``ins_req`` and its monitor armed until ``ins_done``, ``ins_park`` or ``ins_cancel``.
 - ``waiting_work`` is 1 while an eligible channel is not resident. A slot whose slice has expired leaves at the next packet boundary when ``waiting_work`` is 1.
 
 Doorbells
