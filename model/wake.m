@@ -54,6 +54,8 @@ type
     park_woken: boolean;       -- woken from a park, acquire not yet started again
     entry: boolean;            -- parked entry valid, with the acquire above (PARK_FIX)
     entry_seen: boolean;       -- a satisfying release passed the bus since the park
+    entryless: boolean;        -- parked with every entry in use, acquire not yet started again
+    released: boolean;         -- a release passed the bus while the channel was parked
   end;
 
 var
@@ -236,6 +238,8 @@ begin
     channel[c].park_woken := false;
     channel[c].entry := false;
     channel[c].entry_seen := false;
+    channel[c].entryless := false;
+    channel[c].released := false;
   end;
 end;
 
@@ -294,6 +298,9 @@ begin
   for c: channel_t do
     if waiting(c) & passes(channel[c].acquire, release_value) then
       channel[c].owed := true;
+    end;
+    if channel[c].parked then
+      channel[c].released := true;
     end;
   end;
   queue[queue_count] := release_value;
@@ -394,21 +401,23 @@ ruleset s: slot_t do
     slot[s].state := LEAVE;
   end;
 
-  -- With PARK_FIX and every entry in use the insertion is not decided: the slot keeps the
-  -- channel and its monitor until a way is free or a release satisfies it.
+  -- With the set full the channel is parked and leaves its slot. It takes a parked entry when
+  -- one is free (PARK_FIX); with every entry in use it is parked without one.
   -- The slot's monitor has counted every release before the park, the entry those after it.
   rule "insertion parked"
     slot[s].state = INSERT & !slot[s].seen & !read_valid
     & forall w: way_t do way_valid[w] end
-    & (!PARK_FIX | entries_used() < ENTRIES)
   ==>
   var c: channel_t;
   begin
     c := slot[s].chid;
     assert !channel[c].blocked & !channel[c].parked "park of a channel already waiting";
+    -- what the rule owes the channel, apart from the design below
+    channel[c].entryless := PARK_FIX & entries_used() >= ENTRIES;
+    channel[c].released := false;
     set_parked := true;
     channel[c].parked := true;
-    if PARK_FIX then
+    if PARK_FIX & entries_used() < ENTRIES then
       assert !channel[c].entry "second parked entry for a channel";
       channel[c].entry := true;
       channel[c].entry_seen := false;
@@ -443,6 +452,7 @@ begin
     for c: channel_t do
       if channel[c].parked then
         channel[c].parked := false;
+        channel[c].released := false;
         channel[c].park_woken := true;
       end;
     end;
@@ -533,6 +543,8 @@ ruleset c: channel_t do
     channel[c].park_woken := false;
     channel[c].entry := false;
     channel[c].entry_seen := false;
+    channel[c].entryless := false;
+    channel[c].released := false;
     -- A slot at a header is evicted at once, so a monitor taken from the parked entry never
     -- serves the acquire
     for s: slot_t do
@@ -565,6 +577,12 @@ ruleset s: slot_t; op: op_t; target: target_t do
     channel[c].acquire.op := op;
     channel[c].acquire.target := target;
     channel[c].park_woken := false;
+    -- A channel parked without an entry is owed only what its new read and the releases from
+    -- this request on give
+    if channel[c].entryless then
+      channel[c].owed := false;
+      channel[c].entryless := false;
+    end;
     if slot[s].satisfied then
       slot[s].satisfied := false;
       acquire_passed(s);
@@ -651,9 +669,9 @@ invariant "a satisfied channel was woken from an entry written since its disable
     channel[c].satisfied -> channel[c].inserted
   end;
 
-invariant "a parked channel has its parked entry"
+invariant "a channel parked while an entry was free has its parked entry"
   forall c: channel_t do
-    (PARK_FIX & channel[c].parked) -> channel[c].entry
+    (PARK_FIX & channel[c].parked & !channel[c].entryless) -> channel[c].entry
   end;
 
 invariant "no lost wake"
@@ -665,6 +683,12 @@ invariant "no lost wake"
 invariant "no waiter sleeps on a satisfying value"
   forall c: channel_t do
     !((channel[c].blocked | channel[c].parked) & quiet() & passes(channel[c].acquire, memory))
+  end;
+
+-- A parked wake wakes every parked channel, with an entry or without one
+invariant "a release of its set wakes a parked channel"
+  forall c: channel_t do
+    !(channel[c].parked & channel[c].released & quiet())
   end;
 
 -- With the inputs stopped a failing acquire must still leave its slot, or a channel that does

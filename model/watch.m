@@ -64,6 +64,10 @@ type
     entry: boolean;
     entry_seen: boolean;
     entry_hand: boolean;       -- taken at the load edge, seen bit handed to the slot this cycle
+
+    -- WHAT THE RULE OWES, apart from the design
+    entryless: boolean;        -- parked with every entry in use, acquire not yet requested again
+    released: boolean;         -- a release of set S in the port flops while the channel was parked
   end;
 
   state_t: record
@@ -240,7 +244,7 @@ procedure clock(rel: release_t; dbg_start: boolean; action: array [slot_t] of 0.
 var n: state_t;
 var push, pop, ins_load, ins_seen_now, write_now, park_now, cancel_now, debug_now: boolean;
 var ins_eligible, debug_eligible, grant_ins, grant_debug, has_free, parked_clear: boolean;
-var ins_room, ins_drop, entry_hit, take, park_seen: boolean;
+var entry_free, entry_hit, take, park_seen: boolean;
 var clear_valid: boolean;
 var clear_way: way_t;
 var load_slot: slot_t;
@@ -284,11 +288,9 @@ begin
     end;
   end;
 
-  -- With the set full and every parked entry in use the insertion gives the register up; the
-  -- slot keeps ins_req and its monitor, and round robin loads it again
-  ins_room := has_free | !PARK_FIX | entries_used() < ENTRIES;
-  ins_drop := st.ins_busy & !st.steal & !ins_seen_now & !ins_room;
-  ins_eligible := st.ins_busy & !ins_seen_now & ins_room & !(candidate() != NONE & candidate_s());
+  -- With the set full the insertion parks; a park takes a parked entry when one is free
+  entry_free := PARK_FIX & entries_used() < ENTRIES;
+  ins_eligible := st.ins_busy & !ins_seen_now & !(candidate() != NONE & candidate_s());
   debug_eligible := st.dbg_req & !st.debug_read_pending & !st.dbg_ack;
   grant_ins := !st.steal & st.queue_count != QUEUE_DEPTH & ins_eligible & !(debug_eligible & st.debug_turn);
   grant_debug := !st.steal & st.queue_count != QUEUE_DEPTH & debug_eligible & !grant_ins;
@@ -310,7 +312,7 @@ begin
     assert !matched[st.steal_way] & !(clear_valid & clear_way = st.steal_way) "insertion meets a clear of its way";
   end;
   if park_now & PARK_FIX then
-    assert entries_used() < ENTRIES & !st.channel[st.ins_slot].entry "park without a free parked entry";
+    assert !st.channel[st.ins_slot].entry "second parked entry for a channel";
   end;
   for w: way_t do
     if st.wake_valid[w] then
@@ -412,7 +414,7 @@ begin
     n.ins_busy := true;
     n.ins_pointer := load_slot;
     n.ins_slot := load_slot;
-  elsif write_now | park_now | cancel_now | ins_drop then
+  elsif write_now | park_now | cancel_now then
     n.ins_busy := false;
     undefine n.ins_slot;
   end;
@@ -543,11 +545,12 @@ begin
     -- its seen bit handed to the slot in the cycle after, freed at the edge after that.
     -- Abstracted: an entry is kept with its channel, not in one of 8; its acquire is the
     -- channel's, and the acquire at GET is always the parked one (parked_differs never set);
-    -- the free entries are ENTRIES less those in use, none freed by other channels
+    -- the free entries are ENTRIES less those in use, none freed by other channels. With none
+    -- free the channel is parked without one, and no entry changes.
     entry_hit := st.channel[c].entry & in_s(st.port) & passes(acquire[c], value_of(st.port));
     take := PARK_FIX & load_hit & st.channel[c].entry & !st.channel[c].entry_hand;
     park_seen := st.channel[c].entry_hand & st.channel[c].entry_seen;
-    if PARK_FIX & park_now & st.ins_slot = c then
+    if entry_free & park_now & st.ins_slot = c then
       n.channel[c].entry := true;
       n.channel[c].entry_seen := in_s(st.port) & passes(acquire[c], value_of(st.port));
       n.channel[c].entry_hand := false;
@@ -577,6 +580,12 @@ begin
     if pass then
       n.channel[c].owed := false;
     end;
+    -- a channel parked without an entry is owed only what its new read and the releases after
+    -- this request edge give, as its monitor counts them
+    if request & st.channel[c].entryless then
+      n.channel[c].owed := false;
+      n.channel[c].entryless := false;
+    end;
 
     -- bitmaps
     wake_hit := woken_now(c);
@@ -584,6 +593,13 @@ begin
     park_hit := park_now & st.ins_slot = c;
     n.channel[c].blocked := (st.channel[c].blocked & !wake_hit & !clear_hit) | block_hit;
     n.channel[c].parked := (st.channel[c].parked & !st.wake_parked & !clear_hit) | park_hit;
+    if park_hit then
+      n.channel[c].entryless := PARK_FIX & entries_used() >= ENTRIES;
+    elsif clear_hit then
+      n.channel[c].entryless := false;
+    end;
+    n.channel[c].released := n.channel[c].parked
+                             & (st.channel[c].released | (in_s(st.port) & (st.channel[c].parked | park_hit)));
     if M1_FIX then
       n.channel[c].satisfied := (st.channel[c].satisfied & !load_hit & !clear_hit)
                                 | (wake_hit & st.channel[c].blocked & !clear_hit);
@@ -690,6 +706,8 @@ begin
     st.channel[s].entry := false;
     st.channel[s].entry_seen := false;
     st.channel[s].entry_hand := false;
+    st.channel[s].entryless := false;
+    st.channel[s].released := false;
   end;
   -- a release of 1 satisfies both channels, a release of 2 only channel 1
   acquire[0].op := EQ;
@@ -762,9 +780,9 @@ invariant "a disabled channel is not satisfied"
     !st.channel[c].enable -> !st.channel[c].satisfied
   end;
 
-invariant "a parked channel has its parked entry"
+invariant "a channel parked while an entry was free has its parked entry"
   forall c: slot_t do
-    (PARK_FIX & st.channel[c].parked) -> st.channel[c].entry
+    (PARK_FIX & st.channel[c].parked & !st.channel[c].entryless) -> st.channel[c].entry
   end;
 
 invariant "no lost wake"
@@ -775,6 +793,12 @@ invariant "no lost wake"
 invariant "no waiter sleeps on a satisfying value"
   forall c: slot_t do
     !((st.channel[c].blocked | st.channel[c].parked) & quiet() & passes(acquire[c], st.memory))
+  end;
+
+-- A parked wake wakes every parked channel, with an entry or without one
+invariant "a release of its set wakes a parked channel"
+  forall c: slot_t do
+    !(st.channel[c].parked & st.channel[c].released & quiet())
   end;
 
 liveness "every debug access completes"
