@@ -64,9 +64,11 @@ endef
 # runs past five minutes. Each cut below leaves one of these out. The last three let a disable
 # meet a wake in flight, with the wake's rule of release 1.1 (M1_FIX true); with releases of
 # another set the cycle model's race runs past five minutes. Channels park only with one way;
-# the entries-full runs park none, as with every parked entry in use. watch-park-disable lets a
-# disable meet a parked channel and its parked entry; with releases of another set it runs past
-# five minutes.
+# in the entries-full runs every parked entry is in use, so a channel parks without one and is
+# owed only what its new read and the releases from its new request on give.
+# watch-park-disable lets a disable meet a parked channel and its parked entry; with releases
+# of another set it runs past five minutes. watch-park-disable-entries-full does the same with a
+# channel parked without an entry.
 model: model-tools
 	$(call model_pass,wake,model/wake.m,)
 	$(call model_pass,wake-full-set,model/wake.m,WAYS=1)
@@ -80,10 +82,12 @@ model: model-tools
 	$(call model_pass,wake-disable-race,model/wake.m,DISABLE_RACE=true)
 	$(call model_pass,watch-disable-race,model/watch.m,DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true)
 	$(call model_pass,watch-park-disable,model/watch.m,WAYS=1 DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true)
+	$(call model_pass,watch-park-disable-entries-full,model/watch.m,WAYS=1 DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true ENTRIES=0)
 	@echo "model: every check passed"
 
 # BROKEN VARIANTS
-# Each patch breaks one rule of the design; its first line names the failure it must give.
+# Each patch breaks one rule of the design; its first line names the failure it must give. A
+# second line "rumur: FLAGS" adds flags to the verifier's build (the runs of model-hold need one).
 model-bad: model-tools
 	@test -n "$(MODEL_CASES)" || { echo "model-bad: no cases"; exit 1; }
 	@for patch in $(MODEL_CASES); do \
@@ -94,8 +98,10 @@ model-bad: model-tools
 
 MODEL_CASE_FILE = $(shell sed -n 's|^+++ b/||p' tests/cases/$(MODEL_CASE).patch)
 MODEL_CASE_EXPECT = $(shell sed -n '1s/^expect: //p' tests/cases/$(MODEL_CASE).patch)
+MODEL_CASE_RUMUR = $(shell sed -n '2s/^rumur: //p' tests/cases/$(MODEL_CASE).patch)
 
 .PHONY: model-case
+model-case: RUMUR += $(MODEL_CASE_RUMUR)
 model-case:
 	@test -n '$(MODEL_CASE_EXPECT)' && test -n '$(MODEL_CASE_FILE)' || { echo 'model $(MODEL_CASE): no expect line or no model file'; exit 1; }
 	@rm -rf $(MODEL)/patched/$(MODEL_CASE)
@@ -130,25 +136,19 @@ model-fault: model-tools
 # SLOTS HELD BY WAITERS
 # Releases and register writes may stop for good (INPUTS_STOP), and every slot must still go
 # idle: a failing acquire must leave its slot, so that a channel that does not wait can be
-# loaded. model-stop
-# runs this with parked entries free and must pass. model-hold runs it with every parked entry
-# in use, where rtl/ keeps a failing acquire on a full set in its slot, so it fails on rtl/.
-.PHONY: model-stop model-hold model-hold-wake model-hold-watch
+# loaded. model-stop runs this with parked entries free, model-hold with every parked entry in
+# use, where a failing acquire on a full set is parked without an entry. Both must pass.
+# model_wake_hold_slot and model_watch_hold_slot keep the slot as before and must fail.
+.PHONY: model-stop model-hold
 
 # A block left quiet after the inputs stop repeats its state, which the default deadlock check
 # reports, so these runs report only a state with no rule enabled
-model-stop model-hold-wake model-hold-watch: RUMUR += --deadlock-detection stuck
+model-stop model-hold: RUMUR += --deadlock-detection stuck
 
 model-stop: model-tools
 	$(call model_pass,wake-stop,model/wake.m,SLOTS=1 WAYS=1 INPUTS_STOP=true)
 	$(call model_pass,watch-stop,model/watch.m,WAYS=1 DEBUG=false INPUTS_STOP=true)
 
-# Both runs, each reported, whichever fails
-model-hold:
-	$(MAKE) --no-print-directory -k model-hold-wake model-hold-watch
-
-model-hold-wake: model-tools
+model-hold: model-tools
 	$(call model_pass,wake-hold,model/wake.m,SLOTS=1 WAYS=1 ENTRIES=0 INPUTS_STOP=true)
-
-model-hold-watch: model-tools
 	$(call model_pass,watch-hold,model/watch.m,WAYS=1 DEBUG=false ENTRIES=0 INPUTS_STOP=true)
