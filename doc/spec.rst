@@ -271,14 +271,15 @@ An event that a state does not expect stops either model with an error.
      - a channel is resident in one slot at most
      - not modelled (one slot per channel)
    * - Other checks
-     - a woken channel passes its acquire without a read; a parked channel has its parked entry (``PARK_FIX``)
-     - the queue never overflows; the queue head's set matches the head; a debug read takes one way cycle and shows the way as it stood then; a parked channel has its parked entry, and a park finds a free entry and none of its channel's (``PARK_FIX``)
+     - a woken channel passes its acquire without a read; a channel parked while an entry was free has its parked entry, and a park finds none of its channel's (``PARK_FIX``); once every release has passed, no channel is parked that was parked when a release of its set reached the bus
+     - the queue never overflows; the queue head's set matches the head; a debug read takes one way cycle and shows the way as it stood then; a channel parked while an entry was free has its parked entry, and a park finds none of its channel's (``PARK_FIX``); the parked wake as in the message model
    * - No deadlock
      - every slot can go idle and every waiting channel can run again
-     - every waiting channel can run again and every debug access can complete
+     - every waiting channel can run again, every failing acquire leaves its slot, and every debug access can complete
 
 A waiting channel is one that is blocked or parked.
 A channel is owed a wake when a release that satisfies it reached the bus while its acquire waited, from the read request on.
+A channel parked while every parked entry was in use is owed, after its parked wake, only what its new read and the releases from its new read request on give.
 In both models a parked wake does not end the wait: it ends when the acquire passes, when a wake from the channel's entry sets ``satisfied``, or when a disable clears the channel.
 The no-deadlock checks are Rumur liveness properties: from every reachable state, a state of the kind named can be reached.
 
@@ -287,7 +288,7 @@ Message model
 
 The model holds two channels, two slots with their acquire monitors, and one semaphore address in one watch set of two ways.
 A second run with one way fills the set and parks the other channel.
-A third run with one way has every parked entry in use (``ENTRIES=0``), so no channel parks.
+A third run with one way has every parked entry in use (``ENTRIES=0``), so a channel on the full set parks without an entry.
 Releases carry the value 1 or 2, and the memory starts at 0.
 Each acquire is EQ 1, EQ 2 or GEQ 1, chosen when the channel reaches it and kept until it passes. GEQ 2 equals EQ 2 at these values.
 
@@ -310,13 +311,14 @@ We had to decide the following:
 - With ``PARK_FIX`` true, the rule of ``u_park``, a park also writes a parked entry with the channel's acquire. The entry compares every release on the bus from the park to the channel's next load, and a satisfying one sets its ``seen`` bit. The slot's monitor covers the releases before the park, since a park needs ``seen`` clear.
 - A parked wake clears every parked bit and keeps the entries. The loading slot takes the channel's entry: its monitor is armed with the entry's acquire and ``seen`` bit, and the entry is freed. The acquire at ``GET`` is the parked one, so the monitor stays armed through the new read, and the acquire passes when the read passes or ``seen`` is set.
 - A slot loaded with a parked entry leaves at its first header only when the channel is disabled: the acquire is at ``GET``, a time slice waits for a packet after the load, and only a disable evicts. A disable frees the entry, and it drops a monitor taken from the entry by a slot at a header, which is evicted at once.
-- With ``ENTRIES=0`` every entry is in use, and the insertion is not decided: the slot keeps the channel and its monitor until a way is free or a release satisfies it.
+- A park takes an entry when one is free. With ``ENTRIES=0`` every entry is in use: the channel is parked without an entry, the parked flag is set, and the slot leaves. A release of the set wakes it with every parked channel. The loading slot's monitor is not armed, so the acquire starts again with a new read and ``seen`` clear, and the channel's claim from before the new request ends there.
 - With ``PARK_FIX`` false, the rule of release 1.2, there is no entry, and the reloaded channel passes its acquire only on its new read.
 
 The model leaves out doorbells, ring-empty leaves and the runnable bit, and priorities and round robin (any eligible channel may be picked).
 It also leaves out fetch, the FIFOs and dispatch, the time-slice counter, and the runlist memory (the location is kept with the channel).
 The release queue has one entry, there is one set and one address, debug reads are absent, and the 32-bit wrap of GEQ is not modelled.
-The two channels use one parked entry at most, so with the default ``ENTRIES`` of 2 the entries never fill, and with ``ENTRIES=0`` none is ever free. An entry that becomes free while a slot waits for one is not modelled.
+The two channels use one parked entry at most, so with the default ``ENTRIES`` of 2 the entries never fill, and with ``ENTRIES=0`` none is ever free. With one way one channel at most is parked, so a parked wake never meets a channel with an entry and one without, and an entry freed while a channel without one is parked is not modelled.
+A slot loaded without an entry has no armed monitor, so it may leave at its first header; the time slice's wait for a packet after a load is not modelled.
 A release is on the bus before or after a park, in one step, so the release in the port flops in the cycle of the park decision and the cycle in which ``u_park`` hands the ``seen`` bit to the loading slot are not modelled.
 ``GET`` does not move while a channel waits, so an acquire at ``GET`` that differs from the parked one, which drops the monitor in the RTL, is not modelled.
 
@@ -352,19 +354,19 @@ We had to decide the following:
 - With ``DISABLE_RACE`` true a wake may reach a channel that a disable cleared while the wake was in flight, at the edge of the disable or after it. ``M1_FIX`` chooses the rule for ``satisfied`` at that edge as in the message model; with ``M1_FIX`` true a wake sets it only for a channel blocked before the edge and not cleared at it, as ``u_sched`` does.
 - With ``PARK_FIX`` true, the rule of ``u_park``, the park decision edge W also writes the channel's parked entry. Its ``seen`` bit takes the compare of the release in the port flops in cycle W - 1 (``park_hit``), since ``ins_seen_now`` in that cycle holds the releases up to cycle W - 2. From cycle W on, every release in the port flops that satisfies the entry sets ``seen``.
 - At the load (``fill_valid`` in cycle F) the slot's monitor is armed at F + 1 with the entry's acquire and ``seen`` clear. In cycle F + 1 the entry hands its ``seen`` bit to the slot (``take_seen``), and the entry is freed at F + 2. A read request sets ``seen`` to ``armed & (seen | release_match | park_seen)``, so a failed read with ``seen`` passes. The model lets the request come as early as cycle F + 1, the cycle of the hand-over; in the RTL the packet's fetch comes first, and the earliest request cycle has not been checked.
-- With ``ENTRIES=0`` every entry is in use. With the set full the insertion is not granted: ``ins_drop`` frees the insertion register, the slot keeps ``ins_req`` and its monitor, and round robin loads it again.
+- With ``ENTRIES=0`` every entry is in use. With the set full the insertion is granted a park as with a free entry (``ins_room`` and ``ins_drop`` are gone, as in ``u_watch``), and edge W writes no entry. At the load no monitor is armed, so the request clears ``seen``. The channel's claim ends at the request edge: only its new read and the releases in the port flops from the cycle after that edge count, the ones its monitor compares.
 - A disable frees the channel's entry at the edge that clears its parked bit.
 - With ``PARK_FIX`` false, the rule of release 1.2, there is no entry, the load does not arm the monitor, and a read request clears ``seen``.
 
 The model leaves out the parked flags of other sets. A parked wake in the RTL clears the flag of every set.
 Each parked entry is kept with its channel, not in one of 8 entries with a free-entry pick. Its acquire is the channel's, and the acquire at ``GET`` is always the parked one, so the drop of the monitor on a differing acquire (``parked_differs``) is not modelled.
-With one way and two channels one entry at most is in use. With the default ``ENTRIES`` of 2 the entries never fill, and with ``ENTRIES=0`` none is ever free, so an entry freed by another channel while a slot waits for one is not modelled.
+With one way and two channels one entry at most is in use. With the default ``ENTRIES`` of 2 the entries never fill, and with ``ENTRIES=0`` none is ever free, so an entry freed by another channel while a channel without one is parked, and a parked wake that meets a channel with an entry and one without, are not modelled.
 It also leaves out the address compare beyond one address per set, the hash, debug reads of other ways and sets, and the register-port crossing before the way cycle.
 The 12-cycle latency, wakes of more than two ways, the pick across channels, the slot's drain and save, doorbells and the disable of a resident channel are not modelled.
 
 At full size, with two channels, debug reads and releases of another set, the model ran once to the end: 1,385,146 states, no error, in 381 s.
 That is past the five-minute limit, so ``make model`` checks cuts of it: without debug reads, without releases of another set, with one channel, and with one way and no debug reads. A fifth run adds the disable.
-A sixth run has one way, no debug reads and every parked entry in use (``watch-entries-full``). A seventh lets a disable meet a parked channel and its entry, with one way and without debug reads and releases of another set (``watch-park-disable``, Parked entries).
+A sixth run has one way, no debug reads and every parked entry in use (``watch-entries-full``). A seventh lets a disable meet a parked channel and its entry, with one way and without debug reads and releases of another set (``watch-park-disable``, Parked entries). An eighth does the same with every entry in use, so the disable meets a channel parked without an entry (``watch-park-disable-entries-full``, Slots held by waiters).
 Two more runs let the disable meet a wake in flight with the rule of release 1.1: the message model with two ways, and the cycle model with the disable and without debug reads and releases of another set (Changes for release 1.1).
 
 Changes for release 1.1
@@ -417,16 +419,174 @@ Two runs of the cycle model stay out of ``make model``. ``watch-park-disable`` w
 Slots held by waiters
 ~~~~~~~~~~~~~~~~~~~~~
 
-With its set full and every parked entry in use, a failing acquire keeps its slot (Insertion). Both models now check whether it leaves:
+Both models check that a failing acquire leaves its slot when the inputs stop:
 
 - Both models have the constant ``INPUTS_STOP``, false by default. True lets releases and register writes stop for good at any step, after which the block runs on alone.
 - The message model's liveness property "every slot can go idle" then needs every slot to go idle without a release or a disable. Its property "every channel can run again" holds trivially once the inputs stop, since a waiter needs a release.
 - The cycle model checks one more liveness property, "every failing acquire leaves its slot": no slot stays in ``INSERT``. A channel whose acquires pass may stay in its slot.
 - These runs report a deadlock only in a state with no rule enabled (Rumur's ``stuck`` mode), since a block left quiet repeats its state. The message model's runs hold one slot.
-- ``make model-stop``, with parked entries free, passes: ``wake-stop`` (one slot, one way) 1,684,930 states, 9,007,038 rules fired, 33 s; ``watch-stop`` (one way, no debug reads) 271,744 states, 1,384,462 rules fired, 21 s.
-- ``make model-hold`` runs the same with ``ENTRIES=0`` and fails on the rule of ``rtl/``: ``wake-hold`` with "every slot can go idle" violated after 458,732 states, ``watch-hold`` with "every failing acquire leaves its slot" violated after 162,076 states. In both traces a slot holds a channel whose read failed on the full set.
+- ``make model-stop`` runs both models with parked entries free, ``make model-hold`` with every entry in use (``ENTRIES=0``). Both must pass.
 
-``make model-hold`` is a listed miss. We know of no rule within the listed memories that passes it and keeps the parked wake exact (Design review, P-2).
+Until commit 2d937db a failing acquire on a full set kept its slot while every parked entry was in use, and ``make model-hold`` failed on both models. Since that commit the acquire is parked without an entry and leaves its slot (Insertion), and both models follow the rule:
+
+- The message model parks on a full set whether or not an entry is free. The cycle model has no ``ins_room`` or ``ins_drop``, as ``u_watch``; with the set full the insertion is granted a park.
+- A park takes an entry when one is free. Without one the channel is parked with the parked flag set, and no entry changes. A release of its set wakes it with every parked channel. The loading slot arms no monitor, so the channel executes its acquire again with a new read and ``seen`` clear.
+- A channel parked while an entry was free keeps its claim across the parked wake as before, until its acquire passes or a disable clears it.
+- The claim of a channel parked without an entry ends at its new read request. Only the new read and the releases from that request on count: in the message model the releases on the bus after the request, in the cycle model those in the port flops from the cycle after the request edge, which its monitor compares. A release that satisfied it before the new read is not counted, and the channel parks again if the word has moved on.
+- Whether an entry was free is taken at the park apart from the design's decision. The property "a parked channel has its parked entry" is now "a channel parked while an entry was free has its parked entry", the same at the default ``ENTRIES`` of 2.
+- Both models check one more invariant, "a release of its set wakes a parked channel": once every release has passed, no channel is parked that was parked when a release of its set reached the bus (in the cycle model, was in the port flops from cycle W - 1 on). It holds for channels with an entry and without one, and it adds the releases that do not satisfy the channel to "no lost wake".
+- The cycle model's assertion "park without a free parked entry" is now "second parked entry for a channel", as in the message model.
+
+The end of the claim is needed. Copies of the models that keep the claim of a channel without an entry fail with "no lost wake" at the constants of ``wake-entries-full`` after 2,066,340 states and at those of ``watch-entries-full`` after 41,364 states. These are the states of ``fault-park`` and ``fault-park-watch``: without an entry the channel is parked as in release 1.2 (Known faults), which the rule allows for a channel without an entry.
+
+The runs below were made on commit 690c515 at nice 15, one thread each, three jobs at a time at a load of 2 to 5. ``make model`` took 16 min 8 s, ``make model-bad`` 8 min 48 s, ``make model-fault`` 92 s, ``make model-stop`` 83 s and ``make model-hold`` 75 s. Every run passed or failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Model and constants
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``wake``
+     - message, 2 ways
+     - 2,107,414
+     - 12,564,426
+     - 79 s
+     - pass
+   * - ``wake-full-set``
+     - message, ``WAYS=1``
+     - 5,357,553
+     - 33,492,003
+     - 201 s
+     - pass
+   * - ``wake-entries-full``
+     - message, ``WAYS=1 ENTRIES=0``
+     - 5,401,905
+     - 33,914,971
+     - 207 s
+     - pass
+   * - ``watch-no-debug``
+     - cycle, ``DEBUG=false``
+     - 92,558
+     - 628,456
+     - 15 s
+     - pass
+   * - ``watch-full-set``
+     - cycle, ``WAYS=1 DEBUG=false``
+     - 135,940
+     - 999,240
+     - 22 s
+     - pass
+   * - ``watch-entries-full``
+     - cycle, ``WAYS=1 DEBUG=false ENTRIES=0``
+     - 113,968
+     - 838,544
+     - 18 s
+     - pass
+   * - ``watch-one-set``
+     - cycle, ``OTHER_SET=false``
+     - 130,699
+     - 842,778
+     - 26 s
+     - pass
+   * - ``watch-one-channel``
+     - cycle, ``CHANNELS=1``
+     - 71,222
+     - 465,752
+     - 15 s
+     - pass
+   * - ``watch-disable``
+     - cycle, ``DEBUG=false DISABLE=true``
+     - 591,830
+     - 5,305,080
+     - 146 s
+     - pass
+   * - ``wake-disable-race``
+     - message, ``DISABLE_RACE=true``
+     - 2,358,644
+     - 14,258,074
+     - 84 s
+     - pass
+   * - ``watch-disable-race``
+     - cycle, ``DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true``
+     - 20,739
+     - 180,330
+     - 4 s
+     - pass
+   * - ``watch-park-disable``
+     - cycle, ``WAYS=1 DEBUG=false OTHER_SET=false DISABLE=true DISABLE_RACE=true``
+     - 32,517
+     - 282,402
+     - 5 s
+     - pass
+   * - ``watch-park-disable-entries-full``
+     - the same with ``ENTRIES=0``
+     - 30,531
+     - 266,094
+     - 5 s
+     - pass
+   * - ``wake-stop``
+     - message, ``SLOTS=1 WAYS=1 INPUTS_STOP=true``
+     - 1,711,170
+     - 9,148,762
+     - 39 s
+     - pass
+   * - ``watch-stop``
+     - cycle, ``WAYS=1 DEBUG=false INPUTS_STOP=true``
+     - 271,880
+     - 1,384,990
+     - 24 s
+     - pass
+   * - ``wake-hold``
+     - message, ``SLOTS=1 WAYS=1 ENTRIES=0 INPUTS_STOP=true``
+     - 1,707,634
+     - 9,153,254
+     - 38 s
+     - pass
+   * - ``watch-hold``
+     - cycle, ``WAYS=1 DEBUG=false ENTRIES=0 INPUTS_STOP=true``
+     - 227,936
+     - 1,162,148
+     - 19 s
+     - pass
+   * - ``fault-wake``
+     - message, ``DISABLE_RACE=true M1_FIX=false``
+     - 45,372
+     - 166,905
+     - 1 s
+     - fails as it must
+   * - ``fault-watch``
+     - cycle, ``DEBUG=false DISABLE=true DISABLE_RACE=true M1_FIX=false``
+     - 5,023
+     - 17,418
+     - 0 s
+     - fails as it must
+   * - ``fault-park``
+     - message, ``WAYS=1 PARK_FIX=false``
+     - 2,066,340
+     - 11,326,330
+     - 50 s
+     - fails as it must
+   * - ``fault-park-watch``
+     - cycle, ``WAYS=1 DEBUG=false PARK_FIX=false``
+     - 41,364
+     - 264,537
+     - 4 s
+     - fails as it must
+
+``wake-entries-full`` now parks, and took 207 s of its 300; ``wake-full-set`` took 201 s. The two bits added to each channel for the new checks (``entryless``, ``released``) raise the states of the runs that park by 1.6 % at most. The runs with two ways never park, and their states are those of the table under Results. The failing runs of ``make model-fault`` fail with the property of the known faults, after a few more states than before: ``fault-park`` after 2,066,340 states (2,038,211 before) and ``fault-park-watch`` after 41,364 (41,296).
+
+``make model-bad`` has five more variants, 24 in all (Results):
+
+- ``model_wake_hold_slot`` and ``model_watch_hold_slot`` keep the rule before commit 2d937db: the message model parks only with a free entry, the cycle model keeps ``ins_room`` and ``ins_drop``. Each sets the constants of ``make model-hold`` and fails its liveness property, after 458,732 and 162,076 states, the states at which ``make model-hold`` failed before.
+- ``model_wake_park_wake_needs_entry`` wakes at a parked wake only the channels with an entry, with one way and ``ENTRIES=0``. It fails with "a release of its set wakes a parked channel" after 294,754 states. ``model_watch_park_wake_needs_entry`` does the same in the cycle model and fails with "no lost wake" after 9,414 states. Its first failing state breaks both invariants, and "no lost wake" is declared first. The cycle model's channels wait on EQ 1 and GEQ 1, so only a release of 2 to a parked channel 0 breaks the new invariant alone, and the search meets a release of 1 first. A copy with the new invariant declared first fails with it at the same state.
+- ``model_wake_park_entry_dropped`` takes the last free entry for one in use, with one way and ``ENTRIES=1``. It fails with "a channel parked while an entry was free has its parked entry" after 33,047 states.
+- The 19 variants before apply to the new text at their own lines with the same breaks. Three were rewritten: the lines around the removed line of ``model_wake_no_overflow_flag`` changed, and ``model_watch_debug_turn_stuck`` and ``model_watch_decide_at_grant_no_hold`` changed lines next to ``ins_room``; the latter now drops the hold term alone. ``model_wake_no_overflow_flag`` (a park without the parked flag) now fails first with "a release of its set wakes a parked channel", after 211,792 states; with that invariant removed it fails with "no lost wake", its property before, after 226,084 states.
+
+Neither model reaches a parked wake that meets a channel with an entry and one without, nor an entry freed while a channel without one is parked: with two channels and one way one channel at most is parked (Message model, Cycle model).
 
 Results
 ~~~~~~~
@@ -500,8 +660,8 @@ The runs of release 1.1 below ran on a shared machine with other jobs at a load 
      - pass
 
 ``make model`` took 9 min 37 s in all, ``make model-bad`` 7 min 47 s. For release 1.1, with the two race runs and at the load above, ``make model`` took 13 min 35 s, of which ``wake-full-set`` took 250 s of its 300, and ``make model-bad`` 7 min 12 s.
-In release 1.1 every variant fails with the same property after the same number of states as in the table below, except ``model_wake_first_design``, which fails after 2,478,000 states.
-Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 19 variants fails with the property that its first line names:
+In release 1.1 every variant failed with the same property after the same number of states as in release 1.0, except ``model_wake_first_design``, which failed after 2,478,000 states.
+Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*.patch`` to a copy of the models, and every one of the 24 variants fails with the property that its first line names. The states are those of commit 690c515 (Slots held by waiters):
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +685,7 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
    * - ``model_wake_first_design``
      - data from the way read, valid bits at the compare, no insertion hold (DR-2)
      - wake from an entry that is no longer live
-     - 2,478,053
+     - 2,478,000
    * - ``model_wake_pick_twice``
      - final pick in the cycle after a load (DR-6)
      - a channel is resident in at most one slot
@@ -540,8 +700,8 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
      - 169,697
    * - ``model_wake_no_overflow_flag``
      - park without the parked flag, one way
-     - no lost wake
-     - 225,836
+     - a release of its set wakes a parked channel
+     - 211,792
    * - ``model_wake_no_cancel``
      - no ``ins_cancel``
      - every slot can go idle (liveness)
@@ -549,7 +709,19 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
    * - ``model_wake_park_seen_dropped``
      - load takes the parked entry's acquire without its ``seen`` bit, one way
      - no lost wake
-     - 2,042,223
+     - 2,070,352
+   * - ``model_wake_hold_slot``
+     - with every entry in use the slot keeps its channel (before commit 2d937db), one slot, one way, inputs stop
+     - every slot can go idle (liveness)
+     - 458,732
+   * - ``model_wake_park_wake_needs_entry``
+     - parked wake only for channels with an entry, one way, every entry in use
+     - a release of its set wakes a parked channel
+     - 294,754
+   * - ``model_wake_park_entry_dropped``
+     - park misses the last free entry, one way, one entry free
+     - a channel parked while an entry was free has its parked entry
+     - 33,047
    * - ``model_watch_no_monitor``
      - ``seen`` never set
      - no lost wake
@@ -561,11 +733,19 @@ Each check can fail. ``make model-bad`` applies each patch ``tests/cases/model_*
    * - ``model_watch_park_flag_not_set``
      - park without the parked flag, one way
      - no lost wake
-     - 4,894
+     - 4,902
    * - ``model_watch_park_cycle_missed``
      - parked entry written without the release of the park decision cycle, one way
      - no lost wake
-     - 44,354
+     - 44,422
+   * - ``model_watch_hold_slot``
+     - ``ins_room`` and ``ins_drop`` kept (before commit 2d937db), one way, every entry in use, inputs stop
+     - every failing acquire leaves its slot (liveness)
+     - 162,076
+   * - ``model_watch_park_wake_needs_entry``
+     - parked wake only for channels with an entry, one way, every entry in use
+     - no lost wake
+     - 9,414
    * - ``model_watch_queue_full_ignored``
      - grant with the queue full
      - release queue overflow
@@ -617,14 +797,14 @@ On the RTL of release 1.1 every offset passes: the channel reads its semaphore a
 Run ``dr10_race_full`` (``make race-sweeps``, in CI) sweeps offsets 0 to 47 (releases in cycles s - 6 to s + 41). On the RTL of release 1.1 all 48 read the semaphore again and pass; on release 1.0's RTL only offsets 7 to 9 (s + 1 to s + 3) fail.
 
 In release 1.2 a release that finds the parked flag wakes every parked channel, and a woken channel reads its semaphore again with a new monitor. If a later release has changed the word, the read fails and the channel waits again for a release that may not come.
-``make model-fault`` runs the message model with one way and ``PARK_FIX`` false, the rule of release 1.2, and must find the fault. It fails after 2,038,211 states with "no lost wake".
+``make model-fault`` runs the message model with one way and ``PARK_FIX`` false, the rule of release 1.2, and must find the fault. It fails after 2,066,340 states with "no lost wake".
 In its trace both channels wait on EQ 1 and read 0. Channel 0 is written into the one way, and channel 1 parks.
 A release of 1 passes the bus, so both channels are owed a wake, and reads the way: it matches channel 0 and finds the parked flag.
 A release of 2 writes the memory before that compare. The compare wakes channel 0 from its entry and every parked channel.
 Channel 1 is loaded, reads 2, fails, and is written into the free way: blocked, and owed a wake that no release will give.
 With ``PARK_FIX`` true the entry of channel 1 has seen the release of 1, and the new read passes.
 
-``make model-fault`` also runs the cycle model with one way, no debug reads and ``PARK_FIX`` false. It fails after 41,296 states with "no lost wake".
+``make model-fault`` also runs the cycle model with one way, no debug reads and ``PARK_FIX`` false. It fails after 41,364 states with "no lost wake".
 In its trace channel 1 (GEQ 1) reads 0 and is written into the one way at the end of cycle 8. Channel 0 (EQ 1) reads 0, and its insertion is granted a park in cycle 10.
 The park decision edge W ends cycle 11, and a release of 1 is in the port flops in cycle 12, so both channels are owed a wake.
 Its way read at the end of cycle 12 finds the parked flag and matches channel 1. At the end of cycle 14 ``u_sched`` sets channel 1 satisfied and clears the parked bit of channel 0.
