@@ -83,7 +83,7 @@ Hub return
 
 The 256 data bits enter on the west edge, pass the hub's input flops and its re-timing stage, fan out to both staging beats of each of the six slots, and reach each FIFO macro's write data through the unpacker.
 
-.. list-table:: Hub return, run p9 (slack in ps, lengths in um)
+.. list-table:: Hub return, run q1 (slack in ps, lengths in um)
    :header-rows: 1
 
    * - Hop
@@ -97,43 +97,43 @@ The 256 data bits enter on the west edge, pass the hub's input flops and its re-
    * - pins
      - ``hub_rsp_data``, ``hub_rsp_tag``, ``hub_rsp_valid`` (west pins)
      - ``u_hub.port_data`` (256), ``port_tag`` (8), ``port_valid`` (1)
-     - 19.9, 73.8
-     - M2 636, M3 692, M4 3,054, M5 1,045, M6 1,318, M7 33
-     - 770: 4 buf, 766 hold (4)
-     - +210.5
-     - +30.3
+     - 21.0, 59.1
+     - M2 581, M3 552, M4 3,269, M5 831, M6 1,129, M7 16
+     - 668: 1 buf, 667 hold (4)
+     - +242.2
+     - +19.2
    * - re-timing
      - ``u_hub.port_*``
      - ``u_hub.rsp_data`` (256), ``rsp_tag`` (8), ``rsp_valid`` (1)
-     - 95.0, 122.3
-     - M2 1,971, M3 801, M4 3,907, M5 756, M6 5,588, M7 148
+     - 110.3, 139.3
+     - M2 1,861, M3 1,147, M4 4,186, M5 1,715, M6 7,338, M7 364
      - 266 inv (2)
-     - +711.5
-     - +17.6
+     - +718.8
+     - +25.0
    * - staging
      - ``u_hub.rsp_*``
      - ``g_slot[s].u_slot.g_beat[b].stored`` (3,072), ``semaphore_value`` (192), ``state`` (24), ``beat_arrived`` (12), ``semaphore_pending`` (6), the enables of the beat clock gates ``g_slot[s].u_slot.g_beat[b].u_gate`` (12)
-     - 193.6, 331.8
-     - M2 3,635, M3 7,753, M4 12,427, M5 12,548, M6 11,645, M7 7,584
-     - 881: 314 buf, 567 inv (8)
-     - +316.0
-     - +29.9
+     - 186.4, 275.2
+     - M2 3,141, M3 5,870, M4 11,292, M5 8,082, M6 10,535, M7 2,838
+     - 636: 265 buf, 371 inv (7)
+     - +230.0
+     - +28.3
    * - unpacker
      - ``g_slot[s].u_slot.g_beat[b].stored``
      - ``g_slot[s].u_slot.fifo_wdata[31:0]`` (192)
-     - 96.3, 147.4
-     - M2 1,275, M3 2,389, M4 2,589, M5 3,278, M6 1,622, M7 1,393
-     - 131: 12 buf, 118 inv, 1 hold (3)
-     - +511.7
-     - +36.9
+     - 123.4, 151.0
+     - M2 1,161, M3 3,160, M4 2,574, M5 3,824, M6 2,483, M7 2,462
+     - 195: 8 buf, 186 inv, 1 hold (4)
+     - +453.5
+     - +38.9
    * - FIFO write
      - ``g_slot[s].u_slot.fifo_wdata``
      - ``g_slot[s].u_fifo.u_macro`` ``wdata_in`` (384 pins on 6 macros)
-     - 71.2, 147.2
-     - M2 1,890, M3 2,624, M4 2,776, M5 2,745, M6 5,525, M7 596
-     - 796: 384 inv, 412 hold (5)
-     - +616.9
-     - +17.7
+     - 65.5, 168.7
+     - M2 1,581, M3 2,669, M4 2,595, M5 3,098, M6 4,766, M7 708
+     - 805: 386 inv, 419 hold (5)
+     - +604.2
+     - +19.2
 
 - The staging hop's worst setup is ``u_hub.rsp_data[163]`` to ``g_slot[1].u_slot.semaphore_value[3]``, +316.0 ps. The hop has up to 9 logic cells a path. The data bits into the staging beats (``stored``) have +402.4 ps of setup and +29.9 ps of hold slack. The beat clock gates' enables have +444.4 ps, ``state`` +439.0 ps.
 - The FIFO write hop counts the whole 64-bit ``fifo_wdata``. Bits 31:0 carry the return word. Its 412 hold cells lie on the paths to the macros' write pins, whose hold time takes the 10% macro derate.
@@ -146,7 +146,7 @@ Dispatch gather
 
 Each FIFO macro's read port feeds two head registers of its slot in ``u_disp``. The round-robin pick takes one head a cycle into the skid buffer at the east pins.
 
-.. list-table:: Dispatch gather, run p9 (slack in ps, lengths in um)
+.. list-table:: Dispatch gather, run q1 (slack in ps, lengths in um)
    :header-rows: 1
 
    * - Hop
@@ -160,51 +160,51 @@ Each FIFO macro's read port feeds two head registers of its slot in ``u_disp``. 
    * - read address
      - ``u_disp`` registers
      - ``g_slot[s].u_fifo.u_macro`` ``raddr_in`` (42 pins), ``ren_in`` (6)
-     - 69.4, 152.0
-     - M2 237, M3 514, M4 159, M5 332, M6 262, M7 155
-     - 109: 63 inv, 46 hold (6)
-     - +434.3
-     - +18.0
+     - 59.2, 180.5
+     - M2 236, M3 552, M4 260, M5 402, M6 371, M7 106
+     - 103: 59 inv, 44 hold (7)
+     - +388.8
+     - +21.4
    * - read data
      - ``g_slot[s].u_fifo.u_macro`` ``rdata_out``
      - ``u_disp.head`` (768)
-     - 95.1, 115.4
-     - M2 771, M3 1,459, M4 2,170, M5 5,784, M6 7,389, M7 359
+     - 139.1, 143.4
+     - M2 1,400, M3 1,967, M4 4,354, M5 6,472, M6 9,894, M7 531
      - none
-     - +652.8
-     - +181.0
+     - +658.7
+     - +186.1
    * - pick
      - ``u_disp`` registers
      - ``u_disp.disp_data`` (64), ``spare_data`` (64), ``disp_valid`` (1), ``buffer_full`` (1)
-     - 113.6, 303.1
-     - M2 268, M3 638, M4 803, M5 505, M6 658, M7 122
-     - 103: 11 buf, 84 inv, 8 hold (7)
-     - +142.6
-     - +27.8
+     - 100.6, 333.3
+     - M2 411, M3 867, M4 1,122, M5 1,029, M6 2,519, M7 300
+     - 102: 11 buf, 90 inv, 1 hold (8)
+     - +105.1
+     - +28.0
    * - pins
      - ``u_disp.disp_data``, ``disp_valid``
      - ``disp_data``, ``disp_valid`` (east pins, 65)
-     - 17.5, 29.2
-     - M2 219, M3 436, M4 363, M5 121, M6 66, M7 10
+     - 16.3, 29.6
+     - M2 231, M3 406, M4 370, M5 106, M6 56, M7 2
      - 130: 65 buf, 65 inv (2)
-     - +444.4
-     - +41.7
+     - +466.9
+     - +53.8
    * - ready
      - ``disp_ready`` (east pin)
      - ``u_disp.disp_data`` (64), ``spare_data`` (64), ``disp_valid``, ``buffer_full``
-     - 17.7, 96.0
-     - M2 125, M3 316, M4 95, M5 29
-     - 84: 2 buf, 72 inv, 10 hold (5)
-     - +205.7
-     - +47.4
+     - 17.9, 99.3
+     - M2 120, M3 317, M4 92, M5 26
+     - 77: 2 buf, 74 inv, 1 hold (4)
+     - +249.5
+     - +23.6
    * - pop
      - ``u_disp`` registers
      - ``g_slot[s].u_slot.used`` (48)
-     - 166.8, 203.4
-     - M2 125, M3 110, M4 144, M5 252, M6 426, M7 103
-     - 65: 4 buf, 61 inv (9)
-     - +125.1
-     - +132.2
+     - 153.1, 214.5
+     - M2 122, M3 150, M4 108, M5 125, M6 488, M7 183
+     - 52: 1 buf, 51 inv (9)
+     - +84.0
+     - +99.1
 
 - The pop has the least setup slack of the gather: ``u_disp.head_valid[2]`` to ``g_slot[0].u_slot.used[7]``, +125.1 ps. The hop has up to 16 logic cells and 203.4 um of wire a path.
 - The pick follows: ``u_disp.head_valid[2]`` to ``u_disp.disp_data[2]``, +142.6 ps. The hop has up to 11 logic cells and 303.1 um of wire a path.
@@ -216,7 +216,7 @@ Release loop
 
 The release loop runs the edges E0 to E9 of the specification (Violet-HOST design specification, section "The release loop"), one cycle a hop, from the release pins on the north edge to the hub request on the west edge.
 
-.. list-table:: Release loop, run p9 (slack in ps, lengths in um)
+.. list-table:: Release loop, run q1 (slack in ps, lengths in um)
    :header-rows: 1
 
    * - Edge
@@ -230,99 +230,99 @@ The release loop runs the edges E0 to E9 of the specification (Violet-HOST desig
    * - E0 release port flops
      - ``rel_valid``, ``rel_addr``, ``rel_value`` (north pins)
      - ``u_watch.port_addr`` (46), ``port_value`` (32), ``port_valid`` (1)
-     - 48.8, 50.0
-     - M2 246, M3 235, M4 772, M5 151, M6 324, M7 22
-     - 226: 19 buf, 207 hold (4)
-     - +195.8
-     - +21.8
+     - 39.8, 42.2
+     - M2 267, M3 216, M4 651, M5 143, M6 307, M7 26
+     - 199 hold (4)
+     - +215.1
+     - +18.8
    * - E1 way read
      - ``u_watch.port_*``
      - ``u_watch.u_way0`` to ``u_way3`` ``addr_in`` (32 pins), ``ce_in`` (4); ``u_watch.read_addr`` (46), ``read_value`` (32), ``read_set`` (8), ``read_valid_bits`` (4), ``read_valid``, ``read_parked``
-     - 137.1, 311.4
-     - M2 817, M3 3,255, M4 2,304, M5 4,050, M6 2,421, M7 1,889
-     - 242: 93 buf, 147 inv, 2 hold (5)
-     - +69.5
-     - +53.3
+     - 128.9, 295.2
+     - M2 878, M3 2,406, M4 2,341, M5 4,059, M6 2,271, M7 1,578
+     - 223: 83 buf, 139 inv, 1 hold (5)
+     - +86.8
+     - +66.1
    * - E1 acquire monitors
      - ``u_watch.port_*``
      - ``g_slot[s].u_slot.seen`` (6)
-     - 144.7, 211.5
-     - M2 56, M3 69, M4 47, M5 121, M6 39, M7 131
-     - 5: 2 buf, 3 inv (3)
-     - +48.8
-     - +126.2
+     - 149.1, 288.4
+     - M2 61, M3 252, M4 148, M5 167, M6 153, M7 421
+     - 16: 6 buf, 10 inv (7)
+     - +97.1
+     - +137.0
    * - E2 compare
      - ``u_watch.u_way0`` to ``u_way3`` ``rd_out``, ``u_watch.read_*``
      - ``u_watch.wake_valid`` (4), ``wake_chid`` (36), ``wake_parked`` (1)
-     - 202.1, 489.6
-     - M2 222, M3 278, M4 525, M5 716, M6 1,176, M7 345
-     - 23: 3 buf, 20 inv (6)
-     - +151.0
-     - +44.7
+     - 140.2, 396.9
+     - M2 103, M3 191, M4 257, M5 263, M6 496, M7 309
+     - 24: 5 buf, 19 inv (8)
+     - +180.8
+     - +42.5
    * - E3 bitmaps
      - ``u_watch.wake_*``
      - ``u_sched.blocked``, ``satisfied``, ``parked`` (512 each)
-     - 228.6, 434.6
-     - M2 3,328, M3 6,178, M4 4,872, M5 8,073, M6 3,492, M7 1,483
-     - 555: 102 buf, 453 inv (8)
-     - +151.9
-     - +57.5
+     - 217.4, 447.0
+     - M2 3,247, M3 5,921, M4 5,905, M5 6,228, M6 3,108, M7 1,606
+     - 561: 85 buf, 476 inv (8)
+     - +141.5
+     - +80.8
    * - E4 group pick
      - ``u_sched`` registers
      - ``u_sched.group_valid`` (16), ``group_after`` (16), ``group_level`` (32), ``group_index`` (80)
-     - 73.5, 182.5
-     - M2 855, M3 1,688, M4 745, M5 529, M6 110, M7 125
-     - 170: 3 buf, 165 inv, 2 hold (7)
-     - +23.5
-     - +51.7
+     - 64.9, 205.5
+     - M2 947, M3 1,656, M4 970, M5 743, M6 251, M7 447
+     - 183: 1 buf, 181 inv, 1 hold (8)
+     - +30.2
+     - +58.4
    * - E5 final pick
      - ``u_sched`` registers
      - ``u_sched.load_valid``, ``load_slot`` (3), ``load_chid`` (9), ``load_satisfied``
-     - 76.4, 225.5
-     - M2 164, M3 280, M4 176, M5 148, M6 63, M7 114
-     - 26: 1 buf, 25 inv (6)
-     - +56.8
-     - +40.3
+     - 53.9, 281.7
+     - M2 134, M3 185, M4 193, M5 181, M6 140, M7 61
+     - 22: 4 buf, 18 inv (6)
+     - +73.0
+     - +44.4
    * - E6 bank address
      - ``u_sched.load_*``
      - ``u_chst.u_bank0_lo`` to ``u_bank1_hi`` ``addr_in`` (32 pins), ``ce_in`` (4); ``u_chst.fill_valid``, ``fill_bank``, ``fill_slot`` (4), ``fill_chid`` (9), ``fill_satisfied``
-     - 229.8, 354.6
-     - M2 240, M3 171, M4 666, M5 134, M6 1,653, M7 87
-     - 43: 8 buf, 19 inv, 16 hold (6)
-     - +116.8
-     - +55.6
+     - 160.5, 319.6
+     - M2 211, M3 119, M4 460, M5 107, M6 1,624, M7 116
+     - 36: 8 buf, 18 inv, 10 hold (6)
+     - +161.2
+     - +61.3
    * - E7 slot load
      - ``u_chst`` bank macros ``rd_out``, ``u_chst.fill_*``
      - ``g_slot[s].u_slot`` (1,968 flops): ``ins_addr`` (276), ``base`` (240), ``ins_target`` (192), ``fetch``, ``get``, ``limit``, ``position``, ``put`` (144 each), ``method``, ``slice``, ``slice_count`` (96 each), ``remaining`` (72), ``chid`` (54), ``state`` (24), ``opcode`` (18), ``acquire_word`` (12) and 12 one-bit flops a slot (``armed``, ``dispatch``, ``doorbell_seen``, ``increment``, ``ins_geq``, ``ins_req``, ``leave_valid``, ``progress``, ``ring_empty_leave``, ``satisfied``, ``save_req``, ``seen``)
-     - 151.3, 543.2
-     - M2 3,319, M3 7,070, M4 5,626, M5 6,687, M6 2,957, M7 3,650
-     - 357: 144 buf, 213 inv (9)
-     - +164.1
-     - +41.7
+     - 164.8, 438.2
+     - M2 3,718, M3 6,723, M4 6,462, M5 6,365, M6 4,157, M7 4,491
+     - 432: 186 buf, 246 inv (10)
+     - +170.7
+     - +40.6
    * - E8 fetch request
      - ``g_slot[s].u_slot`` registers
      - ``g_slot[s].u_slot.req_addr`` (258), ``req_tag`` (48), ``req_valid`` (6)
-     - 73.3, 241.7
-     - M2 945, M3 999, M4 1,412, M5 171, M6 684, M7 29
-     - 151: 11 buf, 140 inv (6)
-     - +42.6
-     - +30.5
+     - 70.4, 347.5
+     - M2 834, M3 1,057, M4 1,472, M5 165, M6 564, M7 49
+     - 133: 12 buf, 121 inv (7)
+     - +44.9
+     - +28.8
    * - E9 request flops
      - ``g_slot[s].u_slot.req_*``
      - ``u_hub.hub_req_addr`` (43), ``hub_req_tag`` (8), ``hub_req_valid``, ``spare_addr`` (43), ``spare_tag`` (8), ``buffer_full``, ``last_grant`` (5)
-     - 103.6, 279.4
-     - M2 492, M3 303, M4 1,392, M5 94, M6 549, M7 20
-     - 25: 7 buf, 16 inv, 2 hold (8)
-     - +213.0
-     - +52.4
+     - 91.4, 234.4
+     - M2 462, M3 288, M4 1,787, M5 104, M6 1,050, M7 14
+     - 14: 4 buf, 9 inv, 1 hold (5)
+     - +169.3
+     - +50.2
    * - request pins
      - ``u_hub.hub_req_*``
      - ``hub_req_valid``, ``hub_req_addr``, ``hub_req_tag`` (west pins, 52)
-     - 23.6, 61.2
-     - M2 134, M3 130, M4 110, M5 279, M6 557, M7 210
+     - 30.8, 52.4
+     - M2 148, M3 116, M4 100, M5 296, M6 530, M7 140
      - 104: 52 buf, 52 inv (2)
-     - +294.5
-     - +45.0
+     - +314.2
+     - +47.5
 
 - The least setup slack of the loop is at E4, +23.5 ps: ``u_sched.runnable[74]`` to ``u_sched.group_index[11]``, on a hop of up to 18 logic cells a path. It is also the design's worst setup slack at SS in these sessions.
 - Next is E8, +42.6 ps from ``g_slot[5].u_slot.fetch[7]`` to ``g_slot[5].u_slot.req_addr[43]``, on a hop of up to 25 logic cells a path.
@@ -335,7 +335,7 @@ The release loop runs the edges E0 to E9 of the specification (Violet-HOST desig
 Feedthrough
 -----------
 
-.. list-table:: Feedthrough, run p9 (slack in ps, lengths in um)
+.. list-table:: Feedthrough, run q1 (slack in ps, lengths in um)
    :header-rows: 1
 
    * - Hop
@@ -349,27 +349,27 @@ Feedthrough
    * - in to S1
      - ``ft_in`` (north pins)
      - ``u_ft.stage1`` (576)
-     - 11.8, 21.1
-     - M2 950, M3 2,434, M4 414, M5 1,899, M6 172, M7 1,932
-     - 1,704: 19 buf, 1,685 hold (3)
-     - +285.9
-     - +28.7
+     - 12.0, 18.6
+     - M2 739, M3 1,830, M4 313, M5 1,693, M6 173, M7 2,109
+     - 1,369: 42 buf, 1,327 hold (3)
+     - +322.1
+     - +11.4
    * - S1 to S2
      - ``u_ft.stage1``
      - ``u_ft.stage2`` (576)
-     - 168.0, 226.0
-     - M2 122, M3 220, M4 222, M5 268, M6 4,907, M7 94,120
-     - 1,711: 17 buf, 1,694 inv (3)
-     - +471.0
-     - +64.0
+     - 168.9, 229.3
+     - M2 124, M3 228, M4 232, M5 285, M6 5,067, M7 94,060
+     - 1,713: 15 buf, 1,698 inv (3)
+     - +564.3
+     - +62.3
    * - S2 to out
      - ``u_ft.stage2``
      - ``ft_out`` (south pins, 576)
-     - 10.0, 75.6
-     - M2 558, M3 2,694, M4 383, M5 2,139, M6 86, M7 552
+     - 10.3, 90.5
+     - M2 544, M3 2,871, M4 460, M5 2,093, M6 141, M7 430
      - 1,152: 576 buf, 576 inv (2)
-     - +323.1
-     - +28.9
+     - +331.0
+     - +48.1
 
 The feedthrough pins lie on M7, and the nets between the stations route on M6 and M7 only (Routing notes, section "Routing").
 The routed ECO stage made the inverters of two station nets between S1 and S2, ``net3847`` and ``net3912``, ``INVx2`` (Layout of release 1.3, section "Runs p6 to p9").
@@ -424,7 +424,7 @@ From S1 to S2 the SS setup slack fell from +603.4 ps (run s1) to +471.0 ps (run 
 Hub request
 -----------
 
-.. list-table:: Hub request, run p9 (slack in ps, lengths in um)
+.. list-table:: Hub request, run q1 (slack in ps, lengths in um)
    :header-rows: 1
 
    * - Hop
@@ -438,43 +438,43 @@ Hub request
    * - arbiter
      - ``g_slot[s].u_slot.req_*``
      - ``u_hub.hub_req_*`` (52), ``spare_*`` (51), ``buffer_full``, ``last_grant`` (5)
-     - 103.6, 279.4
-     - M2 492, M3 303, M4 1,392, M5 94, M6 549, M7 20
-     - 25: 7 buf, 16 inv, 2 hold (8)
-     - +213.0
-     - +52.4
+     - 91.4, 234.4
+     - M2 462, M3 288, M4 1,787, M5 104, M6 1,050, M7 14
+     - 14: 4 buf, 9 inv, 1 hold (5)
+     - +169.3
+     - +50.2
    * - grant
      - ``u_hub.buffer_full``, ``last_grant``
      - ``g_slot[s].u_slot.req_valid`` (6)
-     - 80.9, 101.9
-     - M2 88, M3 81, M4 185, M5 36, M6 91, M7 0
-     - 13: 5 buf, 8 inv (3)
-     - +493.0
-     - +92.3
+     - 20.4, 111.6
+     - M2 43, M3 39, M4 118, M5 22, M6 97, M7 0
+     - 9 inv (3)
+     - +497.6
+     - +83.1
    * - skid
      - ``u_hub.spare_*``, ``buffer_full``
      - ``u_hub.hub_req_addr`` (43), ``hub_req_tag`` (8), ``hub_req_valid``
-     - 12.3, 232.7
-     - M2 407, M3 311, M4 1,493, M5 107, M6 770, M7 10
-     - 20: 7 buf, 12 inv, 1 hold (4)
-     - +326.0
-     - +44.0
+     - 16.3, 247.1
+     - M2 374, M3 358, M4 1,634, M5 118, M6 1,039, M7 17
+     - 10: 6 buf, 4 inv (4)
+     - +268.4
+     - +43.1
    * - pins
      - ``u_hub.hub_req_*``
      - ``hub_req_valid``, ``hub_req_addr``, ``hub_req_tag`` (west pins, 52)
-     - 23.6, 61.2
-     - M2 134, M3 130, M4 110, M5 279, M6 557, M7 210
+     - 30.8, 52.4
+     - M2 148, M3 116, M4 100, M5 296, M6 530, M7 140
      - 104: 52 buf, 52 inv (2)
-     - +294.5
-     - +45.0
+     - +314.2
+     - +47.5
    * - ready
      - ``hub_req_ready`` (west pin)
      - ``u_hub.hub_req_*`` (52), ``spare_*`` (51), ``buffer_full``
-     - 27.6, 117.4
-     - M2 180, M3 127, M4 242, M5 22, M6 10
-     - 11: 4 buf, 5 inv, 2 hold (4)
-     - +145.2
-     - +40.0
+     - 29.5, 66.5
+     - M2 186, M3 96, M4 206
+     - 8: 3 buf, 3 inv, 2 hold (3)
+     - +187.9
+     - +27.2
 
 The arbiter hop is the release loop's E9, and the pins hop its last hop.
 The ready hop has the least setup slack of the bus: ``hub_req_ready`` to ``u_hub.buffer_full``, +145.2 ps.
@@ -483,7 +483,7 @@ It also has the least hold slack of the bus, +40.0 ps at FF to ``u_hub.buffer_fu
 Doorbell
 --------
 
-.. list-table:: Doorbell, run p9 (slack in ps, lengths in um)
+.. list-table:: Doorbell, run q1 (slack in ps, lengths in um)
    :header-rows: 1
 
    * - Hop
@@ -497,35 +497,35 @@ Doorbell
    * - pins
      - ``db_valid``, ``db_chid``, ``db_put`` (west pins)
      - ``u_db.port_chid`` (9), ``port_put`` (24), ``port_valid``, ``used`` (3), ``ready_flop``
-     - 21.0, 58.0
-     - M2 112, M3 175, M4 303, M5 234, M6 280, M7 12
-     - 86 hold (4)
-     - +117.1
-     - +33.2
+     - 26.9, 56.2
+     - M2 108, M3 156, M4 294, M5 302, M6 315, M7 41
+     - 82 hold (3)
+     - +79.0
+     - +20.0
    * - queue
      - ``u_db.port_*``
      - ``u_db.entry_chid`` (36), ``entry_put`` (96), ``count`` (3), ``tail`` (2)
-     - 23.4, 101.5
-     - M2 118, M3 212, M4 93, M5 5, M6 15
-     - 13 inv (4)
-     - +470.7
-     - +30.3
+     - 37.7, 96.4
+     - M2 120, M3 296, M4 113, M5 16, M6 6
+     - 16: 1 buf, 15 inv (4)
+     - +558.9
+     - +37.4
    * - ready
      - ``u_db.ready_flop``, ``u_reset_core.stage2``
      - ``db_ready`` (west pin)
-     - 26.4, 336.2
-     - M2 13, M3 6, M4 39, M5 15, M6 206, M7 57
-     - 6: 2 buf, 4 inv (6)
-     - +150.5
-     - +52.2
+     - 24.5, 439.8
+     - M2 13, M3 20, M4 82, M5 28, M6 271, M7 25
+     - 12: 2 buf, 10 inv (12)
+     - +88.0
+     - +64.7
    * - channel state
      - ``u_db`` queue
      - ``u_chst`` bank macros (``addr_in``, ``ce_in``, and ``wd_in``, ``we_in`` of the lo halves, 166 pins) and 176 flops (``bcast_*``, ``fill_*``, ``load_*``, ``order``, ``rmw_*``, ``save_pending``, ``access_pending``, ``cs_done``, ``doorbell_pending``)
-     - 143.5, 391.7
-     - M2 704, M3 1,064, M4 1,609, M5 1,711, M6 5,481, M7 460
-     - 102: 18 buf, 63 inv, 21 hold (7)
-     - +62.5
-     - +32.8
+     - 154.8, 472.4
+     - M2 653, M3 1,227, M4 1,277, M5 1,702, M6 5,880, M7 1,166
+     - 95: 26 buf, 57 inv, 12 hold (9)
+     - +104.5
+     - +43.9
 
 The doorbell's registers stand within 26.4 um of their pins; in run s1 its port registers stood 99 to 236 um from them.
 Its least hold slack at FF is +30.3 ps, on the queue hop, to ``u_db.tail[0]``.
