@@ -5,15 +5,19 @@ This plan gives, for each long bus of ``violet_host``, its hops from register to
 It covers the three buses that the customer's requirements (Violet-HOST requirements) name as known risks (the hub return into the six slots and their FIFOs, the dispatch gather back to the east edge, and the release loop from the north edge to the hub request on the west edge), and the feedthrough, the hub request and the doorbell.
 It also gives the distance from every port pin to its port register, and the layers and cells of each feedthrough bit.
 
-Unless a figure names another run, it comes from the layout of release 1.3, run p9 (Layout of release 1.3): ``make figures`` on the routed database after the routed ECO (``12_route_eco``), its extraction, and the filled DEF (``13_fill.def``).
+Unless a figure names another run, it comes from run q1, the layout of release 1.4 (commit 2e51264): ``make figures`` on the routed database after the routed ECO (``12_route_eco``), its extraction, and the filled DEF (``13_fill.def``).
+Run q1 is ``make gds FLOW_THREADS=8`` from the RTL of commit 2d937db, with the flow and floorplan of release 1.3, whose layout is run p9 (Layout of release 1.3).
+Only the RTL changed, so synthesis and placement moved.
 Run s2 is release 1.0's layout, which release 1.1 and 1.2 carry with an ECO (run e1); run s1 is ``make signoff`` at commit ec98bc4.
 Where run s1 differs much, the plan gives both.
 
 Release 1.3 adds ``u_park``, the parked entries (Violet-HOST design specification, section "Units").
 It has no port and is no long bus, and no hop of this plan starts or ends in it; the release loop's E7 passes through it (section "Release loop").
-Release 1.3 keeps the six slots.
+In release 1.4 a failed acquire on a full watch set is parked and leaves its slot also when all 8 parked entries are in use. ``u_park`` loses its ``park_room`` output, and ``u_watch`` the signals ``ins_room`` and ``ins_drop``.
+Release 1.4 keeps the six slots.
 
-The slack in this plan comes from the flow's own extraction: ``12_route_eco.spef``, written by the routed ECO stage after it routes the nets of its resized inverters again, read by the timer in a session of one corner with ``constraints/func.sdc``.
+The slack in this plan comes from the flow's own extraction: ``12_route_eco.spef``, written by the routed ECO stage, read by the timer in a session of one corner with ``constraints/func.sdc``.
+On run q1 that stage resized no inverter and routed no net again (``12_route_eco_report.txt``).
 It is not the sign-off command's slack, which comes from the command's own extraction and its own timing.
 
 ``make figures`` makes the figures.
@@ -135,11 +139,11 @@ The 256 data bits enter on the west edge, pass the hub's input flops and its re-
      - +604.2
      - +19.2
 
-- The staging hop's worst setup is ``u_hub.rsp_data[163]`` to ``g_slot[1].u_slot.semaphore_value[3]``, +316.0 ps. The hop has up to 9 logic cells a path. The data bits into the staging beats (``stored``) have +402.4 ps of setup and +29.9 ps of hold slack. The beat clock gates' enables have +444.4 ps, ``state`` +439.0 ps.
-- The FIFO write hop counts the whole 64-bit ``fifo_wdata``. Bits 31:0 carry the return word. Its 412 hold cells lie on the paths to the macros' write pins, whose hold time takes the 10% macro derate.
-- The re-timing hop has the least hold slack of the bus, +17.6 ps at FF to ``u_hub.rsp_data[164]``.
-- The 265 input flops stand within 19.9 um of their pins (``u_hub.port_data[237]``). In run s1 ``u_hub.port_valid`` stood 108.1 um from ``hub_rsp_valid``.
-- The input flops stand in the west port region (Flow notes, section "Port registers"). The re-timing hop spans up to 95.0 um (12.0 um in run s1) and keeps +711.5 ps of setup slack.
+- The staging hop's worst setup is ``u_hub.rsp_tag[6]`` to ``g_slot[1].u_slot.semaphore_value[4]``, +230.0 ps. The hop has up to 8 logic cells a path. The data bits into the staging beats (``stored``) have +447.1 ps of setup and +28.3 ps of hold slack. The beat clock gates' enables have +416.9 ps, ``state`` +340.9 ps.
+- The FIFO write hop counts the whole 64-bit ``fifo_wdata``. Bits 31:0 carry the return word. Its 419 hold cells lie on the paths to the macros' write pins, whose hold time takes the 10% macro derate.
+- The FIFO write hop and the pins hop have the least hold slack of the bus, +19.2 ps at FF each, to ``g_slot[1].u_fifo.u_macro/wdata_in[30]`` and to ``u_hub.port_data[246]``.
+- The 265 input flops stand within 21.0 um of their pins (``u_hub.port_data[48]``). In run s1 ``u_hub.port_valid`` stood 108.1 um from ``hub_rsp_valid``.
+- The input flops stand in the west port region (Flow notes, section "Port registers"). The re-timing hop spans up to 110.3 um (12.0 um in run s1) and keeps +718.8 ps of setup slack.
 
 Dispatch gather
 ---------------
@@ -206,10 +210,10 @@ Each FIFO macro's read port feeds two head registers of its slot in ``u_disp``. 
      - +84.0
      - +99.1
 
-- The pop has the least setup slack of the gather: ``u_disp.head_valid[2]`` to ``g_slot[0].u_slot.used[7]``, +125.1 ps. The hop has up to 16 logic cells and 203.4 um of wire a path.
-- The pick follows: ``u_disp.head_valid[2]`` to ``u_disp.disp_data[2]``, +142.6 ps. The hop has up to 11 logic cells and 303.1 um of wire a path.
-- The read address has the least hold slack of the gather, +18.0 ps at FF to ``g_slot[4].u_fifo.u_macro/ren_in``.
-- The skid buffer stands within 17.7 um of the east pins (``u_disp.buffer_full``, from ``disp_ready``), and ``disp_ready`` carries up to 96.0 um of wire to its registers. In run s1 they were 147.9 um and 308.6 um.
+- The pop has the least setup slack of the gather: ``u_disp.head_out[5]`` to ``g_slot[4].u_slot.used[7]``, +84.0 ps. The hop has up to 17 logic cells and 214.5 um of wire a path.
+- The pick follows: ``u_disp.head_out[5]`` to ``u_disp.disp_data[45]``, +105.1 ps. The hop has up to 11 logic cells and 333.3 um of wire a path.
+- The read address has the least hold slack of the gather, +21.4 ps at FF to ``g_slot[4].u_fifo.u_macro/raddr_in[4]``.
+- The skid buffer stands within 17.9 um of the east pins (``u_disp.buffer_full``, from ``disp_ready``), and ``disp_ready`` carries up to 99.3 um of wire to its registers. In run s1 they were 147.9 um and 308.6 um.
 
 Release loop
 ------------
@@ -324,13 +328,13 @@ The release loop runs the edges E0 to E9 of the specification (Violet-HOST desig
      - +314.2
      - +47.5
 
-- The least setup slack of the loop is at E4, +23.5 ps: ``u_sched.runnable[74]`` to ``u_sched.group_index[11]``, on a hop of up to 18 logic cells a path. It is also the design's worst setup slack at SS in these sessions.
-- Next is E8, +42.6 ps from ``g_slot[5].u_slot.fetch[7]`` to ``g_slot[5].u_slot.req_addr[43]``, on a hop of up to 25 logic cells a path.
-- The acquire monitors follow, +48.8 ps from ``u_watch.port_value[0]`` to ``g_slot[5].u_slot.seen``, on a hop of up to 22 logic cells and 144.7 um.
-- E5 has +56.8 ps, from ``u_sched.group_index[22]`` to ``u_sched.load_satisfied`` (up to 20 logic cells a path), and E1 +69.5 ps, from ``u_watch.port_addr[24]`` to ``u_watch.read_valid`` (up to 14 logic cells a path).
-- The longest hops are E6 (229.8 um from ``u_sched`` to the channel-state banks and ``u_chst.fill_*``), E3 (228.6 um from ``u_watch`` to the bitmaps) and E2 (202.1 um from the watch ways' read pins to ``u_watch.wake_*``). Each meets its cycle at SS, so the loop keeps its 10 edges and its 2 spare cycles.
-- E7 also ends at each slot's acquire (``ins_addr``, ``ins_target``, ``ins_geq``) and its monitor flops (``armed``, ``seen``): at a load from a parked entry, ``u_park`` gives the slot the entry's acquire, and the slot arms its monitor with it at E7 (Violet-HOST design specification, section "Wake"). On 660 of the hop's 1,968 worst setup paths the repeaters include cells of ``u_park``.
-- E0 has the least hold slack of the loop, +21.8 ps at FF to ``u_watch.port_addr[23]``.
+- The least setup slack of the loop is at E4, +30.2 ps: ``u_sched.runnable[377]`` to ``u_sched.group_index[55]``, on a hop of up to 19 logic cells a path. The design's worst setup slack at SS in these sessions, +17.6 ps, lies on none of the hops of this plan (section "Slack").
+- Next is E8, +44.9 ps from ``g_slot[2].u_slot.fetch[6]`` to ``g_slot[2].u_slot.req_addr[46]``, on a hop of up to 25 logic cells a path.
+- E5 follows with +73.0 ps, from ``u_sched.group_index[72]`` to ``u_sched.load_satisfied`` (up to 19 logic cells a path), and E1 with +86.8 ps, from ``u_watch.port_addr[24]`` to ``u_watch.read_valid`` (up to 13 logic cells a path).
+- The acquire monitors have +97.1 ps, from ``u_watch.port_value[1]`` to ``g_slot[2].u_slot.seen``, on a hop of up to 21 logic cells and 149.1 um.
+- The longest hops are E3 (217.4 um from ``u_watch`` to the bitmaps), E7 (164.8 um from the channel-state banks and ``u_chst.fill_*`` to the slots) and E6 (160.5 um from ``u_sched`` to the channel-state banks and ``u_chst.fill_*``). Each meets its cycle at SS, so the loop keeps its 10 edges and its 2 spare cycles.
+- E7 also ends at each slot's acquire (``ins_addr``, ``ins_target``, ``ins_geq``) and its monitor flops (``armed``, ``seen``): at a load from a parked entry, ``u_park`` gives the slot the entry's acquire, and the slot arms its monitor with it at E7 (Violet-HOST design specification, section "Wake"). On 746 of the hop's 1,968 worst setup paths the repeaters include cells of ``u_park``, among them the hop's worst, +170.7 ps from ``u_chst.fill_chid[7]`` to ``g_slot[3].u_slot.armed``.
+- E0 has the least hold slack of the loop, +18.8 ps at FF to ``u_watch.port_addr[29]``.
 
 Feedthrough
 -----------
@@ -372,10 +376,10 @@ Feedthrough
      - +48.1
 
 The feedthrough pins lie on M7, and the nets between the stations route on M6 and M7 only (Routing notes, section "Routing").
-The routed ECO stage made the inverters of two station nets between S1 and S2, ``net3847`` and ``net3912``, ``INVx2`` (Layout of release 1.3, section "Runs p6 to p9").
+The routed ECO stage made no inverter stronger and routed no net again: the worst of the 2,289 station nets, ``net3374``, has a slew of 225.8 ps against the stage's bound of 290 ps (``12_route_eco_report.txt``). On release 1.3's run p9 it made 2 inverters ``INVx2`` (Layout of release 1.3, section "Runs p6 to p9").
 In run s1 the pins lay on M5 and the router chose the layers:
 
-.. list-table:: Feedthrough wire by layer, run s1 and run p9 (um)
+.. list-table:: Feedthrough wire by layer, run s1 and run q1 (um)
    :header-rows: 1
 
    * - Run
@@ -394,14 +398,14 @@ In run s1 the pins lay on M5 and the router chose the layers:
      - 47,257
      - 660
      - 32,811
-   * - p9
+   * - q1
      - whole bus
-     - 1,631
-     - 5,349
-     - 1,017
-     - 4,304
-     - 5,154
-     - 96,617
+     - 1,409
+     - 4,929
+     - 1,002
+     - 4,070
+     - 5,370
+     - 96,614
    * - s1
      - S1 to S2
      - 860
@@ -410,16 +414,16 @@ In run s1 the pins lay on M5 and the router chose the layers:
      - 41,407
      - 542
      - 32,681
-   * - p9
+   * - q1
      - S1 to S2
-     - 122
-     - 220
-     - 222
-     - 268
-     - 4,907
-     - 94,120
+     - 124
+     - 228
+     - 232
+     - 285
+     - 5,067
+     - 94,060
 
-From S1 to S2 the SS setup slack fell from +603.4 ps (run s1) to +471.0 ps (run p9), and the longest path wire rose from 192.6 to 226.0 um.
+From S1 to S2 the SS setup slack fell from +603.4 ps (run s1) to +564.3 ps (run q1), and the longest path wire rose from 192.6 to 229.3 um.
 
 Hub request
 -----------
@@ -477,8 +481,8 @@ Hub request
      - +27.2
 
 The arbiter hop is the release loop's E9, and the pins hop its last hop.
-The ready hop has the least setup slack of the bus: ``hub_req_ready`` to ``u_hub.buffer_full``, +145.2 ps.
-It also has the least hold slack of the bus, +40.0 ps at FF to ``u_hub.buffer_full``.
+The arbiter hop has the least setup slack of the bus: ``g_slot[2].u_slot.req_valid`` to ``u_hub.hub_req_tag[0]``, +169.3 ps.
+The ready hop has the least hold slack of the bus, +27.2 ps at FF to ``u_hub.hub_req_valid``, and +187.9 ps of setup slack, from ``hub_req_ready`` to ``u_hub.hub_req_addr[14]``.
 
 Doorbell
 --------
@@ -527,9 +531,9 @@ Doorbell
      - +104.5
      - +43.9
 
-The doorbell's registers stand within 26.4 um of their pins; in run s1 its port registers stood 99 to 236 um from them.
-Its least hold slack at FF is +30.3 ps, on the queue hop, to ``u_db.tail[0]``.
-Its least setup slack is on the channel-state hop, +62.5 ps from ``u_db.head[1]`` to ``u_chst.fill_satisfied``.
+The doorbell's registers stand within 26.9 um of their pins; in run s1 its port registers stood 99 to 236 um from them.
+Its least hold slack at FF is +20.0 ps, on the pins hop, to ``u_db.port_chid[4]``.
+Its least setup slack is on the pins hop too, +79.0 ps from ``db_valid`` to ``u_db.used[2]``.
 
 Port registers at their pins
 ----------------------------
@@ -540,7 +544,7 @@ Each interface's registers stand in a region at its pins (Flow notes, section "P
 ``figures.mk`` gives the bound of each interface (``PORT_BOUND_RELEASE`` to ``PORT_BOUND_DISPATCH``), the reach of its region: 50 um on the north edge, 52 um on the west edge and 25 um on the east edge.
 ``make figures`` fails when a register lies farther.
 
-.. list-table:: Port registers, run p9, with the farthest of run s1
+.. list-table:: Port registers, run q1, with the farthest of run s1
    :header-rows: 1
 
    * - Interface
@@ -556,8 +560,8 @@ Each interface's registers stand in a region at its pins (Flow notes, section "P
      - north
      - 79
      - 79
-     - 48.8
-     - ``u_watch.port_value[26]``, ``rel_value[26]``
+     - 39.8
+     - ``u_watch.port_value[29]``, ``rel_value[29]``
      - 50
      - 0
      - 96.7
@@ -565,8 +569,8 @@ Each interface's registers stand in a region at its pins (Flow notes, section "P
      - west
      - 53
      - 156
-     - 27.6
-     - ``u_hub.spare_addr[34]``, ``hub_req_ready``
+     - 30.8
+     - ``u_hub.hub_req_tag[5]``, ``hub_req_tag[5]``
      - 52
      - 0
      - 142.1
@@ -574,8 +578,8 @@ Each interface's registers stand in a region at its pins (Flow notes, section "P
      - west
      - 265
      - 265
-     - 19.9
-     - ``u_hub.port_data[237]``, ``hub_rsp_data[237]``
+     - 21.0
+     - ``u_hub.port_data[48]``, ``hub_rsp_data[48]``
      - 52
      - 0
      - 108.1
@@ -583,8 +587,8 @@ Each interface's registers stand in a region at its pins (Flow notes, section "P
      - west
      - 35
      - 40
-     - 26.4
-     - ``u_reset_core.stage2``, ``db_ready``
+     - 26.9
+     - ``u_db.used[0]``, ``db_valid``
      - 52
      - 0
      - 236.1
@@ -592,7 +596,7 @@ Each interface's registers stand in a region at its pins (Flow notes, section "P
      - west
      - 82
      - 116
-     - 32.9
+     - 35.0
      - ``u_reset_reg.stage2``, ``reg_rdata[21]``
      - 52
      - 0
@@ -601,24 +605,25 @@ Each interface's registers stand in a region at its pins (Flow notes, section "P
      - east
      - 66
      - 195
-     - 17.7
+     - 17.9
      - ``u_disp.buffer_full``, ``disp_ready``
      - 25
      - 0
      - 147.9
 
-Run p9 keeps every port register within the bound of its interface.
-The release port flops come closest to their bound, 1.2 um inside it.
+Run q1 keeps every port register within the bound of its interface.
+The dispatch registers come closest to their bound, 7.1 um inside it.
+``db_ready``'s two registers stand 25.7 um (``u_db.ready_flop``) and 24.5 um (``u_reset_core.stage2``) from its pin.
 Run s1 had no regions, and 369 of its 851 port registers lay more than 25 um from their pins.
-The feedthrough stations, which have no bound, stand within 11.8 um of their pins (``u_ft.stage1[574]``), against 10.7 um in run s1.
+The feedthrough stations, which have no bound, stand within 12.0 um of their pins (``u_ft.stage1[573]``), against 10.7 um in run s1.
 
 Feedthrough by bit
 ------------------
 
 ``feedthrough_bits.txt`` in the figures folder gives, for each bit and hop, the buffers, inverters and hold cells, the wire on each layer and the cells by name.
-Over the 576 bits of run p9:
+Over the 576 bits of run q1:
 
-.. list-table:: Feedthrough by hop, run p9
+.. list-table:: Feedthrough by hop, run q1
    :header-rows: 1
 
    * - Hop
@@ -629,39 +634,39 @@ Over the 576 bits of run p9:
      - Most cells a bit
      - Bits with wire on M2 / M3 / M4 / M5 / M6 / M7
    * - in to S1
-     - 19
+     - 42
      - 0
-     - 1,685 (557)
-     - 0 / 19 / 5 / 552 / 0
+     - 1,327 (534)
+     - 0 / 42 / 317 / 217 / 0
      - 3
-     - 576 / 576 / 411 / 511 / 487 / 576
+     - 576 / 576 / 369 / 493 / 476 / 576
    * - S1 to S2
-     - 17
-     - 1,694
+     - 15
+     - 1,698
      - 0 (0)
      - 576 / 0 / 0 / 0 / 0
      - 3
-     - 555 / 575 / 575 / 576 / 576 / 576
+     - 554 / 576 / 576 / 576 / 576 / 576
    * - S2 to out
      - 576
      - 576
      - 0 (0)
      - 576 / 0 / 0 / 0 / 0
      - 2
-     - 576 / 576 / 404 / 515 / 152 / 576
+     - 576 / 576 / 403 / 509 / 138 / 576
 
 Every bit from S1 to S2 has at least one inverter behind ``stage1``, and every bit reaches M7 on that hop (501 bits in run s1).
-From S1 to S2 a bit carries 163.1 to 226.0 um of wire, 159.4 to 192.5 um of it on M7.
+From S1 to S2 a bit carries 162.5 to 229.3 um of wire, 159.1 to 198.4 um of it on M7.
 
 Hold cells between ``ft_in`` and S1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run p9 the hop from ``ft_in`` to S1 has 1,685 hold cells, 557 of them port buffers with an ``HB2xp67`` master, and 19 buffers, the ``BUFx4`` port buffers of the other 19 bits.
+In run q1 the hop from ``ft_in`` to S1 has 1,327 hold cells, 534 of them port buffers with an ``HB2xp67`` master, and 42 buffers, the ``BUFx4`` port buffers of the other 42 bits.
 In run s1 it had 1,253 hold cells, 233 of them port buffers, and 343 buffers.
-Beside its port buffer, each of 552 bits takes two hold cells and each of the other 24 takes one.
+Beside its port buffer, each of 217 bits takes two hold cells and each of the other 359 takes one.
 
 We read two of these hold paths at FF on run s2's layout, in a session of one corner as ``make figures`` times it (``constraints/func.sdc``, ``11_route_detail.spef``).
-We have not read them on run p9's layout; every figure of this reading is run s2's.
+We have not read them on run q1's layout; every figure of this reading is run s2's.
 
 - The input delay of 0 counts from the early clock arrival at the budget reference, ``g_slot[0].u_slot.dispatch``, 143.8 ps.
 - ``u_ft.stage1[4]`` captures on its late clock arrival, 165.7 ps, and ``u_ft.stage1[500]`` on 171.9 ps. These stand 21.9 and 28.1 ps after the reference's early arrival.
@@ -729,7 +734,7 @@ Bit by bit, a station is a register that a port reaches first (inputs) or that d
 Layers
 ------
 
-Wire length in um on each layer, over the nets of the ports' hops, bit by bit, in run p9.
+Wire length in um on each layer, over the nets of the ports' hops, bit by bit, in run q1.
 No bus has wire above M7.
 
 .. list-table::
@@ -743,54 +748,54 @@ No bus has wire above M7.
      - M6
      - M7
    * - feedthrough
-     - 1,631
-     - 5,349
-     - 1,017
-     - 4,304
-     - 5,154
-     - 96,617
+     - 1,409
+     - 4,929
+     - 1,002
+     - 4,070
+     - 5,370
+     - 96,614
    * - hub return
-     - 2,606
-     - 1,492
-     - 6,962
-     - 1,799
-     - 6,906
-     - 181
+     - 2,441
+     - 1,700
+     - 7,454
+     - 2,547
+     - 8,465
+     - 380
    * - hub request
-     - 144
-     - 150
-     - 119
-     - 301
-     - 567
-     - 210
+     - 160
+     - 128
+     - 112
+     - 296
+     - 530
+     - 140
    * - dispatch
-     - 236
-     - 478
-     - 393
-     - 124
-     - 66
-     - 10
-   * - release
-     - 246
-     - 235
-     - 772
-     - 151
-     - 324
-     - 23
-   * - doorbell
-     - 117
-     - 178
-     - 339
      - 249
-     - 486
-     - 69
+     - 436
+     - 398
+     - 116
+     - 56
+     - 2
+   * - release
+     - 267
+     - 216
+     - 651
+     - 143
+     - 307
+     - 27
+   * - doorbell
+     - 118
+     - 174
+     - 361
+     - 330
+     - 586
+     - 66
 
 The feedthrough runs north to south on M7.
 
 Repeaters
 ---------
 
-.. list-table:: Repeaters, run p9
+.. list-table:: Repeaters, run q1
    :header-rows: 1
 
    * - Bus
@@ -800,50 +805,50 @@ Repeaters
      - Hold cells
      - Most a bit
    * - feedthrough
-     - 4,567
-     - 2,270
-     - 612
-     - 1,685
+     - 4,234
+     - 2,274
+     - 633
+     - 1,327
      - 8
    * - hub return
-     - 1,036
+     - 934
      - 266
-     - 4
-     - 766
+     - 1
+     - 667
      - 6
    * - hub request
-     - 108
+     - 106
+     - 52
      - 53
-     - 54
      - 1
-     - 4
-   * - dispatch
-     - 135
-     - 67
-     - 66
      - 2
-     - 5
-   * - release
-     - 226
+   * - dispatch
+     - 134
+     - 68
+     - 66
      - 0
-     - 19
-     - 207
+     - 4
+   * - release
+     - 199
+     - 0
+     - 0
+     - 199
      - 4
    * - doorbell
-     - 89
-     - 4
+     - 93
+     - 10
      - 2
-     - 83
-     - 6
+     - 81
+     - 12
 
 Every switching port has a buffer at its pin, and the counts include it.
-A port buffer of an ``HB*xp67`` master counts as a hold cell: 557 of the 576 ``ft_in`` port buffers, and 60 of the 79 port buffers on the release bus's paths.
-The other 19 release port buffers are ``BUFx4``, the bus's only buffers.
+A port buffer of an ``HB*xp67`` master counts as a hold cell: 534 of the 576 ``ft_in`` port buffers, and all 79 port buffers on the release bus's paths (70 ``HB2xp67``, 9 ``HB1xp67``).
+The release bus has no other buffer.
 
 Slack
 -----
 
-Worst slack in ps over the ports' hops, bit by bit, and the hop where it lies, in run p9.
+Worst slack in ps over the ports' hops, bit by bit, and the hop where it lies, in run q1.
 
 .. list-table::
    :header-rows: 1
@@ -854,48 +859,49 @@ Worst slack in ps over the ports' hops, bit by bit, and the hop where it lies, i
      - FF setup
      - FF hold
    * - feedthrough
-     - 285.9 (in to S1)
-     - 60.4 (in to S1)
-     - 436.0 (in to S1)
-     - 28.7 (in to S1)
+     - 322.1 (in to S1)
+     - 57.4 (in to S1)
+     - 452.2 (S2 to out)
+     - 11.4 (in to S1)
    * - hub return
-     - 210.5 (in to S1)
-     - 43.6 (S1 to S2)
-     - 375.2 (in to S1)
-     - 17.6 (S1 to S2)
+     - 242.2 (in to S1)
+     - 59.8 (S1 to S2)
+     - 401.9 (in to S1)
+     - 19.2 (in to S1)
    * - hub request
-     - 145.2 (``hub_req_ready``)
-     - 88.9 (``hub_req_ready``)
-     - 323.8 (``hub_req_ready``)
-     - 40.0 (``hub_req_ready``)
+     - 187.9 (``hub_req_ready``)
+     - 89.4 (S1 to out)
+     - 368.4 (``hub_req_ready``)
+     - 27.2 (``hub_req_ready``)
    * - dispatch
-     - 205.7 (``disp_ready``)
-     - 106.0 (``disp_ready``)
-     - 434.1 (``disp_ready``)
-     - 41.7 (S1 to out)
+     - 249.5 (``disp_ready``)
+     - 82.8 (``disp_ready``)
+     - 465.6 (``disp_ready``)
+     - 23.6 (``disp_ready``)
    * - release
-     - 195.8
-     - 55.5
-     - 338.5
-     - 21.8
+     - 215.1
+     - 79.7
+     - 362.1
+     - 18.8
    * - doorbell
-     - 117.1 (in to S1)
-     - 88.2 (in to S1)
-     - 320.6 (S1 to out)
-     - 33.2 (in to S1)
+     - 79.0 (in to S1)
+     - 86.0 (in to S1)
+     - 247.9 (S1 to out)
+     - 20.0 (in to S1)
 
-The design's worst slack in the same sessions is 23.5 ps setup and 26.0 ps hold at SS, 320.6 ps setup and 8.7 ps hold at FF.
+The design's worst slack in the same sessions is 17.6 ps setup and 24.3 ps hold at SS, 247.9 ps setup and 6.6 ps hold at FF.
 
 A session of one corner takes its budget reference, the register nearest the mean arrival, at that corner alone.
-The routed ECO stage times both corners in one session (``12_route_eco_report.txt``; Layout of release 1.3, section "Runs p6 to p9").
-At SS the design's worst slacks of the figures sessions equal those of the stage's report, 23.5 ps setup and 26.0 ps hold.
-At FF hold is equal, 8.7 ps, and setup is 14.2 ps higher (320.6 against 306.4 ps).
-The FF setup worst of the figures sessions lies on ``db_ready``, from ``u_reset_core.stage2``. The FF hold worst lies on none of the hops of this plan, whose least FF hold slack is +17.6 ps (hub return, re-timing).
+The routed ECO stage times both corners in one session (``12_route_eco_report.txt``).
+At SS the design's worst slacks of the figures sessions equal those of the stage's report, 17.6 ps setup and 24.3 ps hold.
+At FF hold is equal, 6.6 ps, and setup is 4.3 ps lower (247.9 against 252.2 ps).
+The FF setup worst of the figures sessions lies on ``db_ready``, from ``u_reset_core.stage2``.
+The SS setup worst and the FF hold worst lie on none of the hops of this plan, whose least SS setup slack is +30.2 ps (release loop, E4) and least FF hold slack +11.4 ps (feedthrough, in to S1).
 
 Port registers and clocks
 -------------------------
 
-Clock arrival at the flops, midway between early and late arrival, in ps, in run p9.
+Clock arrival at the flops, midway between early and late arrival, in ps, in run q1.
 The skew is the spread of these arrivals.
 Clock gates are no registers and are left out; the lockup latch is left out too.
 
@@ -912,35 +918,35 @@ Clock gates are no registers and are left out; the lockup latch is left out too.
    * - SS
      - ``clk``
      - 16,837
-     - 295.9
-     - 304.4
-     - 317.2
-     - 21.3
+     - 253.9
+     - 261.5
+     - 271.4
+     - 17.6
    * - SS
      - ``regclk``
      - 86
-     - 65.2
-     - 65.7
-     - 66.3
+     - 64.7
+     - 65.5
+     - 65.9
      - 1.2
    * - FF
      - ``clk``
      - 16,837
-     - 174.9
-     - 182.2
-     - 191.1
-     - 16.3
+     - 151.9
+     - 160.9
+     - 168.6
+     - 16.7
    * - FF
      - ``regclk``
      - 86
-     - 38.3
-     - 39.1
-     - 39.7
+     - 37.7
+     - 38.8
+     - 39.2
      - 1.4
 
 The port-buffer stage gives the clock ports no port buffer (Routing notes, section "Clock trees").
 
-The 21 macro clock pins arrive from 6.4 to 29.0 ps after the mean of the ``clk`` flops at SS, and from 4.2 to 15.0 ps after it at FF.
+The 21 macro clock pins arrive from 2.4 to 29.1 ps after the mean of the ``clk`` flops at SS, and from 1.4 to 16.3 ps after it at FF.
 
 The port registers are the registers next to the budgeted ports, every port but ``rst_n`` and the scan ports.
 Their clock arrival stands off the mean of their clock's flops as follows (ps).
@@ -954,52 +960,53 @@ Their clock arrival stands off the mean of their clock's flops as follows (ps).
      - FF
    * - all budgeted, ``clk``
      - 1,769
-     - -8.3 to +12.8
-     - -5.6 to +7.7
+     - -7.4 to +8.6
+     - -4.3 to +7.7
    * - all budgeted, ``regclk``
      - 83
-     - -0.3 to +0.6
-     - -0.7 to +0.6
+     - -0.7 to +0.4
+     - -0.9 to +0.4
    * - feedthrough
      - 1,152
-     - -8.3 to -1.6
-     - -5.6 to +1.8
+     - -7.4 to +4.1
+     - -4.3 to +5.4
    * - hub return
      - 265
-     - -1.7 to +1.6
-     - +0.4 to +3.5
+     - -5.5 to +4.2
+     - -0.2 to +5.2
    * - hub request
      - 104
-     - -3.1 to -1.0
-     - -1.2 to +1.7
+     - -2.5 to +3.1
+     - +0.2 to +4.0
    * - dispatch
      - 130
-     - +4.1 to +5.5
-     - +1.3 to +2.9
+     - -1.6 to +1.4
+     - +0.5 to +3.3
    * - release
      - 79
-     - -6.5 to +12.8
-     - -2.5 to +7.7
+     - +2.4 to +8.6
+     - +1.4 to +7.7
    * - doorbell
      - 39
-     - -2.4 to +0.6
-     - -0.3 to +2.7
+     - -6.1 to +4.1
+     - -0.9 to +5.1
 
-The release port registers hold the widest spread at both corners; the most, +12.8 ps at SS, stands within the 30 ps bound of the clock tree's skew (Routing notes, section "Clock trees").
+The feedthrough stations spread widest at both corners, -7.4 to +4.1 ps at SS and -4.3 to +5.4 ps at FF.
+The release port registers stand farthest from the mean, +8.6 ps at SS and +7.7 ps at FF, within the 30 ps bound of the clock tree's skew (Routing notes, section "Clock trees").
 
-The filled DEF of run p9 (``13_fill.def``) has 57.6% utilisation (cells, taps and macros) against a ceiling of 60%, and SLVT is 7,363 of 98,977 cells (7.4%) against a limit of 32%.
+The filled DEF of run q1 (``13_fill.def``) has 57.6% utilisation (cells, taps and macros) against a ceiling of 60%, and SLVT is 6,686 of 98,562 cells (6.8%) against a limit of 32%.
 
 Notes
 -----
 
-- ``rtl/vh_hub.sv`` puts the hub request's skid buffer "at the pins"; in run p9 it stands within 27.6 um of them (142.1 um in run s1), and ``hub_req_ready`` carries up to 117.4 um of wire (186.9 um in run s1).
-- The release port flops stand within 48.8 um of their pins, and the release bus carries up to 50.0 um of wire a path, 772 of its 1,751 um on M4.
-- On the hop from S2 to ``ft_out`` the median bit carries 10.6 um of wire and the longest, ``ft_in[302]``, 75.6 um. Wire lengths count whole nets, so a ``stage2`` flop that ends a scan chain counts its branch to the ``scan_out`` gate too.
+- ``rtl/vh_hub.sv`` puts the hub request's skid buffer "at the pins"; in run q1 it stands within 30.8 um of them (142.1 um in run s1), and ``hub_req_ready`` carries up to 66.5 um of wire (186.9 um in run s1).
+- The release port flops stand within 39.8 um of their pins, and the release bus carries up to 42.2 um of wire a path, 651 of its 1,611 um on M4.
+- On the hop from S2 to ``ft_out`` the median bit carries 10.6 um of wire and the longest, ``ft_in[390]``, 90.5 um. Wire lengths count whole nets, so a ``stage2`` flop that ends a scan chain counts its branch to the ``scan_out`` gate too; ``u_ft.stage2[390]`` ends chain 13.
 
 Open points
 -----------
 
 - Sign-off judges slack and the port-register skew with its own timing, against its own bars. It has not judged the figures of this plan.
-- We have not compared the one-corner slacks of run p9 with a session of both corners hop by hop; only the design's worst slacks are compared above.
+- We have not compared the one-corner slacks of run q1 with a session of both corners hop by hop; only the design's worst slacks are compared above.
 - The two hold paths from ``ft_in`` to S1 are read on run s2's layout only.
 - Wire lengths count whole nets, with their branches: the chains' SI links and the ``scan_out`` gate branches above.
