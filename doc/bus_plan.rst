@@ -5,7 +5,7 @@ This plan gives, for each long bus of ``violet_host``, its hops from register to
 It covers the three buses that the customer's requirements (Violet-HOST requirements) name as known risks (the hub return into the six slots and their FIFOs, the dispatch gather back to the east edge, and the release loop from the north edge to the hub request on the west edge), and the feedthrough, the hub request and the doorbell.
 It also gives the distance from every port pin to its port register, and the layers and cells of each feedthrough bit.
 
-Unless a figure names another run, it comes from run q1, the layout of release 1.4 (commit 2e51264): ``make figures`` on the routed database after the routed ECO (``12_route_eco``), its extraction, and the filled DEF (``13_fill.def``).
+Unless a figure names another run, it comes from run q1, the layout of release 1.4 (commit 2e51264, GDS sha256 ``174226f6``): ``make figures`` on the routed database after the routed ECO (``12_route_eco``), its extraction, and the filled DEF (``13_fill.def``).
 Run q1 is ``make gds FLOW_THREADS=8`` from the RTL of commit 2d937db, with the flow and floorplan of release 1.3, whose layout is run p9 (Layout of release 1.3).
 Only the RTL changed, so synthesis and placement moved.
 Run s2 is release 1.0's layout, which release 1.1 and 1.2 carry with an ECO (run e1); run s1 is ``make signoff`` at commit ec98bc4.
@@ -13,12 +13,13 @@ Where run s1 differs much, the plan gives both.
 
 Release 1.3 adds ``u_park``, the parked entries (Violet-HOST design specification, section "Units").
 It has no port and is no long bus, and no hop of this plan starts or ends in it; the release loop's E7 passes through it (section "Release loop").
-In release 1.4 a failed acquire on a full watch set is parked and leaves its slot also when all 8 parked entries are in use. ``u_park`` loses its ``park_room`` output, and ``u_watch`` the signals ``ins_room`` and ``ins_drop``.
+In release 1.4 a failed acquire on a full watch set is parked and leaves its slot also when all 8 parked entries are in use.
+``u_park`` loses its ``park_room`` output, and ``u_watch`` the signals ``ins_room`` and ``ins_drop``.
 Release 1.4 keeps the six slots.
 
 The slack in this plan comes from the flow's own extraction: ``12_route_eco.spef``, written by the routed ECO stage, read by the timer in a session of one corner with ``constraints/func.sdc``.
-On run q1 that stage resized no inverter and routed no net again (``12_route_eco_report.txt``).
 It is not the sign-off command's slack, which comes from the command's own extraction and its own timing.
+On run q1 the routed ECO stage resized no inverter and routed no net again (``12_route_eco_report.txt``).
 
 ``make figures`` makes the figures.
 ``flow/figures.tcl`` reads the routed database and its SPEF, times one corner a session, and writes four dumps at each corner: clock arrivals, port registers, long buses bit by bit, and the bus plan.
