@@ -290,7 +290,7 @@ The least periods and the clock-to-output times are those that the check prints 
 
 The clock ports have no port buffer in run s2 (Routing notes, section "Clock trees").
 The ``clk`` tree path at SS is 81.2 ps shorter than in run s1 (308.7 to 349.8 ps), and the ``regclk`` tree path 48.0 to 48.5 ps shorter (111.7 to 118.1 ps).
-In run s1 ``clk`` to ``db_ready`` took 683.5 ps at SS; its registers then stood up to 214.4 um from the pin, against 24.8 um in run s2 and 26.4 um in release 1.3's run p9 (Bus plan, section "Port registers at their pins").
+In run s1 ``clk`` to ``db_ready`` took 683.5 ps at SS; its registers then stood up to 214.4 um from the pin, against 24.8 um in run s2, 26.4 um in release 1.3's run p9 and 25.7 um in run q1, the layout of release 1.4 (Bus plan, section "Port registers at their pins").
 
 Each model has 3,472 arcs on 1,772 pins (release 1.0 layout, commit 536e6a3); run s1 and run s2 had 3,474, with the two setup arcs of ``rst_n``.
 These pins have no arc: ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, which func holds off by ``scan_en`` = 0, ``reg_addr[1:0]`` and ``rel_addr[1:0]``, which have no loads by design, and ``rst_n``, which the models leave out.

@@ -39,7 +39,8 @@ Stages
 The router and the repairs run on 6 threads (``ROUTE_THREADS``).
 
 The ECO stage on the routed database reads the routed extraction and gives each feedthrough station net over 290 ps the next stronger inverter; every other cell is locked while the resized cells are legalised, and the nets on them are routed again.
-In release 1.3 it made 2 of the 2,287 station nets' inverters INVx2 (314.9 and 314.8 ps, which the sign-off command's extraction had read at 321 and 320.1 ps against 320 ps), and routed 4 nets again with 0 violations (``runs/layout-r13.rst``, run p9).
+On run q1, the layout of release 1.4 (commit 2e51264), it made no inverter stronger and routed no net again: the worst of the 2,289 station nets had a slew of 225.8 ps (``12_route_eco_report.txt``).
+In release 1.3 it made 2 of the 2,287 station nets' inverters INVx2 (314.9 and 314.8 ps, which the sign-off command's extraction had read at 321 and 320.1 ps against 320 ps), and routed 4 nets again with 0 violations (Layout of release 1.3, section "Runs p6 to p9"; run p9).
 The figures below that name release 1.0's or release 1.1's runs come from their layout, whose ECO of release 1.1 runs as committed at f9cb0ea.
 
 Scan chains
@@ -219,14 +220,14 @@ The sign-off command's figures for this layout are in ``runs/signoff-s2.rst``.
 
 .. image:: route.png
 
-The picture is the routed layout of run s2, reduced by ``make doc/route.png``.
+The picture is the routed layout of run q1, the layout of release 1.4, reduced by ``make doc/route.png``.
 
 .. image:: congestion.png
 
-The congestion map shows the gcell edges that use part of the reserved quarter of their tracks after the repairs at global route of run s2 (``10_congestion.rpt``), in orange for one track and red for two or more, over the macros in grey.
+The congestion map shows the gcell edges that use part of the reserved quarter of their tracks after the repairs at global route of run q1 (``10_congestion.rpt``), in orange for one track and red for two or more, over the macros in grey.
 ``make doc/congestion.png`` draws it with ``scripts/congestion_map.py``.
-546 edges use the reserve, 6 tracks at most (run s1: 79 edges, 2 tracks).
-Most lie in the west port region, where 491 port registers, their port buffers and hold cells and the 440 west pins share 9 um by 40 um, and around the runlist, at its pin edge.
+669 edges use the reserve, 6 tracks at most (run s2: 546 edges, 6 tracks; run s1: 79 edges, 2 tracks).
+In run s2 most lay in the west port region, where 491 port registers, their port buffers and hold cells and the 440 west pins share 9 um by 40 um, and around the runlist, at its pin edge.
 The router left no violation there.
 
 ECO of release 1.1
@@ -512,4 +513,4 @@ Open points
 - The FIFO pins route clean with their west edge 3 nm east of an M5 track. Other offsets have been tried only once each (7 nm: 615 violations).
 - The 1,152 inverters behind the feedthrough flops stay, because the scan flops give QN only.
 - The west port region is the most crowded place of the die after global route (6 tracks into the reserve at most). It routes clean; a deeper region would trade pin distance for room.
-- Between ``ft_in`` and station 1 each bit carries one or two hold cells beside its port buffer (1,685 in release 1.3, run p9; one to three, 1,667, in run s2). They serve the input budget's minimum of 0 ps, counted from the mean clock arrival, against the late derated clock of the station flops (Bus plan).
+- Between ``ft_in`` and station 1 each bit carries one or two hold cells beside its port buffer (1,327 in run q1, the layout of release 1.4; 1,685 in release 1.3, run p9; one to three, 1,667, in run s2). They serve the input budget's minimum of 0 ps, counted from the mean clock arrival, against the late derated clock of the station flops (Bus plan).
