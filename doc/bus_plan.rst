@@ -377,7 +377,8 @@ Feedthrough
      - +48.1
 
 The feedthrough pins lie on M7, and the nets between the stations route on M6 and M7 only (Routing notes, section "Routing").
-The routed ECO stage made no inverter stronger and routed no net again: the worst of the 2,289 station nets, ``net3374``, has a slew of 225.8 ps against the stage's bound of 290 ps (``12_route_eco_report.txt``). On release 1.3's run p9 it made 2 inverters ``INVx2`` (Layout of release 1.3, section "Runs p6 to p9").
+The routed ECO stage made no inverter stronger and routed no net again: the worst of the 2,289 station nets, ``net3374``, has a slew of 225.8 ps against the stage's bound of 290 ps (``12_route_eco_report.txt``).
+On release 1.3's run p9 it made 2 inverters ``INVx2`` (Layout of release 1.3, section "Runs p6 to p9").
 In run s1 the pins lay on M5 and the router chose the layers:
 
 .. list-table:: Feedthrough wire by layer, run s1 and run q1 (um)
