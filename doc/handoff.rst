@@ -28,7 +28,7 @@ Views
 
 The Out of scope paragraph of the Violet-HOST requirements puts netlists, routed databases, GDS, SPEF and logs out of the repository.
 We commit the abstract, the models, the constraints and the pin order, and keep the rest as built files.
-The committed views in ``handoff/`` come from the layout of run s2 (commit 4f51344).
+The committed views in ``handoff/`` come from the layout of run q1, release 1.4's (commit 2e51264). The LEF and the feedthrough pin order are those of run s2 byte for byte, since the outline and pins are release 1.0's.
 The sign-off command's ``rebuilt`` check (``[[rebuilt]]`` in ``signoff/violet_host.toml``) holds each committed view equal to the one that ``make handoff`` builds in ``build/handoff/views``.
 
 .. list-table::
@@ -71,7 +71,7 @@ The sign-off command's ``rebuilt`` check (``[[rebuilt]]`` in ``signoff/violet_ho
      - ``flow/handoff_spef.tcl``
      - built
 
-The built views of run s2:
+The built views of run q1, the layout of release 1.4 (commit 2e51264):
 
 .. list-table::
    :header-rows: 1
@@ -80,17 +80,19 @@ The built views of run s2:
      - Bytes
      - sha256
    * - ``violet_host.gds``
-     - 189,342,924
-     - ``a9aa373734b03b0caab74458e2c9d7b5b0483fcdb34fa02f3a8fd4c7931085ce``
+     - 200,011,430
+     - ``174226f61649ad3034ab7bf066d49f795b1882b2993cbea0058a63526664bbb5``
    * - ``violet_host.v``
-     - 16,464,683
-     - ``b324b552ecc90db99a80736589d30808160c50d7da2d67547146834f8ff0c630``
+     - 17,418,078
+     - ``3d12d59b4f6d6aa277228a53fbbd0dbaf55ba1b058b3dd57bcf7f42a38621df8``
    * - ``violet_host_pg.v``
-     - 58,629,207
-     - ``7a490489ce7af5870023735ed8e7a5b628e7a5c3bd534a74f2066b28bcf0beb2``
+     - 57,902,886
+     - ``fed2f7e7d57cb391b87862444b2e46b798c5bae3944524a38ee9e4d2b9d568bd``
    * - ``violet_host.spef``
-     - 142,202,769
-     - ``e11e54d7451e15efe0ee6367b4949f4aa7f508f9773644ad7ffa10ad33f40251``
+     - 155,366,215
+     - ``58638cd47fead849ce8641fc5741d096441ee46579cf90afb692fe43d5e0c4ca``
+
+Release 1.0's layout (run s2) gave the GDS ``a9aa3737``, the netlists ``b324b552`` and ``7a490489`` and the SPEF ``e11e54d7``.
 
 The GDS view is a copy of the GDS that ``make gds`` writes, and its sum is that file's.
 The GDS has no time stamp in its header (commit dd2cfa7), so one layout gives one sum.
