@@ -126,6 +126,7 @@
         semaphore_read_cycle = cycle;
         semaphore_read_slot = slot;
         semaphore_reads[hub_req_addr] = semaphore_reads.exists(hub_req_addr) ? semaphore_reads[hub_req_addr] + 1 : 1;
+        model.semaphore_read(hub_req_addr);
         ->semaphore_read_event;
       end
       hub_outstanding.push_back(request);

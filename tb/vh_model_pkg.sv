@@ -158,6 +158,8 @@ package vh_model_pkg;
     bit geq;
     bit satisfied;
     int previous;                       // acquire before it with no method between, or -1
+    bit read_again;                     // parked without a parked entry, its new read not yet requested
+    bit read_again_done;                // satisfied counts from that new read on
   endclass
 
   typedef struct packed {
@@ -320,6 +322,8 @@ package vh_model_pkg;
           record.target = channel.word((index + 3) % channel.limit);
           record.geq = (opcode == OP_ACQ_GEQ);
           record.previous = channel.gate;
+          record.read_again = 0;
+          record.read_again_done = 0;
           record.satisfied = semaphores.exists(record.addr) &&
                              acquire_passes(record.geq, semaphores[record.addr], record.target);
           acquires.push_back(record);
@@ -336,6 +340,24 @@ package vh_model_pkg;
         if (!acquires[i].satisfied && acquires[i].addr == addr[47:2] &&
             acquire_passes(acquires[i].geq, value, acquires[i].target))
           acquires[i].satisfied = 1;
+    endfunction
+
+    // A channel parked without a parked entry executes its acquire again with a new read. Only
+    // that read and the releases from its request on count, so the bench marks such an acquire,
+    // and at the next semaphore read of its block its satisfied bit restarts from the word.
+    function void read_again(int index);
+      acquires[index].read_again = 1;
+    endfunction
+
+    // A semaphore read request of a 32-byte block
+    function void semaphore_read(bit [47:5] block);
+      foreach (acquires[i])
+        if (acquires[i].read_again && acquires[i].addr[47:5] == block) begin
+          acquires[i].read_again = 0;
+          acquires[i].read_again_done = 1;
+          acquires[i].satisfied = semaphores.exists(acquires[i].addr) &&
+                                  acquire_passes(acquires[i].geq, semaphores[acquires[i].addr], acquires[i].target);
+        end
     endfunction
 
     // Marks an acquire that software skipped by moving GET
@@ -375,9 +397,10 @@ package vh_model_pkg;
       gate = head.gate;
       while (gate >= 0) begin
         if (!acquires[gate].satisfied)
-          return $sformatf("channel %0d dispatched %h past acquire {addr %h target %h %s}, never satisfied",
+          return $sformatf("channel %0d dispatched %h past acquire {addr %h target %h %s}, %0s",
                            chid, word, {acquires[gate].addr, 2'b00}, acquires[gate].target,
-                           acquires[gate].geq ? "GEQ" : "EQ");
+                           acquires[gate].geq ? "GEQ" : "EQ",
+                           acquires[gate].read_again_done ? "not satisfied from its new read on" : "never satisfied");
         gate = acquires[gate].previous;
       end
       return "";
