@@ -2148,10 +2148,12 @@
   // PARKED WAKES
   // Interface, Semaphores: an acquire passes when its read passes or when a release that
   // satisfies it was seen since the read was requested. A channel that fails on a full set
-  // parks; a release of the set wakes it and it reads again. Each parked channel's acquire is
-  // held in a parked entry (u_park, 8 of them) that sees every release until the channel is
-  // loaded again, so the new read passes when a release since the first read satisfied it, also
-  // when the word has changed again since. Run dr10_park_race ends with these cases, from reset,
+  // parks and leaves its slot; a release of the set wakes it and it reads again. A channel
+  // parked while one of the 8 parked entries (u_park) is free has its acquire held there, seen
+  // by every release until the channel is loaded again, so the new read passes when a release
+  // since the first read satisfied it, also when the word has changed again since. A channel
+  // parked while all 8 are in use has no entry: only its new read and the releases from that
+  // read's request on count. Run dr10_park_race ends with these cases, from reset,
   // at a 30-cycle hub round trip. Four waiters for EQ 80 on four words of set A6 that hold 79
   // fill its ways; nothing releases 80 until case d, so they stay blocked with nothing dispatched.
   // A word W of the set holds 89.
@@ -2172,13 +2174,17 @@
   //    The outcome must be kept for s <= r + 2 alone, and each form must be kept once. Trials near
   //    the edge go on, up to 9, until one is kept at s = r + 2, where the disable meets the park.
   // d. Eight channels parked on the set hold every entry, the i-th in entry i. A ninth that fails
-  //    on the full set stays in its slot (CH_STATUS resident 1, parked 0, blocked 0). Then seven of
-  //    the eight and the ninth are released, each word set back by a release in the next cycle:
-  //    the seven pass by their entries, the ninth by its monitor without a read, and the eighth,
-  //    woken too, reads again, is parked again and dispatches nothing. With the seven parked
-  //    again, the ninth in its slot again is parked once a disable frees an entry; the disabled
-  //    one, enabled, stays in its slot in turn, and is entered or parked once the waiters' releases
-  //    free the ways. Last, every channel is released with its word set back: every one passes.
+  //    on the full set is parked without an entry and leaves its slot (CH_STATUS parked 1,
+  //    resident 0, blocked 0; STATUS 0). Then seven of the eight and the ninth are released, each
+  //    word set back by a release in the next cycle: the seven pass by their entries; the eighth
+  //    and the ninth, woken too, read again, are parked again and dispatch nothing. The ninth,
+  //    disabled, frees the entry that it took then, the seven are parked again, and the ninth,
+  //    enabled, is parked without an entry. Woken by a release of 0, it passes by a release of 1
+  //    five cycles after its new read's request, although that read returns 0. Rung again, it is
+  //    parked without an entry and passes on its new read after a release of 1 that stays. Rung
+  //    a third time, it is parked without an entry; the waiters' releases wake all nine, and 4 are
+  //    blocked in the freed ways and 5 parked with entries. Last, every channel is released with
+  //    its word set back: every one passes.
   // A channel that does not pass after a satisfying release fails with "lost wake", and the test
   // releases its target again so that the run goes on (make park-base runs this on the RTL before
   // the parked entries).
@@ -2527,22 +2533,27 @@
     semaphore_write(addr, 5);
   endtask
 
-  // d. A channel that fails on the full set while every entry is in use stays in its slot
-  task automatic park_wake_stays(int chid, bit [47:0] addr, bit [31:0] target, string what);
+  // d. Checks, after the caller's doorbell or enable, that a channel that fails on the full set
+  // while every entry is in use is parked without an entry and leaves its slot after one read.
+  // Its next read then restarts what counts for it, in the model too.
+  task automatic park_wake_no_entry(int chid, bit [47:0] addr, string what);
     longint start;
     bit [7:0] status;
-    park_wake_push(chid, addr, target, 0);
-    semaphore_reads.delete();
-    doorbell(chid);
+    bit [31:0] data;
     start = cycle;
     while (semaphore_read_count(addr) == 0 && cycle - start < 2000)
       @(negedge clk);
-    wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
+    park_wake_wait_status(chid, ST_PARKED, 1, 1500, {what, ": parked on the full set"});
+    wait_cycles(100);
     park_wake_status(chid, status);
-    if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
+    if (!status[ST_PARKED] || status[ST_RESIDENT] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
         semaphore_read_count(addr) != 1)
-      fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected resident, not parked or blocked, after 1 read",
+      fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected parked, not resident or blocked, after 1 read",
                      what, chid, status, model.channels[chid].expected.size(), semaphore_read_count(addr)));
+    park_reg(PARK_REG_READ, chid, REG_STATUS, 0, data);
+    if (data[SLOTS-1:0] != 0)
+      fail($sformatf("%s: STATUS %h with channel %0d parked; no slot may be resident", what, data, chid));
+    model.read_again(model.latest_acquire(chid));
   endtask
 
   // The eight of case d: the first is the channel of cases a to c, the others miss one chid bit
@@ -2556,6 +2567,7 @@
   task automatic park_wake_all_entries();
     string what;
     int parked[8];
+    int nine[9];
     bit [47:0] addrs[8];
     bit [31:0] targets[8];
     bit [31:0] failing[8];
@@ -2563,8 +2575,10 @@
     bit [7:0] status;
     int waiters[4];
     longint start;
+    longint requested;
     int ninth;
-    bit freed;
+    int blocked;
+    bit settled;
     what = "parked wake, every entry in use";
     ninth = PARK_WAKE_NINTH;
     ninth_addr = park_wake_address(2);
@@ -2573,6 +2587,7 @@
     // The first on W for EQ 90, the others on words of their own, EQ and GEQ
     foreach (parked[i]) begin
       parked[i] = park_wake_parked_chid(i);
+      nine[i] = parked[i];
       addrs[i] = i == 0 ? park_wake_address(0) : park_wake_address(10 + i);
       targets[i] = i == 0 ? 90 : 10 + i;
       failing[i] = i == 0 ? 89 : 0;
@@ -2581,6 +2596,7 @@
         park_wake_setup(parked[i], 0);
       end
     end
+    nine[8] = ninth;
     semaphore_write(ninth_addr, 0);
     park_wake_setup(ninth, 0);
     // From free entries, the i-th takes entry i
@@ -2590,10 +2606,13 @@
       park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked on the full set"});
     end
 
-    // The ninth stays in its slot with its monitor. Every word but the first's is released with
-    // its failing value in the next cycle: the seven pass by their entries, the ninth by its
-    // monitor without a read, and the first, woken too, reads again and is parked again.
-    park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel"});
+    // The ninth is parked without an entry. Every word but the first's is released with its
+    // failing value in the next cycle: the seven pass by their entries, and the first and the
+    // ninth, woken too, read again and are parked again.
+    park_wake_push(ninth, ninth_addr, 1, 0);
+    semaphore_reads.delete();
+    doorbell(ninth);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel"});
     semaphore_reads.delete();
     for (int i = 1; i < 8; i++) begin
       release_now(addrs[i], targets[i]);
@@ -2603,40 +2622,71 @@
     release_now(ninth_addr, 0);
     for (int i = 1; i < 8; i++)
       park_wake_pass(parked[i], addrs[i], targets[i], -1, {what, ": released with its word set back"});
-    park_wake_pass(ninth, ninth_addr, 1, 0, {what, ": ninth channel released in its slot"});
+    park_wake_parked_again(ninth, ninth_addr, {what, ": ninth channel released with its word set back"});
     // Each word failing again, also after a lost wake, whose second release left the target
     for (int i = 1; i < 8; i++)
       semaphore_write(addrs[i], failing[i]);
-    semaphore_write(ninth_addr, 0);
     park_wake_wait_status(parked[0], ST_PARKED, 1, 3000, {what, ": first channel parked again after releases of other words"});
     if (model.channels[parked[0]].expected.size() != 4)
       fail($sformatf("%s: channel %0d dispatched before its release", what, parked[0]));
 
-    // The seven parked again; the ninth, in its slot again, is parked once a disable frees an entry
+    // The ninth, disabled, frees the entry that it took; the seven parked again and the first
+    // hold every entry, and the ninth, enabled, is parked without one
+    park_wake_enable(ninth, 0);
+    park_wake_expect_status(ninth, 6'b000001, {what, ": ninth channel disabled"});
     for (int i = 1; i < 8; i++) begin
       park_wake_push(parked[i], addrs[i], targets[i], i % 2 == 1);
       doorbell(parked[i]);
     end
     for (int i = 1; i < 8; i++)
       park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again"});
-    park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel again"});
-    park_wake_enable(parked[7], 0);
-    park_wake_expect_status(parked[7], 6'b000001, {what, ": parked channel disabled"});
-    park_wake_wait_status(ninth, ST_PARKED, 1, 1000, {what, ": ninth channel parked once an entry was free"});
-    park_wake_wait_status(ninth, ST_RESIDENT, 0, 1000, {what, ": ninth channel left its slot"});
-    // Enabled, the disabled one reads again and stays in its slot with the entries in use
     semaphore_reads.delete();
-    park_wake_enable(parked[7], 1);
-    start = cycle;
-    while (semaphore_read_count(addrs[7]) == 0 && cycle - start < 2000)
-      @(negedge clk);
-    wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
-    park_wake_status(parked[7], status);
-    if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED])
-      fail($sformatf("%s: channel %0d enabled again shows CH_STATUS %b, expected resident, not parked or blocked",
-                     what, parked[7], status));
+    park_wake_enable(ninth, 1);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel enabled again"});
 
-    // The waiters stayed blocked; their releases free the ways and the one in its slot leaves it
+    // Woken by a release of 0, the ninth passes by a release of 1 after its new read's request,
+    // although that read returns 0
+    semaphore_reads.delete();
+    release_now(ninth_addr, 0);
+    start = cycle;
+    while (semaphore_read_count(ninth_addr) == 0 && cycle - start < 2000)
+      @(negedge clk);
+    if (semaphore_read_count(ninth_addr) == 0)
+      fail($sformatf("%s: ninth channel made no new semaphore read after a release of its set", what));
+    requested = semaphore_read_cycle;
+    while (cycle < requested + 4)
+      @(negedge clk);
+    release_now(ninth_addr, 1);
+    release_now(ninth_addr, 0);
+    if (release_cycle - 1 <= requested || release_cycle >= requested + PARK_WAKE_SAMPLE)
+      fail($sformatf("%s: ninth channel: 1 and 0 released in cycles q + %0d and q + %0d of its read request q, expected before q + %0d",
+                     what, release_cycle - 1 - requested, release_cycle - requested, PARK_WAKE_SAMPLE));
+    park_wake_pass(ninth, ninth_addr, 1, 1, {what, ": ninth channel, 1 after its new read's request"});
+
+    // Rung again, the ninth is parked without an entry, and woken by a release of 1 that
+    // stays, it passes on its new read
+    for (int i = 0; i < 8; i++)
+      park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again after releases of the ninth's word"});
+    semaphore_write(ninth_addr, 0);
+    park_wake_push(ninth, ninth_addr, 1, 0);
+    semaphore_reads.delete();
+    doorbell(ninth);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel rung again"});
+    semaphore_reads.delete();
+    release_now(ninth_addr, 1);
+    park_wake_pass(ninth, ninth_addr, 1, 1, {what, ": ninth channel woken by 1, on its new read"});
+
+    // Rung a third time, the ninth is parked without an entry for the releases below
+    for (int i = 0; i < 8; i++)
+      park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again after the ninth passed"});
+    semaphore_write(ninth_addr, 0);
+    park_wake_push(ninth, ninth_addr, 1, 0);
+    semaphore_reads.delete();
+    doorbell(ninth);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel rung a third time"});
+
+    // The waiters stayed blocked. Their releases wake the nine, which read again: 4 are blocked
+    // in the freed ways and 5 parked, each with an entry, since the entries and ways outnumber them
     foreach (waiters[i]) begin
       park_wake_status(waiters[i], status);
       if (!status[ST_BLOCKED] || model.channels[waiters[i]].expected.size() != 4)
@@ -2646,16 +2696,22 @@
     foreach (waiters[i])
       release_now(park_wake_address(20 + i), 80);
     wait_channels(waiters, 3000, {what, ": waiters for EQ 80"});
-    freed = 0;
-    start = cycle;
-    while (!freed && cycle - start < 2000) begin
-      park_wake_status(parked[7], status);
-      freed = !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]);
-      if (!freed)
-        wait_cycles(20);
+    blocked = 0;
+    foreach (nine[i]) begin
+      settled = 0;
+      start = cycle;
+      while (!settled && cycle - start < 2000) begin
+        park_wake_status(nine[i], status);
+        settled = !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]);
+        if (!settled)
+          wait_cycles(20);
+      end
+      if (!settled)
+        fail($sformatf("%s: channel %0d still shows CH_STATUS %b after the set's ways were freed", what, nine[i], status));
+      blocked += status[ST_BLOCKED];
     end
-    if (!freed)
-      fail($sformatf("%s: channel %0d still shows CH_STATUS %b after the set's ways were freed", what, parked[7], status));
+    if (blocked != 4)
+      fail($sformatf("%s: %0d of the nine blocked after the set's ways were freed, expected 4", what, blocked));
 
     // Every one released, each word set back in the next cycle: all pass
     foreach (parked[i]) begin
