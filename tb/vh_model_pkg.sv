@@ -343,8 +343,9 @@ package vh_model_pkg;
     endfunction
 
     // A channel parked without a parked entry executes its acquire again with a new read. Only
-    // that read and the releases from its request on count, so the bench marks such an acquire,
-    // and at the next semaphore read of its block its satisfied bit restarts from the word.
+    // that read and the releases from its request on count, so the bench marks such an acquire:
+    // it may not pass before the next semaphore read of its block, and at that read its
+    // satisfied bit restarts from the word.
     function void read_again(int index);
       acquires[index].read_again = 1;
     endfunction
@@ -396,6 +397,10 @@ package vh_model_pkg;
                          chid, channel.dispatched, word, head.word);
       gate = head.gate;
       while (gate >= 0) begin
+        if (acquires[gate].read_again)
+          return $sformatf("channel %0d dispatched %h past acquire {addr %h target %h %s} before its new read, parked without a parked entry",
+                           chid, word, {acquires[gate].addr, 2'b00}, acquires[gate].target,
+                           acquires[gate].geq ? "GEQ" : "EQ");
         if (!acquires[gate].satisfied)
           return $sformatf("channel %0d dispatched %h past acquire {addr %h target %h %s}, %0s",
                            chid, word, {acquires[gate].addr, 2'b00}, acquires[gate].target,
