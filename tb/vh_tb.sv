@@ -159,7 +159,7 @@ module vh_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     // The latency run goes on after a failure, so that it still prints its FIGURE lines, and
-    // the disable sweeps, so that they name every offset that fails, and park_hold, so that both
+    // the disable sweeps, so that they name every offset that fails, and park_hold, so that all
     // of its cases run
     stop_at_failure = test_name != "latency" && test_name != "dr10_race" && test_name != "dr10_park_race" &&
                       test_name != "dr10_race_full" && test_name != "dr10_park_race_full" &&

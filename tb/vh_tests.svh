@@ -2138,10 +2138,13 @@
     $display("vh_tb: dr10_park_race_free_kept %0d", dr10_park_race_kept[0]);
     $display("vh_tb: dr10_park_race_full_cleared %0d", dr10_park_race_cleared[1]);
     $display("vh_tb: dr10_park_race_full_kept %0d", dr10_park_race_kept[1]);
-    // The parked-wake cases follow the sign-off run's sweeps, from reset
+    // The parked-wake cases and the waiters beyond the parked entries follow the sign-off
+    // run's sweeps, each from reset
     if (!sweep_all) begin
       fresh_start();
       park_wake_cases();
+      fresh_start();
+      park_hold_cases();
     end
   endtask
 
@@ -2205,7 +2208,7 @@
   // event, so that they add almost no such waits.
   localparam int PARK_REG_READ = 0;     // channel register read
   localparam int PARK_REG_WRITE = 1;    // channel register write
-  localparam int PARK_REG_SETUP = 2;    // as channel_setup, ring of 256 words, priority in the data
+  localparam int PARK_REG_SETUP = 2;    // as channel_setup, ring of 256 words; data: CH_SLICE, priority
   localparam int PARK_REG_SELECT = 3;   // lock the channel registers and write CH_SEL
   localparam int PARK_REG_UNLOCK = 4;   // write a register of the selected channel, then unlock
   int park_reg_kind = 0;
@@ -2235,10 +2238,12 @@
     case (park_reg_kind)
       PARK_REG_SETUP: begin
         base = ring_base(park_reg_chid);
-        model.configure(park_reg_chid, base, 256, 0, int'(park_reg_data));
+        // CH_SLICE in data bits 31:16, the priority in bits 1:0
+        model.configure(park_reg_chid, base, 256, int'(park_reg_data[31:16]), int'(park_reg_data[1:0]));
         writes = '{1, 1, 1, 1, 1, 1, 1, 1};
         addrs = '{REG_CH_SEL, REG_CH_GET, REG_CH_PUT, REG_CH_BASE_LO, REG_CH_BASE_HI, REG_CH_LIMIT, REG_CH_SLICE, REG_CH_CTRL};
-        values = '{park_reg_chid, 0, 0, base[39:8], 32'(base[47:40]), 256, 0, {29'b0, 2'(park_reg_data), 1'b1}};
+        values = '{park_reg_chid, 0, 0, base[39:8], 32'(base[47:40]), 256, 32'(park_reg_data[31:16]),
+                   {29'b0, park_reg_data[1:0], 1'b1}};
       end
       PARK_REG_SELECT: ;
       default: begin
@@ -3338,61 +3343,106 @@
   endfunction
 
   // WAITERS BEYOND THE PARKED ENTRIES
-  // Run park_hold, outside the sign-off list. Twenty channels at priority 1 with a 64-cycle slice
-  // each run ACQ_GEQ 100 on one word A that holds 1, then INCR of 2 methods, at a 30-cycle hub
-  // round trip. Once the block is quiet, every one of them must be blocked or parked and out of
-  // its slot, with STATUS 0. A further channel with INCR of 4 methods is then rung.
-  // a. Its methods must be dispatched within 150 cycles; then 100 is released.
-  // b. From reset, the same, with 100 released only once its 4 methods are dispatched, as if the
-  //    further channel produced the release; up to 20,000 cycles are allowed.
-  // Then all twenty must pass. A case that fails releases 100 anyway so that the run drains.
-  localparam bit [7:0] PARK_HOLD_SET = 8'h5C;
-  localparam int PARK_HOLD_WAITERS = 20;
-  localparam int PARK_HOLD_FIRST = 100;        // chids 100 to 119
+  // Interface, Semaphores: a failed acquire on a full watch set is parked and leaves its slot,
+  // also with all 8 parked entries in use. Waiters at priority 1 with a 64-cycle slice each run
+  // ACQ_GEQ 100 on a word that holds 1, then INCR of 2 methods, at a 30-cycle hub round trip,
+  // their doorbells rung one after the other. Once the block is quiet, 4 waiters of each word's
+  // set must be blocked and the others parked, none resident, with STATUS 0. A further channel
+  // with INCR of 4 methods is then rung.
+  // a. Twenty waiters on one word. The further channel's methods must come within 150 cycles.
+  //    Then 100 and, in the next cycle, 1 are released: the 4 blocked and the 8 parked with an
+  //    entry pass, and the 8 parked without one read 1 and wait again. Then 100: all pass.
+  // b. The same twenty, with 100 released only once the further channel's 4 methods are
+  //    dispatched, as if it produced the release; up to 20,000 cycles are allowed.
+  // c. Forty-eight waiters, 16 on each of three words in three sets: 12 blocked and 36 parked.
+  //    The further channel's methods must come within 150 cycles; then 100 is released to each
+  //    word, and all 48 pass.
+  // Run dr10_park_race runs the three after the parked-wake cases, from one reset, and run
+  // park_hold runs them alone. The channels set up in one case serve the next. A case that
+  // fails releases 100 anyway so that the run drains.
+  localparam int PARK_HOLD_FIRST = 100;        // chids 100 to 147
   localparam int PARK_HOLD_WORKER = 200;
   localparam int PARK_HOLD_ROUND_TRIP = 30;
+  localparam int PARK_HOLD_QUIET = 3000;       // cycles allowed for the block to become quiet
+  localparam bit [31:0] PARK_HOLD_SETUP = {16'd64, 16'd1};  // CH_SLICE 64, priority 1
 
-  task automatic park_hold_case(bit producer);
-    string what;
-    bit [47:0] addr;
+  function automatic bit [47:0] park_hold_address(int word);
+    bit [7:0] sets[3] = '{8'h5C, 8'h3B, 8'hE7};
+    return semaphore_address(700 + word, sets[word]);
+  endfunction
+
+  // Ports idle and no slot resident at two reads of STATUS 100 cycles apart
+  task automatic park_hold_quiet(string what);
     bit [31:0] data;
+    longint start;
+    int quiet_reads;
+    start = cycle;
+    quiet_reads = 0;
+    while (quiet_reads < 2 && cycle - start < PARK_HOLD_QUIET) begin
+      wait_cycles(100);
+      park_reg(PARK_REG_READ, PARK_HOLD_FIRST, REG_STATUS, 0, data);
+      quiet_reads = (hub_idle() && doorbell_queue.size() == 0 && !doorbell_pending && data[SLOTS-1:0] == 0) ? quiet_reads + 1 : 0;
+    end
+    if (quiet_reads < 2)
+      $display("vh_tb: %s: not quiet after %0d cycles, STATUS %h", what, PARK_HOLD_QUIET, data);
+  endtask
+
+  // Twenty waiters on word 0, or 16 on each of the words 0 to words - 1
+  task automatic park_hold_case(int words, bit producer, bit set_back);
+    string what;
+    int waiters;
+    int per_word;
+    int chid;
+    bit [31:0] data;
+    bit [31:0] unused;
     bit [7:0] status;
-    int blocked;
+    int blocked[3];
     int parked;
     int resident;
+    int passed;
+    int waiting;
     int limit_cycles;
     longint start;
-    what = producer ? "park hold, release after the further channel" : "park hold";
+    waiters = words == 1 ? 20 : 16 * words;
+    per_word = waiters / words;
+    what = producer ? "park hold, release after the further channel" :
+           words == 1 ? "park hold" : $sformatf("park hold, %0d waiters on %0d sets", waiters, words);
     quiet_ports(PARK_HOLD_ROUND_TRIP);
-    addr = semaphore_address(700, PARK_HOLD_SET);
-    semaphore_write(addr, 1);
-    for (int i = 0; i < PARK_HOLD_WAITERS; i++) begin
-      channel_setup(PARK_HOLD_FIRST + i, 256, 64, 1);
-      push_acquire(PARK_HOLD_FIRST + i, addr, 100, 1);
-      push_incr(PARK_HOLD_FIRST + i, 2);
-      doorbell(PARK_HOLD_FIRST + i);
+    for (int w = 0; w < words; w++)
+      semaphore_write(park_hold_address(w), 1);
+    for (int i = 0; i < waiters; i++) begin
+      chid = PARK_HOLD_FIRST + i;
+      if (!model.channels[chid].configured)
+        park_reg(PARK_REG_SETUP, chid, 0, PARK_HOLD_SETUP, unused);
+      push_acquire(chid, park_hold_address(i / per_word), 100, 1);
+      push_incr(chid, 2);
+      doorbell(chid);
     end
-    wait_doorbells();
-    wait_cycles(3000);
+    park_hold_quiet(what);
 
-    // Every waiter out of its slot
-    blocked = 0;
+    // Every waiter out of its slot, 4 in the ways of each set
+    blocked = '{0, 0, 0};
     parked = 0;
     resident = 0;
-    for (int i = 0; i < PARK_HOLD_WAITERS; i++) begin
-      channel_status(PARK_HOLD_FIRST + i, status);
-      blocked += status[ST_BLOCKED];
+    for (int i = 0; i < waiters; i++) begin
+      park_wake_status(PARK_HOLD_FIRST + i, status);
+      blocked[i / per_word] += status[ST_BLOCKED];
       parked += status[ST_PARKED];
       resident += status[ST_RESIDENT];
     end
-    reg_read(REG_STATUS, data);
-    $display("vh_tb: %s: %0d blocked, %0d parked, %0d resident, STATUS %h", what, blocked, parked, resident, data);
-    if (data[SLOTS-1:0] != 0 || resident != 0 || blocked + parked != PARK_HOLD_WAITERS)
-      fail($sformatf("%s: %0d waiters blocked, %0d parked and %0d resident with STATUS %h; each must block or park and leave its slot",
-                     what, blocked, parked, resident, data));
+    park_reg(PARK_REG_READ, PARK_HOLD_FIRST, REG_STATUS, 0, data);
+    $display("vh_tb: %s: %0d blocked, %0d parked, %0d resident, STATUS %h", what, blocked[0] + blocked[1] + blocked[2],
+             parked, resident, data);
+    if (data[SLOTS-1:0] != 0 || resident != 0 || parked != waiters - 4 * words)
+      fail($sformatf("%s: %0d waiters blocked, %0d parked and %0d resident with STATUS %h; expected %0d blocked, %0d parked, none resident and STATUS 0",
+                     what, blocked[0] + blocked[1] + blocked[2], parked, resident, data, 4 * words, waiters - 4 * words));
+    for (int w = 0; w < words; w++)
+      if (blocked[w] != 4)
+        fail($sformatf("%s: %0d waiters on word %0d blocked, expected 4 in the ways of its set", what, blocked[w], w));
 
     // The further channel
-    channel_setup(PARK_HOLD_WORKER, 256, 64, 1);
+    if (!model.channels[PARK_HOLD_WORKER].configured)
+      park_reg(PARK_REG_SETUP, PARK_HOLD_WORKER, 0, PARK_HOLD_SETUP, unused);
     push_incr(PARK_HOLD_WORKER, 4);
     doorbell(PARK_HOLD_WORKER);
     limit_cycles = producer ? 20000 : 150;
@@ -3405,12 +3455,40 @@
     else
       $display("vh_tb: %s: channel %0d dispatched its 4 methods in %0d cycles", what, PARK_HOLD_WORKER, cycle - start);
 
-    release_now(addr, 100);
+    // 100 set back to 1 in the next cycle: only the blocked and the parked with an entry pass
+    if (set_back) begin
+      release_now(park_hold_address(0), 100);
+      release_now(park_hold_address(0), 1);
+      park_hold_quiet({what, ", 100 then 1"});
+      passed = 0;
+      waiting = 0;
+      for (int i = 0; i < waiters; i++) begin
+        chid = PARK_HOLD_FIRST + i;
+        if (model.channels[chid].expected.size() == 0)
+          passed++;
+        else begin
+          park_wake_status(chid, status);
+          waiting += !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]) &&
+                     model.channels[chid].expected.size() == 2;
+        end
+      end
+      $display("vh_tb: %s, 100 then 1: %0d passed, %0d blocked or parked again", what, passed, waiting);
+      if (passed != 12 || waiting != waiters - 12)
+        fail($sformatf("%s: 100 then 1 released in the next cycle: %0d waiters passed and %0d blocked or parked again; expected 12 passed, the 4 blocked and the 8 parked with an entry, and %0d again",
+                       what, passed, waiting, waiters - 12));
+    end
+
+    for (int w = 0; w < words; w++)
+      release_now(park_hold_address(w), 100);
     wait_dispatched(5000, {what, ": after the release of 100"});
   endtask
 
+  task automatic park_hold_cases();
+    park_hold_case(1, 0, 1);
+    park_hold_case(1, 1, 0);
+    park_hold_case(3, 0, 0);
+  endtask
+
   task automatic test_park_hold();
-    park_hold_case(0);
-    fresh_start();
-    park_hold_case(1);
+    park_hold_cases();
   endtask
