@@ -215,18 +215,29 @@ v8-bench-fault: $(BENCH_KIT_CELLS)
 	@echo "v8-bench-fault: run $(TEST) fails with fault $(FAULT) planted, as it must"
 
 # WAITERS BEYOND THE PARKED ENTRIES
-# Run park_hold, outside the sign-off list: twenty waiters on one word, then a further channel
-# that must be loaded (tb/vh_tests.svh). park-hold runs it on rtl/ and fails there, since a slot
-# keeps a failing acquire when its set is full and every parked entry is in use.
-# PARK_HOLD_SLOTS sets the slot count. park-hold-base runs it on rtl/ of commit 32136e8, before
-# the parked entries, whose slots always leave, and passes when the run passes there.
+# Run park_hold holds the cases of waiters beyond the parked entries (park_hold_cases in
+# tb/vh_tests.svh), which run dr10_park_race of the sign-off list also runs: twenty waiters on one
+# word, the same with the release after a further channel, and 48 waiters on three sets. Every
+# waiter must block or park and leave its slot, and the further channel must dispatch.
+# PARK_HOLD_SLOTS sets the slot count. park-hold runs park_hold on rtl/ and passes when it passes.
+# park-hold-held builds the bench on rtl/ of commit 1d05aa5, where a failing acquire keeps its
+# slot when its set is full and every parked entry is in use, runs park_hold and dr10_park_race,
+# and passes only when each of the three cases fails in both runs with waiters resident.
+# park-hold-base runs park_hold on rtl/ of commit 32136e8, before the parked entries, whose slots
+# always leave, and passes when the run passes there.
 PARK_HOLD = build/park-hold
 PARK_HOLD_SLOTS = 6
 PARK_HOLD_RUN = $(PARK_HOLD)/slots-$(PARK_HOLD_SLOTS)
 PARK_HOLD_BASE = $(PARK_HOLD)/base
 PARK_HOLD_BASE_RTL = $(PARK_HOLD_BASE)/rtl-$(PARK_BASE_COMMIT)
+PARK_HOLD_HELD_COMMIT = 1d05aa5
+PARK_HOLD_HELD = $(PARK_HOLD)/held-$(PARK_HOLD_SLOTS)
+PARK_HOLD_HELD_RTL = $(PARK_HOLD_HELD)/rtl-$(PARK_HOLD_HELD_COMMIT)
+PARK_HOLD_CASES = 3
+# The failure line of a case whose waiters did not all leave their slots
+PARK_HOLD_HELD_LINE = '^BENCH FAIL at .*park hold.*: [0-9]+ waiters blocked, [0-9]+ parked and [1-9][0-9]* resident with STATUS'
 
-.PHONY: park-hold park-hold-base
+.PHONY: park-hold park-hold-held park-hold-base
 
 park-hold: $(BENCH_KIT_CELLS)
 	mkdir -p $(PARK_HOLD_RUN)
@@ -235,6 +246,28 @@ park-hold: $(BENCH_KIT_CELLS)
 	$(PARK_HOLD_RUN)/obj/vh_tb +test=park_hold +period_ns=1.111 > $(PARK_HOLD_RUN)/run.log 2>&1 || true
 	grep -E '^vh_tb: park hold|^BENCH' $(PARK_HOLD_RUN)/run.log
 	grep -q '^BENCH PASS$$' $(PARK_HOLD_RUN)/run.log
+
+# Both runs at once, each with its log
+park-hold-held: $(BENCH_KIT_CELLS)
+	rm -rf $(PARK_HOLD_HELD)
+	mkdir -p $(PARK_HOLD_HELD_RTL)
+	$(GIT) archive $(PARK_HOLD_HELD_COMMIT) rtl design.json | tar -x -C $(PARK_HOLD_HELD_RTL)
+	$(BENCH_NICE) $(VERILATE_BENCH) -DVH_SLOTS=$(PARK_HOLD_SLOTS) -Mdir $(PARK_HOLD_HELD)/obj $(BENCH_KIT_CELLS) \
+		$$($(PARK_BASE_FILES) $(PARK_HOLD_HELD_RTL)) $(MODEL_FILES) $(BENCH_FILES) -o vh_tb \
+		> $(PARK_HOLD_HELD)/build.log 2>&1 || { tail -n 40 $(PARK_HOLD_HELD)/build.log; exit 1; }
+	for run in park_hold dr10_park_race; do \
+		$(PARK_HOLD_HELD)/obj/vh_tb +test=$$run +period_ns=1.111 > $(PARK_HOLD_HELD)/$$run.log 2>&1 & \
+	done; \
+	wait
+	@for run in park_hold dr10_park_race; do \
+		echo "park-hold-held: run $$run on rtl/ of commit $(PARK_HOLD_HELD_COMMIT) at $(PARK_HOLD_SLOTS) slots:"; \
+		grep -E '^vh_tb: park hold|^BENCH FAIL at .*park hold' $(PARK_HOLD_HELD)/$$run.log; \
+		grep -x -E 'BENCH (PASS|FAIL)' $(PARK_HOLD_HELD)/$$run.log | tail -n 1; \
+		held=$$(grep -c -E $(PARK_HOLD_HELD_LINE) $(PARK_HOLD_HELD)/$$run.log); \
+		[ "$$held" -eq $(PARK_HOLD_CASES) ] || \
+			{ echo "park-hold-held: $$held of $(PARK_HOLD_CASES) cases of run $$run fail with waiters resident"; exit 1; }; \
+	done
+	@echo "park-hold-held: all $(PARK_HOLD_CASES) cases fail with waiters resident on rtl/ of commit $(PARK_HOLD_HELD_COMMIT), in park_hold and in dr10_park_race, as they must"
 
 park-hold-base: $(BENCH_KIT_CELLS)
 	rm -rf $(PARK_HOLD_BASE)
