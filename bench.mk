@@ -224,7 +224,9 @@ v8-bench-fault: $(BENCH_KIT_CELLS)
 # slot when its set is full and every parked entry is in use, runs park_hold and dr10_park_race,
 # and passes only when each of the three cases fails in both runs with waiters resident.
 # park-hold-base runs park_hold on rtl/ of commit 32136e8, before the parked entries, whose slots
-# always leave, and passes when the run passes there.
+# always leave, and passes when in all three cases every waiter leaves its slot and the further
+# channel dispatches. There the 8 waiters that should pass by their parked entries when 100 is
+# set back to 1 lose that release, as P-1 makes them, and that check fails.
 PARK_HOLD = build/park-hold
 PARK_HOLD_SLOTS = 6
 PARK_HOLD_RUN = $(PARK_HOLD)/slots-$(PARK_HOLD_SLOTS)
@@ -236,6 +238,9 @@ PARK_HOLD_HELD_RTL = $(PARK_HOLD_HELD)/rtl-$(PARK_HOLD_HELD_COMMIT)
 PARK_HOLD_CASES = 3
 # The failure line of a case whose waiters did not all leave their slots
 PARK_HOLD_HELD_LINE = '^BENCH FAIL at .*park hold.*: [0-9]+ waiters blocked, [0-9]+ parked and [1-9][0-9]* resident with STATUS'
+# The lines of a case whose waiters all left their slots, and of a further channel that dispatched
+PARK_HOLD_LEFT_LINE = '^vh_tb: park hold.*: [0-9]+ blocked, [0-9]+ parked, 0 resident, STATUS 0+$$'
+PARK_HOLD_WORKER_LINE = '^vh_tb: park hold.*: channel [0-9]+ dispatched its 4 methods'
 
 .PHONY: park-hold park-hold-held park-hold-base
 
@@ -277,4 +282,8 @@ park-hold-base: $(BENCH_KIT_CELLS)
 		$(MODEL_FILES) $(BENCH_FILES) -o vh_tb > $(PARK_HOLD_BASE)/build.log 2>&1 || { tail -n 40 $(PARK_HOLD_BASE)/build.log; exit 1; }
 	$(PARK_HOLD_BASE)/obj/vh_tb +test=park_hold +period_ns=1.111 > $(PARK_HOLD_BASE)/run.log 2>&1 || true
 	grep -E '^vh_tb: park hold|^BENCH' $(PARK_HOLD_BASE)/run.log
-	grep -q '^BENCH PASS$$' $(PARK_HOLD_BASE)/run.log
+	@left=$$(grep -c -E $(PARK_HOLD_LEFT_LINE) $(PARK_HOLD_BASE)/run.log); \
+	worker=$$(grep -c -E $(PARK_HOLD_WORKER_LINE) $(PARK_HOLD_BASE)/run.log); \
+	[ "$$left" -eq $(PARK_HOLD_CASES) ] && [ "$$worker" -eq $(PARK_HOLD_CASES) ] || \
+		{ echo "park-hold-base: $$left of $(PARK_HOLD_CASES) cases with every waiter out of its slot, $$worker with the further channel's methods"; exit 1; }
+	@echo "park-hold-base: in all $(PARK_HOLD_CASES) cases every waiter left its slot and the further channel dispatched on rtl/ of commit $(PARK_BASE_COMMIT)"
