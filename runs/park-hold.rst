@@ -47,6 +47,32 @@ The bench of commit 13d2c88, RTL as listed.
    BENCH FAIL at cycle 47823 (53179000): park hold, release after the further channel: channel 200
      has 4 of 4 methods left 20000 cycles after its doorbell, with no release
 
+Runs with three cases
+---------------------
+
+Run ``park_hold`` holds three cases from commit 85c4415: the two above, the first with 100 and then 1 released in two cycles, and 48 waiters, 16 on each of three words in three sets, with the further channel's methods due within 150 cycles.
+Run ``dr10_park_race`` of the sign-off list runs the same three cases after its parked-wake cases.
+The bench of commit 75a2add, ``rtl/`` of commit 2d937db.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``make park-hold``
+     - ``rtl/`` at 6 slots
+     - passes: 4 blocked, 16 parked, ``STATUS`` 0, the further channel's methods in 56 cycles, then 12 pass on 100 and 1 and 8 wait again; 55 cycles in the second case; 48 waiters: 12 blocked, 36 parked, ``STATUS`` 0, methods in 55 cycles
+   * - ``make park-hold-held``
+     - commit 1d05aa5 at 6 slots
+     - passes: the 3 cases fail in ``park_hold`` and in ``dr10_park_race`` with 6 resident and ``STATUS`` 0x003f (20 waiters: 4 blocked, 8 parked; 48 waiters: 8 blocked, 8 parked)
+   * - ``make park-hold-held PARK_HOLD_SLOTS=8``
+     - commit 1d05aa5 at 8 slots
+     - passes: as at 6 slots, with 8 resident and ``STATUS`` 0x00ff
+   * - ``make park-hold-base``
+     - release 1.2, commit 32136e8
+     - passes: every waiter leaves its slot in the 3 cases (``STATUS`` 0) and the further channel's methods come in 56, 56 and 55 cycles; on 100 and then 1 only the 4 blocked pass (P-1)
+
 Diagnosis
 ---------
 
