@@ -2138,20 +2138,25 @@
     $display("vh_tb: dr10_park_race_free_kept %0d", dr10_park_race_kept[0]);
     $display("vh_tb: dr10_park_race_full_cleared %0d", dr10_park_race_cleared[1]);
     $display("vh_tb: dr10_park_race_full_kept %0d", dr10_park_race_kept[1]);
-    // The parked-wake cases follow the sign-off run's sweeps, from reset
+    // The parked-wake cases and the waiters beyond the parked entries follow the sign-off
+    // run's sweeps, each from reset
     if (!sweep_all) begin
       fresh_start();
       park_wake_cases();
+      fresh_start();
+      park_hold_cases();
     end
   endtask
 
   // PARKED WAKES
   // Interface, Semaphores: an acquire passes when its read passes or when a release that
   // satisfies it was seen since the read was requested. A channel that fails on a full set
-  // parks; a release of the set wakes it and it reads again. Each parked channel's acquire is
-  // held in a parked entry (u_park, 8 of them) that sees every release until the channel is
-  // loaded again, so the new read passes when a release since the first read satisfied it, also
-  // when the word has changed again since. Run dr10_park_race ends with these cases, from reset,
+  // parks and leaves its slot; a release of the set wakes it and it reads again. A channel
+  // parked while one of the 8 parked entries (u_park) is free has its acquire held there, seen
+  // by every release until the channel is loaded again, so the new read passes when a release
+  // since the first read satisfied it, also when the word has changed again since. A channel
+  // parked while all 8 are in use has no entry: only its new read and the releases from that
+  // read's request on count. Run dr10_park_race ends with these cases, from reset,
   // at a 30-cycle hub round trip. Four waiters for EQ 80 on four words of set A6 that hold 79
   // fill its ways; nothing releases 80 until case d, so they stay blocked with nothing dispatched.
   // A word W of the set holds 89.
@@ -2172,13 +2177,17 @@
   //    The outcome must be kept for s <= r + 2 alone, and each form must be kept once. Trials near
   //    the edge go on, up to 9, until one is kept at s = r + 2, where the disable meets the park.
   // d. Eight channels parked on the set hold every entry, the i-th in entry i. A ninth that fails
-  //    on the full set stays in its slot (CH_STATUS resident 1, parked 0, blocked 0). Then seven of
-  //    the eight and the ninth are released, each word set back by a release in the next cycle:
-  //    the seven pass by their entries, the ninth by its monitor without a read, and the eighth,
-  //    woken too, reads again, is parked again and dispatches nothing. With the seven parked
-  //    again, the ninth in its slot again is parked once a disable frees an entry; the disabled
-  //    one, enabled, stays in its slot in turn, and is entered or parked once the waiters' releases
-  //    free the ways. Last, every channel is released with its word set back: every one passes.
+  //    on the full set is parked without an entry and leaves its slot (CH_STATUS parked 1,
+  //    resident 0, blocked 0; STATUS 0). Then seven of the eight and the ninth are released, each
+  //    word set back by a release in the next cycle: the seven pass by their entries; the eighth
+  //    and the ninth, woken too, read again, are parked again and dispatch nothing. The ninth,
+  //    disabled, frees the entry that it took then, the seven are parked again, and the ninth,
+  //    enabled, is parked without an entry. Woken by a release of 0, it passes by a release of 1
+  //    five cycles after its new read's request, although that read returns 0. Rung again, it is
+  //    parked without an entry and passes on its new read after a release of 1 that stays. Rung
+  //    a third time, it is parked without an entry; the waiters' releases wake all nine, and 4 are
+  //    blocked in the freed ways and 5 parked with entries. Last, every channel is released with
+  //    its word set back: every one passes.
   // A channel that does not pass after a satisfying release fails with "lost wake", and the test
   // releases its target again so that the run goes on (make park-base runs this on the RTL before
   // the parked entries).
@@ -2199,7 +2208,7 @@
   // event, so that they add almost no such waits.
   localparam int PARK_REG_READ = 0;     // channel register read
   localparam int PARK_REG_WRITE = 1;    // channel register write
-  localparam int PARK_REG_SETUP = 2;    // as channel_setup, ring of 256 words, priority in the data
+  localparam int PARK_REG_SETUP = 2;    // as channel_setup, ring of 256 words; data: CH_SLICE, priority
   localparam int PARK_REG_SELECT = 3;   // lock the channel registers and write CH_SEL
   localparam int PARK_REG_UNLOCK = 4;   // write a register of the selected channel, then unlock
   int park_reg_kind = 0;
@@ -2229,10 +2238,12 @@
     case (park_reg_kind)
       PARK_REG_SETUP: begin
         base = ring_base(park_reg_chid);
-        model.configure(park_reg_chid, base, 256, 0, int'(park_reg_data));
+        // CH_SLICE in data bits 31:16, the priority in bits 1:0
+        model.configure(park_reg_chid, base, 256, int'(park_reg_data[31:16]), int'(park_reg_data[1:0]));
         writes = '{1, 1, 1, 1, 1, 1, 1, 1};
         addrs = '{REG_CH_SEL, REG_CH_GET, REG_CH_PUT, REG_CH_BASE_LO, REG_CH_BASE_HI, REG_CH_LIMIT, REG_CH_SLICE, REG_CH_CTRL};
-        values = '{park_reg_chid, 0, 0, base[39:8], 32'(base[47:40]), 256, 0, {29'b0, 2'(park_reg_data), 1'b1}};
+        values = '{park_reg_chid, 0, 0, base[39:8], 32'(base[47:40]), 256, 32'(park_reg_data[31:16]),
+                   {29'b0, park_reg_data[1:0], 1'b1}};
       end
       PARK_REG_SELECT: ;
       default: begin
@@ -2527,22 +2538,27 @@
     semaphore_write(addr, 5);
   endtask
 
-  // d. A channel that fails on the full set while every entry is in use stays in its slot
-  task automatic park_wake_stays(int chid, bit [47:0] addr, bit [31:0] target, string what);
+  // d. Checks, after the caller's doorbell or enable, that a channel that fails on the full set
+  // while every entry is in use is parked without an entry and leaves its slot after one read.
+  // Its next read then restarts what counts for it, in the model too.
+  task automatic park_wake_no_entry(int chid, bit [47:0] addr, string what);
     longint start;
     bit [7:0] status;
-    park_wake_push(chid, addr, target, 0);
-    semaphore_reads.delete();
-    doorbell(chid);
+    bit [31:0] data;
     start = cycle;
     while (semaphore_read_count(addr) == 0 && cycle - start < 2000)
       @(negedge clk);
-    wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
+    park_wake_wait_status(chid, ST_PARKED, 1, 1500, {what, ": parked on the full set"});
+    wait_cycles(100);
     park_wake_status(chid, status);
-    if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
+    if (!status[ST_PARKED] || status[ST_RESIDENT] || status[ST_BLOCKED] || model.channels[chid].expected.size() != 4 ||
         semaphore_read_count(addr) != 1)
-      fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected resident, not parked or blocked, after 1 read",
+      fail($sformatf("%s: channel %0d shows CH_STATUS %b with %0d of 4 methods left after %0d semaphore reads, expected parked, not resident or blocked, after 1 read",
                      what, chid, status, model.channels[chid].expected.size(), semaphore_read_count(addr)));
+    park_reg(PARK_REG_READ, chid, REG_STATUS, 0, data);
+    if (data[SLOTS-1:0] != 0)
+      fail($sformatf("%s: STATUS %h with channel %0d parked; no slot may be resident", what, data, chid));
+    model.read_again(model.latest_acquire(chid));
   endtask
 
   // The eight of case d: the first is the channel of cases a to c, the others miss one chid bit
@@ -2556,6 +2572,7 @@
   task automatic park_wake_all_entries();
     string what;
     int parked[8];
+    int nine[9];
     bit [47:0] addrs[8];
     bit [31:0] targets[8];
     bit [31:0] failing[8];
@@ -2563,8 +2580,10 @@
     bit [7:0] status;
     int waiters[4];
     longint start;
+    longint requested;
     int ninth;
-    bit freed;
+    int blocked;
+    bit settled;
     what = "parked wake, every entry in use";
     ninth = PARK_WAKE_NINTH;
     ninth_addr = park_wake_address(2);
@@ -2573,6 +2592,7 @@
     // The first on W for EQ 90, the others on words of their own, EQ and GEQ
     foreach (parked[i]) begin
       parked[i] = park_wake_parked_chid(i);
+      nine[i] = parked[i];
       addrs[i] = i == 0 ? park_wake_address(0) : park_wake_address(10 + i);
       targets[i] = i == 0 ? 90 : 10 + i;
       failing[i] = i == 0 ? 89 : 0;
@@ -2581,6 +2601,7 @@
         park_wake_setup(parked[i], 0);
       end
     end
+    nine[8] = ninth;
     semaphore_write(ninth_addr, 0);
     park_wake_setup(ninth, 0);
     // From free entries, the i-th takes entry i
@@ -2590,10 +2611,13 @@
       park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked on the full set"});
     end
 
-    // The ninth stays in its slot with its monitor. Every word but the first's is released with
-    // its failing value in the next cycle: the seven pass by their entries, the ninth by its
-    // monitor without a read, and the first, woken too, reads again and is parked again.
-    park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel"});
+    // The ninth is parked without an entry. Every word but the first's is released with its
+    // failing value in the next cycle: the seven pass by their entries, and the first and the
+    // ninth, woken too, read again and are parked again.
+    park_wake_push(ninth, ninth_addr, 1, 0);
+    semaphore_reads.delete();
+    doorbell(ninth);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel"});
     semaphore_reads.delete();
     for (int i = 1; i < 8; i++) begin
       release_now(addrs[i], targets[i]);
@@ -2603,40 +2627,71 @@
     release_now(ninth_addr, 0);
     for (int i = 1; i < 8; i++)
       park_wake_pass(parked[i], addrs[i], targets[i], -1, {what, ": released with its word set back"});
-    park_wake_pass(ninth, ninth_addr, 1, 0, {what, ": ninth channel released in its slot"});
+    park_wake_parked_again(ninth, ninth_addr, {what, ": ninth channel released with its word set back"});
     // Each word failing again, also after a lost wake, whose second release left the target
     for (int i = 1; i < 8; i++)
       semaphore_write(addrs[i], failing[i]);
-    semaphore_write(ninth_addr, 0);
     park_wake_wait_status(parked[0], ST_PARKED, 1, 3000, {what, ": first channel parked again after releases of other words"});
     if (model.channels[parked[0]].expected.size() != 4)
       fail($sformatf("%s: channel %0d dispatched before its release", what, parked[0]));
 
-    // The seven parked again; the ninth, in its slot again, is parked once a disable frees an entry
+    // The ninth, disabled, frees the entry that it took; the seven parked again and the first
+    // hold every entry, and the ninth, enabled, is parked without one
+    park_wake_enable(ninth, 0);
+    park_wake_expect_status(ninth, 6'b000001, {what, ": ninth channel disabled"});
     for (int i = 1; i < 8; i++) begin
       park_wake_push(parked[i], addrs[i], targets[i], i % 2 == 1);
       doorbell(parked[i]);
     end
     for (int i = 1; i < 8; i++)
       park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again"});
-    park_wake_stays(ninth, ninth_addr, 1, {what, ": ninth channel again"});
-    park_wake_enable(parked[7], 0);
-    park_wake_expect_status(parked[7], 6'b000001, {what, ": parked channel disabled"});
-    park_wake_wait_status(ninth, ST_PARKED, 1, 1000, {what, ": ninth channel parked once an entry was free"});
-    park_wake_wait_status(ninth, ST_RESIDENT, 0, 1000, {what, ": ninth channel left its slot"});
-    // Enabled, the disabled one reads again and stays in its slot with the entries in use
     semaphore_reads.delete();
-    park_wake_enable(parked[7], 1);
-    start = cycle;
-    while (semaphore_read_count(addrs[7]) == 0 && cycle - start < 2000)
-      @(negedge clk);
-    wait_cycles(PARK_WAKE_ROUND_TRIP + 150);
-    park_wake_status(parked[7], status);
-    if (!status[ST_RESIDENT] || status[ST_PARKED] || status[ST_BLOCKED])
-      fail($sformatf("%s: channel %0d enabled again shows CH_STATUS %b, expected resident, not parked or blocked",
-                     what, parked[7], status));
+    park_wake_enable(ninth, 1);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel enabled again"});
 
-    // The waiters stayed blocked; their releases free the ways and the one in its slot leaves it
+    // Woken by a release of 0, the ninth passes by a release of 1 after its new read's request,
+    // although that read returns 0
+    semaphore_reads.delete();
+    release_now(ninth_addr, 0);
+    start = cycle;
+    while (semaphore_read_count(ninth_addr) == 0 && cycle - start < 2000)
+      @(negedge clk);
+    if (semaphore_read_count(ninth_addr) == 0)
+      fail($sformatf("%s: ninth channel made no new semaphore read after a release of its set", what));
+    requested = semaphore_read_cycle;
+    while (cycle < requested + 4)
+      @(negedge clk);
+    release_now(ninth_addr, 1);
+    release_now(ninth_addr, 0);
+    if (release_cycle - 1 <= requested || release_cycle >= requested + PARK_WAKE_SAMPLE)
+      fail($sformatf("%s: ninth channel: 1 and 0 released in cycles q + %0d and q + %0d of its read request q, expected before q + %0d",
+                     what, release_cycle - 1 - requested, release_cycle - requested, PARK_WAKE_SAMPLE));
+    park_wake_pass(ninth, ninth_addr, 1, 1, {what, ": ninth channel, 1 after its new read's request"});
+
+    // Rung again, the ninth is parked without an entry, and woken by a release of 1 that
+    // stays, it passes on its new read
+    for (int i = 0; i < 8; i++)
+      park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again after releases of the ninth's word"});
+    semaphore_write(ninth_addr, 0);
+    park_wake_push(ninth, ninth_addr, 1, 0);
+    semaphore_reads.delete();
+    doorbell(ninth);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel rung again"});
+    semaphore_reads.delete();
+    release_now(ninth_addr, 1);
+    park_wake_pass(ninth, ninth_addr, 1, 1, {what, ": ninth channel woken by 1, on its new read"});
+
+    // Rung a third time, the ninth is parked without an entry for the releases below
+    for (int i = 0; i < 8; i++)
+      park_wake_wait_status(parked[i], ST_PARKED, 1, 3000, {what, ": parked again after the ninth passed"});
+    semaphore_write(ninth_addr, 0);
+    park_wake_push(ninth, ninth_addr, 1, 0);
+    semaphore_reads.delete();
+    doorbell(ninth);
+    park_wake_no_entry(ninth, ninth_addr, {what, ": ninth channel rung a third time"});
+
+    // The waiters stayed blocked. Their releases wake the nine, which read again: 4 are blocked
+    // in the freed ways and 5 parked, each with an entry, since the entries and ways outnumber them
     foreach (waiters[i]) begin
       park_wake_status(waiters[i], status);
       if (!status[ST_BLOCKED] || model.channels[waiters[i]].expected.size() != 4)
@@ -2646,16 +2701,22 @@
     foreach (waiters[i])
       release_now(park_wake_address(20 + i), 80);
     wait_channels(waiters, 3000, {what, ": waiters for EQ 80"});
-    freed = 0;
-    start = cycle;
-    while (!freed && cycle - start < 2000) begin
-      park_wake_status(parked[7], status);
-      freed = !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]);
-      if (!freed)
-        wait_cycles(20);
+    blocked = 0;
+    foreach (nine[i]) begin
+      settled = 0;
+      start = cycle;
+      while (!settled && cycle - start < 2000) begin
+        park_wake_status(nine[i], status);
+        settled = !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]);
+        if (!settled)
+          wait_cycles(20);
+      end
+      if (!settled)
+        fail($sformatf("%s: channel %0d still shows CH_STATUS %b after the set's ways were freed", what, nine[i], status));
+      blocked += status[ST_BLOCKED];
     end
-    if (!freed)
-      fail($sformatf("%s: channel %0d still shows CH_STATUS %b after the set's ways were freed", what, parked[7], status));
+    if (blocked != 4)
+      fail($sformatf("%s: %0d of the nine blocked after the set's ways were freed, expected 4", what, blocked));
 
     // Every one released, each word set back in the next cycle: all pass
     foreach (parked[i]) begin
@@ -3282,61 +3343,106 @@
   endfunction
 
   // WAITERS BEYOND THE PARKED ENTRIES
-  // Run park_hold, outside the sign-off list. Twenty channels at priority 1 with a 64-cycle slice
-  // each run ACQ_GEQ 100 on one word A that holds 1, then INCR of 2 methods, at a 30-cycle hub
-  // round trip. Once the block is quiet, every one of them must be blocked or parked and out of
-  // its slot, with STATUS 0. A further channel with INCR of 4 methods is then rung.
-  // a. Its methods must be dispatched within 150 cycles; then 100 is released.
-  // b. From reset, the same, with 100 released only once its 4 methods are dispatched, as if the
-  //    further channel produced the release; up to 20,000 cycles are allowed.
-  // Then all twenty must pass. A case that fails releases 100 anyway so that the run drains.
-  localparam bit [7:0] PARK_HOLD_SET = 8'h5C;
-  localparam int PARK_HOLD_WAITERS = 20;
-  localparam int PARK_HOLD_FIRST = 100;        // chids 100 to 119
+  // Interface, Semaphores: a failed acquire on a full watch set is parked and leaves its slot,
+  // also with all 8 parked entries in use. Waiters at priority 1 with a 64-cycle slice each run
+  // ACQ_GEQ 100 on a word that holds 1, then INCR of 2 methods, at a 30-cycle hub round trip,
+  // their doorbells rung one after the other. Once the block is quiet, 4 waiters of each word's
+  // set must be blocked and the others parked, none resident, with STATUS 0. A further channel
+  // with INCR of 4 methods is then rung.
+  // a. Twenty waiters on one word. The further channel's methods must come within 150 cycles.
+  //    Then 100 and, in the next cycle, 1 are released: the 4 blocked and the 8 parked with an
+  //    entry pass, and the 8 parked without one read 1 and wait again. Then 100: all pass.
+  // b. The same twenty, with 100 released only once the further channel's 4 methods are
+  //    dispatched, as if it produced the release; up to 20,000 cycles are allowed.
+  // c. Forty-eight waiters, 16 on each of three words in three sets: 12 blocked and 36 parked.
+  //    The further channel's methods must come within 150 cycles; then 100 is released to each
+  //    word, and all 48 pass.
+  // Run dr10_park_race runs the three after the parked-wake cases, from one reset, and run
+  // park_hold runs them alone. The channels set up in one case serve the next. A case that
+  // fails releases 100 anyway so that the run drains.
+  localparam int PARK_HOLD_FIRST = 100;        // chids 100 to 147
   localparam int PARK_HOLD_WORKER = 200;
   localparam int PARK_HOLD_ROUND_TRIP = 30;
+  localparam int PARK_HOLD_QUIET = 3000;       // cycles allowed for the block to become quiet
+  localparam bit [31:0] PARK_HOLD_SETUP = {16'd64, 16'd1};  // CH_SLICE 64, priority 1
 
-  task automatic park_hold_case(bit producer);
-    string what;
-    bit [47:0] addr;
+  function automatic bit [47:0] park_hold_address(int word);
+    bit [7:0] sets[3] = '{8'h5C, 8'h3B, 8'hE7};
+    return semaphore_address(700 + word, sets[word]);
+  endfunction
+
+  // Ports idle and no slot resident at two reads of STATUS 100 cycles apart
+  task automatic park_hold_quiet(string what);
     bit [31:0] data;
+    longint start;
+    int quiet_reads;
+    start = cycle;
+    quiet_reads = 0;
+    while (quiet_reads < 2 && cycle - start < PARK_HOLD_QUIET) begin
+      wait_cycles(100);
+      park_reg(PARK_REG_READ, PARK_HOLD_FIRST, REG_STATUS, 0, data);
+      quiet_reads = (hub_idle() && doorbell_queue.size() == 0 && !doorbell_pending && data[SLOTS-1:0] == 0) ? quiet_reads + 1 : 0;
+    end
+    if (quiet_reads < 2)
+      $display("vh_tb: %s: not quiet after %0d cycles, STATUS %h", what, PARK_HOLD_QUIET, data);
+  endtask
+
+  // Twenty waiters on word 0, or 16 on each of the words 0 to words - 1
+  task automatic park_hold_case(int words, bit producer, bit set_back);
+    string what;
+    int waiters;
+    int per_word;
+    int chid;
+    bit [31:0] data;
+    bit [31:0] unused;
     bit [7:0] status;
-    int blocked;
+    int blocked[3];
     int parked;
     int resident;
+    int passed;
+    int waiting;
     int limit_cycles;
     longint start;
-    what = producer ? "park hold, release after the further channel" : "park hold";
+    waiters = words == 1 ? 20 : 16 * words;
+    per_word = waiters / words;
+    what = producer ? "park hold, release after the further channel" :
+           words == 1 ? "park hold" : $sformatf("park hold, %0d waiters on %0d sets", waiters, words);
     quiet_ports(PARK_HOLD_ROUND_TRIP);
-    addr = semaphore_address(700, PARK_HOLD_SET);
-    semaphore_write(addr, 1);
-    for (int i = 0; i < PARK_HOLD_WAITERS; i++) begin
-      channel_setup(PARK_HOLD_FIRST + i, 256, 64, 1);
-      push_acquire(PARK_HOLD_FIRST + i, addr, 100, 1);
-      push_incr(PARK_HOLD_FIRST + i, 2);
-      doorbell(PARK_HOLD_FIRST + i);
+    for (int w = 0; w < words; w++)
+      semaphore_write(park_hold_address(w), 1);
+    for (int i = 0; i < waiters; i++) begin
+      chid = PARK_HOLD_FIRST + i;
+      if (!model.channels[chid].configured)
+        park_reg(PARK_REG_SETUP, chid, 0, PARK_HOLD_SETUP, unused);
+      push_acquire(chid, park_hold_address(i / per_word), 100, 1);
+      push_incr(chid, 2);
+      doorbell(chid);
     end
-    wait_doorbells();
-    wait_cycles(3000);
+    park_hold_quiet(what);
 
-    // Every waiter out of its slot
-    blocked = 0;
+    // Every waiter out of its slot, 4 in the ways of each set
+    blocked = '{0, 0, 0};
     parked = 0;
     resident = 0;
-    for (int i = 0; i < PARK_HOLD_WAITERS; i++) begin
-      channel_status(PARK_HOLD_FIRST + i, status);
-      blocked += status[ST_BLOCKED];
+    for (int i = 0; i < waiters; i++) begin
+      park_wake_status(PARK_HOLD_FIRST + i, status);
+      blocked[i / per_word] += status[ST_BLOCKED];
       parked += status[ST_PARKED];
       resident += status[ST_RESIDENT];
     end
-    reg_read(REG_STATUS, data);
-    $display("vh_tb: %s: %0d blocked, %0d parked, %0d resident, STATUS %h", what, blocked, parked, resident, data);
-    if (data[SLOTS-1:0] != 0 || resident != 0 || blocked + parked != PARK_HOLD_WAITERS)
-      fail($sformatf("%s: %0d waiters blocked, %0d parked and %0d resident with STATUS %h; each must block or park and leave its slot",
-                     what, blocked, parked, resident, data));
+    park_reg(PARK_REG_READ, PARK_HOLD_FIRST, REG_STATUS, 0, data);
+    $display("vh_tb: %s: %0d blocked, %0d parked, %0d resident, STATUS %h", what, blocked[0] + blocked[1] + blocked[2],
+             parked, resident, data);
+    if (data[SLOTS-1:0] != 0 || resident != 0 || parked != waiters - 4 * words)
+      fail($sformatf("%s: %0d waiters blocked, %0d parked and %0d resident with STATUS %h; expected %0d blocked, %0d parked, none resident and STATUS 0",
+                     what, blocked[0] + blocked[1] + blocked[2], parked, resident, data, 4 * words, waiters - 4 * words));
+    for (int w = 0; w < words; w++)
+      if (blocked[w] != 4)
+        fail($sformatf("%s: %0d waiters on word %0d blocked, expected 4 in the ways of its set", what, blocked[w], w));
 
     // The further channel
-    channel_setup(PARK_HOLD_WORKER, 256, 64, 1);
+    if (!model.channels[PARK_HOLD_WORKER].configured)
+      park_reg(PARK_REG_SETUP, PARK_HOLD_WORKER, 0, PARK_HOLD_SETUP, unused);
     push_incr(PARK_HOLD_WORKER, 4);
     doorbell(PARK_HOLD_WORKER);
     limit_cycles = producer ? 20000 : 150;
@@ -3349,12 +3455,40 @@
     else
       $display("vh_tb: %s: channel %0d dispatched its 4 methods in %0d cycles", what, PARK_HOLD_WORKER, cycle - start);
 
-    release_now(addr, 100);
+    // 100 set back to 1 in the next cycle: only the blocked and the parked with an entry pass
+    if (set_back) begin
+      release_now(park_hold_address(0), 100);
+      release_now(park_hold_address(0), 1);
+      park_hold_quiet({what, ", 100 then 1"});
+      passed = 0;
+      waiting = 0;
+      for (int i = 0; i < waiters; i++) begin
+        chid = PARK_HOLD_FIRST + i;
+        if (model.channels[chid].expected.size() == 0)
+          passed++;
+        else begin
+          park_wake_status(chid, status);
+          waiting += !status[ST_RESIDENT] && (status[ST_PARKED] || status[ST_BLOCKED]) &&
+                     model.channels[chid].expected.size() == 2;
+        end
+      end
+      $display("vh_tb: %s, 100 then 1: %0d passed, %0d blocked or parked again", what, passed, waiting);
+      if (passed != 12 || waiting != waiters - 12)
+        fail($sformatf("%s: 100 then 1 released in the next cycle: %0d waiters passed and %0d blocked or parked again; expected 12 passed, the 4 blocked and the 8 parked with an entry, and %0d again",
+                       what, passed, waiting, waiters - 12));
+    end
+
+    for (int w = 0; w < words; w++)
+      release_now(park_hold_address(w), 100);
     wait_dispatched(5000, {what, ": after the release of 100"});
   endtask
 
+  task automatic park_hold_cases();
+    park_hold_case(1, 0, 1);
+    park_hold_case(1, 1, 0);
+    park_hold_case(3, 0, 0);
+  endtask
+
   task automatic test_park_hold();
-    park_hold_case(0);
-    fresh_start();
-    park_hold_case(1);
+    park_hold_cases();
   endtask
