@@ -9,9 +9,9 @@ DRC_DEF = $(FLOW)/$(FINAL_STAGE).def
 DRC_GDS = $(FLOW)/violet_host.gds
 DRC_LEF_FOLDER = $(FLOW_HOME)/platforms/asap7/lef
 DRC_DRAWS = $(wildcard build/signoff/violet_host/drc) $(shell ls -dv build/drc-seed*/drc 2>/dev/null)
-# The committed list of the draws on release 1.3's layout; release 1.1's draws are in
-# runs/drc-windows-release-1.1.txt, of another layout.
-DRC_RECORD = runs/drc-windows-release-1.3.txt
+# The committed list of the draws on release 1.4's layout; release 1.1's and 1.3's draws are in
+# runs/drc-windows-release-1.1.txt and runs/drc-windows-release-1.3.txt, of other layouts.
+DRC_RECORD = runs/drc-windows-release-1.4.txt
 
 .PHONY: drc-draw drc-windows
 drc-draw:

@@ -184,7 +184,7 @@ Release 1.1 adds cases that no run covered before: the three that the list below
      - bench ``dr10_park_race``: the flag reads 1 after the disable of the set's only parked channel and 0 after a release of the set that satisfies no waiter; the disabled channel reads nothing.
      - pass under the sign-off command at b98d71e
 
-One more case, a lost parked wake, is fixed in the RTL of release 1.3 (commit 0883160). Its fix leaves the case P-2 open.
+Two more cases are fixed in the RTL: a lost parked wake in release 1.3 (commit 0883160), and the slots that its fix let waiters hold in release 1.4 (commit 2d937db).
 
 .. list-table::
    :header-rows: 1
@@ -199,15 +199,15 @@ One more case, a lost parked wake, is fixed in the RTL of release 1.3 (commit 08
    * - P-1
      - A parked channel loses a release that satisfied it once the semaphore moves on. Four channels fill the four ways of set X, and channel A parks on ``ACQ_EQ`` 90 with the word at 89. A release of 90 wakes every parked channel, and A is loaded and reads again, but a release of 91 one cycle after the 90 makes the new read return 91: A parks again and never passes. Nothing recorded which parked waiters a release satisfied, and the new read's monitor was armed only at its own request.
      - high
-     - ``u_park`` (``rtl/vh_park.sv``): 8 parked entries hold each parked channel's acquire and a ``seen`` bit that every release from the park on can set. At the load the slot arms its monitor with the entry's acquire and takes ``seen``, so the new read of the same acquire passes when a release since the first read satisfied it. A channel parked while all 8 are in use has no entry (P-2). A disable frees the entry (Specification, Wake).
+     - ``u_park`` (``rtl/vh_park.sv``): 8 parked entries hold the acquire of up to 8 parked channels and a ``seen`` bit that every release from the park on can set. At the load the slot arms its monitor with the entry's acquire and takes ``seen``, so the new read of the same acquire passes when a release since the first read satisfied it. A channel parked while all 8 are in use has no entry (P-2). A disable frees the entry (Specification, Wake).
      - Bench ``dr10_park_race``: the example with the second release 1 to 3 cycles after the first, the satisfying release 0 to 14 cycles after the failing read's return, releases that never satisfy, all 8 entries in use, a kept disable and a second disable. ``make park-base`` runs it on release 1.2's RTL, where it fails with lost wakes. ``make model-fault`` runs both models with ``PARK_FIX`` false (``fault-park``, ``fault-park-watch``), and each finds the lost wake.
      - pass on ``rtl/``, run s5 (``runs/park-p1.rst``); release 1.3
    * - P-2
-     - With its set full and all 8 parked entries in use, a failing acquire keeps its slot. Twenty channels run ``ACQ_GEQ`` 100 on one word that holds 1: 4 block, 8 park and 6 hold the 6 slots (``STATUS`` 0x003f). A further channel is never loaded, and if its work leads to the release of 100, the block deadlocks.
+     - With its set full and all 8 parked entries in use, a failing acquire kept its slot (release 1.3). Twenty channels run ``ACQ_GEQ`` 100 on one word that holds 1: 4 block, 8 park and 6 hold the 6 slots (``STATUS`` 0x003f). A further channel is never loaded, and if its work leads to the release of 100, the block deadlocks.
      - high
-     - None in the RTL. A waiter's acquire is exact only while it is compared with every release: in a watch way (4 a set, one set read a release), in a parked entry, or in its slot's monitor. 20 waiters on one word need 16 entries, and 512 need 508. Each entry costs about 520 cells (8 entries, 4,165 cells) and about 83 um2, so 508 entries need about 264,000 cells and 42,000 um2, over the 100,000-cell ceiling and about the whole core of 42,942 um2. A waiter without one can only read again later, which loses a release that the word has passed, as P-1 did. A log of releases instead overflows at one release a cycle. So the block cannot both free every slot and keep every parked wake exact, and neither rule is given up here.
-     - Run ``park_hold`` (``make park-hold``): fails on ``rtl/`` at 6 and 8 slots and passes on release 1.2's RTL (``make park-hold-base``). ``make model-hold`` fails on both models (Specification, Model checking).
-     - open (``runs/park-hold.rst``)
+     - Such a channel is parked without an entry and leaves its slot (commit 2d937db). A later release of its set wakes it with every parked channel; when loaded it executes its acquire again with a new read, and only that read and the releases from its request on count. No rule keeps every parked wake exact within the listed memories (508 entries would take about 264,000 cells), so the exact rule holds for the 8 channels with an entry (Interface note, Semaphores).
+     - Bench ``dr10_park_race``: the twenty waiters with the further channel, the producer case, 48 waiters on three sets, and a ninth parked without an entry that leaves its slot, is woken and goes on after its new read; ``make park-hold-held`` passes only when they fail on release 1.3's RTL. ``make model-hold`` passes on both models, and the variants that keep the held slot fail it (Specification, Model checking).
+     - pass on ``rtl/`` (``runs/park-hold.rst``); release 1.4
 
 What the bench does not see
 ---------------------------

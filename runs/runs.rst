@@ -247,3 +247,23 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 98,977 placed
      - die 44,790
+   * - :doc:`layout-q1`
+     - 2e51264
+     - release 1.4's RTL (the P-2 fix) by release 1.3's flow; the routed ECO stage changed no cell
+     - +17.6 (flow), +30.3 (sign-off)
+     - 0
+     - +6.6 (FF), +6.4 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 98,562 placed
+     - die 44,790
+   * - :doc:`signoff-s6`
+     - 2fea358
+     - whole sign-off of run q1's layout, writing the record: SIGNOFF PASS
+     - +30.3 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 98,562 placed
+     - die 44,790
