@@ -238,8 +238,8 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | Long buses (`make figures`) | stations, layers, repeaters, slack, every hop | `doc/bus_plan.rst`; feedthrough 2 stations on every bit, no wire above M7 on any bus | run q1 |
 | Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC agree; pin order; clocks USE CLOCK; no machine path | 1,772 signal pins in every view; LEF size equals the die; bit i at one x on both edges, in station order; the LEF and pin order equal to release 1.2's | run s6 |
 | Timing model against the layout (`make timing-model-check`) | no boundary arc optimistic by more than 2 ps, at SS, TT and FF | 6,928 arcs on 1,732 ports at each corner in func (setup and hold, rise and fall, each with its launching and capturing clock edge); largest optimism +0.26 ps at SS, +0.22 ps at TT and +0.22 ps at FF; the models carry no scan arc, so shift is not compared; a model with `db_ready` 10 ps faster, and one with only its fall arc 10 ps faster, fail it | `runs/timing-model-ss.txt`, `-tt.txt`, `-ff.txt` (run q1) |
-| DRC windows (`make drc-windows`) | record which windows the sign-off command's deck ran on | 94 of the 468 windows of 10 um (26 x 18 on the die's grid) in each draw; 3 distinct draws on release 1.3's layout (run s5's and seeds 1 and 2) cover 201 windows with 0 judged violations in every draw; 267 never drawn, 116 of them at least half over a macro and 161 in the west half (`runs/drc-windows-release-1.3.txt`); on release 1.1's layout 46 draws covered 398 | release 1.3's layout, commit c34e282 and after |
-| M4 at the macro pins (`make macro-pin-spacing`) | no routed M4 closer to a macro pin than 40 nm | 1,478 side-by-side and 2,733 tip-to-tip edges under 40 nm at the 15 macros, in 86 windows, all between pins of the kit's macro abstracts, 0 on routed M4 (as on release 1.1's layout); a wire 28 nm short of a pin fails it | `runs/macro-pin-spacing-release-1.3.txt` (run p9's GDS) |
+| DRC windows (`make drc-windows`) | record which windows the sign-off command's deck ran on | 94 of the 468 windows of 10 um (26 x 18 on the die's grid) in each draw; 3 distinct draws on release 1.4's layout (run s6's and seeds 1 and 2) cover 203 windows with 0 judged violations in every draw; 265 never drawn, 115 of them at least half over a macro and 163 in the west half (`runs/drc-windows-release-1.4.txt`); on release 1.3's layout 3 draws covered 201, on release 1.1's 46 draws covered 398 | release 1.4's layout, commit 2c2139a |
+| M4 at the macro pins (`make macro-pin-spacing`) | no routed M4 closer to a macro pin than 40 nm | 1,478 side-by-side and 2,733 tip-to-tip edges under 40 nm at the 15 macros, in 86 windows, all between pins of the kit's macro abstracts, 0 on routed M4 (as on releases 1.1 and 1.3); a wire 28 nm short of a pin fails it | `runs/macro-pin-spacing-release-1.4.txt` (run q1's GDS) |
 
 ## Long buses
 
@@ -321,8 +321,8 @@ Open:
 
 - The starting utilisation: the outline is frozen at the RTL freeze, when its cells started at 52.2%, and the locked limits hold its die to 44,800 um2. The parked entries of release 1.3 added 4,690 cells, so release 1.4's cells start at 53.9% of the same core; a core at 52% would need a die of 45,917 um2.
 - The bench's 12 runs took 59.5 s of simulation in run s6, beside 11 threads of the same run, and 48.4 s alone at 4 threads at commit 75a2add, over the sign-off command's aim of 40 s (44.7 s in run s5, before the cases of waiters beyond the parked entries, which add about 2.3 s to `dr10_park_race`); above 40 s gate simulation and mutants slow down.
-- DRC coverage, a limitation: the sign-off command's drc check runs the flow's deck on 94 of the 468 windows a run, a fifth by design, and favours windows with more wires. Three draws on release 1.3's layout checked 201 windows, all passing, and 267 were never drawn: 116 of them lie at least half over a macro and 161 in the west half (`runs/drc-windows-release-1.3.txt`). No check of the project stands in for the command there. On release 1.1's layout 46 draws checked 398 windows, all passing (`runs/drc-windows.rst`).
-- The kit's macro abstracts place each M4 signal pin 24 nm from the M4 supply stripe beside it, under the 40 nm of M4.S.2 and M4.S.3. 1,478 side-by-side and 2,733 tip-to-tip edges at the 15 macros lie under that, in 86 windows; no routed M4 lies that close to a macro pin (`make macro-pin-spacing`, `runs/macro-pin-spacing-release-1.3.txt`). The real macros' layouts are not known here.
+- DRC coverage, a limitation: the sign-off command's drc check runs the flow's deck on 94 of the 468 windows a run, a fifth by design, and favours windows with more wires. Three draws on release 1.4's layout checked 203 windows, all passing, and 265 were never drawn: 115 of them lie at least half over a macro and 163 in the west half (`runs/drc-windows-release-1.4.txt`). No check of the project stands in for the command there. On release 1.1's layout 46 draws checked 398 windows, all passing (`runs/drc-windows.rst`).
+- The kit's macro abstracts place each M4 signal pin 24 nm from the M4 supply stripe beside it, under the 40 nm of M4.S.2 and M4.S.3. 1,478 side-by-side and 2,733 tip-to-tip edges at the 15 macros lie under that, in 86 windows; no routed M4 lies that close to a macro pin (`make macro-pin-spacing`, `runs/macro-pin-spacing-release-1.4.txt`). The real macros' layouts are not known here.
 - A channel parked while all 8 parked entries are in use has no entry, so a release that satisfied it before its new read does not count for it (P-2, release 1.4): if the word has moved on by that read, it parks again. No rule within the listed memories keeps every parked wake exact (`runs/park-hold.rst`). The random-traffic form of the case (96 to 512 channels, 8 semaphore words, one packet in ten an acquire) has no run here, and the bench sees which waiters hold an entry only as counts.
 - `CH_STATUS` does not show a parked entry: a kept parked channel that a parked wake has reached reads blocked, parked and satisfied 0 while it still holds one. The interface note therefore asks software for the second disable every time. Its new read passes on an old release only for an acquire at `GET` with the parked acquire's address, target and operation.
 - The hand-off netlists, GDS and SPEF are built files and not committed, because the requirements put committed netlists, GDS and SPEF out of scope; `doc/handoff.rst` gives their checksums.
