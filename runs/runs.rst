@@ -267,3 +267,13 @@ Hold, overflow and DRC are "-" until the stage that measures them has run. The r
      - 0 (router), 0 (deck)
      - 98,562 placed
      - die 44,790
+   * - :doc:`release-1.4`
+     - c92baa1
+     - release 1.4 from a clean clone: layout from ``rtl/``, ECO stage, fill, GDS, whole sign-off at the release bars
+     - +30.3 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 98,562 placed
+     - die 44,790

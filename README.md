@@ -14,11 +14,14 @@ The picture is the routed and filled layout of release 1.4 (run q1, commit 2e512
 
 ## Sign-off
 
-Release 1.4 mends P-2 (Release 1.4, below) and is laid out anew from `rtl/` (run q1, commit 2e51264, `runs/layout-q1.rst`).
-Run s6 is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record` on that layout at commit 2fea358 (`runs/signoff-s6.rst`): the project's own checks, the routed equivalence, the hand-off views with the timing model check, and the whole sign-off command, which gave **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels, faults and record had nothing to judge) and wrote `runs/signoff.csv` (`runs/signoff-s6-excerpts.txt`).
+Release 1.4 is commit c92baa1.
+Its run is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release` from a clean clone of that commit: the layout from `rtl/` from synthesis to GDS with the ECO stage on the routed database, the project's own checks, the routed equivalence, the hand-off views with the timing model check, and the whole sign-off command at the release bars (`runs/release-1.4.rst`).
+The sign-off command gave **SIGNOFF PASS** at the release bars: 30 checks passed, and lock (the clone has no locked limits beside it), frozen, antenna and levels had nothing to judge (`runs/release-1.4-excerpts.txt`; `signoff lock` passes in the working checkout).
 `signoff/pending` holds no row.
-The release run at the release bars from a clean clone is `make signoff SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--release`; its record is `runs/release-1.4.rst` once it has run.
-The figures below come from runs q1 and s6 unless a row names another.
+Both latency faults and the bench fault of the merged runs were planted and caught, and the record check held the run's 19 figures to those of run s6 (`runs/signoff-s6.rst`), which wrote `runs/signoff.csv` from the same layout.
+The clean clone rebuilt run q1's layout byte for byte (GDS sha256 `174226f6`).
+Release 1.4 mends P-2 (Release 1.4, below) and is laid out anew from `rtl/` (run q1, commit 2e51264, `runs/layout-q1.rst`).
+The figures below come from runs q1 and s6 and the release run unless a row names another; the commits after c92baa1 add the DRC draws of the new layout and change documents and run records. The RTL and the flow are those of c92baa1.
 
 Release 1.3 is commit 56808d8: the P-1 fix laid out anew, **SIGNOFF PASS** at the release bars from a clean clone (`runs/release-1.3.rst`), GDS sha256 `dc1efc0d`. It carries P-2: with the set full and all 8 parked entries in use, a failing acquire kept its slot.
 Release 1.2 is commit f9cb0ea: release 1.0's layout with the M-1 fix added by a functional ECO, **SIGNOFF PASS** at the release bars from a clean clone (`runs/release-1.2.rst`), GDS sha256 `abaccf99`.
@@ -107,7 +110,7 @@ Each figure comes from run s6, `make signoff SIGNOFF_FLAGS=--record` on release 
 | Bench | every run passes | 12 of 12 runs of the sign-off list pass on `rtl/`, the parked-wake cases and the waiters beyond the parked entries in `dr10_park_race`; 59.5 s of simulation together (`rtl_simulation_s`) beside 11 threads of the run, over the aim of 40 s | run s6 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches | run s6 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% of 30, 100% of 20 in control | run s6 |
-| Latency faults | each latency can fail | 3 of 3 caught by the sign-off command in release 1.3's run: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run. The bench fault of the merged runs fails `dr1_dr2` too | release 1.3 |
+| Latency faults | each latency can fail | 3 of 3 caught by the sign-off command in the release 1.4 run: a third feedthrough station makes `ft_out` differ from `ft_in` of two cycles before, and three more wake stages make release to fetch 13 cycles; each fails the latency run. The bench fault of the merged runs fails `dr1_dr2` too | release 1.4 |
 | Hand-off views | committed views equal the rebuilt ones | 11 of 11 committed views equal to the rebuilt ones; the timing model optimistic by +0.26 ps at most against the layout, limit 2 ps | run s6; `runs/timing-model-ss.txt`, `-tt.txt`, `-ff.txt` |
 
 ## Both fixed latencies
@@ -116,7 +119,7 @@ The bench measures both latencies in its `latency` run, on the RTL and, through 
 In run s6 the bench printed `FIGURE release_to_fetch_cycles 10` (10 cycles in each of its 6 uncontended trials, against at most 12) and `FIGURE feedthrough_cycles 2` (`ft_out` equal to `ft_in` two edges before, in every cycle of every run).
 The sign-off command's gate simulation ran the same latency run on the synthesised and the routed netlist, each from three random starts and from all ones (gatesim 24 of 24 items).
 The latency run also times WATCH debug reads against releases (interface note, Watch debug reads): a debug read takes way cycle s + 3, delays the release due then by exactly 1 cycle, and the bench measures 10, 10, 11 and 10 cycles for releases around it.
-Two faults of the sign-off configuration show that these checks can fail: a third feedthrough station and three more stages on the wake path each fail the latency run (`tests/faults/`). The release 1.3 run planted both and caught both (`runs/release-1.3.rst`).
+Two faults of the sign-off configuration show that these checks can fail: a third feedthrough station and three more stages on the wake path each fail the latency run (`tests/faults/`). The release 1.4 run planted both and caught both (`runs/release-1.4.rst`).
 
 ## Areas
 
@@ -185,6 +188,7 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 
 The last five steps run as three sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks of `violet_host` and of `violet_host8`, and the layout side (`make place check`, `make equiv`, the early run, the race sweeps), at 5 threads each. `make v8-lint` follows `make lint`. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
 
+A clean clone of commit 2c2139a (release 1.4's bench and layout flow) passed `.ci/run` in 1,363 s (22 min 43 s) with an empty `HOME`, beside the release 1.4 run of 11 threads.
 A clean clone of commit 68addc0 (with run `park_hold` and the models' stop of inputs) passed `.ci/run` in 1,124 s (18 min 44 s) with an empty `HOME` and nothing else running.
 A clean clone of commit 84cdcd4 (release 1.3's bench and layout flow) passed `.ci/run` in 1,182 s (19 min 42 s) with an empty `HOME`, beside the release 1.3 run of 11 threads and a DRC draw of 3.
 A clean clone of commit b9b526b passed it in 1,177 s beside run s5: the sign-off side took 11 min 47 s, the derivative's side 19 min 9 s (12 min 49 s of bench checks, then placement and the early run) and the layout side 13 min 37 s.
@@ -306,7 +310,7 @@ Closed:
 - Full RTL of every unit at `SLOTS` = 6, 15 macros; frozen at ec98bc4, with the M-1 fix for release 1.1 since 7ad9a87 and the P-1 fix for release 1.3 since 0883160.
 - The bench: 12 runs, every finding of the design review covered by a run (`doc/design_review.rst`), both fixed latencies, the dispatch rate, the timing of WATCH debug reads, the disable, doorbell and register races measured, and the parked-wake cases of P-1. It builds in about 2 minutes.
 - Layout from synthesis to GDS as scripted stages, with a database after each, at the locked outline and with release 1.0's pins (`doc/flow.rst`, `doc/route.rst`), and an ECO stage on the routed database for the last slew violations.
-- Release 1.4's layout (run q1): the P-2 fix laid out anew from `rtl/` by release 1.3's flow; run s6, the whole sign-off command with the record written, SIGNOFF PASS with nothing pending (`runs/signoff-s6.rst`).
+- Release 1.4, commit c92baa1: the P-2 fix laid out anew from `rtl/` by release 1.3's flow with release 1.0's outline and pins; the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS with nothing pending, three faults caught, record 19 of 19 (`runs/release-1.4.rst`); run s6 wrote the record (`runs/signoff-s6.rst`).
 - Release 1.3, commit 56808d8: the P-1 fix laid out anew from `rtl/` with release 1.0's outline and pins; the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS with nothing pending, three faults caught, record 19 of 19 (`runs/release-1.3.rst`).
 - Releases 1.0 (91480f0), 1.1 (fd74b24) and 1.2 (f9cb0ea): the whole sign-off command at the release bars from a clean clone, SIGNOFF PASS (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`).
 - M-1: fixed in `rtl/` for release 1.1, by an ECO on release 1.0's database then, and in release 1.3's layout from `rtl/`.
