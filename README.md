@@ -188,6 +188,7 @@ The test command is `make ci`, which `.ci/run` calls after it has checked the to
 
 The last five steps run as three sides at once, since they share no file (`ci.mk`): the sign-off command's bench checks of `violet_host` and of `violet_host8`, and the layout side (`make place check`, `make equiv`, the early run, the race sweeps), at 5 threads each. `make v8-lint` follows `make lint`. Each side writes its log to `build/ci/`, and both logs are printed when both sides have ended; either side failing fails CI.
 
+A clean clone of commit 0ffc520 (release 1.4's records) passed `.ci/run` in 1,101 s (18 min 21 s) with an empty `HOME` and nothing else running.
 A clean clone of commit 2c2139a (release 1.4's bench and layout flow) passed `.ci/run` in 1,363 s (22 min 43 s) with an empty `HOME`, beside the release 1.4 run of 11 threads.
 A clean clone of commit 68addc0 (with run `park_hold` and the models' stop of inputs) passed `.ci/run` in 1,124 s (18 min 44 s) with an empty `HOME` and nothing else running.
 A clean clone of commit 84cdcd4 (release 1.3's bench and layout flow) passed `.ci/run` in 1,182 s (19 min 42 s) with an empty `HOME`, beside the release 1.3 run of 11 threads and a DRC draw of 3.
